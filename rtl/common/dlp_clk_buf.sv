@@ -1,0 +1,15 @@
+// ----------------------------------------------------------------------------
+// dlp_clk_buf.sv : clock buffer cell for a forwarded clock
+// ----------------------------------------------------------------------------
+
+module dlp_clk_buf (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  sg13g2_buf_4 u_cell (
+    .A(clk_in),
+    .X(clk_out)
+  );
+
+endmodule

@@ -1,0 +1,15 @@
+// ----------------------------------------------------------------------------
+// dlp_clk_inv.sv : clock inverter cell for a forwarded clock
+// ----------------------------------------------------------------------------
+
+module dlp_clk_inv (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  sg13g2_inv_4 u_cell (
+    .A(clk_in),
+    .Y(clk_out)
+  );
+
+endmodule
