@@ -1,0 +1,172 @@
+// ----------------------------------------------------------------------------
+// dlp_crg.sv : root clocks, domain resets and crossing strobe
+// ----------------------------------------------------------------------------
+
+module dlp_crg (
+  input  logic       clk_core,
+  input  logic       rst_n,
+  input  logic       pclk,
+  input  logic       presetn,
+  input  logic       test_mode,
+  output logic       clk_core_root,
+  output logic       clk_fe_root,
+  output logic       clk_link_root,
+  output logic       pclk_root,
+  output logic       rst_core_n,
+  output logic       rst_fe_n,
+  output logic       rst_link_n,
+  output logic       rst_pclk_n,
+  output logic       xing_pre,
+  output logic [6:0] xing_num,
+  output logic       link_phase
+);
+
+  logic rst_sync_n;
+  logic clk_link_div;
+  logic clk_fe_div;
+  logic core_release;
+  logic fe_release;
+  logic link_release;
+  logic fe_phase;
+
+  // ==========================================================================
+  // Divider
+  // ==========================================================================
+
+  // Keep the register names clk_link_div and clk_fe_div. Timing traces the
+  // divided clocks back through these two flops to the clk_core pin, and the
+  // layout must find them by name to place them beside the root muxes. They
+  // take clk_core ahead of its root mux, so that all three trees start one mux
+  // delay from the pin. Both bits rise on the same clk_core edge, as the
+  // generated clocks in the constraints assume.
+  always_ff @(posedge clk_core or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      clk_link_div <= 1'b0;
+      clk_fe_div   <= 1'b0;
+    end else begin
+      clk_link_div <= ~clk_link_div;
+      clk_fe_div   <= clk_fe_div ^ ~clk_link_div;
+    end
+  end
+
+  // ==========================================================================
+  // Root clock muxes
+  // ==========================================================================
+
+  // Keep the instance names. The clock constraints create clk_fe and clk_link
+  // on the outputs of u_fe_mux and u_link_mux. clk_core passes through a mux
+  // with both inputs tied to itself only to match the delay of the others.
+  dlp_clk_mux u_core_mux (
+    .clk0    (clk_core),
+    .clk1    (clk_core),
+    .select  (test_mode),
+    .clk_out (clk_core_root)
+  );
+
+  dlp_clk_mux u_fe_mux (
+    .clk0    (clk_fe_div),
+    .clk1    (clk_core),
+    .select  (test_mode),
+    .clk_out (clk_fe_root)
+  );
+
+  dlp_clk_mux u_link_mux (
+    .clk0    (clk_link_div),
+    .clk1    (clk_core),
+    .select  (test_mode),
+    .clk_out (clk_link_root)
+  );
+
+  dlp_clk_mux u_pclk_mux (
+    .clk0    (pclk),
+    .clk1    (clk_core),
+    .select  (test_mode),
+    .clk_out (pclk_root)
+  );
+
+  // ==========================================================================
+  // Reset synchronizers
+  // ==========================================================================
+
+  dlp_reset_sync u_core_reset_sync (
+    .clk       (clk_core_root),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_sync_n)
+  );
+
+  dlp_reset_sync u_pclk_reset_sync (
+    .clk       (pclk_root),
+    .rst_in_n  (presetn),
+    .test_mode (test_mode),
+    .rst_out_n (rst_pclk_n)
+  );
+
+  // ==========================================================================
+  // Domain reset release
+  // ==========================================================================
+
+  // All three release on clk_core at E0, the first edge after rst_sync_n
+  // rises, which is also the edge where both divided clocks first rise. They
+  // do not use the divided clocks, because those stop during reset and a
+  // register on a stopped clock that starts with its reset already low is
+  // never cleared in simulation. Recovery at the clk_fe and clk_link
+  // registers is therefore timed over one clk_core period. Each domain keeps
+  // its own register, so that each reset tree has its own driver.
+  always_ff @(posedge clk_core_root or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      core_release <= 1'b0;
+      fe_release   <= 1'b0;
+      link_release <= 1'b0;
+    end else begin
+      core_release <= 1'b1;
+      fe_release   <= 1'b1;
+      link_release <= 1'b1;
+    end
+  end
+
+  // Scan shift takes the resets straight from the pin. test_mode is held
+  // constant in each mode, so these choices cannot glitch.
+  assign rst_core_n = test_mode ? rst_n : core_release;
+  assign rst_fe_n   = test_mode ? rst_n : fe_release;
+  assign rst_link_n = test_mode ? rst_n : link_release;
+
+  // ==========================================================================
+  // Divider phase in clk_core
+  // ==========================================================================
+
+  // Copy of the divider in the clk_core tree, so that no clock net is used as
+  // data. link_phase is high in the cycles that start with a clk_link rise.
+  always_ff @(posedge clk_core_root or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      link_phase <= 1'b0;
+      fe_phase   <= 1'b0;
+    end else begin
+      link_phase <= ~link_phase;
+      fe_phase   <= fe_phase ^ ~link_phase;
+    end
+  end
+
+  // ==========================================================================
+  // Crossing strobe and number
+  // ==========================================================================
+
+  // xing_pre is high two clk_core cycles before a clk_fe rise, in the cycle
+  // after the phase copy reads (link 0, fe 1)
+  always_ff @(posedge clk_core_root or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      xing_pre <= 1'b0;
+    end else begin
+      xing_pre <= fe_phase & ~link_phase;
+    end
+  end
+
+  always_ff @(posedge clk_core_root or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      xing_num <= '0;
+    end else if (xing_pre) begin
+      xing_num <= xing_num + 7'd1;
+    end
+  end
+
+endmodule
