@@ -1,0 +1,75 @@
+===========================
+Rolleston-DLP Design Review
+===========================
+
+1 Result
+========
+
+The design was reviewed before any design work, by working concrete cases through
+it step by step: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own hazards.
+Each finding below comes with the case that fails. Findings R1 to R9 came from the
+first review. S1 came from a second review of the read arbitration that R3 had
+introduced. Every finding was fixed in the design before the RTL was written.
+
+The findings are listed below, with the test or run that covers each. Bench runs
+are named by their ``+test`` argument (Rolleston-DLP Verification Plan, section 2).
+
+====  ============================================  ========  ============================================  ==============================
+ID    Failing case                                  Severity  Fix                                           Covered by
+====  ============================================  ========  ============================================  ==============================
+R1    A ring slot was freed only by a last-row      serious   Every crossing is released exactly once in    bench runs ``truncation`` and
+      read. Truncated packets and partitions                  every partition, by its last read or by a     ``workload``, message model
+      without clusters never released theirs. At              release without data. A release names its
+      14 random clusters per crossing about 90%               crossing and a slot that it does not own
+      of the slots were dead after 2,000                      ignores it.
+      crossings.
+R2    Word 1 was computed from the cluster words    serious   Each partition computes a CRC contribution    bench run ``latency`` at 0,
+      as they were written, so the header left                while it writes. The top combines them with   14, 20 and 64 clusters
+      21 + n cycles after capture, 41 cycles at               word 0 during the allocator sequence and the
+      20 clusters against the bound of 40.                    header is written first. The budget is 21
+                                                              cycles at any length.
+R3    Splits such as (0,1,1,12) give rows of one    serious   Four reads outstanding and 16 words of        bench runs ``skew`` and
+      word. With two reads outstanding and a                  staging. The link side starts a packet only   ``workload``, ``lane_valid``
+      5-cycle read loop the writer stalled three              behind its written header.                    assertion, pipeline model
+      cycles, which the fully loaded lanes never
+      won back.
+R4    ``presetn`` 8 ns after a write request        serious   The ``clk_core`` side copies the request on   bench runs ``resets`` and
+      cleared it, yet the ``clk_core`` side still             its rise and acts only on the copy, and       ``apb_resets``, each reset at
+      wrote zero to address 0. A write pending at             after its reset only on a new rise.           its minimum length in every
+      ``rst_n`` landed after the reset ended.                 ``presetn`` keeps the holding registers. The  cycle of a transfer
+                                                              ``pclk`` side ends a pending request with
+                                                              ``pslverr`` once it sees the core reset.
+R5    Domains released separately let               minor     ``rst_n`` is synchronized once, and all       bench run ``first_packet``
+      ``clk_core`` run 1.5 to 2.5 crossings ahead             domains and the crossing counter are
+      of ``clk_fe``, and those crossings left as              released at E0.
+      empty packets.
+R6    At ``FINDER_SLOTS`` = 3 one cycle writes      minor     Each cluster store macro has its own write    build and bench run at each
+      ranks 3, 4 and 5 into two rows, and one                 address and bit mask.                         ``FINDER_SLOTS`` from 1 to 4
+      shared write address put one of them in the
+      wrong row.
+R7    The north strip, channels and end margins     serious   The top's utilization is counted over its     utilization script on the
+      cover 0.203 mm2 with 1,028 buffers. The top             band, the strip and channels are blocked      placed partition and top, in
+      stood at 39%, and 60% over its whole area               outside the buffer rows, and the band is      CI
+      would have packed the band to 83%.                      sized from its own cells.
+R8    ``lane_clk`` in phase missed the              serious   ``lane_clk`` is inverted, the FIFO clock      hold-buffer area script at
+      serializers' hold by 0.43 ns on 136 outputs             pins lead by 0.5 to 0.6 ns, ``clk_fe`` is     each level, both modes and
+      (4,440 um2), and the FIFO hold with the                 0.2 to 0.4 ns late at the capture registers,  corners, after routing
+      clock variation added 5,570 um2, 118% of                and the budget is derived item by item.
+      the top's hold budget.
+R9    Four scan chains in the top were too few.     minor     The chain count follows the flop count, at    floorplan and scan target
+      Staging, transport, lane output and CRC                 most 1,000 flops a chain. The top has 8       script, scan shift simulation
+      registers alone fill 3,336 of 4,000                     chains and each partition 4.                  through every chain
+      positions, before about 1,000 more.
+S1    All lanes idle. Crossings 0 to 6 have         serious   The arbiter grants the writer whose lane      bench run ``skew`` with the
+      16 - 2i clusters in each of partitions 0                will run dry first, the one with the fewest   ``lane_valid`` assertion,
+      and 1 and 16 in partition 3, crossing 7 has             FIFO words written and not yet sent. The      pipeline model case
+      16 in partition 3 alone, and they go to                 lowest lane index wins a tie.
+      lanes 0 to 7. Oldest-first arbitration
+      serves partition 3 to the older writers
+      first, and lane 7 underruns after its
+      header.
+====  ============================================  ========  ============================================  ==============================
+
+Serious findings break a requirement in ordinary operation. Minor findings break
+one only in a corner case or a variant.

@@ -1,0 +1,376 @@
+=======================
+Rolleston-DLP Interface
+=======================
+
+1 Top-Level Ports
+=================
+
+The ports of ``dlp_top`` are listed below. Vectors are numbered from 0, and lane
+``k`` and partition ``p`` count from the west. A port's clock is the clock against
+which it is timed, and its edge is the side of the outline on which its pins lie.
+
+===============  ===  =====  ===============  =====  ==================================================
+Name             Dir  Width  Clock            Edge   Meaning
+===============  ===  =====  ===============  =====  ==================================================
+``clk_core``     in   1                       west   150 MHz reference, lowest pin of the west edge
+``rst_n``        in   1      asynchronous     west   reset of all but the APB side, active low
+``hit``          in   1024   ``fe_clk[p]``    north  strip ``s`` is ``hit[s]``, partition ``p`` takes
+                                                     ``hit[256p+255:256p]``
+``fe_clk``       out  4      ``clk_fe``       north  ``clk_fe`` forwarded from partition ``p``
+``lane_data``    out  128    ``lane_clk[k]``  south  lane ``k`` is ``lane_data[16k+15:16k]``
+``lane_valid``   out  8      ``lane_clk[k]``  south  high for every word of a packet on lane ``k``
+``lane_clk``     out  8      ``clk_link``     south  ``clk_link`` inverted, forwarded beside lane ``k``
+``pclk``         in   1                       west   50 MHz APB clock, asynchronous to ``clk_core``
+``presetn``      in   1      asynchronous     west   APB reset, active low
+``psel``         in   1      ``pclk``         west   APB select
+``penable``      in   1      ``pclk``         west   APB enable, high in the access phase
+``pwrite``       in   1      ``pclk``         west   1 for a write
+``paddr``        in   12     ``pclk``         west   byte address
+``pwdata``       in   32     ``pclk``         west   write data
+``prdata``       out  32     ``pclk``         west   read data, valid with ``pready``
+``pready``       out  1      ``pclk``         west   ends the access phase
+``pslverr``      out  1      ``pclk``         west   error, valid with ``pready``
+``scan_en``      in   1      ``clk_core``     west   scan shift enable
+``test_mode``    in   1      static           west   1 in scan shift, every register takes ``clk_core``
+``scan_in``      in   24     ``clk_core``     west   bits 7:0 the top's chains, bit ``8+4p+c`` chain
+                                                     ``c`` of partition ``p``
+``scan_out``     out  24     ``clk_core``     west   same mapping as ``scan_in``
+===============  ===  =====  ===============  =====  ==================================================
+
+2 Partition Ports
+=================
+
+The ports of ``dlp_part`` are listed below. Every output towards the top comes
+straight from a register and every input from the top goes into a register first.
+The neighbour ports are the only exception. ``nbr_*_out`` come straight from the
+masking register and ``nbr_*_in`` feed the start detection directly.
+
+===================  ===  =====  =============  =====  ===============================================
+Name                 Dir  Width  Clock          Edge   Meaning
+===================  ===  =====  =============  =====  ===============================================
+``clk_core``         in   1                     south  core clock from the top's root
+``clk_fe``           in   1                     south  capture clock, already selected for the mode
+``rst_core_n``       in   1      asynchronous   south  ``clk_core`` domain reset, released at E0
+``rst_fe_n``         in   1      asynchronous   south  ``clk_fe`` domain reset, released at E0
+``part_id``          in   2      static         south  partition number ``p``, tied at the top
+``hit``              in   256    ``clk_fe``     north  local strip ``i`` is ``hit[i]``, into the
+                                                       capture register
+``fe_clk``           out  1      ``clk_fe``     north  ``clk_fe`` forwarded through ``dlp_clk_buf``
+``nbr_lo_in``        in   1      ``clk_core``   west   lower neighbour's masked local strip 255, tied
+                                                       to 0 in partition 0
+``nbr_lo_out``       out  3      ``clk_core``   west   own masked local strips 2:0, to the lower
+                                                       neighbour
+``nbr_hi_in``        in   3      ``clk_core``   east   upper neighbour's masked local strips 2:0, tied
+                                                       to 0 in partition 3
+``nbr_hi_out``       out  1      ``clk_core``   east   own masked local strip 255, to the upper
+                                                       neighbour
+``xing_start``       in   1      ``clk_core``   south  high in the cycle before the capture edge
+``xing_num``         in   7      ``clk_core``   south  number of the crossing captured at that edge
+``cnt_valid``        out  1      ``clk_core``   south  one cycle per crossing
+``cnt_xing``         out  7      ``clk_core``   south  crossing number of the count
+``cnt_count``        out  5      ``clk_core``   south  clusters kept, 0 to ``MAX_CLUSTERS``
+``cnt_lost``         out  1      ``clk_core``   south  ring slot still busy, nothing written
+``cnt_crc_valid``    out  1      ``clk_core``   south  one cycle per crossing
+``cnt_crc_xing``     out  7      ``clk_core``   south  crossing number of the contribution
+``cnt_crc``          out  16     ``clk_core``   south  CRC contribution of the kept clusters
+``rd_valid``         in   1      ``clk_core``   south  read or release request, at most one per cycle
+``rd_xing``          in   7      ``clk_core``   south  crossing, ring slot ``rd_xing[5:0]``
+``rd_row``           in   2      ``clk_core``   south  row within the slot
+``rd_last``          in   1      ``clk_core``   south  last read of the crossing here, release after it
+``rd_nodata``        in   1      ``clk_core``   south  release only, no read and no response
+``rd_rvalid``        out  1      ``clk_core``   south  read response
+``rd_data``          out  64     ``clk_core``   south  the row, field ``f`` (rank ``4 x row + f``) in
+                                                       bits ``16f+15:16f``
+``rd_count``         out  5      ``clk_core``   south  the slot's count
+``cfg_valid``        in   1      ``clk_core``   south  one-cycle configuration access
+``cfg_write``        in   1      ``clk_core``   south  1 for a write, 0 for a read
+``cfg_addr``         in   4      ``clk_core``   south  0 to 7 mask word, 8 overflow counter
+``cfg_wdata``        in   32     ``clk_core``   south  write data
+``cfg_rvalid``       out  1      ``clk_core``   south  answer to every access
+``cfg_rdata``        out  32     ``clk_core``   south  read data, 0 for addresses 9 to 15
+``scan_en``          in   1      ``clk_core``   south  scan shift enable
+``test_mode``        in   1      static         south  1 in scan shift
+``scan_in``          in   4      ``clk_core``   south  chain inputs
+``scan_out``         out  4      ``clk_core``   south  chain outputs, tied to 0 in the RTL
+===================  ===  =====  =============  =====  ===============================================
+
+At the top, ``nbr_lo_in`` of partition ``p`` is ``nbr_hi_out`` of partition ``p-1``,
+and ``nbr_hi_in`` of partition ``p`` is ``nbr_lo_out`` of partition ``p+1``. The
+global strip of local strip ``i`` is ``{part_id, i[7:0]}``.
+
+3 Hits
+======
+
+The hits of partition ``p`` are timed against ``fe_clk[p]`` at the pin. They must be
+valid from 9.3 ns after a rising edge of ``fe_clk[p]`` until 1.0 ns after the next
+rising edge, which captures them.
+
+E0 is the first rising edge of ``fe_clk`` after ``rst_n`` rises. It comes at the
+third or fourth ``clk_core`` rising edge after ``rst_n`` rises, and the four
+``fe_clk`` outputs rise together. The edges that follow are E1, E2 and so on. The
+hits of crossing ``n`` are driven during the ``fe_clk`` period that starts at E\
+:sub:`n` and are captured at E\ :sub:`n+1`. A testbench changes them about 2 ns
+after E\ :sub:`n`. Crossing numbers count modulo 128.
+
+4 Lanes
+=======
+
+Each lane word leaves on a ``clk_link`` rising edge, which is a falling edge of
+``lane_clk``, and the serializer samples it on the next rising edge of
+``lane_clk``, in the middle of the word. At the pins ``lane_data[16k+15:16k]``
+and ``lane_valid[k]`` are stable from 5.3 ns before each rising edge of
+``lane_clk[k]`` until 0.5 ns after it.
+
+A packet is sent as consecutive words with ``lane_valid`` high, word 0 first.
+``lane_valid`` never falls inside a packet, and the next packet may follow without
+an idle word. While ``lane_valid`` is low, ``lane_data`` is 0. The packet format is
+given in Rolleston-DLP Specification, section 2.
+
+The latency runs from the ``fe_clk`` edge that captures a crossing to the
+``lane_clk`` rising edge that samples word 0 of its packet. It is at most 10
+crossings (266.67 ns) on a lane without backlog, for a packet of any length.
+
+5 Partition Interface Timing
+============================
+
+5.1 Fixed latencies
+-------------------
+
+All partition ports other than ``hit`` are timed on ``clk_core``. Cycle 0 is the
+``clk_core`` cycle that starts with the ``clk_fe`` capture edge. The fixed timing
+at the partition's pins is listed below.
+
+=======================================  =============================================
+Event                                    Timing at the pins
+=======================================  =============================================
+``xing_start`` with ``xing_num``         high for one cycle, in cycle -1
+``nbr_*_out``                            change at the start of cycle 1 and hold for
+                                         four cycles
+``nbr_*_in``                             used by the start detection at the end of
+                                         cycle 1
+``cnt_valid`` with ``cnt_xing``,         high for one cycle, in cycle 4
+``cnt_count`` and ``cnt_lost``
+``cnt_crc_valid`` with ``cnt_crc_xing``  high for one cycle, in cycle 8 or 9, the same
+and ``cnt_crc``                          cycle for every crossing
+read request in cycle ``t``              ``rd_rvalid``, ``rd_data`` and ``rd_count`` in
+                                         cycle ``t+3``
+``rd_nodata`` request in cycle ``t``     no response
+``cfg_valid`` in cycle ``t``             ``cfg_rvalid`` in cycle ``t+2``, reads and
+                                         writes alike, with ``cfg_rdata`` for a read
+=======================================  =============================================
+
+The data outputs (``cnt_xing``, ``cnt_count``, ``cnt_lost``, ``cnt_crc_xing``,
+``cnt_crc``, ``rd_data``, ``rd_count`` and ``cfg_rdata``) are defined only in the
+cycles in which their valid signal is high.
+
+5.2 Reads and releases
+----------------------
+
+A request with ``rd_valid`` alone reads row ``rd_row`` of slot ``rd_xing[5:0]``. A
+request with ``rd_last`` reads the row and then releases the crossing. A request
+with ``rd_nodata`` releases the crossing without a read. A release clears the
+slot's busy bit only when the slot is owned by ``rd_xing``. The top reads a
+crossing's rows only after its ``cnt_crc_valid`` and releases every crossing
+exactly once in every partition. Reading a slot that is not busy returns whatever
+the macro holds, and the top never does it.
+
+5.3 Partition boundary budgets
+------------------------------
+
+The partition's port timing is budgeted in Rolleston-DLP Specification, section
+10.5, from the ``clk_core`` edge at the partition's clock pin.
+
+6 APB Protocol
+==============
+
+The register port is an APB3 slave on ``pclk``. Its inputs and outputs are timed
+with 10 ns of external delay, because the slow control sits across the die. A
+transfer has a setup phase (``psel`` high, ``penable`` low) of one cycle and an
+access phase (``penable`` high) that lasts until ``pready`` is high. ``pready`` is
+high for exactly one cycle at the end of every access phase, and ``prdata`` and
+``pslverr`` are valid in that cycle. ``prdata`` is 0 for a write and for an error.
+The master must hold ``paddr``, ``pwrite`` and ``pwdata`` from the setup phase to
+``pready``.
+
+Every access takes several ``pclk`` cycles, because the registers are in the
+``clk_core`` domain and are reached through a handshake (Rolleston-DLP
+Specification, section 4.6). When no reset intervenes, an access ends with
+``pready`` within 20 ``pclk`` cycles of its setup phase, including the wait for the
+previous handshake to return to idle.
+
+7 Register Map
+==============
+
+7.1 Registers
+-------------
+
+The registers are listed below. Addresses are byte addresses. Bits that the table
+does not list read 0 and ignore writes. Every register resets with ``rst_n``, and
+``presetn`` resets none of them.
+
+======================  ===============  ======  ===========  ======  =================================
+Address                 Name             Access  Reset        Bits    Meaning
+======================  ===============  ======  ===========  ======  =================================
+0x000                   ``ID``           RO      0x444C_5001  31:0    identification
+0x010                   ``PACKETS``      RW      0            15:0    packets assigned, full and
+                                                                      truncated
+0x014                   ``TRUNCATED``    RW      0            15:0    truncated packets
+0x018                   ``LOST``         RW      0            15:0    crossings flagged lost by any
+                                                                      partition
+0x020 + 4p              ``OVERFLOW[p]``  RW      0            15:0    clusters beyond the rank limit in
+                                                                      partition ``p``
+0x040 + 4k              ``BACKLOG[k]``   RO      0            7:0     lane ``k`` backlog in words
+0x100 + 0x20p + 4w      ``MASK[p][w]``   RW      0            31:0    bit ``b`` masks strip
+                                                                      ``256p + 32w + b``
+======================  ===============  ======  ===========  ======  =================================
+
+Here ``p`` runs from 0 to 3, ``k`` from 0 to 7 and ``w`` from 0 to 7.
+
+7.2 Counters
+------------
+
+``PACKETS``, ``TRUNCATED``, ``LOST`` and ``OVERFLOW[p]`` are 16-bit counters that
+saturate at 0xFFFF. ``PACKETS`` counts one for every crossing. ``LOST`` counts a
+crossing once however many partitions flagged it. ``OVERFLOW[p]`` grows by the
+starts beyond ``MAX_CLUSTERS`` in partition ``p`` in every crossing, lost or not. A
+write sets a counter to ``pwdata[15:0]``, so writing 0 clears it.
+
+7.3 Errors
+----------
+
+An access ends with ``pslverr`` high, ``prdata`` 0 and no effect in the following
+cases:
+
+- ``paddr`` is not in the table above.
+- ``paddr[1:0]`` is not 0.
+- It writes ``ID`` or ``BACKLOG[k]``.
+- The ``clk_core`` side is in reset (section 9).
+
+8 Where Requests Meet
+=====================
+
+The outcome of every case in which two requests meet on one address or resource is
+listed below. Where the order is free, the table says so and gives the outcomes
+that are allowed.
+
+=============================================  =====================================================
+Case                                           Outcome
+=============================================  =====================================================
+APB write to a counter in the cycle of an      the write wins and the increment is lost
+increment
+APB read of a counter or ``BACKLOG[k]``        the order is free. The value is that of one cycle
+while it changes                               between the setup phase and ``pready``
+mask write in the cycle in which a masking     the masking stage uses the old mask. The new mask
+stage uses the mask                            applies from the next crossing
+mask write against the hits, seen at the       crossings captured after ``pready`` use the new
+pins                                           word, crossings captured before the setup phase the
+                                               old one. Between them the order is free, and each
+                                               crossing uses either word whole
+configuration write to the overflow counter    the write wins
+in the cycle of an increment
+release and a new crossing's busy check on     the check sees the slot busy. The new crossing is
+the same ring slot in one cycle                lost and its packet truncated
+release naming a crossing that no longer       ignored
+owns its slot
+new owner's write and the previous owner's     cannot happen, because busy clears no earlier than
+last read on the same row                      the edge at which that read's address enters the
+                                               macro
+several lane writers request one partition     the writer whose FIFO holds the fewest words written
+in one cycle                                   and not yet sent wins. The lowest lane index wins a
+                                               tie
+several lanes share the least backlog          the lowest lane index is chosen
+backlog addition and decrement in one cycle    both take effect
+several partitions flag one crossing lost      one truncated packet, ``LOST`` counts one
+counter at 0xFFFF and an increment             the counter stays at 0xFFFF
+read, release or configuration access while    ignored, no response
+``rst_core_n`` is low
+``presetn`` or ``rst_n`` against an APB        section 9.3
+transfer
+=============================================  =====================================================
+
+9 Resets
+========
+
+9.1 Each reset alone
+--------------------
+
+Each reset asserts asynchronously and is released synchronously in each of its
+domains. What the ports show is listed below.
+
+===========  =====================================  ===========================================
+Reset        While asserted                         After release
+===========  =====================================  ===========================================
+``rst_n``    ``fe_clk`` low and ``lane_clk`` high,  E0 at the third or fourth ``clk_core``
+             without edges. ``lane_valid`` and      edge. The first packet carries crossing 0
+             ``lane_data`` 0. Every APB access      with the hits captured at E1. Masks and
+             ends with ``pslverr``. APB side        counters at their reset values
+             unchanged
+``presetn``  ``pready``, ``pslverr`` and            the APB side takes a transfer two ``pclk``
+             ``prdata`` 0, no transfer accepted.    edges after release and completes it
+             Lanes, hits, masks and counters
+             unchanged
+===========  =====================================  ===========================================
+
+``rst_n`` empties the rings, the FIFOs, the allocator and the lane writers, clears
+the masks and counters and holds every lane idle. ``presetn`` returns the APB side
+to idle and drops a pending request while traffic goes on. No port accepts a
+transfer while the logic behind it is in reset. The hits are not captured, the
+lanes send nothing, and the APB port answers only with ``pslverr`` (``rst_n``) or
+not at all (``presetn``).
+
+The partition's ``rst_core_n`` and ``rst_fe_n`` are released together at E0. While
+``rst_core_n`` is low, every partition output is 0 and every request is ignored.
+
+9.2 Minimum lengths
+-------------------
+
+The minimum lengths below are the specification's. They are derived in
+Rolleston-DLP Specification, section 6. Every clock must run during each reset, and
+the two resets may overlap in any way.
+
+===========  ================================  ==========
+Reset        Minimum length                    Time
+===========  ================================  ==========
+``rst_n``    16 ``clk_core`` cycles            106.7 ns
+``presetn``  4 ``pclk`` cycles                 80.0 ns
+===========  ================================  ==========
+
+9.3 APB transfers against a reset
+---------------------------------
+
+The outcome of an APB transfer depends on the phase in which a reset asserts. The
+cases are listed below. The register values after ``rst_n`` are always the reset
+values, and no write of a transfer whose setup phase came before ``rst_n`` rose
+takes effect after ``rst_n`` is released.
+
+=========================================  ======================================  ======================================
+Phase when the reset asserts               ``presetn``                             ``rst_n``
+=========================================  ======================================  ======================================
+no transfer                                no effect                               later transfers end with ``pslverr``
+                                                                                   until the ``clk_core`` side is ready
+setup phase, or access phase before the    transfer dropped without ``pready``,    ends with ``pslverr``, no effect
+request reaches the ``clk_core`` side      no effect
+access phase, request seen by the          transfer dropped without ``pready``.    ends with ``pslverr``, or normally if
+``clk_core`` side                          A write lands whole or not at all, a    the ``clk_core`` side answered first.
+                                           read has no effect                      The order is free
+``pready`` cycle                           transfer complete                       transfer complete
+after ``pready``, while the handshake      the next transfer waits for the         the next transfer ends with
+returns to idle                            acknowledge to fall, then completes     ``pslverr``
+=========================================  ======================================  ======================================
+
+When both resets assert together, the ``presetn`` column applies to the transfer
+and the ``rst_n`` column to the registers. The APB master must repeat a dropped
+transfer again.
+
+9.4 Access after a reset
+------------------------
+
+A transfer whose setup phase falls in the first ``pclk`` cycle after ``presetn``
+rises is held with ``pready`` low until the APB side leaves reset, and then
+completes normally.
+
+A transfer whose setup phase starts 6 ``pclk`` cycles (120 ns) or more after
+``rst_n`` rises completes normally. One that starts earlier, in the first cycle
+after ``rst_n`` rises among them, either ends with ``pslverr`` and no effect or
+completes normally. The order is free there, because the ``pclk`` side sees the end
+of the ``clk_core`` reset through a synchronizer.
