@@ -27,8 +27,8 @@ package dlp_pkg;
   localparam int BACKLOG_LIMIT    = 128;
 
   // Scan chains
-  localparam int SCAN_PART_CHAINS = 4;
-  localparam int SCAN_TOP_CHAINS  = 8;
+  localparam int SCAN_PART_CHAINS = 3;
+  localparam int SCAN_TOP_CHAINS  = 10;
   localparam int SCAN_CHAINS      = SCAN_TOP_CHAINS + NUM_PARTS * SCAN_PART_CHAINS;
 
   // CRC-16-CCITT over one 16-bit word, most significant bit first

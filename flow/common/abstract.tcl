@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------------
+# abstract.tcl : LEF and one corner's timing view of a placed block
+# ----------------------------------------------------------------------------
+
+source flow/common/settings.tcl
+source flow/common/util.tcl
+
+set build_dir $::env(BUILD_DIR)
+set corner    $::env(CORNER)
+set design    $::env(DESIGN)
+
+# One corner a session: with several loaded the fast view takes the slow
+# clock-to-output and hides hold misses at the top
+foreach lib [liberty_files $corner] {
+  read_liberty $lib
+}
+read_db $build_dir/place.odb
+
+# The constraints come without set_driving_cell, which would add the
+# driver's delay to every arc of the view
+read_sdc $::env(SDC_FILE)
+source $rc_settings
+estimate_parasitics -placement
+
+# Derates act once, where the view is used
+foreach edge {-early -late} {
+  foreach kind {-cell_delay -net_delay} {
+    set_timing_derate $edge $kind 1.0
+  }
+}
+
+write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+}

@@ -1,0 +1,273 @@
+# ----------------------------------------------------------------------------
+# scan.tcl : scan flop swap and chain stitching by location
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------- Swap --
+# The kit's scan flop has two pins more than its plain twin, so the database
+# refuses a master swap. Each register is rebuilt under its own name instead.
+proc scan_swap {} {
+  global scan_flop scan_flop_plain
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $scan_flop]
+  set count 0
+  foreach inst [instances_of $scan_flop_plain] {
+    set name [$inst getName]
+    set twin [odb::dbInst_create $block $master "${name}__scan"]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      $iterm disconnect
+      [$twin findITerm $pin] connect $net
+    }
+    odb::dbInst_destroy $inst
+    $twin rename $name
+    incr count
+  }
+  puts "Scan swap: $count registers now $scan_flop"
+  return $count
+}
+
+# ---------------------------------------------------------------- Stitch --
+proc net_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+
+# A flop's tree is the net that drives its clock pin, traced back through
+# plain buffers, so registers behind one root share a domain
+proc clock_root {inst} {
+  set net [net_of $inst CLK]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [net_of $driver A]
+  }
+  if {$net eq "NULL"} {
+    return unclocked
+  }
+  return [$net getName]
+}
+
+proc detach {iterm} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+}
+
+# Serpentine order in bands from north to south
+proc serpentine {insts band} {
+  set keyed {}
+  foreach inst $insts {
+    set box  [$inst getBBox]
+    set x    [microns [$box xMin]]
+    set y    [microns [$box yMin]]
+    set row  [expr {int(-$y / $band)}]
+    set sort [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $sort $inst]
+  }
+  set ordered {}
+  foreach item [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Flops of every tree in serpentine order, the smallest tree first, cut into
+# as many chains as the design has scan_in bits. A lockup latch joins two
+# flops of different trees. A chain never ends on a synchronizer's first
+# stage, and its scan ports get buffers of their own.
+proc scan_stitch {report_file} {
+  global scan_flops lockup_latch tie_high scan_chain_max sync_first_stage port_buffer
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+
+  set domains [dict create]
+  foreach pattern $scan_flops {
+    foreach inst [instances_of $pattern] {
+      dict lappend domains [clock_root $inst] $inst
+    }
+  }
+  set order {}
+  set sizes {}
+  dict for {root members} $domains {
+    lappend sizes [list [llength $members] $root]
+  }
+  foreach item [lsort -integer -index 0 $sizes] {
+    lappend order {*}[serpentine [dict get $domains [lindex $item 1]] 20.0]
+  }
+
+  # Chains of this level: scan inputs that drive nothing yet, and scan
+  # outputs still on a tie cell. At the top, the partitions' own bits are
+  # already wired through.
+  set scan_in {}
+  foreach name [port_bits scan_in] {
+    set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      lappend scan_in $name
+    }
+  }
+  set scan_out {}
+  foreach name [port_bits scan_out] {
+    set net [[$block findBTerm $name] getNet]
+    set tied 1
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+          set tied 0
+        }
+      }
+    }
+    if {$tied} {
+      lappend scan_out $name
+    }
+  }
+  if {[llength $scan_in] != [llength $scan_out] || [llength $scan_in] == 0} {
+    error "scan ports: [llength $scan_in] free inputs against [llength $scan_out] tied outputs"
+  }
+  set chains   [llength $scan_in]
+  set flops    [llength $order]
+  set length   [expr {($flops + $chains - 1) / $chains}]
+  set needed   [expr {($flops + $scan_chain_max - 1) / $scan_chain_max}]
+
+  # Scan enable from behind its port buffer, which is added here where the
+  # design had no load on the port yet
+  set port_net [[$block findBTerm scan_en] getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block scan_en]
+    [$block findBTerm scan_en] connect $port_net
+  }
+  set loads [$port_net getITerms]
+  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] eq $port_buffer} {
+    set scan_en [net_of [[lindex $loads 0] getInst] X]
+  } else {
+    set buffer  [odb::dbInst_create $block [$db findMaster $port_buffer] scan_en_buffer]
+    set scan_en [odb::dbNet_create $block scan_en_buffered]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $scan_en
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $scan_en
+    $buffer setDoNotTouch 1
+  }
+
+  set latch_master [[ord::get_db] findMaster $lockup_latch]
+  set tie_master   [$db findMaster [lindex $tie_high 0]]
+  set buffer_master [$db findMaster $port_buffer]
+  set report [open $report_file w]
+  puts $report [format "%-8s %8s %8s  %-40s %s" chain flops lockups first last]
+  set lockups 0
+
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set members [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    if {[llength $members] == 0} {
+      continue
+    }
+
+    # Chain end
+    set last [expr {[llength $members] - 1}]
+    while {$last > 0 && [string match $sync_first_stage [[lindex $members $last] getName]]} {
+      incr last -1
+    }
+    set end [lindex $members $last]
+    set members [concat [lreplace $members $last $last] [list $end]]
+
+    # Scan input through a buffer of its own
+    set port_net [[$block findBTerm [lindex $scan_in $chain]] getNet]
+    if {$port_net eq "NULL"} {
+      set port_net [odb::dbNet_create $block "scan_in_$chain"]
+      [$block findBTerm [lindex $scan_in $chain]] connect $port_net
+    }
+    set buffer     [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    set source_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $source_net
+    $buffer setLocation {*}[port_location [$block findBTerm [lindex $scan_in $chain]]]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    $port_net setDoNotTouch 1
+    set source_root ""
+    set source_inst ""
+    set chain_lockups 0
+
+    foreach inst $members {
+      set root [clock_root $inst]
+      if {$source_inst ne "" && $root ne $source_root} {
+        set name    "scan_lockup_${chain}_$chain_lockups"
+        set latch   [odb::dbInst_create $block $latch_master $name]
+        set tie     [odb::dbInst_create $block $tie_master "${name}_tie"]
+        set tie_net [odb::dbNet_create $block "${name}_tie"]
+        set out_net [odb::dbNet_create $block $name]
+        [$tie findITerm [lindex $tie_high 1]] connect $tie_net
+        [$latch findITerm RESET_B] connect $tie_net
+        [$latch findITerm D] connect $source_net
+        [$latch findITerm GATE_N] connect [net_of $source_inst CLK]
+        [$latch findITerm Q] connect $out_net
+        set location [$inst getLocation]
+        $latch setLocation {*}$location
+        $latch setPlacementStatus PLACED
+        $tie setLocation {*}$location
+        $tie setPlacementStatus PLACED
+        set source_net $out_net
+        incr chain_lockups
+      }
+      foreach pin {SCD SCE} {
+        detach [$inst findITerm $pin]
+      }
+      [$inst findITerm SCD] connect $source_net
+      [$inst findITerm SCE] connect $scan_en
+      set source_net  [net_of $inst Q]
+      if {$source_net eq "NULL"} {
+        set source_net [odb::dbNet_create $block "scan_q_[$inst getId]"]
+        [$inst findITerm Q] connect $source_net
+      }
+      set source_inst $inst
+      set source_root $root
+    }
+
+    # The scan output's tie cell gives way to a buffer from the last flop
+    set port    [$block findBTerm [lindex $scan_out $chain]]
+    set out_net [$port getNet]
+    if {$out_net eq "NULL"} {
+      set out_net [odb::dbNet_create $block "scan_out_$chain"]
+      $port connect $out_net
+    }
+    foreach iterm [$out_net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm X] connect $out_net
+    $buffer setLocation {*}[port_location $port]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    $out_net setDoNotTouch 1
+
+    incr lockups $chain_lockups
+    puts $report [format "%-8d %8d %8d  %-40s %s" $chain [llength $members] $chain_lockups \
+                    [[lindex $members 0] getName] [$end getName]]
+  }
+
+  puts $report ""
+  puts $report [format "%-22s %d" scan_flops $flops]
+  puts $report [format "%-22s %d" scan_chains $chains]
+  puts $report [format "%-22s %d" longest_chain $length]
+  puts $report [format "%-22s %d" chains_needed $needed]
+  puts $report [format "%-22s %d" lockup_latches $lockups]
+  puts $report [format "%-22s %d" clock_trees [dict size $domains]]
+  close $report
+  puts "Scan stitch: $flops flops in $chains chains of up to $length, $lockups lockup latches; $needed chains needed at $scan_chain_max flops a chain"
+}

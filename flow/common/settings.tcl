@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : kit files and cell choices for every stage
+# ----------------------------------------------------------------------------
+
+# ---------------------------------------------------------------- Kit files --
+set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+set tech_lef     $platform_dir/lef/sg13g2_tech.lef
+set cell_lef     $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set rc_settings  $platform_dir/setRC.tcl
+
+set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+
+# Liberty suffix of each corner, cells and memories
+set cell_corners {slow slow_1p08V_125C  typ typ_1p20V_25C  fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C  typ typ_1p20V_25C  fast fast_1p32V_m55C}
+
+# Cell views of one corner, memories last
+proc liberty_files {corner} {
+  global kit_dir sram_masters cell_corners sram_corners
+  set files [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib]
+  foreach master $sram_masters {
+    lappend files $kit_dir/sg13g2_sram/lib/${master}_[dict get $sram_corners $corner].lib
+  }
+  return $files
+}
+
+proc sram_lefs {} {
+  global kit_dir sram_masters
+  set files {}
+  foreach master $sram_masters {
+    lappend files $kit_dir/sg13g2_sram/lef/$master.lef
+  }
+  return $files
+}
+
+# ------------------------------------------------------------ Cell choices --
+# Registers map to the plain twin of the scan flop only, so the scan swap is
+# one to one. The set-and-reset scan flop stays usable for registers that
+# reset to 1, since the kit has no plain flop with a set.
+set dont_use_cells {
+  sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2
+  sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+  sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8
+  sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+  sg13g2_antennanp
+}
+
+set tie_high     {sg13g2_tiehi L_HI}
+set tie_low      {sg13g2_tielo L_LO}
+set port_buffer  sg13g2_buf_4
+
+# ---------------------------------------------------------------------- Scan --
+set scan_flop       sg13g2_sdfrbpq_1
+set scan_flop_plain sg13g2_dfrbpq_1
+set scan_flops      {sg13g2_sdfrbpq_1 sg13g2_sdfbbp_1}
+set lockup_latch    sg13g2_dllrq_1
+set scan_chain_max  1000
+
+# First stages of the synchronizer wrappers, never a chain end
+set sync_first_stage {*stage1*}

@@ -1,0 +1,153 @@
+# ----------------------------------------------------------------------------
+# util.tcl : small helpers shared by the stage scripts
+# ----------------------------------------------------------------------------
+
+# Round a length in microns down to a multiple of the step
+proc snap {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc microns {dbu_value} {
+  return [expr {double($dbu_value) / [[ord::get_db_block] getDefUnits]}]
+}
+
+proc master_area {master} {
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# The standard cell site
+proc core_site {} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite CoreSite]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  error "no CoreSite in the libraries"
+}
+
+# Database and DEF of a stage
+proc save_stage {name} {
+  global build_dir
+  write_db  $build_dir/$name.odb
+  write_def $build_dir/$name.def
+}
+
+# Instances whose master matches a pattern, sorted by name
+proc instances_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Evenly spaced pins along one edge, in list order from low to high
+# coordinate. An empty name keeps its slot free.
+proc place_pin_row {names edge layer low high} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set count [llength $names]
+  set pitch [expr {($high - $low) / $count}]
+  set index 0
+  foreach name $names {
+    set along [expr {$low + ($index + 0.5) * $pitch}]
+    incr index
+    if {$name eq ""} {
+      continue
+    }
+    switch $edge {
+      north { set location [list $along [microns [$die yMax]]] }
+      south { set location [list $along [microns [$die yMin]]] }
+      west  { set location [list [microns [$die xMin]] $along] }
+      east  { set location [list [microns [$die xMax]] $along] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+  }
+}
+
+# Bits of a port bus from the lowest index up
+proc port_bits {bus} {
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[regexp "^[string map {* \\*} $bus]\\\[(\[0-9\]+)\\\]\$" $name -> index]} {
+      lappend bits [list $index $name]
+    } elseif {$name eq $bus} {
+      lappend bits [list 0 $name]
+    }
+  }
+  set names {}
+  foreach bit [lsort -integer -index 0 $bits] {
+    lappend names [lindex $bit 1]
+  }
+  return $names
+}
+
+# Inside the core, next to a port's pin
+proc port_location {bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box  [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
+  return [list $x $y]
+}
+
+# A buffer on every port that switches, next to its pin. Clock inputs and
+# inputs under case analysis get theirs by hand, since the port buffering
+# passes them over.
+proc buffer_every_port {buffer} {
+  set block [ord::get_db_block]
+  buffer_ports -inputs -outputs -buffer_cell $buffer
+
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0 ||
+        ([llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] eq $buffer)} {
+      continue
+    }
+    set name "port_[string map {[ _ ] {}} [$bterm getName]]"
+    insert_buffer -net [$net getName] -buffer_cell $buffer -buffer_name $name -net_name $name
+  }
+
+  # Timing repair would otherwise rebuild the wire between port and buffer,
+  # or turn the buffer into a pair of inverters
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[[$inst getMaster] getName] eq $buffer} {
+      $inst setDoNotTouch 1
+      $net setDoNotTouch 1
+    }
+  }
+  pull_port_buffers $buffer
+}
+
+# Global placement drags port buffers after their loads. They go back to
+# their pins before legalization, since the wire to the pin stays untouched.
+proc pull_port_buffers {buffer} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![$net isDoNotTouch] || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[[$inst getMaster] getName] eq $buffer} {
+      $inst setLocation {*}[port_location $bterm]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
