@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------------
+# tb.mk : testbench builds and runs in Verilator
+# ----------------------------------------------------------------------------
+
+TB_BUILD      ?= build/tb
+TB_JOBS       ?= 4
+TB_PERIOD_NS  ?= 6.667
+TB_RUN_ARGS   ?=
+TB_TIMEOUT_S  ?= 120
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+KIT_REF       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS    := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                 $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+                 $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+RTL_FILES     := rtl/common/dlp_pkg.sv \
+                 $(filter-out rtl/common/dlp_pkg.sv,$(wildcard rtl/common/*.sv)) \
+                 $(wildcard rtl/part/*.sv) \
+                 $(wildcard rtl/top/*.sv)
+TB_FILES      := model/dlp_model.sv tb/dlp_tb_pkg.sv tb/dlp_tb.sv
+TB_SOURCES    := $(RTL_FILES) $(TB_FILES)
+
+# ============================================================================
+# Runs, each with its own seed and +period_ns last
+# ============================================================================
+
+TB_TESTS      := random boundary overflow masks truncation latency skew resets \
+                 apb_resets first_packet registers workload
+TB_SEED_random       := 1
+TB_SEED_boundary     := 2
+TB_SEED_overflow     := 3
+TB_SEED_masks        := 4
+TB_SEED_truncation   := 5
+TB_SEED_latency      := 6
+TB_SEED_skew         := 7
+TB_SEED_resets       := 8
+TB_SEED_apb_resets   := 9
+TB_SEED_first_packet := 10
+TB_SEED_registers    := 11
+TB_SEED_workload     := 12
+
+# Finder slot builds run the tests that do not depend on the sustained rate
+TB_SLOT_TESTS := random boundary overflow latency skew
+
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TB_JOBS) \
+                   --top-module dlp_tb -DFUNCTIONAL
+
+# ============================================================================
+# Verilator build and runs
+# ============================================================================
+
+.PHONY: tb-build tb-run tb-slots
+
+$(TB_BUILD)/verilator/Vdlp_tb: $(TB_SOURCES)
+	verilator $(VERILATOR_FLAGS) -Mdir $(TB_BUILD)/verilator $(TB_SOURCES) $(KIT_MODELS)
+
+tb-build: $(TB_BUILD)/verilator/Vdlp_tb
+
+# Runs are name:seed pairs; a run passes when its last line is BENCH PASS,
+# not counting the simulator's own trailer lines, which start with "- "
+TB_RUNS      := $(foreach test,$(TB_TESTS),$(test):$(TB_SEED_$(test)))
+TB_SLOT_RUNS := $(foreach test,$(TB_SLOT_TESTS),$(test):$(TB_SEED_$(test)))
+
+define tb_runs
+	@mkdir -p $(2)
+	@rm -f $(2)/summary.txt
+	@for run in $(3); do \
+	  test=$${run%%:*}; seed=$${run##*:}; log=$(2)/$(4)$$test.log; \
+	  start=$$(date +%s.%N); \
+	  timeout $(TB_TIMEOUT_S) $(1) $(TB_RUN_ARGS) +test=$$test +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -v '^- ' $$log | tail -n 1); \
+	  seconds=$$(awk "BEGIN { printf \"%.2f\", $$end - $$start }"); \
+	  printf '%-22s %-28s %8s s\n' "$(4)$$test" "$$verdict" "$$seconds"; \
+	  echo "$(4)$$test $$seconds $$verdict" >> $(2)/summary.txt; \
+	done
+	@awk '{ total += $$2 } END { printf "total %.2f s\n", total }' $(2)/summary.txt
+endef
+
+tb-run: tb-build
+	$(call tb_runs,$(TB_BUILD)/verilator/Vdlp_tb,$(TB_BUILD)/runs,$(TB_RUNS),)
+	@! grep -v ' BENCH PASS$$' $(TB_BUILD)/runs/summary.txt
+
+$(TB_BUILD)/slots%/Vdlp_tb: $(TB_SOURCES)
+	verilator $(VERILATOR_FLAGS) -DDLP_FINDER_SLOTS=$* -Mdir $(TB_BUILD)/slots$* $(TB_SOURCES) $(KIT_MODELS)
+
+tb-slots: $(foreach n,1 2 3 4,$(TB_BUILD)/slots$(n)/Vdlp_tb)
+	$(call tb_runs,$(TB_BUILD)/slots1/Vdlp_tb,$(TB_BUILD)/slots_runs/1,$(TB_SLOT_RUNS),slots1_)
+	$(call tb_runs,$(TB_BUILD)/slots2/Vdlp_tb,$(TB_BUILD)/slots_runs/2,$(TB_SLOT_RUNS),slots2_)
+	$(call tb_runs,$(TB_BUILD)/slots3/Vdlp_tb,$(TB_BUILD)/slots_runs/3,$(TB_SLOT_RUNS),slots3_)
+	$(call tb_runs,$(TB_BUILD)/slots4/Vdlp_tb,$(TB_BUILD)/slots_runs/4,$(TB_SLOT_RUNS),slots4_)
+	@! grep -hv ' BENCH PASS$$' $(TB_BUILD)/slots_runs/*/summary.txt
