@@ -1,0 +1,403 @@
+==============================
+Rolleston-DLP Protocol Models
+==============================
+
+1 Models
+========
+
+The release rules of the cluster store ring and the ordering rules of the lane
+writers are checked in two Murphi models with the explicit-state model checker
+rumur. The message model follows every message between the partitions, the
+allocator, the lane writers and the link side, in any order. The pipeline model
+runs the allocator and the lane writers clock by clock with the latencies of
+the design. Both are cut to the smallest size at which requests meet on one
+ring slot, one read port and one lane.
+
+The models and their checks are listed below.
+
+===========================  ===========================================  ===================================
+File                         Scope                                        Checks
+===========================  ===========================================  ===================================
+model/murphi/dlp_messages.m  Finder write, count, allocation, writer      Slot ownership and release, data,
+                             reads and releases, FIFO write, link read    lane order, deadlock
+model/murphi/dlp_pipeline.m  Allocator steps, backlog, assignment queue,  Lane underrun, FIFO occupancy, lane
+                             lane writers, read arbitration, link side    order, queue overflow, starvation
+===========================  ===========================================  ===================================
+
+``make model`` builds and runs four checks, whose results are in section 4.
+It is run outside continuous integration, and generated files go to
+``build/h_model``.
+
+2 Message Model
+===============
+
+2.1 Operation
+-------------
+
+Each crossing is written into its ring slot by one atomic finder step per
+partition. A busy slot is left as it is, and the count goes to the allocator
+flagged lost. The allocator takes both counts of a crossing, picks the lane of
+least backlog, truncates on a lost flag or a backlog at the limit, and queues
+the assignment. A lane writer takes its assignments in order and writes the two
+header words. It then sends its reads, partition by partition, and after the
+last read the releases without data. A partition serves the requests of the
+writers in any order. A read returns the crossing number stored in the row, and
+the last read of a partition carries the release. The responses reach the
+writer in the order that they were granted, because the read latency is fixed.
+The link side takes a packet from the FIFO once all of its words are there.
+
+2.2 Size
+--------
+
+The sizes of the message model are given below.
+
+===============================  ======  ======
+Quantity                         Design  Model
+===============================  ======  ======
+Partitions                       4       2
+Lanes                            8       2
+Ring slots                       64      2
+Crossing numbers                 128     4
+Rows per partition per crossing  0 to 4  0 to 2
+Words per row                    4       1
+Packet words                     66      6
+Backlog limit (words)            128     2
+Lane FIFO (words)                256     8
+Reads outstanding per writer     4       2
+Crossings alive at once          any     3
+===============================  ======  ======
+
+A crossing is alive from its finder write until its writer has finished and
+its packet has left on the link. A new crossing number is taken only when that
+number is not alive, which keeps the crossing counter from wrapping onto a
+crossing that is still held (see D9 in section 5).
+
+2.3 Checks
+----------
+
+A message that its receiver does not expect stops the run with an error. The
+errors and invariants are listed below.
+
+======================================================  ================================
+Check                                                   Kind
+======================================================  ================================
+Read of a slot that the crossing does not own           error at the partition
+Writer received a row of another crossing               error at the writer
+Row returned out of order, lane word out of order       error at the writer and the FIFO
+Crossing released twice in one partition                error at the partition
+Crossing finished without a release in every partition  error when the writer finishes
+Counts of different crossings meet at the allocator     error at the allocator
+Assignment queue overflow, FIFO written while full      error
+Busy slot belongs to a live, unreleased crossing        invariant
+Backlog equals the words assigned and not sent          invariant
+FIFO holds no more than the backlog                     invariant
+No enabled transition                                   deadlock, rumur's own check
+======================================================  ================================
+
+Every crossing must be released exactly once in every partition, whether its
+packet is full, truncated or empty, and a release naming a crossing that does
+not own the slot must leave the slot busy (review finding R1).
+
+2.4 Left Out
+------------
+
+The message model has no timing, so the same-cycle rules of section 5 are
+left to the pipeline model. The link side moves whole packets, the FIFO holds
+a count with the lane order checked as words are written, and the CRC and the
+cluster words themselves are not modelled. Resets are not modelled. The queue
+and FIFO sizes of this model are bounded by the live crossings, not by the
+design's rates, so a queue overflow here says nothing about the design. With
+an assignment queue of two entries the first run stopped on such an overflow,
+and the queue was sized to the three live crossings.
+
+3 Pipeline Model
+================
+
+3.1 Timing
+----------
+
+One transition of the pipeline model is one ``clk_core`` cycle. Crossing N is
+captured in cycle 4N, and the table below gives its steps relative to that
+cycle.
+
+======  =================================================================
+Cycle   Step
+======  =================================================================
+0       Capture
+3       Busy check and count table write, lost flag per partition
+5       Allocator step 1, counts and lost flags taken
+6       Step 2, lane of least backlog (registered with its backlog)
+7       Step 3, truncation on the registered backlog, backlog + length
+8       Step 4, assignment queued, CRC combine started
+9       Earliest cycle in which the writer takes the assignment and reads
+13, 14  Earliest header words, once the CRC combine has finished
+======  =================================================================
+
+The read port and the link side follow the rules below.
+
+- A read granted in cycle g puts its row into staging for a FIFO write in cycle
+  g + 5.
+- A release granted in cycle g clears busy at the end of cycle g + 2, the edge
+  at which the read address enters the macro. A busy check in cycle g + 2
+  still sees the slot busy, and that crossing is lost.
+- A writer presents one request per cycle. A read is presented only while its
+  outstanding reads plus its staged words are fewer than four rows.
+- The arbiter of each partition grants one request per cycle. Under the
+  run-dry-first rule it grants the writer whose FIFO held the fewest words
+  written and not sent at the start of the cycle, and the lowest lane on a tie.
+  Under the oldest-first rule it grants the writer with the oldest crossing.
+- A writer writes one word per cycle, the two header words first and then its
+  staged words in order.
+- The link side acts on even cycles (``clk_link``). It starts a packet at the
+  first edge at which both header words were written in an earlier cycle, and
+  then needs one word at every edge. A word that was not written in an earlier
+  cycle is an underrun.
+- The backlog takes + length in step 3 and - 1 for every word sent, both in the
+  same cycle where they meet.
+
+3.2 Scaling
+-----------
+
+The sizes of the pipeline model are given below. The row shrinks from four
+words to one, so a writer that writes one word per cycle asks for a row every
+cycle instead of every fourth, and two writers load a read port as hard as
+eight do in the design. Staging keeps its four rows and the four outstanding
+reads. The backlog limit keeps half the FIFO, as 128 does of 256.
+
+===============================  =========  ======  ===============
+Quantity                         Design     Model   Starvation case
+===============================  =========  ======  ===============
+Partitions                       4          2       2
+Lanes                            8          2       3
+Ring slots                       64         4       4
+Crossing numbers                 128        8       8
+Rows per partition per crossing  0 to 4     0 to 2  0 to 4
+Words per row                    4          1       1
+Packet words                     66         6       10
+Backlog limit (words)            128        6       10
+Lane FIFO (words)                256        12      20
+FIFO occupancy bound (words)     193        11      19
+Assignment queue                 not fixed  4       4
+Reads outstanding, staging rows  4, 4       4, 4    4, 4
+Read loop (cycles)               5          5       5
+Crossing period (cycles)         4          4       4
+===============================  =========  ======  ===============
+
+The main run draws the counts of every crossing freely, 0 to 2 rows in each
+partition. The starvation case needs three lanes and four rows per partition,
+which cannot be explored freely within five minutes, so it runs on the fixed
+inputs of section 7.3 and then empty crossings.
+
+3.3 Checks
+----------
+
+The errors and invariants of the pipeline model are listed below.
+
+====================================================  =============================
+Check                                                 Kind
+====================================================  =============================
+Lane underrun inside a packet (review finding R3)     error at a link edge
+FIFO occupancy within the bound of section 3.2        invariant
+Lane sends a packet ahead of an older one             error at the packet start
+Assignment queue overflow, link packet list overflow  error
+Lane FIFO written while full, backlog overflow        error
+Read of a slot that the crossing does not own         error at the grant
+Crossing number reused while the crossing is alive    error at the capture
+Read request starved for 16 cycles                    error, stands in for deadlock
+Busy slot owned by its own live crossing              invariant
+Backlog equals the words assigned and not sent        invariant
+====================================================  =============================
+
+3.4 Left Out
+------------
+
+The pipeline model carries no data, CRC or cluster words, and it takes the
+rows of a crossing as written before its first read (the rows are written by
+cycle 7, and the first read reaches the macro in cycle 11). The FIFO read
+pipeline of the link side and the lane output register are a fixed delay and
+are left out. Resets, APB and the partitions' finder are not modelled. The
+staging limit never stops a read in the main run, because a packet there has
+at most four rows. It stops reads only in the starvation case and in the run
+of section 6.2 with three rows of staging. The three-lane case is checked on
+fixed inputs only. The lane order check compares crossing numbers modulo 8, so
+it holds only while every packet leaves its lane within 8 crossings of its
+capture. The main run never broke that, but a slower writer can, and the check
+then reports a false order fault.
+
+4 Results
+=========
+
+The runs of ``make model`` on this machine, with eight threads, are given
+below.
+
+===================================  ==========  ===========  =====  =====================
+Run                                  States      Rules fired  Time   Result
+===================================  ==========  ===========  =====  =====================
+Message model                        46,901,256  146,011,684  131 s  No error
+Pipeline, run-dry-first, any counts  10,978,988  17,178,716   52 s   No error
+Starvation case, run-dry-first       137         137          0 s    No error
+Starvation case, oldest-first        29          28           0 s    Underrun, as expected
+===================================  ==========  ===========  =====  =====================
+
+The whole of ``make model`` took 3 min 23 s. The message model found no fault
+of ownership, release, data, order or progress at its size. The first two
+versions of the lane writer in the pipeline model underran. In the first the
+writer took an assignment only with its header, and in both it sent its
+releases in partition order. Rules D1 and D2 of section 5 came from those runs,
+and section 7 gives each failure again as a single change to the final model.
+The oldest-first rule fails as expected, and the main run passes. At this size
+the FIFO never held more than 8 words against its bound of 11, and no more than
+two assignments ever waited in a queue (section 6.2).
+
+5 Decisions
+===========
+
+The models needed the rules below, which the specification did not yet fix.
+They belong in the specification.
+
+====  ========================================================================
+Rule  Decision
+====  ========================================================================
+D1    A lane writer takes an assignment as soon as the allocator queues it and
+      starts reading at once. It writes the header words when the CRC combine
+      has finished, and its staged words after them. A writer that reads only
+      after its header underruns on an idle lane (case 7.1).
+D2    A writer sends its reads first, partition by partition, and its
+      releases without data (``rd_nodata``) after its last read. Releases in
+      partition order delay the first read and underrun (case 7.2).
+D3    A writer presents one request per cycle and moves on when it is granted.
+      Rows return in the order of the grants.
+D4    A read is presented only if staging has room for its row together with
+      every read still outstanding.
+D5    Busy is cleared two cycles after the grant of the last read, at the edge
+      at which that read's address enters the macro. A busy check in the same
+      cycle sees the slot busy, and that crossing is lost.
+D6    The run-dry-first arbiter compares FIFO levels from the start of the
+      cycle, that is words written in earlier cycles less words sent.
+D7    The link side starts a packet at the first ``clk_link`` edge at which
+      both header words were written in an earlier cycle, and a word written
+      in a cycle can be sent from the next edge.
+D8    Step 3 of the allocator truncates on the backlog registered in step 2.
+      An addition and a decrement of one backlog in the same cycle both apply.
+D9    A crossing must be released in every partition before its number comes
+      round again (128 crossings later). The pipeline model asserts this at
+      its size, and the message model assumes it.
+====  ========================================================================
+
+6 Checks of the Checks
+======================
+
+6.1 Faults Put In
+-----------------
+
+Every check was seen to fail once, on a copy of a model with a fault put in.
+The faults and the errors reported are listed below.
+
+========  ===========================================  =============================================
+Model     Fault put in                                 Reported
+========  ===========================================  =============================================
+Message   Release frees the slot whatever its owner    Read of a slot that the crossing does not own
+Message   No busy check, a busy slot is overwritten    Read of a slot that the crossing does not own
+Message   Truncated packet sends no releases           Crossing finished without a release in every
+                                                       partition
+Message   Every read carries the release               Read of a slot that the crossing does not own
+Message   Writer of a truncated packet never finishes  Deadlock
+Message   Word index ignores the rows of partition 0   Row returned out of order
+Message   Invariant that no crossing is ever lost      Invariant failed, so slots do collide
+Pipeline  One row of staging and one read outstanding  Lane underrun inside a packet
+Pipeline  Release frees the slot whatever its owner    Read of a slot that the crossing does not own
+Pipeline  FIFO bound set to 5 words                    FIFO occupancy invariant failed
+Pipeline  Starvation limit set to 2 cycles             Read request starved
+Pipeline  Crossing numbers wrap at the ring size       Crossing number reused while the crossing is
+                                                       alive
+Pipeline  Oldest-first arbitration, starvation case    Lane underrun inside a packet
+========  ===========================================  =============================================
+
+``make model`` fails when the oldest-first run does not find its underrun
+(checked with an oldest-first rule that grants as run-dry-first does) and when
+a main run fails or runs out of time (checked with a limit of 5 s).
+
+6.2 Further Runs
+----------------
+
+Further runs of the pipeline model with changes to it are listed below, and
+each passed.
+
+==================================  ==========  ====
+Change                              States      Time
+==================================  ==========  ====
+FIFO bound cut to 8 words           10,978,988  50 s
+Assignment queue cut to 2 entries   10,978,988  50 s
+Three rows of staging, three reads  12,110,508  58 s
+Link start waits for word 2         7,169,894   34 s
+Same, releases in partition order   10,004,918  46 s
+==================================  ==========  ====
+
+The FIFO therefore never holds more than 8 words at this size, and no more
+than two assignments wait for a writer. Three rows of staging make the staging
+limit stop reads in the main run, which four rows never do there. In the last
+two runs the link side starts a packet with clusters only once word 2 is in the
+FIFO as well as the header. That rule also passes, and it passes without D2.
+
+7 Counterexamples
+=================
+
+Each counterexample below is given as a case for the testbench, at the model's
+size and at the size of the design. Cycles count from the capture of crossing
+0, and the assertion in every case is that ``lane_valid`` never drops inside a
+packet.
+
+7.1 Reads After the Header
+--------------------------
+
+With the writer reading only after both header words are written, one crossing
+is enough. Crossing 0 had one cluster in partition 0 and none in partition 1,
+and every lane was idle. The writer of lane 0 took the assignment in cycle 9
+and wrote the header in cycles 13 and 14, once the CRC combine had finished.
+The read was granted in cycle 15, the link side started in cycle 16 and sent
+word 1 in cycle 18, and word 2 was due in cycle 20, the cycle in which its row
+was first written. The bench case is an idle block followed by one crossing
+with exactly one cluster, repeated with the cluster in each partition, and a
+crossing with one cluster in partition 3 alone.
+
+7.2 Releases in Partition Order
+-------------------------------
+
+With releases sent in partition order, the crossings carried (1, 0), (2, 2),
+(0, 0), (0, 1), (0, 1) and (2, 2) rows in partitions 0 and 1. Crossing 4 went to
+lane 0 behind crossing 2, and its writer took it in cycle 30 with the header
+ready. It lost partition 0 in cycle 30 to lane 1, which was reading crossing 5
+with an emptier FIFO, sent its release of partition 0 in cycle 31 and lost
+partition 1 to lane 1 in cycle 32. The read was granted in cycle 33 and its row
+was written in cycle 38, the cycle in which the link side, started in cycle 34,
+needed word 2. The bench case is two crossings in a row on lanes with nearly
+empty FIFOs, the first with one cluster in partition 3 alone and the second
+with clusters in every partition, repeated with the first crossing's cluster in
+partitions 1 and 2.
+
+7.3 Oldest-First Starvation
+---------------------------
+
+This is the starvation case of the specification, scaled to three lanes. With
+all lanes idle, crossing 0 carries 4 rows in partition 0 and 4 in partition 1,
+crossing 1 carries 3 and 4, and crossing 2 carries 4 rows in partition 1 only.
+They go to lanes 0, 1 and 2. Lane 2's writer asked for partition 1 from cycle
+17, but the two older writers won every grant of partition 1 up to cycle 23.
+The header of lane 2 was written in cycles 21 and 22 and its link side started
+in cycle 24. Word 2 was due in cycle 28, and the first row, granted in cycle
+24, was written in cycle 29. Under run-dry-first lane 2 had the emptiest FIFO
+and was granted in cycles 17 to 20, and the case passes.
+
+At the size of the design the bench case is the one in the specification. All
+lanes are idle, crossings 0 to 6 carry 16 - 2i clusters in each of partitions 0
+and 1 and 16 in partition 3, and crossing 7 carries 16 clusters in partition 3
+alone. They go to lanes 0 to 7.
+
+7.4 Partition Cases From the Message Model
+------------------------------------------
+
+The message model found no fault, but its two collision rules need a directed
+case at the partition ports. A crossing whose ring slot is still busy must come
+out with ``cnt_lost`` set and write nothing. A release with ``rd_nodata`` that
+names that lost crossing (N + 64, while crossing N owns the slot) must leave the
+slot busy, and the later release of crossing N must free it.

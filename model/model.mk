@@ -1,0 +1,83 @@
+# ----------------------------------------------------------------------------
+# model.mk : ring and lane writer protocol model checks
+# ----------------------------------------------------------------------------
+
+MODEL_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+MODEL_BUILD   ?= build/h_model
+MODEL_THREADS ?= 8
+MODEL_TIMEOUT ?= 300
+MODEL_CC      ?= gcc
+MODEL_CFLAGS  := -std=c11 -O2 -mcx16
+
+.PHONY: model model-messages model-pipeline model-starve-case model-oldest-first
+.PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
+
+# Each verifier takes every thread that it is given, so the runs go one by one.
+.NOTPARALLEL: model
+
+model: model-messages model-pipeline model-starve-case model-oldest-first
+
+# ============================================================================
+# Model sources
+# ============================================================================
+
+$(MODEL_BUILD)/messages.m: $(MODEL_DIR)/murphi/dlp_messages.m
+	mkdir -p $(@D)
+	cp $< $@
+
+$(MODEL_BUILD)/pipeline.m: $(MODEL_DIR)/murphi/dlp_pipeline.m
+	mkdir -p $(@D)
+	cp $< $@
+
+# The starvation case needs three lanes and four rows, so it runs on fixed inputs.
+$(MODEL_BUILD)/starve-case.m: $(MODEL_DIR)/murphi/dlp_pipeline.m
+	mkdir -p $(@D)
+	sed -e 's/^\(  LANES  *\): 2;/\1: 3;/' \
+	    -e 's/^\(  MAX_ROWS  *\): 2;/\1: 4;/' \
+	    -e 's/^\(  INPUTS  *\): ANY_COUNTS;/\1: STARVE_CASE;/' $< > $@
+	grep -q '^  LANES  *: 3;' $@
+	grep -q '^  MAX_ROWS  *: 4;' $@
+	grep -q '^  INPUTS  *: STARVE_CASE;' $@
+
+$(MODEL_BUILD)/oldest-first.m: $(MODEL_BUILD)/starve-case.m
+	sed -e 's/^\(  ARBITRATION  *\): RUN_DRY_FIRST;/\1: OLDEST_FIRST;/' $< > $@
+	grep -q '^  ARBITRATION  *: OLDEST_FIRST;' $@
+
+# ============================================================================
+# Verifiers
+# ============================================================================
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	rumur --quiet --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+# A run passes only on exit status 0 with the verifier's own pass line.
+model-messages model-pipeline model-starve-case: model-%: $(MODEL_BUILD)/%.verifier
+	@echo "model $*"
+	@timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1; \
+	status=$$?; \
+	grep -h 'states, ' $(MODEL_BUILD)/$*.log; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.log; then \
+	  grep -h -A2 'error trace for' $(MODEL_BUILD)/$*.log; \
+	  echo "model $* FAILED (status $$status, log $(MODEL_BUILD)/$*.log)"; \
+	  exit 1; \
+	fi
+	@echo "model $* passed"
+
+# Oldest-first arbitration must show the underrun of the starvation case.
+model-oldest-first: $(MODEL_BUILD)/oldest-first.verifier
+	@echo "model oldest-first, underrun expected"
+	@timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/oldest-first.log 2>&1; \
+	status=$$?; \
+	grep -h 'states, ' $(MODEL_BUILD)/oldest-first.log; \
+	if [ $$status -ne 1 ] || ! grep -A2 'error trace for' $(MODEL_BUILD)/oldest-first.log | grep -q 'lane underrun inside a packet'; then \
+	  echo "model oldest-first FAILED: underrun not found (status $$status, log $(MODEL_BUILD)/oldest-first.log)"; \
+	  exit 1; \
+	fi
+	@echo "model oldest-first found the underrun, as expected"
