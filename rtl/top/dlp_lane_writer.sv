@@ -1,0 +1,463 @@
+// ----------------------------------------------------------------------------
+// dlp_lane_writer.sv : packet writer for one lane FIFO
+// ----------------------------------------------------------------------------
+
+module dlp_lane_writer
+  import dlp_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic                        assign_select,
+  input  logic [6:0]                  assign_xing,
+  input  logic [NUM_PARTS-1:0][2:0]   assign_rows,
+  input  logic [4:0]                  assign_total,
+  input  logic [15:0]                 assign_word0,
+  input  logic [15:0]                 assign_seed,
+  input  logic                        assign_short,
+
+  input  logic                        done_valid,
+  input  logic [2:0]                  done_lane,
+  input  logic [15:0]                 done_crc,
+
+  input  logic [NUM_PARTS-1:0]        grant,
+  output logic [NUM_PARTS-1:0]        request_valid,
+  output logic [NUM_PARTS-1:0][6:0]   request_xing,
+  output logic [NUM_PARTS-1:0][1:0]   request_row,
+  output logic [NUM_PARTS-1:0]        request_last,
+  output logic [NUM_PARTS-1:0][1:0]   request_slot,
+
+  input  logic [NUM_PARTS-1:0]        resp_valid,
+  input  logic [NUM_PARTS-1:0][1:0]   resp_slot,
+  input  logic [NUM_PARTS-1:0][1:0]   resp_row,
+  input  logic [NUM_PARTS-1:0][63:0]  resp_data,
+  input  logic [NUM_PARTS-1:0][4:0]   resp_count,
+
+  input  logic [7:0]                  read_pointer,
+  output logic                        write_valid,
+  output logic [7:0]                  write_addr,
+  output logic [15:0]                 write_data,
+  output logic [7:0]                  publish_pointer,
+  output logic [7:0]                  fill
+);
+
+  // A lane is given packets back to back only while its backlog is the
+  // least, and the lanes' backlogs never spread by more than one packet of
+  // 66 words, so about five packets can wait behind the one being written
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
+  localparam int SLOTS       = 4;
+  localparam int FIFO_LIMIT  = BACKLOG_LIMIT - 1 + MAX_PACKET_WORDS;
+
+  // ==========================================================================
+  // Address reservation
+  // ==========================================================================
+
+  // Every packet gets its FIFO addresses when it is assigned, and its words
+  // that are known then go in at once: word 0 of every packet, and word 1 of
+  // a packet without clusters, whose CRC is the allocator's seed. Word 1 of
+  // a packet with clusters goes in when its CRC arrives. Only the reads of
+  // packets with clusters are queued.
+  //
+  // The select comes from across the band and is registered here first.
+  // The allocator holds the assignment's fields for four cycles, long enough
+  // for the queue write and both words, so they are not copied.
+  logic        push;
+  logic        push_body;
+  logic [7:0]  reserve_pointer;
+  logic [1:0]  push_left;
+  logic [7:0]  push_addr;
+  logic        crc_arrives;
+  logic        crc_pending;
+  logic [7:0]  crc_addr;
+  logic        side_crc;
+
+  assign crc_arrives = done_valid && done_lane == 3'(LANE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push      <= 1'b0;
+      push_body <= 1'b0;
+    end else begin
+      push      <= assign_select;
+      push_body <= assign_select && !assign_short;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserve_pointer <= '0;
+    end else if (push) begin
+      reserve_pointer <= reserve_pointer + 8'd2 + (assign_short ? 8'd0 : 8'(assign_word0[6:0]));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_left <= '0;
+      push_addr <= '0;
+    end else if (push) begin
+      push_left <= assign_short ? 2'd2 : 2'd1;
+      push_addr <= reserve_pointer;
+    end else if (push_left != 2'd0) begin
+      push_left <= push_left - 2'd1;
+      push_addr <= push_addr + 8'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Assignment queue
+  // ==========================================================================
+
+  logic [QUEUE_DEPTH-1:0][6:0]                queue_xing;
+  logic [QUEUE_DEPTH-1:0][NUM_PARTS-1:0][2:0] queue_rows;
+  logic [QUEUE_DEPTH-1:0][4:0]                queue_total;
+  logic [QUEUE_DEPTH-1:0][7:0]                queue_base;
+
+  // tail: next push, issue: next entry to read, crc_fill: next CRC to
+  // write, head: entry being written. Each has one bit above the index for
+  // full and empty.
+  logic [QUEUE_BITS:0] tail;
+  logic [QUEUE_BITS:0] issue;
+  logic [QUEUE_BITS:0] crc_fill;
+  logic [QUEUE_BITS:0] head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_xing  <= '0;
+      queue_rows  <= '0;
+      queue_total <= '0;
+      queue_base  <= '0;
+    end else if (push_body) begin
+      queue_xing[tail[QUEUE_BITS-1:0]]  <= assign_xing;
+      queue_rows[tail[QUEUE_BITS-1:0]]  <= assign_rows;
+      queue_total[tail[QUEUE_BITS-1:0]] <= assign_total;
+      queue_base[tail[QUEUE_BITS-1:0]]  <= reserve_pointer;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail <= '0;
+    end else if (push_body) begin
+      tail <= tail + 1'b1;
+    end
+  end
+
+  // The CRC waits at most for the two words of a push. The combination
+  // holds it until the next crossing's result, four cycles on, so it is
+  // written from there.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_pending <= 1'b0;
+      crc_addr    <= '0;
+      crc_fill    <= '0;
+    end else if (crc_arrives) begin
+      crc_pending <= 1'b1;
+      crc_addr    <= queue_base[crc_fill[QUEUE_BITS-1:0]] + 8'd1;
+    end else if (side_crc) begin
+      crc_pending <= 1'b0;
+      crc_fill    <= crc_fill + 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Read issue
+  // ==========================================================================
+
+  // The entry being read is copied out of the queue, then its reads go one
+  // a cycle, partition by partition and row by row, into a request register
+  // per partition. Each read takes a staging slot in order. The next
+  // partition is found a cycle ahead, so the issue decision needs only the
+  // registers below.
+  logic                      reading;
+  logic [6:0]                read_xing;
+  logic [1:0]                read_part;
+  logic [1:0]                read_row;
+  logic [1:0]                read_last_row;
+  logic [NUM_PARTS-1:0][2:0] rows_after;
+  logic [2:0]                slot_alloc;
+  logic [2:0]                slot_done;
+
+  logic [NUM_PARTS-1:0][2:0] load_rows;
+  logic [1:0]                load_part;
+  logic [1:0]                next_part;
+  logic                      row_last;
+  logic                      entry_last;
+  logic                      slot_free;
+  logic                      issue_go;
+  logic                      issue_load;
+
+  function automatic logic [1:0] first_part(input logic [NUM_PARTS-1:0][2:0] rows);
+    logic [1:0] found;
+    found = '0;
+    for (int part = NUM_PARTS - 1; part >= 0; part--) begin
+      if (rows[part] != 3'd0) begin
+        found = 2'(part);
+      end
+    end
+    return found;
+  endfunction
+
+  always_comb begin
+    load_rows  = queue_rows[issue[QUEUE_BITS-1:0]];
+    load_part  = first_part(load_rows);
+    next_part  = first_part(rows_after);
+    row_last   = read_row == read_last_row;
+    entry_last = row_last && rows_after == '0;
+    slot_free  = (slot_alloc - slot_done) != 3'(SLOTS);
+    issue_go   = reading
+              && (!request_valid[read_part] || grant[read_part])
+              && slot_free;
+    issue_load = (!reading || (issue_go && entry_last)) && issue != tail;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue         <= '0;
+      reading       <= 1'b0;
+      read_xing     <= '0;
+      read_part     <= '0;
+      read_row      <= '0;
+      read_last_row <= '0;
+      rows_after    <= '0;
+      slot_alloc    <= '0;
+    end else begin
+      if (issue_go) begin
+        slot_alloc <= slot_alloc + 3'd1;
+        read_row   <= row_last ? 2'd0 : read_row + 2'd1;
+      end
+      if (issue_load) begin
+        issue                 <= issue + 1'b1;
+        reading               <= 1'b1;
+        read_xing             <= queue_xing[issue[QUEUE_BITS-1:0]];
+        read_part             <= load_part;
+        read_last_row         <= 2'(load_rows[load_part] - 3'd1);
+        rows_after            <= load_rows;
+        rows_after[load_part] <= 3'd0;
+      end else if (issue_go && entry_last) begin
+        reading <= 1'b0;
+      end else if (issue_go && row_last) begin
+        read_part             <= next_part;
+        read_last_row         <= 2'(rows_after[next_part] - 3'd1);
+        rows_after[next_part] <= 3'd0;
+      end
+    end
+  end
+
+  // A request stays until the arbiter's grant comes back
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid <= '0;
+      request_xing  <= '0;
+      request_row   <= '0;
+      request_last  <= '0;
+      request_slot  <= '0;
+    end else begin
+      for (int part = 0; part < NUM_PARTS; part++) begin
+        if (issue_go && read_part == 2'(part)) begin
+          request_valid[part] <= 1'b1;
+          request_xing[part]  <= read_xing;
+          request_row[part]   <= read_row;
+          request_last[part]  <= row_last;
+          request_slot[part]  <= slot_alloc[1:0];
+        end else if (grant[part]) begin
+          request_valid[part] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Staging
+  // ==========================================================================
+
+  logic [SLOTS-1:0]             slot_filled;
+  logic [SLOTS-1:0][2:0]        slot_words;
+  logic [SLOTS-1:0][3:0][15:0]  slot_data;
+  logic                         slot_release;
+
+  logic [SLOTS-1:0]             land;
+  logic [SLOTS-1:0][63:0]       land_data;
+  logic [SLOTS-1:0][2:0]        land_words;
+
+  function automatic logic [2:0] row_words(input logic [4:0] count, input logic [1:0] row);
+    logic [4:0] remaining;
+    remaining = count - {row, 2'b00};
+    return (remaining >= 5'd4) ? 3'd4 : remaining[2:0];
+  endfunction
+
+  // Up to one row per partition lands each cycle, each in its own slot
+  always_comb begin
+    land       = '0;
+    land_data  = '0;
+    land_words = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int part = 0; part < NUM_PARTS; part++) begin
+        if (resp_valid[part] && resp_slot[part] == 2'(slot)) begin
+          land[slot]       = 1'b1;
+          land_data[slot]  = land_data[slot] | resp_data[part];
+          land_words[slot] = land_words[slot] | row_words(resp_count[part], resp_row[part]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_filled <= '0;
+      slot_words  <= '0;
+      slot_data   <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (land[slot]) begin
+          slot_filled[slot] <= 1'b1;
+          slot_words[slot]  <= land_words[slot];
+          slot_data[slot]   <= land_data[slot];
+        end else if (slot_release && slot_done[1:0] == 2'(slot)) begin
+          slot_filled[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Cluster words
+  // ==========================================================================
+
+  // The body of the packet at the head starts once its CRC is written and
+  // its first row is staged, so the link side, which starts on the header,
+  // finds the body close behind it. The entry leaves the queue as its first
+  // cluster word is written, and the body goes on from the registers here.
+  logic        in_body;
+  logic [4:0]  rows_left;
+  logic [1:0]  word_index;
+  logic [7:0]  stream_addr;
+
+  logic [7:0]  head_base;
+  logic [4:0]  head_rows;
+  logic        first_row_in;
+  logic        row_end;
+  logic        stream_valid;
+  logic        stream_go;
+  logic        pop;
+  logic [7:0]  stream_write_addr;
+
+  always_comb begin
+    head_base         = queue_base[head[QUEUE_BITS-1:0]];
+    head_rows         = in_body ? rows_left : queue_total[head[QUEUE_BITS-1:0]];
+    first_row_in      = slot_filled[slot_done[1:0]];
+    row_end           = 3'(word_index) == slot_words[slot_done[1:0]] - 3'd1;
+    stream_valid      = (in_body || (head != tail && head != crc_fill)) && first_row_in;
+    stream_write_addr = in_body ? stream_addr : head_base + 8'd2;
+  end
+
+  assign stream_go    = stream_valid && !side_crc && push_left == 2'd0;
+  assign slot_release = stream_go && row_end;
+  assign pop          = stream_go && !in_body;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_body     <= 1'b0;
+      rows_left   <= '0;
+      word_index  <= '0;
+      slot_done   <= '0;
+      head        <= '0;
+      stream_addr <= '0;
+    end else if (stream_go) begin
+      stream_addr <= stream_write_addr + 8'd1;
+      if (!in_body) begin
+        head <= head + 1'b1;
+      end
+      if (row_end) begin
+        word_index <= '0;
+        slot_done  <= slot_done + 3'd1;
+        rows_left  <= head_rows - 5'd1;
+        in_body    <= head_rows != 5'd1;
+      end else begin
+        word_index <= word_index + 2'd1;
+        rows_left  <= head_rows;
+        in_body    <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // FIFO port and published words
+  // ==========================================================================
+
+  // Words of a new assignment take the port first, then a CRC, then the body
+  assign side_crc = crc_pending && push_left == 2'd0;
+
+  always_comb begin
+    if (push_left != 2'd0) begin
+      write_valid = 1'b1;
+      write_addr  = push_addr;
+      write_data  = (push_left == 2'd1 && assign_short) ? assign_seed : assign_word0;
+    end else if (crc_pending) begin
+      write_valid = 1'b1;
+      write_addr  = crc_addr;
+      write_data  = done_crc;
+    end else begin
+      write_valid = stream_valid;
+      write_addr  = stream_write_addr;
+      write_data  = slot_data[slot_done[1:0]][word_index];
+    end
+  end
+
+  // The link side sees the words below the first one not yet written: the
+  // next word of the body being written, the start of the packet at the head
+  // until its first cluster word is in, or with neither, the end of the
+  // reserved words less those still going in. A packet's header thus appears
+  // together with its first cluster word.
+  logic [7:0] written_count;
+  logic [7:0] publish_next;
+
+  always_comb begin
+    if (in_body) begin
+      publish_next = stream_addr;
+    end else if (head != tail) begin
+      publish_next = head_base;
+    end else begin
+      publish_next = reserve_pointer - 8'(push_left);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_count   <= '0;
+      publish_pointer <= '0;
+      fill            <= '0;
+    end else begin
+      if (write_valid) begin
+        written_count <= written_count + 8'd1;
+      end
+      publish_pointer <= publish_next;
+      fill            <= written_count - read_pointer;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      assert (!push_body || (tail - head) != (QUEUE_BITS+1)'(QUEUE_DEPTH))
+        else $error("dlp_lane_writer %0d: assignment queue overflow", LANE);
+      assert (!push || push_left == 2'd0)
+        else $error("dlp_lane_writer %0d: assignments too close", LANE);
+      assert (!crc_arrives || (!crc_pending && crc_fill != tail))
+        else $error("dlp_lane_writer %0d: CRC without an assignment", LANE);
+      assert (!pop || issue != head)
+        else $error("dlp_lane_writer %0d: packet written before its reads were issued", LANE);
+      assert (fill <= 8'(FIFO_LIMIT))
+        else $error("dlp_lane_writer %0d: FIFO holds %0d words", LANE, fill);
+      assert ((land & slot_filled) == '0)
+        else $error("dlp_lane_writer %0d: row landed on a full slot", LANE);
+    end
+  end
+
+endmodule

@@ -1,0 +1,122 @@
+// ----------------------------------------------------------------------------
+// dlp_link_side.sv : lane FIFO read side and lane output register
+// ----------------------------------------------------------------------------
+
+module dlp_link_side (
+  input  logic        clk_link,
+  input  logic        rst_link_n,
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        link_phase,
+
+  input  logic [7:0]  publish_pointer,
+  output logic [7:0]  read_pointer,
+  output logic        read_enable,
+  output logic [7:0]  read_addr,
+  input  logic [15:0] read_data,
+
+  output logic [15:0] lane_data,
+  output logic        lane_valid,
+  output logic        lane_clk,
+  output logic        word_sent
+);
+
+  logic        macro_valid;
+  logic        staged_valid;
+  logic [15:0] staged_data;
+
+  // ==========================================================================
+  // FIFO read
+  // ==========================================================================
+
+  // publish_pointer comes from clk_core, which shares the root with clk_link,
+  // so it is sampled directly. A word is read as soon as it is published.
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      read_enable  <= 1'b0;
+      read_addr    <= '0;
+      read_pointer <= '0;
+    end else begin
+      read_enable <= publish_pointer != read_pointer;
+      if (publish_pointer != read_pointer) begin
+        read_addr    <= read_pointer;
+        read_pointer <= read_pointer + 8'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read data and lane output
+  // ==========================================================================
+
+  // The macro's clock-to-output takes most of a clk_core period, so its data
+  // is registered at the first clk_link edge and again at the lane pins. An
+  // idle lane sends zeros.
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      macro_valid  <= 1'b0;
+      staged_valid <= 1'b0;
+      staged_data  <= '0;
+      lane_valid   <= 1'b0;
+      lane_data    <= '0;
+    end else begin
+      macro_valid  <= read_enable;
+      staged_valid <= macro_valid;
+      if (macro_valid) begin
+        staged_data <= read_data;
+      end
+      lane_valid <= staged_valid;
+      lane_data  <= staged_valid ? staged_data : 16'h0000;
+    end
+  end
+
+  dlp_clk_inv u_lane_clk (
+    .clk_in  (clk_link),
+    .clk_out (lane_clk)
+  );
+
+  // ==========================================================================
+  // Sent words in clk_core
+  // ==========================================================================
+
+  // link_phase marks the clk_core cycle that opens a clk_link cycle, so each
+  // lane word is counted exactly once
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      word_sent <= 1'b0;
+    end else begin
+      word_sent <= lane_valid & link_phase;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Packet framing, kept only for the checks below
+  logic [6:0] words_left;
+
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      words_left <= '0;
+    end else if (lane_valid) begin
+      if (words_left != 7'd0) begin
+        words_left <= words_left - 7'd1;
+      end else if (lane_data[15:14] == 2'b10) begin
+        words_left <= lane_data[6:0] + 7'd1;
+      end else begin
+        words_left <= 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (rst_link_n) begin
+      assert (lane_valid || words_left == 7'd0)
+        else $error("dlp_link_side: lane_valid dropped with %0d words of the packet left", words_left);
+      assert (!(lane_valid && words_left == 7'd0) || lane_data[15])
+        else $error("dlp_link_side: packet starts with %04h, not a header", lane_data);
+    end
+  end
+
+endmodule
