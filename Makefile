@@ -23,6 +23,7 @@ OPENROAD      ?= openroad
 -include model/model.mk
 -include tb/tb.mk
 -include tools/sim.mk
+-include mk/ci.mk
 
 # ============================================================================
 # Sources
@@ -39,7 +40,7 @@ SDC_SHARED        := $(wildcard constraints/*.sdc constraints/*.tcl)
 SDC_dlp_part      := constraints/dlp_part/func.sdc
 SDC_dlp_top       := constraints/dlp_top/func.sdc
 
-# The top takes the placed partition as a hardened block
+# The top takes the routed partition as a hardened block
 BLACKBOXES_dlp_top := dlp_part
 BLOCK_dlp_top      := $(BUILD)/dlp_part
 VIEWS_dlp_top      := $(BUILD)/dlp_part/dlp_part.lef \
@@ -47,6 +48,20 @@ VIEWS_dlp_top      := $(BUILD)/dlp_part/dlp_part.lef \
                       $(BUILD)/dlp_part/dlp_part_fast.lib
 
 FLOW_LOAD         := flow/common/settings.tcl flow/common/load.tcl flow/common/util.tcl
+
+# Kit views that the GDS merge reads
+KIT_REF           := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR      := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LEFS          := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                     $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+                     $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
+KIT_GDS           := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                     $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+                     $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds
+GDS_dlp_part      := $(KIT_GDS)
+GDS_dlp_top       := $(KIT_GDS) $(BUILD)/dlp_part/final.gds
+KLAYOUT           ?= klayout
+PYTHON            ?= python3
 
 # ============================================================================
 # Stage signatures
@@ -110,13 +125,40 @@ $(BUILD)/$1/place.odb: $(BUILD)/$1/place.sig
 	$$(call run_stage,place,$$(PNR_ENV_$1) $$(PNR_CMD) flow/$1/place.tcl)
 	@cat $$(@D)/place.summary.txt
 
-# Views of the placed level, one corner a session, from constraints without
-# the driving cells
-$(BUILD)/$1/abstract.sig: $(BUILD)/$1/place.odb $(SDC_$1) $(SDC_SHARED) flow/common/settings.tcl \
-                          flow/common/util.tcl flow/common/abstract.tcl FORCE
+$(BUILD)/$1/cts.sig: $(BUILD)/$1/place.odb $(SDC_$1) $(SDC_SHARED) $(FLOW_LOAD) flow/common/report.tcl \
+                     flow/common/clock.tcl flow/common/repair.tcl flow/$1/setup.tcl flow/$1/clock.tcl \
+                     $(wildcard constraints/$1/*.sdc) $(VIEWS_$1) FORCE
 	$$(call signature,$$(PNR_STAMP))
 
-$(BUILD)/$1/$1.lef $(BUILD)/$1/$1_slow.lib $(BUILD)/$1/$1_typ.lib $(BUILD)/$1/$1_fast.lib &: $(BUILD)/$1/abstract.sig
+$(BUILD)/$1/cts.odb: $(BUILD)/$1/cts.sig
+	@rm -f $$(@D)/hold_cells.*.txt
+	$$(call run_stage,clock,$$(PNR_ENV_$1) $$(PNR_CMD) flow/$1/clock.tcl)
+	@cat $$(@D)/clock.summary.txt
+	$$(call run_stage,cts,$$(PNR_ENV_$1) $$(PNR_CMD) flow/common/repair.tcl)
+	@tail -n 20 $$(@D)/cts.summary.txt
+
+$(BUILD)/$1/groute.odb: $(BUILD)/$1/cts.odb flow/common/groute.tcl flow/$1/setup.tcl
+	$$(call run_stage,groute,$$(PNR_ENV_$1) $$(PNR_CMD) flow/common/groute.tcl)
+	@$$(ROUTE_OVERFLOW) $$(@D)/groute.log > $$(@D)/groute.overflow.txt
+	@echo "[$1] gcell edges over their tracks: $$$$(cat $$(@D)/groute.overflow.txt)"
+
+$(BUILD)/$1/route.odb: $(BUILD)/$1/groute.odb flow/common/droute.tcl flow/$1/setup.tcl
+	$$(call run_stage,route,$$(PNR_ENV_$1) $$(PNR_CMD) flow/common/droute.tcl)
+	@cat $$(@D)/route.checks.txt
+
+$(BUILD)/$1/eco.odb: $(BUILD)/$1/route.odb flow/common/eco.tcl flow/$1/eco.tcl
+	$$(call run_stage,eco,$$(PNR_ENV_$1) $$(PNR_CMD) flow/$1/eco.tcl)
+	@tail -n 20 $$(@D)/eco.summary.txt
+
+$(BUILD)/$1/final.gds: $(BUILD)/$1/eco.odb flow/common/gds.py $(filter %.gds,$(GDS_$1))
+	$$(call run_stage,gds,$(KLAYOUT) -zz -rd def=$$(@D)/eco.def -rd out=$$@ -rd top=$1 \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(KIT_LEFS) $(filter %.lef,$(VIEWS_$1))" \
+	  -rd cells="$(GDS_$1)" -r flow/common/gds.py)
+
+# Views of the routed level, one corner a session, from constraints without
+# the driving cells
+$(BUILD)/$1/$1.lef $(BUILD)/$1/$1_slow.lib $(BUILD)/$1/$1_typ.lib $(BUILD)/$1/$1_fast.lib &: \
+    $(BUILD)/$1/eco.odb $(SDC_$1) flow/common/abstract.tcl
 	@grep -v '^ *set_driving_cell' $(SDC_$1) > $$(@D)/abstract.sdc
 	$$(call run_stage,abstract_slow,$$(ABSTRACT_ENV_$1) CORNER=slow $$(PNR_CMD) flow/common/abstract.tcl)
 	$$(call run_stage,abstract_typ,$$(ABSTRACT_ENV_$1) CORNER=typ $$(PNR_CMD) flow/common/abstract.tcl)
@@ -127,16 +169,28 @@ $(BUILD)/$1/place.png: $(BUILD)/$1/place.odb flow/common/picture.tcl
 	@env QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(filter %.lef,$(VIEWS_$1))" DEF_FILE=$$(@D)/place.def \
 	  PICTURE=$$@ $(OPENROAD) -no_init -exit flow/common/picture.tcl > $$(@D)/picture.log 2>&1
 
-PNR_ENV_$1      = env BUILD_DIR=$(BUILD)/$1 SDC_FILE=$(SDC_$1) BLOCK_DIR=$(BLOCK_$1)
-ABSTRACT_ENV_$1 = env BUILD_DIR=$(BUILD)/$1 SDC_FILE=$(BUILD)/$1/abstract.sdc DESIGN=$1
+$(BUILD)/$1/route.png: $(BUILD)/$1/eco.odb flow/common/picture.tcl
+	@echo "[$1] routed picture"
+	@env QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(filter %.lef,$(VIEWS_$1))" DEF_FILE=$$(@D)/eco.def \
+	  PICTURE=$$@ $(OPENROAD) -no_init -exit flow/common/picture.tcl > $$(@D)/route_picture.log 2>&1
 
-.PHONY: synth-$1 floorplan-$1 pdn-$1 place-$1 abstract-$1 picture-$1
+PNR_ENV_$1      = env DESIGN=$1 BUILD_DIR=$(BUILD)/$1 SDC_FILE=$(SDC_$1) BLOCK_DIR=$(BLOCK_$1)
+ABSTRACT_ENV_$1 = env BUILD_DIR=$(BUILD)/$1 SDC_FILE=$(BUILD)/$1/abstract.sdc DESIGN=$1 INPUT_DB=eco
+
+.PHONY: synth-$1 floorplan-$1 pdn-$1 place-$1 cts-$1 groute-$1 route-$1 eco-$1 gds-$1 views-$1 \
+        picture-$1 layout-$1
 synth-$1:     $(BUILD)/$1/synth.v
 floorplan-$1: $(BUILD)/$1/floorplan.odb
 pdn-$1:       $(BUILD)/$1/pdn.odb
 place-$1:     $(BUILD)/$1/place.odb
-abstract-$1:  $(BUILD)/$1/$1.lef
-picture-$1:   $(BUILD)/$1/place.png
+cts-$1:       $(BUILD)/$1/cts.odb
+groute-$1:    $(BUILD)/$1/groute.odb
+route-$1:     $(BUILD)/$1/route.odb
+eco-$1:       $(BUILD)/$1/eco.odb
+gds-$1:       $(BUILD)/$1/final.gds
+views-$1:     $(BUILD)/$1/$1.lef
+picture-$1:   $(BUILD)/$1/place.png $(BUILD)/$1/route.png
+layout-$1:    gds-$1
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -145,18 +199,22 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Flow
 # ============================================================================
 
-.PHONY: flow ci-flow pictures finder-slots clean-flow
+.PHONY: flow layout ci-flow pictures finder-slots clean-flow
 
-# The partition goes first, since the top reads its placed views
-flow: place-dlp_part abstract-dlp_part place-dlp_top
+# The partition goes first, since the top is built on its routed views
+flow: layout
+
+layout: gds-dlp_part views-dlp_part gds-dlp_top
 
 pictures: picture-dlp_part picture-dlp_top
 
-# Both levels from a clean build, with their pictures and slack summaries
+# Both levels from a clean build through detailed routing, then the gate on
+# the routed results. Items listed in signoff/pending are let through.
 ci-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
-	$(MAKE) flow pictures
-	@for level in $(LEVELS); do echo "== $$level"; cat $(BUILD)/$$level/place.summary.txt; done
+	$(MAKE) eco-dlp_part views-dlp_part eco-dlp_top pictures
+	$(PYTHON) flow/common/gate.py --pending signoff/pending \
+	  $(foreach level,$(LEVELS),--level $(level)=$(BUILD)/$(level)) --stage eco
 
 # Logic cells of the partition at each FINDER_SLOTS value, first synthesis
 SLOTS_DIR := $(BUILD)/dlp_part/finder_slots

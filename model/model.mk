@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 MODEL_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-MODEL_BUILD   ?= build/h_model
+MODEL_BUILD   ?= build/model
 MODEL_THREADS ?= 8
 MODEL_TIMEOUT ?= 300
 MODEL_CC      ?= gcc

@@ -58,6 +58,7 @@ VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TB_JOB
 .PHONY: tb-build tb-run tb-slots
 
 $(TB_BUILD)/verilator/Vdlp_tb: $(TB_SOURCES)
+	@mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) -Mdir $(TB_BUILD)/verilator $(TB_SOURCES) $(KIT_MODELS)
 
 tb-build: $(TB_BUILD)/verilator/Vdlp_tb
@@ -88,6 +89,7 @@ tb-run: tb-build
 	@! grep -v ' BENCH PASS$$' $(TB_BUILD)/runs/summary.txt
 
 $(TB_BUILD)/slots%/Vdlp_tb: $(TB_SOURCES)
+	@mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) -DDLP_FINDER_SLOTS=$* -Mdir $(TB_BUILD)/slots$* $(TB_SOURCES) $(KIT_MODELS)
 
 tb-slots: $(foreach n,1 2 3 4,$(TB_BUILD)/slots$(n)/Vdlp_tb)

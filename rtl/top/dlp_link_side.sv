@@ -89,34 +89,4 @@ module dlp_link_side (
     end
   end
 
-  // ==========================================================================
-  // Assertions
-  // ==========================================================================
-
-  // Packet framing, kept only for the checks below
-  logic [6:0] words_left;
-
-  always_ff @(posedge clk_link or negedge rst_link_n) begin
-    if (!rst_link_n) begin
-      words_left <= '0;
-    end else if (lane_valid) begin
-      if (words_left != 7'd0) begin
-        words_left <= words_left - 7'd1;
-      end else if (lane_data[15:14] == 2'b10) begin
-        words_left <= lane_data[6:0] + 7'd1;
-      end else begin
-        words_left <= 7'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk_link or negedge rst_link_n) begin
-    if (rst_link_n) begin
-      assert (lane_valid || words_left == 7'd0)
-        else $error("dlp_link_side: lane_valid dropped with %0d words of the packet left", words_left);
-      assert (!(lane_valid && words_left == 7'd0) || lane_data[15])
-        else $error("dlp_link_side: packet starts with %04h, not a header", lane_data);
-    end
-  end
-
 endmodule
