@@ -281,7 +281,7 @@ module dlp_alloc
 
   // The backlog sample in step B depends on the previous update being
   // registered, which needs the strobes four cycles apart
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!cnt_valid[0] || (!a_valid && !b_valid && !c_valid))
         else $error("dlp_alloc: crossings closer than four cycles");

@@ -144,7 +144,7 @@ module dlp_crc_combine
   // Assertions
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n && crc_valid[0]) begin
       assert (steps_left == 2'd0)
         else $error("dlp_crc_combine: contributions arrived during a combination");

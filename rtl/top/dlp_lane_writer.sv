@@ -443,7 +443,7 @@ module dlp_lane_writer
   // Assertions
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!push_body || (tail - head) != (QUEUE_BITS+1)'(QUEUE_DEPTH))
         else $error("dlp_lane_writer %0d: assignment queue overflow", LANE);

@@ -144,7 +144,7 @@ module dlp_read_arbiter
   // Assertions
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (rx_rvalid == tags[RETURN_STAGES-1].read)
         else $error("dlp_read_arbiter: read data %0b against expected %0b",
