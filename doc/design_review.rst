@@ -27,12 +27,13 @@ R1    A ring slot was freed only by a last-row      serious   Every crossing is 
 R2    Word 1 was computed from the cluster words    serious   Each partition computes a CRC contribution    bench run ``latency`` at 0,
       as they were written, so the header left                while it writes. The top combines them with   14, 20 and 64 clusters
       21 + n cycles after capture, 41 cycles at               word 0 during the allocator sequence and the
-      20 clusters against the bound of 40.                    header is written first. The budget is 21
-                                                              cycles at any length.
+      20 clusters against the bound of 40.                    header is written first. As built the header
+                                                              waits for the first cluster word, and the
+                                                              latency is 21 to 31 cycles at any length.
 R3    Splits such as (0,1,1,12) give rows of one    serious   Four reads outstanding and 16 words of        bench runs ``skew`` and
       word. With two reads outstanding and a                  staging. The link side starts a packet only   ``workload``, ``lane_valid``
-      5-cycle read loop the writer stalled three              behind its written header.                    assertion, pipeline model
-      cycles, which the fully loaded lanes never
+      5-cycle read loop the writer stalled three              behind its written header and first cluster   assertion, pipeline model
+      cycles, which the fully loaded lanes never              word.
       won back.
 R4    ``presetn`` 8 ns after a write request        serious   The ``clk_core`` side copies the request on   bench runs ``resets`` and
       cleared it, yet the ``clk_core`` side still             its rise and acts only on the copy, and       ``apb_resets``, each reset at
@@ -58,8 +59,8 @@ R8    ``lane_clk`` in phase missed the              serious   ``lane_clk`` is in
       clock variation added 5,570 um2, 118% of                and the budget is derived item by item.
       the top's hold budget.
 R9    Four scan chains in the top were too few.     minor     The chain count follows the flop count, at    floorplan and scan target
-      Staging, transport, lane output and CRC                 most 1,000 flops a chain. The top has 8       script, scan shift simulation
-      registers alone fill 3,336 of 4,000                     chains and each partition 4.                  through every chain
+      Staging, transport, lane output and CRC                 most 1,000 flops a chain. The top has 10      script, scan shift simulation
+      registers alone fill 3,336 of 4,000                     chains and each partition 3.                  through every chain
       positions, before about 1,000 more.
 S1    All lanes idle. Crossings 0 to 6 have         serious   The arbiter grants the writer whose lane      bench run ``skew`` with the
       16 - 2i clusters in each of partitions 0                will run dry first, the one with the fewest   ``lane_valid`` assertion,
@@ -73,3 +74,11 @@ S1    All lanes idle. Crossings 0 to 6 have         serious   The arbiter grants
 
 Serious findings break a requirement in ordinary operation. Minor findings break
 one only in a corner case or a variant.
+
+Three changes were made while the RTL was written and have not been through a
+review of their own. The releases without data come from the allocator ahead of
+every read instead of from the lane writer. A packet with clusters starts on its
+lane only once its first cluster word is in the FIFO. The rank stage has no second
+bank, because the selection copy holds a crossing while the masking register takes
+the next. Each is covered by the bench runs of Rolleston-DLP Verification Plan,
+section 2, and the second by a variant of the pipeline model.

@@ -76,9 +76,10 @@ against ``pclk``.
 4 Scan
 ======
 
-The block has 24 scan chains. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the top's
-chains, and bit ``8 + 4p + c`` is chain ``c`` of partition ``p``. Each chain holds
-at most 1,000 flops and contains a lockup latch at every step between clock trees.
+The block has 22 scan chains. ``scan_in[9:0]`` and ``scan_out[9:0]`` are the top's
+own chains, and bit ``10 + 3p + c`` is chain ``c`` of partition ``p``. Each chain
+holds at most 1,000 flops and contains a lockup latch at every step between clock
+trees.
 
 Shift mode needs ``test_mode`` at 1, ``scan_en`` at 1 and ``clk_core`` at 25 MHz.
 ``test_mode`` makes every register take ``clk_core``, passes both resets straight
@@ -106,14 +107,14 @@ those pins comes on top and is the integrator's budget.
 6 Estimates
 ===========
 
-No figure in these documents has been measured on the layout yet. The following
-figures rest on estimates and will be replaced by measured ones:
+The cell and flop counts come from synthesis and the placed layouts, and the
+latencies and the sustained rate from the testbench. No timing or power figure has
+been measured on a routed top yet. The following figures rest on estimates and will
+be replaced by measured ones:
 
-- The cell counts (25,000 per partition and 20,000 in the top) and the cell areas
-  derived from them, and with them the band height and the outline
+- The outline, the band height and the utilization, which are derived from the
+  synthesized cell area and are set again from the placed area at RTL freeze
   (Rolleston-DLP Specification, section 7).
-- The flop counts that set the scan chains (Rolleston-DLP Specification, section
-  11).
 - Every item of the hold-buffer budget (Rolleston-DLP Specification, section 10.6).
 - The wire, clock-path and variation items of the timing budgets (Rolleston-DLP
   Specification, sections 10.2 to 10.5).

@@ -32,9 +32,9 @@ Name             Dir  Width  Clock            Edge   Meaning
 ``pslverr``      out  1      ``pclk``         west   error, valid with ``pready``
 ``scan_en``      in   1      ``clk_core``     west   scan shift enable
 ``test_mode``    in   1      static           west   1 in scan shift, every register takes ``clk_core``
-``scan_in``      in   24     ``clk_core``     west   bits 7:0 the top's chains, bit ``8+4p+c`` chain
-                                                     ``c`` of partition ``p``
-``scan_out``     out  24     ``clk_core``     west   same mapping as ``scan_in``
+``scan_in``      in   22     ``clk_core``     west   bits 9:0 the top's chains, bit ``10+3p+c``
+                                                     chain ``c`` of partition ``p``
+``scan_out``     out  22     ``clk_core``     west   same mapping as ``scan_in``
 ===============  ===  =====  ===============  =====  ==================================================
 
 2 Partition Ports
@@ -42,7 +42,8 @@ Name             Dir  Width  Clock            Edge   Meaning
 
 The ports of ``dlp_part`` are listed below. Every output towards the top comes
 straight from a register and every input from the top goes into a register first.
-The neighbour ports are the only exception. ``nbr_*_out`` come straight from the
+The neighbour ports and the static ``scan_en`` and ``test_mode`` are the only
+exceptions. ``nbr_*_out`` come straight from the
 masking register and ``nbr_*_in`` feed the start detection directly.
 
 ===================  ===  =====  =============  =====  ===============================================
@@ -52,7 +53,8 @@ Name                 Dir  Width  Clock          Edge   Meaning
 ``clk_fe``           in   1                     south  capture clock, already selected for the mode
 ``rst_core_n``       in   1      asynchronous   south  ``clk_core`` domain reset, released at E0
 ``rst_fe_n``         in   1      asynchronous   south  ``clk_fe`` domain reset, released at E0
-``part_id``          in   2      static         south  partition number ``p``, tied at the top
+``part_id``          in   2      ``clk_core``   south  partition number ``p``, tied at the top and
+                                                       registered like every transport input
 ``hit``              in   256    ``clk_fe``     north  local strip ``i`` is ``hit[i]``, into the
                                                        capture register
 ``fe_clk``           out  1      ``clk_fe``     north  ``clk_fe`` forwarded through ``dlp_clk_buf``
@@ -88,10 +90,10 @@ Name                 Dir  Width  Clock          Edge   Meaning
 ``cfg_wdata``        in   32     ``clk_core``   south  write data
 ``cfg_rvalid``       out  1      ``clk_core``   south  answer to every access
 ``cfg_rdata``        out  32     ``clk_core``   south  read data, 0 for addresses 9 to 15
-``scan_en``          in   1      ``clk_core``   south  scan shift enable
-``test_mode``        in   1      static         south  1 in scan shift
-``scan_in``          in   4      ``clk_core``   south  chain inputs
-``scan_out``         out  4      ``clk_core``   south  chain outputs, tied to 0 in the RTL
+``scan_en``          in   1      static         south  scan shift enable, not registered
+``test_mode``        in   1      static         south  1 in scan shift, not registered
+``scan_in``          in   3      ``clk_core``   south  chain inputs
+``scan_out``         out  3      ``clk_core``   south  chain outputs, tied to 0 in the RTL
 ===================  ===  =====  =============  =====  ===============================================
 
 At the top, ``nbr_lo_in`` of partition ``p`` is ``nbr_hi_out`` of partition ``p-1``,
@@ -150,13 +152,20 @@ Event                                    Timing at the pins
                                          cycle 1
 ``cnt_valid`` with ``cnt_xing``,         high for one cycle, in cycle 4
 ``cnt_count`` and ``cnt_lost``
-``cnt_crc_valid`` with ``cnt_crc_xing``  high for one cycle, in cycle 8 or 9, the same
-and ``cnt_crc``                          cycle for every crossing
+``cnt_crc_valid`` with ``cnt_crc_xing``  high for one cycle, in cycle 9
+and ``cnt_crc``
+rows of the crossing written             write edges T6 to T9, at the ends of cycles 5
+                                         to 8
+read of the crossing                     at the pins no earlier than cycle 8
 read request in cycle ``t``              ``rd_rvalid``, ``rd_data`` and ``rd_count`` in
                                          cycle ``t+3``
+release (``rd_last`` or ``rd_nodata``)   busy cleared at the edge that ends cycle
+in cycle ``t``                           ``t+1``, where the macro samples the read
+                                         address
 ``rd_nodata`` request in cycle ``t``     no response
 ``cfg_valid`` in cycle ``t``             ``cfg_rvalid`` in cycle ``t+2``, reads and
                                          writes alike, with ``cfg_rdata`` for a read
+                                         and ``cfg_rdata`` = 0 for a write
 =======================================  =============================================
 
 The data outputs (``cnt_xing``, ``cnt_count``, ``cnt_lost``, ``cnt_crc_xing``,
@@ -169,10 +178,10 @@ cycles in which their valid signal is high.
 A request with ``rd_valid`` alone reads row ``rd_row`` of slot ``rd_xing[5:0]``. A
 request with ``rd_last`` reads the row and then releases the crossing. A request
 with ``rd_nodata`` releases the crossing without a read. A release clears the
-slot's busy bit only when the slot is owned by ``rd_xing``. The top reads a
-crossing's rows only after its ``cnt_crc_valid`` and releases every crossing
-exactly once in every partition. Reading a slot that is not busy returns whatever
-the macro holds, and the top never does it.
+slot's busy bit only when the slot is owned by ``rd_xing``. The top releases every
+crossing exactly once in every partition, and never reads a crossing before cycle 8
+of that crossing. Reading a slot that is not busy returns whatever the macro holds,
+and the top never does it.
 
 5.3 Partition boundary budgets
 ------------------------------
@@ -190,13 +199,16 @@ access phase (``penable`` high) that lasts until ``pready`` is high. ``pready`` 
 high for exactly one cycle at the end of every access phase, and ``prdata`` and
 ``pslverr`` are valid in that cycle. ``prdata`` is 0 for a write and for an error.
 The master must hold ``paddr``, ``pwrite`` and ``pwdata`` from the setup phase to
-``pready``.
+``pready``. The slave does not use ``penable``, because ``pready`` can rise no
+earlier than the second cycle after ``psel``, which is the access phase.
 
 Every access takes several ``pclk`` cycles, because the registers are in the
 ``clk_core`` domain and are reached through a handshake (Rolleston-DLP
-Specification, section 4.6). When no reset intervenes, an access ends with
-``pready`` within 20 ``pclk`` cycles of its setup phase, including the wait for the
-previous handshake to return to idle.
+Specification, section 4.6). A read of ``ID``, a counter or ``BACKLOG[k]`` takes 7
+``pclk`` cycles from the setup phase to ``pready``. When no reset intervenes, every
+access ends with ``pready`` within 20 ``pclk`` cycles of its setup phase, including
+the wait for the previous handshake to return to idle. The ``clk_core`` side has no
+timeout on a partition's answer.
 
 7 Register Map
 ==============
@@ -284,6 +296,9 @@ several partitions flag one crossing lost      one truncated packet, ``LOST`` co
 counter at 0xFFFF and an increment             the counter stays at 0xFFFF
 read, release or configuration access while    ignored, no response
 ``rst_core_n`` is low
+new APB request while the ``clk_core``         held, and served once that access ends
+side still completes an access cut by
+``presetn``
 ``presetn`` or ``rst_n`` against an APB        section 9.3
 transfer
 =============================================  =====================================================
@@ -351,8 +366,10 @@ no transfer                                no effect                            
 setup phase, or access phase before the    transfer dropped without ``pready``,    ends with ``pslverr``, no effect
 request reaches the ``clk_core`` side      no effect
 access phase, request seen by the          transfer dropped without ``pready``.    ends with ``pslverr``, or normally if
-``clk_core`` side                          A write lands whole or not at all, a    the ``clk_core`` side answered first.
-                                           read has no effect                      The order is free
+``clk_core`` side                          The ``clk_core`` side completes the     the ``clk_core`` side answered first.
+                                           access without acknowledging it, so a   The order is free
+                                           write lands whole. A read has no
+                                           effect
 ``pready`` cycle                           transfer complete                       transfer complete
 after ``pready``, while the handshake      the next transfer waits for the         the next transfer ends with
 returns to idle                            acknowledge to fall, then completes     ``pslverr``
@@ -369,8 +386,8 @@ A transfer whose setup phase falls in the first ``pclk`` cycle after ``presetn``
 rises is held with ``pready`` low until the APB side leaves reset, and then
 completes normally.
 
-A transfer whose setup phase starts 6 ``pclk`` cycles (120 ns) or more after
-``rst_n`` rises completes normally. One that starts earlier, in the first cycle
-after ``rst_n`` rises among them, either ends with ``pslverr`` and no effect or
-completes normally. The order is free there, because the ``pclk`` side sees the end
-of the ``clk_core`` reset through a synchronizer.
+Counting the ``pclk`` rising edges after ``rst_n`` rises from 1, a transfer whose
+setup phase is at edge 5 or later completes normally. One whose setup phase is at
+edge 1 to 4 either ends with ``pslverr`` and no effect or completes normally. The
+order is free there, because the ``pclk`` side sees the end of the ``clk_core``
+reset through a synchronizer.

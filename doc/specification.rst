@@ -38,15 +38,31 @@ Name                   Value     Meaning
 ``RING_SLOTS``         64        crossings held in each cluster store
 ``ROWS_PER_SLOT``      4         64-bit rows per ring slot
 ``BACKLOG_LIMIT``      128       lane backlog in words at which packets are truncated
-``SCAN_PART_CHAINS``   4         scan chains per partition
-``SCAN_TOP_CHAINS``    8         scan chains of the top's own logic
+``SCAN_PART_CHAINS``   3         scan chains per partition
+``SCAN_TOP_CHAINS``    10        scan chains of the top's own logic
 =====================  ========  =====================================================
 
 ``FINDER_SLOTS`` comes from the define ``DLP_FINDER_SLOTS`` and sets most of the
-partition's area. The planned size is 25,000 cells per partition and 20,000 in the
-top (estimates). The value is fixed after the first synthesis at the one whose cell
-count comes nearest the planned size. Every figure in this document is given for 4
-unless it names ``FINDER_SLOTS``.
+partition's area. It was to be fixed after the first synthesis at the value whose
+cell count comes nearest the planned 25,000 cells per partition. The partition's
+logic cells in the first synthesis of the flow are listed below.
+
+================  ===========
+``FINDER_SLOTS``  Logic cells
+================  ===========
+1                 8,255
+2                 9,064
+3                 9,958
+4                 10,439
+================  ===========
+
+Every value stays far below the plan, so ``FINDER_SLOTS`` is 4, its maximum and the
+value nearest the plan. In the present synthesis the partition has about 11,700
+cells (11,016 logic cells and 709 buffers) with 2,473 registers. The top has about
+41,000 cells (36,368 logic cells and 4,970 buffers) with 7,952 registers, against
+20,000 in the plan, and its eight lane writers take about 31,700 of them. The block therefore comes to about 88,000 cells instead of the
+required 120,000 (section 13). Every figure in this document is given for 4 unless
+it names ``FINDER_SLOTS``.
 
 2 Clusters and Packets
 ======================
@@ -139,7 +155,7 @@ one word shifted in with zero data and ``n[p]`` the kept count of partition ``p`
    R3    = A^n[2] R2 xor C[2]
    word1 = A^n[3] R3 xor C[3]
 
-Word 1 is therefore known before any cluster word is read. The testbench computes
+Word 1 is therefore known before any cluster word is written. The testbench computes
 the CRC directly from the packet's words, not from this form.
 
 3 Partition
@@ -155,24 +171,31 @@ The stages are listed below.
 =========  ========================================================================
 Cycle      Stage
 =========  ========================================================================
-0          capture register, 256 flops on ``clk_fe`` along the north edge
-1          masking register loads the capture register ANDed with the inverted mask,
-           and the edge strips go to the neighbours
-2          start and pattern detection, with start counts per 16-strip group
+-1         ``xing_start`` and ``xing_num`` at the pins
+0          capture register, 256 flops on ``clk_fe`` along the north edge, and the
+           crossing strobe in its boundary register
+1          masking register holds the capture register ANDed with the inverted
+           mask, and the edge strips go to the neighbours. Start detection and
+           start counts per 16-strip group
+2          prefix sums of the group counts, and the selection copy of the masked
+           strips with the neighbours' strips is loaded
 3          rank offsets per group, count-table busy check and write, count to the
            output register
-3 to 6     selection. In the c-th cycle, slot ``k`` takes the start of rank
-           ``c x FINDER_SLOTS + k``
+3 to 6     group pick. In the c-th cycle, slot ``k`` finds the group that holds
+           the start of rank ``c x FINDER_SLOTS + k``
 4          ``cnt_valid``, ``cnt_count`` and ``cnt_lost`` at the partition's pins
-4 to 8     cluster words written to the cluster store, one or two cycles after
-           their selection, and the CRC contribution updated with them
-8 or 9     ``cnt_crc_valid`` at the pins, one cycle after the last row is written
+4 to 7     strip pick within the chosen group, one cycle after its group pick
+5 to 8     cluster words written to the cluster store (write edges T6 to T9), and
+           the CRC contribution updated with them
+9          ``cnt_crc_valid`` at the pins
 =========  ========================================================================
 
-The ranks are computed once per crossing, so the slots never depend on each other.
-The rank stage has two banks, so crossing N+1 is ranked while crossing N is still
-being selected. The cycle of ``cnt_crc_valid`` is fixed by the implementation and
-is the same for every crossing.
+Here T\ :sub:`n` is the ``clk_core`` edge that ends cycle ``n - 1``. The ranks are
+computed once per crossing, so the slots never depend on each other. There is no
+second bank of the rank stage. The masking register and the counts take crossing
+N+1 from cycle 5 while the selection copy and the offsets hold crossing N
+through cycle 6, which has the same effect. Every crossing follows this schedule,
+whatever its count.
 
 3.2 Cluster store
 -----------------
@@ -192,7 +215,8 @@ one row and start the next (ranks 3, 4 and 5 lie in row 0 field 3 and row 1 fiel
 ----------------------------
 
 The count table has 64 entries in flops, indexed like the ring. Each entry holds
-the slot's count (5 bits), a busy bit and the owning crossing number (7 bits).
+the slot's count (5 bits), a busy bit and the owning crossing number (7 bits). They
+reset to 0 with ``rst_core_n``.
 
 In cycle 3 the entry of slot ``xing[5:0]`` is checked. If it is busy, nothing of
 this crossing is written to the store or the table, and the count leaves with
@@ -206,9 +230,10 @@ full or truncated and whatever its count. A release is a read request with
 ``rd_last`` (the crossing's last row in this partition), or a request with
 ``rd_nodata`` (no read, for a partition with no cluster or for a truncated packet).
 A release clears busy only when the slot's owner equals ``rd_xing``, and is ignored
-otherwise. The clear takes effect no earlier than the clock edge at which the last
-read's address enters the macro, so that a new owner can never write a row in the
-same cycle as that read.
+otherwise. For a request at the pins in cycle ``t`` the clear lands at the edge
+that ends cycle ``t + 1``, which is the edge at which the macro samples the read
+address. A new owner can therefore never write a row in the same cycle as that
+read.
 
 3.4 Read port
 -------------
@@ -217,11 +242,16 @@ The read port takes one request per cycle, with a crossing, a row and the flags
 ``rd_last`` and ``rd_nodata``. The row and the slot's count come back exactly three
 ``clk_core`` cycles after the request at the pins. The request is registered at the
 boundary, the address enters both macros at the next edge, and the macro output
-goes into the output register with no logic between them. The output register of
-each macro stands within 50 um of that macro's pins, because the macro's
-clock-to-output uses most of the cycle (section 10.2). The upper macro's register
-therefore lies north of the macro stack, and its wire to the south edge belongs to
-the transport cycle that follows.
+goes into the output register with no logic between them. ``rd_data`` is defined
+only while ``rd_rvalid`` is high. The output register of each macro stands within
+50 um of that macro's pins, because the macro's clock-to-output uses most of the
+cycle (section 10.2). The upper macro's register therefore lies north of the macro
+stack, and its wire to the south edge belongs to the transport cycle that follows.
+
+The rows of crossing N are written at edges T6 to T9. A read of crossing N must not
+reach the partition's pins before cycle 8 of N, because its address would otherwise
+be sampled at or before the last write edge. The first read of a crossing reaches
+the pins several cycles later than that (section 10.1).
 
 3.5 Masks and overflow counter
 ------------------------------
@@ -232,8 +262,12 @@ over the configuration bus (``cfg_*``) in ``clk_core``. Mask word ``w`` (address
 ``32w+b``. Address 8 is the 16-bit overflow counter. A mask write takes effect at
 the first masking stage that starts after the write is registered. A counter write
 in the cycle of an increment wins. Every access is answered exactly two cycles
-after ``cfg_valid`` at the pins, reads and writes alike. Addresses 9 to 15 read 0
-and ignore writes.
+after ``cfg_valid`` at the pins, reads and writes alike. ``cfg_rdata`` is 0 for a
+write. Addresses 9 to 15 read 0 and ignore writes.
+
+``part_id`` passes through a boundary register like every input from the
+transport. ``test_mode`` and ``scan_en`` are static in each mode and are not
+registered.
 
 4 Top
 =====
@@ -253,7 +287,13 @@ the following:
    or when any partition flagged the crossing as lost. Word 0 and the packet
    length (``2 + count``, or 2 when truncated) are formed.
 4. The length is added to the chosen lane's backlog, and the assignment is queued
-   for that lane's writer.
+   for that lane's writer. In the same step the allocator issues the releases
+   without data, one to every partition with a count of 0 and one to every
+   partition of a truncated packet. They go straight to the read arbiters, which
+   serve them ahead of reads.
+
+The counts reach the allocator through the transport registers in cycle 5, and the
+assignment leaves step 4 in cycle 9.
 
 A lane's backlog counts the words assigned to it and not yet sent. It falls by one
 for every word that the link side loads into the lane output register. An addition
@@ -266,28 +306,50 @@ more than its lane's backlog, so it never holds more than 193 of its 256 words.
 -------------------
 
 A second pipeline of four steps, one per partition, forms word 1 as given in section
-2.4. It starts from word 0 once the allocator has formed it, and in step ``p`` it
-applies ``A^n[p]`` (one of 17 fixed matrices, for ``n[p]`` from 0 to 16) and adds
-``C[p]``. The contributions arrive with their crossing numbers and are matched by
-them. A truncated packet takes no contribution.
+2.4. It starts from the seed ``R0``, which the allocator forms with word 0 and holds
+until the next assignment. The step of partition 0 runs in the cycle in which the
+contributions arrive through the transport registers (cycle 10), and in step ``p``
+it applies ``A^n[p]`` (one of 17 fixed matrices, for ``n[p]`` from 0 to 16) and adds
+``C[p]``. A packet without cluster words carries the seed as word 1, which the
+writer takes from the allocator, so only packets with clusters take a result from
+the combination.
 
 4.3 Lane writers and read arbitration
 -------------------------------------
 
-Lane writer ``k`` takes its assignments in order. It writes word 0 and word 1 to
-FIFO ``k``, then reads the crossing's rows from each partition in turn, partition 0
-first, and writes one cluster word per ``clk_core`` cycle. From partition ``p`` it
-reads ``ceil(n[p] / 4)`` rows, the last with ``rd_last``. A partition with no kept
-cluster, and every partition of a truncated packet, gets one ``rd_nodata`` release
-instead. The counts are known at assignment, so the writer keeps up to four reads
-outstanding and 16 words of staging. A row reaches the writer five cycles after its
-request leaves the arbiter (one transport cycle each way and the three-cycle read
-port).
+Lane writer ``k`` registers the allocator's select and reserves the packet's FIFO
+addresses at once. Word 0 is written in the next cycle. Word 1 of a two-word packet
+is its CRC seed, which is known at assignment, so it is written at once as well and
+a two-word packet never enters the writer's queue. Word 1 of every other packet is
+written when its CRC leaves the combination. The writer's resources are listed
+below.
+
+==================================  ===========================================
+Resource                            Size
+==================================  ===========================================
+assignment queue                    8 entries, packets with clusters only
+staging                             4 slots of one 64-bit row (4 words)
+reads outstanding                   4
+FIFO write port                     one word per ``clk_core`` cycle
+==================================  ===========================================
+
+The queued packets are read in order. For each one the writer reads the rows of
+each partition in turn, partition 0 first, ``ceil(n[p] / 4)`` rows from partition
+``p``, the last with ``rd_last``. Issuing the first read takes about two cycles
+from the queue write. Each read takes a staging slot in order. A row reaches
+staging five cycles after its request leaves the arbiter (one transport cycle each
+way and the three-cycle read port), and the cluster words are then written one per
+cycle. The releases without data come from the allocator (section 4.1), never from
+the writer. The FIFO port serves a new assignment's words first, then a CRC, then
+the body.
 
 Each partition has one read arbiter, since its port takes one request per cycle.
 Among the writers that request it, the arbiter grants the one whose lane will run
 dry first, which is the writer whose FIFO holds the fewest words written and not
-yet sent. The lowest lane index wins a tie. Oldest-first arbitration is not used,
+yet sent. The lowest lane index wins a tie. The comparison of the eight FIFO levels
+is a register shared by the four arbiters, so it uses the levels of the previous
+cycle. A release without data from the allocator goes ahead of every read, and
+comes at most once per crossing. Oldest-first arbitration is not used,
 because it can starve a young packet whose clusters all lie in one partition
 (Rolleston-DLP Design Review, S1).
 
@@ -303,13 +365,21 @@ two at the same root.
 4.5 Link side
 -------------
 
-Link side ``k`` runs on ``clk_link``. It starts a packet once both header words are
-in FIFO ``k`` and sends one word per ``clk_link`` cycle from a register next to the
-lane pins. ``lane_valid`` is high for every word of a packet and low while the lane
-is idle, and ``lane_data`` is 0 while ``lane_valid`` is low. Packets may follow each
+Link side ``k`` runs on ``clk_link``. It reads a word as soon as the writer has
+published it. The writer publishes a packet with clusters only once its header and
+its first cluster word are in FIFO ``k``, and a two-word packet once both header
+words are in. This start rule is stricter than a start on the header alone. The
+FIFO read data is registered at the first ``clk_link`` edge and again in the lane
+output register, which sends one word per ``clk_link`` cycle next to the lane pins.
+``lane_valid`` is high for every word of a packet and low while the lane is idle,
+and ``lane_data`` is 0 while ``lane_valid`` is low. Packets may follow each
 other without an idle cycle. Once started, a packet never runs dry, because its
 writer fills the FIFO at twice the lane's rate and the arbitration serves the lane
 nearest to running dry.
+
+The backlog of section 4.1 falls one cycle after a word enters the lane output
+register, because ``lane_valid`` is sampled in ``clk_core`` together with the
+divider phase ``link_phase``, so that each word counts once.
 
 4.6 APB block
 -------------
@@ -332,11 +402,20 @@ synchronizers, as follows:
 
 A new request is raised only when the request and the synchronized acknowledge are
 both low. The acknowledge synchronizer resets to 1, so that after ``presetn`` the
-``pclk`` side waits until it has seen the acknowledge low. If the request has fallen
-by the time the ``clk_core`` side is ready to answer, which happens only when
-``presetn`` cut the transfer, the access completes on the copy and no acknowledge is
-raised. A request that rises while the ``clk_core`` side is still busy is served
-after the current access.
+``pclk`` side waits until it has seen the acknowledge low. If ``presetn`` cuts a
+request that the ``clk_core`` side is already working on, that side completes the
+access on its copy and raises no acknowledge. A new request that rises meanwhile is
+held and served after the current access.
+
+The slave does not use ``penable``. Its sequence takes at least two ``pclk`` cycles
+from ``psel``, so ``pready`` rises only in the access phase. A read of a local
+register (``ID``, the counters of the top and ``BACKLOG[k]``) takes 7 ``pclk``
+cycles from the setup phase to ``pready``. A partition register adds the round trip
+over the configuration bus, which passes the transport registers at both ends, so
+``cfg_rvalid`` returns to ``dlp_apb`` 4 cycles after its ``cfg_valid``. The
+``clk_core`` side waits for that answer without a timeout. The counter increments
+and the lane backlogs pass an input register in ``dlp_apb`` before any logic, so
+the registers see them one cycle later than the allocator.
 
 The ``clk_core`` side only acts on a rise that it has seen from low, and its edge
 register resets to the high state, so a request left standing across ``rst_n`` is
@@ -349,16 +428,22 @@ withdraws a pending one with ``pslverr``.
 ------------------------
 
 The clock and reset unit stands at the southwest corner, next to the ``clk_core``
-pin. ``rst_n`` is synchronized once in ``clk_core`` by ``dlp_reset_sync``. A 2-bit
-divider in ``clk_core``, reset by that synchronized reset, makes ``clk_fe`` and
-``clk_link``. Both divided clocks are held low in reset and rise together at the
-first ``clk_core`` edge after the release. ``clk_core``, ``clk_fe``, ``clk_link``
-and ``pclk`` each leave the root through a ``dlp_clk_mux``, which selects
-``clk_core`` while ``test_mode`` is 1, so that all trees start with the same cell.
+pin. ``rst_n`` is synchronized once in ``clk_core`` by ``dlp_reset_sync``. The two
+divider flops ``clk_fe_div`` and ``clk_link_div``, reset by that synchronized
+reset, are clocked by the ``clk_core`` pin ahead of the root muxes. Both divided
+clocks are held low in reset and rise together at the first ``clk_core`` edge after
+the release. ``clk_core``, ``clk_fe``, ``clk_link`` and ``pclk`` each leave the root
+through a ``dlp_clk_mux`` (``u_core_mux``, ``u_fe_mux``, ``u_link_mux``,
+``u_pclk_mux``), which selects ``clk_core`` while ``test_mode`` is 1, so that all
+trees start one mux delay from the pin.
 
 The three domain resets (``rst_core_n``, ``rst_fe_n``, ``rst_link_n``) and the
 crossing counter are released together at the first ``clk_fe`` rising edge after
-the synchronized reset is released. This edge is called E0. The hits captured at
+the synchronized reset is released. This edge is called E0. It is the third
+``clk_core`` edge after ``rst_n`` rises, or the fourth if the synchronizer goes
+metastable. All three releases come from ``clk_core`` registers, because the
+divided clocks stop during reset. The recovery of the ``clk_fe`` and ``clk_link``
+registers is therefore timed over one ``clk_core`` period. The hits captured at
 the next rising edge (E1) are crossing 0, those at E2 crossing 1, and so on modulo
 128. The unit sends the crossing strobe and number to all four partitions from
 registers, identically, so that the partitions stay in step. In ``test_mode`` the
@@ -452,54 +537,34 @@ released at E0. The partition never sees one without the other.
 ---------------------------
 
 Every control register of ``clk_core``, ``clk_fe`` and ``clk_link`` clears at the
-assertion itself, and the divided clocks stop. This covers the partition pipelines,
-the count tables, the allocator sequence, the lane writers, the FIFO pointers and
-the link sides, whose valid, busy and pointer registers all have asynchronous
-resets. Registers that hold only data may go without reset, because none of them is
-used before a valid bit sets again. The synchronous domains therefore need no clock
-edge during reset, and the length is set by the ``pclk`` side, which must see the
-reset and withdraw a pending request before the ``clk_core`` side leaves reset. The
-items are listed below.
+assertion itself, and the divided clocks stop. Registers that hold only data may go
+without reset, because none of them is used before a valid bit sets again. The
+length is set by the ``pclk`` side, which must see the core reset through its
+synchronizer and withdraw a pending request before the ``clk_core`` side is armed
+again. The items are listed below.
 
 ================================================================  ==========
 Item                                                              Time
 ================================================================  ==========
-core ready flag through the ``pclk`` synchronizer, up to three    60.0 ns
-``pclk`` edges
-withdrawal of the pending request, one ``pclk`` edge              20.0 ns
-less the earliest release of the domain resets, at the third      -13.3 ns
+core ready flag through the ``pclk`` synchronizer and withdrawal  60.0 ns
+of the pending request, up to three ``pclk`` edges
+less the earliest release of the ``clk_core`` side, at the third  -13.3 ns
 ``clk_core`` edge after ``rst_n`` rises
-required length                                                   66.7 ns
+required length                                                   46.7 ns
 ================================================================  ==========
 
-The required length is 10 ``clk_core`` cycles. The specification's minimum is 16
-``clk_core`` cycles (106.7 ns), which leaves 6 cycles of margin and covers more than
-five ``pclk`` periods. The edge register of the ``clk_core`` side keeps a request
-from being taken after the reset even if this margin were lost.
+With margin the length comes to 60 ns. The specification's minimum keeps the plan's
+16 ``clk_core`` cycles (106.7 ns), which covers it and more than five ``pclk``
+periods. The edge register of the ``clk_core`` side keeps a standing request from
+being taken after the reset even if this margin were lost.
 
 6.3 Minimum length of presetn
 -----------------------------
 
-``presetn`` may cut a request that the ``clk_core`` side has already seen. That side
-then completes the access on its copy, and it should be idle again by the time the
-``pclk`` side leaves reset, so that the first request after ``presetn`` meets an
-idle ``clk_core`` side. The longest such access is a partition register, as listed
-below.
-
-================================================================  ==========
-Item                                                              Time
-================================================================  ==========
-request through the ``clk_core`` synchronizer, up to three edges  20.0 ns
-copy, decode, configuration bus round trip and return to idle,    60.0 ns
-up to nine cycles
-required length                                                   80.0 ns
-================================================================  ==========
-
-The specification's minimum is 4 ``pclk`` cycles (80 ns). The ``pclk`` side leaves
-reset two ``pclk`` edges after ``presetn`` rises, which adds at least 20 ns of
-margin, and the ``clk_core`` side queues a request that rises while it is busy, so
-that a shorter reset still ends correctly. ``clk_core`` must run during
-``presetn``.
+``presetn`` needs no more than the pulse that clears the ``pclk`` flops, because
+the ``clk_core`` side completes a cut access on its own copy and holds a request
+that rises while it is busy (section 4.6). The specification's minimum keeps the
+plan's 4 ``pclk`` cycles (80 ns). ``clk_core`` must run during ``presetn``.
 
 7 Floorplan
 ===========
@@ -590,9 +655,14 @@ top band                    1,200,000      505,518        694,482        60%    
 
 Both levels come to 20.8 um2 per cell at the planned 25,000 and 20,000 cells, which
 matches about one scan flop of 63.5 um2 in eight cells and 15 um2 for the others
-(estimate). Every 10 um of band height adds 30,000 um2 of cell area at 60%. If the
-top comes out at 500,000 um2, which its flop count suggests (section 11), the band
-grows to 270 um and the outline to 5.80 mm2, still within the bound.
+(estimate). Every 10 um of band height adds 30,000 um2 of cell area at 60%.
+
+The present synthesis gives 654,200 um2 of cells in the top and 205,400 um2 in a
+partition. At 60% the top needs 1,090,300 um2 of free rows, so its band grows to
+about 320 um. At 62% a partition needs 331,300 um2 of free rows and, at the same
+width of 1,220 um, a height of about 445 um, which still holds the macro stack. The
+outline would then be about 5,000 um by 795 um (3.98 mm2), within the bound. These
+figures are set again from the placed cell area at RTL freeze.
 
 7.5 Pins
 --------
@@ -674,7 +744,7 @@ lead of the cluster store macros' clock pins over their     up to 0.3 ns
 registers
 lead of the FIFO clock pins over their registers, both      0.5 ns to 0.6 ns
 ports
-transition at every clock pin, slow corner                  0.5 ns
+clock-pin transition at the typical corner                  0.15 ns
 ==========================================================  =================
 
 The late ``clk_fe`` lets the 256 capture paths of each partition meet hold at the
@@ -683,8 +753,10 @@ macro leads help the read path (section 10.2) and the macros' input hold of up t
 1.03 ns at the slow corner (section 10.6). The FIFO ports need a lead of at least
 0.5 ns to meet the 0.80 ns data hold without buffers, and the read port takes the
 same lead as the write port because its path has a whole ``clk_link`` period. The
-transition limit keeps every macro clock pin within the range over which the
-macro's Liberty is characterized (0.595 ns).
+constraints set no separate transition limit on clock paths. Every clock pin is
+held to the typical-corner limit above and to the kit's Liberty limits at every
+corner: 2.507 ns for the standard cells and 0.595 ns at the pins of both SRAM
+macros, clock pins included.
 
 10 Timing Budgets
 =================
@@ -694,31 +766,39 @@ macro's Liberty is characterized (0.595 ns).
 
 The latency runs from the ``clk_fe`` edge that captures crossing ``n`` to the
 ``lane_clk`` rising edge that samples word 0 of its packet, on a lane without
-backlog. Its budget in ``clk_core`` cycles is given below.
+backlog. The bound is 10 crossings (40 ``clk_core`` cycles, 266.67 ns) for a packet
+of any length. The as-built steps are given below in ``clk_core`` cycles. The
+header of a packet with clusters waits for its first cluster word (section 4.5), so
+the two kinds of packet take different paths.
 
-==================================================  ======  ==========
-Step                                                Cycles  Cumulative
-==================================================  ======  ==========
-capture to count at the partition's pins            4       4
-transport to the allocator                          1       5
-allocator sequence                                  4       9
-CRC contributions combined with word 0              4       13
-word 1 written to the FIFO, word 0 already written  1       14
-link side start, up to one cycle to a ``clk_link``  4       18
-edge, and FIFO read
-lane output register                                2       20
-mid-word ``lane_clk`` edge                          1       21
-==================================================  ======  ==========
+==================================================  ==========  ==============
+Step                                                Two words   With clusters
+==================================================  ==========  ==============
+capture to count at the partition's pins            4           4
+transport to the allocator                          1           1
+allocator steps 1 to 4                              4           4
+writer registers the allocator's select             1           1
+header words written and published                  2
+queue write and read issue                                      about 3
+read loop, arbiter to staging                                   5
+first cluster word written and published                        about 2
+link side, from the published word to the mid-word  9           9 to 11
+``lane_clk`` edge
+total, measured in the bench runs                   21          29 to 31
+==================================================  ==========  ==============
 
-The bound is 10 crossings (40 cycles, 266.67 ns) for a packet of any length. The
-header does not wait for the clusters, so the budget does not depend on the count.
-The first row reaches the writer five cycles after its read, before the link side
-needs word 2.
+The link side's share includes up to one ``clk_link`` period of alignment, the FIFO
+read register and the lane output register. The CRC of a packet with clusters
+leaves the combination about cycle 14, before its first cluster word, and is not on
+the path. Both totals stay within the bound, at any count, but the packet with
+clusters exceeds the plan's budget of 21 cycles by 8 to 10.
 
 At 14 clusters per crossing a packet is 16 words, and eight lanes carry 16 words
 per crossing, so the lanes are fully loaded and every lane sends its packets back
 to back. A lane cycle lost to a late header is never won back, which is why the
-sustained run measures the latency at full load.
+sustained run measures the latency at full load. The ``workload`` run at seed 12
+sustains 14.000 clusters per crossing with a worst latency of 7.75 crossings
+(31 cycles).
 
 10.2 Macro read path
 --------------------
@@ -824,9 +904,9 @@ cluster store inputs, slow corner  108 nets    0.3 ns lead and 0.36 ns clock to 
                                                against up to 1.03 ns address hold, one
                                                ``sg13g2_dlygate4sd3_1`` each
 neighbour ports                    8 paths     register and 30 um of channel                 0
-scan, shift mode, fast corner      3,000       one hop in 30 between leaf clusters, half     725
+scan, shift mode, fast corner      2,473       one hop in 30 between leaf clusters, half     598
                                    flops       of those with one ``sg13g2_dlygate4sd1_1``
-total                                          24% of 10,410 um2                             2,489
+total                                          23% of 10,410 um2                             2,362
 =================================  ==========  ============================================  ==========
 
 The top's starting figures are those of Rolleston-DLP Design Review, R8. With
@@ -845,34 +925,38 @@ FIFO addresses and enables, both   144 nets    0.6 ns lead against 1.0 ns addres
 ports, slow corner                             one ``sg13g2_dlygate4sd3_1`` each
 ``clk_core`` to ``clk_link``       160 paths   ``clk_link`` within 0.15 ns, a quarter of     580
 crossings, fast corner                         them with one ``sg13g2_dlygate4sd1_1``
-scan, shift mode, fast corner      4,300       as in the partition                           1,044
+scan, shift mode, fast corner      7,950       as in the partition                           1,930
                                    flops
-total                                          48% of 8,330 um2                              3,976
+total                                          58% of 8,330 um2                              4,862
 =================================  ==========  ============================================  ==========
 
 The largest risk is the FIFO lead. If the FIFO clock pins lead by less than 0.5 ns,
 the 128 data nets need one delay cell each as well (2,090 um2), which brings the top
-to 73% of its budget.
+to 83% of its budget. The scan items use the flop counts of the placed layouts.
+The budgets themselves still rest on the planned cell areas, and the top's budget
+grows with its measured area.
 
 11 Scan
 =======
 
 Every register becomes a ``sg13g2_sdfrbpq_1`` scan flop, in chains of at most 1,000
 flops. The chain count at each level follows from its flop count at the first
-synthesis, and the ports are sized for the counts below.
+synthesis, as listed below.
 
-===========  ===========================  ======  ===================
-Level        Flops (estimate)             Chains  Flops per chain
-===========  ===========================  ======  ===================
-partition    3,000                        4       750
-top          4,300                        8       540
-===========  ===========================  ======  ===================
+===========  ===============  ======  ===============  =================
+Level        Flops, first     Chains  Flops, placed    Longest chain
+             synthesis                layout
+===========  ===============  ======  ===============  =================
+partition    2,452            3       2,473            825
+top          9,140            10      7,950            795
+===========  ===============  ======  ===============  =================
 
-The top's own chains are ``scan_in[7:0]`` and ``scan_out[7:0]``. Chain ``c`` of
-partition ``p`` is bit ``8 + 4p + c``. A partition's chains stay inside the
-partition. If the first synthesis gives more than 4,000 flops in a partition or
-8,000 in the top, ``SCAN_PART_CHAINS`` or ``SCAN_TOP_CHAINS`` grows and the ports
-with it.
+The top's flop count has fallen since the chains were sized, and 8 chains would now
+be enough. The count stays at 10, because it fixes the width of the scan ports.
+
+The block has 22 chains. ``scan_in[9:0]`` and ``scan_out[9:0]`` are the top's own
+chains, and bit ``10 + 3p + c`` is chain ``c`` of partition ``p``. A partition's
+chains stay inside the partition.
 
 The chains are stitched by placement after a first global placement, to keep the
 hops short. A chain that passes from one clock tree to another gets a lockup latch
@@ -880,8 +964,68 @@ hops short. A chain that passes from one clock tree to another gets a lockup lat
 partition this is the step between the ``clk_fe`` capture registers and the
 ``clk_core`` registers. In the top it is each step between the ``clk_core``,
 ``clk_link`` and ``pclk`` trees. Clock muxes, synchronizers and macros stand behind
-their wrappers. In the RTL
-the scan outputs are tied to 0 and the chains are added in the layout.
+their wrappers. In the RTL the scan outputs are tied to 0 and the chains are added
+in the layout.
 
 Shift runs at 25 MHz with every register on ``clk_core``, the resets taken from the
 pins and the macro enables held off.
+
+12 Protocol Rules
+=================
+
+The ring slot protocol and the lane writer pipeline were model-checked before the
+RTL (Rolleston-DLP Protocol Models). The rules below were fixed there as D1 to D9,
+and the RTL follows them in the form given.
+
+====  ==============================================================================
+Rule  As built
+====  ==============================================================================
+D1    A writer takes its assignment when the allocator queues it and issues its
+      first read about two cycles later, without waiting for the header
+D2    Releases without data come from the allocator at assignment and go ahead of
+      every read, instead of following the writer's last read
+D3    A writer issues at most one new request per cycle and holds each request
+      until granted. Rows return in the order of the grants, after a fixed delay
+D4    A read is issued only when a staging slot is free for its row, counting the
+      slots of every read still outstanding
+D5    Busy clears at the edge at which the last read's address enters the macro. A
+      busy check at the same edge sees the slot busy, and that crossing is lost
+D6    The arbiter compares the FIFO levels of the previous cycle, words written less
+      words sent, with the lowest lane winning a tie
+D7    The link side starts a packet with clusters only once its header and first
+      cluster word are in the FIFO, and a two-word packet once its header is in
+D8    Step 3 of the allocator truncates on the backlog sampled in step 2. An
+      addition and a decrement of one backlog in the same cycle both apply
+D9    A crossing must be released in every partition before its ring slot comes
+      round again, 64 crossings later, or the later crossing is lost
+====  ==============================================================================
+
+The model and the RTL differ in two places. The model's main run starts a packet
+on its header alone, while the RTL applies the stricter rule of D7. A variant of
+the pipeline model with the RTL's start rule also passes, with releases in
+partition order as well. The model sends the releases without data from the
+writer after its reads, while the RTL sends them from the allocator ahead of all
+reads (D2). No model run covers that placement exactly, and the variant without
+D2 is the nearest one.
+
+13 Departures From the Plan
+===========================
+
+The built design departs from the plan and the requirements in the points below.
+Each one is an open item of Rolleston-DLP Verification Plan, section 10.
+
+- The top is about 41,000 cells against the plan's 20,000. The specification's
+  limit counts 40,000 and allows 1.5 times that, so the limit holds while the plan
+  is missed.
+- A partition is about 11,700 cells against the plan's 25,000, even at
+  ``FINDER_SLOTS`` = 4. The block comes to about 88,000 cells, not the 120,000 of
+  the requirements, and the outline must be set again from the measured area.
+- The top had 9,140 flops at the first synthesis against the estimate of 4,300,
+  which took it to 10 chains. A partition's 2,452 flops needed only 3, so the
+  block's scan ports are 22 bits instead of 24 (section 11).
+- The idle-lane latency of a packet with clusters is 29 to 31 cycles against the
+  plan's budget of 21. The bound of 40 cycles still holds.
+
+The rank stage has no second bank, and the releases without data come from the
+allocator. Both depart from the plan's description without missing a requirement
+(sections 3.1 and 4.1).

@@ -21,9 +21,9 @@ stays listed until it is fixed.
 2 Bench Runs
 ============
 
-The testbench has twelve runs, selected by ``+test=NAME``, which together must take
-under 40 seconds. Several cases therefore share a run. The runs and what they cover
-are listed below.
+The testbench has twelve runs, selected by ``+test=NAME`` with the seed in
+``+seed=N``, which together must take under 40 seconds. Several cases therefore
+share a run. The runs and what they cover are listed below.
 
 ================  ================================================================  ==========
 Run               Covers                                                            Finding
@@ -59,6 +59,34 @@ The workload run prints ``FIGURE sustained_clusters_per_crossing`` and
 ``FIGURE worst_latency_crossings``. The specification's limits require at least 14
 for the first and at most 10 for the second.
 
+The results of the RTL in the simulator, with the seeds of the bench's make
+include, are listed below. The idle-lane latency is the worst latency of a packet
+on a lane without backlog.
+
+================  ====  ==========  ===================  ===================  ==========
+Run               Seed  Crossings   Idle-lane latency    Worst latency        Result
+                                    (cycles)             (cycles)
+================  ====  ==========  ===================  ===================  ==========
+``random``        1     758         29                   73                   pass
+``boundary``      2     685         29                   29                   pass
+``overflow``      3     378         29                   129                  pass
+``masks``         4     1,351       29                   143                  pass
+``truncation``    5     801         29                   329                  pass
+``latency``       6     279         21                   29                   pass
+``skew``          7     524         31                   63                   pass
+``resets``        8     1,857       29                   41                   pass
+``apb_resets``    9     3,357       29                   31                   pass
+``first_packet``  10    217         29                   35                   pass
+``registers``     11    2,655       21                   29                   pass
+``workload``      12    2,133       29                   31                   pass
+================  ====  ==========  ===================  ===================  ==========
+
+The ``latency`` run measures 21 cycles for a two-word packet and 29 cycles for
+packets of 14, 20 and 64 clusters. The ``workload`` run sustains 14.000 clusters
+per crossing with a worst latency of 7.75 crossings (31 cycles). The latencies
+above 40 cycles in the other runs are on lanes with a backlog, where the bound does
+not apply.
+
 3 Checks in Every Run
 =====================
 
@@ -73,7 +101,8 @@ Every run applies the following checks, and any failure makes it end with
   ``lane_valid`` is low.
 - The lane choice and the truncation follow the allocator's rule, with a tolerance
   of two words for the words that are between the link side and the pins.
-- No packet on a lane without backlog has a latency above 40 cycles.
+- No packet on a lane without backlog has a latency above 40 cycles. A lane counts
+  as without backlog when every earlier packet on it has left.
 - Every APB access ends within 20 ``pclk`` cycles, or with one of the reset
   outcomes of Rolleston-DLP Interface, section 9.3, and its read data and error
   flag are correct.
@@ -104,17 +133,27 @@ deadlock of the ring slots at the smallest size at which requests collide. The
 pipeline model follows the writers, arbiters and FIFOs cycle by cycle and checks
 that no lane underruns. The second review's case and R3's splits are cases of the
 pipeline model. Every counterexample becomes a bench case. ``make model`` runs both
-outside CI.
+outside CI, and its four checks pass.
+
+The models do not follow the RTL in two places (Rolleston-DLP Specification,
+section 12). The model's main run starts a packet on its header alone, while the
+RTL waits for the first cluster word as well. A variant with the RTL's start rule
+also passes. The model sends the releases without data from the writer after its
+reads, while the RTL sends them from the allocator ahead of all reads, and no model
+run covers that placement exactly.
 
 6 FINDER_SLOTS from 1 to 4
 ==========================
 
 R6 needs the design at every value of ``FINDER_SLOTS``. ``make finder-slots``
-synthesizes the partition at 1, 2, 3 and 4. The bench runs ``random``,
-``boundary`` and ``overflow`` are run at each value as well, since the model and
-the testbench take ``MAX_CLUSTERS`` from the package. The runs that need 14
-clusters per crossing are left out below 4, because a partition keeps only 4 or 8
-clusters there. This sweep is planned and has no make target yet.
+synthesizes the partition at 1, 2, 3 and 4, and gave the cell counts of
+Rolleston-DLP Specification, section 1. ``make tb-slots`` builds the testbench at
+each value and runs ``random``, ``boundary``, ``overflow``, ``latency`` and
+``skew``, since the model and the testbench take ``MAX_CLUSTERS`` from the package.
+The runs that need 14 clusters per crossing are left out below 4, because a
+partition keeps only 4, 8 or 12 clusters there. The last recorded sweep failed at
+every value, on ``lane_data`` that was not 0 while ``lane_valid`` was low. That
+fault has since been fixed in the RTL, and the sweep has not been run again.
 
 7 Coverage and Mutants
 ======================
@@ -123,7 +162,8 @@ All runs together must reach 90% of the RTL's lines and branches. Of 30 mutants
 drawn over all modules the runs must catch 26, and of 20 more in control logic 14.
 A surviving mutant is answered with a better test, not with an exclusion. Coverage
 is checked from RTL freeze on, and mutants from the first landing whose testbench
-passes.
+passes. The mutant check of the top stands in the sign-off's pending list until it
+reads the top's RTL.
 
 8 Project Scripts
 =================
@@ -136,7 +176,7 @@ below. All of them are planned and none has been run.
 =========================  ===============================================  ==================================
 Script                     Checks                                           Bad input that must fail it
 =========================  ===============================================  ==================================
-scan shift simulation      a pattern shifted through each of the 24         a netlist with two scan
+scan shift simulation      a pattern shifted through each of the 22         a netlist with two scan
                            chains of the final netlist in ``shift`` mode,   connections swapped
                            arriving after exactly the chain's length
 four-state reset           from unknown values, both resets at their        the RTL with the reset of the lane
@@ -155,12 +195,14 @@ hold-buffer area           hold buffers under 2% of the cell area at each   a da
 TopMetal2 spacing          5 um between TopMetal2 lines where one is wider  a layout with a 6 um strap 4 um
                            than 5 um and they run side by side for over     from another over 60 um
                            50 um, straps and rings included
-clock-pin slew             transition at every pin of every clock tree,     a limit set below the measured
-                           buffers, gates, muxes and clock pins, at most    worst transition
-                           0.5 ns at each corner and mode
 floorplan and scan         pin sides, macro orientations, keep-outs,        a floorplan with one FIFO upright
 targets                    routing layers, chain count and length, in CI
 =========================  ===============================================  ==================================
+
+The constraints set no transition limit on clock paths, so no project script
+measures the clock slew. The sign-off command holds every clock pin to 150 ps at
+the typical corner, and the Liberty limits apply at every corner (Rolleston-DLP
+Specification, section 9).
 
 A miss stands in the pending list with its figure until it is met.
 
@@ -168,7 +210,8 @@ A miss stands in the pending list with its figure until it is met.
 ==========
 
 Each level is signed off by the machine's sign-off command with its own
-configuration and the specification's limits. The command checks the testbench on
+configuration and the specification's limits. The partition's bench checks run the
+top-level testbench with ``dut.u_part0`` as the hardened block. The command checks the testbench on
 the RTL and on the netlists, coverage and mutants, equivalence, clock-domain
 crossings, timing in both modes at the slow and fast corners with extracted
 parasitics and 5% variation, port budgets, slew, capacitance and fanout, placement,
@@ -181,3 +224,53 @@ the first landing whose testbench passes. It also runs the flow at full size
 through detailed routing at both levels, the early sign-off check on each placed
 level, the floorplan and scan target script, and a proof that the last netlist
 equals the RTL.
+
+10 Known Gaps and Open Items
+============================
+
+The gaps of the testbench are listed below. None of them is covered by another
+run.
+
+==========================================  ================================================
+Gap                                         Reason
+==========================================  ================================================
+truncation at a backlog of exactly 128      the bench cannot tell the backlog that the
+words                                       allocator sampled, so such allocations are
+                                            counted as unjudged (two in most runs)
+``LOST`` rising                             a ring slot is always released well within 64
+                                            crossings, so no crossing is lost through the
+                                            ports, and ``cnt_lost`` and ``LOST`` are never
+                                            seen set
+release and busy check on one slot in the   not reachable from the ports, for the same
+same cycle                                  reason
+mask write in the cycle of the masking      cannot be aimed at from the ports, because the
+stage                                       APB handshake hides the cycle of the write
+write against an increment                  tested only for ``PACKETS`` and
+                                            ``OVERFLOW[1]``
+``test_mode`` and ``scan_en``               held at 0 by the bench, so shift mode rests on
+                                            the planned scan shift simulation
+``FINDER_SLOTS`` of 1 to 3                  sweep not run since the fix of ``lane_data`` on
+                                            an idle lane (section 6)
+==========================================  ================================================
+
+The points where the built design misses the plan or the requirements are listed
+below. Each stays open until it is met or the requirement is changed.
+
+==========================================  ================================================
+Item                                        Figure
+==========================================  ================================================
+cells in the top                            about 41,000 against 20,000 planned. Within the
+                                            specification's limit of 40,000 with its
+                                            allowance of 1.5 times
+cells in a partition                        about 11,700 against 25,000 planned, at the
+                                            largest ``FINDER_SLOTS``
+cells in the block                          about 88,000 against about 120,000 in the
+                                            requirements
+flops in the top                            9,140 at the first synthesis against 4,300
+                                            planned, 10 chains instead of 8 and 22 scan
+                                            ports instead of 24
+idle-lane latency of a packet with          29 to 31 cycles against the plan's budget of
+clusters                                    21, within the bound of 40
+partition configuration answer              waited for without a timeout
+==========================================  ================================================
+
