@@ -16,5 +16,8 @@ PNR_TOOL        := laypnr
 PNR_CMD          = $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 PNR_STAMP       := $(shell $(PNR_TOOL) --version 2>&1)
 
+# Gcell edges that global routing left over their tracks, from its log
+ROUTE_OVERFLOW  := tools/route_overflow.sh
+
 # Equivalence job of each level
 -include tools/eqcheck/eqcheck.mk

@@ -1,0 +1,38 @@
+# -----------------------------------------------------------------------------
+# eqcheck.mk : equivalence of each level's last netlist with its RTL
+# -----------------------------------------------------------------------------
+
+EQ_DIR        ?= build/eqcheck
+EQ_THREADS    ?= 4
+EQ_WALL_S     ?= 1800
+EQ_KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQ_CELL_LIB   := $(EQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+EQ_SRAM_LIB    = $(EQ_KIT)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
+
+# Stages of the flow, latest first; the first netlist found is proved
+EQ_STAGES     := eco place synth
+eq_netlist     = $(firstword $(wildcard $(foreach stage,$(EQ_STAGES),build/$(1)/$(stage).v)))
+
+# ------------------------------------------------------------------ Levels --
+EQ_CLOCKS_dlp_part     := clk_core clk_fe
+EQ_RESETS_dlp_part     := rst_core_n rst_fe_n
+EQ_LIBS_dlp_part       := $(EQ_CELL_LIB) $(call EQ_SRAM_LIB,RM_IHPSG13_2P_256x32_c2_bm_bist)
+EQ_BLACKBOXES_dlp_part :=
+
+# The hardened partition stays a box at the top, compared at its pins
+EQ_CLOCKS_dlp_top      := clk_core pclk
+EQ_RESETS_dlp_top      := rst_n presetn
+EQ_LIBS_dlp_top        := $(EQ_CELL_LIB) $(call EQ_SRAM_LIB,RM_IHPSG13_2P_256x16_c2_bm_bist) \
+                          $(call EQ_SRAM_LIB,RM_IHPSG13_2P_256x32_c2_bm_bist)
+EQ_BLACKBOXES_dlp_top  := dlp_part
+
+# ----------------------------------------------------------------- Targets --
+.PHONY: eqcheck eqcheck-dlp_part eqcheck-dlp_top
+
+eqcheck: eqcheck-dlp_part eqcheck-dlp_top
+
+eqcheck-dlp_part eqcheck-dlp_top: eqcheck-%:
+	@test -n "$(call eq_netlist,$*)" || { echo "$*: no netlist under build/$*"; exit 1; }
+	EQ_CLOCKS="$(EQ_CLOCKS_$*)" EQ_RESETS="$(EQ_RESETS_$*)" EQ_LIBS="$(EQ_LIBS_$*)" EQ_BLACKBOXES="$(EQ_BLACKBOXES_$*)" \
+	EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
+	  tools/eqcheck/prove.sh $* $(call eq_netlist,$*) $(EQ_DIR)/$*
