@@ -142,7 +142,10 @@ $(BUILD)/$1/groute.odb: $(BUILD)/$1/cts.odb flow/common/groute.tcl flow/$1/setup
 	@$$(ROUTE_OVERFLOW) $$(@D)/groute.log > $$(@D)/groute.overflow.txt
 	@echo "[$1] gcell edges over their tracks: $$$$(cat $$(@D)/groute.overflow.txt)"
 
+# Detailed routing starts only from a global route without overflow
 $(BUILD)/$1/route.odb: $(BUILD)/$1/groute.odb flow/common/droute.tcl flow/$1/setup.tcl
+	@test "$$$$(cat $$(@D)/groute.overflow.txt)" = 0 || \
+	  { echo "[$1] global route overflows, see $$(@D)/groute.congestion.rpt"; exit 1; }
 	$$(call run_stage,route,$$(PNR_ENV_$1) $$(PNR_CMD) flow/common/droute.tcl)
 	@cat $$(@D)/route.checks.txt
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# abstract.tcl : LEF and one corner's timing view of a placed block
+# abstract.tcl : LEF and one corner's timing view of a routed block
 # ----------------------------------------------------------------------------
 
 source flow/common/settings.tcl
@@ -14,13 +14,16 @@ set design    $::env(DESIGN)
 foreach lib [liberty_files $corner] {
   read_liberty $lib
 }
-read_db $build_dir/place.odb
+read_db $build_dir/$::env(INPUT_DB).odb
 
 # The constraints come without set_driving_cell, which would add the
-# driver's delay to every arc of the view
+# driver's delay to every arc of the view. They are read with the tree in
+# place, so that the port budgets count from the registers' mean arrival.
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 source $rc_settings
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 
 # Derates act once, where the view is used
 foreach edge {-early -late} {

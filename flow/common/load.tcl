@@ -6,12 +6,29 @@ source flow/common/settings.tcl
 
 set build_dir $::env(BUILD_DIR)
 
+# Stages up to placement time the functional mode alone. From the clock tree
+# on, a stage sets timing_modes to {func shift}, and each mode is timed at
+# both corners as a scene of its own (func_slow, shift_fast and so on).
+if {![info exists timing_modes]} {
+  set timing_modes {}
+}
+if {![info exists tree_built]} {
+  set tree_built [expr {[llength $timing_modes] > 0}]
+}
+
 # ---------------------------------------------------------------- Libraries --
-# Both corners, setup read at slow and hold at fast
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [concat [liberty_files $corner] [dict get $block_libs $corner]] {
-    read_liberty -corner $corner $lib
+if {[llength $timing_modes] == 0} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [concat [liberty_files $corner] [dict get $block_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach corner {slow fast} {
+    foreach lib [concat [liberty_files $corner] [dict get $block_libs $corner]] {
+      read_liberty $lib
+    }
   }
 }
 
@@ -30,16 +47,45 @@ if {$input_db eq ""} {
 }
 
 # -------------------------------------------------------------- Constraints --
-read_sdc $::env(SDC_FILE)
+# The constraints measure port budgets from the tree's mean arrival once the
+# tree is built
+if {[llength $timing_modes] == 0} {
+  read_sdc $::env(SDC_FILE)
+} else {
+  set ::clock_tree_built $tree_built
+  foreach mode $timing_modes {
+    read_sdc -mode $mode [file join [file dirname $::env(SDC_FILE)] $mode.sdc]
+  }
+  set timing_scenes {}
+  foreach mode $timing_modes {
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode \
+        -liberty [concat [liberty_files $corner] [dict get $block_libs $corner]]
+      lappend timing_scenes ${mode}_$corner
+    }
+  }
+  set_mode [lindex $timing_modes 0]
+}
 
 # 5% OCV on cells and wires, whatever the constraints already hold
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late  -cell_delay 1.05
-set_timing_derate -early -net_delay  0.95
-set_timing_derate -late  -net_delay  1.05
+foreach mode [expr {[llength $timing_modes] ? $timing_modes : {{}}}] {
+  if {$mode ne ""} {
+    set_mode $mode
+  }
+  set_timing_derate -early -cell_delay 0.95
+  set_timing_derate -late  -cell_delay 1.05
+  set_timing_derate -early -net_delay  0.95
+  set_timing_derate -late  -net_delay  1.05
+  if {$mode ne "" && $tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+if {[llength $timing_modes] > 0} {
+  set_mode [lindex $timing_modes 0]
+}
 
 source $rc_settings
 set_dont_use $dont_use_cells
 if {$input_db ne ""} {
-  set_routing_layers -signal $signal_layers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
 }

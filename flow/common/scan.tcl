@@ -90,13 +90,34 @@ proc serpentine {insts band} {
 # flops of different trees. A chain never ends on a synchronizer's first
 # stage, and its scan ports get buffers of their own.
 proc scan_stitch {report_file} {
-  global scan_flops lockup_latch tie_high scan_chain_max sync_first_stage port_buffer
+  global scan_flops lockup_latch tie_high tie_low scan_chain_max sync_first_stage port_buffer scan_exclude
   set block [ord::get_db_block]
   set db    [ord::get_db]
 
+  # Registers left out of the chains hold their scan enable low
+  set excluded 0
   set domains [dict create]
   foreach pattern $scan_flops {
     foreach inst [instances_of $pattern] {
+      set skip 0
+      foreach name $scan_exclude {
+        if {[string match $name [$inst getName]]} {
+          set skip 1
+        }
+      }
+      if {$skip} {
+        set tie [odb::dbInst_create $block [$db findMaster [lindex $tie_low 0]] "[$inst getName]_scan_tie"]
+        set tie_net [odb::dbNet_create $block "[$inst getName]_scan_tie_net"]
+        [$tie findITerm [lindex $tie_low 1]] connect $tie_net
+        foreach pin {SCD SCE} {
+          detach [$inst findITerm $pin]
+          [$inst findITerm $pin] connect $tie_net
+        }
+        $tie setLocation {*}[$inst getLocation]
+        $tie setPlacementStatus PLACED
+        incr excluded
+        continue
+      }
       dict lappend domains [clock_root $inst] $inst
     }
   }
@@ -105,8 +126,22 @@ proc scan_stitch {report_file} {
   dict for {root members} $domains {
     lappend sizes [list [llength $members] $root]
   }
+  # A synchronizer's first stage never ends a tree's stretch of a chain,
+  # where it would feed a lockup latch or a chain end
   foreach item [lsort -integer -index 0 $sizes] {
-    lappend order {*}[serpentine [dict get $domains [lindex $item 1]] 20.0]
+    set stretch [serpentine [dict get $domains [lindex $item 1]] 20.0]
+    set last [expr {[llength $stretch] - 1}]
+    if {$last > 0 && [string match $sync_first_stage [[lindex $stretch $last] getName]]} {
+      for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
+        if {![string match $sync_first_stage [[lindex $stretch $i] getName]]} {
+          set swap [lindex $stretch $i]
+          lset stretch $i [lindex $stretch $last]
+          lset stretch $last $swap
+          break
+        }
+      }
+    }
+    lappend order {*}$stretch
   }
 
   # Chains of this level: scan inputs that drive nothing yet, and scan
@@ -209,8 +244,8 @@ proc scan_stitch {report_file} {
         set name    "scan_lockup_${chain}_$chain_lockups"
         set latch   [odb::dbInst_create $block $latch_master $name]
         set tie     [odb::dbInst_create $block $tie_master "${name}_tie"]
-        set tie_net [odb::dbNet_create $block "${name}_tie"]
-        set out_net [odb::dbNet_create $block $name]
+        set tie_net [odb::dbNet_create $block "${name}_tie_net"]
+        set out_net [odb::dbNet_create $block "${name}_q"]
         [$tie findITerm [lindex $tie_high 1]] connect $tie_net
         [$latch findITerm RESET_B] connect $tie_net
         [$latch findITerm D] connect $source_net
@@ -268,6 +303,7 @@ proc scan_stitch {report_file} {
   puts $report [format "%-22s %d" chains_needed $needed]
   puts $report [format "%-22s %d" lockup_latches $lockups]
   puts $report [format "%-22s %d" clock_trees [dict size $domains]]
+  puts $report [format "%-22s %d" excluded_flops $excluded]
   close $report
   puts "Scan stitch: $flops flops in $chains chains of up to $length, $lockups lockup latches; $needed chains needed at $scan_chain_max flops a chain"
 }

@@ -9,6 +9,9 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef     $platform_dir/lef/sg13g2_tech.lef
 set cell_lef     $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set rc_settings  $platform_dir/setRC.tcl
+set rcx_rules    $platform_dir/IHP_rcx_patterns.rules
+set layer_map    $platform_dir/sg13g2.lyt
+set cell_gds     $kit_dir/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 
@@ -50,6 +53,9 @@ set dont_use_cells {
   sg13g2_antennanp
 }
 
+# Delay cells stay out of synthesis and setup repair, and serve hold repair
+set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
 set tie_high     {sg13g2_tiehi L_HI}
 set tie_low      {sg13g2_tielo L_LO}
 set port_buffer  sg13g2_buf_4
@@ -63,3 +69,8 @@ set scan_chain_max  1000
 
 # First stages of the synchronizer wrappers, never a chain end
 set sync_first_stage {*stage1*}
+
+# The clock divider takes clk_core ahead of the root muxes, nearly a whole
+# tree earlier than every other register, and test_mode bypasses it. Its two
+# registers stay out of the chains.
+set scan_exclude {u_crg.clk_fe_div* u_crg.clk_link_div*}

@@ -151,3 +151,107 @@ proc pull_port_buffers {buffer} {
     }
   }
 }
+
+# A diode beside each input pin of a hardened block and beside each cell
+# input that the block drives. Returns the number of diodes.
+proc protect_block_pins {master_name diode_name {reach_um 30.0}} {
+  set block  [ord::get_db_block]
+  set reach  [expr {round($reach_um * [$block getDefUnits])}]
+  set diode  [[ord::get_db] findMaster $diode_name]
+  set count  0
+  set groups {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region ne "NULL"} {
+      lappend groups [list $group [lindex [$region getBoundaries] 0]]
+    }
+  }
+  foreach inst [instances_of $master_name] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set targets [list $iterm]
+      } elseif {[$iterm isOutputSignal]} {
+        set targets {}
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend targets $load
+          }
+        }
+      } else {
+        continue
+      }
+      foreach target $targets {
+        lassign [$target getAvgXY] found x y
+        if {!$found} {
+          set box [[$target getInst] getBBox]
+          set x [$box xCenter]
+          set y [$box yCenter]
+        }
+        set cell [odb::dbInst_create $block $diode "antenna_[incr count]"]
+        [$cell findITerm A] connect $net
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        # A pin within reach of a fenced region takes its diode into the
+        # region, since the block itself leaves no room beside the pin
+        foreach item $groups {
+          lassign $item group box
+          set gap_x [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+          set gap_y [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
+          if {$gap_x + $gap_y <= $reach} {
+            $group addInst $cell
+            $cell setLocation [expr {min(max($x, [$box xMin]), [$box xMax])}] \
+                              [expr {min(max($y, [$box yMin]), [$box yMax])}]
+          }
+        }
+      }
+    }
+  }
+  return $count
+}
+
+# New cells that share a net with a fenced cell join that cell's group, and
+# so do the cells chained behind them, so that repair cells on the nets of
+# fenced port buffers stay inside the fence. Returns the number moved in.
+proc fence_new_cells {before} {
+  set block [ord::get_db_block]
+  set fresh {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} {
+      lappend fresh $inst
+    }
+  }
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set rest {}
+    foreach inst $fresh {
+      set group NULL
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set owner [[$other getInst] getGroup]
+          if {$owner ne "NULL"} {
+            set group $owner
+          }
+        }
+      }
+      if {$group ne "NULL"} {
+        $group addInst $inst
+        incr joined
+        set changed 1
+      } else {
+        lappend rest $inst
+      }
+    }
+    set fresh $rest
+  }
+  return $joined
+}

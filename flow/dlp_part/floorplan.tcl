@@ -91,8 +91,16 @@ place_pin_row [concat [lreverse [port_bits nbr_lo_out]] nbr_lo_in] west \
 place_pin_row [concat [lreverse [port_bits nbr_hi_in]] nbr_hi_out] east \
   $pin_layer_horizontal $neighbour_low $neighbour_top
 
+# Both clock pins side by side at the middle of the south edge, under the tap
+# of the top's H-tree
+set middle [snap [expr {($core_lx + $core_ux) / 2}] $site_width]
+place_pin -pin_name clk_core -layer $pin_layer_vertical -force_to_die_boundary \
+  -location [list [expr {$middle - $clock_pin_gap / 2}] 0]
+place_pin -pin_name clk_fe -layer $pin_layer_vertical -force_to_die_boundary \
+  -location [list [expr {$middle + $clock_pin_gap / 2}] 0]
+
 # Everything else faces the top's band on the south edge
-set placed [concat $north [port_bits nbr_lo_out] nbr_lo_in [port_bits nbr_hi_in] nbr_hi_out]
+set placed [concat $north [port_bits nbr_lo_out] nbr_lo_in [port_bits nbr_hi_in] nbr_hi_out clk_core clk_fe]
 set south {}
 foreach bterm [$block getBTerms] {
   if {[lsearch -exact $placed [$bterm getName]] < 0 && [$bterm getSigType] ni {POWER GROUND}} {

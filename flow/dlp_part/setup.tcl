@@ -14,7 +14,7 @@ set core_margin_y   7.56
 
 # Cluster store
 set store_master    RM_IHPSG13_2P_256x32_c2_bm_bist
-set store_channel   37.80
+set store_channel   56.70
 set store_gap       7.56
 set macro_halo      5.0
 
@@ -23,9 +23,11 @@ set pin_layer_vertical   Metal4
 set pin_layer_horizontal Metal3
 set neighbour_depth      30.0
 set neighbour_pitch      4.2
+set clock_pin_gap        9.6
 
 # ------------------------------------------------------------------ Routing --
 set signal_layers   Metal2-Metal5
+set clock_layers    Metal4-Metal5
 
 # --------------------------------------------------------------- Power grid --
 set rail_width      0.44
@@ -39,3 +41,48 @@ set sram_strap_offset 3.78
 # ---------------------------------------------------------------- Placement --
 set place_density   0.72
 set setup_margin    0.0
+
+# -------------------------------------------------------------- Clock tree --
+# The kit's Liberty limits every net to a fanout of 8, clock nets included
+set clock_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer      sg13g2_buf_16
+set clock_cluster_size     8
+set clock_cluster_diameter 60
+set clock_fanout_limit     8
+set clock_max_skew         0.25
+set clock_max_slew         0.40
+
+# Store macros lead the registers around them by up to 0.3 ns
+set store_clock_pins       {A_CLK B_CLK}
+set store_clock_lead       0.20
+set store_clock_reach      500.0
+set store_clock_buffer     sg13g2_buf_8
+
+# clk_fe at the capture registers after clk_core at the masking registers
+set fe_offset_low          0.20
+set fe_offset_high         0.40
+set fe_offset_target       0.25
+set fe_delay_buffer        sg13g2_buf_2
+set fe_delay_limit         12
+
+# ------------------------------------------------------------------ Repair --
+# The kit's SRAM inputs need a hold margin of about 0.1 ns behind the tree.
+# From global routing on, a margin just under zero pads only the ends that
+# miss hold, since the first margin already covers the SRAMs and a margin of
+# zero also pads every end that meets hold narrowly.
+set hold_margin          0.10
+set route_hold_margin    -0.001
+set hold_buffer_percent  10
+
+# Delay cell for the hold ends that repair leaves on the routed database
+set hold_mend_cell       sg13g2_dlygate4sd1_1
+set hold_mend_limit      3
+
+# ------------------------------------------------------------------ Routing --
+# Metal2 and Metal3 carry most pin access, so they keep the widest reserve
+set layer_adjustments     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 100
+set antenna_diode         sg13g2_antennanp
+set antenna_margin        10
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set droute_end_iter       64

@@ -55,11 +55,13 @@ estimate_parasitics -placement
 
 # scan_en and test_mode are held by case analysis in the functional
 # constraints, so their buffer trees need the case ports included
+set placed [instance_names]
 repair_design -case_ports
 detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+puts "Fenced repair cells: [fence_new_cells $placed]"
 detailed_placement
 check_placement -verbose
 
@@ -67,6 +69,6 @@ check_placement -verbose
 # Utilization over the band under the partitions
 estimate_parasitics -placement
 set band_top [lindex [lsort -integer [lmap partition [instances_of $block_master] {[$partition getBBox] yMin}]] 0]
-report_stage place [list [$core xMin] [$core yMin] [$core xMax] $band_top]
+report_stage place {} [list [$core xMin] [$core yMin] [$core xMax] $band_top]
 save_stage place
 write_verilog $build_dir/place.v

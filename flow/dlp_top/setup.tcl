@@ -30,6 +30,7 @@ set pin_layer_horizontal Metal3
 # ------------------------------------------------------------------ Routing --
 # TopMetal2 carries power only
 set signal_layers    Metal2-TopMetal1
+set clock_layers     Metal5-TopMetal1
 
 # --------------------------------------------------------------- Power grid --
 set rail_width        0.44
@@ -46,3 +47,78 @@ set sram_strap_offset 3.78
 # ---------------------------------------------------------------- Placement --
 set place_density     0.70
 set setup_margin      0.0
+
+# ------------------------------------------------------------------ Repair --
+# The FIFO clock pins lead their registers by 0.5 ns, which covers the SRAMs'
+# input hold, so a small margin serves behind the tree. From global routing
+# on, a margin just under zero pads only the ends that miss hold, since a
+# margin of zero also pads every end that meets hold narrowly.
+set hold_margin          0.03
+set route_hold_margin    -0.001
+set hold_buffer_percent  10
+
+# Delay cell for the hold ends that repair leaves on the routed database
+set hold_mend_cell       sg13g2_dlygate4sd1_1
+set hold_mend_limit      3
+
+# ------------------------------------------------------------------ Routing --
+# Metal2 and Metal3 carry most pin access, so they keep the widest reserve
+set layer_adjustments     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set congestion_iterations 100
+set antenna_diode         sg13g2_antennanp
+set antenna_margin        10
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set droute_end_iter       64
+
+# -------------------------------------------------------------- Clock tree --
+# Root cells in a row beside the clk_core pin
+set root_cells {
+  u_crg.u_core_mux.u_cell u_crg.u_fe_mux.u_cell u_crg.u_link_mux.u_cell u_crg.u_pclk_mux.u_cell
+  u_crg.clk_fe_div$_DFF_PN0_ u_crg.clk_link_div$_DFF_PN0_
+}
+set root_muxes [dict create \
+  clk_core u_crg.u_core_mux.u_cell \
+  clk_fe   u_crg.u_fe_mux.u_cell \
+  clk_link u_crg.u_link_mux.u_cell \
+  pclk     u_crg.u_pclk_mux.u_cell]
+set root_offset   10.0
+set root_pitch    12.0
+
+# Three matched H-trees, one above the other over the FIFO row
+set trunk_offsets {20.0 35.0 50.0}
+set trunk_step    1000.0
+set trunk_buffer  sg13g2_buf_16
+set tap_buffer    sg13g2_buf_8
+set trunk_net_pattern  clock_trunk_*
+set trunk_ndr_width    {Metal5 *2 TopMetal1 *2}
+set trunk_ndr_spacing  {Metal5 *2 TopMetal1 *2}
+
+# Leaf trees; the kit's Liberty limits every net to a fanout of 8
+set clock_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer      sg13g2_buf_16
+set clock_cluster_size     8
+set clock_cluster_diameter 60
+set clock_fanout_limit     8
+set clock_max_skew         0.25
+set clock_max_slew         0.40
+
+# FIFO clock pins lead their registers by 0.5 ns to 0.6 ns. The read port
+# aims lower, because its lead came out about 0.08 ns over the aim on the
+# coarser clk_link tree.
+set fifo_clock_lead    {A_CLK 0.55 B_CLK 0.48}
+set fifo_clock_lead_limit 0.60
+set fifo_clock_lead_least 0.50
+set fifo_clock_reach   400.0
+set fifo_clock_buffer  sg13g2_buf_8
+
+# Clock padding: delay cells while the gap is large, buffers to finish
+set root_delay_coarse  sg13g2_dlygate4sd3_1
+set root_delay_buffer  sg13g2_buf_2
+set root_delay_step    0.5
+set root_delay_target  0.05
+set root_delay_limit   16
+set leaf_delay_target  0.05
+set leaf_delay_limit   12
+
+# lane_clk inverter input after the lane registers' clock pins
+set lane_clock_lag     0.50

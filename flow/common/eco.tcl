@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : repair round on the routed database
+# ----------------------------------------------------------------------------
+
+source flow/$::env(DESIGN)/setup.tcl
+set input_db     route
+set timing_modes {func shift}
+source flow/common/load.tcl
+source flow/common/util.tcl
+source flow/common/report.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------- Violations --
+# Timing from the routed wires. A clean level passes through unchanged and
+# still writes its own database.
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+
+proc violations {} {
+  global timing_scenes
+  set count 0
+  foreach scene $timing_scenes {
+    set_mode [lindex [split $scene _] 0]
+    foreach delay {max min} {
+      set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 -slack_max -1e-12]
+      incr count [llength $ends]
+    }
+  }
+  set_mode func
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  foreach line [split $text \n] {
+    if {[regexp {\(VIOLATED\)} $line]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+file delete $build_dir/hold_cells.eco.txt
+set found [violations]
+puts "ECO: $found violations on the routed database"
+
+# Hold ends that the repair leaves, each given a delay cell of its own
+# ahead of its pin, round by round
+proc mend_hold {cell rounds} {
+  global timing_scenes
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set pins {}
+    foreach scene $timing_scenes {
+      set_mode [lindex [split $scene _] 0]
+      foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -slack_max -1e-12] {
+        set pin [$path_end pin]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+    set_mode func
+    if {[dict size $pins] == 0} {
+      return
+    }
+    set index 0
+    dict for {name pin} $pins {
+      set label "hold_mend_${round}_[incr index]"
+      insert_buffer -load_pins [list $pin] -buffer_cell $cell -buffer_name $label -net_name $label
+    }
+    puts "Hold mend round $round: [dict size $pins] pins"
+    estimate_parasitics -placement
+  }
+}
+
+# ------------------------------------------------------------------- Round --
+if {$found > 0} {
+  remove_fillers
+  global_route -start_incremental
+  set placed [instance_names]
+  repair_design -case_ports
+  repair_timing -setup -setup_margin $setup_margin
+  set before [instance_names]
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+  mend_hold $hold_mend_cell $hold_mend_limit
+  record_hold_cells $before eco
+  puts "Fenced repair cells: [fence_new_cells $placed]"
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter $droute_end_iter -verbose 0
+  filler_placement $fill_cells
+  global_connect
+  set antennas [check_antennas -report_file $build_dir/eco.antenna.rpt]
+  extract_parasitics -ext_model_file $rcx_rules -for_timing
+  puts "ECO: [violations] violations after the round"
+} else {
+  set antennas [check_antennas -report_file $build_dir/eco.antenna.rpt]
+  file copy -force $build_dir/route.drc.rpt $build_dir/eco.drc.rpt
+}
+
+# ------------------------------------------------------------------ Results --
+save_stage eco
+write_verilog $build_dir/eco.v
+report_stage eco $timing_scenes
+report_hold_share $build_dir/eco.hold_share.txt
+set drc_report $build_dir/eco.drc.rpt
+route_checks $build_dir/eco.checks.txt $antennas
