@@ -11,14 +11,14 @@ POPPY_BUILD   := $(TB_BUILD)/poppy
 POPPY_RANDOM_STARTS := 1 2 3
 POPPY_RESET_RUNS    := $(filter resets:% apb_resets:% first_packet:%,$(TB_RUNS))
 
-.PHONY: sim-poppy sim-poppy-random-start
+.PHONY: sim-bench sim-bench-random-start
 
 $(POPPY_BUILD)/files.f: $(TB_SOURCES) tb/tb.mk tools/sim.mk
 	@mkdir -p $(POPPY_BUILD)
 	@printf '%s\n' -DFUNCTIONAL $(KIT_MODELS) $(TB_SOURCES) > $@
 
 # Four-state runs; a run passes when its last line is BENCH PASS
-sim-poppy: $(POPPY_BUILD)/files.f
+sim-bench: $(POPPY_BUILD)/files.f
 	@rm -f $(POPPY_BUILD)/summary.txt
 	@for run in $(TB_RUNS); do \
 	  test=$${run%%:*}; seed=$${run##*:}; log=$(POPPY_BUILD)/$$test.log; \
@@ -35,7 +35,7 @@ sim-poppy: $(POPPY_BUILD)/files.f
 	@! grep -v ' BENCH PASS$$' $(POPPY_BUILD)/summary.txt
 
 # The reset runs again with dlp_top starting from random two-state values
-sim-poppy-random-start: $(POPPY_BUILD)/files.f
+sim-bench-random-start: $(POPPY_BUILD)/files.f
 	@rm -f $(POPPY_BUILD)/random_start_summary.txt
 	@for start in $(POPPY_RANDOM_STARTS); do \
 	  for run in $(POPPY_RESET_RUNS); do \

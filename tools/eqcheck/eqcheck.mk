@@ -27,11 +27,11 @@ EQ_LIBS_dlp_top        := $(EQ_CELL_LIB) $(call EQ_SRAM_LIB,RM_IHPSG13_2P_256x16
 EQ_BLACKBOXES_dlp_top  := dlp_part
 
 # ----------------------------------------------------------------- Targets --
-.PHONY: eqcheck eqcheck-dlp_part eqcheck-dlp_top
+.PHONY: equiv equiv-dlp_part equiv-dlp_top
 
-eqcheck: eqcheck-dlp_part eqcheck-dlp_top
+equiv: equiv-dlp_part equiv-dlp_top
 
-eqcheck-dlp_part eqcheck-dlp_top: eqcheck-%:
+equiv-dlp_part equiv-dlp_top: equiv-%:
 	@test -n "$(call eq_netlist,$*)" || { echo "$*: no netlist under build/$*"; exit 1; }
 	EQ_CLOCKS="$(EQ_CLOCKS_$*)" EQ_RESETS="$(EQ_RESETS_$*)" EQ_LIBS="$(EQ_LIBS_$*)" EQ_BLACKBOXES="$(EQ_BLACKBOXES_$*)" \
 	EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
