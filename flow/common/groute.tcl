@@ -44,10 +44,12 @@ estimate_parasitics -global_routing
 report_stage groute_pre $timing_scenes
 set placed [instance_names]
 repair_design -case_ports
-repair_timing -setup -setup_margin $setup_margin
 set before [instance_names]
 unset_dont_use $hold_delay_cells
+sram_hold_margin on
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+sram_hold_margin off
 record_hold_cells $before groute
 puts "Fenced repair cells: [fence_new_cells $placed]"
 detailed_placement

@@ -84,6 +84,19 @@ if {[llength $timing_modes] > 0} {
   set_mode [lindex $timing_modes 0]
 }
 
+# A slew limit on data nets for repair alone. Without it, repair leaves weak
+# buffers on long crossbar nets, whose delay then rises far more than the
+# estimate when sign-off takes the slow corner's 12% more wire capacitance.
+foreach mode [expr {[llength $timing_modes] ? $timing_modes : {{}}}] {
+  if {$mode ne ""} {
+    set_mode $mode
+  }
+  set_max_transition $data_max_slew [current_design]
+}
+if {[llength $timing_modes] > 0} {
+  set_mode [lindex $timing_modes 0]
+}
+
 source $rc_settings
 set_dont_use $dont_use_cells
 if {$input_db ne ""} {

@@ -16,14 +16,17 @@ estimate_parasitics -placement
 report_stage clock_pre $timing_scenes
 
 # ------------------------------------------------------------------ Repair --
-# The clock nets are left as built. Setup first, then hold with a margin for
-# the kit's SRAM inputs, in all four scenes at once.
+# The clock nets are left as built. Setup first, then hold, in all four
+# scenes at once. Delay cells are free from here on, since setup repair
+# also pads hold where the tree has skew on purpose.
 set placed [instance_names]
 repair_design -case_ports
-repair_timing -setup -setup_margin $setup_margin
 set before [instance_names]
 unset_dont_use $hold_delay_cells
+sram_hold_margin on
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+sram_hold_margin off
 record_hold_cells $before cts
 puts "Fenced repair cells: [fence_new_cells $placed]"
 detailed_placement

@@ -31,13 +31,14 @@ proc instance_names {} {
   return $names
 }
 
-# Cells that a hold repair added, in a list of the stage's own
+# Cells that a hold repair added, in a list of the stage's own. Setup repair also pads hold where the tree has skew on purpose, so every
+# new cell that the repair names as a hold cell counts, whichever call made it
 proc record_hold_cells {before stage} {
   global build_dir
   set out [open $build_dir/hold_cells.$stage.txt w]
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $before [$inst getName]]} {
+    if {![dict exists $before [$inst getName]] && [string match hold* [$inst getName]]} {
       puts $out "[$inst getName] [[$inst getMaster] getName]"
       incr count
     }

@@ -53,8 +53,19 @@ set dont_use_cells {
   sg13g2_antennanp
 }
 
-# Delay cells stay out of synthesis and setup repair, and serve hold repair
+# Delay cells stay out of synthesis and placement, and serve repair from the
+# clock tree on
 set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# The kit's SRAM inputs need about 0.1 ns of hold slack behind the tree. The
+# constraints' 0.05 ns of hold uncertainty rises to 0.12 ns at their clock
+# pins while repair runs, which with the stage's margin of 0.03 ns gives them
+# that slack and pads no other register for it.
+set sram_clock_pins       {*/A_CLK */B_CLK}
+set sram_hold_uncertainty 0.12
+
+# Slew limit on every net while the flow repairs, in ns
+set data_max_slew 0.50
 
 set tie_high     {sg13g2_tiehi L_HI}
 set tie_low      {sg13g2_tielo L_LO}

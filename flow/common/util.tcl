@@ -255,3 +255,21 @@ proc fence_new_cells {before} {
   }
   return $joined
 }
+
+# Extra hold uncertainty at the kit's SRAM clock pins while repair runs, so
+# that their inputs get the margin that the SRAM models need and no other
+# register is padded for it. The stage's reports leave it out again.
+proc sram_hold_margin {state} {
+  global timing_modes sram_clock_pins sram_hold_uncertainty
+  set pins [get_pins -quiet -hierarchical $sram_clock_pins]
+  foreach mode $timing_modes {
+    set_mode $mode
+    if {$state eq "on"} {
+      set_clock_uncertainty -hold $sram_hold_uncertainty $pins
+    } else {
+      unset_clock_uncertainty -hold $pins
+    }
+  }
+  set_mode [lindex $timing_modes 0]
+  puts "SRAM hold margin $state at [llength $pins] clock pins"
+}

@@ -13,7 +13,7 @@ set db    [ord::get_db]
 
 # ------------------------------------------------------------------ Outline --
 # Core area from the synthesized cells at the target utilization, with every
-# register already counted as its scan flop
+# register already counted as its scan flop and the growth to routing added
 set scan_growth [expr {[master_area [$db findMaster $scan_flop]] - [master_area [$db findMaster $scan_flop_plain]]}]
 
 set cell_area  0.0
@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 set site_width  [microns [[core_site] getWidth]]
 set row_height  [microns [[core_site] getHeight]]
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_area   [expr {($cell_area * $layout_growth + $macro_area) / $utilization}]
 set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set die_width   [expr {$core_width  + 2 * $core_margin_x}]

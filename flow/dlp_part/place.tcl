@@ -30,7 +30,9 @@ repair_design -case_ports
 detailed_placement
 
 estimate_parasitics -placement
+set before [instance_names]
 repair_timing -setup -setup_margin $setup_margin
+record_hold_cells $before place
 detailed_placement
 check_placement -verbose
 

@@ -7,7 +7,12 @@ set block_libs {slow {} fast {}}
 set block_lefs {}
 
 # ---------------------------------------------------------------- Floorplan --
+# The routed cells take 20% more area than the synthesized ones with their
+# scan flops (port and repair buffers, clock tree, hold cells), measured on
+# the routed partition of run r03. The outline allows for it, so that the
+# target holds on the routed layout.
 set utilization     0.62
+set layout_growth   1.20
 set aspect          [expr {1220.0 / 860.0}]
 set core_margin_x   4.80
 set core_margin_y   7.56
@@ -66,11 +71,11 @@ set fe_delay_buffer        sg13g2_buf_2
 set fe_delay_limit         12
 
 # ------------------------------------------------------------------ Repair --
-# The kit's SRAM inputs need a hold margin of about 0.1 ns behind the tree.
-# From global routing on, a margin just under zero pads only the ends that
-# miss hold, since the first margin already covers the SRAMs and a margin of
-# zero also pads every end that meets hold narrowly.
-set hold_margin          0.10
+# A small margin behind the tree, where timing still rests on estimated
+# wires. From global routing on, a margin just under zero pads only the ends
+# that miss hold, since a margin of zero also pads every end that meets hold
+# narrowly.
+set hold_margin          0.03
 set route_hold_margin    -0.001
 set hold_buffer_percent  10
 

@@ -58,12 +58,12 @@ set fifo_area [expr {[llength $fifos] * [master_area $fifo_view]}]
 
 set core_lx     $core_margin_x
 set core_ly     $core_margin_y
-set part_pitch  [snap_up [expr {$part_width + $channel_width}] $site_width]
+set part_pitch  [snap [expr {$part_width + $channel_width}] $site_width]
 set part_x0     [snap_up [expr {$core_lx + $end_gap}] $site_width]
 set core_width  [snap_up [expr {$part_x0 - $core_lx + ([llength $partitions] - 1) * $part_pitch \
                                 + $part_width + $end_gap}] $site_width]
 
-set band_height [snap_up [expr {($cell_area + $fifo_area) / $band_utilization / $core_width}] $row_height]
+set band_height [snap_up [expr {($cell_area * $layout_growth + $fifo_area) / $band_utilization / $core_width}] $row_height]
 set band_least  [snap_up [expr {$fifo_height + 2 * $macro_halo + 4 * $row_height}] $row_height]
 if {$band_height < $band_least} {
   set band_height $band_least

@@ -60,7 +60,9 @@ repair_design -case_ports
 detailed_placement
 
 estimate_parasitics -placement
+set before [instance_names]
 repair_timing -setup -setup_margin $setup_margin
+record_hold_cells $before place
 puts "Fenced repair cells: [fence_new_cells $placed]"
 detailed_placement
 check_placement -verbose

@@ -14,6 +14,10 @@ set block_lefs   [list $block_dir/dlp_part.lef]
 # Utilization is counted over the band alone, since the north strip and the
 # channels hold only port buffers and wires
 set band_utilization 0.60
+
+# The routed band holds 18% more cell area than the synthesized top with its
+# scan flops, measured on the routed top of run r03
+set layout_growth    1.18
 set core_margin_x    4.80
 set core_margin_y    7.56
 set strip_rows       5
