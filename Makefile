@@ -122,6 +122,7 @@ $(BUILD)/$1/place.sig: $(BUILD)/$1/pdn.odb $(SDC_$1) $(SDC_SHARED) $(FLOW_LOAD) 
 	$$(call signature,$$(PNR_STAMP))
 
 $(BUILD)/$1/place.odb: $(BUILD)/$1/place.sig
+	@rm -f $$(@D)/hold_cells.*.txt
 	$$(call run_stage,place,$$(PNR_ENV_$1) $$(PNR_CMD) flow/$1/place.tcl)
 	@cat $$(@D)/place.summary.txt
 
@@ -131,7 +132,7 @@ $(BUILD)/$1/cts.sig: $(BUILD)/$1/place.odb $(SDC_$1) $(SDC_SHARED) $(FLOW_LOAD) 
 	$$(call signature,$$(PNR_STAMP))
 
 $(BUILD)/$1/cts.odb: $(BUILD)/$1/cts.sig
-	@rm -f $$(@D)/hold_cells.*.txt
+	@rm -f $$(@D)/hold_cells.{cts,groute,eco}.txt
 	$$(call run_stage,clock,$$(PNR_ENV_$1) $$(PNR_CMD) flow/$1/clock.tcl)
 	@cat $$(@D)/clock.summary.txt
 	$$(call run_stage,cts,$$(PNR_ENV_$1) $$(PNR_CMD) flow/common/repair.tcl)
@@ -243,8 +244,20 @@ clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
 # ============================================================================
-# Continuous integration
+# Sign-off
 # ============================================================================
 
-.PHONY: ci
-ci: ci-flow $(CI_TARGETS)
+# Every level from its RTL to GDS, the sign-off command on each (partition
+# first), then the project's own checks of what the command does not measure
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_CHECKS ?= check-floorplan check-layout check-flat check-scan-sim check-xprop equiv
+
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+
+signoff: layout
+	$(MAKE) -k --no-print-directory signoff-dlp_part signoff-dlp_top $(SIGNOFF_CHECKS)
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
+
+-include checks/checks.mk

@@ -2,4 +2,67 @@
 # ci.mk : checks run on every landing
 # ----------------------------------------------------------------------------
 
-CI_TARGETS ?=
+CI_DIR        ?= $(BUILD)/ci
+CI_JOBS       ?= 4
+SIGNOFF       ?= signoff
+
+# ============================================================================
+# Steps
+# ============================================================================
+
+# Each step runs on its own, so one failure still leaves the rest judged.
+# The flow goes first, since the later steps read its layouts and netlists.
+# A project check that fails on a miss listed as checks:STEP in
+# signoff/pending counts as open, not failed. Its bad case must still fail.
+CI_STEPS := ci-flow ci-gate-bad \
+            ci-early-dlp_part ci-early-dlp_top \
+            check-floorplan check-floorplan-bad \
+            check-layout check-layout-bad \
+            check-flat test-flat \
+            check-scan-sim check-scan-sim-bad \
+            check-xprop check-xprop-bad \
+            equiv \
+            ci-front-dlp_part ci-front-dlp_top
+
+.PHONY: ci $(filter ci-%,$(CI_STEPS))
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/steps.txt
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then verdict=PASS; \
+	  elif grep -q "^checks:$$step " signoff/pending; then verdict=OPEN; \
+	  else verdict=FAIL; fi; \
+	  printf "%-4s %-22s %5d s\n" $$verdict $$step $$(( $$(date +%s) - start )) | tee -a $(CI_DIR)/steps.txt; \
+	  if [ $$verdict != PASS ]; then tail -n 25 $(CI_DIR)/$$step.log | sed 's/^/    /'; fi; \
+	done
+	@passed=$$(grep -c '^PASS' $(CI_DIR)/steps.txt || true); \
+	open=$$(grep -c '^OPEN' $(CI_DIR)/steps.txt || true); \
+	failed=$$(grep -c '^FAIL' $(CI_DIR)/steps.txt || true); \
+	echo "ci: $$passed passed, $$open open as listed in signoff/pending, $$failed failed"; \
+	test $$failed -eq 0
+
+# ============================================================================
+# Gate on the routed reports, seen to fail on a bad case
+# ============================================================================
+
+ci-gate-bad:
+	@if $(PYTHON) flow/common/gate.py --pending /dev/null --level dlp_part=tests/cases/gate_bad/dlp_part \
+	     --stage eco; then \
+	  echo "routing gate passed a bad case"; exit 1; \
+	else \
+	  echo "routing gate fails the bad case, as it must"; \
+	fi
+
+# ============================================================================
+# Sign-off in part: constraints on the placed layouts, then the RTL's
+# bench, mutants and coverage
+# ============================================================================
+
+ci-early-%:
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place.def -j $(CI_JOBS) --out $(CI_DIR)/early_$*
+
+ci-front-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
+	  --out $(CI_DIR)/front_$*

@@ -4,8 +4,10 @@
 # ----------------------------------------------------------------------------
 """Fail on a routed level's faults unless signoff/pending lists them.
 
-A pending row is ``NAME:CHECK[:ITEM]  reason``. A row without an item lets
-every item of that check through. A missing or unreadable report fails.
+A pending row is ``NAME:CHECK[:ITEM]  reason``, as sign-off reads it, or
+``flow:NAME:CHECK[:ITEM]  reason`` for a miss that the flow's own figures show
+and sign-off does not. A row without an item lets every item of that check
+through. A missing or unreadable report fails.
 """
 
 import argparse
@@ -34,6 +36,8 @@ def read_pending(path):
             continue
         key = text.split()[0]
         parts = key.split(":")
+        if parts[0] == "flow":
+            parts = parts[1:]
         if len(parts) < 2:
             continue
         rows.append((parts[0], parts[1], ":".join(parts[2:]) or None))
