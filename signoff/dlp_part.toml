@@ -8,10 +8,14 @@ design  = "designs/dlp_part.json"
 # The capture register runs on clk_fe and the rest on clk_core, both from one divider at the top
 related_clocks = [["clk_core", "clk_fe"]]
 
+# Build folder of the layouts; -D build=DIR judges another one
+[vars]
+build = "build"
+
 [files]
-synth = "build/dlp_part/synth.v"
-def   = "build/dlp_part/eco.def"
-gds   = "build/dlp_part/final.gds"
+synth = "$build/dlp_part/synth.v"
+def   = "$build/dlp_part/eco.def"
+gds   = "$build/dlp_part/final.gds"
 
 # =============================================================================
 # Modes
