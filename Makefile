@@ -244,6 +244,27 @@ clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# GDS, netlist, parasitics and constraints of each level, and the
+# partition's LEF and Liberty views, in one folder a level
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+
+handoff: layout $(BUILD)/checks/flat/dlp_part/eco.spef $(BUILD)/checks/flat/dlp_top/eco.spef
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/eco.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $(BUILD)/checks/flat/$$level/eco.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp constraints/$$level/func.sdc constraints/$$level/shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@cp $(BUILD)/dlp_part/dlp_part.lef $(BUILD)/dlp_part/dlp_part_*.lib $(HANDOFF)/dlp_part/
+	@ls -R $(HANDOFF)
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 

@@ -70,9 +70,6 @@ set_output_delay {*}$core_mean -min 0.0  $tester_outputs
 # Exceptions
 # =============================================================================
 
-# scan_en holds every register on its scan input while the chains shift, so
-# the hits and the APB inputs, which reach only D pins, are not sampled. The
-# kit's scan flop checks hold on D whatever its scan enable, which would pad
-# every one of them. The scan shift run drives new random values on these
-# inputs on every clock edge and checks every chain's output.
-set_false_path -hold -from [get_ports {hit* psel penable pwrite paddr* pwdata*}]
+# The tester holds the hits and the APB inputs still while the chains shift.
+# They reach only D pins, which scan_en leaves unsampled in this mode.
+set_case_analysis 0 [get_ports {hit* psel penable pwrite paddr* pwdata*}]

@@ -31,14 +31,19 @@ proc instance_names {} {
   return $names
 }
 
-# Cells that a hold repair added, in a list of the stage's own. Setup repair also pads hold where the tree has skew on purpose, so every
-# new cell that the repair names as a hold cell counts, whichever call made it
+# Cells that a hold repair added, in a list of the stage's own: those that
+# repair names as hold cells and every new delay cell, whichever repair call
+# made them, since setup repair also pads hold where the tree has skew on
+# purpose
 proc record_hold_cells {before stage} {
-  global build_dir
+  global build_dir hold_delay_cells
   set out [open $build_dir/hold_cells.$stage.txt w]
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $before [$inst getName]] && [string match hold* [$inst getName]]} {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    if {[string match hold* [$inst getName]] || [lsearch -exact $hold_delay_cells [[$inst getMaster] getName]] >= 0} {
       puts $out "[$inst getName] [[$inst getMaster] getName]"
       incr count
     }

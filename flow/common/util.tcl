@@ -273,3 +273,37 @@ proc sram_hold_margin {state} {
   set_mode [lindex $timing_modes 0]
   puts "SRAM hold margin $state at [llength $pins] clock pins"
 }
+
+# Hold the hand-built parts of the clock network as they stand: the cells
+# that the clock scripts placed, their nets on both sides and the nets
+# into and out of the root muxes, whose selects stay free. Repair otherwise buffers the long net from
+# a root mux to its trunk, which moved clk_fe 0.56 ns ahead of clk_core at
+# the partitions' pins.
+proc hold_clock_cells {patterns} {
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set match 1
+        break
+      }
+    }
+    if {!$match} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $pin ne "S" &&
+          ([$iterm isOutputSignal] || [$iterm isInputSignal])} {
+        $net setSigType CLOCK
+        $net setDoNotTouch 1
+      }
+    }
+    incr cells
+  }
+  puts "Clock cells held: $cells"
+}

@@ -107,4 +107,7 @@ report_clock_tree $build_dir/clock.summary.txt $timing_scenes [list \
   [list "store neighbour registers (clk_core)" clk_core $store_neighbours]]
 report_cts -out_file $build_dir/clock.cts.rpt
 
+# Repair steps keep their hands off the hand-built clock cells and nets
+hold_clock_cells $held_clock_cells
+
 save_stage clock

@@ -48,6 +48,9 @@ set place_density   0.72
 set setup_margin    0.0
 
 # -------------------------------------------------------------- Clock tree --
+# Cells of the hand-built clock network, held against repair with their nets
+set held_clock_cells   {fe_delay_* *_clock}
+
 # The kit's Liberty limits every net to a fanout of 8, clock nets included
 set clock_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer      sg13g2_buf_16

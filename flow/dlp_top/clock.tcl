@@ -446,4 +446,7 @@ foreach clock {clk_core clk_fe} {
 }
 close $out
 report_cts -out_file $build_dir/clock.cts.rpt
+
+# Repair steps keep their hands off the hand-built clock cells and nets
+hold_clock_cells $held_clock_cells
 save_stage clock

@@ -124,5 +124,8 @@ set root_delay_limit   16
 set leaf_delay_target  0.05
 set leaf_delay_limit   12
 
+# Cells of the hand-built clock network, held against repair with their nets
+set held_clock_cells   {clock_* *_clock u_crg.u_*_mux.u_cell}
+
 # lane_clk inverter input after the lane registers' clock pins
 set lane_clock_lag     0.50
