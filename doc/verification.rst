@@ -14,9 +14,8 @@ port and the resets at the pins, samples every lane on the rising edge of its
 the design. The same testbench serves the partition's sign-off, with partition 0 as
 the design under test.
 
-Nothing in this plan has a result yet. Each run, model and script below is either
-written and not yet run, or planned. Results are recorded with the runs, and a miss
-stays listed until it is fixed.
+Each run, model and script below is given with its result where it has been run,
+and is otherwise planned. A miss stays listed until it is fixed.
 
 2 Bench Runs
 ============
@@ -40,8 +39,9 @@ Run               Covers                                                        
                   once the backlog has drained, ``TRUNCATED`` saturation
 ``latency``       idle-lane latency at 0, 14, 20 and 64 clusters, at most 40        R2
                   cycles
-``skew``          skewed partition splits at full load, and the second review's     R3, S1
-                  case twice
+``skew``          skewed partition splits at full load, the second review's case    R3, S1
+                  twice, and one lane given packets of 15 and 16 rows in
+                  consecutive crossings while the seven others are loaded
 ``resets``        each reset alone in mid-traffic at its minimum length, both       R4
                   together, and an access in the first cycle after each reset
 ``apb_resets``    each reset, and both, asserted in every ``pclk`` cycle of a read  R4
@@ -59,8 +59,8 @@ The workload run prints ``FIGURE sustained_clusters_per_crossing`` and
 ``FIGURE worst_latency_crossings``. The specification's limits require at least 14
 for the first and at most 10 for the second.
 
-The results of the RTL in the simulator, with the seeds of the bench's make
-include, are listed below. The idle-lane latency is the worst latency of a packet
+The results of the RTL in Verilator, with the seeds of the bench's make include,
+are listed below. The idle-lane latency is the worst latency of a packet
 on a lane without backlog.
 
 ================  ====  ==========  ===================  ===================  ==========
@@ -73,7 +73,7 @@ Run               Seed  Crossings   Idle-lane latency    Worst latency        Re
 ``masks``         4     1,351       29                   143                  pass
 ``truncation``    5     801         29                   329                  pass
 ``latency``       6     279         21                   29                   pass
-``skew``          7     524         31                   63                   pass
+``skew``          7     1,093       31                   125                  pass
 ``resets``        8     1,857       29                   41                   pass
 ``apb_resets``    9     3,357       29                   31                   pass
 ``first_packet``  10    217         29                   35                   pass
@@ -85,7 +85,8 @@ The ``latency`` run measures 21 cycles for a two-word packet and 29 cycles for
 packets of 14, 20 and 64 clusters. The ``workload`` run sustains 14.000 clusters
 per crossing with a worst latency of 7.75 crossings (31 cycles). The latencies
 above 40 cycles in the other runs are on lanes with a backlog, where the bound does
-not apply.
+not apply. The twelve runs take 1.5 s together in Verilator and 5.9 s in the
+simulator, and all pass in both.
 
 3 Checks in Every Run
 =====================
@@ -106,6 +107,10 @@ Every run applies the following checks, and any failure makes it end with
 - Every APB access ends within 20 ``pclk`` cycles, or with one of the reset
   outcomes of Rolleston-DLP Interface, section 9.3, and its read data and error
   flag are correct.
+- Outside the ``pready`` cycle, ``pslverr`` is low and ``prdata`` keeps the value
+  of the last ``pready`` cycle, or 0 after ``presetn``. The interface gives
+  ``prdata`` only with ``pready``, so this holds the design to its own behaviour,
+  which a master that samples late relies on.
 - No output is unknown once reset has acted, and a watchdog ends a run that hangs.
 
 4 Resets
@@ -151,9 +156,10 @@ Rolleston-DLP Specification, section 1. ``make tb-slots`` builds the testbench a
 each value and runs ``random``, ``boundary``, ``overflow``, ``latency`` and
 ``skew``, since the model and the testbench take ``MAX_CLUSTERS`` from the package.
 The runs that need 14 clusters per crossing are left out below 4, because a
-partition keeps only 4, 8 or 12 clusters there. The last recorded sweep failed at
-every value, on ``lane_data`` that was not 0 while ``lane_valid`` was low. That
-fault has since been fixed in the RTL, and the sweep has not been run again.
+partition keeps only 4, 8 or 12 clusters there. The last sweep passed all twenty
+runs, five at each value. Below four slots the ``skew`` run does not check the
+lanes of its queued pair (section 7.2), because a partition then keeps too few
+clusters to load seven lanes.
 
 7 Coverage and Mutants
 ======================
@@ -162,8 +168,139 @@ All runs together must reach 90% of the RTL's lines and branches. Of 30 mutants
 drawn over all modules the runs must catch 26, and of 20 more in control logic 14.
 A surviving mutant is answered with a better test, not with an exclusion. Coverage
 is checked from RTL freeze on, and mutants from the first landing whose testbench
-passes. The mutant check of the top stands in the sign-off's pending list until it
-reads the top's RTL.
+passes.
+
+7.1 Results
+-----------
+
+The sign-off's bench, coverage and mutant checks were run at both levels with the
+runs of section 2. Their figures are listed below. Before the checks of section
+7.2 were added, the top's runs caught 27 of 30 and 17 of 20.
+
+========  ===================  ===================  ===================  ===================
+Level     Lines                Branches             Mutants over all     Mutants in control
+                                                    modules              logic
+========  ===================  ===================  ===================  ===================
+part      100% (348 of 348)    98.99% (98 of 99)    30 of 30, 4 proved   19 of 20, 1 proved
+                                                    equivalent           equivalent
+top       99.45% (1,079 of     97.44% (343 of 352)  27 of 30, 2 proved   19 of 20
+          1,085)                                    equivalent, 1 set
+                                                    aside
+========  ===================  ===================  ===================  ===================
+
+The branches that no run reaches at the top are listed below. The partition misses
+only the first of them.
+
+==============================================  ================================================
+Branch                                          Reason
+==============================================  ================================================
+``count_kept`` limited to ``MAX_CLUSTERS``      the group ends are already limited to 16, so
+(``dlp_part_finder``)                           the limit acts only below four finder slots
+backlog addition and a sent word on one lane    the assignment and the counted lane word keep
+in one cycle (``dlp_alloc``)                    fixed phases to the crossing, which never meet
+request rise while the ``clk_core`` side is     needs a withdrawn access that outlasts the
+busy (``dlp_apb_core``)                         minimum ``presetn`` and the restart of the
+                                                ``pclk`` side
+default arm of the ``clk_core`` side's state    no unused state code is reachable
+(``dlp_apb_core``)
+access armed while the previous acknowledge     at 150 MHz against 50 MHz the acknowledge falls
+is still high (``dlp_apb_pclk``)                before the next access is armed
+``test_mode`` arms of the three domain resets   the bench holds ``test_mode`` low (section 10)
+(``dlp_crg``)
+``LOST`` increment (``dlp_regs``)               no crossing is lost through the ports
+                                                (section 10)
+==============================================  ================================================
+
+7.2 Survivors
+-------------
+
+The mutants that survived a run of the sign-off's mutant check, and what answers
+each one, are listed below. Numbers are those of the check's mutant list.
+
+========  ======  ============================================  ====================================
+Level     Mutant  Change                                        Answer
+========  ======  ============================================  ====================================
+top       105     ``prdata`` cleared as an access leaves the    caught by the check of ``prdata``
+                  arming state of the ``pclk`` side             between ``pready`` cycles (section 3)
+top       96      bit 3 of queue entry 1 of lane writer 0       caught by ``skew``, where lane 0
+                  loaded at every push to that lane             queues two packets whose row totals
+                                                                differ in every bit
+top       4       ``request_nodata`` of the partition's read    changes no port (7.3)
+                  port without its reset
+top       20, 91  ``write_enable_q`` of lane FIFOs 6 and 1      changes no port (7.3)
+                  without its reset
+top       26      ``cluster_valid`` of slot 3 held high on the  changes no port of the top (7.3)
+                  bit mask of the second cluster store macro
+part      98      busy bit of ring slot 19 set in every cycle   needs a lost crossing, which the
+                  in which ``count_xing`` names it              ports cannot cause (7.3)
+========  ======  ============================================  ====================================
+
+Each of the two checks was also seen to fail on the RTL with the mutant's change
+written in by hand, as section 7.4 describes.
+
+7.3 Mutants that no run can catch
+---------------------------------
+
+The check's own proof, which works from the ports of the level, settled none of the
+mutants below. Each is argued here to change no output of the top, the first three
+under any input and the last under any input that the top can give a partition.
+They are weaknesses of the mutant figures, not of the design, and no test is
+removed or excluded for them.
+
+``request_nodata`` without reset. Both readers of the register, the macro's read
+enable and the release condition, are gated by ``request_valid``, which is reset.
+``request_nodata`` is loaded from ``rd_nodata`` at every ``clk_core`` edge, at the
+same edge as ``request_valid``. Whenever ``request_valid`` is high, both therefore
+hold the values of one edge with ``rst_core_n`` high, and the mutant differs from
+the RTL only while ``request_valid`` is low and nothing reads it.
+
+``write_enable_q`` without reset. Every register behind ``write_valid`` in the lane
+writer (``push_left``, ``crc_pending``, ``in_body``, ``head`` and ``tail``) is reset,
+so ``write_valid`` is low for as long as ``rst_core_n`` is. The mutant differs from
+the RTL only from the assertion of ``rst_core_n`` to the next ``clk_core`` edge, at
+which the macro can take one write of ``write_data_q`` (reset to 0) at
+``write_addr_q`` (reset to 0). After the reset the lane's first packet writes its
+header at address 0, and the link side reads only below ``publish_pointer``, which
+never passes a word that is not yet written. The zero word is therefore overwritten
+before any read can return it.
+
+``cluster_valid`` of slot 3 held high on the mask of the second macro. At four
+finder slots, slot ``k`` always fills field ``k``, so the mutant only adds field 3
+to a write of that macro that field 2 makes. Such a write has field 2 valid and
+field 3 not, so the crossing's count is 4r + 3 for the row ``r`` written, and
+field 3 holds rank 4r + 3, one past the last cluster. The lane writer writes
+``row_words(count, row)`` words of each row it reads, three of this one, and every
+field that a later owner of the ring slot reads is written by that owner. The extra
+field reaches the partition's ``rd_data`` pins and no port of the top.
+
+Busy bit of ring slot 19 set while ``count_xing`` names it. ``count_xing`` holds a
+crossing's number from cycle 3 to cycle 6, so the mutant sets the busy bit in those
+four cycles and not only at the count strobe, where the RTL sets it anyway. The
+difference shows only when a release of slot 19 arrives in those cycles. A
+crossing's own release comes no earlier than cycle 8, so such a release must be the
+previous owner's, 64 crossings late, which is the lost crossing of section 10 that
+the ports cannot cause.
+
+7.4 Bad inputs for the bench
+----------------------------
+
+``make tb-case TB_CASE=PATCH TB_CASE_TESTS="RUNS"`` applies a patch to a copy of the
+RTL, builds the bench on it without the RTL's assertions, and passes only when every
+named run ends with ``BENCH FAIL``. The patches kept under ``tests/cases`` and the
+runs that must catch them are listed below.
+
+======================================  =============  ===========================================
+Patch                                   Runs           Change
+======================================  =============  ===========================================
+``prdata_cleared_in_arm.patch``         ``registers``  ``prdata`` cleared when the ``pclk`` side
+                                                       raises its request
+``queue_total_bit_every_push.patch``    ``skew``       bit 3 of queue entry 1 of lane writer 0
+                                                       loaded at every push to that lane
+======================================  =============  ===========================================
+
+Both were run and failed as required, with 94 and 19 failures. The ``latency`` run
+passes on the second patch, which also shows that the target fails when a run
+misses the change.
 
 8 Project Scripts
 =================
@@ -249,8 +386,13 @@ write against an increment                  tested only for ``PACKETS`` and
                                             ``OVERFLOW[1]``
 ``test_mode`` and ``scan_en``               held at 0 by the bench, so shift mode rests on
                                             the planned scan shift simulation
-``FINDER_SLOTS`` of 1 to 3                  sweep not run since the fix of ``lane_data`` on
-                                            an idle lane (section 6)
+``FINDER_SLOTS`` of 1 to 3                  five runs at each value, without the runs
+                                            that need 14 clusters per crossing (section 6)
+mutants that change no port of the top      request_nodata and write_enable_q without
+                                            reset, and a cluster store mask bit held high,
+                                            argued in section 7.3
+busy bit of a ring slot set in every cycle  shows only with a lost crossing, so the
+of its count window                         partition's mutant 98 survives (section 7.3)
 ==========================================  ================================================
 
 The points where the built design misses the plan or the requirements are listed

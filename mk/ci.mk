@@ -22,6 +22,7 @@ CI_STEPS := ci-flow ci-gate-bad \
             check-scan-sim check-scan-sim-bad \
             check-xprop check-xprop-bad \
             equiv \
+            ci-tb-cases \
             ci-front-dlp_part ci-front-dlp_top
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
@@ -66,3 +67,20 @@ ci-early-%:
 ci-front-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
 	  --out $(CI_DIR)/front_$*
+
+# ============================================================================
+# Bench checks that once let mutants through, seen to fail on the RTL patched
+# as those mutants were, and the case runner seen to fail on a harmless patch
+# ============================================================================
+
+ci-tb-cases:
+	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_prdata \
+	  TB_CASE=tests/cases/prdata_cleared_in_arm.patch TB_CASE_TESTS=registers
+	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_queue_total \
+	  TB_CASE=tests/cases/queue_total_bit_every_push.patch TB_CASE_TESTS=skew
+	@if $(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_noop \
+	     TB_CASE=tests/cases/noop.patch TB_CASE_TESTS=latency > $(CI_DIR)/tb_noop.log 2>&1; then \
+	  echo "the case runner passed a harmless patch"; exit 1; \
+	else \
+	  echo "the case runner fails a harmless patch, as it must"; \
+	fi

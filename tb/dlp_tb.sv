@@ -182,14 +182,28 @@ module dlp_tb;
   end
 
   // pready, pslverr and prdata are 0 during presetn, and pready lasts one cycle
-  bit pready_before = 1'b0;
+  bit          pready_before = 1'b0;
+  logic [31:0] prdata_before = '0;
+  bit          apb_reset_seen = 1'b0;
 
   always @(negedge pclk) begin
     if (!presetn && sb.powered_up && !sb.finishing && (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== '0))
       sb.fail($sformatf("during presetn pready %b pslverr %b prdata %h", pready, pslverr, prdata));
     if (pready === 1'b1 && pready_before)
       sb.fail("pready high for two cycles");
+
+    // Between pready cycles prdata keeps the value of the last one, and
+    // pslverr is low, so a master that samples late still reads its data
+    if (presetn && apb_reset_seen && !sb.finishing) begin
+      if (pready !== 1'b1 && prdata !== prdata_before)
+        sb.fail($sformatf("prdata changed from %h to %h without pready", prdata_before, prdata));
+      if (pready !== 1'b1 && pslverr !== 1'b0)
+        sb.fail("pslverr high without pready");
+    end
+    if (!presetn)
+      apb_reset_seen = 1'b1;
     pready_before = (pready === 1'b1);
+    prdata_before = prdata;
   end
 
   // ==========================================================================
@@ -726,6 +740,45 @@ module dlp_tb;
     sb.bg_mode = BG_WORKLOAD;
     crossings(60);
     sb.bg_mode = BG_ZERO;
+    crossings(30);
+    queue_pair(1'b1);
+    for (int round = 0; round < 7; round++)
+      queue_pair(1'b0);
+  endtask
+
+  // Seven packets of 64 clusters load every lane but one, and that lane is
+  // then given 15 rows (01111) and 16 rows (10000) in consecutive crossings,
+  // so its writer queues the second before it starts the first. After rst_n
+  // the short packet ahead of the seven holds lane 0 until the seventh is
+  // allocated, so the pair goes to lane 0, in queue entries 1 and 2. Later
+  // rounds find the lane and the entries as the earlier traffic left them.
+  task automatic queue_pair(bit after_reset);
+    int first;
+    if (after_reset)
+      core_reset_assert();
+    first = sb.xings.size();
+    sb.plan_counts(2, 2, 2, 2);
+    repeat (7)
+      sb.plan_counts(16, 16, 16, 16);
+    sb.plan_counts(13, 13, 13, 9);
+    sb.plan_counts(13, 13, 13, 13);
+    if (after_reset) begin
+      #(16 * period_ns);
+      core_reset_release();
+    end
+    wait_plan();
+    crossings(4);
+    drain();
+
+    // Below four finder slots a partition keeps fewer clusters, the seven
+    // packets are shorter and the pair may be split
+    if (KEEP_LIMIT < 16)
+      return;
+    if (sb.xings[first + 8].lane != sb.xings[first + 9].lane)
+      sb.fail($sformatf("crossings %0d and %0d went to lanes %0d and %0d, expected one lane",
+                        first + 8, first + 9, sb.xings[first + 8].lane, sb.xings[first + 9].lane));
+    if (after_reset && sb.xings[8].lane != 0)
+      sb.fail($sformatf("crossing 8 after rst_n went to lane %0d, expected lane 0", sb.xings[8].lane));
   endtask
 
   // --------------------------------------------------------------------------

@@ -74,7 +74,7 @@ define tb_runs
 	@for run in $(3); do \
 	  test=$${run%%:*}; seed=$${run##*:}; log=$(2)/$(4)$$test.log; \
 	  start=$$(date +%s.%N); \
-	  timeout $(TB_TIMEOUT_S) $(1) $(TB_RUN_ARGS) +test=$$test +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  timeout $(TB_TIMEOUT_S) $(1) $(TB_RUN_ARGS) +test=$$test +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $$log 2>&1 || true; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -v '^- ' $$log | tail -n 1); \
 	  seconds=$$(awk "BEGIN { printf \"%.2f\", $$end - $$start }"); \
@@ -98,3 +98,28 @@ tb-slots: $(foreach n,1 2 3 4,$(TB_BUILD)/slots$(n)/Vdlp_tb)
 	$(call tb_runs,$(TB_BUILD)/slots3/Vdlp_tb,$(TB_BUILD)/slots_runs/3,$(TB_SLOT_RUNS),slots3_)
 	$(call tb_runs,$(TB_BUILD)/slots4/Vdlp_tb,$(TB_BUILD)/slots_runs/4,$(TB_SLOT_RUNS),slots4_)
 	@! grep -hv ' BENCH PASS$$' $(TB_BUILD)/slots_runs/*/summary.txt
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+
+# The bench built on a copy of the RTL with the patch TB_CASE applied must end
+# every run of TB_CASE_TESTS with BENCH FAIL, so a bench check is seen to fail.
+# The RTL's assertions are left out, as in the sign-off's mutant runs, so that
+# the bench's own checks are the ones that fail.
+TB_CASE       ?=
+TB_CASE_TESTS ?= random
+TB_CASE_DIR   := $(TB_BUILD)/case
+
+.PHONY: tb-case
+
+tb-case:
+	@test -f "$(TB_CASE)" || { echo "tb-case: TB_CASE names no patch file"; exit 1; }
+	@rm -rf $(TB_CASE_DIR)
+	@mkdir -p $(TB_CASE_DIR)
+	@cp -r rtl $(TB_CASE_DIR)/rtl
+	patch -s -p1 -d $(TB_CASE_DIR) < $(TB_CASE)
+	verilator $(VERILATOR_FLAGS) --no-assert -Mdir $(TB_CASE_DIR)/verilator \
+	  $(addprefix $(TB_CASE_DIR)/,$(RTL_FILES)) $(TB_FILES) $(KIT_MODELS) > $(TB_CASE_DIR)/build.log 2>&1
+	$(call tb_runs,$(TB_CASE_DIR)/verilator/Vdlp_tb,$(TB_CASE_DIR)/runs,$(foreach test,$(TB_CASE_TESTS),$(test):$(TB_SEED_$(test))),)
+	@! grep -v ' BENCH FAIL [0-9]* errors$$' $(TB_CASE_DIR)/runs/summary.txt
