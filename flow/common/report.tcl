@@ -32,18 +32,24 @@ proc instance_names {} {
 }
 
 # Cells that a hold repair added, in a list of the stage's own: those that
-# repair names as hold cells and every new delay cell, whichever repair call
-# made them, since setup repair also pads hold where the tree has skew on
-# purpose
+# repair names as hold cells, whichever repair call made them, since setup
+# repair also pads hold where the tree has skew on purpose, and every delay
+# cell off the clock network, since repair also pads hold by sizing a buffer
+# into one
 proc record_hold_cells {before stage} {
   global build_dir hold_delay_cells
   set out [open $build_dir/hold_cells.$stage.txt w]
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-      continue
+    set new [expr {![dict exists $before [$inst getName]]}]
+    set delay [expr {[lsearch -exact $hold_delay_cells [[$inst getMaster] getName]] >= 0}]
+    if {$delay} {
+      set net [[$inst findITerm X] getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set delay 0
+      }
     }
-    if {[string match hold* [$inst getName]] || [lsearch -exact $hold_delay_cells [[$inst getMaster] getName]] >= 0} {
+    if {($new && [string match hold* [$inst getName]]) || $delay} {
       puts $out "[$inst getName] [[$inst getMaster] getName]"
       incr count
     }
