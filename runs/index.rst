@@ -1,0 +1,35 @@
+====
+Runs
+====
+
+Every run that decided something is listed below, with a record of its own. Each
+run built both levels from the RTL in a clean build folder at eight threads
+(six for r02 and r03). Setup is the worst slack at the slow corner and hold the
+worst at the fast corner, both from sign-off's timing where the run was signed
+off and from the flow's own timing otherwise (marked flow). Overflow counts the
+global route's gcell edges over their tracks, DRC the router's violations on the
+routed database.
+
+=====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ===========================
+Run    Commit   Level  Reached     Setup (ns)    TNS (ns)  Hold (ns)     Overflow  DRC  Die mm2   Record
+=====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ===========================
+r01    80aa7a4  part   sign-off    +0.078        0         +0.043        0         0    0.732     ``r01_first_full_pass``
+r01    80aa7a4  top    sign-off    -0.288        -0.62     met           0         0    5.31      ``r01_first_full_pass``
+r02    tree     part   GDS         +0.298 flow   0         +0.038 flow   0         0    0.789     ``r02_r03_hold_and_crossbar``
+r02    tree     top    GDS         +0.114 flow   0         +0.066 flow   0         0    5.69      ``r02_r03_hold_and_crossbar``
+r03    tree     part   timing      +0.400        0         +0.049        0         0    0.789     ``r02_r03_hold_and_crossbar``
+r03    tree     top    timing      met           0         met           0         0    5.69      ``r02_r03_hold_and_crossbar``
+r04    3a6f3bd  part   sign-off    +0.617        0         +0.017        0         0    0.814     ``r04_r07_clock_hold``
+r04    3a6f3bd  top    GDS         -0.002 flow   -0.002    +0.054 flow   0         0    5.88      ``r04_r07_clock_hold``
+r06    685ff97  part   sign-off    +0.617        0         +0.017        0         0    0.814     ``r04_r07_clock_hold``
+r06    685ff97  top    sign-off    +0.086        0         +0.078        0         0    5.88      ``r04_r07_clock_hold``
+=====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ===========================
+
+Runs r02 and r03 ran from the work tree between two commits (``tree``); their
+records say what they held. Run r05 was stopped at the top's clock tree stage
+when r04's flat timing showed the clock fault that r06 mends. Run r07 rebuilt
+r06's commit with the hold records of 422ff1b and gave byte-equal DEF and
+netlists at both levels.
+
+``signoff.csv`` holds the figures of the last recorded sign-off run of each
+level, which the sign-off command compares on every run.
