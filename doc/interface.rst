@@ -198,7 +198,8 @@ transfer has a setup phase (``psel`` high, ``penable`` low) of one cycle and an
 access phase (``penable`` high) that lasts until ``pready`` is high. ``pready`` is
 high for exactly one cycle at the end of every access phase, and ``prdata`` and
 ``pslverr`` are valid in that cycle. ``prdata`` is 0 for a write and for an error.
-The master must hold ``paddr``, ``pwrite`` and ``pwdata`` from the setup phase to
+Outside the ``pready`` cycle ``pslverr`` is low and ``prdata`` keeps the value of
+the last ``pready`` cycle, or 0 after ``presetn``. The master must hold ``paddr``, ``pwrite`` and ``pwdata`` from the setup phase to
 ``pready``. The slave does not use ``penable``, because ``pready`` can rise no
 earlier than the second cycle after ``psel``, which is the access phase.
 

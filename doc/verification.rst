@@ -307,39 +307,45 @@ misses the change.
 
 The sign-off command does not measure every target, so the project's own scripts
 cover the rest. Each one fails ``make signoff`` when its limit is missed, and each
-must be seen to fail once on a bad input before it is trusted. They are listed
-below. All of them are planned and none has been run.
+was seen to fail on the bad inputs under ``tests/cases``. They are listed below
+with their results on runs r06 and r07.
 
-=========================  ===============================================  ==================================
-Script                     Checks                                           Bad input that must fail it
-=========================  ===============================================  ==================================
-scan shift simulation      a pattern shifted through each of the 22         a netlist with two scan
-                           chains of the final netlist in ``shift`` mode,   connections swapped
-                           arriving after exactly the chain's length
-four-state reset           from unknown values, both resets at their        the RTL with the reset of the lane
-simulation                 minimum lengths, then no output unknown, on      output register removed
-                           the RTL and the final netlist
-flat timing                the top with the partitions' netlists and        a period 10% shorter
-                           parasitics, both modes and corners, setup and
-                           hold across the boundaries
-utilization                partition at most 62%, top band at most 60%,     an outline shrunk by 10%
-                           each no more than 3 points below its target
-channel width              every channel between partitions at most 30 um   partitions placed 40 um apart
-skew and insertion delay   the limits of Rolleston-DLP Specification,       a database before the clock tree
-                           section 9, in each domain and mode
-hold-buffer area           hold buffers under 2% of the cell area at each   a database repaired with an extra
-                           level, both modes and corners                    hold margin of 0.5 ns
-TopMetal2 spacing          5 um between TopMetal2 lines where one is wider  a layout with a 6 um strap 4 um
-                           than 5 um and they run side by side for over     from another over 60 um
-                           50 um, straps and rings included
-floorplan and scan         pin sides, macro orientations, keep-outs,        a floorplan with one FIFO upright
-targets                    routing layers, chain count and length, in CI
-=========================  ===============================================  ==================================
+====================  ==============================================  ====================================  ======================
+Script                Checks                                          Bad inputs that fail it               Result
+====================  ==============================================  ====================================  ======================
+``check-scan-sim``    a pattern shifted through each of the 22        two scan connections swapped, a       pass, 0 mismatches
+                      chains of the routed netlists in ``shift``      lockup latch on the wrong clock, a
+                      mode, arriving after exactly the chain's        chain flop held in reset, a capture
+                      length, with the hits and APB inputs taking     register and an APB register with
+                      new values on every edge                        scan enable tied low
+``check-xprop``       from unknown values, both resets at their       the resets of the registers behind    pass; ``scan_out``
+                      minimum lengths, then no control output         ``cnt_lost`` and of the lane output   unknown in 65 of 528
+                      unknown, on the RTL and the routed netlists     registers removed, in the netlists    top cycles (a note)
+                                                                      and in the RTL
+``check-flat``        the top with every partition copy's netlist     a period 10% shorter, a root mux      timing met; fails on
+                      and wires, both modes and corners, setup and    pin named hierarchically, a slow      the 2.4 ns from the
+                      hold, skew and insertion of section 9 of the    leaf buffer, a clock slew limit of    block pin to the
+                      specification, clock slew where the             0.05 ns, no sessions                  partitions' pins
+                      constraints limit it
+``check-layout``      routed utilization (62% and 60% of the band,    an outline shrunk by 10%,             pass
+                      within 3 points), channel width at most 30 um,  partitions 40 um apart, hold cells
+                      hold cells under 2% of the cell area at each    at 2.9% and one left unrecorded,
+                      level, mode and corner, TopMetal2 spacing       a 6 um strap 4 um from another
+``check-floorplan``   pin sides, macro orientations, keep-outs,       one macro set upright at each         pass
+                      routing layers, chain count and length          level
+``ci-gate-bad``       the flow's routed reports against the open      a router violation and a setup        pass
+                      items                                           miss
+====================  ==============================================  ====================================  ======================
 
-The constraints set no transition limit on clock paths, so no project script
-measures the clock slew. The sign-off command holds every clock pin to 150 ps at
-the typical corner, and the Liberty limits apply at every corner (Rolleston-DLP
-Specification, section 9).
+The four-state run takes ``scan_out`` as a test output. In functional mode it
+shows the last flop of its chain, and two of the top's chains end on registers
+that need no reset (an APB response register and one that loads SRAM data), so
+its unknown cycles are printed and not failed.
+
+The constraints set no transition limit on clock paths, so the flat check prints
+that it measures no clock slew limit. The sign-off command holds every clock pin
+to 150 ps at the typical corner, and the Liberty limits apply at every corner
+(Rolleston-DLP Specification, section 9).
 
 A miss stands in the pending list with its figure until it is met.
 
@@ -356,11 +362,14 @@ routing, antennas, the power grid and its static drop, and DRC and LVS without
 waivers. The design is signed off when one ``make signoff`` from a clean checkout
 gives SIGNOFF PASS at both levels and the scripts of section 8 pass.
 
-CI runs the sign-off's design and bench checks on every landing, with mutants from
-the first landing whose testbench passes. It also runs the flow at full size
-through detailed routing at both levels, the early sign-off check on each placed
-level, the floorplan and scan target script, and a proof that the last netlist
-equals the RTL.
+CI runs the sign-off's design, bench, mutant and coverage checks on every
+landing. It also runs the flow at full size through detailed routing at both
+levels and fails on an unconstrained endpoint, an unmatched constraint, an
+illegal macro, an unconnected supply, an unrouted net, a router DRC violation or
+negative slack that the pending list does not hold. It runs the early sign-off
+check on each placed level, the project scripts of section 8 with their bad
+inputs, the bench checks of section 7.4 on their patched RTL, and a proof that
+each level's routed netlist equals its RTL.
 
 10 Known Gaps and Open Items
 ============================
@@ -385,7 +394,7 @@ stage                                       APB handshake hides the cycle of the
 write against an increment                  tested only for ``PACKETS`` and
                                             ``OVERFLOW[1]``
 ``test_mode`` and ``scan_en``               held at 0 by the bench, so shift mode rests on
-                                            the planned scan shift simulation
+                                            the scan shift run of section 8
 ``FINDER_SLOTS`` of 1 to 3                  five runs at each value, without the runs
                                             that need 14 clusters per crossing (section 6)
 mutants that change no port of the top      request_nodata and write_enable_q without
