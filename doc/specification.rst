@@ -664,6 +664,22 @@ width of 1,220 um, a height of about 445 um, which still holds the macro stack. 
 outline would then be about 5,000 um by 795 um (3.98 mm2), within the bound. These
 figures are set again from the placed cell area at RTL freeze.
 
+The built outlines count utilization as the area of standard cells and macros
+over the core, at the top over its band. The flow sizes each outline from the
+synthesized cells, with every register as its scan flop, times the growth that
+routing was measured to add (clock trees, port, repair and hold cells): 1.20 in
+the partition and 1.18 in the top (run r03). The outlines that result are listed
+below, as measured on run r07.
+
+==========  ===================  =============  ===============
+Level       Die um               Die mm2        Utilization
+==========  ===================  =============  ===============
+partition   1,065.60 x 763.56    0.814          62.2%
+top         4,392.00 x 1,338.12  5.877          60.2% of band
+==========  ===================  =============  ===============
+
+The top's band is 540.54 um high and its channels are 29.76 um wide.
+
 7.5 Pins
 --------
 
