@@ -212,11 +212,11 @@ layout: gds-dlp_part views-dlp_part gds-dlp_top
 
 pictures: picture-dlp_part picture-dlp_top
 
-# Both levels from a clean build through detailed routing, then the gate on
-# the routed results. Items listed in signoff/pending are let through.
+# Both levels from a clean build through detailed routing and GDS, then the
+# gate on the routed results. Items listed in signoff/pending are let through.
 ci-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
-	$(MAKE) eco-dlp_part views-dlp_part eco-dlp_top pictures
+	$(MAKE) eco-dlp_part views-dlp_part eco-dlp_top gds-dlp_part gds-dlp_top pictures
 	$(PYTHON) flow/common/gate.py --pending signoff/pending \
 	  $(foreach level,$(LEVELS),--level $(level)=$(BUILD)/$(level)) --stage eco
 

@@ -12,8 +12,9 @@ SIGNOFF       ?= signoff
 
 # Each step runs on its own, so one failure still leaves the rest judged.
 # The flow goes first, since the later steps read its layouts and netlists.
-# A project check that fails on a miss listed as checks:STEP in
-# signoff/pending counts as open, not failed. Its bad case must still fail.
+# A step that runs nothing fails. A project check that fails on a miss
+# listed as checks:STEP in signoff/pending counts as open, not failed. Its
+# bad case must still fail.
 CI_STEPS := ci-flow ci-gate-bad \
             ci-early-dlp_part ci-early-dlp_top \
             check-floorplan check-floorplan-bad \
@@ -32,7 +33,8 @@ ci:
 	@rm -f $(CI_DIR)/steps.txt
 	@for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then verdict=PASS; \
+	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1 && \
+	     ! grep -q "Nothing to be done for '$$step'" $(CI_DIR)/$$step.log; then verdict=PASS; \
 	  elif grep -q "^checks:$$step " signoff/pending; then verdict=OPEN; \
 	  else verdict=FAIL; fi; \
 	  printf "%-4s %-22s %5d s\n" $$verdict $$step $$(( $$(date +%s) - start )) | tee -a $(CI_DIR)/steps.txt; \
@@ -61,10 +63,10 @@ ci-gate-bad:
 # bench, mutants and coverage
 # ============================================================================
 
-ci-early-%:
+ci-early-dlp_part ci-early-dlp_top: ci-early-%:
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place.def -j $(CI_JOBS) --out $(CI_DIR)/early_$*
 
-ci-front-%:
+ci-front-dlp_part ci-front-dlp_top: ci-front-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
 	  --out $(CI_DIR)/front_$*
 
