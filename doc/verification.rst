@@ -67,17 +67,17 @@ on a lane without backlog.
 Run               Seed  Crossings   Idle-lane latency    Worst latency        Result
                                     (cycles)             (cycles)
 ================  ====  ==========  ===================  ===================  ==========
-``random``        1     758         29                   73                   pass
+``random``        1     758         29                   61                   pass
 ``boundary``      2     685         29                   29                   pass
 ``overflow``      3     378         29                   129                  pass
-``masks``         4     1,351       29                   143                  pass
+``masks``         4     1,361       29                   141                  pass
 ``truncation``    5     801         29                   329                  pass
-``latency``       6     279         21                   29                   pass
-``skew``          7     1,093       31                   125                  pass
-``resets``        8     1,857       29                   41                   pass
-``apb_resets``    9     3,357       29                   31                   pass
-``first_packet``  10    217         29                   35                   pass
-``registers``     11    2,655       21                   29                   pass
+``latency``       6     278         21                   29                   pass
+``skew``          7     1,091       31                   125                  pass
+``resets``        8     1,799       29                   47                   pass
+``apb_resets``    9     3,352       29                   31                   pass
+``first_packet``  10    215         29                   33                   pass
+``registers``     11    2,661       21                   29                   pass
 ``workload``      12    2,133       29                   31                   pass
 ================  ====  ==========  ===================  ===================  ==========
 
@@ -85,7 +85,7 @@ The ``latency`` run measures 21 cycles for a two-word packet and 29 cycles for
 packets of 14, 20 and 64 clusters. The ``workload`` run sustains 14.000 clusters
 per crossing with a worst latency of 7.75 crossings (31 cycles). The latencies
 above 40 cycles in the other runs are on lanes with a backlog, where the bound does
-not apply. The twelve runs take 1.5 s together in Verilator and 5.9 s in the
+not apply. The twelve runs take 2.4 s together in Verilator and 6.5 s in the
 simulator, and all pass in both.
 
 3 Checks in Every Run
@@ -124,10 +124,51 @@ The ``apb_resets`` run steps the start of each reset, and of both, across every
 clocks. ``first_packet`` asserts ``rst_n`` at random phases of the crossing, so that
 the reset meets the ``clk_core`` to ``clk_link`` transfers in every state.
 
-A random start state comes from three places. The four-state reset simulation
-starts from unknown values (section 8). The simulator runs the reset runs from a
-random two-state start as well. The sign-off gate simulation runs every run from
-three random starts and from all ones.
+The testbench asserts both resets before the clocks start and releases them once,
+``presetn`` after 20 ``clk_core`` cycles and ``rst_n`` after 24. It judges nothing
+before that release, because in a two-state run a register on a stopped clock whose
+reset started low keeps its start value until E0. The four-state reset simulation of
+section 8 judges the control outputs during that first reset. A random start state comes
+from four places. The four-state reset simulation starts from unknown values. ``make
+tb-random-start`` repeats all twelve runs in Verilator from three random two-state
+starts and from all ones. The simulator runs the reset runs from a random two-state
+start. The sign-off gate simulation runs every run from three random starts and
+from all ones, on the partition's netlists inside the top's RTL and on the top's
+netlists.
+
+A two-state simulator gives no edge to a reset that starts low, so a register is
+cleared there only by a later edge of its reset or of its clock. The clock and reset
+unit therefore clears its release registers straight from the ``rst_n`` pin and
+releases ``clk_fe`` and ``clk_link`` one ``clk_core`` cycle after E0, so that the
+first edge of the divided clocks finds their registers in reset. Before that change
+it cleared the release registers from the synchronizer output and released every
+domain at E0. From a random start the lanes then sent words from registers that no
+reset had cleared, 25 ns after the release, or the allocator's assertions judged the
+start state at the first ``clk_core`` edge. With one power-up reset, 7 of 25 starts
+failed every run in Verilator in one of these ways. The testbench had applied the
+power-up reset twice, which hid the first case from its own checks but not from the
+allocator's assertions, and the sign-off gate simulation of the partition failed all
+of its 24 items. The results from random starts since the change are listed below.
+
+======================================  ==============================  =============
+Runs                                    Starts                          Result
+======================================  ==============================  =============
+``make tb-random-start``, twelve runs   1, 2, 3 and all ones            48 of 48 pass
+twelve runs in Verilator                4 to 40                         444 of 444
+                                                                        pass
+``make sim-bench-random-start``, three  1, 2, 3                         9 of 9 pass
+reset runs in the simulator
+twelve runs in the simulator with the   1, 2, 3                         36 of 36 pass
+RTL's assertions kept
+sign-off gate simulation of the         1, 2, 3 and all ones, on the    96 of 96 pass
+partition                               synthesized and final netlists
+sign-off gate simulation of the top     1, 2, 3 and all ones, on the    96 of 96 pass
+                                        synthesized and final netlists
+======================================  ==============================  =============
+
+The top's netlists in the last row were synthesized from the RTL before the change
+to the clock and reset unit, and ``make sim-bench-random-start`` drops the RTL's
+assertions in ``dlp_top``.
 
 5 Protocol Models
 =================
@@ -175,7 +216,9 @@ passes.
 
 The sign-off's bench, coverage and mutant checks were run at both levels with the
 runs of section 2. Their figures are listed below. Before the checks of section
-7.2 were added, the top's runs caught 27 of 30 and 17 of 20.
+7.2 were added, the top's runs caught 27 of 30 and 17 of 20. Since the change to
+the domain reset release (section 4) they catch 18 of 20 in control logic, because
+mutant 101 no longer changes a port (section 7.3).
 
 ========  ===================  ===================  ===================  ===================
 Level     Lines                Branches             Mutants over all     Mutants in control
@@ -183,7 +226,7 @@ Level     Lines                Branches             Mutants over all     Mutants
 ========  ===================  ===================  ===================  ===================
 part      100% (348 of 348)    98.99% (98 of 99)    30 of 30, 4 proved   19 of 20, 1 proved
                                                     equivalent           equivalent
-top       99.45% (1,079 of     97.44% (343 of 352)  27 of 30, 2 proved   19 of 20
+top       99.45% (1,079 of     97.44% (343 of 352)  27 of 30, 2 proved   18 of 20
           1,085)                                    equivalent, 1 set
                                                     aside
 ========  ===================  ===================  ===================  ===================
@@ -231,6 +274,8 @@ top       20, 91  ``write_enable_q`` of lane FIFOs 6 and 1      changes no port 
                   without its reset
 top       26      ``cluster_valid`` of slot 3 held high on the  changes no port of the top (7.3)
                   bit mask of the second cluster store macro
+top       101     ``macro_valid`` of lane 6's link side         changes no port (7.3)
+                  without its reset
 part      98      busy bit of ring slot 19 set in every cycle   needs a lost crossing, which the
                   in which ``count_xing`` names it              ports cannot cause (7.3)
 ========  ======  ============================================  ====================================
@@ -242,8 +287,8 @@ written in by hand, as section 7.4 describes.
 ---------------------------------
 
 The check's own proof, which works from the ports of the level, settled none of the
-mutants below. Each is argued here to change no output of the top, the first three
-under any input and the last under any input that the top can give a partition.
+mutants below. Each is argued here to change no output of the top, the last under
+any input that the top can give a partition and the others under any input.
 They are weaknesses of the mutant figures, not of the design, and no test is
 removed or excluded for them.
 
@@ -263,6 +308,14 @@ which the macro can take one write of ``write_data_q`` (reset to 0) at
 header at address 0, and the link side reads only below ``publish_pointer``, which
 never passes a word that is not yet written. The zero word is therefore overwritten
 before any read can return it.
+
+``macro_valid`` without reset. The register is loaded from ``read_enable``, which
+is reset, at every ``clk_link`` edge. The divided clocks have no edge while
+``rst_n`` is asserted, and their first edge after it, E0, comes while
+``rst_link_n`` is still low. ``macro_valid`` therefore takes 0 at E0, where
+``staged_valid`` and ``staged_data``, its only readers, are still held at their
+reset values, and the mutant differs from the RTL only while the link side is in
+reset.
 
 ``cluster_valid`` of slot 3 held high on the mask of the second macro. At four
 finder slots, slot ``k`` always fills field ``k``, so the mutant only adds field 3
@@ -289,18 +342,24 @@ RTL, builds the bench on it without the RTL's assertions, and passes only when e
 named run ends with ``BENCH FAIL``. The patches kept under ``tests/cases`` and the
 runs that must catch them are listed below.
 
-======================================  =============  ===========================================
-Patch                                   Runs           Change
-======================================  =============  ===========================================
-``prdata_cleared_in_arm.patch``         ``registers``  ``prdata`` cleared when the ``pclk`` side
-                                                       raises its request
-``queue_total_bit_every_push.patch``    ``skew``       bit 3 of queue entry 1 of lane writer 0
-                                                       loaded at every push to that lane
-======================================  =============  ===========================================
+======================================  ============================  ==========================================
+Patch                                   Runs                          Change
+======================================  ============================  ==========================================
+``prdata_cleared_in_arm.patch``         ``registers``                 ``prdata`` cleared when the ``pclk`` side
+                                                                      raises its request
+``queue_total_bit_every_push.patch``    ``skew``                      bit 3 of queue entry 1 of lane writer 0
+                                                                      loaded at every push to that lane
+``release_with_divided_clocks.patch``   ``random``, ``first_packet``  release registers of the clock and reset
+                                                                      unit cleared by the synchronizer output,
+                                                                      and every domain released at E0
+======================================  ============================  ==========================================
 
-Both were run and failed as required, with 94 and 19 failures. The ``latency`` run
-passes on the second patch, which also shows that the target fails when a run
-misses the change.
+The first two were run and failed as required, with 99 and 19 failures. The
+``latency`` run passes on the second patch, which also shows that the target fails
+when a run misses the change. The third patch is run from random start 6, with
+``TB_RUN_ARGS="+verilator+rand+reset+2 +verilator+seed+6"``, and failed with 1,009
+and 10 failures, the first a lane word outside a packet 25 ns after the power-up
+release.
 
 8 Project Scripts
 =================
@@ -397,9 +456,9 @@ write against an increment                  tested only for ``PACKETS`` and
                                             the scan shift run of section 8
 ``FINDER_SLOTS`` of 1 to 3                  five runs at each value, without the runs
                                             that need 14 clusters per crossing (section 6)
-mutants that change no port of the top      request_nodata and write_enable_q without
-                                            reset, and a cluster store mask bit held high,
-                                            argued in section 7.3
+mutants that change no port of the top      request_nodata, write_enable_q and
+                                            macro_valid without reset, and a cluster store
+                                            mask bit held high, argued in section 7.3
 busy bit of a ring slot set in every cycle  shows only with a lost crossing, so the
 of its count window                         partition's mutant 98 survives (section 7.3)
 ==========================================  ================================================

@@ -1168,9 +1168,9 @@ module dlp_tb;
     if (test_name == "workload")
       watchdog_us = 600.0;
 
-    // Power-up: both resets fall after time 0 and are applied twice. From a
-    // random start state an asynchronous reset behind a stopped clock acts
-    // only on a falling edge, which the second assertion provides.
+    // Power-up. Both resets fall before the clocks start, because a two-state
+    // simulator gives no edge to a value that it starts with. Nothing is
+    // judged until rst_n is released.
     hit = sb.random_hits(80);
     #1;
     rst_n     = 1'b0;
@@ -1179,14 +1179,8 @@ module dlp_tb;
     #(20 * period_ns);
     presetn = 1'b1;
     #(4 * period_ns);
-    rst_n = 1'b1;
-    #(24 * period_ns);
-    presetn = 1'b0;
-    core_reset_assert();
-    #(20 * period_ns);
-    presetn = 1'b1;
-    #(4 * period_ns);
     core_reset_release();
+    sb.powered_up = 1'b1;
     crossings(2);
 
     case (test_name)

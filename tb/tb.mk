@@ -64,7 +64,8 @@ $(TB_BUILD)/verilator/Vdlp_tb: $(TB_SOURCES)
 tb-build: $(TB_BUILD)/verilator/Vdlp_tb
 
 # Runs are name:seed pairs; a run passes when its last line is BENCH PASS,
-# not counting the simulator's own trailer lines, which start with "- "
+# not counting the simulator's own trailer lines, which start with "- ".
+# The fifth argument of tb_runs adds run options of the simulator.
 TB_RUNS      := $(foreach test,$(TB_TESTS),$(test):$(TB_SEED_$(test)))
 TB_SLOT_RUNS := $(foreach test,$(TB_SLOT_TESTS),$(test):$(TB_SEED_$(test)))
 
@@ -74,7 +75,7 @@ define tb_runs
 	@for run in $(3); do \
 	  test=$${run%%:*}; seed=$${run##*:}; log=$(2)/$(4)$$test.log; \
 	  start=$$(date +%s.%N); \
-	  timeout $(TB_TIMEOUT_S) $(1) $(TB_RUN_ARGS) +test=$$test +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $$log 2>&1 || true; \
+	  timeout $(TB_TIMEOUT_S) $(1) $(5) $(TB_RUN_ARGS) +test=$$test +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $$log 2>&1 || true; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -v '^- ' $$log | tail -n 1); \
 	  seconds=$$(awk "BEGIN { printf \"%.2f\", $$end - $$start }"); \
@@ -87,6 +88,29 @@ endef
 tb-run: tb-build
 	$(call tb_runs,$(TB_BUILD)/verilator/Vdlp_tb,$(TB_BUILD)/runs,$(TB_RUNS),)
 	@! grep -v ' BENCH PASS$$' $(TB_BUILD)/runs/summary.txt
+
+# ============================================================================
+# Random start states
+# ============================================================================
+
+# Every run again from three random two-state starts and from all ones, as in
+# the sign-off's gate-level runs, so that the power-up reset must clear every
+# register that the bench can see
+TB_START_RANDOM := +verilator+rand+reset+2 +verilator+seed+
+TB_START_ONES   := +verilator+rand+reset+1
+
+.PHONY: tb-random-start
+
+tb-random-start: tb-build
+	$(call tb_runs,$(TB_BUILD)/verilator/Vdlp_tb,$(TB_BUILD)/starts/1,$(TB_RUNS),start1_,$(TB_START_RANDOM)1)
+	$(call tb_runs,$(TB_BUILD)/verilator/Vdlp_tb,$(TB_BUILD)/starts/2,$(TB_RUNS),start2_,$(TB_START_RANDOM)2)
+	$(call tb_runs,$(TB_BUILD)/verilator/Vdlp_tb,$(TB_BUILD)/starts/3,$(TB_RUNS),start3_,$(TB_START_RANDOM)3)
+	$(call tb_runs,$(TB_BUILD)/verilator/Vdlp_tb,$(TB_BUILD)/starts/ones,$(TB_RUNS),ones_,$(TB_START_ONES))
+	@! grep -hv ' BENCH PASS$$' $(TB_BUILD)/starts/*/summary.txt
+
+# ============================================================================
+# Finder slot builds
+# ============================================================================
 
 $(TB_BUILD)/slots%/Vdlp_tb: $(TB_SOURCES)
 	@mkdir -p $(@D)

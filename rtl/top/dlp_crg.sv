@@ -106,22 +106,26 @@ module dlp_crg (
   // Domain reset release
   // ==========================================================================
 
-  // All three release on clk_core at E0, the first edge after rst_sync_n
-  // rises, which is also the edge where both divided clocks first rise. They
-  // do not use the divided clocks, because those stop during reset and a
-  // register on a stopped clock that starts with its reset already low is
-  // never cleared in simulation. Recovery at the clk_fe and clk_link
-  // registers is therefore timed over one clk_core period. Each domain keeps
-  // its own register, so that each reset tree has its own driver.
-  always_ff @(posedge clk_core_root or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
+  // The release registers clear straight from the rst_n pin and take the
+  // synchronized reset as data. A simulation that starts with the
+  // synchronizer output already low sees no edge on it, and the pin still
+  // clears them. The core domain is released at E0, the first edge after
+  // rst_sync_n rises, where both divided clocks first rise. clk_fe and
+  // clk_link are released one clk_core cycle later, where their clocks fall,
+  // so that E0 clocks their registers in reset, as the removal check at E0
+  // does in the layout. That edge is what clears a register on a stopped
+  // clock whose reset started low. Recovery at the clk_fe and clk_link
+  // registers is timed over one clk_core period. Each domain keeps its own
+  // register, so that each reset tree has its own driver.
+  always_ff @(posedge clk_core_root or negedge rst_n) begin
+    if (!rst_n) begin
       core_release <= 1'b0;
       fe_release   <= 1'b0;
       link_release <= 1'b0;
     end else begin
-      core_release <= 1'b1;
-      fe_release   <= 1'b1;
-      link_release <= 1'b1;
+      core_release <= rst_sync_n;
+      fe_release   <= core_release;
+      link_release <= core_release;
     end
   end
 
