@@ -23,7 +23,7 @@ CI_STEPS := ci-flow ci-gate-bad \
             check-scan-sim check-scan-sim-bad \
             check-xprop check-xprop-bad \
             equiv \
-            ci-tb-cases \
+            tb-random-start ci-tb-cases \
             ci-front-dlp_part ci-front-dlp_top
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
@@ -80,6 +80,9 @@ ci-tb-cases:
 	  TB_CASE=tests/cases/prdata_cleared_in_arm.patch TB_CASE_TESTS=registers
 	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_queue_total \
 	  TB_CASE=tests/cases/queue_total_bit_every_push.patch TB_CASE_TESTS=skew
+	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_release \
+	  TB_CASE=tests/cases/release_with_divided_clocks.patch TB_CASE_TESTS="random first_packet" \
+	  TB_RUN_ARGS="+verilator+rand+reset+2 +verilator+seed+6"
 	@if $(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_noop \
 	     TB_CASE=tests/cases/noop.patch TB_CASE_TESTS=latency > $(CI_DIR)/tb_noop.log 2>&1; then \
 	  echo "the case runner passed a harmless patch"; exit 1; \
