@@ -41,10 +41,11 @@ R4    ``presetn`` 8 ns after a write request        serious   The ``clk_core`` s
       ``rst_n`` landed after the reset ended.                 ``presetn`` keeps the holding registers. The  cycle of a transfer
                                                               ``pclk`` side ends a pending request with
                                                               ``pslverr`` once it sees the core reset.
-R5    Domains released separately let               minor     ``rst_n`` is synchronized once, and all       bench run ``first_packet``
-      ``clk_core`` run 1.5 to 2.5 crossings ahead             domains and the crossing counter are
-      of ``clk_fe``, and those crossings left as              released at E0.
-      empty packets.
+R5    Domains released separately let               minor     ``rst_n`` is synchronized once. The           bench run ``first_packet``,
+      ``clk_core`` run 1.5 to 2.5 crossings ahead             ``clk_core`` domain and the crossing          ``make tb-random-start``
+      of ``clk_fe``, and those crossings left as              counter are released at E0, the divided
+      empty packets.                                          domains one ``clk_core`` cycle later,
+                                                              before their first edge E1.
 R6    At ``FINDER_SLOTS`` = 3 one cycle writes      minor     Each cluster store macro has its own write    build and bench run at each
       ranks 3, 4 and 5 into two rows, and one                 address and bit mask.                         ``FINDER_SLOTS`` from 1 to 4
       shared write address put one of them in the

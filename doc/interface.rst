@@ -52,7 +52,7 @@ Name                 Dir  Width  Clock          Edge   Meaning
 ``clk_core``         in   1                     south  core clock from the top's root
 ``clk_fe``           in   1                     south  capture clock, already selected for the mode
 ``rst_core_n``       in   1      asynchronous   south  ``clk_core`` domain reset, released at E0
-``rst_fe_n``         in   1      asynchronous   south  ``clk_fe`` domain reset, released at E0
+``rst_fe_n``         in   1      asynchronous   south  ``clk_fe`` domain reset, released a cycle later
 ``part_id``          in   2      ``clk_core``   south  partition number ``p``, tied at the top and
                                                        registered like every transport input
 ``hit``              in   256    ``clk_fe``     north  local strip ``i`` is ``hit[i]``, into the
@@ -334,7 +334,8 @@ transfer while the logic behind it is in reset. The hits are not captured, the
 lanes send nothing, and the APB port answers only with ``pslverr`` (``rst_n``) or
 not at all (``presetn``).
 
-The partition's ``rst_core_n`` and ``rst_fe_n`` are released together at E0. While
+The partition's ``rst_core_n`` is released at E0 and its ``rst_fe_n`` one
+``clk_core`` cycle later, before the next ``clk_fe`` edge. While
 ``rst_core_n`` is low, every partition output is 0 and every request is ignored.
 
 9.2 Minimum lengths

@@ -437,13 +437,17 @@ through a ``dlp_clk_mux`` (``u_core_mux``, ``u_fe_mux``, ``u_link_mux``,
 ``u_pclk_mux``), which selects ``clk_core`` while ``test_mode`` is 1, so that all
 trees start one mux delay from the pin.
 
-The three domain resets (``rst_core_n``, ``rst_fe_n``, ``rst_link_n``) and the
-crossing counter are released together at the first ``clk_fe`` rising edge after
-the synchronized reset is released. This edge is called E0. It is the third
-``clk_core`` edge after ``rst_n`` rises, or the fourth if the synchronizer goes
-metastable. All three releases come from ``clk_core`` registers, because the
-divided clocks stop during reset. The recovery of the ``clk_fe`` and ``clk_link``
-registers is therefore timed over one ``clk_core`` period. The hits captured at
+The ``clk_core`` domain reset (``rst_core_n``) and the crossing counter are
+released at the first ``clk_fe`` rising edge after the synchronized reset is
+released. This edge is called E0. It is the third ``clk_core`` edge after ``rst_n``
+rises, or the fourth if the synchronizer goes metastable. The ``clk_fe`` and
+``clk_link`` domain resets (``rst_fe_n``, ``rst_link_n``) are released one
+``clk_core`` cycle later, where their clocks fall, so that E0 finds their registers
+in reset and their first edge out of reset is E1. All three releases come from
+``clk_core`` registers, because the divided clocks stop during reset, and the
+release registers clear straight from the ``rst_n`` pin, with the synchronized
+reset as their data. The recovery of the ``clk_fe`` and ``clk_link`` registers is
+therefore timed over one ``clk_core`` period. The hits captured at
 the next rising edge (E1) are crossing 0, those at E2 crossing 1, and so on modulo
 128. The unit sends the crossing strobe and number to all four partitions from
 registers, identically, so that the partitions stay in step. In ``test_mode`` the
@@ -530,8 +534,10 @@ drops a pending request. A write cut by it lands whole or not at all, because th
 holding registers keep their contents and the ``clk_core`` side acts only on its
 own copy. Traffic, masks and counters go on unchanged.
 
-The partition's ``rst_core_n`` and ``rst_fe_n`` are the top's domain resets and are
-released at E0. The partition never sees one without the other.
+The partition's ``rst_core_n`` and ``rst_fe_n`` are the top's domain resets.
+``rst_core_n`` is released at E0 and ``rst_fe_n`` one ``clk_core`` cycle later,
+before the next ``clk_fe`` edge, so both domains of the partition start with
+crossing 0 at E1.
 
 6.2 Minimum length of rst_n
 ---------------------------
