@@ -359,14 +359,19 @@ estimate_parasitics -placement
 
 # ------------------------------------------------------ Partition clocks --
 # clk_fe must reach each partition's pin no earlier than clk_core, so that
-# the partition's own clk_fe lag holds at the top as well
+# the partition's own clk_fe lag holds at the top as well. The clock cells
+# are held first, so that their nets are estimated as clock nets from here
+# on. The pad aims partition_fe_lag later than clk_core, because routing
+# moved clk_fe 0.06 to 0.18 ns earlier against clk_core than the estimate.
+hold_clock_cells $held_clock_cells
+estimate_parasitics -placement
 foreach partition $partitions {
   set fe_pin   [sta_pin [$partition findITerm clk_fe]]
   set core_pin [sta_pin [$partition findITerm clk_core]]
   set tap [[driver_iterm [[$partition findITerm clk_fe] getNet]] getInst]
   lassign [iterm_location [$tap findITerm A]] x y
   pad_clock [list [$tap findITerm A]] \
-    [list expr "\[rise_arrival $core_pin clk_core func_slow\] - \[rise_arrival $fe_pin clk_fe func_slow\]"] \
+    [list expr "\[rise_arrival $core_pin clk_core func_slow\] - \[rise_arrival $fe_pin clk_fe func_slow\] + $partition_fe_lag"] \
     $leaf_delay_target $leaf_delay_limit $root_delay_buffer $root_delay_buffer $root_delay_step \
     clock_fe_delay_[$partition getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }

@@ -124,6 +124,9 @@ set root_delay_limit   16
 set leaf_delay_target  0.05
 set leaf_delay_limit   12
 
+# clk_fe after clk_core at the partitions' pins, in the estimate behind the tree
+set partition_fe_lag   0.20
+
 # Cells of the hand-built clock network, held against repair with their nets
 set held_clock_cells   {clock_* *_clock u_crg.u_*_mux.u_cell}
 
