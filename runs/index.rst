@@ -10,9 +10,9 @@ off and from the flow's own timing otherwise (marked flow). Overflow counts the
 global route's gcell edges over their tracks, DRC the router's violations on the
 routed database.
 
-=====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ===========================
+=====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ==============================
 Run    Commit   Level  Reached     Setup (ns)    TNS (ns)  Hold (ns)     Overflow  DRC  Die mm2   Record
-=====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ===========================
+=====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ==============================
 r01    80aa7a4  part   sign-off    +0.078        0         +0.043        0         0    0.732     ``r01_first_full_pass``
 r01    80aa7a4  top    sign-off    -0.288        -0.62     met           0         0    5.31      ``r01_first_full_pass``
 r02    tree     part   GDS         +0.298 flow   0         +0.038 flow   0         0    0.789     ``r02_r03_hold_and_crossbar``
@@ -23,13 +23,17 @@ r04    3a6f3bd  part   sign-off    +0.617        0         +0.017        0      
 r04    3a6f3bd  top    GDS         -0.002 flow   -0.002    +0.054 flow   0         0    5.88      ``r04_r07_clock_hold``
 r06    685ff97  part   sign-off    +0.617        0         +0.017        0         0    0.814     ``r04_r07_clock_hold``
 r06    685ff97  top    sign-off    +0.086        0         +0.078        0         0    5.88      ``r04_r07_clock_hold``
-=====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ===========================
+r08    7f43ee8  part   sign-off    +0.617        0         +0.017        0         0    0.814     ``r08_r09_release_and_fe_lag``
+r08    7f43ee8  top    GDS         +0.035 flow   0         +0.049 flow   0         0    5.88      ``r08_r09_release_and_fe_lag``
+r09    2140665  top    sign-off    +0.101        0         +0.046        0         0    5.88      ``r08_r09_release_and_fe_lag``
+=====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ==============================
 
 Runs r02 and r03 ran from the work tree between two commits (``tree``); their
 records say what they held. Run r05 was stopped at the top's clock tree stage
 when r04's flat timing showed the clock fault that r06 mends. Run r07 rebuilt
 r06's commit with the hold records of 422ff1b and gave byte-equal DEF and
-netlists at both levels.
+netlists at both levels. In r09 the partition is r07's, whose layout r08
+rebuilt byte for byte.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which the sign-off command compares on every run.
