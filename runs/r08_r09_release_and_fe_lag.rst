@@ -74,4 +74,11 @@ the block pin to the partitions' pins, which stays listed (3.17 to 3.34 ns).
 4 Runs after the record
 =======================
 
-RERUN_RESULTS
+With the record in ``runs/signoff.csv`` and the two rows removed, both levels
+were judged again on the same layouts at commit 86b00cb::
+
+   SIGNOFF PASS dlp_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS dlp_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's ``levels`` check read the partition's passing run, and ``record``
+compared both levels' figures with the file.
