@@ -93,6 +93,10 @@ module scan_tb;
         if (cycle >= CHAIN_LENGTH[chain] && cycle < CHAIN_LENGTH[chain] + shifted) begin
           expected = pattern[chain][cycle - CHAIN_LENGTH[chain]];
           if ($isunknown(scan_out[chain])) begin
+            if (unknowns[chain] == 0) begin
+              $display("scan_out[%0d]: bit %0d is unknown, expected %b", chain, cycle - CHAIN_LENGTH[chain],
+                       expected);
+            end
             unknowns[chain]++;
           end else if (scan_out[chain] !== expected) begin
             if (mismatches[chain] == 0) begin
