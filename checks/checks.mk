@@ -5,17 +5,16 @@
 CHECK_DIR      ?= build/checks
 CHECK_CASE_DIR := $(CHECK_DIR)/cases
 CHECK_LEVELS   := dlp_part dlp_top
-OPENROAD       ?= openroad
 KLAYOUT        ?= klayout
 PYTHON         ?= python3
-CHECK_OPENROAD  = $(OPENROAD) -no_init -no_splash -threads 1 -exit
+CHECK_LAYOUT    = $(PNR_TOOL) -no_init -no_splash -threads 1 -exit
 
 # Latest layout of a level from placement on
 CHECK_STAGES := eco route cts place
 check_def     = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),build/$(1)/$(stage).def)))
 
 # Check commands: $1 script, $2 level, $3 layout, $4 more environment
-tcl_check = env LEVEL=$2 DEF=$3 $4 $(CHECK_OPENROAD) checks/$1.tcl
+tcl_check = env LEVEL=$2 DEF=$3 $4 $(CHECK_LAYOUT) checks/$1.tcl
 gds_check = $(KLAYOUT) -zz -rd gds=$3 -rd top=$2 -r checks/topmetal2.py
 
 # =============================================================================
