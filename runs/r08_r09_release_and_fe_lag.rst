@@ -81,4 +81,9 @@ were judged again on the same layouts at commit 86b00cb::
    SIGNOFF PASS dlp_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 The top's ``levels`` check read the partition's passing run, and ``record``
-compared both levels' figures with the file.
+compared both levels' figures with the file. Runs with ``--release`` on the same layouts at
+commit 16738de, which leave the top's extra DRC rules out as every release of a
+die this large does, also ended in SIGNOFF PASS at both levels::
+
+   SIGNOFF PASS dlp_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS dlp_top: 31 passed; not applicable: frozen, rebuilt, faults
