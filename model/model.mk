@@ -57,11 +57,11 @@ $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 # Runs
 # ============================================================================
 
-# A run passes only on exit status 0 with the verifier's own pass line.
+# A run passes only on exit status 0 with the verifier's own pass line. The
+# status is caught, since the Makefile's shell stops at the first failure.
 model-messages model-pipeline model-starve-case: model-%: $(MODEL_BUILD)/%.verifier
 	@echo "model $*"
-	@timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1; \
-	status=$$?; \
+	@status=0; timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
 	grep -h 'states, ' $(MODEL_BUILD)/$*.log; \
 	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.log; then \
 	  grep -h -A2 'error trace for' $(MODEL_BUILD)/$*.log; \
@@ -73,8 +73,7 @@ model-messages model-pipeline model-starve-case: model-%: $(MODEL_BUILD)/%.verif
 # Oldest-first arbitration must show the underrun of the starvation case.
 model-oldest-first: $(MODEL_BUILD)/oldest-first.verifier
 	@echo "model oldest-first, underrun expected"
-	@timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/oldest-first.log 2>&1; \
-	status=$$?; \
+	@status=0; timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/oldest-first.log 2>&1 || status=$$?; \
 	grep -h 'states, ' $(MODEL_BUILD)/oldest-first.log; \
 	if [ $$status -ne 1 ] || ! grep -A2 'error trace for' $(MODEL_BUILD)/oldest-first.log | grep -q 'lane underrun inside a packet'; then \
 	  echo "model oldest-first FAILED: underrun not found (status $$status, log $(MODEL_BUILD)/oldest-first.log)"; \
