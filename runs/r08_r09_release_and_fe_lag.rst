@@ -87,3 +87,18 @@ die this large does, also ended in SIGNOFF PASS at both levels::
 
    SIGNOFF PASS dlp_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
    SIGNOFF PASS dlp_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+5 make signoff from a clean checkout
+====================================
+
+``make signoff`` in a clean clone of commit 32fdd62, at eight threads, rebuilt
+both levels with DEFs byte-equal to r09's, ran the sign-off command at each and
+then the project's checks, in 63 minutes::
+
+   SIGNOFF PASS dlp_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS dlp_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+``lock`` was not applicable there, since the clone had no locked limits beside it
+to compare with. Every project check passed but ``check-flat``, on the listed
+2.4 ns budget to the partitions' pins, so ``make signoff`` ended with an error
+as it must while that item is open.
