@@ -33,3 +33,8 @@ uncertainty_ns = [0.05, 0.2]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.05, 0.2]
+
+# Outline at RTL freeze, sized for 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 820000.0

@@ -101,3 +101,8 @@ min = 14.0
 [[goal]]
 figure = "bench_worst_latency_crossings"
 max = 10.0
+
+# Outline at RTL freeze, sized for 60% utilization of the band and within 7 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 5900000.0

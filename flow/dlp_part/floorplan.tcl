@@ -12,10 +12,15 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # ------------------------------------------------------------------ Outline --
-# Core area from the synthesized cells at the target utilization, with every
-# register already counted as its scan flop and the growth to routing added
-set scan_growth [expr {[master_area [$db findMaster $scan_flop]] - [master_area [$db findMaster $scan_flop_plain]]}]
+# The outline is frozen with the RTL. The specification derives it from the
+# synthesized cells at 62% utilization with the growth to routing. The
+# derivation is printed for comparison only.
+set die_width   1065.60
+set die_height  763.56
+set core_width  [expr {$die_width  - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
 
+set scan_growth [expr {[master_area [$db findMaster $scan_flop]] - [master_area [$db findMaster $scan_flop_plain]]}]
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -29,18 +34,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-
-set site_width  [microns [[core_site] getWidth]]
-set row_height  [microns [[core_site] getHeight]]
-
-set core_area   [expr {($cell_area * $layout_growth + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set die_width   [expr {$core_width  + 2 * $core_margin_x}]
-set die_height  [expr {$core_height + 2 * $core_margin_y}]
-
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.0f%%" \
-        $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+set site_width [microns [[core_site] getWidth]]
+set row_height [microns [[core_site] getHeight]]
+set planned [expr {($cell_area * $layout_growth + $macro_area) / ($core_width * $core_height)}]
+puts [format "Outline: die %.2f x %.2f um, core %.2f x %.2f um; cells %.0f um2, macros %.0f um2, %.1f%% planned against %.0f%%" \
+        $die_width $die_height $core_width $core_height $cell_area $macro_area [expr {100 * $planned}] [expr {100 * $utilization}]]
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \

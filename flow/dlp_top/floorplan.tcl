@@ -39,9 +39,14 @@ set fifo_width  [microns [$fifo_view getWidth]]
 set fifo_height [microns [$fifo_view getHeight]]
 
 # ------------------------------------------------------------------ Outline --
-# The width follows the partitions and their channels. The band under them
-# holds the top's own cells and the FIFOs at the band's utilization, with
-# every register counted as its scan flop.
+# The outline is frozen with the RTL. The width follows the partitions and
+# their channels, and the band under them holds the top's cells and FIFOs at
+# 60% utilization, as the specification derives. The derivation is printed
+# for comparison only.
+set die_width   4392.00
+set die_height  1338.12
+set band_height 540.54
+
 set scan_growth [expr {[master_area [$db findMaster $scan_flop]] - [master_area [$db findMaster $scan_flop_plain]]}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -58,25 +63,21 @@ set fifo_area [expr {[llength $fifos] * [master_area $fifo_view]}]
 
 set core_lx     $core_margin_x
 set core_ly     $core_margin_y
+set core_ux     [expr {$die_width  - $core_margin_x}]
+set core_uy     [expr {$die_height - $core_margin_y}]
+set core_width  [expr {$core_ux - $core_lx}]
 set part_pitch  [snap [expr {$part_width + $channel_width}] $site_width]
 set part_x0     [snap_up [expr {$core_lx + $end_gap}] $site_width]
-set core_width  [snap_up [expr {$part_x0 - $core_lx + ([llength $partitions] - 1) * $part_pitch \
-                                + $part_width + $end_gap}] $site_width]
-
-set band_height [snap_up [expr {($cell_area * $layout_growth + $fifo_area) / $band_utilization / $core_width}] $row_height]
-set band_least  [snap_up [expr {$fifo_height + 2 * $macro_halo + 4 * $row_height}] $row_height]
-if {$band_height < $band_least} {
-  set band_height $band_least
-}
 set band_top    [expr {$core_ly + $band_height}]
 set strip_low   [expr {$core_ly + [snap_up [expr {$band_height + $part_height}] $row_height]}]
-set core_uy     [expr {$strip_low + $strip_rows * $row_height}]
-set core_ux     [expr {$core_lx + $core_width}]
-set die_width   [expr {$core_ux + $core_margin_x}]
-set die_height  [expr {$core_uy + $core_margin_y}]
-
-puts [format "Outline: band cells %.0f um2, FIFOs %.0f um2, band %.2f um, die %.2f x %.2f um (%.2f mm2)" \
-        $cell_area $fifo_area $band_height $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
+if {$part_x0 + ([llength $partitions] - 1) * $part_pitch + $part_width + $end_gap > $core_ux + 1e-3 ||
+    $strip_low + $strip_rows * $row_height > $core_uy + 1e-3} {
+  error "the partitions do not fit the frozen outline"
+}
+set planned [expr {($cell_area * $layout_growth + $fifo_area) / ($band_height * $core_width)}]
+puts [format "Outline: die %.2f x %.2f um (%.2f mm2), band %.2f um; band cells %.0f um2, FIFOs %.0f um2, %.1f%% planned against %.0f%%" \
+        $die_width $die_height [expr {$die_width * $die_height / 1e6}] $band_height $cell_area $fifo_area \
+        [expr {100 * $planned}] [expr {100 * $band_utilization}]]
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \
