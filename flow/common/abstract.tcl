@@ -16,14 +16,17 @@ foreach lib [liberty_files $corner] {
 }
 read_db $build_dir/$::env(INPUT_DB).odb
 
+# The corner's wires first, as sign-off reads them, so that the port
+# budgets pick their reference registers on the routed arrivals
+source $rc_settings
+read_corner_parasitics $corner $build_dir/abstract_$corner.spef
+
 # The constraints come without set_driving_cell, which would add the
 # driver's delay to every arc of the view. They are read with the tree in
 # place, so that the port budgets count from the registers' mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $rc_settings
-extract_parasitics -ext_model_file $rcx_rules -for_timing
 
 # Derates act once, where the view is used
 foreach edge {-early -late} {

@@ -22,7 +22,8 @@ proc violations {} {
   foreach scene $timing_scenes {
     set_mode [lindex [split $scene _] 0]
     foreach delay {max min} {
-      set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 -slack_max -1e-12]
+      set limit [expr {$delay eq "min" ? $::eco_hold_margin - 1e-12 : -1e-12}]
+      set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 -slack_max $limit]
       incr count [llength $ends]
     }
   }
@@ -48,7 +49,8 @@ proc mend_hold {cell rounds} {
     set pins {}
     foreach scene $timing_scenes {
       set_mode [lindex [split $scene _] 0]
-      foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -slack_max -1e-12] {
+      foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
+                          -slack_max [expr {$::eco_hold_margin - 1e-12}]] {
         set pin [$path_end pin]
         if {[get_property $pin is_port]} {
           continue
@@ -80,7 +82,7 @@ if {$found > 0} {
   unset_dont_use $hold_delay_cells
   sram_hold_margin on
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
   sram_hold_margin off
   mend_hold $hold_mend_cell $hold_mend_limit
   record_hold_cells $before eco

@@ -98,6 +98,11 @@ if {[llength $timing_modes] > 0} {
 }
 
 source $rc_settings
+# The platform's clock wire figure is a lower layer's. A level whose clock
+# nets keep to the upper layers is estimated with its own figure.
+if {[info exists clock_wire_rc]} {
+  set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
+}
 set_dont_use $dont_use_cells
 if {$input_db ne ""} {
   set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -10,6 +10,33 @@ set tech_lef     $platform_dir/lef/sg13g2_tech.lef
 set cell_lef     $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set rc_settings  $platform_dir/setRC.tcl
 set rcx_rules    $platform_dir/IHP_rcx_patterns.rules
+
+# Corner parasitics come from the kit's calibrated pattern rules with the
+# capacitance spread that sign-off applies. The kit's corner rule sets
+# derived for Magic give 2.5 to 3.2 times that capacitance, far above a
+# parallel-plate estimate, and are not used.
+set rcx_corner_scale {slow 1.12 typ 1.00 fast 0.88}
+
+# Extract with the pattern rules and read back one corner's parasitics,
+# the capacitance scaled through the SPEF's unit
+proc read_corner_parasitics {corner spef_file} {
+  global rcx_rules rcx_corner_scale
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef_file.nominal
+  set in [open $spef_file.nominal r]
+  set text [read $in]
+  close $in
+  set scale [dict get $rcx_corner_scale $corner]
+  if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text] != 1} {
+    error "no capacitance unit in $spef_file.nominal"
+  }
+  set out [open $spef_file w]
+  puts -nonewline $out $text
+  close $out
+  file delete $spef_file.nominal
+  read_spef $spef_file
+}
+
 set layer_map    $platform_dir/sg13g2.lyt
 set cell_gds     $kit_dir/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 

@@ -11,6 +11,16 @@ source flow/common/util.tcl
 source flow/common/clock.tcl
 
 set block [ord::get_db_block]
+
+# ------------------------------------------------------------- Clock ports --
+# The clock ports' buffers drive the trees' first branches, which a port
+# buffer of the usual size left at 0.41 ns of slew
+foreach port {clk_core clk_fe} {
+  set inst [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $clock_port_buffer]
+  $inst setDoNotTouch 1
+}
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------- Trees --
@@ -25,6 +35,57 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew                     $clock_max_skew \
   -max_slew                     $clock_max_slew
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------- Root wires --
+# Each port buffer drove its tree's first branches across the partition at
+# up to 0.41 ns of slew. A strong driver now stands at the middle of those
+# branches, with repeaters on the way from the port every reach or less.
+# Returns the driver.
+proc drive_root {port} {
+  global clock_root_buffer clock_wire_reach
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set port_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  set root_net [[$port_buffer findITerm X] getNet]
+  set loads {}
+  set load_x 0.0
+  set load_y 0.0
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [sta_pin $iterm]
+      lassign [iterm_location $iterm] x y
+      set load_x [expr {$load_x + double($x) / $dbu}]
+      set load_y [expr {$load_y + double($y) / $dbu}]
+    }
+  }
+  set load_x [expr {$load_x / [llength $loads]}]
+  set load_y [expr {$load_y / [llength $loads]}]
+  lassign [iterm_location [$port_buffer findITerm X]] x y
+  set port_x [expr {double($x) / $dbu}]
+  set port_y [expr {double($y) / $dbu}]
+
+  set driver [insert_buffer -load_pins $loads -buffer_cell $clock_root_buffer \
+                -buffer_name ${port}_root_clock -net_name ${port}_root_clock -location [list $load_x $load_y]]
+  [[$driver findITerm X] getNet] setSigType CLOCK
+  set length [expr {abs($load_x - $port_x) + abs($load_y - $port_y)}]
+  set count  [expr {int(ceil($length / $clock_wire_reach)) - 1}]
+  set next   $driver
+  for {set i $count} {$i >= 1} {incr i -1} {
+    set share [expr {double($i) / ($count + 1)}]
+    set cell [insert_buffer -load_pins [list [sta_pin [$next findITerm A]]] -buffer_cell $clock_root_buffer \
+                -buffer_name ${port}_repeat_${i}_clock -net_name ${port}_repeat_${i}_clock \
+                -location [list [expr {$port_x + $share * ($load_x - $port_x)}] [expr {$port_y + $share * ($load_y - $port_y)}]]]
+    [[$cell findITerm X] getNet] setSigType CLOCK
+    set next $cell
+  }
+  puts [format "%s: driver at %.0f, %.0f um, %d repeaters over %.0f um" $port $load_x $load_y $count $length]
+  return $driver
+}
+
+drive_root clk_core
+set fe_driver [drive_root clk_fe]
 detailed_placement
 estimate_parasitics -placement
 
@@ -59,6 +120,7 @@ puts "Store clocks fed from $feed"
 detailed_placement
 estimate_parasitics -placement
 
+
 # --------------------------------------------------------- clk_fe offset --
 # The capture registers on clk_fe must see their edge 0.2 ns to 0.4 ns after
 # the masking registers see clk_core. Buffers go in ahead of the whole
@@ -73,17 +135,19 @@ proc fe_offset {} {
   return [expr {$fe - $core}]
 }
 
+# The delay buffers go in ahead of the clk_fe driver, so that each drives a
+# short net
 set offset [fe_offset]
-set port_buffer_inst [[lindex [[[$block findBTerm clk_fe] getNet] getITerms] 0] getInst]
-set root_net [[$port_buffer_inst findITerm X] getNet]
+set driver $fe_driver
+lassign [iterm_location [$driver findITerm A]] x y
+set dbu [$block getDefUnits]
+set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 set added 0
 while {$offset < $fe_offset_target && $added < $fe_delay_limit} {
   incr added
-  set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? [sta_pin $iterm] : [continue]}}]
-  set cell [insert_buffer -load_pins $loads -buffer_cell $fe_delay_buffer \
-              -buffer_name fe_delay_$added -net_name fe_delay_$added]
-  set root_net [[$cell findITerm X] getNet]
-  $root_net setSigType CLOCK
+  set cell [insert_buffer -load_pins [list [sta_pin [$driver findITerm A]]] -buffer_cell $fe_delay_buffer \
+              -buffer_name fe_delay_$added -net_name fe_delay_$added -location $location]
+  [[$cell findITerm X] getNet] setSigType CLOCK
   estimate_parasitics -placement
   set offset [fe_offset]
   puts [format "clk_fe offset with %d delay buffers: %.3f ns" $added $offset]

@@ -57,8 +57,12 @@ set clock_root_buffer      sg13g2_buf_16
 set clock_cluster_size     8
 set clock_cluster_diameter 60
 set clock_fanout_limit     8
+# The tree builder aims below the constraints' 0.25 ns clock slew, leaving
+# room for the slow corner's extracted wires
 set clock_max_skew         0.25
-set clock_max_slew         0.40
+set clock_max_slew         0.20
+set clock_port_buffer      sg13g2_buf_16
+set clock_wire_reach       250.0
 
 # Store macros lead the registers around them by up to 0.3 ns
 set store_clock_pins       {A_CLK B_CLK}
@@ -81,6 +85,11 @@ set fe_delay_limit         12
 set hold_margin          0.03
 set route_hold_margin    -0.001
 set hold_buffer_percent  10
+
+# The routed database is timed on nominal wires, and sign-off's fast
+# corner takes 12% less wire capacitance. Hold ends within this margin are
+# padded there.
+set eco_hold_margin      0.02
 
 # Delay cell for the hold ends that repair leaves on the routed database
 set hold_mend_cell       sg13g2_dlygate4sd1_1

@@ -46,6 +46,45 @@ foreach name $root_cells {
 }
 estimate_parasitics -placement
 
+# ----------------------------------------------------------- Divider loads --
+# Each divider drives its root mux alone. Its loads in the crossing counter
+# take a buffer beside it, since their wire slowed the divided clock's edge
+# at the root to over 1 ns at the slow corner.
+foreach name $root_dividers {
+  set divider [$block findInst $name]
+  set loads {}
+  foreach iterm [[[$divider findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match u_crg.u_*_mux.u_cell [[$iterm getInst] getName]]} {
+      lappend loads [sta_pin $iterm]
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  lassign [iterm_location [$divider findITerm Q]] x y
+  set label crg_[expr {[string match *fe_div* $name] ? "fe" : "link"}]_divider_load
+  insert_buffer -load_pins $loads -buffer_cell $divider_buffer -buffer_name $label -net_name $label \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $root_pitch}]]
+}
+
+# ------------------------------------------------------------ Root drivers --
+# A strong driver beside each root mux takes the trunk or, for pclk, the
+# wire to its tree, so that the mux and the delay cells ahead of the driver
+# see only short nets
+foreach clock {clk_core clk_fe clk_link pclk} {
+  set mux [$block findInst [dict get $root_muxes $clock]]
+  set loads [lmap iterm [[[$mux findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? [sta_pin $iterm] : [continue]}}]
+  lassign [iterm_location [$mux findITerm X]] x y
+  set driver [insert_buffer -load_pins $loads -buffer_cell $trunk_buffer \
+                -buffer_name clock_trunk_${clock}_root_0 -net_name clock_trunk_${clock}_root_0_net \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - $root_pitch}]]]
+  # The tool numbers the new cell's name, and later steps look it up by name
+  $driver rename clock_trunk_${clock}_root_0
+  [output_net $driver] setSigType CLOCK
+}
+detailed_placement
+estimate_parasitics -placement
+
 # ------------------------------------------------------------ FIFO clocks --
 # The FIFO clock pins come off their nets, to be hung back on the trees with
 # their lead once the trees stand
@@ -92,7 +131,7 @@ proc trunk_node {net x y name} {
 # for each eighth of the band.
 # Returns {leaf tap nets} {partition tap nets}.
 proc build_htree {clock root_net y partitions with_partitions with_leaves} {
-  global core_lx width band_top trunk_step tap_buffer trunk_cells
+  global core_lx width band_top trunk_step tap_buffer trunk_cells trunk_eighth_nodes
   set root_iterm [driver_iterm $root_net]
   lassign [iterm_location $root_iterm] root_x root_y
   set dbu [[ord::get_db_block] getDefUnits]
@@ -112,14 +151,20 @@ proc build_htree {clock root_net y partitions with_partitions with_leaves} {
       set eighth [expr {2 * $half + $side}]
       set eighth_x [expr {$core_lx + $width * (2 * $eighth + 1) / 8}]
       set net [run_trunk $quarter [list $quarter_x $y] [list $eighth_x $y] $trunk_step clock_trunk_${clock}_e$eighth]
-      set node [trunk_node $net $eighth_x $y clock_trunk_${clock}_n$eighth]
+      if {$trunk_eighth_nodes} {
+        set node [trunk_node $net $eighth_x $y clock_trunk_${clock}_n$eighth]
+      } else {
+        set node $net
+      }
 
       if {$with_partitions} {
         set partition [lindex $partitions $eighth]
         set pin [$partition findITerm $clock]
         lassign [iterm_location $pin] pin_x pin_y
+        # The tap stands on the trunk and drives the drop to the pin, which
+        # keeps that wire off the quarter node's load
         set tap [make_clock_cell $tap_buffer clock_tap_${clock}_part$eighth $node \
-                   [expr {double($pin_x) / $dbu}] [expr {$band_top - 8.0}]]
+                   [expr {double($pin_x) / $dbu}] $y]
         lappend trunk_cells $tap
         $pin disconnect
         $pin connect [output_net $tap]
@@ -168,8 +213,9 @@ proc move_sinks_to_leaves {root_net leaves} {
 set trunk_cells {}
 set leaf_nets   {}
 foreach clock {clk_core clk_fe clk_link} offset $trunk_offsets {
-  set mux [$block findInst [dict get $root_muxes $clock]]
-  set root_net [[$mux findITerm X] getNet]
+  set driver [$block findInst clock_trunk_${clock}_root_0]
+  lappend trunk_cells $driver
+  set root_net [output_net $driver]
   set y [expr {$fifo_top + $offset}]
   lassign [build_htree $clock $root_net $y $partitions [expr {$clock ne "clk_link"}] \
             [expr {$clock ne "clk_fe"}]] leaves taps
@@ -204,15 +250,16 @@ estimate_parasitics -placement
 # In the functional mode the divided clocks leave their muxes one register
 # delay after clk_core. In the shift mode their muxes take clk_core straight
 # from the pin. Cells ahead of the muxes' shift inputs make up the register
-# in that mode, and cells behind the clk_core mux make it up in both, so
-# that the three trunks run in step in either mode.
+# in that mode. Cells behind the clk_core mux make it up in both, short of
+# the lag that clk_fe keeps at the partitions' pins, so the divided trunks
+# start that lag after clk_core in either mode.
 set_propagated_clock [all_clocks]
 set_mode shift
 set_propagated_clock [all_clocks]
 set_mode func
 
 proc trunk_start {clock scene} {
-  set pin [get_pins clock_trunk_${clock}_root_1/X]
+  set pin [get_pins clock_trunk_${clock}_root_0/X]
   if {[string match shift_* $scene]} {
     set_mode shift
     set value [rise_arrival $pin clk_core $scene]
@@ -235,7 +282,7 @@ lappend trunk_cells {*}$cells
 set core_mux [$block findInst [dict get $root_muxes clk_core]]
 set core_loads [lmap iterm [[[$core_mux findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set cells [pad_clock $core_loads \
-             {expr {[trunk_start clk_link func_slow] - [trunk_start clk_core func_slow]}} \
+             {expr {[trunk_start clk_link func_slow] - [trunk_start clk_core func_slow] - $::partition_fe_lag}} \
              $root_delay_target $root_delay_limit $root_delay_coarse $root_delay_buffer $root_delay_step \
              clock_root_delay $root_x [expr {$root_y + 2 * $root_pitch}]]
 lappend trunk_cells {*}$cells
@@ -250,7 +297,7 @@ foreach cell $trunk_cells {
 # -------------------------------------------------------------- Leaf trees --
 # The tree builder grows a tree under each leaf tap and under pclk, and
 # leaves the hand-placed trunks alone
-set pclk_net [[[$block findInst [dict get $root_muxes pclk]] findITerm X] getNet]
+set pclk_net [output_net [$block findInst clock_trunk_pclk_root_0]]
 set tree_nets [concat [lmap net $leaf_nets {$net getName}] [$pclk_net getName]]
 set skipped {}
 foreach cell $trunk_cells {
@@ -358,11 +405,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------ Partition clocks --
-# clk_fe must reach each partition's pin no earlier than clk_core, so that
-# the partition's own clk_fe lag holds at the top as well. The clock cells
-# are held first, so that their nets are estimated as clock nets from here
-# on. The pad aims partition_fe_lag later than clk_core, because routing
-# moved clk_fe 0.06 to 0.18 ns earlier against clk_core than the estimate.
+# clk_fe must reach each partition's pin partition_fe_lag after clk_core,
+# so that the partition's own clk_fe lag holds at the top as well. The root
+# gives most of it, and a pad at each tap the rest. The clock cells are held
+# first, so that their nets are estimated as clock nets from here on.
 hold_clock_cells $held_clock_cells
 estimate_parasitics -placement
 foreach partition $partitions {

@@ -36,6 +36,14 @@ set pin_layer_horizontal Metal3
 set signal_layers    Metal2-TopMetal1
 set clock_layers     Metal5-TopMetal1
 
+# Clock nets are estimated with the trunk's extracted figures at the slow
+# corner (run r14), in kohm and pF per um. The platform's clock figure has
+# 3.4 times that resistance and put 0.2 ns on each trunk segment before
+# routing, which drew hold cells onto the lane outputs. Metal5's own figure
+# has 0.7 times that capacitance and left the pclk tree 0.6 ns early in
+# the shift mode.
+set clock_wire_rc    {0.735e-3 0.123e-3}
+
 # --------------------------------------------------------------- Power grid --
 set rail_width        0.44
 set top_width         2.20
@@ -60,6 +68,11 @@ set setup_margin      0.0
 set hold_margin          0.03
 set route_hold_margin    -0.001
 set hold_buffer_percent  10
+
+# The routed database is timed on nominal wires, and sign-off's fast
+# corner takes 12% less wire capacitance. Hold ends within this margin are
+# padded there.
+set eco_hold_margin      0.02
 
 # Delay cell for the hold ends that repair leaves on the routed database
 set hold_mend_cell       sg13g2_dlygate4sd1_1
@@ -87,14 +100,23 @@ set root_muxes [dict create \
   pclk     u_crg.u_pclk_mux.u_cell]
 set root_offset   10.0
 set root_pitch    12.0
+set root_dividers {u_crg.clk_fe_div$_DFF_PN0_ u_crg.clk_link_div$_DFF_PN0_}
+set divider_buffer sg13g2_buf_2
 
-# Three matched H-trees, one above the other over the FIFO row
+# Three matched H-trees, one above the other over the FIFO row. A buf_16
+# every 1.3 mm of double-width Metal5 leaves one repeater on the way to the
+# middle and none on the branches. The quarter nodes drive the taps at the
+# eighths straight, without a node of their own.
 set trunk_offsets {20.0 35.0 50.0}
-set trunk_step    1000.0
+set trunk_step    1300.0
+set trunk_eighth_nodes 0
 set trunk_buffer  sg13g2_buf_16
 set tap_buffer    sg13g2_buf_8
 set trunk_net_pattern  clock_trunk_*
-set trunk_ndr_width    {Metal5 *2 TopMetal1 *2}
+# Double spacing only. A DEF read back gives the trunk's wires the default
+# width whatever the rule says, so that sign-off's extraction saw twice the
+# resistance that the flow's own did on a double-width trunk.
+set trunk_ndr_width    {Metal5 *1 TopMetal1 *1}
 set trunk_ndr_spacing  {Metal5 *2 TopMetal1 *2}
 
 # Leaf trees; the kit's Liberty limits every net to a fanout of 8
@@ -103,8 +125,10 @@ set clock_root_buffer      sg13g2_buf_16
 set clock_cluster_size     8
 set clock_cluster_diameter 60
 set clock_fanout_limit     8
+# The tree builder aims below the constraints' 0.25 ns clock slew, leaving
+# room for the slow corner's extracted wires
 set clock_max_skew         0.25
-set clock_max_slew         0.40
+set clock_max_slew         0.20
 
 # FIFO clock pins lead their registers by 0.5 ns to 0.6 ns. The read port
 # aims lower, because its lead came out about 0.08 ns over the aim on the
