@@ -60,6 +60,7 @@ def main():
     parser.add_argument("--insertion-block", type=float, required=True)
     parser.add_argument("--insertion-to-partition", type=float, required=True)
     parser.add_argument("--output", required=True, type=Path)
+    parser.add_argument("--paths", required=True, type=Path)
     args = parser.parse_args()
 
     report = Report()
@@ -92,6 +93,16 @@ def main():
         for line in lines:
             if line not in unmatched:
                 report.note(f"constraints {mode} {corner}: {line}")
+        spefs = records.get("PARASITICS", [])
+        scopes = {scope for scope, _ in spefs}
+        wrong = [f"{scope} {path}" for scope, path in spefs if Path(path).name != f"{corner}.spef"]
+        missing = [scope for scope in [args.level] + args.blocks if scope not in scopes]
+        report.verdict(bool(spefs) and not wrong and not missing,
+                       f"parasitics {mode} {corner}: {len(spefs)} files read, "
+                       + (f"{len(wrong)} not of the {corner} corner" if wrong else f"all of the {corner} corner")
+                       + (f", none for {' '.join(missing)}" if missing else ""))
+        for line in wrong:
+            report.add(f"     {line}")
         unannotated = int(records["UNANNOTATED"][0][0])
         timing_warnings = int(records["TIMING_WARNINGS"][0][0])
         report.verdict(unannotated == 0 and timing_warnings == 0,
@@ -220,6 +231,9 @@ def main():
     report.add()
 
     # Clock slew
+    report.add("Clock slew by kind of tree pin (ns)")
+    report.add(f"{'mode':<6} {'corner':<6} {'kind':<9} {'pins':>6} {'worst':>7} {'limit':>7} {'over':>5}")
+    slew_results = []
     for (mode, corner), records in sessions.items():
         limits = {name: float(value) for name, value in records.get("SLEW_LIMIT", [])}
         if not limits:
@@ -227,26 +241,65 @@ def main():
                         f"so the clock slew is not checked")
             continue
         over = []
-        checked = 0
-        for name, clocks, slew in records.get("SLEW", []):
+        unlimited = []
+        by_kind = defaultdict(list)
+        for name, clocks, slew, kind in records.get("SLEW", []):
             applying = [limits[clock] for clock in clocks.split(",") if clock in limits]
             if "design" in limits:
                 applying.append(limits["design"])
             if not applying:
+                unlimited.append(name)
                 continue
-            checked += 1
+            by_kind[kind].append((float(slew), min(applying)))
             if float(slew) > min(applying):
-                over.append((float(slew) - min(applying), name, float(slew), min(applying)))
-        report.verdict(checked > 0 and not over,
-                       f"clock slew {mode} {corner}: {checked} tree pins against "
-                       f"{', '.join(f'{k} {v}' for k, v in sorted(limits.items()))} ns, {len(over)} over")
-        for _, name, slew, limit in sorted(over, reverse=True)[:20]:
-            report.add(f"     {name} {slew:.3f} ns, limit {limit}")
+                over.append((float(slew) - min(applying), name, kind, float(slew), min(applying)))
+        for kind, values in sorted(by_kind.items()):
+            report.add(f"{mode:<6} {corner:<6} {kind:<9} {len(values):6d} {max(v[0] for v in values):7.3f} "
+                       f"{min(v[1] for v in values):7.3f} {sum(1 for v in values if v[0] > v[1]):5d}")
+        checked = sum(len(values) for values in by_kind.values())
+        slew_results.append((checked > 0 and not over,
+                             f"clock slew {mode} {corner}: {checked} tree pins against "
+                             f"{', '.join(f'{k} {v}' for k, v in sorted(limits.items()))} ns, {len(over)} over",
+                             [f"     {name} ({kind}) {slew:.3f} ns, limit {limit}"
+                              for _, name, kind, slew, limit in sorted(over, reverse=True)[:20]]))
+        if unlimited:
+            report.note(f"clock slew {mode} {corner}: {len(unlimited)} tree pins on clocks without a limit, "
+                        f"such as {unlimited[0]}")
+    report.add()
+    for passed, text, lines in slew_results:
+        report.verdict(passed, text)
+        for line in lines:
+            report.add(line)
+    report.add()
+
+    # Worst paths
+    paths = [f"Worst paths of {args.level}" + (f" with {' '.join(args.blocks)}" if flat else " alone"),
+             "",
+             "Worst slack of each check (ns)",
+             f"{'mode':<6} {'corner':<6} {'setup':>8} {'hold':>8}"]
+    for (mode, corner), records in sessions.items():
+        worst_of = {check: min((float(row[2]) for row in records.get("WORST", []) if row[0] == check),
+                               default=None) for check in ("setup", "hold")}
+        paths.append(f"{mode:<6} {corner:<6} " + " ".join(
+            f"{worst_of[check]:8.3f}" if worst_of[check] is not None else f"{'-':>8}" for check in ("setup", "hold")))
+    paths.append("")
+    for (mode, corner), records in sessions.items():
+        for check in ("setup", "hold"):
+            rows = [row for row in records.get("WORST", []) if row[0] == check]
+            report.verdict(bool(rows), f"worst {check} paths {mode} {corner}: {len(rows)} listed")
+            paths.append(f"Worst {check} paths, {mode} {corner}")
+            paths.append(f"  {'':>2} {'slack':>8}  {'group':<12} {'launch':<10} {'capture':<10} {'cause':<26} "
+                         f"startpoint -> endpoint")
+            for _, rank, slack, group, launch, capture, cause, start, end in rows:
+                paths.append(f"  {int(rank):2d} {float(slack):8.3f}  {group:<12} {launch:<10} {capture:<10} "
+                             f"{cause:<26} {start} -> {end}")
+            paths.append("")
     report.add()
 
     report.add(f"{args.level}: {'FAIL' if report.failures else 'PASS'}, {report.failures} failing items")
     args.output.parent.mkdir(parents=True, exist_ok=True)
     args.output.write_text("\n".join(report.lines) + "\n")
+    args.paths.write_text("\n".join(paths) + "\n")
     print("\n".join(line for line in report.lines if line.startswith(("FAIL", "NOTE")) or
                     line.startswith(args.level + ":")))
     return 1 if report.failures else 0

@@ -75,8 +75,10 @@ if {[llength $unlinked]} {
 # Read ahead of the constraints, whose port budgets pick their reference
 # register from the arrivals on the routed wires
 read_spef $top_spef
+record PARASITICS $design $top_spef
 foreach {instance spef} $blocks {
   read_spef -path $instance $spef
+  record PARASITICS $instance $spef
 }
 
 # ------------------------------------------------------------- Constraints --
@@ -238,6 +240,84 @@ if {[llength $blocks]} {
   }
 }
 
+# ------------------------------------------------------------ Worst paths --
+# The ten worst paths of each check, one an endpoint, each with the kinds of
+# path that it belongs to
+set lockups [dict create]
+foreach cell [all_registers -level_sensitive -cells] {
+  dict set lockups [get_full_name $cell] 1
+}
+
+proc path_causes {path_end} {
+  set start  [get_property $path_end startpoint]
+  set end    [get_property $path_end endpoint]
+  set causes {}
+  if {[get_property $start is_port] || [get_property $end is_port]} {
+    lappend causes port
+  }
+  set previous {}
+  foreach point [get_property $path_end points] {
+    set scope [scope_of [get_full_name [get_property $point pin]]]
+    if {$previous ne "" && $scope ne $previous} {
+      lappend causes crossing
+      break
+    }
+    set previous $scope
+  }
+  set cells {}
+  foreach pin [list $start $end] {
+    if {![get_property $pin is_port]} {
+      lappend cells [get_cells -of_objects $pin]
+    }
+  }
+  foreach cell $cells {
+    if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+      lappend causes macro
+      break
+    }
+  }
+  set scan [string match */SC? [get_full_name $end]]
+  foreach cell $cells {
+    if {[dict exists $::lockups [get_full_name $cell]]} {
+      set scan 1
+    }
+  }
+  if {$scan} {
+    lappend causes scan
+  }
+  if {[$path_end path_group_name] eq "asynchronous"} {
+    lappend causes reset
+  }
+  set clocks {}
+  foreach side {startpoint_clock endpoint_clock} {
+    set clock [get_property $path_end $side]
+    lappend clocks [expr {$clock eq "" ? "-" : [get_name $clock]}]
+  }
+  if {[lindex $clocks 0] ne [lindex $clocks 1]} {
+    lappend causes clocks
+  }
+  if {![llength $causes]} {
+    lappend causes internal
+  }
+  return [list [join $causes +] {*}$clocks]
+}
+
+set worst_count 10
+foreach {check delay} {setup max hold min} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count $worst_count -slack_max 1e30 \
+                      -sort_by_slack] {
+    lappend found [list [expr {[$path_end slack] * 1e9}] $path_end]
+  }
+  set rank 0
+  foreach item [lrange [lsort -real -index 0 $found] 0 [expr {$worst_count - 1}]] {
+    lassign $item slack path_end
+    lassign [path_causes $path_end] causes start_clock end_clock
+    record WORST $check [incr rank] [format %.4f $slack] [$path_end path_group_name] $start_clock $end_clock \
+      $causes [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]
+  }
+}
+
 # ------------------------------------------------------------- Clock tree --
 # Each register's clock pin is traced back to its source. The trace notes
 # every pin of the tree, and where it enters a block instance, the input
@@ -333,10 +413,6 @@ proc drives_clock {cell depth} {
 # gates are traced for the tree's pins but measured apart.
 set sinks [all_registers -clock_pins]
 record SINKS [llength $sinks]
-set latches [dict create]
-foreach cell [all_registers -level_sensitive -cells] {
-  dict set latches [get_full_name $cell] 1
-}
 foreach pin $sinks {
   set cell   [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
@@ -345,7 +421,7 @@ foreach pin $sinks {
     set kind macro
   } elseif {[get_property $cell is_clock_gate]} {
     set kind gate
-  } elseif {[dict exists $latches [get_full_name $cell]]} {
+  } elseif {[dict exists $lockups [get_full_name $cell]]} {
     set kind latch
   } elseif {[string match sg13g2_*df* $master]} {
     set kind [expr {[drives_clock $cell 3] ? "divider" : "flop"}]
@@ -370,17 +446,112 @@ foreach pin $sinks {
 }
 
 # Forwarded clocks leave through output ports, whose trees count for slew
-set forwarded [dict create]
 foreach port [all_outputs] {
   if {[llength [get_property $port clocks]]} {
-    dict set forwarded [get_full_name $port] 1
     trace_clock $port
   }
 }
 
+# ------------------------------------------------------- Tree from sources --
+# Each clock is also followed forward from its sources through every cell
+# that passes it on, dividers included. Only this trace reaches the wire from
+# a divider to its root mux, which carries no clock in the timer, so those
+# pins take the clock that the trace started from.
+set traced_clocks [dict create]
+
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc follow_clock {clock} {
+  global tree_pins traced_clocks
+  set clock_name [get_name $clock]
+  set queue {}
+  foreach source [get_property $clock sources] {
+    lappend queue [get_nets -quiet -of_objects $source]
+  }
+  set visited [dict create]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "" || [dict exists $visited [get_full_name $net]]} {
+      continue
+    }
+    dict set visited [get_full_name $net] 1
+    foreach port [get_ports -quiet -of_objects $net] {
+      dict set tree_pins [get_full_name $port] $port
+      dict lappend traced_clocks [get_full_name $port] $clock_name
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set name [get_full_name $pin]
+      # A block pin joins the wire inside the instance to the one outside
+      if {[get_property $pin is_hierarchical]} {
+        lappend queue [get_nets -quiet [escaped $name]] [get_nets -quiet -of_objects $pin]
+        continue
+      }
+      dict set tree_pins $name $pin
+      dict lappend traced_clocks $name $clock_name
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_sequential] && ![get_property $cell is_clock_gate] &&
+          ![llength [get_property $pin clocks]]} {
+        continue
+      }
+      if {![drives_clock $cell 3]} {
+        continue
+      }
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        dict set tree_pins [get_full_name $output] $output
+        dict lappend traced_clocks [get_full_name $output] $clock_name
+        lappend queue [get_nets -quiet -of_objects $output]
+      }
+    }
+  }
+}
+
+foreach clock [all_clocks] {
+  follow_clock $clock
+}
+
+# Kind of a tree pin, for the slew table
+set sink_pins [dict create]
+foreach pin $sinks {
+  dict set sink_pins [get_full_name $pin] 1
+}
+
+# A port's name holds no divider
+proc tree_kind {name pin} {
+  if {[string first / $name] < 0} {
+    return port
+  }
+  set cell   [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+    return macro
+  }
+  if {[dict exists $::sink_pins $name]} {
+    return register
+  }
+  if {[get_property $cell is_sequential] && ![get_property $cell is_clock_gate]} {
+    return divider
+  }
+  if {[get_property $cell is_clock_gate]} {
+    return gate
+  }
+  if {[string match *mux* $master]} {
+    return mux
+  }
+  if {[string match *_buf_* $master] || [string match *_inv_* $master] || [string match *dlygate* $master]} {
+    return buffer
+  }
+  return other
+}
+
 # ------------------------------------------------------------ Clock slew --
-# Every pin of the traced tree is held to the limits that the constraints
-# set on clock paths. Without such a limit no slew is read.
+# Every pin of the tree is held to the limits that the constraints set on
+# clock paths. Without such a limit no slew is read.
 record SLEW_LIMITS [expr {[llength $slew_limits] / 2}]
 foreach {object value} $slew_limits {
   record SLEW_LIMIT $object $value
@@ -388,12 +559,15 @@ foreach {object value} $slew_limits {
 record TREE_PINS [dict size $tree_pins]
 if {[llength $slew_limits]} {
   dict for {name pin} $tree_pins {
-    if {![dict exists $forwarded $name] && [get_property $pin is_hierarchical]} {
+    if {[string first / $name] >= 0 && [get_property $pin is_hierarchical]} {
       continue
     }
     set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    if {![llength $clocks] && [dict exists $traced_clocks $name]} {
+      set clocks [lsort -unique [dict get $traced_clocks $name]]
+    }
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    record SLEW $name [join $clocks ,] [format %.4f $slew]
+    record SLEW $name [join $clocks ,] [format %.4f $slew] [tree_kind $name $pin]
   }
 }
 

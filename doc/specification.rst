@@ -774,11 +774,51 @@ fast corner without buffers, and costs setup only on the short masking stage. Th
 macro leads help the read path (section 10.2) and the macros' input hold of up to
 1.03 ns at the slow corner (section 10.6). The FIFO ports need a lead of at least
 0.5 ns to meet the 0.80 ns data hold without buffers, and the read port takes the
-same lead as the write port because its path has a whole ``clk_link`` period. The
-constraints set no separate transition limit on clock paths. Every clock pin is
-held to the typical-corner limit above and to the kit's Liberty limits at every
-corner: 2.507 ns for the standard cells and 0.595 ns at the pins of both SRAM
-macros, clock pins included.
+same lead as the write port because its path has a whole ``clk_link`` period.
+
+9.1 Clock Slew
+--------------
+
+The constraints of both levels and both modes limit the transition at every pin
+of every clock tree to 0.25 ns. The limit covers the buffers, the root muxes, the
+dividers and the wire from each divider to its mux, the register and latch clock
+pins, the macros' clock pins and the forwarded clock ports. It is met at the slow
+corner, where the edges are slowest.
+
+A clock pin's slew moves the register's own timing, which the skew figures do not
+show. The table below gives the change from the slow-corner Liberty when the slew
+at a clock pin rises from 0.05 ns, about the fastest edge that the tree gives a
+leaf, to the limit.
+
+======================================================  =========================
+Item                                                    Change, 0.05 to 0.25 ns
+======================================================  =========================
+clock to output, ``sg13g2_sdfrbpq_1``                   +0.086 ns
+hold time, ``sg13g2_sdfrbpq_1``                         up to +0.060 ns
+setup time, ``sg13g2_sdfrbpq_1``                        down to -0.068 ns
+delay of ``sg13g2_buf_8`` into 0.1 pF to 0.3 pF         +0.087 ns to +0.090 ns
+======================================================  =========================
+
+A launching and a capturing clock pin can therefore differ by 0.2 ns of slew, which
+moves a path by at most 0.09 ns. That is under a fifth of the 0.5 ns skew within a
+partition and about a ninth of the 0.8 ns across the block. The limit also agrees
+with the sign-off's 0.15 ns at the clock pins at the typical corner. The tree
+buffers' output transitions are 1.54 times slower at the slow corner than at the
+typical one, so 0.15 ns at the typical corner is 0.23 ns at the slow corner, and
+0.02 ns is left for the wires. The kit's Liberty limits stay in force as well:
+2.507 ns for the standard cells and 0.595 ns at every pin of both SRAM macros,
+clock pins included.
+
+The slew is measured on the parasitics of each corner. Next to the platform's
+nominal pattern rules, the PDK ships three OpenRCX rule sets derived for Magic (min,
+nom and max). Sign-off extracts with the nominal patterns and scales the
+capacitance by 1.12 at the slow corner and 0.88 at the fast corner, and the
+project's own checks do the same. The kit's sets differ from each other by about
+11%, close to that spread, but they give about 2.8 times the capacitance of the
+patterns for the same layout (2,255 pF against 798 pF over the top level's nets
+with the nom set). Metal2 lines at the minimum spacing of 0.21 um couple with
+0.46 fF/um in the nom set against 0.12 fF/um in the patterns, where a
+parallel-plate estimate gives about 0.08 fF/um, so the kit's sets are not used.
 
 10 Timing Budgets
 =================

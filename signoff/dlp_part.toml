@@ -45,8 +45,8 @@ input_ns  = [0.0, 4.0]
 name      = ["cnt_*", "rd_rvalid", "rd_data*", "rd_count*", "cfg_rvalid", "cfg_rdata*"]
 output_ns = [0.0, 4.0]
 
-# Domain resets come from registers of their own clock in the clock and reset unit, up to 4.5 mm
-# away. The partition keeps 2.97 ns for its reset tree and the recovery time.
+# Domain resets come from clk_core registers in the clock and reset unit, up to 4.5 mm away. The
+# partition keeps 2.97 ns for its reset tree and the recovery time.
 [[timing.port]]
 name      = ["rst_core_n", "rst_fe_n"]
 modes     = ["func"]

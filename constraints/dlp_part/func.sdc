@@ -18,6 +18,9 @@ create_generated_clock -name fe_clk -source [get_ports clk_fe] -master_clock clk
 set_clock_uncertainty -setup 0.20 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+# Slew at every clock tree pin, derived from the skew budget (Rolleston-DLP Specification, section 9)
+set_max_transition -clock_path 0.25 [all_clocks]
+
 # =============================================================================
 # Mode
 # =============================================================================
@@ -67,15 +70,13 @@ set_output_delay {*}$core_mean -max 4.0 $transport_outputs
 set_output_delay {*}$core_mean -min 0.0 $transport_outputs
 
 # =============================================================================
-# Domain resets, each released by a register of its own clock at the top
+# Domain resets, both released by clk_core registers at the top
 # =============================================================================
 
-set fe_mean [at_mean_arrival clk_fe]
-
-set_input_delay {*}$core_mean -max 3.5 [get_ports rst_core_n]
-set_input_delay {*}$core_mean -min 0.0 [get_ports rst_core_n]
-set_input_delay {*}$fe_mean   -max 3.5 [get_ports rst_fe_n]
-set_input_delay {*}$fe_mean   -min 0.0 [get_ports rst_fe_n]
+# The clk_fe domain's release leaves its clk_core register one cycle after E0,
+# so its recovery at the capture registers is timed over one clk_core period
+set_input_delay {*}$core_mean -max 3.5 [get_ports {rst_core_n rst_fe_n}]
+set_input_delay {*}$core_mean -min 0.0 [get_ports {rst_core_n rst_fe_n}]
 
 # =============================================================================
 # Neighbour exchange across the 30 um channel

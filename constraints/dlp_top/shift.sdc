@@ -26,6 +26,9 @@ for {set k 0} {$k < 8} {incr k} {
 set_clock_uncertainty -setup 0.20 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+# Slew at every clock tree pin, derived from the skew budget (Rolleston-DLP Specification, section 9)
+set_max_transition -clock_path 0.25 [all_clocks]
+
 # =============================================================================
 # Mode
 # =============================================================================
