@@ -22,8 +22,10 @@ OPENROAD      ?= openroad
 -include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
+-include tb/part.mk
 -include tools/sim.mk
 -include mk/ci.mk
+-include mk/datasheet.mk
 
 # ============================================================================
 # Sources
@@ -247,22 +249,7 @@ clean-flow:
 # Hand-off views
 # ============================================================================
 
-# GDS, netlist, parasitics and constraints of each level, and the
-# partition's LEF and Liberty views, in one folder a level
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff
-
-handoff: layout $(BUILD)/checks/flat/dlp_part/eco.spef $(BUILD)/checks/flat/dlp_top/eco.spef
-	@for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(BUILD)/$$level/eco.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $(BUILD)/checks/flat/$$level/eco.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp constraints/$$level/func.sdc constraints/$$level/shift.sdc $(HANDOFF)/$$level/; \
-	done
-	@cp $(BUILD)/dlp_part/dlp_part.lef $(BUILD)/dlp_part/dlp_part_*.lib $(HANDOFF)/dlp_part/
-	@ls -R $(HANDOFF)
+-include mk/handoff.mk
 
 # ============================================================================
 # Sign-off
