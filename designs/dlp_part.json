@@ -38,41 +38,22 @@
     }
   ],
   "bench": {
-    "top": "dlp_tb",
+    "top": "dlp_part_tb",
     "files": [
-      "rtl/top/dlp_alloc.sv",
-      "rtl/top/dlp_apb.sv",
-      "rtl/top/dlp_apb_core.sv",
-      "rtl/top/dlp_apb_pclk.sv",
-      "rtl/top/dlp_crc_combine.sv",
-      "rtl/top/dlp_crg.sv",
-      "rtl/top/dlp_lane_fifo.sv",
-      "rtl/top/dlp_lane_order.sv",
-      "rtl/top/dlp_lane_writer.sv",
-      "rtl/top/dlp_link_side.sv",
-      "rtl/top/dlp_read_arbiter.sv",
-      "rtl/top/dlp_regs.sv",
-      "rtl/top/dlp_top.sv",
-      "rtl/top/dlp_transport.sv",
       "model/dlp_model.sv",
-      "tb/dlp_tb_pkg.sv",
-      "tb/dlp_tb.sv"
+      "tb/part/dlp_part_tb_pkg.sv",
+      "tb/part/dlp_part_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_part0",
     "plusargs": [
       "+test=random +seed=1",
       "+test=boundary +seed=2",
-      "+test=overflow +seed=3",
+      "+test=lost +seed=3",
       "+test=masks +seed=4",
-      "+test=truncation +seed=5",
-      "+test=latency +seed=6",
-      "+test=skew +seed=7",
-      "+test=resets +seed=8",
-      "+test=apb_resets +seed=9",
-      "+test=first_packet +seed=10",
-      "+test=registers +seed=11",
-      "+test=workload +seed=12"
+      "+test=counters +seed=5",
+      "+test=reads +seed=6",
+      "+test=resets +seed=7",
+      "+test=workload +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

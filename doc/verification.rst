@@ -11,8 +11,10 @@ counters of every crossing. The self-checking testbench is written from the
 documents by an engineer other than the RTL's author. It drives the hits, the APB
 port and the resets at the pins, samples every lane on the rising edge of its
 ``lane_clk``, and compares each packet with the model. It reaches nothing inside
-the design. The same testbench serves the partition's sign-off, with partition 0 as
-the design under test.
+the design. The partition is handed over as a hard macro, so it also has a
+testbench of its own, which drives its ports directly against a model of the
+partition written from the same documents (section 2.2). That testbench serves the
+partition's sign-off.
 
 Each run, model and script below is given with its result where it has been run,
 and is otherwise planned. A miss stays listed until it is fixed.
@@ -20,7 +22,10 @@ and is otherwise planned. A miss stays listed until it is fixed.
 2 Bench Runs
 ============
 
-The testbench has twelve runs, selected by ``+test=NAME`` with the seed in
+2.1 Top Level
+-------------
+
+The top-level testbench has twelve runs, selected by ``+test=NAME`` with the seed in
 ``+seed=N``, which together must take under 40 seconds. Several cases therefore
 share a run. The runs and what they cover are listed below.
 
@@ -36,7 +41,9 @@ Run               Covers                                                        
 ``masks``         mask register access, masked strips, mask writes against the
                   masking stage
 ``truncation``    a burst to truncation followed by light load, with no truncation  R1
-                  once the backlog has drained, ``TRUNCATED`` saturation
+                  once the backlog has drained, full load of 56 to 64 clusters a
+                  crossing until allocations meet sampled backlogs of 127, 128
+                  and 129 words, ``TRUNCATED`` saturation
 ``latency``       idle-lane latency at 0, 14, 20 and 64 clusters, at most 40        R2
                   cycles
 ``skew``          skewed partition splits at full load, the second review's case    R3, S1
@@ -48,8 +55,9 @@ Run               Covers                                                        
                   and a write, to a top register and to a partition register
 ``first_packet``  ``rst_n`` at random phases, the first packet after each reset is  R5
                   crossing 0 with the first hits
-``registers``     register map, reset values, ``pslverr`` cases, counter writes
-                  against increments, saturation, ``BACKLOG[k]``
+``registers``     register map, reset values, ``pslverr`` cases, writes against
+                  increments on ``PACKETS``, ``TRUNCATED`` and every
+                  ``OVERFLOW[p]``, saturation, ``BACKLOG[k]``
 ``workload``      14 clusters in every crossing for 2,000 crossings with random     R1, R3
                   splits, prints the sustained rate and the worst latency, gives
                   the activity for power
@@ -71,13 +79,13 @@ Run               Seed  Crossings   Idle-lane latency    Worst latency        Re
 ``boundary``      2     685         29                   29                   pass
 ``overflow``      3     378         29                   129                  pass
 ``masks``         4     1,361       29                   141                  pass
-``truncation``    5     801         29                   329                  pass
+``truncation``    5     1,010       29                   353                  pass
 ``latency``       6     278         21                   29                   pass
 ``skew``          7     1,091       31                   125                  pass
 ``resets``        8     1,799       29                   47                   pass
 ``apb_resets``    9     3,352       29                   31                   pass
 ``first_packet``  10    215         29                   33                   pass
-``registers``     11    2,661       21                   29                   pass
+``registers``     11    4,273       29                   361                  pass
 ``workload``      12    2,133       29                   31                   pass
 ================  ====  ==========  ===================  ===================  ==========
 
@@ -85,8 +93,94 @@ The ``latency`` run measures 21 cycles for a two-word packet and 29 cycles for
 packets of 14, 20 and 64 clusters. The ``workload`` run sustains 14.000 clusters
 per crossing with a worst latency of 7.75 crossings (31 cycles). The latencies
 above 40 cycles in the other runs are on lanes with a backlog, where the bound does
-not apply. The twelve runs take 2.4 s together in Verilator and 6.5 s in the
+not apply. The twelve runs take about 2.5 s together in Verilator and 5.6 s in the
 simulator, and all pass in both.
+
+The ``truncation`` run judges 2, 4 and 3 allocations at a sampled backlog of 127,
+128 and 129 words, and the ``registers`` run 14, 0 and 15 more. Each run prints
+these counts in its summary line, and ``truncation`` fails when one of them is 0.
+
+2.2 Partition
+-------------
+
+The partition testbench (``tb/part/``, ``make tb-part-run``) instantiates
+``dlp_part`` alone. It drives ``clk_core`` and ``clk_fe`` as the top's divider
+does, the crossing strobe in cycle -1, the hits, the neighbours' edge strips in
+cycles 1 to 4, read and release requests, configuration accesses and the two
+domain resets. Its model finds the clusters of the masked strips and the
+neighbours' strips, forms the CRC contribution with the CRC function of the
+reference model, and keeps the count table and ring as Rolleston-DLP
+Specification, section 3.3 gives them, cycle by cycle. The run's seed also sets
+``part_id``, so the eight runs cover all four values. The runs are listed below.
+
+============  ===================================================================
+Run           Covers
+============  ===================================================================
+``random``    random hits and neighbour strips at several densities, random masks
+              and mask changes, reads in random order up to 75 crossings late, so
+              that the ring fills and crossings are lost
+``boundary``  strip 0 against both values of ``nbr_lo_in``, strips 252 to 255
+              against every pattern of ``nbr_hi_in``, runs longer than four
+              strips, the rank limit before an edge cluster, masked edge strips
+``lost``      releases withheld for 64 crossings. The owner of each ring slot is
+              released in cycle -3 to 6 of the crossing that comes round, or read
+              back after that crossing's write window. The release in cycle 2
+              meets the busy check in cycle 3. A lost crossing's own release
+              comes at once or after the next owner has claimed the slot
+``masks``     mask writes sent in cycles -5 to 2 of a crossing, against the
+              masking stage, mask access and rewrites in mid-traffic
+``counters``  overflow counter writes sent in cycles -2 to 12 of a crossing that
+              adds 112, saturation, addresses 9 to 15, ``cfg_rdata`` of writes
+``reads``     every count from 0 to 18 read at cycle 8, interleaved reads, sixty
+              crossings held and released together, releases without data for
+              crossings with clusters
+``resets``    both domain resets in mid-traffic at 16 cycles and longer, random
+              requests during reset, accesses in the first cycles after it
+``workload``  the partition's share of 14 clusters a crossing for 2,000
+              crossings, every row read, gives the activity for power
+============  ===================================================================
+
+Every run checks, in every cycle, that ``cnt_valid`` is high exactly in cycle 4
+of each crossing with its number, count and lost flag, ``cnt_crc_valid`` exactly
+in cycle 9 with the contribution, ``rd_rvalid`` exactly three cycles after each
+read with the row's kept fields and the slot's count, and ``cfg_rvalid`` exactly
+two cycles after each access with its data. ``nbr_lo_out`` and ``nbr_hi_out`` must
+show the masking register from cycle 1 of each crossing, ``fe_clk`` must follow
+``clk_fe``, and every output must be 0 while ``rst_core_n`` is low. The overflow
+counter is judged within bounds, because the specification does not give the
+cycle of its increment at the pins. The testbench takes it anywhere from the edge
+that ends cycle 3 to the edge that ends cycle 8.
+
+The directed cases also check their outcome as a whole. In ``lost`` a crossing is
+lost exactly when the previous owner's release is sent in cycle 2 or later, and
+the run fails unless both cycle 1 and cycle 2 were reached. In ``masks`` a write
+sent in cycle -2 or earlier reaches the crossing and one sent in cycle -1 or later
+reaches only the next one, as Rolleston-DLP Interface, section 8 gives for a
+write in the cycle of the masking stage. In ``counters`` the results must switch
+exactly once from the written value plus 112 to the written value alone, which is
+the write winning in the cycle of the increment. The results of the RTL in
+Verilator are listed below.
+
+============  ====  =======  =========  =====  ========  ==========  ======
+Run           Seed  part_id  Crossings  Lost   Reads     Config      Result
+                                                         accesses
+============  ====  =======  =========  =====  ========  ==========  ======
+``random``    1     1        1,218      20     2,340     100         pass
+``boundary``  2     2        302        0      386       28          pass
+``lost``      3     3        550        127    619       16          pass
+``masks``     4     0        451        0      279       158         pass
+``counters``  5     1        852        0      665       276         pass
+``reads``     6     2        379        11     774       16          pass
+``resets``    7     3        468        0      717       220         pass
+``workload``  8     0        2,019      0      2,639     56          pass
+============  ====  =======  =========  =====  ========  ==========  ======
+
+The eight runs take 0.3 s together. In ``lost`` the release and the busy check
+met in one cycle 29 times, and every crossing whose previous owner was released in
+cycle 1 or earlier was kept. In ``masks`` each of the eight write cycles was
+reached four times. In ``counters`` the results switched from the counted to the
+lost increment at a write sent in cycle 3 of the crossing, in all three rounds.
+All eight runs also pass from random two-state starts 1 and 2 and from all ones.
 
 3 Checks in Every Run
 =====================
@@ -100,8 +194,14 @@ Every run applies the following checks, and any failure makes it end with
   other without a gap after each reset.
 - ``lane_valid`` never falls inside a packet, and ``lane_data`` is 0 while
   ``lane_valid`` is low.
-- The lane choice and the truncation follow the allocator's rule, with a tolerance
-  of two words for the words that are between the link side and the pins.
+- The lane choice and the truncation follow the allocator's rule, judged against
+  the backlogs that the allocator samples in cycle 6 of the crossing
+  (Rolleston-DLP Specification, section 4.1). A backlog falls at the edge where
+  its word is sampled at the lane pins, and lane words are sampled at odd cycles
+  of a crossing, so the testbench takes each backlog as the words assigned to the
+  lane less the words sampled before the start of cycle 6. Every allocation is
+  judged. A truncation below 128 words fails, since it needs a lost crossing,
+  which no run reaches (section 10).
 - No packet on a lane without backlog has a latency above 40 cycles. A lane counts
   as without backlog when every earlier packet on it has left.
 - Every APB access ends within 20 ``pclk`` cycles, or with one of the reset
@@ -133,8 +233,8 @@ from four places. The four-state reset simulation starts from unknown values. ``
 tb-random-start`` repeats all twelve runs in Verilator from three random two-state
 starts and from all ones. The simulator runs the reset runs from a random two-state
 start. The sign-off gate simulation runs every run from three random starts and
-from all ones, on the partition's netlists inside the top's RTL and on the top's
-netlists.
+from all ones, on the partition's netlists with the partition testbench and on the
+top's netlists.
 
 A two-state simulator gives no edge to a reset that starts low, so a register is
 cleared there only by a later edge of its reset or of its clock. The clock and reset
@@ -160,14 +260,17 @@ twelve runs in Verilator                4 to 40                         444 of 4
 reset runs in the simulator
 twelve runs in the simulator with the   1, 2, 3                         36 of 36 pass
 RTL's assertions kept
-sign-off gate simulation of the         1, 2, 3 and all ones, on the    96 of 96 pass
-partition                               synthesized and final netlists
+eight partition runs in Verilator       1, 2 and all ones               24 of 24 pass
+sign-off gate simulation of the         1, 2, 3 and all ones, on the    64 of 64 pass
+partition, eight partition runs         synthesized and final netlists
 sign-off gate simulation of the top     1, 2, 3 and all ones, on the    96 of 96 pass
                                         synthesized and final netlists
 ======================================  ==============================  =============
 
-The top's netlists in the last row were synthesized from the RTL before the change
-to the clock and reset unit, and ``make sim-bench-random-start`` drops the RTL's
+The partition's gate simulation with its own testbench was run with ``signoff run
+signoff/dlp_part.toml --only gatesim`` on the netlists of run r09. The top's
+netlists in the last row were synthesized from the RTL before the change to the
+clock and reset unit, and ``make sim-bench-random-start`` drops the RTL's
 assertions in ``dlp_top``.
 
 5 Protocol Models
@@ -214,17 +317,24 @@ passes.
 7.1 Results
 -----------
 
-The sign-off's bench, coverage and mutant checks were run at both levels with the
-runs of section 2. Their figures are listed below. Before the checks of section
-7.2 were added, the top's runs caught 27 of 30 and 17 of 20. Since the change to
-the domain reset release (section 4) they catch 18 of 20 in control logic, because
-mutant 101 no longer changes a port (section 7.3).
+The sign-off's bench, coverage and mutant checks were run at both levels with
+``signoff run signoff/LEVEL.toml --only design,bench,mutants,coverage -j 4``, the
+partition with the eight runs of section 2.2 and the top with the twelve runs of
+section 2.1. Their figures are listed below. Before the checks of section 7.2 were
+added, the top's runs caught 27 of 30 and 17 of 20. Since the change to the domain
+reset release (section 4) they catch 18 of 20 in control logic, because mutant 101
+no longer changes a port (section 7.3). The partition's figures were 19 of 20 in
+control logic with the top-level testbench, which missed mutant 98, and the
+partition testbench catches it. The partition's counts fell from 348 lines and 99
+branches to 334 and 95, because the lane FIFO's wrapper, which only the top-level
+testbench instantiated, is no longer counted. The new checks of the top-level
+testbench changed none of the top's figures.
 
 ========  ===================  ===================  ===================  ===================
 Level     Lines                Branches             Mutants over all     Mutants in control
                                                     modules              logic
 ========  ===================  ===================  ===================  ===================
-part      100% (348 of 348)    98.99% (98 of 99)    30 of 30, 4 proved   19 of 20, 1 proved
+part      100% (334 of 334)    98.95% (94 of 95)    30 of 30, 4 proved   20 of 20, 1 proved
                                                     equivalent           equivalent
 top       99.45% (1,079 of     97.44% (343 of 352)  27 of 30, 2 proved   18 of 20
           1,085)                                    equivalent, 1 set
@@ -276,19 +386,22 @@ top       26      ``cluster_valid`` of slot 3 held high on the  changes no port 
                   bit mask of the second cluster store macro
 top       101     ``macro_valid`` of lane 6's link side         changes no port (7.3)
                   without its reset
-part      98      busy bit of ring slot 19 set in every cycle   needs a lost crossing, which the
-                  in which ``count_xing`` names it              ports cannot cause (7.3)
+part      98      busy bit of ring slot 19 set in every cycle   caught by the partition's ``lost``
+                  in which ``count_xing`` names it              run, where the old owner's release
+                                                                lands at the end of cycle 4 of the
+                                                                crossing that comes round to slot
+                                                                19, and the next owner is lost
 ========  ======  ============================================  ====================================
 
-Each of the two checks was also seen to fail on the RTL with the mutant's change
+Each of the three checks was also seen to fail on the RTL with the mutant's change
 written in by hand, as section 7.4 describes.
 
 7.3 Mutants that no run can catch
 ---------------------------------
 
 The check's own proof, which works from the ports of the level, settled none of the
-mutants below. Each is argued here to change no output of the top, the last under
-any input that the top can give a partition and the others under any input.
+mutants below. Each is argued here to change no output of the top under any
+input.
 They are weaknesses of the mutant figures, not of the design, and no test is
 removed or excluded for them.
 
@@ -326,21 +439,14 @@ field 3 holds rank 4r + 3, one past the last cluster. The lane writer writes
 field that a later owner of the ring slot reads is written by that owner. The extra
 field reaches the partition's ``rd_data`` pins and no port of the top.
 
-Busy bit of ring slot 19 set while ``count_xing`` names it. ``count_xing`` holds a
-crossing's number from cycle 3 to cycle 6, so the mutant sets the busy bit in those
-four cycles and not only at the count strobe, where the RTL sets it anyway. The
-difference shows only when a release of slot 19 arrives in those cycles. A
-crossing's own release comes no earlier than cycle 8, so such a release must be the
-previous owner's, 64 crossings late, which is the lost crossing of section 10 that
-the ports cannot cause.
-
 7.4 Bad inputs for the bench
 ----------------------------
 
 ``make tb-case TB_CASE=PATCH TB_CASE_TESTS="RUNS"`` applies a patch to a copy of the
 RTL, builds the bench on it without the RTL's assertions, and passes only when every
-named run ends with ``BENCH FAIL``. The patches kept under ``tests/cases`` and the
-runs that must catch them are listed below.
+named run ends with ``BENCH FAIL``. ``make tb-part-case`` does the same with the
+partition testbench and the runs of section 2.2. The patches kept under
+``tests/cases`` and the runs that must catch them are listed below.
 
 ======================================  ============================  ==========================================
 Patch                                   Runs                          Change
@@ -352,6 +458,19 @@ Patch                                   Runs                          Change
 ``release_with_divided_clocks.patch``   ``random``, ``first_packet``  release registers of the clock and reset
                                                                       unit cleared by the synchronizer output,
                                                                       and every domain released at E0
+``truncate_above_limit.patch``          ``truncation``                packets truncated from a backlog of 129
+                                                                      words instead of 128
+``truncated_increment_wins.patch``      ``registers``                 an increment of ``TRUNCATED`` wins over
+                                                                      a write in the same cycle
+``part_overflow_increment_wins.patch``  ``registers``; partition      an overflow increment wins over a
+                                        ``counters``                  counter write in the same cycle
+``part_busy_set_in_count_window``       partition ``lost``            busy bit of ring slot 19 set in every
+``.patch``                                                            cycle in which ``count_xing`` names it,
+                                                                      as mutant 98 of the partition
+``part_release_before_busy_check``      partition ``lost``            a release landing at the end of cycle 3
+``.patch``                                                            clears the slot before the busy check
+``part_mask_write_bypass.patch``        partition ``masks``           a mask write used by the masking stage
+                                                                      in the cycle in which it lands
 ======================================  ============================  ==========================================
 
 The first two were run and failed as required, with 99 and 19 failures. The
@@ -360,6 +479,19 @@ when a run misses the change. The third patch is run from random start 6, with
 ``TB_RUN_ARGS="+verilator+rand+reset+2 +verilator+seed+6"``, and failed with 1,009
 and 10 failures, the first a lane word outside a packet 25 ns after the power-up
 release.
+
+The six patches added with the partition testbench were each run once and failed
+as required. ``truncate_above_limit.patch`` failed ``truncation`` with 5 failures,
+the first ``crossing 473 on lane 1 not truncated at backlog 128``.
+``truncated_increment_wins.patch`` failed ``registers`` once, on a read of
+``TRUNCATED`` of 32,794 against 0 to 40. ``part_overflow_increment_wins.patch``
+failed the top's ``registers`` with 22 failures on ``OVERFLOW[0]`` and the
+partition's ``counters`` with 8, where the write cycle 3 gave the old value plus
+112. ``part_busy_set_in_count_window.patch`` failed ``lost`` with 19 failures,
+the first crossing 275 flagged lost in slot 19. The patch of the release before
+the busy check failed ``lost`` with 122 failures, every release sent in cycle 2
+leaving its crossing kept. ``part_mask_write_bypass.patch`` failed ``masks`` with 182
+failures, the first crossing 53 counting 0 clusters where the old mask kept 16.
 
 8 Project Scripts
 =================
@@ -381,11 +513,15 @@ Script                Checks                                          Bad inputs
                       minimum lengths, then no control output         ``cnt_lost`` and of the lane output   unknown in 65 of 528
                       unknown, on the RTL and the routed netlists     registers removed, in the netlists    top cycles (a note)
                                                                       and in the RTL
-``check-flat``        the top with every partition copy's netlist     a period 10% shorter, a root mux      timing met; fails on
-                      and wires, both modes and corners, setup and    pin named hierarchically, a slow      the 2.4 ns from the
-                      hold, skew and insertion of section 9 of the    leaf buffer, a clock slew limit of    block pin to the
-                      specification, clock slew where the             0.05 ns, no sessions                  partitions' pins
-                      constraints limit it
+``check-flat``        the partition alone and the top with every      a period 10% shorter, a root mux      fails on r09, see
+                      partition copy's netlist and wires, both        pin named hierarchically, a slow      below
+                      modes, slow and fast corners each on its own    leaf buffer, a clock slew limit of
+                      parasitics, setup and hold, skew, insertion     0.05 ns, a slow edge at a divider
+                      and clock slew of section 9 of the              output and at the partition's macro
+                      specification, the ten worst paths of each      clock pins, the partition timed on
+                      check                                           the fast parasitics at the slow
+                                                                      corner, a missing parasitics file,
+                                                                      no sessions
 ``check-layout``      routed utilization (62% and 60% of the band,    an outline shrunk by 10%,             pass
                       within 3 points), channel width at most 30 um,  partitions 40 um apart, hold cells
                       hold cells under 2% of the cell area at each    at 2.9% and one left unrecorded,
@@ -401,10 +537,53 @@ shows the last flop of its chain, and two of the top's chains end on registers
 that need no reset (an APB response register and one that loads SRAM data), so
 its unknown cycles are printed and not failed.
 
-The constraints set no transition limit on clock paths, so the flat check prints
-that it measures no clock slew limit. The sign-off command holds every clock pin
-to 150 ps at the typical corner, and the Liberty limits apply at every corner
-(Rolleston-DLP Specification, section 9).
+The flat check runs eight sessions, each level in both modes at the slow and fast
+corners. Each corner is timed on its own parasitics, which the check extracts from
+each routed level with the platform's nominal pattern rules and scales like
+sign-off, by 1.12 for the slow corner and 0.88 for the fast corner (Rolleston-DLP
+Specification, section 9.1). A session that did not end, a missing parasitics
+file or one of another corner fails the check.
+
+The clock trees are traced backward from every register, latch and macro clock
+pin, and forward from the sources of every clock through the buffers, muxes, gates
+and dividers. The forward trace finds the wire from each divider to its root mux,
+which carries no clock in the timer. Every pin found is held to the constraints'
+0.25 ns limit, and the report counts the pins of each kind. The ten worst setup
+and hold paths of each level, mode and corner are written to ``paths.rpt`` in the
+level's folder, each with its cause: a port, a crossing of a partition pin, a
+macro, a scan hop, a reset, a path between clocks, or internal.
+
+The layouts of run r09 were built before the slew limit, and fail the check.
+Their worst slacks, in ns, are given below.
+
+==========  ======  ======  ======  ======
+Level       Mode    Corner  Setup   Hold
+==========  ======  ======  ======  ======
+dlp_part    func    slow    0.501   0.120
+dlp_part    func    fast    1.088   -0.004
+dlp_part    shift   slow    17.018  0.147
+dlp_part    shift   fast    19.270  0.009
+dlp_top     func    slow    0.009   0.211
+dlp_top     func    fast    0.681   0.003
+dlp_top     shift   slow    14.490  0.211
+dlp_top     shift   fast    18.897  0.013
+==========  ======  ======  ======  ======
+
+Both levels meet setup. The partition alone misses hold by up to 4 ps in
+functional mode at the fast corner, on six input ports (``cfg_wdata[22]``,
+``rd_valid``, ``rd_last`` and ``xing_num[1]``, ``[2]`` and ``[6]``). Their
+registers hang on the late branch of the ``clk_core`` tree, 0.12 ns behind the
+mean register arrival from which the port budgets count, and the path from the
+pin takes only 0.08 ns. Sign-off measures the same path at +0.017 ns, because its
+capacitances on that branch are 2% to 8% lower and its mean arrival lies 7 ps
+later. The flat top meets hold by 3 ps, on the scan input ``scan_in[4]`` into
+``g_arbiter[1].u_arbiter.grant[1]``. ``clk_fe`` reaches its registers 5.21 ns
+(functional) and 5.35 ns (shift) after the block pin at the slow corner, over the
+5.1 ns limit. Every register and macro clock pin meets the slew limit (0.140 ns at
+worst), but at the slow corner 5 pins of the partition alone and 33 of the flat
+top, its four partition copies included, are over it. All are at the roots: the
+outputs of both dividers (0.63 ns and 0.56 ns), the root muxes, the trunk roots
+and each partition's clock port buffers and first stage (0.45 ns).
 
 A miss stands in the pending list with its figure until it is met.
 
@@ -412,8 +591,13 @@ A miss stands in the pending list with its figure until it is met.
 ==========
 
 Each level is signed off by the machine's sign-off command with its own
-configuration and the specification's limits. The partition's bench checks run the
-top-level testbench with ``dut.u_part0`` as the hardened block. The command checks the testbench on
+configuration and the specification's limits. The partition's design description
+names the partition testbench of section 2.2 as its bench, so its bench, gate
+simulation, coverage, mutant and power checks use those eight runs, the power
+those of ``workload``. An extra bench in the sign-off configuration would count
+for coverage and mutants in CI but not at a release, so the partition testbench is
+the main bench and the configuration has none. The top-level testbench still runs
+the partition's RTL in the top's own checks. The command checks the testbench on
 the RTL and on the netlists, coverage and mutants, equivalence, clock-domain
 crossings, timing in both modes at the slow and fast corners with extracted
 parasitics and 5% variation, port budgets, slew, capacitance and fanout, placement,
@@ -433,35 +617,51 @@ each level's routed netlist equals its RTL.
 10 Known Gaps and Open Items
 ============================
 
-The gaps of the testbench are listed below. None of them is covered by another
-run.
+The gaps of the testbenches are listed below. The partition's lost crossings, the
+release and busy check in one cycle and the mask write in the cycle of the masking
+stage are covered at the partition's ports (section 2.2), and are listed here only
+where the top cannot reach them.
 
 ==========================================  ================================================
 Gap                                         Reason
 ==========================================  ================================================
-truncation at a backlog of exactly 128      the bench cannot tell the backlog that the
-words                                       allocator sampled, so such allocations are
-                                            counted as unjudged (two in most runs)
-``LOST`` rising                             a ring slot is always released well within 64
-                                            crossings, so no crossing is lost through the
-                                            ports, and ``cnt_lost`` and ``LOST`` are never
-                                            seen set
-release and busy check on one slot in the   not reachable from the ports, for the same
-same cycle                                  reason
-mask write in the cycle of the masking      cannot be aimed at from the ports, because the
-stage                                       APB handshake hides the cycle of the write
-write against an increment                  tested only for ``PACKETS`` and
-                                            ``OVERFLOW[1]``
-``test_mode`` and ``scan_en``               held at 0 by the bench, so shift mode rests on
-                                            the scan shift run of section 8
-``FINDER_SLOTS`` of 1 to 3                  five runs at each value, without the runs
-                                            that need 14 clusters per crossing (section 6)
+``LOST`` rising, and a lost crossing at     not reached by any top-level run, see below
+the top
+write against an increment of ``LOST``      ``LOST`` never increments in a top-level run
+mask write in the cycle of the masking      cannot be aimed at from the top's ports,
+stage, at the top                           because the APB handshake hides the cycle of
+                                            the write
+cycle of the overflow increment at the      not given by the specification. The partition
+partition's pins                            testbench accepts it from the end of cycle 3
+                                            to the end of cycle 8 and judges the write
+                                            against it by its single switch
+``test_mode`` and ``scan_en``               held at 0 by both testbenches, so shift mode
+                                            rests on the scan shift run of section 8
+``FINDER_SLOTS`` of 1 to 3                  five top-level runs at each value, without the
+                                            runs that need 14 clusters per crossing
+                                            (section 6). The partition testbench is run at
+                                            4 only
 mutants that change no port of the top      request_nodata, write_enable_q and
                                             macro_valid without reset, and a cluster store
                                             mask bit held high, argued in section 7.3
-busy bit of a ring slot set in every cycle  shows only with a lost crossing, so the
-of its count window                         partition's mutant 98 survives (section 7.3)
 ==========================================  ================================================
+
+A crossing is lost at the top only when a partition's release of the crossing 64
+before it reaches the partition's pins in cycle 2 or later of the crossing that
+comes round, about 250 cycles after that older crossing's assignment. A release
+without data leaves the allocator at assignment, ahead of every read, so only a
+last read can be that late. The lane's backlog was below 128 words when the older
+crossing was assigned, so its writer has at most 127 words of earlier packets and
+64 of its own to write, at one word per cycle, before that last read. It reaches
+the read within about 200 cycles unless the read arbiters refuse its requests for
+some 50 cycles in all. Each partition's port takes one request per cycle and a
+crossing needs at most four requests there, but the arbiter grants the writer
+whose FIFO holds the fewest words, and no bound has been derived on how long it
+can refuse a writer whose FIFO is full. No run reached a lost crossing, though the
+``truncation``, ``skew``, ``registers`` and ``workload`` runs hold full load for
+hundreds of crossings and the allocation check of section 3 would report one as a
+truncation below 128 words. The ``LOST`` increment therefore stays unreached
+(section 7.1), and this is an open item of the testbench, not a finding.
 
 The points where the built design misses the plan or the requirements are listed
 below. Each stays open until it is met or the requirement is changed.

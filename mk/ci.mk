@@ -20,10 +20,11 @@ CI_STEPS := ci-flow ci-gate-bad \
             check-floorplan check-floorplan-bad \
             check-layout check-layout-bad \
             check-flat test-flat \
+            handoff handoff-bad \
             check-scan-sim check-scan-sim-bad \
             check-xprop check-xprop-bad \
             equiv \
-            tb-random-start ci-tb-cases \
+            tb-part-run tb-random-start ci-tb-cases \
             ci-front-dlp_part ci-front-dlp_top
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
@@ -83,6 +84,20 @@ ci-tb-cases:
 	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_release \
 	  TB_CASE=tests/cases/release_with_divided_clocks.patch TB_CASE_TESTS="random first_packet" \
 	  TB_RUN_ARGS="+verilator+rand+reset+2 +verilator+seed+6"
+	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_truncate_limit \
+	  TB_CASE=tests/cases/truncate_above_limit.patch TB_CASE_TESTS=truncation
+	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_truncated_write \
+	  TB_CASE=tests/cases/truncated_increment_wins.patch TB_CASE_TESTS=registers
+	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_overflow_write \
+	  TB_CASE=tests/cases/part_overflow_increment_wins.patch TB_CASE_TESTS=registers
+	$(MAKE) --no-print-directory tb-part-case TB_BUILD=$(CI_DIR)/tb_part_busy \
+	  TB_CASE=tests/cases/part_busy_set_in_count_window.patch TB_CASE_TESTS=lost
+	$(MAKE) --no-print-directory tb-part-case TB_BUILD=$(CI_DIR)/tb_part_release \
+	  TB_CASE=tests/cases/part_release_before_busy_check.patch TB_CASE_TESTS=lost
+	$(MAKE) --no-print-directory tb-part-case TB_BUILD=$(CI_DIR)/tb_part_mask \
+	  TB_CASE=tests/cases/part_mask_write_bypass.patch TB_CASE_TESTS=masks
+	$(MAKE) --no-print-directory tb-part-case TB_BUILD=$(CI_DIR)/tb_part_overflow \
+	  TB_CASE=tests/cases/part_overflow_increment_wins.patch TB_CASE_TESTS=counters
 	@if $(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_noop \
 	     TB_CASE=tests/cases/noop.patch TB_CASE_TESTS=latency > $(CI_DIR)/tb_noop.log 2>&1; then \
 	  echo "the case runner passed a harmless patch"; exit 1; \

@@ -647,6 +647,7 @@ module dlp_tb;
   task automatic test_truncation();
     int burst_end;
     int truncated_late;
+    int counts [NUM_PARTS];
 
     write_reg(ADDR_TRUNCATED, 32'h0);
     sb.bg_mode = BG_LIGHT;
@@ -673,6 +674,22 @@ module dlp_tb;
     if (truncated_late > 0)
       sb.fail($sformatf("%0d crossings truncated after the backlog drained", truncated_late));
     sb.note($sformatf("burst: %0d truncated packets, none after crossing %0d", sb.total_truncated, burst_end + 140));
+
+    // Full load of 56 to 64 clusters a crossing holds the lanes near the
+    // limit. Odd and even lengths let the least backlog sampled by the
+    // allocator take each of 127, 128 and 129 words.
+    for (int i = 0; i < 120; i++) begin
+      sb.random_split($urandom_range(64, 56), 16, counts);
+      sb.plan(sb.clustered_hits(counts));
+    end
+    wait_plan();
+    crossings(10);
+    drain();
+    sb.note($sformatf("allocations judged at a sampled backlog of 127, 128 and 129 words: %0d, %0d, %0d",
+                      sb.judged_at_limit[0], sb.judged_at_limit[1], sb.judged_at_limit[2]));
+    for (int i = 0; i < 3; i++)
+      if (sb.judged_at_limit[i] == 0)
+        sb.fail($sformatf("no allocation met a sampled backlog of %0d words", 127 + i));
 
     // Saturation of TRUNCATED
     write_reg(ADDR_TRUNCATED, 32'h0000_FFFE);
@@ -1095,20 +1112,42 @@ module dlp_tb;
     crossings(10);
     read_reg(ADDR_PACKETS);
 
-    // OVERFLOW[1] grows by 112 a crossing while it is written
-    alternate = '0;
-    for (int s = 0; s < STRIPS_PER_PART; s += 2)
-      alternate[STRIPS_PER_PART + s] = 1'b1;
-    for (int i = 0; i < 12; i++) begin
-      repeat (4) sb.plan(alternate);
-      write_reg(ADDR_OVERFLOW + 12'd4, 32'h4000);
+    // OVERFLOW[p] grows by 112 a crossing while it is written, through
+    // both writes and the read of each round
+    for (int p = 0; p < NUM_PARTS; p++) begin
+      alternate = '0;
+      for (int s = 0; s < STRIPS_PER_PART; s += 2)
+        alternate[p * STRIPS_PER_PART + s] = 1'b1;
+      for (int i = 0; i < 12; i++) begin
+        wait_plan();
+        repeat (16) sb.plan(alternate);
+        write_reg(ADDR_OVERFLOW + 12'(4 * p), 32'h4000);
+        repeat ($urandom_range(3, 0))
+          @(posedge pclk);
+        write_reg(ADDR_OVERFLOW + 12'(4 * p), 32'(i));
+        read_reg(ADDR_OVERFLOW + 12'(4 * p));
+      end
+      wait_plan();
+      crossings(6);
+      read_counters();
+    end
+
+    // TRUNCATED grows in most crossings once every lane is past the limit
+    repeat (24)
+      sb.plan_counts(16, 16, 16, 16);
+    wait_plan();
+    for (int i = 0; i < 24; i++) begin
+      wait_plan();
+      repeat (12) sb.plan_counts(16, 16, 16, 16);
+      write_reg(ADDR_TRUNCATED, 32'h8000 + $urandom_range(255, 0));
       repeat ($urandom_range(3, 0))
         @(posedge pclk);
-      write_reg(ADDR_OVERFLOW + 12'd4, 32'(i));
-      read_reg(ADDR_OVERFLOW + 12'd4);
+      write_reg(ADDR_TRUNCATED, 32'(i));
+      read_reg(ADDR_TRUNCATED);
     end
     wait_plan();
-    crossings(6);
+    crossings(10);
+    drain();
     read_counters();
 
     // Every mask word holds its own value

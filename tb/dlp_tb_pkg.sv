@@ -32,7 +32,6 @@ package dlp_tb_pkg;
   localparam int COUNTER_OVERFLOW  = 3;
   localparam int NUM_COUNTERS      = 7;
 
-  localparam int  RING_SLOTS           = 64;
   localparam int  LATENCY_LIMIT_CYCLES = 40;
   localparam real NEVER                = 1.0e12;
 
@@ -154,10 +153,9 @@ package dlp_tb_pkg;
     int  total_crossings           = 0;
     int  total_packets             = 0;
     int  total_truncated           = 0;
-    int  total_unjudged            = 0;
+    int  judged_at_limit [3]       = '{0, 0, 0};
     real worst_latency_cycles      = 0.0;
     real worst_idle_latency_cycles = 0.0;
-    real min_latency_cycles        = 1.0e6;
 
     // Sustained workload
     bit     workload_active        = 1'b0;
@@ -227,9 +225,10 @@ package dlp_tb_pkg;
     endfunction
 
     function void print_summary(string test_name, int seed);
-      $display("SUMMARY test=%s seed=%0d crossings=%0d packets=%0d truncated=%0d worst_latency_cycles=%0.2f idle_worst_latency_cycles=%0.2f unjudged_allocations=%0d backlog_reads=%0d",
+      $display("SUMMARY test=%s seed=%0d crossings=%0d packets=%0d truncated=%0d worst_latency_cycles=%0.2f idle_worst_latency_cycles=%0.2f allocations_at_127_128_129=%0d,%0d,%0d backlog_reads=%0d",
                test_name, seed, total_crossings, total_packets, total_truncated, worst_latency_cycles,
-               worst_idle_latency_cycles, total_unjudged, backlog_reads_checked);
+               worst_idle_latency_cycles, judged_at_limit[0], judged_at_limit[1], judged_at_limit[2],
+               backlog_reads_checked);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -647,8 +646,6 @@ package dlp_tb_pkg;
         total_truncated++;
       if (latency > worst_latency_cycles)
         worst_latency_cycles = latency;
-      if (latency < min_latency_cycles)
-        min_latency_cycles = latency;
 
       // Marked crossings leave within the latency bound
       if (xings[n].marked) begin
@@ -685,68 +682,38 @@ package dlp_tb_pkg;
     // Allocator checks
     // ------------------------------------------------------------------------
 
-    // The slot of crossing n-64 is surely free once its lane writer has moved
-    // on to a later packet, or once its last word has left when every
-    // partition had rows to read. A release without data has no other bound
-    // at the pins.
-    function bit lost_possible(int n);
-      int  older    = n - RING_SLOTS;
-      real released = NEVER;
-      bit  all_read = 1'b1;
-      if (older < 0)
-        return 1'b0;
-      for (int m = older + 1; m < n; m++)
-        if (xings[m].received && xings[m].lane == xings[older].lane) begin
-          released = xings[m].word0_time;
-          break;
-        end
-      for (int p = 0; p < NUM_PARTS; p++)
-        if (expect_a[older].kept[p] == 0)
-          all_read = 1'b0;
-      if (!xings[older].truncated && all_read && xings[older].last_time < released)
-        released = xings[older].last_time;
-      return !(released + 16.0 * period_ns < xings[n].capture_time);
-    endfunction
-
+    // The allocator samples the backlogs in cycle 6 of the crossing. A
+    // backlog falls at the edge where a word is sampled at the lane pins, one
+    // cycle after the word entered the lane output register, and lane words
+    // are sampled at odd cycles of a crossing, so the backlog of cycle 6 has
+    // lost every word sampled before the start of cycle 6.
     function void allocation_check(int n);
       int    lane = xings[n].lane;
-      int    backlog_min [NUM_LANES];
-      int    backlog_max [NUM_LANES];
-      real   early;
-      real   late;
-      int    rule;
+      int    backlog [NUM_LANES];
+      int    least = 0;
+      real   sample;
       real   latency;
       string text = "";
 
-      // The allocator samples the backlogs at a fixed cycle after capture, no
-      // earlier than cycle 4 when the counts leave the partitions and no later
-      // than the shortest latency seen. A word leaves the backlog when it is
-      // loaded into the lane output register, one cycle before it is sampled
-      // at the pins, and 2 cycles of slack are allowed either way.
       latency = (xings[n].word0_time - xings[n].capture_time) / period_ns;
-      early   = xings[n].capture_time + 2.0 * period_ns;
-      late    = xings[n].capture_time + ((latency < min_latency_cycles) ? latency : min_latency_cycles) * period_ns
-                + 2.0 * period_ns;
+      sample  = xings[n].capture_time + 6.0 * period_ns;
       for (int k = 0; k < NUM_LANES; k++) begin
-        backlog_min[k] = assigned[k] - sent_before(k, late);
-        backlog_max[k] = assigned[k] - sent_before(k, early);
-        if (backlog_min[k] < 0)
-          backlog_min[k] = 0;
-        text = {text, $sformatf(" %0d:%0d..%0d", k, backlog_min[k], backlog_max[k])};
+        backlog[k] = assigned[k] - sent_before(k, sample - 0.25 * period_ns);
+        if (backlog[k] < backlog[least])
+          least = k;
+        text = {text, $sformatf(" %0d:%0d", k, backlog[k])};
       end
 
-      if (!lane_allowed(lane, backlog_min, backlog_max))
-        fail($sformatf("crossing %0d went to lane %0d against the backlogs%s", n, lane, text));
-
-      rule = truncation_rule(backlog_min[lane], backlog_max[lane], lost_possible(n));
-      if (rule > 0 && !xings[n].truncated)
-        fail($sformatf("crossing %0d on lane %0d not truncated at backlog %0d..%0d",
-                       n, lane, backlog_min[lane], backlog_max[lane]));
-      if (rule < 0 && xings[n].truncated)
-        fail($sformatf("crossing %0d on lane %0d truncated at backlog %0d..%0d with its ring slot free",
-                       n, lane, backlog_min[lane], backlog_max[lane]));
-      if (rule == 0)
-        total_unjudged++;
+      if (lane != least)
+        fail($sformatf("crossing %0d went to lane %0d, expected lane %0d of least backlog, backlogs%s",
+                       n, lane, least, text));
+      if (backlog[lane] >= BACKLOG_LIMIT && !xings[n].truncated)
+        fail($sformatf("crossing %0d on lane %0d not truncated at backlog %0d", n, lane, backlog[lane]));
+      if (backlog[lane] < BACKLOG_LIMIT && xings[n].truncated)
+        fail($sformatf("crossing %0d on lane %0d truncated at backlog %0d, which only a lost crossing allows",
+                       n, lane, backlog[lane]));
+      if (backlog[lane] >= BACKLOG_LIMIT - 1 && backlog[lane] <= BACKLOG_LIMIT + 1)
+        judged_at_limit[backlog[lane] - BACKLOG_LIMIT + 1]++;
 
       // Once a crossing used the new mask word, no later one uses the old
       if (xings[n].ambiguous && xings[n].mask_match == 2'b10)
@@ -755,7 +722,7 @@ package dlp_tb_pkg;
         fail($sformatf("crossing %0d used the old mask word after an earlier crossing used the new one", n));
 
       // Latency bound on a lane with no backlog
-      if (backlog_max[lane] <= 0) begin
+      if (backlog[lane] <= 0) begin
         if (latency > worst_idle_latency_cycles)
           worst_idle_latency_cycles = latency;
         if (latency > LATENCY_LIMIT_CYCLES)
