@@ -195,14 +195,16 @@ def read_lef_macro(path, name):
     obstruction = re.search(r"^  OBS\n(.*?)^  END", body, re.S | re.M)
     if size is None or obstruction is None:
         fail(f"{path}: macro {name} has no size or obstructions")
-    supply = {}
+    supply, outputs = {}, set()
     for pin, pin_body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", body, re.S | re.M):
         if re.search(r"USE (POWER|GROUND)", pin_body):
             supply[pin] = sorted(set(re.findall(r"LAYER (\S+) ;", pin_body)))
+        if re.search(r"DIRECTION OUTPUT", pin_body):
+            outputs.add(pin)
     return {
         "width": float(size.group(1)), "height": float(size.group(2)),
         "obstructions": re.findall(r"LAYER (\S+) ;", obstruction.group(1)),
-        "supply": supply,
+        "supply": supply, "outputs": outputs,
     }
 
 
@@ -559,8 +561,10 @@ def part_interface(name):
     return "crossbar"
 
 
-def trace_scan(layout, start, forward):
-    """Partition pin that a top scan port reaches through buffers, or None."""
+def trace_scan(layout, start, forward, outputs):
+    """Partition pin that a top scan port reaches through buffers, or None.
+    Going back from an output port, only a partition output counts, since the
+    last register of a top chain may also drive a partition input."""
     if "by_pin" not in layout:
         layout["by_pin"] = defaultdict(list)
         for net, connections in layout["nets"].items():
@@ -579,7 +583,7 @@ def trace_scan(layout, start, forward):
             if inst == "PIN":
                 continue
             master = components.get(inst, ("",))[0]
-            if master == PARTITION:
+            if master == PARTITION and (forward or pin in outputs):
                 return inst, pin
             if not PASS_MASTERS.match(master):
                 continue
@@ -866,7 +870,7 @@ def generate(args):
     reach = defaultdict(dict)
     for name in top_def["pins"]:
         if base_name(name) in ("scan_in", "scan_out"):
-            found = trace_scan(top_def, name, base_name(name) == "scan_in")
+            found = trace_scan(top_def, name, base_name(name) == "scan_in", part_lef["outputs"])
             if found is not None:
                 inst, pin = found
                 if base_name(pin) != base_name(name):

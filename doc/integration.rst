@@ -2,126 +2,284 @@
 Rolleston-DLP Integration Notes
 ===============================
 
+Rolleston-DLP is handed to chip integration as one hard block, ``dlp_top``. It
+contains four placements of the hardened partition ``dlp_part`` (``u_part0`` to
+``u_part3``) and the lane FIFO macros, and it runs from one supply. This datasheet
+gives what the chip must provide at the block's pins and what it must respect over
+the block's outline. The ports themselves are specified in Rolleston-DLP Interface,
+section 1.
+
+Every figure that comes from the layout is generated from the routed levels of one
+run by ``make datasheet RUN=name`` and kept in ``integration_figures.rst``, whose
+tables are included below. Each table names its run, and the sign-off reports that
+it reads must have judged the same DEF and GDS. The prose gives rules and refers to
+the tables for the figures.
+
 1 Hand-Off Views
 ================
 
-Rolleston-DLP is handed to chip integration as one hard block, ``dlp_top``, which
-contains four placements of the hardened partition ``dlp_part``. The Makefile
-builds every view from a clean checkout. None of them is committed. The views of
-each level are listed below.
+The Makefile builds every view from a clean checkout, and none of them is committed.
+``make handoff`` writes the views of each level into one folder a level, checks them
+against each other and against the level's own timing, and lists their checksums.
+The views of each level are listed below.
 
-==========  =====================================================  ===============================
-View        ``dlp_part``                                           ``dlp_top``
-==========  =====================================================  ===============================
-GDS         partition layout, used by the top's GDS merge          merged block with its four
-                                                                   partitions and 16 macros
-LEF         abstract with pins, obstructions and TopMetal1         abstract of the whole block
-            supply pins, read by the top's layout
-Liberty     slow and fast corners, ``func`` and ``shift``, read    slow and fast corners, ``func``
-            by the top's timing                                    and ``shift``
-netlist     final netlist after routing                            final netlist, partitions as
-                                                                   instances of ``dlp_part``
-SPEF        per corner, maximum and minimum RC                     per corner, top level only
-SDC         ``func`` and ``shift``                                 ``func`` and ``shift``
-==========  =====================================================  ===============================
+===========  ==========================  ====================================================
+View         Files                       Generator and contents
+===========  ==========================  ====================================================
+GDS          ``LEVEL.gds``               the level's final GDS; the top's holds its
+                                         partitions and macros
+LEF          ``LEVEL.lef``               abstract with pins, obstructions by layer and
+                                         supply pins, written from the routed database
+netlist      ``LEVEL.v``                 final netlist of the level
+LVS netlist  ``LEVEL_power.v``           the same with supply connections; fill cells,
+                                         which hold no devices, are left out
+Liberty      ``LEVEL_CORNER.lib``        slow, typical and fast, each in a session of its
+                                         own from the routed database, the ``func``
+                                         constraints without driving cells and that
+                                         corner's parasitics
+SPEF         ``LEVEL_CORNER.spef``       slow, typical and fast: the kit's pattern rules,
+                                         capacitance scaled by 1.12, 1.00 and 0.88; the
+                                         top's without the partitions' wires
+SDC          ``LEVEL_MODE_CORNER.sdc``   ``func`` and ``shift`` at each corner, stand-alone,
+                                         with the reference arrivals resolved (section 10)
+checksums    ``SHA256SUMS``              sha256 of every view above
+===========  ==========================  ====================================================
 
-The top's timing views treat each partition through its own Liberty. For flat
-timing across the hierarchy, the top's SPEF is read with the partitions' SPEF on
-their instances. The figures that rest on estimates are listed in section 6.
+The kit also ships minimum, nominal and maximum rule sets derived for Magic. They
+give 2.5 to 3.2 times the capacitance of the pattern rules and are not used
+(Rolleston-DLP Specification, section 9.1). ``make handoff`` also reads each
+stand-alone SDC back with the hand-off netlist and SPEF, and compares the worst
+setup and hold of each mode and corner with those of the level's own constraints.
 
-2 Clocks and Resets at the Boundary
-===================================
+Flat timing across the hierarchy reads the top's SPEF with the partition's SPEF on
+each of the four instances. The top's own timing views treat each partition through
+its Liberty.
 
-The block takes two clocks and two resets, as listed below. Every clock must run
-during both resets.
+2 Outline and Pins
+==================
 
-=============  ======================================================================
-Pin            Requirement at the block boundary
-=============  ======================================================================
-``clk_core``   150 MHz in ``func`` (6.667 ns), 25 MHz in ``shift``. Enters at the
-               southwest corner, lowest pin of the west edge. The block's own tree
-               takes up to 5.1 ns from the pin to any register
-``pclk``       50 MHz, asynchronous to ``clk_core``
-``rst_n``      active low, asynchronous assertion. At least 16 ``clk_core`` cycles
-``presetn``    active low, asynchronous assertion. At least 4 ``pclk`` cycles
-``test_mode``  static, 0 in ``func`` and 1 in ``shift``
-=============  ======================================================================
+2.1 Outline
+-----------
 
-Both resets are asserted together at power-up. The block divides ``clk_core`` by
-four and by two inside, and the divided clocks leave it only in forwarded form.
-``fe_clk[p]`` carries ``clk_fe`` and ``lane_clk[k]`` carries ``clk_link`` inverted.
-Both stop, ``fe_clk`` low and ``lane_clk`` high, for as long as ``rst_n`` holds the
-block in reset, and they start again at E0 (Rolleston-DLP Interface, section 3).
+The block is a long rectangle under the discriminator array, with the partitions in
+a row along its north edge and the top's band of logic and lane FIFOs along its
+south edge (Rolleston-DLP Specification, section 7).
 
-3 Hits and Lanes
+.. include:: integration_figures.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+2.2 Pin map
+-----------
+
+The hits enter along the north edge in strip order from west to east, each
+partition's hits and its ``fe_clk`` straight above it. Each lane leaves on the south
+edge as one group of adjacent pins beside its FIFO. APB, clock, reset and scan pins
+stand on the west edge, and the east edge has no pins. Every pin lies on the die
+boundary and is reached from outside the outline. Inside the top, the partition's
+hits and ``fe_clk`` face north, its neighbour ports face the adjacent partitions and
+every other port faces the top's band on its south edge.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+3 Partitions in the Top
+=======================
+
+The four partitions are placed upright in one row, ``u_part0`` at the west end, each
+under its own hit pins. The channels between them carry only wires and the neighbour
+ports. The lane FIFOs are mirrored so that their pins face north to the lane
+writers.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin placement
+   :end-before: .. end placement
+
+4 Clocks
+========
+
+4.1 Clock entry
+---------------
+
+``clk_core`` enters at the southwest corner as the lowest pin of the west edge,
+where the clock and reset unit stands. It runs at the periods of the constraints of
+each mode (section 10). ``pclk`` enters beside it and is asynchronous to
+``clk_core``. The block divides ``clk_core`` by four and by two at its root, so the
+chip delivers no other clock. The divided clocks leave the block only in forwarded
+form, ``fe_clk[p]`` from partition ``p``'s own ``clk_fe`` tree and ``lane_clk[k]``
+as ``clk_link`` inverted beside lane ``k``. Both stop while ``rst_n`` holds the
+block in reset (Rolleston-DLP Interface, section 3).
+
+.. include:: integration_figures.rst
+   :start-after: .. begin clock_pins
+   :end-before: .. end clock_pins
+
+4.2 Insertion delay and skew
+----------------------------
+
+The block's tree is measured from the ``clk_core`` pin of ``dlp_top`` to the clock
+pins of every register, the partitions' registers included. The top's share is
+measured to the ``clk_core`` and ``clk_fe`` pins of each partition, and the
+partition's share from those pins to its registers. The hits and the lanes are timed
+against the forwarded clocks at the block's pins, so their timing does not depend on
+the block's insertion delay. The APB and scan ports are timed against ``pclk`` and
+``clk_core`` at the block's registers (section 10), so the chip must count the
+block's insertion delay of the table at each corner, or balance the block's clock
+pins against its own registers by that much.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin clock_tree
+   :end-before: .. end clock_tree
+
+.. include:: integration_figures.rst
+   :start-after: .. begin clock_over
+   :end-before: .. end clock_over
+
+5 Resets and APB at the Ports
+=============================
+
+``rst_n`` and ``presetn`` are active low. Each asserts asynchronously and is
+released through its own synchronizer inside the block, so the chip needs no release
+timing of its own. Both must be asserted together at power-up, and every clock must
+run during each reset. Their minimum lengths are given in Rolleston-DLP Interface,
+section 9.2. What each reset alone does at the ports, and the outcome of an APB
+transfer that a reset cuts, are given in Rolleston-DLP Interface, sections 9.1 and
+9.3.
+
+The APB port takes at least two ``pclk`` cycles from ``psel`` to ``pready``, so
+``pready`` rises only in the access phase. An access to a ``clk_core`` register
+while that domain is in reset ends with ``pslverr`` and no effect. The APB inputs
+and outputs are timed against ``pclk`` as section 10 lists. ``test_mode`` must be
+held at 0 in ``func`` and at 1 in ``shift``, and ``scan_en`` at 0 in ``func``.
+
+6 Hits and Lanes
 ================
 
-The front end times the hits of partition ``p`` against ``fe_clk[p]`` at the
-block's pin. The hits must be valid from 9.3 ns after a rising edge until 1.0 ns
-after the next rising edge. ``fe_clk[p]`` and the hits of strips ``256p`` to
-``256p+255`` leave and enter along the north edge above partition ``p``, in strip
-order from west to east, so their chip-level wires can be matched.
+The front end drives the hits of partition ``p`` against ``fe_clk[p]`` at the
+block's pin, within the window of Rolleston-DLP Interface, section 3. The serializer
+samples lane ``k`` on the rising edge of ``lane_clk[k]``, within the window of
+Rolleston-DLP Interface, section 4. Both windows hold at the block's pins, so
+chip-level routing must keep each group's data and its forwarded clock matched to
+within the receiver's own margin.
 
-Each lane leaves on the south edge as 18 adjacent pins: ``lane_data[16k+15:16k]``,
-``lane_valid[k]`` and ``lane_clk[k]``. The serializer samples the lane on the
-rising edge of ``lane_clk[k]``. The block keeps the data stable from 5.3 ns before
-that edge until 0.5 ns after it, measured at the block's pins. Chip-level routing
-from the pins to the serializer must keep the data and the forwarded clock matched
-to within the serializer's own margin.
-
-The block's input and output timing assumes a ``sg13g2_buf_4`` driving every input
-and 20 fF on every output. The APB ports have 10 ns of input and output delay
-against ``pclk``.
-
-4 Scan
+7 Scan
 ======
 
-The block has 22 scan chains. ``scan_in[9:0]`` and ``scan_out[9:0]`` are the top's
-own chains, and bit ``10 + 3p + c`` is chain ``c`` of partition ``p``. Each chain
-holds at most 1,000 flops and contains a lockup latch at every step between clock
-trees.
+The chains are stitched in the layout and join scan flops of one level only. The
+top's own chains take ``scan_in[9:0]`` and ``scan_out[9:0]``, and each partition
+chain has a bit of its own at the top. A lockup latch stands wherever a chain passes
+from one clock tree to another (Rolleston-DLP Specification, section 11).
 
-Shift mode needs ``test_mode`` at 1, ``scan_en`` at 1 and ``clk_core`` at 25 MHz.
-``test_mode`` makes every register take ``clk_core``, passes both resets straight
-from their pins and disables the macros. The tester drives ``scan_in`` and samples
-``scan_out`` with 40% of the shift period at each side. The block has no capture
-mode of its own, and the SRAM macros' test ports are tied off.
+.. include:: integration_figures.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
 
-5 Power
+Shift needs ``test_mode`` and ``scan_en`` at 1 and ``clk_core`` at the shift rate of
+the ``shift`` constraints. ``test_mode`` puts every register on ``clk_core``, passes
+both resets straight from their pins and holds the macros off. The block has no
+capture mode of its own, and the SRAM macros' test ports are tied off.
+
+8 Power
 =======
 
-The block has one supply of 1.2 V on the nets ``VDD`` and ``VSS``, including the
-macros' array supply. Its supply pins are the TopMetal2 straps, which run east to
-west across the whole outline and reach its west and east edges, where chip-level
-power connects to them.
+8.1 Grid and supply pins
+------------------------
 
-TopMetal2 over the block carries only the block's power, so no chip-level signal
-may cross the block on it. Chip-level TopMetal2 lines next to the block keep 5 um
-from the block's straps where either line is wider than 5 um and they run side by
-side for more than 50 um.
+The block has one supply, ``VDD`` and ``VSS``, which also feeds the macros' arrays.
+In each level the Metal1 rails are strapped by TopMetal1, and Metal5 straps cross
+the SRAMs' Metal4 supply pins. The partition's supply pins are its TopMetal1 straps,
+which the top's TopMetal2 straps reach through vias. The top's supply pins are its
+TopMetal2 straps, and the chip's grid must connect to them.
 
-The block's static IR drop is at most 3% per rail, 1.5% in the top and 1.5% in a
-partition, measured from its TopMetal2 pins. The drop of the chip's own grid up to
-those pins comes on top and is the integrator's budget.
+.. include:: integration_figures.rst
+   :start-after: .. begin grid
+   :end-before: .. end grid
 
-6 Estimates
-===========
+.. include:: integration_figures.rst
+   :start-after: .. begin supply_pins
+   :end-before: .. end supply_pins
 
-The cell and flop counts come from synthesis and the placed layouts, and the
-latencies and the sustained rate from the testbench. No timing or power figure has
-been measured on a routed top yet. The following figures rest on estimates and will
-be replaced by measured ones:
+8.2 TopMetal2 over the block
+----------------------------
 
-- The outline, the band height and the utilization, which are derived from the
-  synthesized cell area and are set again from the placed area at RTL freeze
-  (Rolleston-DLP Specification, section 7).
-- Every item of the hold-buffer budget (Rolleston-DLP Specification, section 10.6).
-- The wire, clock-path and variation items of the timing budgets (Rolleston-DLP
-  Specification, sections 10.2 to 10.5).
-- Every macro figure at the fast corner, because the kit's fast SRAM Liberty is
-  characterized at -55 C rather than at the fast corner's -40 C.
-- The partition's port budgets, until flat timing across the hierarchy confirms
-  them.
+The top's TopMetal2 straps run east to west over the whole width and stop short of
+the west and east edges by the distance in the table below. The chip joins them at
+either end with its own TopMetal2 straps of the same net, which reach into the
+outline to meet them. The chip may run its own TopMetal2 over the block only east to
+west in the gaps between the straps, and must never cross a strap. The kit's rule
+TM2.bR then asks for a wider space beside a wide line, as the table below gives. The
+project measures that rule on the merged GDS of each level, and the chip must keep
+it on its own lines beside the block's straps and over the outline.
 
-The measured results, once available, are kept with the runs and summarized
-against the targets in the README.
+.. include:: integration_figures.rst
+   :start-after: .. begin topmetal2
+   :end-before: .. end topmetal2
+
+8.3 Static IR drop
+------------------
+
+The static IR drop is limited per rail, and the limit is shared between the top and
+the partition because their drops add. Each level is measured from its own supply
+pins, the top from its TopMetal2 pins and the partition from its TopMetal1 pins. The
+drop of the chip's grid up to the top's TopMetal2 pins comes on top and is the
+chip's own budget.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin ir_drop
+   :end-before: .. end ir_drop
+
+9 Keep-Outs and Routing Layers
+==============================
+
+The block uses every layer from Metal1 to TopMetal1 over its whole outline for its
+own signals, clock trunks and grid. Chip-level wires must therefore not cross the
+outline on those layers, and reach the pins from outside it. TopMetal2 follows
+section 8.2. Inside the top, the channels between the partitions, the north strip
+above them and the halos of the lane FIFOs carry placement blockages, and the
+partition's abstract obstructs every layer up to TopMetal1.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin layers
+   :end-before: .. end layers
+
+10 Constraints
+==============
+
+Each level has one constraints file a mode, ``func`` and ``shift``, written for the
+level alone. They define every clock at the block's pins and at the root dividers,
+the forwarded clocks at their ports, the variation, and every port delay against the
+clock that times it. The port delays of the hits and the lanes are the front end's
+and the serializers' windows at the block's pins, and the APB delays assume slow
+control across the die.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin sdc
+   :end-before: .. end sdc
+
+The hand-off's constraints of each mode and corner are these files with every delay
+against the mean clock arrival written out against the reference register's arrival
+at that corner, so they need no helper script.
+
+The constraints leave to the chip the source latency of ``clk_core`` and ``pclk``
+from the pads to the block's pins, the wires from the block's pins to the front end
+and the serializers, and the pads themselves. The block's timing assumes the driver
+and the load of the table at every port, so a larger load or a weaker driver must be
+timed again at chip level.
+
+11 Estimates
+============
+
+The layout figures above are measured on the routed levels of the named run. The
+following figures rest on estimates:
+
+- Every macro figure at the fast corner, since the kit's fast SRAM Liberty is
+  characterized at -55 C and stands in for the fast corner's -40 C
+  (Rolleston-DLP Specification, section 5).
+- The hold-buffer budget items and the wire and variation items of the timing
+  budgets (Rolleston-DLP Specification, section 10).
+- The partition's port budgets, which flat timing across the hierarchy checks
+  but does not replace (Rolleston-DLP Specification, section 10.5).
+
+Figures over their limits in the named run are listed in section 4.2 and stand as
+open items of the project until a later run closes them.
