@@ -26,6 +26,17 @@ r06    685ff97  top    sign-off    +0.086        0         +0.078        0      
 r08    7f43ee8  part   sign-off    +0.617        0         +0.017        0         0    0.814     ``r08_r09_release_and_fe_lag``
 r08    7f43ee8  top    GDS         +0.035 flow   0         +0.049 flow   0         0    5.88      ``r08_r09_release_and_fe_lag``
 r09    2140665  top    sign-off    +0.101        0         +0.046        0         0    5.88      ``r08_r09_release_and_fe_lag``
+r10    tree     top    GDS         +0.009 flow   0         +0.024 flow   0         0    5.88      ``r10_r20_clock_closure``
+r11    tree     top    GDS         +0.278 flow   0         +0.022 flow   0         0    5.88      ``r10_r20_clock_closure``
+r12    tree     part   GDS         +0.380 flow   0         +0.041 flow   0         0    0.814     ``r10_r20_clock_closure``
+r12    tree     top    GDS         +0.650 flow   0         +0.023 flow   0         0    5.88      ``r10_r20_clock_closure``
+r14    tree     part   GDS         +0.463 flow   0         +0.061 flow   0         0    0.814     ``r10_r20_clock_closure``
+r14    tree     top    GDS         +0.725 flow   0         +0.032 flow   0         0    5.88      ``r10_r20_clock_closure``
+r16    tree     part   GDS         -0.269 flow   -2.98     +0.056 flow   0         0    0.814     ``r10_r20_clock_closure``
+r17    tree     top    GDS         -1.803 flow   -28.0     +0.057 flow   0         0    5.88      ``r10_r20_clock_closure``
+r18    tree     top    GDS         +0.204 flow   0         +0.050 flow   0         0    5.88      ``r10_r20_clock_closure``
+r20    8d0ef51  part   sign-off    +0.339        0         +0.051        0         0    0.814     ``r10_r20_clock_closure``
+r20    8d0ef51  top    sign-off    +0.664       0         +0.053       0         0    5.88      ``r10_r20_clock_closure``
 =====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ==============================
 
 Runs r02 and r03 ran from the work tree between two commits (``tree``); their
@@ -34,6 +45,12 @@ when r04's flat timing showed the clock fault that r06 mends. Run r07 rebuilt
 r06's commit with the hold records of 422ff1b and gave byte-equal DEF and
 netlists at both levels. In r09 the partition is r07's, whose layout r08
 rebuilt byte for byte.
+
+Runs r10 to r19 ran from the work tree while the clock network was rebuilt; their
+record says what each changed. Runs r13, r15 and r19 are left out of the table: r13
+and r19 each tried one change that the record describes, and r15 was stopped
+after its partition. Run r20 holds the content
+of commit 8d0ef51, from which the release was rebuilt (section 6 of its record).
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which the sign-off command compares on every run.
