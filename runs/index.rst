@@ -36,7 +36,7 @@ r16    tree     part   GDS         -0.269 flow   -2.98     +0.056 flow   0      
 r17    tree     top    GDS         -1.803 flow   -28.0     +0.057 flow   0         0    5.88      ``r10_r20_clock_closure``
 r18    tree     top    GDS         +0.204 flow   0         +0.050 flow   0         0    5.88      ``r10_r20_clock_closure``
 r20    8d0ef51  part   sign-off    +0.339        0         +0.051        0         0    0.814     ``r10_r20_clock_closure``
-r20    8d0ef51  top    sign-off    +0.664       0         +0.053       0         0    5.88      ``r10_r20_clock_closure``
+r20    8d0ef51  top    sign-off    +0.664        0         +0.053        0         0    5.88      ``r10_r20_clock_closure``
 =====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ==============================
 
 Runs r02 and r03 ran from the work tree between two commits (``tree``); their
