@@ -684,3 +684,31 @@ clusters                                    21, within the bound of 40
 partition configuration answer              waited for without a timeout
 ==========================================  ================================================
 
+
+The weaknesses of the checks themselves, as run on the layouts of release 1.0
+(run r20), are listed below.
+
+==========================================  ================================================
+Weakness                                    Figure and reason
+==========================================  ================================================
+sign-off's RTL check of the partition       13 of 8,181 compare points (CRC registers) rest
+                                            on random cycles. The project's equivalence run
+                                            proves both routed netlists in full
+partition setup in flat timing against      +0.086 ns in the project's flat timing, +0.339 ns
+sign-off's                                  in sign-off's, on the same layout and corner.
+                                            The cause was not found, and the smaller figure
+                                            is the one quoted for flat timing
+clock slew margin                           the worst tree pin is at 0.247 ns at the slow
+                                            corner, 3 ps under the 0.25 ns limit
+corner parasitics                           each corner scales the pattern rules'
+                                            capacitance (1.12 and 0.88) and keeps their
+                                            resistance, as sign-off does. The kit's rule
+                                            sets derived for Magic are not used (Rolleston-
+                                            DLP Specification, section 9.1)
+hand-off Liberty                            functional mode only. The top's view leaves out
+                                            exceptions given with ``-to``, so it may be
+                                            tighter than the block
+GDS checksums                               the GDS header carries its write time, so GDS
+                                            files differ between rebuilds while DEF and
+                                            netlists are byte-equal
+==========================================  ================================================

@@ -52,5 +52,9 @@ and r19 each tried one change that the record describes, and r15 was stopped
 after its partition. Run r20 holds the content
 of commit 8d0ef51, from which the release was rebuilt (section 6 of its record).
 
+``release_1_0`` records release 1.0 on the layouts of r20: the sign-off
+verdicts, ``make signoff`` from a clean clone and the checksums of the hand-off
+views.
+
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which the sign-off command compares on every run.

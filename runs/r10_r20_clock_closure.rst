@@ -167,6 +167,12 @@ Hold cells, partition and top             0.52%, 1.25%       0.45%, 1.12%       
 Utilization, partition and top band       62.2%, 60.2%       61.6%, 60.4%       62%, 60%
 ========================================  =================  =================  =========
 
+The one ECO item of r20 was a hold end within the ECO stage's 0.02 ns margin
+(``u_apb.u_pclk.hold_addr[10]``, fed from ``paddr[10]``). The round then padded
+every end within that margin, 675 buffers and 908 hold cells in the stage's
+record, which the 1.12% hold-cell share of the top includes; no slew item was
+left on the dividers.
+
 The worst clock slew, 0.247 ns at the slow corner, is at one leaf buffer of the
 partition's ``clk_core`` tree, so the limit holds with 3 ps to spare there. The
 partition's flat setup margin of +0.086 ns at the slow corner is on its own
