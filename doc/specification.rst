@@ -671,18 +671,22 @@ outline would then be about 5,000 um by 795 um (3.98 mm2), within the bound. The
 figures are set again from the placed cell area at RTL freeze.
 
 The built outlines count utilization as the area of standard cells and macros
-over the core, at the top over its band. The flow sizes each outline from the
+over the core, at the top over its band. Each outline was derived from the
 synthesized cells, with every register as its scan flop, times the growth that
 routing was measured to add (clock trees, port, repair and hold cells): 1.20 in
-the partition and 1.18 in the top (run r03). The outlines that result are listed
-below, as measured on run r07.
+the partition and 1.18 in the top (run r03). The outlines that result were frozen
+with the RTL and are listed below, with the utilization of run r07 and of the
+release layouts (run r20). The floorplan scripts hold them as numbers, so the
+outline no longer moves with the netlist, and a change that needs a larger one is
+a design change with its own review. The locked limits hold each level's die area
+to at most 820,000 um2 and 5,900,000 um2.
 
-==========  ===================  =============  ===============
-Level       Die um               Die mm2        Utilization
-==========  ===================  =============  ===============
-partition   1,065.60 x 763.56    0.814          62.2%
-top         4,392.00 x 1,338.12  5.877          60.2% of band
-==========  ===================  =============  ===============
+==========  ===================  =============  ===============  ===============
+Level       Die um               Die mm2        Utilization r07  Utilization r20
+==========  ===================  =============  ===============  ===============
+partition   1,065.60 x 763.56    0.814          62.2%            61.6%
+top         4,392.00 x 1,338.12  5.877          60.2% of band    60.4% of band
+==========  ===================  =============  ===============  ===============
 
 The top's band is 540.54 um high and its channels are 29.76 um wide.
 

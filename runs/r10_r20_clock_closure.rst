@@ -16,7 +16,7 @@ final ones, at commit 8220121 with the constraints of 8d0ef51.
    :width: 60%
 
 1 Stage table of the trunk
-==========================
+===========================
 
 ``flow/common/clock_stages.tcl`` lists every stage of the capture clock path from
 the ``clk_core`` pin to each partition's clock pins, and to the latest ``clk_link``
@@ -233,3 +233,245 @@ The project's own checks passed on r20: floorplan and scan targets, utilization
 both levels, the scan shift through all 22 chains, the four-state reset runs,
 equivalence of both routed netlists (exit 0), and ``make handoff`` with its
 cross-checks and its read-back timing.
+
+6 Worst paths of each class
+===========================
+
+The ten worst setup and hold paths of each mode and corner, for the partition
+alone and for the flat top, as the flat check wrote them for r20 (``paths.rpt``
+beside each level's report; register suffixes of the netlist shortened). The
+cause classes are the check's: internal, port, scan, crossing, reset and clocks,
+joined by ``+`` where several apply.
+
+::
+
+   Worst paths of dlp_part alone
+
+   Worst slack of each check (ns)
+   mode   corner    setup     hold
+   func   slow      0.086    0.160
+   func   fast      1.119    0.029
+   shift  slow     18.490    0.186
+   shift  fast     19.253    0.041
+
+   Worst setup paths, func slow
+           slack  group        launch     capture    cause                      startpoint -> endpoint
+      1    0.086  clk_core     clk_core   clk_core   internal                   u_finder.cluster_xing[2]/Q -> u_crc.cnt_crc[10]/D
+      2    0.280  clk_core     clk_core   clk_core   internal                   u_store.request_xing[4]/Q -> u_store.slot_busy[17]/D
+      3    0.296  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_finder.count_xing[1]/RESET_B
+      4    0.296  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_finder.count_xing[3]/RESET_B
+      5    0.296  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_store.slot_owner[273]/RESET_B
+      6    0.296  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_store.slot_owner[424]/RESET_B
+      7    0.297  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_store.slot_owner[422]/RESET_B
+      8    0.301  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_finder.extended[107]/RESET_B
+      9    0.301  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_finder.extended[109]/RESET_B
+     10    0.302  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_finder.extended[105]/RESET_B
+
+   Worst hold paths, func slow
+           slack  group        launch     capture    cause                      startpoint -> endpoint
+      1    0.160  clk_core     clk_core   clk_core   port                       xing_num[1] -> xing_num_q[1]/D
+      2    0.161  clk_core     clk_core   clk_core   port                       xing_num[5] -> xing_num_q[5]/D
+      3    0.172  clk_core     clk_core   clk_core   port                       xing_num[6] -> xing_num_q[6]/D
+      4    0.176  clk_core     clk_core   clk_core   port                       cfg_wdata[22] -> u_config.request_wdata[22]/D
+      5    0.177  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_store.rd_data[43]/RESET_B
+      6    0.179  clk_core     clk_core   clk_core   port                       xing_num[0] -> xing_num_q[0]/D
+      7    0.191  clk_core     clk_core   clk_core   port                       xing_num[2] -> xing_num_q[2]/D
+      8    0.199  clk_core     clk_core   clk_core   port                       rd_xing[6] -> u_store.request_xing[6]/D
+      9    0.203  clk_core     clk_core   clk_core   port                       rd_xing[2] -> u_store.request_xing[2]/D
+     10    0.203  clk_core     clk_core   clk_core   port                       rd_xing[4] -> u_store.request_xing[4]/D
+
+   Worst setup paths, func fast
+           slack  group        launch     capture    cause                      startpoint -> endpoint
+      1    1.119  clk_core     clk_core   clk_core   port                       u_front.masked[1]/Q -> nbr_lo_out[1]
+      2    1.124  clk_core     clk_core   clk_core   port                       u_front.masked[0]/Q -> nbr_lo_out[0]
+      3    1.132  clk_core     clk_core   clk_core   port                       u_front.masked[2]/Q -> nbr_lo_out[2]
+      4    1.164  clk_core     clk_core   clk_core   port                       u_front.masked[255]/Q -> nbr_hi_out
+      5    1.717  clk_core     clk_core   clk_core   port                       u_config.cfg_rdata[7]/Q -> cfg_rdata[7]
+      6    1.745  clk_core     clk_core   clk_core   port                       cfg_wdata[27] -> u_config.request_wdata[27]/D
+      7    1.746  clk_core     clk_core   clk_core   port                       u_config.cfg_rdata[22]/Q -> cfg_rdata[22]
+      8    1.764  clk_core     clk_core   clk_core   port                       u_config.cfg_rdata[12]/Q -> cfg_rdata[12]
+      9    1.767  clk_core     clk_core   clk_core   port                       u_config.cfg_rdata[9]/Q -> cfg_rdata[9]
+     10    1.782  clk_core     clk_core   clk_core   port                       u_config.cfg_rdata[14]/Q -> cfg_rdata[14]
+
+   Worst hold paths, func fast
+           slack  group        launch     capture    cause                      startpoint -> endpoint
+      1    0.029  clk_core     clk_core   clk_core   port                       xing_num[1] -> xing_num_q[1]/D
+      2    0.030  clk_core     clk_core   clk_core   port                       xing_num[5] -> xing_num_q[5]/D
+      3    0.032  clk_core     clk_core   clk_core   port                       xing_num[6] -> xing_num_q[6]/D
+      4    0.032  clk_core     clk_core   clk_core   port                       cfg_wdata[6] -> u_config.request_wdata[6]/D
+      5    0.033  clk_core     clk_core   clk_core   port                       cfg_wdata[22] -> u_config.request_wdata[22]/D
+      6    0.034  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_store.rd_data[43]/RESET_B
+      7    0.037  clk_core     clk_core   clk_core   port                       xing_num[0] -> xing_num_q[0]/D
+      8    0.041  clk_core     clk_core   clk_core   port                       xing_num[2] -> xing_num_q[2]/D
+      9    0.042  clk_core     clk_core   clk_core   port                       cfg_write -> u_config.request_write/D
+     10    0.044  clk_core     clk_core   clk_core   port                       cfg_wdata[16] -> u_config.request_wdata[16]/D
+
+   Worst setup paths, shift slow
+           slack  group        launch     capture    cause                      startpoint -> endpoint
+      1   18.490  clk_core     clk_core   clk_core   scan                       scan_lockup_0_0/Q -> u_finder.overflow_add[1]/SCD
+      2   19.096  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_finder.count_xing[1]/RESET_B
+      3   19.096  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_finder.count_xing[3]/RESET_B
+      4   19.096  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_store.slot_owner[273]/RESET_B
+      5   19.096  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_store.slot_owner[424]/RESET_B
+      6   19.097  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_store.slot_owner[422]/RESET_B
+      7   19.101  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_finder.extended[107]/RESET_B
+      8   19.101  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_finder.extended[109]/RESET_B
+      9   19.102  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_finder.extended[105]/RESET_B
+     10   19.103  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_front.masked[111]/RESET_B
+
+   Worst hold paths, shift slow
+           slack  group        launch     capture    cause                      startpoint -> endpoint
+      1    0.186  clk_core     clk_core   clk_core   port                       xing_num[1] -> xing_num_q[1]/D
+      2    0.187  clk_core     clk_core   clk_core   port                       xing_num[5] -> xing_num_q[5]/D
+      3    0.197  clk_core     clk_core   clk_core   port                       xing_num[6] -> xing_num_q[6]/D
+      4    0.202  clk_core     clk_core   clk_core   port                       cfg_wdata[22] -> u_config.request_wdata[22]/D
+      5    0.203  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_store.rd_data[43]/RESET_B
+      6    0.205  clk_core     clk_core   clk_core   port                       xing_num[0] -> xing_num_q[0]/D
+      7    0.217  clk_core     clk_core   clk_core   port                       xing_num[2] -> xing_num_q[2]/D
+      8    0.224  clk_core     clk_core   clk_core   port                       rd_xing[6] -> u_store.request_xing[6]/D
+      9    0.228  clk_core     clk_core   clk_core   port                       rd_xing[2] -> u_store.request_xing[2]/D
+     10    0.228  clk_core     clk_core   clk_core   port                       rd_xing[4] -> u_store.request_xing[4]/D
+
+   Worst setup paths, shift fast
+           slack  group        launch     capture    cause                      startpoint -> endpoint
+      1   19.253  clk_core     clk_core   clk_core   scan                       scan_lockup_0_0/Q -> u_finder.overflow_add[1]/SCD
+      2   19.595  clk_core     clk_core   clk_core   scan                       u_front.captured[253]/Q -> scan_lockup_0_0/D
+      3   20.615  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_store.slot_owner[422]/RESET_B
+      4   20.615  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_finder.count_xing[1]/RESET_B
+      5   20.615  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_finder.count_xing[3]/RESET_B
+      6   20.615  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_store.slot_owner[273]/RESET_B
+      7   20.615  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_store.slot_owner[424]/RESET_B
+      8   20.625  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_finder.extended[107]/RESET_B
+      9   20.625  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_finder.extended[109]/RESET_B
+     10   20.627  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_finder.extended[105]/RESET_B
+
+   Worst hold paths, shift fast
+           slack  group        launch     capture    cause                      startpoint -> endpoint
+      1    0.041  clk_core     clk_core   clk_core   port                       xing_num[1] -> xing_num_q[1]/D
+      2    0.042  clk_core     clk_core   clk_core   port                       xing_num[5] -> xing_num_q[5]/D
+      3    0.044  clk_core     clk_core   clk_core   port                       xing_num[6] -> xing_num_q[6]/D
+      4    0.044  clk_core     clk_core   clk_core   port                       cfg_wdata[6] -> u_config.request_wdata[6]/D
+      5    0.045  clk_core     clk_core   clk_core   port                       cfg_wdata[22] -> u_config.request_wdata[22]/D
+      6    0.046  asynchronous clk_core   clk_core   port+reset                 rst_core_n -> u_store.rd_data[43]/RESET_B
+      7    0.049  clk_core     clk_core   clk_core   port                       xing_num[0] -> xing_num_q[0]/D
+      8    0.053  clk_core     clk_core   clk_core   port                       xing_num[2] -> xing_num_q[2]/D
+      9    0.054  clk_core     clk_core   clk_core   port                       cfg_write -> u_config.request_write/D
+     10    0.057  clk_core     clk_core   clk_core   port                       cfg_wdata[16] -> u_config.request_wdata[16]/D
+
+
+::
+
+   Worst paths of dlp_top with u_part0 u_part1 u_part2 u_part3
+
+   Worst slack of each check (ns)
+   mode   corner    setup     hold
+   func   slow      0.086    0.188
+   func   fast      0.942    0.024
+   shift  slow     15.205    0.290
+   shift  fast     18.631    0.058
+
+   Worst setup paths, func slow
+           slack  group        launch     capture    cause                      startpoint -> endpoint
+      1    0.086  clk_core     clk_core   clk_core   internal                   u_part2/u_finder.cluster_xing[2]/Q -> u_part2/u_crc.cnt_crc[10]/D
+      2    0.086  clk_core     clk_core   clk_core   internal                   u_part0/u_finder.cluster_xing[2]/Q -> u_part0/u_crc.cnt_crc[10]/D
+      3    0.086  clk_core     clk_core   clk_core   internal                   u_part3/u_finder.cluster_xing[2]/Q -> u_part3/u_crc.cnt_crc[10]/D
+      4    0.086  clk_core     clk_core   clk_core   internal                   u_part1/u_finder.cluster_xing[2]/Q -> u_part1/u_crc.cnt_crc[10]/D
+      5    0.280  clk_core     clk_core   clk_core   internal                   u_part3/u_store.request_xing[4]/Q -> u_part3/u_store.slot_busy[17]/D
+      6    0.280  clk_core     clk_core   clk_core   internal                   u_part2/u_store.request_xing[4]/Q -> u_part2/u_store.slot_busy[17]/D
+      7    0.280  clk_core     clk_core   clk_core   internal                   u_part1/u_store.request_xing[4]/Q -> u_part1/u_store.slot_busy[17]/D
+      8    0.280  clk_core     clk_core   clk_core   internal                   u_part0/u_store.request_xing[4]/Q -> u_part0/u_store.slot_busy[17]/D
+      9    0.308  clk_core     clk_core   clk_core   internal                   u_part0/u_front.masked[149]/Q -> u_part0/u_finder.quad_prefix3[17]/D
+     10    0.308  clk_core     clk_core   clk_core   internal                   u_part3/u_front.masked[149]/Q -> u_part3/u_finder.quad_prefix3[17]/D
+
+   Worst hold paths, func slow
+           slack  group        launch     capture    cause                      startpoint -> endpoint
+      1    0.188  pclk         pclk       pclk       port                       paddr[10] -> u_apb.u_pclk.hold_addr[10]/D
+      2    0.233  pclk         pclk       pclk       port                       pwdata[31] -> u_apb.u_pclk.hold_wdata[31]/D
+      3    0.234  pclk         pclk       pclk       port                       pwdata[7] -> u_apb.u_pclk.hold_wdata[7]/D
+      4    0.235  pclk         pclk       pclk       port                       pwdata[29] -> u_apb.u_pclk.hold_wdata[29]/D
+      5    0.235  pclk         pclk       pclk       port                       pwdata[25] -> u_apb.u_pclk.hold_wdata[25]/D
+      6    0.236  pclk         pclk       pclk       port                       pwdata[10] -> u_apb.u_pclk.hold_wdata[10]/D
+      7    0.237  pclk         pclk       pclk       port                       paddr[11] -> u_apb.u_pclk.hold_addr[11]/D
+      8    0.237  pclk         pclk       pclk       port                       pwdata[4] -> u_apb.u_pclk.hold_wdata[4]/D
+      9    0.241  pclk         pclk       pclk       port                       pwdata[28] -> u_apb.u_pclk.hold_wdata[28]/D
+     10    0.242  pclk         pclk       pclk       port                       pwdata[0] -> u_apb.u_pclk.hold_wdata[0]/D
+
+   Worst setup paths, func fast
+           slack  group        launch     capture    cause                      startpoint -> endpoint
+      1    0.942  lane_clk0    clk_link   lane_clk0  port+clocks                g_lane[0].u_link.lane_data[9]/Q -> lane_data[9]
+      2    0.943  lane_clk0    clk_link   lane_clk0  port+clocks                g_lane[0].u_link.lane_data[5]/Q -> lane_data[5]
+      3    0.943  lane_clk0    clk_link   lane_clk0  port+clocks                g_lane[0].u_link.lane_data[12]/Q -> lane_data[12]
+      4    0.943  lane_clk0    clk_link   lane_clk0  port+clocks                g_lane[0].u_link.lane_data[7]/Q -> lane_data[7]
+      5    0.944  lane_clk0    clk_link   lane_clk0  port+clocks                g_lane[0].u_link.lane_data[13]/Q -> lane_data[13]
+      6    0.945  lane_clk5    clk_link   lane_clk5  port+clocks                g_lane[5].u_link.lane_data[5]/Q -> lane_data[85]
+      7    0.945  lane_clk0    clk_link   lane_clk0  port+clocks                g_lane[0].u_link.lane_data[6]/Q -> lane_data[6]
+      8    0.946  lane_clk0    clk_link   lane_clk0  port+clocks                g_lane[0].u_link.lane_data[2]/Q -> lane_data[2]
+      9    0.947  lane_clk0    clk_link   lane_clk0  port+clocks                g_lane[0].u_link.lane_data[3]/Q -> lane_data[3]
+     10    0.947  lane_clk0    clk_link   lane_clk0  port+clocks                g_lane[0].u_link.lane_data[10]/Q -> lane_data[10]
+
+   Worst hold paths, func fast
+           slack  group        launch     capture    cause                      startpoint -> endpoint
+      1    0.024  pclk         pclk       pclk       port                       paddr[10] -> u_apb.u_pclk.hold_addr[10]/D
+      2    0.032  clk_core     clk_core   clk_core   port+crossing+scan         scan_in[12] -> u_part0/u_store.slot_busy[41]/SCD
+      3    0.037  clk_core     clk_core   clk_core   port+scan                  scan_in[4] -> g_lane[3].u_writer.queue_rows[24]/SCD
+      4    0.047  pclk         pclk       pclk       port                       pwdata[25] -> u_apb.u_pclk.hold_wdata[25]/D
+      5    0.048  pclk         pclk       pclk       port                       pwdata[29] -> u_apb.u_pclk.hold_wdata[29]/D
+      6    0.049  pclk         pclk       pclk       port                       pwdata[28] -> u_apb.u_pclk.hold_wdata[28]/D
+      7    0.049  pclk         pclk       pclk       port                       pwdata[7] -> u_apb.u_pclk.hold_wdata[7]/D
+      8    0.049  pclk         pclk       pclk       port                       pwdata[10] -> u_apb.u_pclk.hold_wdata[10]/D
+      9    0.049  pclk         pclk       pclk       port                       pwdata[31] -> u_apb.u_pclk.hold_wdata[31]/D
+     10    0.049  pclk         pclk       pclk       port                       pwdata[4] -> u_apb.u_pclk.hold_wdata[4]/D
+
+   Worst setup paths, shift slow
+           slack  group        launch     capture    cause                      startpoint -> endpoint
+      1   15.205  asynchronous clk_core   clk_core   port+crossing+reset        rst_n -> u_part3/u_finder.count_xing[1]/RESET_B
+      2   15.205  asynchronous clk_core   clk_core   port+crossing+reset        rst_n -> u_part3/u_finder.count_xing[3]/RESET_B
+      3   15.205  asynchronous clk_core   clk_core   port+crossing+reset        rst_n -> u_part3/u_store.slot_owner[273]/RESET_B
+      4   15.205  asynchronous clk_core   clk_core   port+crossing+reset        rst_n -> u_part3/u_store.slot_owner[424]/RESET_B
+      5   15.206  asynchronous clk_core   clk_core   port+crossing+reset        rst_n -> u_part3/u_store.slot_owner[422]/RESET_B
+      6   15.210  asynchronous clk_core   clk_core   port+crossing+reset        rst_n -> u_part3/u_finder.extended[107]/RESET_B
+      7   15.210  asynchronous clk_core   clk_core   port+crossing+reset        rst_n -> u_part3/u_finder.extended[109]/RESET_B
+      8   15.211  asynchronous clk_core   clk_core   port+crossing+reset        rst_n -> u_part3/u_finder.extended[105]/RESET_B
+      9   15.212  asynchronous clk_core   clk_core   port+crossing+reset        rst_n -> u_part3/u_front.masked[111]/RESET_B
+     10   15.213  asynchronous clk_core   clk_core   port+crossing+reset        rst_n -> u_part3/u_front.masked[117]/RESET_B
+
+   Worst hold paths, shift slow
+           slack  group        launch     capture    cause                      startpoint -> endpoint
+      1    0.290  clk_core     clk_core   clk_core   port+scan                  scan_in[4] -> g_lane[3].u_writer.queue_rows[24]/SCD
+      2    0.293  clk_core     clk_core   clk_core   port+crossing+scan         scan_in[12] -> u_part0/u_store.slot_busy[41]/SCD
+      3    0.333  clk_core     clk_core   clk_core   scan                       g_lane[6].u_writer.slot_data[146]/Q -> g_lane[6].u_writer.slot_data[162]/SCD
+      4    0.334  clk_core     clk_core   clk_core   scan                       g_transport[3].u_transport.top_rd_data[49]/Q -> g_transport[3].u_transport.top_rd_data[48]/SCD
+      5    0.336  clk_core     clk_core   clk_core   scan                       g_lane[3].u_writer.slot_words[4]/Q -> g_lane[3].u_writer.slot_words[7]/SCD
+      6    0.344  clk_core     clk_core   clk_core   scan                       g_transport[2].u_transport.top_cfg_rdata[8]/Q -> g_lane[0].u_writer.slot_data[157]/SCD
+      7    0.345  clk_core     clk_core   clk_core   scan                       g_lane[7].u_link.lane_data[15]/Q -> scan_lockup_0_1/D
+      8    0.347  clk_core     clk_core   clk_core   scan                       u_apb.u_regs.backlog[45]/Q -> g_transport[0].u_transport.top_cfg_rdata[21]/SCD
+      9    0.349  clk_core     clk_core   clk_core   internal                   g_arbiter[1].u_arbiter.tags[6]/Q -> g_arbiter[1].u_arbiter.tags[14]/D
+     10    0.352  clk_core     clk_core   clk_core   scan                       u_apb.u_regs.truncated[6]/Q -> g_transport[0].u_transport.top_cnt_count[0]/SCD
+
+   Worst setup paths, shift fast
+           slack  group        launch     capture    cause                      startpoint -> endpoint
+      1   18.631  clk_core     clk_core   clk_core   scan                       u_apb.u_pclk.hold_addr[7]/Q -> scan_lockup_0_0/D
+      2   18.994  clk_core     clk_core   clk_core   scan                       u_part0/scan_lockup_0_0/Q -> u_part0/u_finder.overflow_add[1]/SCD
+      3   18.998  clk_core     clk_core   clk_core   scan                       u_part2/scan_lockup_0_0/Q -> u_part2/u_finder.overflow_add[1]/SCD
+      4   19.001  clk_core     clk_core   clk_core   scan                       u_part1/scan_lockup_0_0/Q -> u_part1/u_finder.overflow_add[1]/SCD
+      5   19.007  clk_core     clk_core   clk_core   scan                       u_part3/scan_lockup_0_0/Q -> u_part3/u_finder.overflow_add[1]/SCD
+      6   19.136  clk_core     clk_core   clk_core   scan                       scan_lockup_0_1/Q -> g_transport[3].u_transport.top_rd_data[58]/SCD
+      7   19.423  clk_core     clk_core   clk_core   scan                       scan_lockup_0_0/Q -> g_lane[7].u_link.staged_data[13]/SCD
+      8   19.588  clk_core     clk_core   clk_core   scan                       u_part1/u_front.captured[253]/Q -> u_part1/scan_lockup_0_0/D
+      9   19.588  clk_core     clk_core   clk_core   scan                       u_part0/u_front.captured[253]/Q -> u_part0/scan_lockup_0_0/D
+     10   19.588  clk_core     clk_core   clk_core   scan                       u_part2/u_front.captured[253]/Q -> u_part2/scan_lockup_0_0/D
+
+   Worst hold paths, shift fast
+           slack  group        launch     capture    cause                      startpoint -> endpoint
+      1    0.058  clk_core     clk_core   clk_core   port+crossing+scan         scan_in[12] -> u_part0/u_store.slot_busy[41]/SCD
+      2    0.063  clk_core     clk_core   clk_core   port+scan                  scan_in[4] -> g_lane[3].u_writer.queue_rows[24]/SCD
+      3    0.070  clk_core     clk_core   clk_core   port                       g_transport[0].u_transport.part_cfg_wdata[7]/Q -> scan_out[4]
+      4    0.085  clk_core     clk_core   clk_core   scan                       u_part2/u_crc.cnt_crc[3]/Q -> u_part2/u_crc.cnt_crc[0]/SCD
+      5    0.085  clk_core     clk_core   clk_core   scan                       u_part3/u_crc.cnt_crc[3]/Q -> u_part3/u_crc.cnt_crc[0]/SCD
+      6    0.085  clk_core     clk_core   clk_core   scan                       u_part0/u_crc.cnt_crc[3]/Q -> u_part0/u_crc.cnt_crc[0]/SCD
+      7    0.085  clk_core     clk_core   clk_core   scan                       u_part1/u_crc.cnt_crc[3]/Q -> u_part1/u_crc.cnt_crc[0]/SCD
+      8    0.091  clk_core     clk_core   clk_core   scan                       u_apb.u_regs.backlog[45]/Q -> g_transport[0].u_transport.top_cfg_rdata[21]/SCD
+      9    0.094  clk_core     clk_core   clk_core   scan                       u_apb.u_regs.truncated[6]/Q -> g_transport[0].u_transport.top_cnt_count[0]/SCD
+     10    0.094  clk_core     clk_core   clk_core   scan                       u_alloc.backlog[45]/Q -> g_lane[0].u_writer.fill[6]/SCD
+
+
