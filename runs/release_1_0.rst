@@ -2,10 +2,12 @@
 Release 1.0
 ===========
 
-Release 1.0 hands over the layouts of run r20 (commit 8d0ef51 and its record in
-``r10_r20_clock_closure``) with the views that ``make handoff`` builds from them.
-This record gives the sign-off verdicts, the figures and the checksums of the
-hand-off views.
+Release 1.0 is commit bfb9294. It hands over the layouts of run r20 (built from
+the content of commit 8d0ef51, with its record in ``r10_r20_clock_closure``) with
+the views that ``make handoff`` builds from them. The release is rebuilt from
+its commit by ``git checkout bfb9294``, then ``make signoff`` and ``make handoff``
+in a clean clone. This record gives the sign-off verdicts, the figures and the
+checksums of the hand-off views.
 
 1 Verdicts
 ==========
