@@ -36,3 +36,17 @@ equiv-dlp_part equiv-dlp_top: equiv-%:
 	EQ_CLOCKS="$(EQ_CLOCKS_$*)" EQ_RESETS="$(EQ_RESETS_$*)" EQ_LIBS="$(EQ_LIBS_$*)" EQ_BLACKBOXES="$(EQ_BLACKBOXES_$*)" \
 	EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
 	  tools/eqcheck/prove.sh $* $(call eq_netlist,$*) $(EQ_DIR)/$*
+
+# ---------------------------------------------------------------- Releases --
+# Each level's synthesized netlist against the RTL of the last release, with
+# library clock gates taken as the enables of their registers
+EQ_RELEASE    ?= bfb9294
+
+.PHONY: equiv-release equiv-release-dlp_part equiv-release-dlp_top
+
+equiv-release: equiv-release-dlp_part equiv-release-dlp_top
+
+equiv-release-dlp_part equiv-release-dlp_top: equiv-release-%: build/%/synth.v
+	EQ_CLOCKS="$(EQ_CLOCKS_$*)" EQ_RESETS="$(EQ_RESETS_$*)" EQ_LIBS="$(EQ_LIBS_$*)" EQ_BLACKBOXES="$(EQ_BLACKBOXES_$*)" \
+	EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
+	  tools/eqcheck/prove_release.sh $* $(EQ_RELEASE) build/$*/synth.v $(EQ_DIR)/release_$*
