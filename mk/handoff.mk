@@ -16,8 +16,10 @@ HANDOFF_TOLERANCE := 0.001
 # The top reads the partition through the partition's hand-off views
 HANDOFF_BLOCK_dlp_top := dlp_part
 
+# Liberty of a level, mode and corner. Functional views keep their release 1.0 names.
+handoff_lib        = $(HANDOFF_DIR)/$1/$1_$(if $(filter shift,$2),shift_)$3.lib
 handoff_block_lefs = $(foreach block,$(HANDOFF_BLOCK_$1),$(HANDOFF_DIR)/$(block)/$(block).lef)
-handoff_block_libs = $(foreach block,$(HANDOFF_BLOCK_$1),$(HANDOFF_DIR)/$(block)/$(block)_$2.lib)
+handoff_block_libs = $(foreach block,$(HANDOFF_BLOCK_$1),$(call handoff_lib,$(block),$2,$3))
 
 # Run one layout session into its log, with its run time
 define handoff_session
@@ -40,9 +42,12 @@ endef
 define handoff_level_rules
 HANDOFF_LAYOUT_$1 := $(BUILD)/$1/eco.odb $(BUILD)/$1/eco.def $(BUILD)/$1/eco.v $(BUILD)/$1/final.gds
 
+HANDOFF_LIBS_$1   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                       $(call handoff_lib,$1,$(mode),$(corner))))
 HANDOFF_VIEWS_$1  := $(addprefix $(HANDOFF_DIR)/$1/,$1.gds $1.lef $1.v $1_power.v \
-                       $(foreach corner,$(HANDOFF_CORNERS),$1_$(corner).lib $1_$(corner).spef) \
-                       $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$1_$(mode)_$(corner).sdc)))
+                       $(foreach corner,$(HANDOFF_CORNERS),$1_$(corner).spef) \
+                       $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$1_$(mode)_$(corner).sdc))) \
+                     $$(HANDOFF_LIBS_$1)
 
 $(HANDOFF_WORK)/$1/layout.sig: FORCE
 	@mkdir -p $$(@D)
@@ -72,40 +77,42 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$1/$1_$(corner).spef): $(HAND
 	  $$(PNR_CMD) flow/handoff/spef.tcl)
 endef
 
-# Timing view of one corner, from the corner's functional constraints
-define handoff_corner_rules
-HANDOFF_ENV_$1_$2 = env DESIGN=$1 CORNER=$2 NETLIST=$(HANDOFF_DIR)/$1/$1.v SPEF_FILE=$(HANDOFF_DIR)/$1/$1_$2.spef \
-                    BLOCK_LEFS="$(call handoff_block_lefs,$1)" BLOCK_LIBS="$(call handoff_block_libs,$1,$2)"
-
-$(HANDOFF_DIR)/$1/$1_$2.lib: $(HANDOFF_WORK)/$1/layout.sig $(HANDOFF_DIR)/$1/$1_func_$2.sdc \
-    $(HANDOFF_DIR)/$1/$1_$2.spef $(call handoff_block_libs,$1,$2) flow/handoff/liberty.tcl flow/common/settings.tcl
+# Timing view of one mode and corner, from that mode's stand-alone constraints
+define handoff_liberty_rules
+$(call handoff_lib,$1,$2,$3): $(HANDOFF_WORK)/$1/layout.sig $(HANDOFF_DIR)/$1/$1_$2_$3.sdc \
+    $(HANDOFF_DIR)/$1/$1_$3.spef $(call handoff_block_libs,$1,$2,$3) flow/handoff/liberty.tcl flow/common/settings.tcl
 	@mkdir -p $(HANDOFF_WORK)/$1
-	@grep -v '^ *set_driving_cell' $(HANDOFF_DIR)/$1/$1_func_$2.sdc > $(HANDOFF_WORK)/$1/liberty_$2.sdc
-	$$(call handoff_session,$1,liberty_$2,env DESIGN=$1 CORNER=$2 LAYOUT_DB=$(BUILD)/$1/eco.odb \
-	  SPEF_FILE=$(HANDOFF_DIR)/$1/$1_$2.spef SDC_FILE=$(HANDOFF_WORK)/$1/liberty_$2.sdc LIB_FILE=$$@ \
-	  BLOCK_LIBS="$(call handoff_block_libs,$1,$2)" $$(PNR_CMD) flow/handoff/liberty.tcl)
+	@grep -v '^ *set_driving_cell' $(HANDOFF_DIR)/$1/$1_$2_$3.sdc > $(HANDOFF_WORK)/$1/liberty_$2_$3.sdc
+	$$(call handoff_session,$1,liberty_$2_$3,env DESIGN=$1 CORNER=$3 LAYOUT_DB=$(BUILD)/$1/eco.odb \
+	  SPEF_FILE=$(HANDOFF_DIR)/$1/$1_$3.spef SDC_FILE=$(HANDOFF_WORK)/$1/liberty_$2_$3.sdc LIB_FILE=$$@ \
+	  BLOCK_LIBS="$(call handoff_block_libs,$1,$2,$3)" $$(PNR_CMD) flow/handoff/liberty.tcl)
 endef
 
 # Stand-alone constraints of one mode and corner, the worst slacks under the
-# level's own constraints, and a fresh session under the new file alone
+# level's own constraints, and a fresh session under the new file alone. A
+# level's blocks are read through their views of the same mode.
 define handoff_mode_rules
+HANDOFF_ENV_$1_$2_$3 = env DESIGN=$1 CORNER=$3 NETLIST=$(HANDOFF_DIR)/$1/$1.v SPEF_FILE=$(HANDOFF_DIR)/$1/$1_$3.spef \
+                       BLOCK_LEFS="$(call handoff_block_lefs,$1)" BLOCK_LIBS="$(call handoff_block_libs,$1,$2,$3)"
+
 $(HANDOFF_DIR)/$1/$1_$2_$3.sdc $(HANDOFF_WORK)/$1/original_$2_$3.txt &: $(HANDOFF_DIR)/$1/$1.v \
     $(HANDOFF_DIR)/$1/$1_$3.spef constraints/$1/$2.sdc $(call handoff_block_lefs,$1) \
-    $(call handoff_block_libs,$1,$3) flow/handoff/constraints.tcl flow/handoff/read_netlist.tcl flow/common/settings.tcl
-	$$(call handoff_session,$1,sdc_$2_$3,$$(HANDOFF_ENV_$1_$3) MODE=$2 SDC_FILE=constraints/$1/$2.sdc \
+    $(call handoff_block_libs,$1,$2,$3) flow/handoff/constraints.tcl flow/handoff/read_netlist.tcl flow/common/settings.tcl
+	$$(call handoff_session,$1,sdc_$2_$3,$$(HANDOFF_ENV_$1_$2_$3) MODE=$2 SDC_FILE=constraints/$1/$2.sdc \
 	  OUT_SDC=$(HANDOFF_DIR)/$1/$1_$2_$3.sdc RESULT_FILE=$(HANDOFF_WORK)/$1/original_$2_$3.txt TARGET=handoff \
 	  $$(PNR_CMD) flow/handoff/constraints.tcl)
 
 $(HANDOFF_WORK)/$1/handoff_$2_$3.txt: $(HANDOFF_DIR)/$1/$1_$2_$3.sdc $(HANDOFF_DIR)/$1/$1.v \
-    $(HANDOFF_DIR)/$1/$1_$3.spef $(call handoff_block_lefs,$1) $(call handoff_block_libs,$1,$3) \
+    $(HANDOFF_DIR)/$1/$1_$3.spef $(call handoff_block_lefs,$1) $(call handoff_block_libs,$1,$2,$3) \
     flow/handoff/timing.tcl flow/handoff/read_netlist.tcl
-	$$(call handoff_session,$1,timing_$2_$3,$$(HANDOFF_ENV_$1_$3) MODE=$2 SDC_FILE=$(HANDOFF_DIR)/$1/$1_$2_$3.sdc \
+	$$(call handoff_session,$1,timing_$2_$3,$$(HANDOFF_ENV_$1_$2_$3) MODE=$2 SDC_FILE=$(HANDOFF_DIR)/$1/$1_$2_$3.sdc \
 	  RESULT_FILE=$$@ $$(PNR_CMD) flow/handoff/timing.tcl)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level_rules,$(level))) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner_rules,$(level),$(corner))) \
-    $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_rules,$(level),$(mode),$(corner))))))
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_mode_rules,$(level),$(mode),$(corner))) \
+    $(eval $(call handoff_liberty_rules,$(level),$(mode),$(corner))))))
 
 HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(HANDOFF_VIEWS_$(level)))
 
@@ -116,6 +123,8 @@ HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(HANDOFF_VIEWS_$(level)))
 # Views of a level against each other: $1 level, $2 views folder
 handoff_check = $(PYTHON) flow/handoff/check_views.py --level $1 --lef $2/$1.lef --netlist $2/$1.v \
   --power-netlist $2/$1_power.v --liberty $(foreach corner,$(HANDOFF_CORNERS),$2/$1_$(corner).lib) \
+  --shift-liberty $(foreach corner,$(HANDOFF_CORNERS),$2/$1_shift_$(corner).lib) \
+  --func-sdc constraints/$1/func.sdc --shift-sdc constraints/$1/shift.sdc \
   --def $(BUILD)/$1/eco.def --gds $2/$1.gds --config signoff/$1.toml
 
 # Worst slacks under both constraints: $1 level, $2 sessions folder, $3 more options
@@ -168,20 +177,32 @@ handoff-check-bad: $(HANDOFF_VIEWS_dlp_part) tests/cases/handoff_views/make_case
 	$(call expect_fail,$(call handoff_case,no_supply),$(HANDOFF_VIEW_CASES)/no_supply_cells.log,netlists)
 	$(call expect_fail,$(call handoff_case,outline),$(HANDOFF_VIEW_CASES)/outline.log,outline)
 	$(call expect_fail,$(call handoff_case,no_arcs),$(HANDOFF_VIEW_CASES)/no_arcs.log,arcs/typ)
+	$(call expect_fail,$(call handoff_case,shift_clock),$(HANDOFF_VIEW_CASES)/shift_clock.log,clocks/shift_slow)
+	$(call expect_fail,$(call handoff_case,no_shift_arcs),$(HANDOFF_VIEW_CASES)/no_shift_arcs.log,arcs/shift_fast)
 	$(call expect_fail,$(call handoff_case,no_gds),$(HANDOFF_VIEW_CASES)/no_gds.log,views)
 
-# Input budgets resolved 0.3 ns late, and a comparison without its sessions
+# Input budgets resolved 0.3 ns late, a comparison without its sessions, and
+# the top's shift timing read through the partition's functional views
 HANDOFF_SDC_CASE     := $(HANDOFF_CASE_DIR)/sdc_offset
 HANDOFF_EMPTY_CASE   := $(HANDOFF_CASE_DIR)/no_sessions
+HANDOFF_MODE_CASE    := $(HANDOFF_CASE_DIR)/shift_block_views
 handoff_slow_compare  = $(call handoff_compare,dlp_part,$1,--modes func --corners slow)
+handoff_mode_compare  = $(call handoff_compare,dlp_top,$1,--modes shift --corners slow)
 
-handoff-timing-bad: $(HANDOFF_WORK)/dlp_part/original_func_slow.txt tests/cases/handoff_sdc_offset/make_case.py \
+handoff-timing-bad: $(HANDOFF_WORK)/dlp_part/original_func_slow.txt $(HANDOFF_WORK)/dlp_top/original_shift_slow.txt \
+    $(call handoff_block_libs,dlp_top,func,slow) tests/cases/handoff_sdc_offset/make_case.py \
     flow/handoff/timing.tcl flow/handoff/compare_timing.py
 	@$(PYTHON) tests/cases/handoff_sdc_offset/make_case.py --sdc $(HANDOFF_DIR)/dlp_part/dlp_part_func_slow.sdc \
 	  --original $(HANDOFF_WORK)/dlp_part/original_func_slow.txt --out $(HANDOFF_SDC_CASE)
-	@$(HANDOFF_ENV_dlp_part_slow) MODE=func SDC_FILE=$(HANDOFF_SDC_CASE)/dlp_part_func_slow.sdc \
+	@$(HANDOFF_ENV_dlp_part_func_slow) MODE=func SDC_FILE=$(HANDOFF_SDC_CASE)/dlp_part_func_slow.sdc \
 	  RESULT_FILE=$(HANDOFF_SDC_CASE)/handoff_func_slow.txt $(PNR_CMD) flow/handoff/timing.tcl \
 	  > $(HANDOFF_SDC_CASE)/timing.log 2>&1 || { tail -n 20 $(HANDOFF_SDC_CASE)/timing.log; exit 1; }
 	$(call expect_fail,$(call handoff_slow_compare,$(HANDOFF_SDC_CASE)),$(HANDOFF_SDC_CASE)/compare.log,timing/func_slow)
 	@rm -rf $(HANDOFF_EMPTY_CASE) && mkdir -p $(HANDOFF_EMPTY_CASE)
 	$(call expect_fail,$(call handoff_slow_compare,$(HANDOFF_EMPTY_CASE)),$(HANDOFF_EMPTY_CASE)/compare.log,timing/func_slow)
+	@rm -rf $(HANDOFF_MODE_CASE) && mkdir -p $(HANDOFF_MODE_CASE)
+	@cp $(HANDOFF_WORK)/dlp_top/original_shift_slow.txt $(HANDOFF_MODE_CASE)/
+	@$(HANDOFF_ENV_dlp_top_func_slow) MODE=shift SDC_FILE=$(HANDOFF_DIR)/dlp_top/dlp_top_shift_slow.sdc \
+	  RESULT_FILE=$(HANDOFF_MODE_CASE)/handoff_shift_slow.txt $(PNR_CMD) flow/handoff/timing.tcl \
+	  > $(HANDOFF_MODE_CASE)/timing.log 2>&1 || { tail -n 20 $(HANDOFF_MODE_CASE)/timing.log; exit 1; }
+	$(call expect_fail,$(call handoff_mode_compare,$(HANDOFF_MODE_CASE)),$(HANDOFF_MODE_CASE)/compare.log,timing/shift_slow)

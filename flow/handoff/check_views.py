@@ -168,7 +168,8 @@ def read_liberty(path, level):
         direction = group["attrs"].get("direction", inherited)
         arcs = [(timing["attrs"].get("timing_type", "combinational"), timing["attrs"].get("related_pin", ""))
                 for timing in group["children"] if timing["group"] == "timing"]
-        pins[group["args"]] = {"direction": direction, "arcs": arcs}
+        pins[group["args"]] = {"direction": direction, "arcs": arcs,
+                               "clock": group["attrs"].get("clock") == "true"}
 
     for group in cells[0]["children"]:
         if group["group"] == "pg_pin":
@@ -228,6 +229,29 @@ def port_budgets(config, mode):
     return budgets
 
 
+def constraint_ports(path):
+    """Ports that the constraints make clocks and ports that they hold
+    constant, as lists of name patterns."""
+    clocks, held = [], []
+    text = Path(path).read_text().replace("\\\n", " ")
+    for line in text.splitlines():
+        words = line.split()
+        if not words or words[0] not in ("create_clock", "set_case_analysis"):
+            continue
+        match = re.search(r"\[get_ports\s+(\{[^}]*\}|[^\s\]]+)\]", line)
+        if not match or "$" in match.group(1):
+            raise ViewError(f"{path}: {words[0]} without a plain port list: {line.strip()}")
+        patterns = match.group(1).strip("{}").split()
+        (clocks if words[0] == "create_clock" else held).extend(patterns)
+    if not clocks:
+        raise ViewError(f"{path}: no create_clock on a port")
+    return clocks, held
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
 # =============================================================================
 # Checks
 # =============================================================================
@@ -237,7 +261,7 @@ class Report:
         self.failures = 0
 
     def item(self, name, passed, detail, faults=()):
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<18} {detail}")
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<24} {detail}")
         for fault in list(faults)[:10]:
             print(f"      {fault}")
         if len(faults) > 10:
@@ -260,11 +284,13 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--power-netlist", required=True)
-    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True, help="functional views")
+    parser.add_argument("--shift-liberty", nargs="+", required=True, help="scan shift views")
+    parser.add_argument("--func-sdc", required=True, help="the level's functional constraints")
+    parser.add_argument("--shift-sdc", required=True, help="the level's scan shift constraints")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--config", required=True, help="sign-off configuration with the port budgets")
-    parser.add_argument("--mode", default="func", help="mode in which the Liberty views were written")
     parser.add_argument("--removed-cells", default="sg13g2_fill_*",
                         help="cells left out of the power netlist")
     options = parser.parse_args()
@@ -272,22 +298,25 @@ def main():
     report = Report()
 
     try:
+        views = {"func": options.liberty, "shift": options.shift_liberty}
         for path in [options.lef, options.netlist, options.power_netlist, options.def_file, options.gds,
-                     options.config] + options.liberty:
+                     options.config, options.func_sdc, options.shift_sdc] + options.liberty + options.shift_liberty:
             if not Path(path).is_file():
                 raise ViewError(f"{path}: no such file")
         lef_outline, lef_pins = read_lef(options.lef, level)
         ports = read_verilog_ports(options.netlist, level)
         power_ports = read_verilog_ports(options.power_netlist, level)
-        libraries = {path: read_liberty(path, level) for path in options.liberty}
+        libraries = {path: read_liberty(path, level) for paths in views.values() for path in paths}
+        modes = {path: mode for mode, paths in views.items() for path in paths}
         def_outline = read_def_outline(options.def_file)
         gds_outline = read_gds_outline(options.gds, level)
-        budgets = port_budgets(options.config, options.mode)
+        budgets = {mode: port_budgets(options.config, mode) for mode in views}
+        constraints = {"func": constraint_ports(options.func_sdc), "shift": constraint_ports(options.shift_sdc)}
         connected = connected_ports(options.netlist, level, ports)
         instances = verilog_instances(options.netlist, level)
         power_instances = verilog_instances(options.power_netlist, level)
     except (OSError, RuntimeError, ViewError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
-        print(f"FAIL  {'views':<18} {error}")
+        print(f"FAIL  {'views':<24} {error}")
         print(f"HANDOFF CHECK FAIL {level}: a view could not be read")
         return 1
 
@@ -339,17 +368,34 @@ def main():
               for name, box in (("DEF", def_outline), ("GDS", gds_outline)) if not same_outline(box, lef_outline)]
     report.item("outline", not faults, f"LEF, DEF and GDS {outline_text(lef_outline)} um", faults)
 
-    # Timing arcs at every port with a budget
+    # Every clock port of a mode is a clock pin of that mode's views
     for path, (pins, lib_supplies) in libraries.items():
-        corner = Path(path).stem.removeprefix(f"{level}_")
+        view = Path(path).stem.removeprefix(f"{level}_")
+        clocks, held = constraints[modes[path]]
+        names = sorted(name for name in signals if matches(name, clocks))
+        faults = [f"{name}: a clock of the {modes[path]} constraints, no clock pin of the view" for name in names
+                  if not pins.get(name, {}).get("clock")]
+        report.item(f"clocks/{view}", not faults and bool(names), f"{' '.join(names)} clock pins", faults)
+
+    # Timing arcs at every port with a budget. Clock ports of either mode and
+    # ports that the mode holds constant have none.
+    clock_ports = [pattern for clocks, held in constraints.values() for pattern in clocks]
+    for path, (pins, lib_supplies) in libraries.items():
+        view = Path(path).stem.removeprefix(f"{level}_")
+        mode = modes[path]
+        held = constraints[mode][1]
         fed = {related for pin in pins.values() for kind, related in pin["arcs"]
                if kind.startswith("combinational")}
         faults = []
         covered = 0
         unconnected = set()
-        for side, patterns in budgets.items():
+        constant = set()
+        for side, patterns in budgets[mode].items():
             for name in sorted(signals):
-                if not any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+                if signals[name] != side or not matches(name, patterns) or matches(name, clock_ports):
+                    continue
+                if matches(name, held):
+                    constant.add(name)
                     continue
                 if name not in connected:
                     unconnected.add(name)
@@ -365,10 +411,12 @@ def main():
                     faults.append(f"{name}: {side} budget, no {' or '.join(missing)} arc")
                 else:
                     covered += 1
-        detail = f"{covered} ports with a {options.mode} budget have their arcs"
+        detail = f"{covered} ports with a {mode} budget have their arcs"
+        if constant:
+            detail += f", {len(constant)} held constant"
         if unconnected:
             detail += f", {' '.join(sorted(unconnected))} unconnected in the netlist"
-        report.item(f"arcs/{corner}", not faults and covered > 0, detail, faults)
+        report.item(f"arcs/{view}", not faults and covered > 0, detail, faults)
 
     if report.failures:
         print(f"HANDOFF CHECK FAIL {level}: {report.failures} failed")

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -14,12 +15,30 @@ class SessionError(Exception):
     pass
 
 
+def library_name(path):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*library\s*\(\s*\"?([\w.]+)\"?\s*\)", line)
+            if match:
+                return match.group(1)
+    raise SessionError(f"{path}: no library group")
+
+
+def view_mode(name, corner):
+    """Mode of a view from its library name (dlp_part_slow, dlp_part_shift_slow)."""
+    if name.endswith(f"_shift_{corner}"):
+        return "shift"
+    return "func" if name.endswith(f"_{corner}") else None
+
+
 def read_session(path, label):
-    """Worst slacks {(check, kind): ns or None} and arrivals [(early, late)]."""
+    """Worst slacks {(check, kind): ns or None}, arrivals [(early, late)] and
+    the block views read."""
     if not path.exists():
         raise SessionError(f"{path.name} missing")
     worst = {}
     arrivals = []
+    views = []
     ended = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
@@ -30,6 +49,8 @@ def read_session(path, label):
             worst[(fields[1], fields[2])] = None if fields[3] == "-" else float(fields[3])
         elif fields[0] == "ARRIVAL" and len(fields) == 6:
             arrivals.append((float(fields[4]), float(fields[5])))
+        elif fields[0] == "VIEW" and len(fields) == 2:
+            views.append(fields[1])
         elif fields[0] == "END":
             ended = True
         elif fields[0] != "RESOLVED":
@@ -39,7 +60,7 @@ def read_session(path, label):
     missing = [f"{check} {kind}" for check in CHECKS for kind in KINDS if (check, kind) not in worst]
     if missing:
         raise SessionError(f"{path.name}: no figure for {', '.join(missing)}")
-    return worst, arrivals
+    return worst, arrivals, views
 
 
 def figure(value):
@@ -61,9 +82,10 @@ def main():
         for corner in options.corners:
             item = f"timing/{mode}_{corner}"
             try:
-                original, arrivals = read_session(options.dir / f"original_{mode}_{corner}.txt", "original")
-                handoff, _ = read_session(options.dir / f"handoff_{mode}_{corner}.txt", "handoff")
-            except SessionError as error:
+                original, arrivals, views = read_session(options.dir / f"original_{mode}_{corner}.txt", "original")
+                handoff, _, handoff_views = read_session(options.dir / f"handoff_{mode}_{corner}.txt", "handoff")
+                names = {view: library_name(view) for view in views + handoff_views}
+            except (SessionError, OSError) as error:
                 print(f"FAIL  {item:<20} {error}")
                 failures += 1
                 continue
@@ -71,7 +93,11 @@ def main():
             # Output budgets may lose at most the clock path to the reference
             # register, the largest credit the timer can give against it
             bound = max((late - early for early, late in arrivals), default=0.0) + options.tolerance
-            faults = []
+            # Blocks are timed through their own views of the same mode and corner
+            faults = [f"{view}: library {names[view]}, not a {mode} view at {corner}"
+                      for view in views + handoff_views if view_mode(names[view], corner) != mode]
+            if sorted(views) != sorted(handoff_views):
+                faults.append(f"block views differ: {' '.join(views)} against {' '.join(handoff_views)}")
             for check in CHECKS:
                 for kind in KINDS:
                     before, after = original[(check, kind)], handoff[(check, kind)]

@@ -77,7 +77,8 @@ proc worst_slacks {} {
   return $figures
 }
 
-# Figures and any further lines of a session, renamed into place once whole
+# Figures, the block views read and any further lines of a session, renamed
+# into place once whole
 proc write_figures {file label figures {lines {}}} {
   global design mode corner
   set out [open $file.part w]
@@ -86,6 +87,9 @@ proc write_figures {file label figures {lines {}}} {
     dict for {kind slack} $kinds {
       puts $out [join [list WORST $check $kind [expr {$slack eq "" ? "-" : [format %.4f $slack]}]] "\t"]
     }
+  }
+  foreach lib $::block_libs {
+    puts $out [join [list VIEW $lib] "\t"]
   }
   foreach line $lines {
     puts $out [join $line "\t"]

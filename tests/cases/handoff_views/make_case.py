@@ -10,6 +10,8 @@
 # no_supply/      power netlist without its VDD port and one cell
 # outline/        LEF 0.48 um wider than the layout
 # no_arcs/        typical Liberty without the checks of cfg_valid
+# shift_clock/    slow shift Liberty with clk_fe a plain input
+# no_shift_arcs/  fast shift Liberty without the checks of rst_fe_n
 # no_gds/         no GDS
 
 import argparse
@@ -18,11 +20,14 @@ import shutil
 from pathlib import Path
 
 PIN = "cfg_valid"
+SHIFT_PIN = "rst_fe_n"
+SHIFT_CLOCK = "clk_fe"
 
 
 def views(level):
     return [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}_power.v",
-            f"{level}_slow.lib", f"{level}_typ.lib", f"{level}_fast.lib"]
+            f"{level}_slow.lib", f"{level}_typ.lib", f"{level}_fast.lib",
+            f"{level}_shift_slow.lib", f"{level}_shift_typ.lib", f"{level}_shift_fast.lib"]
 
 
 def make_case(out, name, source, level, edits=None, drop=()):
@@ -73,14 +78,20 @@ def drop_supply(text):
     return text[:cell.start()] + text[cell.end():]
 
 
-def drop_checks(text):
-    start = text.index(f'pin("{PIN}")')
+def drop_checks(text, pin_name=PIN):
+    start = text.index(f'pin("{pin_name}")')
     end = block_end(text, start)
     pin = text[start:end]
     while "timing()" in pin:
         timing = pin.index("timing()")
         pin = pin[:timing] + pin[block_end(pin, timing):]
     return text[:start] + pin + text[end:]
+
+
+def drop_clock(text):
+    start = text.index(f'pin("{SHIFT_CLOCK}")')
+    end = block_end(text, start)
+    return text[:start] + text[start:end].replace("clock : true;", "", 1) + text[end:]
 
 
 def main():
@@ -96,6 +107,9 @@ def main():
     make_case(out, "no_supply", source, level, {f"{level}_power.v": drop_supply})
     make_case(out, "outline", source, level, {f"{level}.lef": widen})
     make_case(out, "no_arcs", source, level, {f"{level}_typ.lib": drop_checks})
+    make_case(out, "shift_clock", source, level, {f"{level}_shift_slow.lib": drop_clock})
+    make_case(out, "no_shift_arcs", source, level,
+              {f"{level}_shift_fast.lib": lambda text: drop_checks(text, SHIFT_PIN)})
     make_case(out, "no_gds", source, level, drop=(f"{level}.gds",))
 
 
