@@ -15,6 +15,7 @@ import netlist
 
 PASS_CELLS   = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTERS    = re.compile(r"sg13g2_inv_\d+$")
+CLOCK_GATES  = re.compile(r"sg13g2_s?lgcp_\d+$")
 SCAN_FLOPS   = re.compile(r"sg13g2_sdfrbpq_\d+$")
 LOCKUPS      = re.compile(r"sg13g2_dllrq_\d+$")
 TIE_LOW      = re.compile(r"sg13g2_tielo$")
@@ -55,13 +56,17 @@ def source_port(module, net):
 
 def clock_root(module, net):
     """The net that starts a clock tree, through buffers and inverters, and
-    whether the tree inverts it."""
+    whether the tree inverts it. Clock gates are open in shift, so they pass
+    the clock like a buffer."""
     inverted = False
     for _ in range(256):
         driver = module.drivers.get(net)
         if driver is None or driver[0] == "port":
             return net, inverted
         instance = module.instances[driver[0]]
+        if CLOCK_GATES.match(instance.master):
+            net = instance.nets.get("CLK")
+            continue
         if INVERTERS.match(instance.master):
             inverted = not inverted
         elif not PASS_CELLS.match(instance.master):

@@ -40,7 +40,8 @@ proc net_of {inst pin} {
 }
 
 # A flop's tree is the net that drives its clock pin, traced back through
-# plain buffers, so registers behind one root share a domain
+# plain buffers and clock gates, so registers behind one root share a domain.
+# Every gate is open in shift, so a gated bank shifts on its root's edge.
 proc clock_root {inst} {
   set net [net_of $inst CLK]
   while {$net ne "NULL"} {
@@ -50,10 +51,17 @@ proc clock_root {inst} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
       break
     }
-    set net [net_of $driver A]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set net [net_of $driver A]
+    } elseif {[string match sg13g2_slgcp_* $master]} {
+      set net [net_of $driver CLK]
+    } else {
+      break
+    }
   }
   if {$net eq "NULL"} {
     return unclocked
