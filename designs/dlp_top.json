@@ -5,6 +5,7 @@
     "rtl/common/dlp_clk_buf.sv",
     "rtl/common/dlp_clk_inv.sv",
     "rtl/common/dlp_clk_mux.sv",
+    "rtl/common/dlp_clk_gate.sv",
     "rtl/common/dlp_reset_sync.sv",
     "rtl/common/dlp_sram_256x16.sv",
     "rtl/common/dlp_sram_256x32.sv",

@@ -108,6 +108,7 @@ module dlp_part
     .rst_fe_n   (rst_fe_n),
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
+    .scan_en    (scan_en),
     .hit        (hit),
     .mask       (mask),
     .mask_load  (xing_start_q),
@@ -123,6 +124,7 @@ module dlp_part
   dlp_part_config u_config (
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_n),
+    .scan_en      (scan_en),
     .cfg_valid    (cfg_valid),
     .cfg_write    (cfg_write),
     .cfg_addr     (cfg_addr),
@@ -140,6 +142,7 @@ module dlp_part
   dlp_part_finder u_finder (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
+    .scan_en        (scan_en),
     .xing_start     (xing_start_q),
     .xing_num       (xing_num_q),
     .masked         (masked),
@@ -163,6 +166,7 @@ module dlp_part
   dlp_part_store u_store (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
+    .scan_en       (scan_en),
     .test_mode     (test_mode),
     .part_id       (part_id_q),
     .count_strobe  (count_strobe),
@@ -193,6 +197,7 @@ module dlp_part
   dlp_part_crc u_crc (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
+    .scan_en        (scan_en),
     .part_id        (part_id_q),
     .cluster_active (cluster_active),
     .cluster_phase  (cluster_phase),

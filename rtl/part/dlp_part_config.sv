@@ -7,6 +7,7 @@ module dlp_part_config
 (
   input  logic                       clk_core,
   input  logic                       rst_core_n,
+  input  logic                       scan_en,
   input  logic                       cfg_valid,
   input  logic                       cfg_write,
   input  logic [3:0]                 cfg_addr,
@@ -50,14 +51,24 @@ module dlp_part_config
   // Mask words
   // ==========================================================================
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      mask <= '0;
-    end else begin
-      for (int word = 0; word < MASK_WORDS; word++) begin
-        if (request_valid && request_write && request_addr == 4'(word)) begin
-          mask[32*word +: 32] <= request_wdata;
-        end
+  for (genvar word = 0; word < MASK_WORDS; word++) begin : g_mask_word
+    logic mask_write;
+    logic mask_clk;
+
+    assign mask_write = request_valid && request_write && request_addr == 4'(word);
+
+    dlp_clk_gate u_gate_mask_word (
+      .clk         (clk_core),
+      .enable      (mask_write || !rst_core_n),
+      .test_enable (scan_en),
+      .gated_clk   (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        mask[32*word +: 32] <= '0;
+      end else if (mask_write) begin
+        mask[32*word +: 32] <= request_wdata;
       end
     end
   end

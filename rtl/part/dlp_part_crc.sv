@@ -7,6 +7,7 @@ module dlp_part_crc
 (
   input  logic                          clk_core,
   input  logic                          rst_core_n,
+  input  logic                          scan_en,
   input  logic [1:0]                    part_id,
   input  logic                          cluster_active,
   input  logic [1:0]                    cluster_phase,
@@ -27,6 +28,8 @@ module dlp_part_crc
   logic [15:0] crc_after [FINDER_SLOTS+1];
   logic [15:0] crc_next;
   logic        crc_final;
+  logic        crc_clk;
+  logic        crc_xing_clk;
 
   // Register value after `count` words when only input bit `index` is set
   function automatic logic [15:0] unit_response(input int count, input int index);
@@ -93,21 +96,43 @@ module dlp_part_crc
   // Contribution
   // ==========================================================================
 
-  // The running register is the output itself. It holds the crossing's final
-  // value in the cycle in which cnt_crc_valid is high.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      cnt_crc       <= '0;
       cnt_crc_valid <= 1'b0;
-      cnt_crc_xing  <= '0;
     end else begin
       cnt_crc_valid <= crc_final;
-      if (cluster_active) begin
-        cnt_crc <= crc_next;
-      end
-      if (crc_final) begin
-        cnt_crc_xing <= cluster_xing;
-      end
+    end
+  end
+
+  // The running register is the output itself. It holds the crossing's final
+  // value in the cycle in which cnt_crc_valid is high.
+  dlp_clk_gate u_gate_crc (
+    .clk         (clk_core),
+    .enable      (cluster_active || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      cnt_crc <= '0;
+    end else if (cluster_active) begin
+      cnt_crc <= crc_next;
+    end
+  end
+
+  dlp_clk_gate u_gate_crc_xing (
+    .clk         (clk_core),
+    .enable      (crc_final || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (crc_xing_clk)
+  );
+
+  always_ff @(posedge crc_xing_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      cnt_crc_xing <= '0;
+    end else if (crc_final) begin
+      cnt_crc_xing <= cluster_xing;
     end
   end
 

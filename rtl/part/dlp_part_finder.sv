@@ -7,6 +7,7 @@ module dlp_part_finder
 (
   input  logic                              clk_core,
   input  logic                              rst_core_n,
+  input  logic                              scan_en,
   input  logic                              xing_start,
   input  logic [6:0]                        xing_num,
   input  logic [STRIPS_PER_PART-1:0]        masked,
@@ -56,6 +57,10 @@ module dlp_part_finder
   logic [1:0]                         group_phase;
   logic [6:0]                         group_xing;
 
+  logic                               detect_clk;
+  logic                               prefix_clk;
+  logic                               rank_clk;
+
   // Population count of 16 starts, at most 8 since a start follows a gap
   function automatic logic [3:0] count_group(input logic [15:0] bits);
     logic [1:0] pair [8];
@@ -82,18 +87,34 @@ module dlp_part_finder
       detect_strobe <= 1'b0;
       rank_strobe   <= 1'b0;
       count_strobe  <= 1'b0;
-      detect_xing   <= '0;
-      count_xing    <= '0;
     end else begin
       detect_strobe <= xing_start;
       rank_strobe   <= detect_strobe;
       count_strobe  <= rank_strobe;
-      if (xing_start) begin
-        detect_xing <= xing_num;
-      end
-      if (rank_strobe) begin
-        count_xing <= detect_xing;
-      end
+    end
+  end
+
+  dlp_clk_gate u_gate_detect_xing (
+    .clk         (clk_core),
+    .enable      (xing_start || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (detect_clk)
+  );
+
+  always_ff @(posedge detect_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      detect_xing <= '0;
+    end else if (xing_start) begin
+      detect_xing <= xing_num;
+    end
+  end
+
+  // count_xing loads with the rank registers, on their gated clock
+  always_ff @(posedge rank_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      count_xing <= '0;
+    end else if (rank_strobe) begin
+      count_xing <= detect_xing;
     end
   end
 
@@ -122,7 +143,14 @@ module dlp_part_finder
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  dlp_clk_gate u_gate_prefix (
+    .clk         (clk_core),
+    .enable      (detect_strobe || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (prefix_clk)
+  );
+
+  always_ff @(posedge prefix_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       first_start_q <= 1'b0;
       quad_prefix0  <= '0;
@@ -176,7 +204,14 @@ module dlp_part_finder
 
   // The selection copy of the masked strips holds crossing N through cycle 6,
   // while the masking register already takes crossing N+1.
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  dlp_clk_gate u_gate_rank (
+    .clk         (clk_core),
+    .enable      (rank_strobe || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (rank_clk)
+  );
+
+  always_ff @(posedge rank_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       total     <= '0;
       group_end <= '0;

@@ -9,6 +9,7 @@ module dlp_part_front
   input  logic                       rst_fe_n,
   input  logic                       clk_core,
   input  logic                       rst_core_n,
+  input  logic                       scan_en,
   input  logic [STRIPS_PER_PART-1:0] hit,
   input  logic [STRIPS_PER_PART-1:0] mask,
   input  logic                       mask_load,
@@ -18,6 +19,7 @@ module dlp_part_front
 );
 
   logic [STRIPS_PER_PART-1:0] captured;
+  logic                       masked_clk;
 
   // ==========================================================================
   // Capture on clk_fe
@@ -37,7 +39,14 @@ module dlp_part_front
 
   // Loaded once per crossing, in the clk_core cycle that follows the capture
   // edge, and held for the next four cycles of the finder.
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  dlp_clk_gate u_gate_masked (
+    .clk         (clk_core),
+    .enable      (mask_load || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (masked_clk)
+  );
+
+  always_ff @(posedge masked_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       masked <= '0;
     end else if (mask_load) begin

@@ -7,6 +7,7 @@ module dlp_part_store
 (
   input  logic                          clk_core,
   input  logic                          rst_core_n,
+  input  logic                          scan_en,
   input  logic                          test_mode,
   input  logic [1:0]                    part_id,
 
@@ -68,6 +69,8 @@ module dlp_part_store
   logic [1:0][31:0]                 macro_mask;
   logic [1:0][31:0]                 macro_read;
 
+  logic                             count_clk;
+
   // ==========================================================================
   // Busy check and count table
   // ==========================================================================
@@ -85,20 +88,33 @@ module dlp_part_store
 
   // The clear lands on the edge at which the last read's address enters the
   // macro, so a new owner can never write a row in the cycle of that read.
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      slot_busy  <= '0;
-      slot_owner <= '0;
-      slot_count <= '0;
-    end else begin
-      for (int slot = 0; slot < RING_SLOTS; slot++) begin
-        if (claim && check_slot == SLOT_BITS'(slot)) begin
-          slot_busy[slot]  <= 1'b1;
-          slot_owner[slot] <= count_xing;
-          slot_count[slot] <= count_kept;
-        end else if (release_owned && request_slot == SLOT_BITS'(slot)) begin
-          slot_busy[slot] <= 1'b0;
-        end
+  // Each ring slot has its own gate, open in the cycle of its claim or release
+  for (genvar slot = 0; slot < RING_SLOTS; slot++) begin : g_ring_slot
+    logic slot_claim;
+    logic slot_release;
+    logic slot_clk;
+
+    assign slot_claim   = claim && check_slot == SLOT_BITS'(slot);
+    assign slot_release = release_owned && request_slot == SLOT_BITS'(slot);
+
+    dlp_clk_gate u_gate_slot (
+      .clk         (clk_core),
+      .enable      (slot_claim || slot_release || !rst_core_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        slot_busy[slot]  <= 1'b0;
+        slot_owner[slot] <= '0;
+        slot_count[slot] <= '0;
+      end else if (slot_claim) begin
+        slot_busy[slot]  <= 1'b1;
+        slot_owner[slot] <= count_xing;
+        slot_count[slot] <= count_kept;
+      end else if (slot_release) begin
+        slot_busy[slot] <= 1'b0;
       end
     end
   end
@@ -106,16 +122,27 @@ module dlp_part_store
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       cnt_valid <= 1'b0;
+    end else begin
+      cnt_valid <= count_strobe;
+    end
+  end
+
+  dlp_clk_gate u_gate_count (
+    .clk         (clk_core),
+    .enable      (count_strobe || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       cnt_xing  <= '0;
       cnt_count <= '0;
       cnt_lost  <= 1'b0;
-    end else begin
-      cnt_valid <= count_strobe;
-      if (count_strobe) begin
-        cnt_xing  <= count_xing;
-        cnt_count <= count_kept;
-        cnt_lost  <= check_busy;
-      end
+    end else if (count_strobe) begin
+      cnt_xing  <= count_xing;
+      cnt_count <= count_kept;
+      cnt_lost  <= check_busy;
     end
   end
 
