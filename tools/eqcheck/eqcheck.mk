@@ -50,3 +50,17 @@ equiv-release-dlp_part equiv-release-dlp_top: equiv-release-%: build/%/synth.v
 	EQ_CLOCKS="$(EQ_CLOCKS_$*)" EQ_RESETS="$(EQ_RESETS_$*)" EQ_LIBS="$(EQ_LIBS_$*)" EQ_BLACKBOXES="$(EQ_BLACKBOXES_$*)" \
 	EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
 	  tools/eqcheck/prove_release.sh $* $(EQ_RELEASE) build/$*/synth.v $(EQ_DIR)/release_$*
+
+# A partition netlist whose first clock gate never opens must fail
+.PHONY: equiv-release-bad
+
+equiv-release-bad: build/dlp_part/synth.v
+	@mkdir -p $(EQ_DIR)/release_bad
+	awk '/sg13g2_slgcp_1/ {gate = 1} gate && /\.GATE\(/ && !done {sub(/\.GATE\([^)]*\)/, ".GATE(1'"'"'b0)"); done = 1} {print}' \
+	  build/dlp_part/synth.v > $(EQ_DIR)/release_bad/synth.v
+	@grep -q "GATE(1'b0)" $(EQ_DIR)/release_bad/synth.v
+	@if EQ_CLOCKS="$(EQ_CLOCKS_dlp_part)" EQ_RESETS="$(EQ_RESETS_dlp_part)" EQ_LIBS="$(EQ_LIBS_dlp_part)" EQ_BLACKBOXES="" \
+	    EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
+	    tools/eqcheck/prove_release.sh dlp_part $(EQ_RELEASE) $(EQ_DIR)/release_bad/synth.v $(EQ_DIR)/release_bad/work; then \
+	  echo "equiv-release-bad: a closed gate was proved equal"; exit 1; \
+	else echo "equiv-release-bad: failed as expected"; fi
