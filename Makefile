@@ -22,6 +22,7 @@ OPENROAD      ?= openroad
 -include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
+-include mk/lost.mk
 -include tb/part.mk
 -include tools/sim.mk
 -include mk/ci.mk

@@ -478,6 +478,77 @@ The held data paths are bounded to at most one ``clk_core`` period, so that they
 settle before the synchronized strobe that qualifies them. Hold is not checked
 between the asynchronous clocks.
 
+4.9 Release deadline and lost crossings
+---------------------------------------
+
+A crossing is lost at the top only when a partition's busy check finds the ring
+slot still held by the crossing 64 before it. The check of crossing N claims the
+slot in cycle 3 of N, and the check of N + 64 reads the slot 256 cycles later.
+The release of N must therefore clear the slot at an edge no later than the end
+of cycle 255 after the claim, which puts the release at the partition's pins in
+cycle 1 of N + 64 or earlier. The hold time of a slot, from the claim to the
+edge at which its release clears it, must stay below 256 cycles. The register
+``LOST`` counts once for every crossing that any partition flags (Rolleston-DLP
+Interface, section 7.2), so it rises only when a hold reaches 256 cycles.
+
+A release without data leaves the allocator at assignment, in cycle 9, and goes
+ahead of every read, so only a writer's last read of a partition can come late.
+That read waits for the writer's earlier reads and for the read arbiters. The
+arbiter grants the writer whose FIFO holds the fewest words, and a refused
+writer's level falls by one word every two cycles while it writes nothing.
+Words that the writer holds back under rule D7 (section 12) count in its level
+but cannot be sent, so a writer refused on the first read of a packet can keep
+its level. The arbitration alone therefore gives no bound on a refusal below the
+deadline. With the port idle every other cycle, the longest refusal in the
+testbench below exceeded 30,000 cycles.
+
+The bound is measured on the RTL. The testbench of the top's ring slot hold
+drives whole crossings through all four partitions and records the hold of every
+release and the longest refusal of a live request at every arbiter. Its
+workloads are listed below. Each runs 20,000 crossings with ten seeds.
+
+===================  ==============================================================
+Workload             Clusters per crossing
+===================  ==============================================================
+``single``           14, all in partition 3
+``skew``             14, with 12 to 14 in one partition, rotated
+``split``            14, split at random over the partitions
+``mixed``            ``skew`` and ``split`` in turn at random
+``after_burst``      20 crossings of 64 to drive the backlogs to the limit, then 80
+                     crossings of ``skew``, repeated
+``port``             32, 16 in partitions 0 and 3
+``overload``         16 in partition 3, and 64 in about one crossing
+                     of four
+``random_overload``  14 to 64, split at random
+``full``             64
+===================  ==============================================================
+
+The results are listed below, in ``clk_core`` cycles. No run flagged a crossing
+lost or incremented ``LOST``.
+
+===================  ===========  ===============
+Workload             Worst hold   Longest refusal
+===================  ===========  ===============
+``single``           21           2
+``skew``             43           19
+``split``            32           5
+``mixed``            40           15
+``after_burst``      171          38
+``port``             77           27
+``overload``         125          35
+``random_overload``  129          25
+``full``             215          33
+===================  ===========  ===============
+
+At the sustained rate of 14 clusters per crossing the worst hold is 43 cycles,
+213 cycles inside the deadline, and no crossing is lost. Backlogs held at the
+truncation limit by an earlier burst raise it to 171 cycles, and 64 clusters in
+every crossing to 215 cycles, 41 inside the deadline. These figures are measured,
+not proven. The testbench fails a run whose hold reaches 256 cycles, and with an
+arbiter that grants at most every other cycle it loses crossings in the
+``single`` and ``after_burst`` workloads (Rolleston-DLP Verification Plan,
+section 10).
+
 5 Clocks and Modes
 ==================
 

@@ -625,8 +625,14 @@ where the top cannot reach them.
 ==========================================  ================================================
 Gap                                         Reason
 ==========================================  ================================================
-``LOST`` rising, and a lost crossing at     not reached by any top-level run, see below
-the top
+``LOST`` rising, and a lost crossing at     not reached at or above the sustained rate.
+the top                                     The ring slot hold is measured, not proven:
+                                            43 cycles at 14 clusters a crossing, 215 at
+                                            64, against the deadline of 256 (Rolleston-
+                                            DLP Specification, section 4.9). ``make
+                                            lost-run`` fails at 256, and ``make
+                                            lost-case`` loses crossings with an arbiter
+                                            that grants every other cycle
 write against an increment of ``LOST``      ``LOST`` never increments in a top-level run
 mask write in the cycle of the masking      cannot be aimed at from the top's ports,
 stage, at the top                           because the APB handshake hides the cycle of
@@ -647,21 +653,17 @@ mutants that change no port of the top      request_nodata, write_enable_q and
 ==========================================  ================================================
 
 A crossing is lost at the top only when a partition's release of the crossing 64
-before it reaches the partition's pins in cycle 2 or later of the crossing that
-comes round, about 250 cycles after that older crossing's assignment. A release
-without data leaves the allocator at assignment, ahead of every read, so only a
-last read can be that late. The lane's backlog was below 128 words when the older
-crossing was assigned, so its writer has at most 127 words of earlier packets and
-64 of its own to write, at one word per cycle, before that last read. It reaches
-the read within about 200 cycles unless the read arbiters refuse its requests for
-some 50 cycles in all. Each partition's port takes one request per cycle and a
-crossing needs at most four requests there, but the arbiter grants the writer
-whose FIFO holds the fewest words, and no bound has been derived on how long it
-can refuse a writer whose FIFO is full. No run reached a lost crossing, though the
-``truncation``, ``skew``, ``registers`` and ``workload`` runs hold full load for
-hundreds of crossings and the allocation check of section 3 would report one as a
-truncation below 128 words. The ``LOST`` increment therefore stays unreached
-(section 7.1), and this is an open item of the testbench, not a finding.
+before it clears the ring slot 256 cycles or more after its claim. The ring slot
+testbench of the top (``make lost-run``) measures that hold under nine workloads,
+20,000 crossings and ten seeds each, and the longest hold was 43 cycles at 14
+clusters a crossing and 215 cycles at 64. The read arbiter's rule alone does not
+bound a refusal below the deadline, because a writer refused on the first read of
+a packet keeps the words of its held header in its FIFO level, so the figures rest
+on these runs and not on a proof. ``make lost-case`` builds the RTL with an
+arbiter that grants at most every other cycle, and the ``single`` and
+``after_burst`` workloads then lose crossings and increment ``LOST``. With the
+design's arbiter the ``LOST`` increment stays unreached by every top-level run
+(section 7.1).
 
 The points where the built design misses the plan or the requirements are listed
 below. Each stays open until it is met or the requirement is changed.
