@@ -7,6 +7,7 @@ module dlp_alloc
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   input  logic [NUM_PARTS-1:0]          cnt_valid,
   input  logic [NUM_PARTS-1:0][6:0]     cnt_xing,
@@ -63,6 +64,7 @@ module dlp_alloc
 
   logic                      assign_valid;
   logic                      assign_lost;
+  logic                      assign_clk;
 
   // ==========================================================================
   // Step A: sum of counts
@@ -226,8 +228,23 @@ module dlp_alloc
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       assign_valid  <= 1'b0;
-      assign_lane   <= '0;
       assign_select <= '0;
+    end else begin
+      assign_valid  <= c_valid;
+      assign_select <= c_select;
+    end
+  end
+
+  dlp_clk_gate u_gate_assign (
+    .clk         (clk),
+    .enable      (c_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (assign_clk)
+  );
+
+  always_ff @(posedge assign_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      assign_lane   <= '0;
       assign_xing   <= '0;
       assign_trunc  <= 1'b0;
       assign_lost   <= 1'b0;
@@ -237,21 +254,17 @@ module dlp_alloc
       assign_word0  <= '0;
       assign_seed   <= '0;
       assign_short  <= 1'b0;
-    end else begin
-      assign_valid  <= c_valid;
-      assign_select <= c_select;
-      if (c_valid) begin
-        assign_lane   <= c_lane;
-        assign_xing   <= c_xing;
-        assign_trunc  <= c_trunc;
-        assign_lost   <= c_lost;
-        assign_counts <= c_counts;
-        assign_rows   <= rows_next;
-        assign_total  <= total_next;
-        assign_word0  <= c_word0;
-        assign_seed   <= crc16_word(16'hFFFF, c_word0);
-        assign_short  <= c_length == 7'd2;
-      end
+    end else if (c_valid) begin
+      assign_lane   <= c_lane;
+      assign_xing   <= c_xing;
+      assign_trunc  <= c_trunc;
+      assign_lost   <= c_lost;
+      assign_counts <= c_counts;
+      assign_rows   <= rows_next;
+      assign_total  <= total_next;
+      assign_word0  <= c_word0;
+      assign_seed   <= crc16_word(16'hFFFF, c_word0);
+      assign_short  <= c_length == 7'd2;
     end
   end
 

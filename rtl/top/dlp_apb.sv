@@ -5,6 +5,7 @@
 module dlp_apb (
   input  logic         pclk_root,
   input  logic         rst_pclk_n,
+  input  logic         scan_en,
   input  logic         psel,
   input  logic         penable,
   input  logic         pwrite,
@@ -47,6 +48,7 @@ module dlp_apb (
   dlp_apb_pclk u_pclk (
     .clk            (pclk_root),
     .rst_n          (rst_pclk_n),
+    .scan_en        (scan_en),
     .psel           (psel),
     .penable        (penable),
     .pwrite         (pwrite),
@@ -72,6 +74,7 @@ module dlp_apb (
   dlp_apb_core u_core (
     .clk            (clk_core_root),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .request        (request),
     .hold_addr      (hold_addr),
     .hold_wdata     (hold_wdata),
@@ -95,6 +98,7 @@ module dlp_apb (
   dlp_regs u_regs (
     .clk           (clk_core_root),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .inc_packets   (inc_packets),
     .inc_truncated (inc_truncated),
     .inc_lost      (inc_lost),

@@ -5,6 +5,7 @@
 module dlp_apb_core (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         request,
   input  logic [11:0]  hold_addr,
   input  logic [31:0]  hold_wdata,
@@ -61,6 +62,10 @@ module dlp_apb_core (
   logic [3:0]  access_part;
   logic [31:0] cfg_read_word;
   logic        cfg_done;
+  logic        copy_clk;
+  logic        decode_clk;
+  logic        response_load;
+  logic        response_clk;
 
   // ==========================================================================
   // Request synchronizer and edge
@@ -126,7 +131,14 @@ module dlp_apb_core (
 
   // Taken once on the rise. The held registers on the pclk side are stable
   // from one pclk cycle before the request rises until well after it falls.
-  always_ff @(posedge clk or negedge rst_n) begin
+  dlp_clk_gate u_gate_copy (
+    .clk         (clk),
+    .enable      (start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_addr  <= '0;
       copy_wdata <= '0;
@@ -160,7 +172,14 @@ module dlp_apb_core (
   assign decode_local = hit_id | hit_counter | hit_backlog;
 
   // Select codes: 0 PACKETS, 1 TRUNCATED, 2 LOST, 3 ID, 8 + k BACKLOG[k]
-  always_ff @(posedge clk or negedge rst_n) begin
+  dlp_clk_gate u_gate_decode (
+    .clk         (clk),
+    .enable      (state == DECODE || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_error <= 1'b0;
       access_local <= 1'b0;
@@ -261,7 +280,18 @@ module dlp_apb_core (
 
   // No reset here: the pclk side may sample these while a clk_core reset
   // asserts, and they only change while acknowledge is low
-  always_ff @(posedge clk) begin
+  assign response_load = (state == EXECUTE && access_error)
+                       || (state == EXECUTE && access_local)
+                       || (state == CFG_WAIT && cfg_done);
+
+  dlp_clk_gate u_gate_response (
+    .clk         (clk),
+    .enable      (response_load),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (state == EXECUTE && access_error) begin
       response_data  <= '0;
       response_error <= 1'b1;

@@ -5,6 +5,7 @@
 module dlp_apb_pclk (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        psel,
   input  logic        penable,
   input  logic        pwrite,
@@ -34,6 +35,10 @@ module dlp_apb_pclk (
   logic   acknowledge_sync;
   logic   core_ready_sync;
   logic   unused_penable;
+  logic   hold_load;
+  logic   hold_clk;
+  logic   response_load;
+  logic   response_clk;
 
   // pready only rises in the access phase, because the sequence takes at
   // least two cycles from psel, so penable is not needed
@@ -70,8 +75,17 @@ module dlp_apb_pclk (
 
   // presetn never clears these, so the clk_core side copies either the whole
   // access or nothing
-  always_ff @(posedge clk) begin
-    if (state == IDLE && psel) begin
+  assign hold_load = state == IDLE && psel;
+
+  dlp_clk_gate u_gate_hold (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (hold_load) begin
       hold_addr  <= paddr;
       hold_wdata <= pwdata;
       hold_write <= pwrite;
@@ -91,7 +105,6 @@ module dlp_apb_pclk (
       request <= 1'b0;
       pready  <= 1'b0;
       pslverr <= 1'b0;
-      prdata  <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -103,7 +116,6 @@ module dlp_apb_pclk (
           if (!core_ready_sync) begin
             pready  <= 1'b1;
             pslverr <= 1'b1;
-            prdata  <= '0;
             state   <= DONE;
           end else if (!acknowledge_sync) begin
             request <= 1'b1;
@@ -115,13 +127,11 @@ module dlp_apb_pclk (
             request <= 1'b0;
             pready  <= 1'b1;
             pslverr <= response_error;
-            prdata  <= response_data;
             state   <= DONE;
           end else if (!core_ready_sync) begin
             request <= 1'b0;
             pready  <= 1'b1;
             pslverr <= 1'b1;
-            prdata  <= '0;
             state   <= DONE;
           end
         end
@@ -131,6 +141,32 @@ module dlp_apb_pclk (
           state   <= IDLE;
         end
       endcase
+    end
+  end
+
+  // ==========================================================================
+  // Read data
+  // ==========================================================================
+
+  // prdata loads only where the sequence ends a transfer: with the response
+  // on an acknowledge, or with zero on a refusal
+  assign response_load = (state == ARM && !core_ready_sync)
+                       || (state == WAIT && (acknowledge_sync || !core_ready_sync));
+
+  dlp_clk_gate u_gate_response (
+    .clk         (clk),
+    .enable      (response_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prdata <= '0;
+    end else if (state == WAIT && acknowledge_sync) begin
+      prdata <= response_data;
+    end else if (response_load) begin
+      prdata <= '0;
     end
   end
 

@@ -7,6 +7,7 @@ module dlp_crc_combine
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic [NUM_PARTS-1:0]        crc_valid,
   input  logic [NUM_PARTS-1:0][6:0]   crc_xing,
@@ -90,11 +91,20 @@ module dlp_crc_combine
 
   logic [15:0]                      first_step;
   logic [15:0]                      next_step;
+  logic                             step_clk;
+  logic                             done_clk;
 
   assign first_step = apply_rows(ADVANCE[assign_counts[0]], assign_seed) ^ crc_value[0];
   assign next_step  = apply_rows(select_rows(words[1]), crc) ^ contribution[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dlp_clk_gate u_gate_step (
+    .clk         (clk),
+    .enable      (crc_valid[0] || steps_left != 2'd0 || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       steps_left   <= '0;
       crc          <= '0;
@@ -129,14 +139,25 @@ module dlp_crc_combine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_valid <= 1'b0;
-      done_lane  <= '0;
-      done_crc   <= '0;
     end else begin
       done_valid <= steps_left == 2'd1 && body;
-      if (steps_left == 2'd1) begin
-        done_lane <= lane;
-        done_crc  <= next_step;
-      end
+    end
+  end
+
+  dlp_clk_gate u_gate_done (
+    .clk         (clk),
+    .enable      (steps_left == 2'd1 || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
+
+  always_ff @(posedge done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_lane <= '0;
+      done_crc  <= '0;
+    end else if (steps_left == 2'd1) begin
+      done_lane <= lane;
+      done_crc  <= next_step;
     end
   end
 

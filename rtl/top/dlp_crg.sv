@@ -7,6 +7,7 @@ module dlp_crg (
   input  logic       rst_n,
   input  logic       pclk,
   input  logic       presetn,
+  input  logic       scan_en,
   input  logic       test_mode,
   output logic       clk_core_root,
   output logic       clk_fe_root,
@@ -28,6 +29,7 @@ module dlp_crg (
   logic fe_release;
   logic link_release;
   logic fe_phase;
+  logic xing_num_clk;
 
   // ==========================================================================
   // Divider
@@ -165,7 +167,14 @@ module dlp_crg (
     end
   end
 
-  always_ff @(posedge clk_core_root or negedge rst_core_n) begin
+  dlp_clk_gate u_gate_xing_num (
+    .clk         (clk_core_root),
+    .enable      (xing_pre || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (xing_num_clk)
+  );
+
+  always_ff @(posedge xing_num_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       xing_num <= '0;
     end else if (xing_pre) begin

@@ -9,6 +9,7 @@ module dlp_lane_writer
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic                        assign_select,
   input  logic [6:0]                  assign_xing,
@@ -86,7 +87,17 @@ module dlp_lane_writer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        reserve_clk;
+  logic        push_clk;
+
+  dlp_clk_gate u_gate_reserve (
+    .clk         (clk),
+    .enable      (push || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (reserve_clk)
+  );
+
+  always_ff @(posedge reserve_clk or negedge rst_n) begin
     if (!rst_n) begin
       reserve_pointer <= '0;
     end else if (push) begin
@@ -94,7 +105,14 @@ module dlp_lane_writer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dlp_clk_gate u_gate_push (
+    .clk         (clk),
+    .enable      (push || push_left != 2'd0 || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (push_clk)
+  );
+
+  always_ff @(posedge push_clk or negedge rst_n) begin
     if (!rst_n) begin
       push_left <= '0;
       push_addr <= '0;
@@ -124,21 +142,46 @@ module dlp_lane_writer
   logic [QUEUE_BITS:0] crc_fill;
   logic [QUEUE_BITS:0] head;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_xing  <= '0;
-      queue_rows  <= '0;
-      queue_total <= '0;
-      queue_base  <= '0;
-    end else if (push_body) begin
-      queue_xing[tail[QUEUE_BITS-1:0]]  <= assign_xing;
-      queue_rows[tail[QUEUE_BITS-1:0]]  <= assign_rows;
-      queue_total[tail[QUEUE_BITS-1:0]] <= assign_total;
-      queue_base[tail[QUEUE_BITS-1:0]]  <= reserve_pointer;
+  logic                tail_clk;
+  logic                crc_clk;
+
+  // One gate per queue entry, open on a push to that entry
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue_entry
+    logic entry_push;
+    logic entry_clk;
+
+    assign entry_push = push_body && tail[QUEUE_BITS-1:0] == QUEUE_BITS'(entry);
+
+    dlp_clk_gate u_gate_queue (
+      .clk         (clk),
+      .enable      (entry_push || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_xing[entry]  <= '0;
+        queue_rows[entry]  <= '0;
+        queue_total[entry] <= '0;
+        queue_base[entry]  <= '0;
+      end else if (entry_push) begin
+        queue_xing[entry]  <= assign_xing;
+        queue_rows[entry]  <= assign_rows;
+        queue_total[entry] <= assign_total;
+        queue_base[entry]  <= reserve_pointer;
+      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dlp_clk_gate u_gate_tail (
+    .clk         (clk),
+    .enable      (push_body || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
     if (!rst_n) begin
       tail <= '0;
     end else if (push_body) begin
@@ -149,7 +192,14 @@ module dlp_lane_writer
   // The CRC waits at most for the two words of a push. The combination
   // holds it until the next crossing's result, four cycles on, so it is
   // written from there.
-  always_ff @(posedge clk or negedge rst_n) begin
+  dlp_clk_gate u_gate_crc (
+    .clk         (clk),
+    .enable      (crc_arrives || side_crc || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk or negedge rst_n) begin
     if (!rst_n) begin
       crc_pending <= 1'b0;
       crc_addr    <= '0;
@@ -214,21 +264,42 @@ module dlp_lane_writer
     issue_load = (!reading || (issue_go && entry_last)) && issue != tail;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic                      issue_clk;
+  logic                      read_clk;
+
+  dlp_clk_gate u_gate_issue (
+    .clk         (clk),
+    .enable      (issue_go || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_row   <= '0;
+      slot_alloc <= '0;
+    end else if (issue_go) begin
+      slot_alloc <= slot_alloc + 3'd1;
+      read_row   <= row_last ? 2'd0 : read_row + 2'd1;
+    end
+  end
+
+  dlp_clk_gate u_gate_read (
+    .clk         (clk),
+    .enable      (issue_load || (issue_go && entry_last) || (issue_go && row_last) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue         <= '0;
       reading       <= 1'b0;
       read_xing     <= '0;
       read_part     <= '0;
-      read_row      <= '0;
       read_last_row <= '0;
       rows_after    <= '0;
-      slot_alloc    <= '0;
     end else begin
-      if (issue_go) begin
-        slot_alloc <= slot_alloc + 3'd1;
-        read_row   <= row_last ? 2'd0 : read_row + 2'd1;
-      end
       if (issue_load) begin
         issue                 <= issue + 1'b1;
         reading               <= 1'b1;
@@ -248,24 +319,34 @@ module dlp_lane_writer
   end
 
   // A request stays until the arbiter's grant comes back
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request_valid <= '0;
-      request_xing  <= '0;
-      request_row   <= '0;
-      request_last  <= '0;
-      request_slot  <= '0;
-    end else begin
-      for (int part = 0; part < NUM_PARTS; part++) begin
-        if (issue_go && read_part == 2'(part)) begin
-          request_valid[part] <= 1'b1;
-          request_xing[part]  <= read_xing;
-          request_row[part]   <= read_row;
-          request_last[part]  <= row_last;
-          request_slot[part]  <= slot_alloc[1:0];
-        end else if (grant[part]) begin
-          request_valid[part] <= 1'b0;
-        end
+  for (genvar part = 0; part < NUM_PARTS; part++) begin : g_request
+    logic request_issue;
+    logic request_clk;
+
+    assign request_issue = issue_go && read_part == 2'(part);
+
+    dlp_clk_gate u_gate_request (
+      .clk         (clk),
+      .enable      (request_issue || grant[part] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        request_valid[part] <= 1'b0;
+        request_xing[part]  <= '0;
+        request_row[part]   <= '0;
+        request_last[part]  <= 1'b0;
+        request_slot[part]  <= '0;
+      end else if (request_issue) begin
+        request_valid[part] <= 1'b1;
+        request_xing[part]  <= read_xing;
+        request_row[part]   <= read_row;
+        request_last[part]  <= row_last;
+        request_slot[part]  <= slot_alloc[1:0];
+      end else if (grant[part]) begin
+        request_valid[part] <= 1'b0;
       end
     end
   end
@@ -305,20 +386,30 @@ module dlp_lane_writer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_filled <= '0;
-      slot_words  <= '0;
-      slot_data   <= '0;
-    end else begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (land[slot]) begin
-          slot_filled[slot] <= 1'b1;
-          slot_words[slot]  <= land_words[slot];
-          slot_data[slot]   <= land_data[slot];
-        end else if (slot_release && slot_done[1:0] == 2'(slot)) begin
-          slot_filled[slot] <= 1'b0;
-        end
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_stage
+    logic stage_release;
+    logic stage_clk;
+
+    assign stage_release = slot_release && slot_done[1:0] == 2'(slot);
+
+    dlp_clk_gate u_gate_stage (
+      .clk         (clk),
+      .enable      (land[slot] || stage_release || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_filled[slot] <= 1'b0;
+        slot_words[slot]  <= '0;
+        slot_data[slot]   <= '0;
+      end else if (land[slot]) begin
+        slot_filled[slot] <= 1'b1;
+        slot_words[slot]  <= land_words[slot];
+        slot_data[slot]   <= land_data[slot];
+      end else if (stage_release) begin
+        slot_filled[slot] <= 1'b0;
       end
     end
   end
@@ -358,7 +449,16 @@ module dlp_lane_writer
   assign slot_release = stream_go && row_end;
   assign pop          = stream_go && !in_body;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        stream_clk;
+
+  dlp_clk_gate u_gate_stream (
+    .clk         (clk),
+    .enable      (stream_go || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_body     <= 1'b0;
       rows_left   <= '0;
@@ -425,15 +525,28 @@ module dlp_lane_writer
     end
   end
 
+  logic       written_clk;
+
+  dlp_clk_gate u_gate_written (
+    .clk         (clk),
+    .enable      (write_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (written_clk)
+  );
+
+  always_ff @(posedge written_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_count <= '0;
+    end else if (write_valid) begin
+      written_count <= written_count + 8'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      written_count   <= '0;
       publish_pointer <= '0;
       fill            <= '0;
     end else begin
-      if (write_valid) begin
-        written_count <= written_count + 8'd1;
-      end
       publish_pointer <= publish_next;
       fill            <= written_count - read_pointer;
     end

@@ -5,6 +5,7 @@
 module dlp_link_side (
   input  logic        clk_link,
   input  logic        rst_link_n,
+  input  logic        scan_en,
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        link_phase,
@@ -24,6 +25,7 @@ module dlp_link_side (
   logic        macro_valid;
   logic        staged_valid;
   logic [15:0] staged_data;
+  logic        staged_clk;
 
   // ==========================================================================
   // FIFO read
@@ -31,6 +33,9 @@ module dlp_link_side (
 
   // publish_pointer comes from clk_core, which shares the root with clk_link,
   // so it is sampled directly. A word is read as soon as it is published.
+  // These registers take no clock gate. In simulation publish_pointer changes
+  // in the same time step as the clk_link edge that samples it, and a gate
+  // latch there sees another value of the load condition than the registers.
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
       read_enable  <= 1'b0;
@@ -56,17 +61,28 @@ module dlp_link_side (
     if (!rst_link_n) begin
       macro_valid  <= 1'b0;
       staged_valid <= 1'b0;
-      staged_data  <= '0;
       lane_valid   <= 1'b0;
       lane_data    <= '0;
     end else begin
       macro_valid  <= read_enable;
       staged_valid <= macro_valid;
-      if (macro_valid) begin
-        staged_data <= read_data;
-      end
-      lane_valid <= staged_valid;
-      lane_data  <= staged_valid ? staged_data : 16'h0000;
+      lane_valid   <= staged_valid;
+      lane_data    <= staged_valid ? staged_data : 16'h0000;
+    end
+  end
+
+  dlp_clk_gate u_gate_staged (
+    .clk         (clk_link),
+    .enable      (macro_valid || !rst_link_n),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      staged_data <= '0;
+    end else if (macro_valid) begin
+      staged_data <= read_data;
     end
   end
 

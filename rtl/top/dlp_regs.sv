@@ -5,6 +5,7 @@
 module dlp_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        inc_packets,
   input  logic        inc_truncated,
   input  logic        inc_lost,
@@ -31,6 +32,9 @@ module dlp_regs (
   logic [15:0] truncated;
   logic [15:0] lost;
   logic [7:0]  backlog_word;
+  logic        packets_clk;
+  logic        truncated_clk;
+  logic        lost_clk;
 
   // ==========================================================================
   // Input registers
@@ -57,7 +61,14 @@ module dlp_regs (
   // ==========================================================================
 
   // A write in the cycle of an increment wins
-  always_ff @(posedge clk or negedge rst_n) begin
+  dlp_clk_gate u_gate_packets (
+    .clk         (clk),
+    .enable      ((write_enable && select == SELECT_PACKETS) || (packets_pulse && packets != 16'hFFFF) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (packets_clk)
+  );
+
+  always_ff @(posedge packets_clk or negedge rst_n) begin
     if (!rst_n) begin
       packets <= '0;
     end else if (write_enable && select == SELECT_PACKETS) begin
@@ -67,7 +78,14 @@ module dlp_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dlp_clk_gate u_gate_truncated (
+    .clk         (clk),
+    .enable      ((write_enable && select == SELECT_TRUNCATED) || (truncated_pulse && truncated != 16'hFFFF) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (truncated_clk)
+  );
+
+  always_ff @(posedge truncated_clk or negedge rst_n) begin
     if (!rst_n) begin
       truncated <= '0;
     end else if (write_enable && select == SELECT_TRUNCATED) begin
@@ -77,7 +95,14 @@ module dlp_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dlp_clk_gate u_gate_lost (
+    .clk         (clk),
+    .enable      ((write_enable && select == SELECT_LOST) || (lost_pulse && lost != 16'hFFFF) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lost_clk)
+  );
+
+  always_ff @(posedge lost_clk or negedge rst_n) begin
     if (!rst_n) begin
       lost <= '0;
     end else if (write_enable && select == SELECT_LOST) begin

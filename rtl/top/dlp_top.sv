@@ -159,6 +159,7 @@ module dlp_top
     .rst_n         (rst_n),
     .pclk          (pclk),
     .presetn       (presetn),
+    .scan_en       (scan_en),
     .test_mode     (test_mode),
     .clk_core_root (clk_core_root),
     .clk_fe_root   (clk_fe_root),
@@ -176,6 +177,7 @@ module dlp_top
   dlp_apb u_apb (
     .pclk_root     (pclk_root),
     .rst_pclk_n    (rst_pclk_n),
+    .scan_en       (scan_en),
     .psel          (psel),
     .penable       (penable),
     .pwrite        (pwrite),
@@ -423,6 +425,7 @@ module dlp_top
   dlp_alloc u_alloc (
     .clk           (clk_core_root),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .cnt_valid     (cnt_valid),
     .cnt_xing      (cnt_xing),
     .cnt_count     (cnt_count),
@@ -449,6 +452,7 @@ module dlp_top
   dlp_crc_combine u_crc_combine (
     .clk           (clk_core_root),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .crc_valid     (crc_valid),
     .crc_xing      (crc_xing),
     .crc_value     (crc_value),
@@ -530,6 +534,7 @@ module dlp_top
     ) u_writer (
       .clk             (clk_core_root),
       .rst_n           (rst_core_n),
+      .scan_en         (scan_en),
       .assign_select   (assign_select[lane]),
       .assign_xing     (assign_xing),
       .assign_rows     (assign_rows),
@@ -575,6 +580,7 @@ module dlp_top
     dlp_link_side u_link (
       .clk_link        (clk_link_root),
       .rst_link_n      (rst_link_n),
+      .scan_en         (scan_en),
       .clk_core        (clk_core_root),
       .rst_core_n      (rst_core_n),
       .link_phase      (link_phase),
