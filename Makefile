@@ -24,6 +24,7 @@ OPENROAD      ?= openroad
 -include tb/tb.mk
 -include mk/lost.mk
 -include tb/part.mk
+-include mk/slots.mk
 -include tools/sim.mk
 -include mk/ci.mk
 -include mk/datasheet.mk

@@ -23,8 +23,9 @@ CI_STEPS := ci-flow ci-gate-bad \
             handoff handoff-bad \
             check-scan-sim check-scan-sim-bad \
             check-xprop check-xprop-bad \
-            equiv \
-            tb-part-run tb-random-start ci-tb-cases \
+            equiv equiv-release equiv-release-bad \
+            tb-part-run tb-part-slots tb-random-start ci-tb-cases \
+            lost-run lost-case \
             ci-front-dlp_part ci-front-dlp_top
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
