@@ -28,6 +28,7 @@ OPENROAD      ?= openroad
 -include tools/sim.mk
 -include mk/ci.mk
 -include mk/datasheet.mk
+-include mk/power.mk
 
 # ============================================================================
 # Sources
