@@ -64,10 +64,11 @@ module dlp_part_config
       .gated_clk   (mask_clk)
     );
 
+    // The gate opens only on a load, so the last load needs no condition
     always_ff @(posedge mask_clk or negedge rst_core_n) begin
       if (!rst_core_n) begin
         mask[32*word +: 32] <= '0;
-      end else if (mask_write) begin
+      end else begin
         mask[32*word +: 32] <= request_wdata;
       end
     end

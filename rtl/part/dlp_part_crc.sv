@@ -113,10 +113,11 @@ module dlp_part_crc
     .gated_clk   (crc_clk)
   );
 
+  // The gate opens only on a load, so the last load needs no condition
   always_ff @(posedge crc_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       cnt_crc <= '0;
-    end else if (cluster_active) begin
+    end else begin
       cnt_crc <= crc_next;
     end
   end
@@ -131,7 +132,7 @@ module dlp_part_crc
   always_ff @(posedge crc_xing_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       cnt_crc_xing <= '0;
-    end else if (crc_final) begin
+    end else begin
       cnt_crc_xing <= cluster_xing;
     end
   end

@@ -101,10 +101,11 @@ module dlp_part_finder
     .gated_clk   (detect_clk)
   );
 
+  // The gate opens only on a load, so the last load needs no condition
   always_ff @(posedge detect_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       detect_xing <= '0;
-    end else if (xing_start) begin
+    end else begin
       detect_xing <= xing_num;
     end
   end
@@ -113,7 +114,7 @@ module dlp_part_finder
   always_ff @(posedge rank_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       count_xing <= '0;
-    end else if (rank_strobe) begin
+    end else begin
       count_xing <= detect_xing;
     end
   end
@@ -157,7 +158,7 @@ module dlp_part_finder
       quad_prefix1  <= '0;
       quad_prefix2  <= '0;
       quad_prefix3  <= '0;
-    end else if (detect_strobe) begin
+    end else begin
       first_start_q <= first_start;
       for (int quad = 0; quad < GROUPS/4; quad++) begin
         quad_prefix0[quad] <= start_count[4*quad];
@@ -216,7 +217,7 @@ module dlp_part_finder
       total     <= '0;
       group_end <= '0;
       extended  <= '0;
-    end else if (rank_strobe) begin
+    end else begin
       total    <= inclusive[GROUPS-1];
       extended <= {nbr_hi_in, masked, nbr_lo_in};
       for (int group = 0; group < GROUPS; group++) begin

@@ -46,10 +46,11 @@ module dlp_part_front
     .gated_clk   (masked_clk)
   );
 
+  // The gate opens only on a load, so the last load needs no condition
   always_ff @(posedge masked_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       masked <= '0;
-    end else if (mask_load) begin
+    end else begin
       masked <= captured & ~mask;
     end
   end

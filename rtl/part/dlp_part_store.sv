@@ -104,6 +104,7 @@ module dlp_part_store
       .gated_clk   (slot_clk)
     );
 
+    // The gate opens only on a load, so the last load needs no condition
     always_ff @(posedge slot_clk or negedge rst_core_n) begin
       if (!rst_core_n) begin
         slot_busy[slot]  <= 1'b0;
@@ -113,7 +114,7 @@ module dlp_part_store
         slot_busy[slot]  <= 1'b1;
         slot_owner[slot] <= count_xing;
         slot_count[slot] <= count_kept;
-      end else if (slot_release) begin
+      end else begin
         slot_busy[slot] <= 1'b0;
       end
     end
@@ -139,7 +140,7 @@ module dlp_part_store
       cnt_xing  <= '0;
       cnt_count <= '0;
       cnt_lost  <= 1'b0;
-    end else if (count_strobe) begin
+    end else begin
       cnt_xing  <= count_xing;
       cnt_count <= count_kept;
       cnt_lost  <= check_busy;

@@ -242,6 +242,7 @@ module dlp_alloc
     .gated_clk   (assign_clk)
   );
 
+  // The gate opens only on a load, so the last load needs no condition
   always_ff @(posedge assign_clk or negedge rst_n) begin
     if (!rst_n) begin
       assign_lane   <= '0;
@@ -254,7 +255,7 @@ module dlp_alloc
       assign_word0  <= '0;
       assign_seed   <= '0;
       assign_short  <= 1'b0;
-    end else if (c_valid) begin
+    end else begin
       assign_lane   <= c_lane;
       assign_xing   <= c_xing;
       assign_trunc  <= c_trunc;

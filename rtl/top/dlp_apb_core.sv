@@ -138,12 +138,13 @@ module dlp_apb_core (
     .gated_clk   (copy_clk)
   );
 
+  // The gate opens only on a load, so the last load needs no condition
   always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_addr  <= '0;
       copy_wdata <= '0;
       copy_write <= 1'b0;
-    end else if (start) begin
+    end else begin
       copy_addr  <= hold_addr;
       copy_wdata <= hold_wdata;
       copy_write <= hold_write;
@@ -186,7 +187,7 @@ module dlp_apb_core (
       access_part  <= '0;
       reg_select   <= '0;
       cfg_addr     <= '0;
-    end else if (state == DECODE) begin
+    end else begin
       access_error <= decode_error;
       access_local <= decode_local;
       access_part  <= 4'b0001 << (hit_mask ? copy_addr[6:5] : copy_addr[3:2]);
@@ -298,7 +299,7 @@ module dlp_apb_core (
     end else if (state == EXECUTE && access_local) begin
       response_data  <= copy_write ? 32'd0 : reg_rdata;
       response_error <= 1'b0;
-    end else if (state == CFG_WAIT && cfg_done) begin
+    end else begin
       response_data  <= copy_write ? 32'd0 : cfg_read_word;
       response_error <= 1'b0;
     end

@@ -84,12 +84,11 @@ module dlp_apb_pclk (
     .gated_clk   (hold_clk)
   );
 
+  // The gate opens only on hold_load, so the registers load on every edge
   always_ff @(posedge hold_clk) begin
-    if (hold_load) begin
-      hold_addr  <= paddr;
-      hold_wdata <= pwdata;
-      hold_write <= pwrite;
-    end
+    hold_addr  <= paddr;
+    hold_wdata <= pwdata;
+    hold_write <= pwrite;
   end
 
   // ==========================================================================
@@ -165,7 +164,7 @@ module dlp_apb_pclk (
       prdata <= '0;
     end else if (state == WAIT && acknowledge_sync) begin
       prdata <= response_data;
-    end else if (response_load) begin
+    end else begin
       prdata <= '0;
     end
   end

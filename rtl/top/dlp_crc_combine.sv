@@ -104,6 +104,7 @@ module dlp_crc_combine
     .gated_clk   (step_clk)
   );
 
+  // The gate opens only on a load, so the last load needs no condition
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       steps_left   <= '0;
@@ -121,7 +122,7 @@ module dlp_crc_combine
       end
       body         <= !assign_trunc && assign_counts != '0;
       lane         <= assign_lane;
-    end else if (steps_left != 2'd0) begin
+    end else begin
       steps_left   <= steps_left - 2'd1;
       crc          <= next_step;
       contribution <= {16'h0000, contribution[NUM_PARTS-1:2]};
@@ -155,7 +156,7 @@ module dlp_crc_combine
     if (!rst_n) begin
       done_lane <= '0;
       done_crc  <= '0;
-    end else if (steps_left == 2'd1) begin
+    end else begin
       done_lane <= lane;
       done_crc  <= next_step;
     end

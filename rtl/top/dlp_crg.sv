@@ -174,10 +174,11 @@ module dlp_crg (
     .gated_clk   (xing_num_clk)
   );
 
+  // The gate opens only on a load, so the last load needs no condition
   always_ff @(posedge xing_num_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       xing_num <= '0;
-    end else if (xing_pre) begin
+    end else begin
       xing_num <= xing_num + 7'd1;
     end
   end

@@ -97,10 +97,11 @@ module dlp_lane_writer
     .gated_clk   (reserve_clk)
   );
 
+  // The gate opens only on a load, so the last load needs no condition
   always_ff @(posedge reserve_clk or negedge rst_n) begin
     if (!rst_n) begin
       reserve_pointer <= '0;
-    end else if (push) begin
+    end else begin
       reserve_pointer <= reserve_pointer + 8'd2 + (assign_short ? 8'd0 : 8'(assign_word0[6:0]));
     end
   end
@@ -119,7 +120,7 @@ module dlp_lane_writer
     end else if (push) begin
       push_left <= assign_short ? 2'd2 : 2'd1;
       push_addr <= reserve_pointer;
-    end else if (push_left != 2'd0) begin
+    end else begin
       push_left <= push_left - 2'd1;
       push_addr <= push_addr + 8'd1;
     end
@@ -165,7 +166,7 @@ module dlp_lane_writer
         queue_rows[entry]  <= '0;
         queue_total[entry] <= '0;
         queue_base[entry]  <= '0;
-      end else if (entry_push) begin
+      end else begin
         queue_xing[entry]  <= assign_xing;
         queue_rows[entry]  <= assign_rows;
         queue_total[entry] <= assign_total;
@@ -184,7 +185,7 @@ module dlp_lane_writer
   always_ff @(posedge tail_clk or negedge rst_n) begin
     if (!rst_n) begin
       tail <= '0;
-    end else if (push_body) begin
+    end else begin
       tail <= tail + 1'b1;
     end
   end
@@ -207,7 +208,7 @@ module dlp_lane_writer
     end else if (crc_arrives) begin
       crc_pending <= 1'b1;
       crc_addr    <= queue_base[crc_fill[QUEUE_BITS-1:0]] + 8'd1;
-    end else if (side_crc) begin
+    end else begin
       crc_pending <= 1'b0;
       crc_fill    <= crc_fill + 1'b1;
     end
@@ -278,7 +279,7 @@ module dlp_lane_writer
     if (!rst_n) begin
       read_row   <= '0;
       slot_alloc <= '0;
-    end else if (issue_go) begin
+    end else begin
       slot_alloc <= slot_alloc + 3'd1;
       read_row   <= row_last ? 2'd0 : read_row + 2'd1;
     end
@@ -310,7 +311,7 @@ module dlp_lane_writer
         rows_after[load_part] <= 3'd0;
       end else if (issue_go && entry_last) begin
         reading <= 1'b0;
-      end else if (issue_go && row_last) begin
+      end else begin
         read_part             <= next_part;
         read_last_row         <= 2'(rows_after[next_part] - 3'd1);
         rows_after[next_part] <= 3'd0;
@@ -345,7 +346,7 @@ module dlp_lane_writer
         request_row[part]   <= read_row;
         request_last[part]  <= row_last;
         request_slot[part]  <= slot_alloc[1:0];
-      end else if (grant[part]) begin
+      end else begin
         request_valid[part] <= 1'b0;
       end
     end
@@ -408,7 +409,7 @@ module dlp_lane_writer
         slot_filled[slot] <= 1'b1;
         slot_words[slot]  <= land_words[slot];
         slot_data[slot]   <= land_data[slot];
-      end else if (stage_release) begin
+      end else begin
         slot_filled[slot] <= 1'b0;
       end
     end
@@ -466,7 +467,7 @@ module dlp_lane_writer
       slot_done   <= '0;
       head        <= '0;
       stream_addr <= '0;
-    end else if (stream_go) begin
+    end else begin
       stream_addr <= stream_write_addr + 8'd1;
       if (!in_body) begin
         head <= head + 1'b1;
@@ -537,7 +538,7 @@ module dlp_lane_writer
   always_ff @(posedge written_clk or negedge rst_n) begin
     if (!rst_n) begin
       written_count <= '0;
-    end else if (write_valid) begin
+    end else begin
       written_count <= written_count + 8'd1;
     end
   end

@@ -78,10 +78,11 @@ module dlp_link_side (
     .gated_clk   (staged_clk)
   );
 
+  // The gate opens only on a load, so the last load needs no condition
   always_ff @(posedge staged_clk or negedge rst_link_n) begin
     if (!rst_link_n) begin
       staged_data <= '0;
-    end else if (macro_valid) begin
+    end else begin
       staged_data <= read_data;
     end
   end

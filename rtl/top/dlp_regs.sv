@@ -68,12 +68,13 @@ module dlp_regs (
     .gated_clk   (packets_clk)
   );
 
+  // The gate opens only on a load, so the last load needs no condition
   always_ff @(posedge packets_clk or negedge rst_n) begin
     if (!rst_n) begin
       packets <= '0;
     end else if (write_enable && select == SELECT_PACKETS) begin
       packets <= write_data;
-    end else if (packets_pulse && packets != 16'hFFFF) begin
+    end else begin
       packets <= packets + 16'd1;
     end
   end
@@ -90,7 +91,7 @@ module dlp_regs (
       truncated <= '0;
     end else if (write_enable && select == SELECT_TRUNCATED) begin
       truncated <= write_data;
-    end else if (truncated_pulse && truncated != 16'hFFFF) begin
+    end else begin
       truncated <= truncated + 16'd1;
     end
   end
@@ -107,7 +108,7 @@ module dlp_regs (
       lost <= '0;
     end else if (write_enable && select == SELECT_LOST) begin
       lost <= write_data;
-    end else if (lost_pulse && lost != 16'hFFFF) begin
+    end else begin
       lost <= lost + 16'd1;
     end
   end
