@@ -54,7 +54,12 @@ if [ -d "$(dirname "$netlist")/synth_stages" ]; then
 fi
 
 # Job: the library clock gates of the candidate stand for the enables that
-# the release's registers hold with
+# the release's registers hold with. A gated register loads on every edge
+# that its gate passes, so two conditions of the functional mode are held.
+# scan_en is 0, since it opens every gate, and in shift the stitched flops
+# take scan data in any case. An edge that meets the release of a reset does
+# not load, since recovery and removal keep the release away from the edge,
+# while the gate, open in reset, would pass it.
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -69,6 +74,8 @@ fi
   echo "clock: [$clock_list]"
   echo "reset: {$reset_list}"
   echo "reset_cycles: 2"
+  echo "constants: {scan_en: 0}"
+  echo "race: hold"
   echo "control_rule: off"
   echo "$hints"
   echo "threads: $EQ_THREADS"
