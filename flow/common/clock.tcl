@@ -126,6 +126,71 @@ proc output_net {inst} {
   return [[$inst findITerm X] getNet]
 }
 
+# ------------------------------------------------------------ Buffer trees --
+# Groups of loads split in two across their longer side, each half taking
+# its share of the groups, until there are as many groups as asked
+proc split_by_location {loads count} {
+  if {$count <= 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 3}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 3}]
+  set sorted [lsort -real -index $index $loads]
+  set low_count [expr {$count / 2}]
+  set low_size [expr {int(round(double([llength $loads]) * $low_count / $count))}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$low_size - 1}]] $low_count] \
+                 [split_by_location [lrange $sorted $low_size end] [expr {$count - $low_count}]]]
+}
+
+# A balanced buffer tree over load pins, each given as {pin x y height},
+# built from the loads up. Each level groups the pins below it by location,
+# at most fanout a group, and drives each group from a buffer at its centre.
+# The root stands at the given point. Returns the tree's cells, root last.
+proc build_buffer_tree {loads cells root_cell fanout prefix root_x root_y} {
+  set made {}
+  set level 0
+  while {[llength $loads] > $fanout} {
+    set master [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
+    set groups [split_by_location $loads [expr {int(ceil(double([llength $loads]) / $fanout))}]]
+    set loads {}
+    set index 0
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+      set height [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 3}]] / [llength $group]}]
+      set name ${prefix}_${level}_[incr index]
+      set cell [insert_buffer -load_pins [lmap load $group {lindex $load 0}] -buffer_cell $master \
+                  -buffer_name $name -net_name $name -location [list $x $y]]
+      lappend made $cell
+      lappend loads [list [sta_pin [$cell findITerm A]] $x $y $height]
+    }
+    incr level
+  }
+  lappend made [insert_buffer -load_pins [lmap load $loads {lindex $load 0}] -buffer_cell $root_cell \
+                  -buffer_name ${prefix}_root -net_name ${prefix}_root -location [list $root_x $root_y]]
+  return $made
+}
+
+# Buffers from a tree's root down to its first load that is no buffer
+proc tree_depth {root} {
+  set depth 0
+  set cell $root
+  while {$cell ne "NULL" && [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+    incr depth
+    set next NULL
+    foreach iterm [[[$cell findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getInst]
+        break
+      }
+    }
+    set cell $next
+  }
+  return $depth
+}
+
 # ------------------------------------------------------------ Macro clocks --
 # Move the macros' clock pins off their nets before the tree is built, so
 # that the tree balances registers only
@@ -146,8 +211,28 @@ proc detach_macro_clocks {masters pins} {
   return $detached
 }
 
+# A net behind a clock gate, through buffers
+proc behind_gate {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      return 1
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 # Tree net nearest in arrival to a target, within reach of a point and below
-# the fanout limit, or an empty string
+# the fanout limit, or an empty string. Held nets and nets behind a clock
+# gate take no new load.
 proc tree_net_near {clock scene target x y reach fanout_limit} {
   global clock_buffers
   set block [ord::get_db_block]
@@ -155,7 +240,7 @@ proc tree_net_near {clock scene target x y reach fanout_limit} {
   set best ""
   set best_error 1e9
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch] || [behind_gate $net]} {
       continue
     }
     set driver [driver_iterm $net]
@@ -198,8 +283,10 @@ proc move_cell_inputs {cells net} {
 # Hang each macro's clock pins on a buffer of their own beside the macro.
 # All these buffers share one tree net, chosen so that the macro clock pins
 # arrive the lead ahead of the given registers. The buffers' own delay is
-# measured and the feed chosen again, up to three times.
-proc hang_macro_clocks {detached clock lead registers scene reach fanout_limit buffer} {
+# measured and the feed chosen again, up to three times. A corner, given as
+# {x y master}, puts one more buffer there ahead of the macro buffers, and
+# the feed is then sought within reach of the corner.
+proc hang_macro_clocks {detached clock lead registers scene reach fanout_limit buffer {corner {}}} {
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
 
@@ -236,6 +323,16 @@ proc hang_macro_clocks {detached clock lead registers scene reach fanout_limit b
   }
   set middle_x [expr {$sum_x / $count}]
   set middle_y [expr {$sum_y / $count}]
+  if {[llength $corner] == 3} {
+    lassign $corner corner_x corner_y corner_master
+    set name [regsub {_clock$} [[lindex $cells 0] getName] {_corner_clock}]
+    set cell [make_clock_cell $corner_master $name [odb::dbNet_create $block ${name}_feed] $corner_x $corner_y]
+    move_cell_inputs $cells [output_net $cell]
+    set cells [list $cell]
+    set count 1
+    set middle_x [expr {round($corner_x * $dbu)}]
+    set middle_y [expr {round($corner_y * $dbu)}]
+  }
 
   # The first guess takes a fifth of a nanosecond for the buffer. The best
   # feed so far is kept, since a net that now carries the buffers falls out
@@ -277,6 +374,39 @@ proc hang_macro_clocks {detached clock lead registers scene reach fanout_limit b
     set feed $best
   }
   return [$feed getName]
+}
+
+# Move a hand-built branch onto the tree net that brings the registers
+# below it nearest to a target arrival, searched within reach of the
+# branch's first cell, up to three times. Returns the mean arrival.
+proc hang_branch {cell clock scene target reach fanout_limit} {
+  set pins [sinks_below [sta_pin [$cell findITerm X]]]
+  lassign [iterm_location [$cell findITerm A]] x y
+  set best [[$cell findITerm A] getNet]
+  set best_error [expr {abs([lindex [arrival_spread $pins $clock $scene] 1] - $target)}]
+  for {set round 0} {$round < 3} {incr round} {
+    set feed [[$cell findITerm A] getNet]
+    set arrival [lindex [arrival_spread $pins $clock $scene] 1]
+    set delay [expr {$arrival - [rise_arrival [sta_pin [driver_iterm $feed]] $clock $scene]}]
+    set next [tree_net_near $clock $scene [expr {$target - $delay}] $x $y $reach $fanout_limit]
+    if {$next eq "" || $next eq $feed} {
+      break
+    }
+    move_cell_inputs [list $cell] $next
+    estimate_parasitics -placement
+    set arrival [lindex [arrival_spread $pins $clock $scene] 1]
+    puts [format "Branch %s: feed %s, registers at %.3f ns, target %.3f ns" \
+            [$cell getName] [$next getName] $arrival $target]
+    if {abs($arrival - $target) < $best_error} {
+      set best $next
+      set best_error [expr {abs($arrival - $target)}]
+    }
+  }
+  if {[[$cell findITerm A] getNet] ne $best} {
+    move_cell_inputs [list $cell] $best
+    estimate_parasitics -placement
+  }
+  return [lindex [arrival_spread $pins $clock $scene] 1]
 }
 
 # ------------------------------------------------------------------ Reports --

@@ -79,9 +79,9 @@ if {$found > 0} {
   set placed [instance_names]
   repair_design -case_ports
   set before [instance_names]
-  unset_dont_use $hold_delay_cells
   sram_hold_margin on
   repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
   sram_hold_margin off
   mend_hold $hold_mend_cell $hold_mend_limit

@@ -17,14 +17,14 @@ report_stage clock_pre $timing_scenes
 
 # ------------------------------------------------------------------ Repair --
 # The clock nets are left as built. Setup first, then hold, in all four
-# scenes at once. Delay cells are free from here on, since setup repair
-# also pads hold where the tree has skew on purpose.
+# scenes at once. Delay cells are lifted for hold repair alone, since setup
+# repair would otherwise take one as a slow buffer on a critical path.
 set placed [instance_names]
 repair_design -case_ports
 set before [instance_names]
-unset_dont_use $hold_delay_cells
 sram_hold_margin on
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 sram_hold_margin off
 record_hold_cells $before cts

@@ -47,12 +47,24 @@ set sram_strap_offset 3.78
 set place_density   0.72
 set setup_margin    0.0
 
+# The kit's Liberty limits every net to a fanout of 8
+set fanout_limit    8
+
+# Domain resets fan out through balanced trees, weakest cells at the leaves
+set reset_ports      {rst_core_n rst_fe_n}
+set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_root_cell  sg13g2_buf_16
+
 # -------------------------------------------------------------- Clock tree --
 # Cells of the hand-built clock network, held against repair with their nets
-set held_clock_cells   {fe_delay_* *_clock}
+set held_clock_cells   {fe_delay_* store_clock_delay_* *_clock}
 
 # The kit's Liberty limits every net to a fanout of 8, clock nets included
 set clock_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# A branch of buf_2 cells left its leaves at 0.203 ns of routed slew, so
+# the weakest cell drives only registers
+set clock_leaf_buffers     {sg13g2_buf_2 sg13g2_buf_4}
+set clock_branch_buffers   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer      sg13g2_buf_16
 set clock_cluster_size     8
 set clock_cluster_diameter 60
@@ -67,8 +79,23 @@ set clock_wire_reach       250.0
 # Store macros lead the registers around them by up to 0.3 ns
 set store_clock_pins       {A_CLK B_CLK}
 set store_clock_lead       0.20
+set store_clock_lead_limit 0.25
+set store_clock_lead_least 0.15
+set store_delay_buffer     sg13g2_buf_2
 set store_clock_reach      500.0
 set store_clock_buffer     sg13g2_buf_8
+set store_corner_buffer    sg13g2_buf_16
+set store_corner_gap       10.0
+
+# Trees of the registers between the store and the south edge
+set shadow_leaf_buffer     sg13g2_buf_4
+set shadow_root_buffer     sg13g2_buf_16
+set shadow_reach           400.0
+
+# The kit's integrated clock gate
+set clock_gate_pattern     sg13g2_slgcp_*
+set clock_gate_buffer      sg13g2_buf_8
+set clock_gate_reach       20.0
 
 # clk_fe at the capture registers after clk_core at the masking registers
 set fe_offset_low          0.20
