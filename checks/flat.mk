@@ -14,6 +14,14 @@ FLAT_TOP_DIR    := $(FLAT_DIR)/dlp_top
 # One thread a session, so that make -j 4 runs four sessions side by side
 FLAT_THREADS    ?= 1
 
+# The partition is timed in OpenROAD, as sign-off times it, since the
+# layout tool's timer picks another register for the port budgets' mean
+# clock arrival. The flat top stays in the layout tool, because OpenROAD
+# leaves the nets at the partition pins without parasitics when each
+# partition's file is read into its instance.
+FLAT_CMD_dlp_part = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+FLAT_CMD_dlp_top  = $(PNR_CMD)
+
 # Clock tree limits of Rolleston-DLP Specification, section 9
 FLAT_LIMITS     := --skew-partition 0.5 --skew-block 0.8 \
                    --insertion-partition 2.7 --insertion-block 5.1 --insertion-to-partition 2.4
@@ -32,8 +40,9 @@ check-flat: check-flat-dlp_part check-flat-dlp_top
 # Parasitics of each routed level, once a corner
 # =============================================================================
 
-# Capacitance is scaled for each corner as sign-off scales it. The typical
-# files are not timed here.
+# Extracted in OpenROAD with the kit's pattern rules and the capacitance of
+# each corner, as sign-off extracts them. The typical files are not timed
+# here.
 flat-spef: $(foreach level,dlp_part dlp_top,$(foreach corner,$(FLAT_RC_CORNERS),$(FLAT_DIR)/$(level)/$(corner).spef))
 
 $(FLAT_PART_DIR)/%.spef: build/dlp_part/eco.def checks/flat_spef.tcl flow/common/settings.tcl
@@ -63,7 +72,7 @@ $(FLAT_DIR)/%.txt:  THREADS = $(FLAT_THREADS)
 flat_command = env CORNER=$(call flat_corner,$(notdir $(basename $1))) MODE=$(call flat_mode,$(notdir $(basename $1))) \
   DESIGN=$2 NETLISTS="$3" SPEF_FILE=$4 BLOCK_SPEFS="$5" \
   SDC_FILE=$6/$(call flat_mode,$(notdir $(basename $1))).sdc EXTRA_SDC="$7" OUT_FILE=$1 \
-  $(PNR_CMD) checks/flat_timing.tcl > $(basename $1).log 2>&1
+  $(FLAT_CMD_$2) checks/flat_timing.tcl > $(basename $1).log 2>&1
 
 define flat_session
 	@mkdir -p $(dir $1)
@@ -110,7 +119,7 @@ check-flat-dlp_top: $(addprefix $(FLAT_TOP_DIR)/,$(addsuffix .txt,$(FLAT_SESSION
 # where the report fails with the expected line, and with the listed pin line
 # where one is given
 FLAT_TOP_CASES  := short_period unmatched skew slew divider_slew
-FLAT_PART_CASES := part_slew
+FLAT_PART_CASES := part_slew gate_slew
 FLAT_CASES      := $(FLAT_TOP_CASES) $(FLAT_PART_CASES) wrong_spef
 FLAT_CASE_DIR   := $(FLAT_DIR)/cases
 
@@ -123,6 +132,8 @@ expect_divider_slew := FAIL clock slew func slow:
 detail_divider_slew := u_crg.clk_fe_div$$_DFF_PN0_/Q (divider) 2.000 ns
 expect_part_slew    := FAIL clock slew func slow:
 detail_part_slew    := /A_CLK (macro) 0.900 ns
+expect_gate_slew    := FAIL clock slew func slow:
+detail_gate_slew    := /GCLK (gate) 0.900 ns
 expect_wrong_spef   := FAIL parasitics func slow:
 detail_wrong_spef   := dlp_part $(FLAT_PART_DIR)/fast.spef
 

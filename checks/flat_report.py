@@ -12,6 +12,13 @@ from pathlib import Path
 # Messages of the timer that tell of an object or command that matched nothing
 UNMATCHED = ("not found", "does nothing", "matches nothing")
 
+# Classes of checks, as the sessions name them, and their titles
+CLASSES = {"setup": "setup", "recovery": "recovery", "gating_setup": "gating setup",
+           "hold": "hold", "removal": "removal", "gating_hold": "gating hold"}
+
+# Clock pins measured for the tree
+TREE_SINKS = ("flop", "gated", "gate")
+
 
 def read_session(path):
     """Records of one session, by kind, or None if the session did not end."""
@@ -165,23 +172,25 @@ def main():
                 return block
         return None if flat else args.level
 
-    report.add("Clock tree, from the registers' clock arrivals (ns); skew is taken on the early and the late")
-    report.add("arrivals apart, so that variation between the two sides does not count")
-    report.add(f"{'mode':<6} {'corner':<6} {'domain':<10} {'region':<10} {'registers':>9} {'skew':>7} "
-               f"{'insertion':>9} {'from pin':>9} {'pin':>7}")
+    report.add("Clock tree, from the clock arrivals at the registers and the clock gates (ns). Skew is taken")
+    report.add("over free and gated registers, on the early and the late arrivals apart, so that variation")
+    report.add("between the two sides does not count. Insertion counts the gates' clock pins too.")
+    report.add(f"{'mode':<6} {'corner':<6} {'domain':<10} {'region':<10} {'registers':>9} {'gated':>6} "
+               f"{'gates':>5} {'skew':>7} {'insertion':>9} {'from pin':>9} {'pin':>7}")
     tree_results = []
     for (mode, corner), records in sessions.items():
         regions = defaultdict(list)
         unclocked = []
         for pin, kind, clocks, early, late, entry, entry_early, entry_late in records.get("SINK", []):
-            if kinds.get(pin, kind) != "flop":
+            kind = kinds.get(pin, kind)
+            if kind not in TREE_SINKS:
                 continue
             if clocks == "-" or domains.get(pin, "-") == "-":
                 unclocked.append(pin)
                 continue
             sample = (float(early), float(late), entry,
                       None if entry_late == "-" else float(entry_early),
-                      None if entry_late == "-" else float(entry_late))
+                      None if entry_late == "-" else float(entry_late), kind)
             domain = domains[pin]
             partition = partition_of(pin)
             if partition is not None:
@@ -194,7 +203,13 @@ def main():
         if not regions:
             tree_results.append((False, f"{mode} {corner}: no register clock arrivals"))
         for (domain, region), samples in sorted(regions.items()):
-            skew = max(spread([s[0] for s in samples]), spread([s[1] for s in samples]))
+            registers = [s for s in samples if s[5] != "gate"]
+            gated = sum(1 for s in samples if s[5] == "gated")
+            gates = len(samples) - len(registers)
+            if not registers:
+                tree_results.append((False, f"{domain} {region} {mode} {corner}: clock gates without registers"))
+                continue
+            skew = max(spread([s[0] for s in registers]), spread([s[1] for s in registers]))
             insertion = max(s[1] for s in samples)
             if region == "block":
                 limit_skew = args.skew_block
@@ -222,8 +237,8 @@ def main():
                     tree_results.append((pin_arrival <= args.insertion_to_partition,
                                          f"insertion {domain} to {' '.join(pins)} {mode} {corner}: "
                                          f"{pin_arrival:.3f} ns, limit {args.insertion_to_partition}"))
-            report.add(f"{mode:<6} {corner:<6} {domain:<10} {region:<10} {len(samples):9d} {skew:7.3f} "
-                       f"{insertion:9.3f} "
+            report.add(f"{mode:<6} {corner:<6} {domain:<10} {region:<10} {len(registers):9d} {gated:6d} "
+                       f"{gates:5d} {skew:7.3f} {insertion:9.3f} "
                        + (f"{from_pin:9.3f} {pin_arrival:7.3f}" if from_pin is not None else f"{'-':>9} {'-':>7}"))
     report.add()
     for passed, text in tree_results:
@@ -272,28 +287,43 @@ def main():
             report.add(line)
     report.add()
 
-    # Worst paths
+    # Worst paths by class
     paths = [f"Worst paths of {args.level}" + (f" with {' '.join(args.blocks)}" if flat else " alone"),
              "",
-             "Worst slack of each check (ns)",
-             f"{'mode':<6} {'corner':<6} {'setup':>8} {'hold':>8}"]
+             "Worst slack of each class of check (ns); gating is the setup and hold of the clock gates' enables",
+             f"{'mode':<6} {'corner':<6} " + " ".join(f"{name:>12}" for name in CLASSES.values())]
     for (mode, corner), records in sessions.items():
-        worst_of = {check: min((float(row[2]) for row in records.get("WORST", []) if row[0] == check),
-                               default=None) for check in ("setup", "hold")}
+        worst_of = {name: min((float(row[2]) for row in records.get("WORST", []) if row[0] == name), default=None)
+                    for name in CLASSES}
         paths.append(f"{mode:<6} {corner:<6} " + " ".join(
-            f"{worst_of[check]:8.3f}" if worst_of[check] is not None else f"{'-':>8}" for check in ("setup", "hold")))
+            f"{worst_of[name]:12.3f}" if worst_of[name] is not None else f"{'-':>12}" for name in CLASSES))
     paths.append("")
     for (mode, corner), records in sessions.items():
-        for check in ("setup", "hold"):
-            rows = [row for row in records.get("WORST", []) if row[0] == check]
-            report.verdict(bool(rows), f"worst {check} paths {mode} {corner}: {len(rows)} listed")
-            paths.append(f"Worst {check} paths, {mode} {corner}")
+        gates = int(records["GATES"][0][0]) if "GATES" in records else None
+        ends = {name: int(count) for name, count in records.get("CLASS", [])}
+        report.verdict(gates is not None and bool(ends), f"path classes {mode} {corner}: "
+                       + ", ".join(f"{CLASSES[name]} {ends.get(name, 0)}" for name in CLASSES)
+                       + f" endpoints, {gates} clock gates")
+        for name, title in CLASSES.items():
+            rows = [row for row in records.get("WORST", []) if row[0] == name]
+            if name in ("setup", "hold"):
+                report.verdict(bool(rows), f"worst {title} paths {mode} {corner}: {len(rows)} listed")
+            if name.startswith("gating") and gates:
+                slack = min((float(row[2]) for row in rows), default=None)
+                report.verdict(slack is not None and slack >= 0,
+                               f"{title} at the clock gates {mode} {corner}: "
+                               + (f"worst slack {slack:.3f} ns" if rows else f"none timed at {gates} gates"))
+            if not rows:
+                continue
+            paths.append(f"Worst {title} paths, {mode} {corner}")
             paths.append(f"  {'':>2} {'slack':>8}  {'group':<12} {'launch':<10} {'capture':<10} {'cause':<26} "
                          f"startpoint -> endpoint")
             for _, rank, slack, group, launch, capture, cause, start, end in rows:
                 paths.append(f"  {int(rank):2d} {float(slack):8.3f}  {group:<12} {launch:<10} {capture:<10} "
                              f"{cause:<26} {start} -> {end}")
             paths.append("")
+        if gates == 0:
+            report.note(f"gating {mode} {corner}: no clock gate in the layout")
     report.add()
 
     report.add(f"{args.level}: {'FAIL' if report.failures else 'PASS'}, {report.failures} failing items")

@@ -45,6 +45,24 @@ proc warnings_of {text} {
   return $found
 }
 
+# Object names in patterns
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# The net of a pin, or of a port through its terminal, since the timer ties
+# no net to a port's own pin
+proc net_of {pin} {
+  if {$pin in {"" NULL}} {
+    return {}
+  }
+  if {[get_property $pin is_port]} {
+    set net [[$pin term] net]
+    return [expr {$net eq "NULL" ? "" : $net}]
+  }
+  return [get_nets -quiet -of_objects $pin]
+}
+
 # ---------------------------------------------------------------- Netlists --
 # One corner a session, since the Liberty of a single corner is read
 read_lef $tech_lef
@@ -74,10 +92,15 @@ if {[llength $unlinked]} {
 # -------------------------------------------------------------- Parasitics --
 # Read ahead of the constraints, whose port budgets pick their reference
 # register from the arrivals on the routed wires
-read_spef $top_spef
+proc read_parasitics {} {
+  read_spef $::top_spef
+  foreach {instance spef} $::blocks {
+    read_spef -path $instance $spef
+  }
+}
+read_parasitics
 record PARASITICS $design $top_spef
 foreach {instance spef} $blocks {
-  read_spef -path $instance $spef
   record PARASITICS $instance $spef
 }
 
@@ -120,6 +143,10 @@ foreach file [concat [list $sdc_file] $extra_sdc] {
   set unmatched [concat $unmatched [warnings_of $text]]
 }
 set_propagated_clock [all_clocks]
+
+# The port loads that the constraints set count only once the parasitics
+# are read again
+read_parasitics
 record SDC_WARNINGS [llength $unmatched]
 foreach line $unmatched {
   record SDC_WARNING $line
@@ -134,14 +161,14 @@ foreach line [split $text \n] {
     continue
   }
   set pin [get_pins -quiet [string map {\\ {}} $name]]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
+  if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+    set pin [sta::get_port_pin [get_ports $name]]
   }
   if {$pin eq ""} {
     lappend unannotated $name
     continue
   }
-  set net [get_nets -quiet -of_objects $pin]
+  set net [net_of $pin]
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
     lappend unannotated $name
   }
@@ -160,41 +187,7 @@ foreach line $update_warnings {
   record TIMING_WARNING $line
 }
 
-# ------------------------------------------------------------------ Slack --
-# Worst and total negative slack of each path group, one path an endpoint
-foreach {check delay} {setup max hold min} {
-  set groups [dict create]
-  set misses {}
-  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 10000000 -slack_max 1e30 \
-                      -sort_by_slack] {
-    set slack [expr {[$path_end slack] * 1e9}]
-    dict lappend groups [$path_end path_group_name] $slack
-    if {$slack < 0} {
-      lappend misses [list $slack $path_end]
-    }
-  }
-  foreach item [lrange [lsort -real -index 0 $misses] 0 [expr {$path_count - 1}]] {
-    lassign $item slack path_end
-    record FAILING $check [format %.4f $slack] [$path_end path_group_name] \
-      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]
-  }
-  foreach group [lsort [dict keys $groups]] {
-    set slacks [dict get $groups $group]
-    set failing {}
-    foreach slack $slacks {
-      if {$slack < 0} {
-        lappend failing $slack
-      }
-    }
-    set total [expr {[llength $failing] ? [tcl::mathop::+ {*}$failing] : 0.0}]
-    record TIMING $group $check [format %.4f [tcl::mathfunc::min {*}$slacks]] [format %.4f $total] \
-      [llength $slacks] [llength $failing]
-  }
-}
-
-# ------------------------------------------------------ Partition crossings --
-# Worst paths through a pin of a hardened block's instance, with the block
-# pins that each crosses
+# ------------------------------------------------------------ Path kinds --
 proc scope_of {name} {
   foreach {instance spef} $::blocks {
     if {[string match $instance/* $name]} {
@@ -204,48 +197,22 @@ proc scope_of {name} {
   return top
 }
 
-if {[llength $blocks]} {
-  set block_pins {}
-  foreach {instance spef} $blocks {
-    set block_pins [concat $block_pins [get_pins $instance/*]]
+# Path group as the timer forms it without group_path: the asynchronous
+# checks and one group a capturing clock
+proc path_group {path_end} {
+  if {[$path_end check_role] in {recovery removal}} {
+    return asynchronous
   }
-  foreach {check delay} {setup max hold min} {
-    set found {}
-    foreach path_end [find_timing_paths -path_delay $delay -through $block_pins \
-                        -group_path_count $path_count -sort_by_slack] {
-      lappend found [list [expr {[$path_end slack] * 1e9}] $path_end]
-    }
-    foreach item [lrange [lsort -real -index 0 $found] 0 [expr {$path_count - 1}]] {
-      lassign $item slack path_end
-      set crossed {}
-      set previous {}
-      foreach point [get_property $path_end points] {
-        set pin   [get_property $point pin]
-        set scope [scope_of [get_full_name $pin]]
-        if {$previous ne "" && $scope ne $previous} {
-          if {$previous ne "top"} {
-            lappend crossed [get_full_name [get_nets -of_objects $last_pin]]
-          }
-          if {$scope ne "top"} {
-            lappend crossed [get_full_name [get_nets -of_objects $pin]]
-          }
-        }
-        set previous $scope
-        set last_pin $pin
-      }
-      record CROSSING $check [format %.4f $slack] [$path_end path_group_name] \
-        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]] \
-        [join $crossed " "]
-    }
-  }
+  set clock [get_property $path_end endpoint_clock]
+  return [expr {$clock in {"" NULL} ? "unclocked" : [get_name $clock]}]
 }
 
-# ------------------------------------------------------------ Worst paths --
-# The ten worst paths of each check, one an endpoint, each with the kinds of
-# path that it belongs to
+# Kinds of a listed path
 set lockups [dict create]
 foreach cell [all_registers -level_sensitive -cells] {
-  dict set lockups [get_full_name $cell] 1
+  if {![get_property $cell is_clock_gate]} {
+    dict set lockups [get_full_name $cell] 1
+  }
 }
 
 proc path_causes {path_end} {
@@ -285,13 +252,13 @@ proc path_causes {path_end} {
   if {$scan} {
     lappend causes scan
   }
-  if {[$path_end path_group_name] eq "asynchronous"} {
+  if {[path_group $path_end] eq "asynchronous"} {
     lappend causes reset
   }
   set clocks {}
   foreach side {startpoint_clock endpoint_clock} {
     set clock [get_property $path_end $side]
-    lappend clocks [expr {$clock eq "" ? "-" : [get_name $clock]}]
+    lappend clocks [expr {$clock in {"" NULL} ? "-" : [get_name $clock]}]
   }
   if {[lindex $clocks 0] ne [lindex $clocks 1]} {
     lappend causes clocks
@@ -302,23 +269,118 @@ proc path_causes {path_end} {
   return [list [join $causes +] {*}$clocks]
 }
 
-set worst_count 10
-foreach {check delay} {setup max hold min} {
-  set found {}
-  foreach path_end [find_timing_paths -path_delay $delay -group_path_count $worst_count -slack_max 1e30 \
-                      -sort_by_slack] {
-    lappend found [list [expr {[$path_end slack] * 1e9}] $path_end]
+# ------------------------------------------------------------------ Slack --
+# Worst and total negative slack of each path group, one path an endpoint.
+# Each end also falls in a class as sign-off counts them, with the checks at
+# a clock gate's enable pins as gating. A path is read before the next
+# search, which retires it.
+proc path_class {path_end delay} {
+  set end [get_property $path_end endpoint]
+  if {![get_property $end is_port] && [get_property [get_cells -of_objects $end] is_clock_gate]} {
+    return [expr {$delay eq "max" ? "gating_setup" : "gating_hold"}]
   }
-  set rank 0
-  foreach item [lrange [lsort -real -index 0 $found] 0 [expr {$worst_count - 1}]] {
+  set role [$path_end check_role]
+  if {$role in {recovery removal}} {
+    return $role
+  }
+  return [expr {$delay eq "max" ? "setup" : "hold"}]
+}
+
+set gates [get_cells -quiet -hierarchical -filter "is_clock_gate == 1"]
+record GATES [llength $gates]
+set worst_count 10
+foreach {check delay classes} {setup max {setup recovery gating_setup} hold min {hold removal gating_hold}} {
+  set groups [dict create]
+  set class_ends [dict create]
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 10000000 -slack_max 1e30 \
+                      -sort_by_slack] {
+    set slack [expr {[$path_end slack] * 1e9}]
+    dict lappend groups [path_group $path_end] $slack
+    dict lappend class_ends [path_class $path_end $delay] [list $slack $path_end]
+    if {$slack < 0} {
+      lappend misses [list $slack $path_end]
+    }
+  }
+  foreach item [lrange [lsort -real -index 0 $misses] 0 [expr {$path_count - 1}]] {
     lassign $item slack path_end
-    lassign [path_causes $path_end] causes start_clock end_clock
-    record WORST $check [incr rank] [format %.4f $slack] [$path_end path_group_name] $start_clock $end_clock \
-      $causes [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]
+    record FAILING $check [format %.4f $slack] [path_group $path_end] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]
+  }
+  foreach group [lsort [dict keys $groups]] {
+    set slacks [dict get $groups $group]
+    set failing {}
+    foreach slack $slacks {
+      if {$slack < 0} {
+        lappend failing $slack
+      }
+    }
+    set total [expr {[llength $failing] ? [tcl::mathop::+ {*}$failing] : 0.0}]
+    record TIMING $group $check [format %.4f [tcl::mathfunc::min {*}$slacks]] [format %.4f $total] \
+      [llength $slacks] [llength $failing]
+  }
+  foreach class $classes {
+    set found [expr {[dict exists $class_ends $class] ? [dict get $class_ends $class] : {}}]
+    record CLASS $class [llength $found]
+    set rank 0
+    foreach item [lrange [lsort -real -index 0 $found] 0 [expr {$worst_count - 1}]] {
+      lassign $item slack path_end
+      lassign [path_causes $path_end] causes start_clock end_clock
+      record WORST $class [incr rank] [format %.4f $slack] [path_group $path_end] $start_clock $end_clock \
+        $causes [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]
+    }
+  }
+}
+
+# ------------------------------------------------------ Partition crossings --
+# Worst paths through a pin of a hardened block's instance, with the block
+# pins that each crosses
+if {[llength $blocks]} {
+  set block_pins {}
+  foreach {instance spef} $blocks {
+    set block_pins [concat $block_pins [get_pins $instance/*]]
+  }
+  foreach {check delay} {setup max hold min} {
+    set found {}
+    foreach path_end [find_timing_paths -path_delay $delay -through $block_pins \
+                        -group_path_count $path_count -sort_by_slack] {
+      lappend found [list [expr {[$path_end slack] * 1e9}] $path_end]
+    }
+    foreach item [lrange [lsort -real -index 0 $found] 0 [expr {$path_count - 1}]] {
+      lassign $item slack path_end
+      set crossed {}
+      set previous {}
+      foreach point [get_property $path_end points] {
+        set pin   [get_property $point pin]
+        set scope [scope_of [get_full_name $pin]]
+        if {$previous ne "" && $scope ne $previous} {
+          if {$previous ne "top"} {
+            lappend crossed [get_full_name [get_nets -of_objects $last_pin]]
+          }
+          if {$scope ne "top"} {
+            lappend crossed [get_full_name [get_nets -of_objects $pin]]
+          }
+        }
+        set previous $scope
+        set last_pin $pin
+      }
+      record CROSSING $check [format %.4f $slack] [path_group $path_end] \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]] \
+        [join $crossed " "]
+    }
   }
 }
 
 # ------------------------------------------------------------- Clock tree --
+# Registers, latches and clock gates hold state
+set stateful [dict create]
+foreach cell [concat [all_registers -cells] $gates] {
+  dict set stateful [get_full_name $cell] 1
+}
+proc sequential {cell} {
+  return [dict exists $::stateful [get_full_name $cell]]
+}
+
 # Each register's clock pin is traced back to its source. The trace notes
 # every pin of the tree, and where it enters a block instance, the input
 # pin that the block's clock pin drives.
@@ -354,7 +416,7 @@ proc leaf_driver {net} {
 proc trace_clock {pin} {
   global tree_pins entry_of
   dict set tree_pins [get_full_name $pin] $pin
-  set net [get_nets -of_objects $pin]
+  set net [net_of $pin]
   set key [get_full_name $net]
   if {[dict exists $entry_of $key]} {
     return [dict get $entry_of $key]
@@ -364,7 +426,7 @@ proc trace_clock {pin} {
   if {$driver ne ""} {
     dict set tree_pins [get_full_name $driver] $driver
     set cell [get_cells -of_objects $driver]
-    if {![get_property $cell is_sequential]} {
+    if {![sequential $cell] || [get_property $cell is_clock_gate]} {
       foreach input [clock_inputs $cell] {
         set above [trace_clock $input]
         if {$entry eq ""} {
@@ -401,7 +463,7 @@ proc drives_clock {cell depth} {
         continue
       }
       set next [get_cells -of_objects $load]
-      if {![get_property $next is_sequential] && [drives_clock $next [expr {$depth - 1}]]} {
+      if {![sequential $next] && [drives_clock $next [expr {$depth - 1}]]} {
         return 1
       }
     }
@@ -409,9 +471,39 @@ proc drives_clock {cell depth} {
   return 0
 }
 
-# Rising-edge flops of the kit are the sinks. Macros, latches and clock
-# gates are traced for the tree's pins but measured apart.
+# A register behind a clock gate, through buffers and inverters
+set gated_nets [dict create]
+proc behind_gate {pin} {
+  global gated_nets
+  set net [get_nets -of_objects $pin]
+  set key [get_full_name $net]
+  if {![dict exists $gated_nets $key]} {
+    dict set gated_nets $key 0
+    set driver [leaf_driver $net]
+    if {$driver ne ""} {
+      set cell [get_cells -of_objects $driver]
+      if {[get_property $cell is_clock_gate]} {
+        dict set gated_nets $key 1
+      } elseif {![sequential $cell]} {
+        foreach input [clock_inputs $cell] {
+          if {[behind_gate $input]} {
+            dict set gated_nets $key 1
+          }
+        }
+      }
+    }
+  }
+  return [dict get $gated_nets $key]
+}
+
+# Rising-edge flops of the kit are the sinks, those behind a clock gate
+# apart. The timer counts no clock gate among the registers, so the gates'
+# clock pins are added, and their arrivals count for insertion. Macros and
+# latches are traced for the tree's pins but measured apart.
 set sinks [all_registers -clock_pins]
+foreach cell $gates {
+  set sinks [concat $sinks [clock_inputs $cell]]
+}
 record SINKS [llength $sinks]
 foreach pin $sinks {
   set cell   [get_cells -of_objects $pin]
@@ -424,7 +516,11 @@ foreach pin $sinks {
   } elseif {[dict exists $lockups [get_full_name $cell]]} {
     set kind latch
   } elseif {[string match sg13g2_*df* $master]} {
-    set kind [expr {[drives_clock $cell 3] ? "divider" : "flop"}]
+    if {[drives_clock $cell 3]} {
+      set kind divider
+    } else {
+      set kind [expr {[behind_gate $pin] ? "gated" : "flop"}]
+    }
   } else {
     error "[get_full_name $pin]: register $master of unknown clock edge"
   }
@@ -446,9 +542,10 @@ foreach pin $sinks {
 }
 
 # Forwarded clocks leave through output ports, whose trees count for slew
-foreach port [all_outputs] {
-  if {[llength [get_property $port clocks]]} {
-    trace_clock $port
+foreach port [get_ports -quiet *] {
+  set pin [sta::get_port_pin $port]
+  if {$pin ne "" && [get_property $pin direction] eq "output" && [llength [get_property $pin clocks]]} {
+    trace_clock $pin
   }
 }
 
@@ -459,26 +556,26 @@ foreach port [all_outputs] {
 # pins take the clock that the trace started from.
 set traced_clocks [dict create]
 
-proc escaped {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
 proc follow_clock {clock} {
   global tree_pins traced_clocks
   set clock_name [get_name $clock]
   set queue {}
   foreach source [get_property $clock sources] {
-    lappend queue [get_nets -quiet -of_objects $source]
+    lappend queue [net_of $source]
   }
   set visited [dict create]
   while {[llength $queue]} {
     set net   [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    if {$net eq "" || [dict exists $visited [get_full_name $net]]} {
+    if {$net in {"" NULL} || [dict exists $visited [get_full_name $net]]} {
       continue
     }
     dict set visited [get_full_name $net] 1
     foreach port [get_ports -quiet -of_objects $net] {
+      set port [sta::get_port_pin $port]
+      if {$port in {"" NULL}} {
+        continue
+      }
       dict set tree_pins [get_full_name $port] $port
       dict lappend traced_clocks [get_full_name $port] $clock_name
     }
@@ -495,7 +592,7 @@ proc follow_clock {clock} {
         continue
       }
       set cell [get_cells -of_objects $pin]
-      if {[get_property $cell is_sequential] && ![get_property $cell is_clock_gate] &&
+      if {[sequential $cell] && ![get_property $cell is_clock_gate] &&
           ![llength [get_property $pin clocks]]} {
         continue
       }
@@ -531,14 +628,14 @@ proc tree_kind {name pin} {
   if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
     return macro
   }
+  if {[get_property $cell is_clock_gate]} {
+    return gate
+  }
   if {[dict exists $::sink_pins $name]} {
     return register
   }
-  if {[get_property $cell is_sequential] && ![get_property $cell is_clock_gate]} {
+  if {[sequential $cell]} {
     return divider
-  }
-  if {[get_property $cell is_clock_gate]} {
-    return gate
   }
   if {[string match *mux* $master]} {
     return mux
@@ -580,6 +677,17 @@ foreach {check delay} {setup max hold min} {
   puts $rpt "==================== $mode $corner $check"
   puts $rpt $text
   close $rpt
+}
+if {[llength $gates]} {
+  set gate_pins [get_pins -of_objects $gates -filter "direction == input"]
+  foreach {check delay} {gating_setup max gating_hold min} {
+    with_output_to_variable text [list report_checks -path_delay $delay -to $gate_pins -group_path_count 3 \
+      -fields {slew capacitance fanout} -digits 3]
+    set rpt [open $rpt_file a]
+    puts $rpt "==================== $mode $corner $check"
+    puts $rpt $text
+    close $rpt
+  }
 }
 
 record END

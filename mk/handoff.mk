@@ -72,8 +72,9 @@ $(HANDOFF_DIR)/$1/$1.lef $(HANDOFF_DIR)/$1/$1_power.v &: $(HANDOFF_WORK)/$1/layo
 
 # Each corner's parasitics, extracted as the flow's settings give them
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$1/$1_$(corner).spef): $(HANDOFF_DIR)/$1/$1_%.spef: \
-    $(HANDOFF_WORK)/$1/layout.sig flow/handoff/spef.tcl flow/common/settings.tcl
+    $(HANDOFF_WORK)/$1/layout.sig flow/handoff/spef.tcl flow/common/settings.tcl $(call handoff_block_lefs,$1)
 	$$(call handoff_session,$1,spef_$$*,env CORNER=$$* LAYOUT_DB=$(BUILD)/$1/eco.odb SPEF_FILE=$$@ \
+	  BLOCK_LEFS="$(call handoff_block_lefs,$1)" \
 	  $$(PNR_CMD) flow/handoff/spef.tcl)
 endef
 

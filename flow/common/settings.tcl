@@ -17,23 +17,61 @@ set rcx_rules    $platform_dir/IHP_rcx_patterns.rules
 # parallel-plate estimate, and are not used.
 set rcx_corner_scale {slow 1.12 typ 1.00 fast 0.88}
 
-# Extract with the pattern rules and read back one corner's parasitics,
-# the capacitance scaled through the SPEF's unit
+# The pattern rules are written for OpenRCX, so the layout is extracted in
+# OpenROAD from a DEF of the session's block, as sign-off extracts it. The
+# layout tool's own extractor reads the same rules to about 5% more
+# capacitance on a typical net. The corner's capacitance goes in through the
+# SPEF's unit, and a block view is found by its LEF's name in block_lefs.
 proc read_corner_parasitics {corner spef_file} {
-  global rcx_rules rcx_corner_scale
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $spef_file.nominal
-  set in [open $spef_file.nominal r]
+  global tech_lef cell_lef rcx_rules rcx_corner_scale
+  set scale [dict get $rcx_corner_scale $corner]
+  set lefs [concat [list $tech_lef $cell_lef] [sram_lefs]]
+  set views [expr {[info exists ::block_lefs] ? $::block_lefs : {}}]
+  foreach lib [[ord::get_db] getLibs] {
+    set known 0
+    foreach lef [concat $lefs $views] {
+      if {[file rootname [file tail $lef]] eq [$lib getName]} {
+        set known 1
+        if {[lsearch -exact $lefs $lef] < 0} {
+          lappend lefs $lef
+        }
+      }
+    }
+    if {!$known} {
+      error "no LEF file in block_lefs for the views of [$lib getName]"
+    }
+  }
+
+  # OpenROAD session
+  set work $spef_file.rcx
+  file delete -force $work
+  file mkdir $work
+  write_def $work/layout.def
+  set script [open $work/extract.tcl w]
+  foreach lef $lefs {
+    puts $script [list read_lef $lef]
+  }
+  puts $script [list read_def $work/layout.def]
+  puts $script [list extract_parasitics -ext_model_file $rcx_rules]
+  puts $script [list write_spef $work/nominal.spef]
+  close $script
+  set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  if {[catch {exec $openroad -no_init -no_splash -exit -threads 1 $work/extract.tcl > $work/extract.log 2>@1}] ||
+      ![file exists $work/nominal.spef]} {
+    error "extraction failed, see $work/extract.log"
+  }
+
+  # Corner capacitance
+  set in [open $work/nominal.spef r]
   set text [read $in]
   close $in
-  set scale [dict get $rcx_corner_scale $corner]
   if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text] != 1} {
-    error "no capacitance unit in $spef_file.nominal"
+    error "no capacitance unit in $work/nominal.spef"
   }
   set out [open $spef_file w]
   puts -nonewline $out $text
   close $out
-  file delete $spef_file.nominal
+  file delete -force $work
   read_spef $spef_file
 }
 
@@ -47,9 +85,12 @@ set cell_corners {slow slow_1p08V_125C  typ typ_1p20V_25C  fast fast_1p32V_m40C}
 set sram_corners {slow slow_1p08V_125C  typ typ_1p20V_25C  fast fast_1p32V_m55C}
 
 # Cell views of one corner, memories last
+# The cells' Liberty is the platform's, which sign-off reads. The kit's own
+# copy is a later revision whose pin capacitance ranges and some constraint
+# tables differ, by up to 13%.
 proc liberty_files {corner} {
-  global kit_dir sram_masters cell_corners sram_corners
-  set files [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib]
+  global kit_dir platform_dir sram_masters cell_corners sram_corners
+  set files [list $platform_dir/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib]
   foreach master $sram_masters {
     lappend files $kit_dir/sg13g2_sram/lib/${master}_[dict get $sram_corners $corner].lib
   }

@@ -4,8 +4,9 @@
 
 source flow/common/settings.tcl
 
-set corner    $::env(CORNER)
-set spef_file $::env(SPEF_FILE)
+set corner     $::env(CORNER)
+set spef_file  $::env(SPEF_FILE)
+set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}]
 
 read_db $::env(LAYOUT_DB)
 
