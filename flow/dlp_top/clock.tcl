@@ -46,6 +46,48 @@ foreach name $root_cells {
 }
 estimate_parasitics -placement
 
+# ------------------------------------------------------------- Clock gates --
+# Each gate stands at the middle of the registers that it clocks, so that
+# the tree under it spans only its bank
+set gates [instances_of $clock_gate_master]
+foreach gate $gates {
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [iterm_location $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "clock gate [$gate getName] clocks nothing"
+  }
+  set master [$gate getMaster]
+  set x [expr {$sum_x / $count - [$master getWidth] / 2}]
+  set y [expr {$sum_y / $count - [$master getHeight] / 2}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
+  # The gate's output is weak, and the tree builder sizes its first cell
+  # for the wire behind it (up to a buf_16, 0.30 ns of slew at the gate).
+  # A small buffer beside the gate takes the whole gated net.
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set name [regsub {\.u_cell$} [$gate getName] {}].gated_clock
+  set driver [make_clock_cell $gated_root_buffer $name $gated_net \
+                [expr {double($x + [$master getWidth]) / $dbu}] [expr {double($y) / $dbu}]]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [output_net $driver]
+  }
+  $gated_net setSigType CLOCK
+}
+detailed_placement
+puts "Clock gates placed: [llength $gates]"
+
 # ----------------------------------------------------------- Divider loads --
 # Each divider drives its root mux alone. Its loads in the crossing counter
 # take a buffer beside it, since their wire slowed the divided clock's edge
@@ -307,6 +349,82 @@ foreach cell $trunk_cells {
   }
 }
 set_cts_config -skip_nets $skipped
+
+# The tree builder aims its slew at the registers alone. A net inside a tree
+# that the estimate put at 0.20 ns came out at 0.276 ns once routed and
+# extracted at the slow corner, so each tree cell whose loads see more than
+# the aim takes the next size up. Held cells keep their size.
+proc size_up_tree_cells {cells} {
+  global clock_buffers tree_slew_aim
+  set_mode func
+  for {set round 1} {$round <= 3} {incr round} {
+    set resized 0
+    foreach inst $cells {
+      set index [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+      if {$index < 0 || $index == [llength $clock_buffers] - 1 || [$inst isDoNotTouch]} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [[output_net $inst] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set pin [sta_pin $iterm]
+          set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+      }
+      if {$worst > $tree_slew_aim} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$index + 1}]]]
+        incr resized
+      }
+    }
+    estimate_parasitics -placement
+    puts "Tree slew round $round: $resized cells sized up"
+    if {$resized == 0} {
+      break
+    }
+  }
+}
+
+# Trees behind the gates first, so that the leaf trees balance the free
+# registers against them
+set gated_nets [lmap gate $gates {[output_net [$block findInst [regsub {\.u_cell$} [$gate getName] {}].gated_clock]] getName}]
+if {[llength $gated_nets] > 0} {
+  clock_tree_synthesis \
+    -clk_nets                     $gated_nets \
+    -buf_list                     $gated_tree_buffers \
+    -root_buf                     $gated_root_buffer \
+    -sink_clustering_size         $clock_cluster_size \
+    -sink_clustering_max_diameter $gated_cluster_diameter \
+    -max_skew                     $clock_max_skew \
+    -max_slew                     $clock_max_slew
+}
+
+# Nets and cells behind the gates, from the gate to the registers
+set gated_tree  [dict create]
+set gated_cells {}
+set queue [lmap gate $gates {[$gate findITerm GCLK] getNet}]
+while {[llength $queue] > 0} {
+  set net   [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  dict set gated_tree [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $clock_buffers} {
+      lappend gated_cells $inst
+      lappend queue [output_net $inst]
+    }
+  }
+}
+
+# The gated trees are sized before the leaf trees balance against them.
+# The leaf trees would otherwise balance by sizing every cell behind the
+# gates up to a buf_16 (1,523 of them), so those cells are held while the
+# leaf trees are built.
+estimate_parasitics -placement
+size_up_tree_cells $gated_cells
+detailed_placement
+foreach cell $gated_cells {
+  $cell setDoNotTouch 1
+}
 clock_tree_synthesis \
   -clk_nets                     $tree_nets \
   -buf_list                     $clock_buffers \
@@ -315,8 +433,59 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew                     $clock_max_skew \
   -max_slew                     $clock_max_slew
+foreach cell $gated_cells {
+  $cell setDoNotTouch 0
+}
+estimate_parasitics -placement
+set held [dict create]
+foreach cell $gated_cells {
+  dict set held [$cell getName] 1
+}
+set tree_cells {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && ![dict exists $held [$inst getName]]} {
+    lappend tree_cells $inst
+  }
+}
+size_up_tree_cells $tree_cells
 detailed_placement
 estimate_parasitics -placement
+
+# The search for a macro clock feed, as the shared one but never behind a
+# gate, where the macro would stop with its bank's enable
+proc tree_net_near {clock scene target x y reach fanout_limit} {
+  global clock_buffers gated_tree
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set best ""
+  set best_error 1e9
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $gated_tree [$net getName]]} {
+      continue
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || [llength [$net getITerms]] - 1 >= $fanout_limit} {
+      continue
+    }
+    if {[[[$driver getInst] getMaster] getName] ni $clock_buffers || [string match *_clock [$net getName]]} {
+      continue
+    }
+    lassign [iterm_location $driver] net_x net_y
+    if {abs($net_x - $x) + abs($net_y - $y) > $reach * $dbu} {
+      continue
+    }
+    set arrival [rise_arrival [sta_pin $driver] $clock $scene]
+    if {$arrival eq ""} {
+      continue
+    }
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  return $best
+}
 
 # ------------------------------------------------------------ Leaf delays --
 # In the shift mode every register runs on clk_core, so the short pclk tree
@@ -486,7 +655,26 @@ foreach partition $partitions {
     lappend part_pin_groups [list "[$partition getName] $clock pin" $clock [list [sta_pin [$partition findITerm $clock]]]]
   }
 }
-report_clock_tree $build_dir/clock.summary.txt $timing_scenes [concat $part_pin_groups $fifo_groups]
+set gated_pins [dict create]
+foreach gate $gates {
+  foreach pin [sinks_below [sta_pin [$gate findITerm GCLK]]] {
+    dict set gated_pins [get_full_name $pin] 1
+  }
+}
+set gate_groups {}
+foreach clock {clk_core clk_link pclk} {
+  set gated {}
+  set free {}
+  foreach pin [register_clock_pins $clock] {
+    if {[dict exists $gated_pins [get_full_name $pin]]} {
+      lappend gated $pin
+    } else {
+      lappend free $pin
+    }
+  }
+  lappend gate_groups [list "$clock gated registers" $clock $gated] [list "$clock free registers" $clock $free]
+}
+report_clock_tree $build_dir/clock.summary.txt $timing_scenes [concat $part_pin_groups $gate_groups $fifo_groups]
 set out [open $build_dir/clock.summary.txt a]
 puts $out ""
 foreach clock {clk_core clk_fe} {

@@ -119,6 +119,15 @@ set trunk_net_pattern  clock_trunk_*
 set trunk_ndr_width    {Metal5 *1 TopMetal1 *1}
 set trunk_ndr_spacing  {Metal5 *2 TopMetal1 *2}
 
+# Register banks' clock gates. A bank is spread thinner than the band's
+# registers, so its tree takes wider clusters and no buf_16. With the band's
+# cells and 60 um clusters, a trial on the placed top took a buf_8 or buf_16
+# for every two gated registers.
+set clock_gate_master      sg13g2_slgcp_1
+set gated_root_buffer      sg13g2_buf_4
+set gated_tree_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set gated_cluster_diameter 150
+
 # Leaf trees; the kit's Liberty limits every net to a fanout of 8
 set clock_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer      sg13g2_buf_16
@@ -129,6 +138,8 @@ set clock_fanout_limit     8
 # room for the slow corner's extracted wires
 set clock_max_skew         0.25
 set clock_max_slew         0.20
+# Estimated slew inside the trees above which a tree cell is sized up
+set tree_slew_aim          0.17
 
 # FIFO clock pins lead their registers by 0.5 ns to 0.6 ns. The read port
 # aims lower, because its lead came out about 0.08 ns over the aim on the
