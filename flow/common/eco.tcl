@@ -73,17 +73,19 @@ proc mend_hold {cell rounds} {
 }
 
 # ------------------------------------------------------------------- Round --
+# The round repairs only what the routed wires show. The SRAMs' extra hold
+# uncertainty of the earlier stages stays off here: at the top it once
+# padded 1,262 buffers for two ends and rerouted 894 nets, which took a path
+# across the band from +0.78 ns to -0.28 ns of setup at sign-off.
 if {$found > 0} {
   remove_fillers
   global_route -start_incremental
   set placed [instance_names]
   repair_design -case_ports
   set before [instance_names]
-  sram_hold_margin on
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-  sram_hold_margin off
   mend_hold $hold_mend_cell $hold_mend_limit
   record_hold_cells $before eco
   puts "Fenced repair cells: [fence_new_cells $placed]"

@@ -20,11 +20,11 @@ set rcx_corner_scale {slow 1.12 typ 1.00 fast 0.88}
 # The pattern rules are written for OpenRCX, so the layout is extracted in
 # OpenROAD from a DEF of the session's block, as sign-off extracts it. The
 # layout tool's own extractor reads the same rules to about 5% more
-# capacitance on a typical net. The corner's capacitance goes in through the
+# capacitance on a typical net. Each corner's capacitance goes in through the
 # SPEF's unit, and a block view is found by its LEF's name in block_lefs.
-proc read_corner_parasitics {corner spef_file} {
+# Writes one SPEF for each corner of the dict corner -> file.
+proc write_corner_spefs {spef_files} {
   global tech_lef cell_lef rcx_rules rcx_corner_scale
-  set scale [dict get $rcx_corner_scale $corner]
   set lefs [concat [list $tech_lef $cell_lef] [sram_lefs]]
   set views [expr {[info exists ::block_lefs] ? $::block_lefs : {}}]
   foreach lib [[ord::get_db] getLibs] {
@@ -43,7 +43,7 @@ proc read_corner_parasitics {corner spef_file} {
   }
 
   # OpenROAD session
-  set work $spef_file.rcx
+  set work [lindex [dict values $spef_files] 0].rcx
   file delete -force $work
   file mkdir $work
   write_def $work/layout.def
@@ -63,15 +63,23 @@ proc read_corner_parasitics {corner spef_file} {
 
   # Corner capacitance
   set in [open $work/nominal.spef r]
-  set text [read $in]
+  set nominal [read $in]
   close $in
-  if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text] != 1} {
-    error "no capacitance unit in $work/nominal.spef"
+  dict for {corner spef_file} $spef_files {
+    set scale [dict get $rcx_corner_scale $corner]
+    set text $nominal
+    if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text] != 1} {
+      error "no capacitance unit in $work/nominal.spef"
+    }
+    set out [open $spef_file w]
+    puts -nonewline $out $text
+    close $out
   }
-  set out [open $spef_file w]
-  puts -nonewline $out $text
-  close $out
   file delete -force $work
+}
+
+proc read_corner_parasitics {corner spef_file} {
+  write_corner_spefs [dict create $corner $spef_file]
   read_spef $spef_file
 }
 
