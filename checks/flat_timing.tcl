@@ -286,6 +286,17 @@ proc path_class {path_end delay} {
   return [expr {$delay eq "max" ? "setup" : "hold"}]
 }
 
+# The search over every end keeps only each end's pin. On the flat top the
+# layout tool's timer lets the paths of such a search go stale before they
+# are read, so each listed end's path is found again on its own.
+proc worst_path_to {end delay} {
+  set path_end [lindex [find_timing_paths -path_delay $delay -to $end -group_path_count 1 -slack_max 1e30] 0]
+  if {$path_end eq ""} {
+    error "no path to [get_full_name $end] found again"
+  }
+  return $path_end
+}
+
 set gates [get_cells -quiet -hierarchical -filter "is_clock_gate == 1"]
 record GATES [llength $gates]
 set worst_count 10
@@ -297,13 +308,15 @@ foreach {check delay classes} {setup max {setup recovery gating_setup} hold min 
                       -sort_by_slack] {
     set slack [expr {[$path_end slack] * 1e9}]
     dict lappend groups [path_group $path_end] $slack
-    dict lappend class_ends [path_class $path_end $delay] [list $slack $path_end]
+    set end [get_property $path_end endpoint]
+    dict lappend class_ends [path_class $path_end $delay] [list $slack $end]
     if {$slack < 0} {
-      lappend misses [list $slack $path_end]
+      lappend misses [list $slack $end]
     }
   }
   foreach item [lrange [lsort -real -index 0 $misses] 0 [expr {$path_count - 1}]] {
-    lassign $item slack path_end
+    lassign $item slack end
+    set path_end [worst_path_to $end $delay]
     record FAILING $check [format %.4f $slack] [path_group $path_end] \
       [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]
   }
@@ -324,7 +337,8 @@ foreach {check delay classes} {setup max {setup recovery gating_setup} hold min 
     record CLASS $class [llength $found]
     set rank 0
     foreach item [lrange [lsort -real -index 0 $found] 0 [expr {$worst_count - 1}]] {
-      lassign $item slack path_end
+      lassign $item slack end
+      set path_end [worst_path_to $end $delay]
       lassign [path_causes $path_end] causes start_clock end_clock
       record WORST $class [incr rank] [format %.4f $slack] [path_group $path_end] $start_clock $end_clock \
         $causes [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]
