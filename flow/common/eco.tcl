@@ -85,7 +85,9 @@ if {$found > 0} {
   set before [instance_names]
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  if {!([info exists eco_mend_only] && $eco_mend_only)} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  }
   mend_hold $hold_mend_cell $hold_mend_limit
   record_hold_cells $before eco
   puts "Fenced repair cells: [fence_new_cells $placed]"

@@ -191,8 +191,12 @@ proc protect_block_pins {master_name diode_name {reach_um 30.0}} {
           set x [$box xCenter]
           set y [$box yCenter]
         }
+        # A held net, such as a reset tree's, takes its diode all the same
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
         set cell [odb::dbInst_create $block $diode "antenna_[incr count]"]
         [$cell findITerm A] connect $net
+        $net setDoNotTouch $held
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
         # A pin within reach of a fenced region takes its diode into the

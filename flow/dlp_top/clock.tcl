@@ -534,6 +534,10 @@ foreach net $leaf_nets {
   set core_tap [$block findInst clock_tap_clk_core_$index]
   set link_registers [sinks_below [sta_pin [$link_tap findITerm X]]]
   set region_registers [sinks_below [sta_pin [$core_tap findITerm X]]]
+  if {[llength $link_registers] == 0 || [llength $region_registers] == 0} {
+    puts "clock_link_delay_$index: no registers to match on this tap"
+    continue
+  }
   lassign [iterm_location [$link_tap findITerm A]] x y
   pad_clock [list [$link_tap findITerm A]] \
     {expr {[mean_arrival $region_registers clk_core func_slow] - [mean_arrival $link_registers clk_link func_slow]}} \

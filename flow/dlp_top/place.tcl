@@ -41,6 +41,79 @@ foreach bterm [$block getBTerms] {
 }
 puts "North strip: $fenced port buffers fenced"
 
+# ------------------------------------------------------------- Reset nets --
+# Each domain's reset leaves its release register through the test mode's
+# bypass mux, and synthesis may invert it on the way. The reset net is the
+# net behind the register, through buffers, inverters and the mux, that
+# reaches the most reset pins. The buffers that synthesis put behind it go,
+# so that one tree takes every load, and the net stays whole through
+# placement, which would otherwise buffer it into a chain of some twenty
+# cells.
+proc reset_root_net {release} {
+  set block [ord::get_db_block]
+  set flop [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] "${release}\$*"] 0]
+  if {$flop eq ""} {
+    error "no release register $release"
+  }
+  set nets [list [[[$block findInst $flop] findITerm Q] getNet]]
+  set best NULL
+  set best_count 0
+  set seen {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "RESET_B" || [[$inst getMaster] isBlock]} {
+        incr count
+      } elseif {[regexp {^sg13g2_(buf|inv|mux2)_} $master]} {
+        set output [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]
+        lappend nets [[$inst findITerm $output] getNet]
+      }
+    }
+    if {$count > $best_count} {
+      set best $net
+      set best_count $count
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no reset pin behind $release"
+  }
+  return $best
+}
+
+set reset_nets {}
+foreach release $reset_releases {
+  set net [reset_root_net $release]
+  set nets [list $net]
+  set buffers {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets next]
+    foreach iterm [$next getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend buffers [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  if {[llength $buffers] > 0} {
+    remove_buffers $buffers
+  }
+  set net [reset_root_net $release]
+  $net setDoNotTouch 1
+  lappend reset_nets $release [$net getName]
+  puts "$release: [llength $buffers] buffers of synthesis removed from [$net getName]"
+}
+
 # ---------------------------------------------------------- First placement --
 global_placement -timing_driven -density $place_density
 
@@ -51,6 +124,36 @@ global_connect
 # ---------------------------------------------------------------- Placement --
 global_placement -incremental -timing_driven -density $place_density
 pull_port_buffers $port_buffer
+estimate_parasitics -placement
+
+# ------------------------------------------------------------ Reset trees --
+# A balanced tree on each reset net, with its root by the bypass mux. The
+# tree cells and nets are held, so that repair does not chain them again.
+source flow/common/clock.tcl
+foreach {release net_name} $reset_nets {
+  set net [$block findNet $net_name]
+  $net setDoNotTouch 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [iterm_location $iterm] x y
+      set x [microns $x]
+      set y [microns $y]
+      lappend loads [list [sta_pin $iterm] $x $y $y]
+    }
+  }
+  lassign [iterm_location [driver_iterm $net]] x y
+  set prefix [string map {. _} $release]_tree
+  set tree [build_buffer_tree $loads $reset_tree_cells $reset_root_cell $fanout_limit $prefix [microns $x] [microns $y]]
+  foreach cell $tree {
+    $cell setDoNotTouch 1
+    [[$cell findITerm X] getNet] setDoNotTouch 1
+  }
+  [[[lindex $tree end] findITerm A] getNet] setDoNotTouch 1
+  puts [format "%s: %d loads, %d buffers in %d levels" $release [llength $loads] [llength $tree] \
+          [tree_depth [lindex $tree end]]]
+}
+detailed_placement
 estimate_parasitics -placement
 
 # scan_en and test_mode are held by case analysis in the functional

@@ -60,6 +60,12 @@ set sram_strap_offset 3.78
 set place_density     0.70
 set setup_margin      0.0
 
+# Reset trees from the release registers of the clock and reset unit
+set reset_releases   {u_crg.core_release u_crg.fe_release u_crg.link_release}
+set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_root_cell  sg13g2_buf_16
+set fanout_limit     8
+
 # ------------------------------------------------------------------ Repair --
 # The FIFO clock pins lead their registers by 0.5 ns, which covers the SRAMs'
 # input hold, so a small margin serves behind the tree. From global routing
@@ -72,11 +78,16 @@ set hold_buffer_percent  10
 # The routed database is timed on nominal wires, and sign-off's fast
 # corner takes 12% less wire capacitance. Hold ends within this margin are
 # padded there.
-set eco_hold_margin      0.02
+set eco_hold_margin      0.04
 
 # Delay cell for the hold ends that repair leaves on the routed database
 set hold_mend_cell       sg13g2_dlygate4sd1_1
 set hold_mend_limit      3
+
+# Hold ends on the routed database each take a delay cell of their own. The
+# repair's own hold pass put 2,060 buffers on 52 ends of the top, each short
+# by 0.055 ns at most, which took the hold cells over their 2% budget.
+set eco_mend_only        1
 
 # ------------------------------------------------------------------ Routing --
 # Metal2 and Metal3 carry most pin access, so they keep the widest reserve
@@ -108,7 +119,7 @@ set divider_buffer sg13g2_buf_2
 # middle and none on the branches. The quarter nodes drive the taps at the
 # eighths straight, without a node of their own.
 set trunk_offsets {20.0 35.0 50.0}
-set trunk_step    1300.0
+set trunk_step    1000.0
 set trunk_eighth_nodes 0
 set trunk_buffer  sg13g2_buf_16
 set tap_buffer    sg13g2_buf_8
@@ -139,7 +150,7 @@ set clock_fanout_limit     8
 set clock_max_skew         0.25
 set clock_max_slew         0.20
 # Estimated slew inside the trees above which a tree cell is sized up
-set tree_slew_aim          0.17
+set tree_slew_aim          0.15
 
 # FIFO clock pins lead their registers by 0.5 ns to 0.6 ns. The read port
 # aims lower, because its lead came out about 0.08 ns over the aim on the
