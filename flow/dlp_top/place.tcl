@@ -121,14 +121,39 @@ global_placement -timing_driven -density $place_density
 scan_stitch $build_dir/scan_chains.txt
 global_connect
 
+# scan_en likewise, behind its port buffer, once the chains are stitched
+set scan_en_net [[[[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst] findITerm X] getNet]
+set nets [list $scan_en_net]
+set buffers {}
+while {[llength $nets] > 0} {
+  set nets [lassign $nets next]
+  foreach iterm [$next getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      lappend buffers [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+if {[llength $buffers] > 0} {
+  remove_buffers $buffers
+}
+set scan_en_net [[[[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst] findITerm X] getNet]
+$scan_en_net setDoNotTouch 1
+lappend reset_nets scan_en [$scan_en_net getName]
+puts "scan_en: [llength $buffers] buffers of synthesis removed from [$scan_en_net getName]"
+
 # ---------------------------------------------------------------- Placement --
 global_placement -incremental -timing_driven -density $place_density
 pull_port_buffers $port_buffer
 estimate_parasitics -placement
 
 # ------------------------------------------------------------ Reset trees --
-# A balanced tree on each reset net, with its root by the bypass mux. The
-# tree cells and nets are held, so that repair does not chain them again.
+# A balanced tree on each reset net, with its root by the bypass mux, and on
+# scan_en behind its port buffer. The tree cells and nets are held, so that
+# repair does not chain them again. scan_en is constant in both modes, so
+# repair sees no slew on it, and its net to the clock gates' test enables
+# reached 3.2 ns at sign-off.
 source flow/common/clock.tcl
 foreach {release net_name} $reset_nets {
   set net [$block findNet $net_name]
@@ -150,6 +175,10 @@ foreach {release net_name} $reset_nets {
     [[$cell findITerm X] getNet] setDoNotTouch 1
   }
   [[[lindex $tree end] findITerm A] getNet] setDoNotTouch 1
+
+  # The root's own net spans the band where it has few loads, and repair
+  # gives it repeaters
+  [[[lindex $tree end] findITerm X] getNet] setDoNotTouch 0
   puts [format "%s: %d loads, %d buffers in %d levels" $release [llength $loads] [llength $tree] \
           [tree_depth [lindex $tree end]]]
 }
