@@ -13,15 +13,37 @@ set block [ord::get_db_block]
 
 # ----------------------------------------------------------- Violations --
 # Timing from the routed wires. A clean level passes through unchanged and
-# still writes its own database.
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+# still writes its own database. Where eco_corner_wires is set, setup is
+# timed on the slow corner's extraction and hold on the fast corner's, as
+# sign-off times them; otherwise on the router's extraction at nominal
+# capacitance.
+set corner_wires [expr {[info exists eco_corner_wires] && $eco_corner_wires}]
+
+proc extract_routed {} {
+  global rcx_rules corner_wires build_dir
+  if {$corner_wires} {
+    write_corner_spefs [dict create slow $build_dir/eco_slow.spef fast $build_dir/eco_fast.spef]
+  } else {
+    extract_parasitics -ext_model_file $rcx_rules -for_timing
+  }
+}
+
+proc time_on {delay} {
+  global corner_wires build_dir
+  if {$corner_wires} {
+    read_spef $build_dir/eco_[expr {$delay eq "max" ? "slow" : "fast"}].spef
+  }
+}
+
+extract_routed
 
 proc violations {} {
   global timing_scenes
   set count 0
-  foreach scene $timing_scenes {
-    set_mode [lindex [split $scene _] 0]
-    foreach delay {max min} {
+  foreach delay {max min} {
+    time_on $delay
+    foreach scene $timing_scenes {
+      set_mode [lindex [split $scene _] 0]
       set limit [expr {$delay eq "min" ? $::eco_hold_margin - 1e-12 : -1e-12}]
       set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 -slack_max $limit]
       incr count [llength $ends]
@@ -45,6 +67,7 @@ puts "ECO: $found violations on the routed database"
 # ahead of its pin, round by round
 proc mend_hold {cell rounds} {
   global timing_scenes
+  time_on min
   for {set round 1} {$round <= $rounds} {incr round} {
     set pins {}
     foreach scene $timing_scenes {
@@ -81,6 +104,7 @@ if {$found > 0} {
   remove_fillers
   global_route -start_incremental
   set placed [instance_names]
+  time_on max
   repair_design -case_ports
   set before [instance_names]
   repair_timing -setup -setup_margin $setup_margin
@@ -97,7 +121,7 @@ if {$found > 0} {
   filler_placement $fill_cells
   global_connect
   set antennas [check_antennas -report_file $build_dir/eco.antenna.rpt]
-  extract_parasitics -ext_model_file $rcx_rules -for_timing
+  extract_routed
   puts "ECO: [violations] violations after the round"
 } else {
   set antennas [check_antennas -report_file $build_dir/eco.antenna.rpt]
@@ -105,6 +129,7 @@ if {$found > 0} {
 }
 
 # ------------------------------------------------------------------ Results --
+time_on max
 save_stage eco
 write_verilog $build_dir/eco.v
 report_stage eco $timing_scenes

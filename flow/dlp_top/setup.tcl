@@ -75,10 +75,13 @@ set hold_margin          0.03
 set route_hold_margin    -0.001
 set hold_buffer_percent  10
 
-# The routed database is timed on nominal wires, and sign-off's fast
-# corner takes 12% less wire capacitance. Hold ends within this margin are
-# padded there.
-set eco_hold_margin      0.04
+# The routed database is timed as sign-off times it, setup on the slow
+# corner's extraction and hold on the fast corner's. On the router's own
+# extraction at nominal capacitance, scan hops between the lanes' gated
+# banks read 0.1 ns more hold than sign-off. Hold ends within this margin
+# are padded there.
+set eco_corner_wires     1
+set eco_hold_margin      0.02
 
 # Delay cell for the hold ends that repair leaves on the routed database
 set hold_mend_cell       sg13g2_dlygate4sd1_1
