@@ -33,12 +33,17 @@ LEF          ``LEVEL.lef``               abstract with pins, obstructions by lay
 netlist      ``LEVEL.v``                 final netlist of the level
 LVS netlist  ``LEVEL_power.v``           the same with supply connections; fill cells,
                                          which hold no devices, are left out
-Liberty      ``LEVEL_CORNER.lib``        slow, typical and fast, each in a session of its
-                                         own from the routed database, the ``func``
-                                         constraints without driving cells and that
-                                         corner's parasitics
-SPEF         ``LEVEL_CORNER.spef``       slow, typical and fast: the kit's pattern rules,
-                                         capacitance scaled by 1.12, 1.00 and 0.88; the
+Liberty      ``LEVEL_CORNER.lib``        ``func`` at slow, typical and fast, each in a
+                                         session of its own from the routed database, the
+                                         ``func`` constraints without driving cells and
+                                         that corner's parasitics
+Liberty      ``LEVEL_shift_CORNER.lib``  the same for ``shift``. A clock created on
+                                         several ports is written as one clock a port, so
+                                         that ``clk_fe`` stays a clock pin. Ports held by
+                                         case analysis in the mode have no arcs
+SPEF         ``LEVEL_CORNER.spef``       slow, typical and fast: OpenRCX with the kit's
+                                         pattern rules, capacitance scaled by 1.12, 1.00
+                                         and 0.88; the
                                          top's without the partitions' wires
 SDC          ``LEVEL_MODE_CORNER.sdc``   ``func`` and ``shift`` at each corner, stand-alone,
                                          with the reference arrivals resolved (section 10)
@@ -50,6 +55,8 @@ give 2.5 to 3.2 times the capacitance of the pattern rules and are not used
 (Rolleston-DLP Specification, section 9.1). ``make handoff`` also reads each
 stand-alone SDC back with the hand-off netlist and SPEF, and compares the worst
 setup and hold of each mode and corner with those of the level's own constraints.
+In shift mode the top's timing sessions read the partition's shift views, and the
+check fails if any session reads a view of another mode or corner.
 
 Flat timing across the hierarchy reads the top's SPEF with the partition's SPEF on
 each of the four instances. The top's own timing views treat each partition through

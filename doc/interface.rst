@@ -393,3 +393,13 @@ setup phase is at edge 5 or later completes normally. One whose setup phase is a
 edge 1 to 4 either ends with ``pslverr`` and no effect or completes normally. The
 order is free there, because the ``pclk`` side sees the end of the ``clk_core``
 reset through a synchronizer.
+
+10 Revisions
+============
+
+Release 1.1 adds clock gates to the RTL after its freeze. The power report of
+release 1.0 put about three quarters of the block's power in the flops and the
+clock network, and every register bank took every clock edge (Rolleston-DLP
+Specification, section 14). The ports, their timing budgets and the behaviour at
+them are unchanged. ``scan_en`` now also opens every clock gate, which changes
+nothing at the ports in either mode.

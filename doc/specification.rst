@@ -894,6 +894,44 @@ patterns for the same layout (2,255 pF against 798 pF over the top level's nets
 with the nom set). Metal2 lines at the minimum spacing of 0.21 um couple with
 0.46 fF/um in the nom set against 0.12 fF/um in the patterns, where a
 parallel-plate estimate gives about 0.08 fF/um, so the kit's sets are not used.
+The nominal patterns are written for OpenRCX, and the project extracts with it as
+sign-off does. The layout tool's own extractor reads the same rules to about 2%
+more capacitance in total and up to 46% more on single nets, with a different
+split between coupling and ground. Timing reads the platform's cell Liberty, as
+sign-off does; the kit's later revision differs in pin capacitance ranges and in
+some constraint tables.
+
+9.2 Clock Gates
+---------------
+
+A gated bank's registers hang on the output of their gate, a ``sg13g2_slgcp_1``
+inside the wrapper ``dlp_clk_gate``. The gate's latch is open while its clock is low
+and passes the next high phase only when the enable was 1 before the rising edge.
+The gate is placed by its bank. The tree builder grows a tree under each gate's
+output, and the gate's clock pin is a sink of the tree above it, so the gate's delay
+takes the place of tree levels that a free register sees. Free and gated registers
+are balanced together, and the targets of section 9 hold over both. The gate comes
+in one size, so a gate whose bank spans several branches drives a buffer beside it.
+The 0.25 ns limit of section 9.1 holds at the gates' clock and output pins, and the
+project's checks count the gates' clock pins among the tree pins for insertion and
+skew.
+
+The latch needs its enable before the rising edge at the gate's clock pin, which
+lies one or more stages above the registers. An enable path therefore has the period
+less that lead and the gate's setup time. The clock-gating setup and hold checks come
+from the cell's Liberty and are timed at every corner in both modes, with no
+exception on them. In shift ``scan_en`` opens every gate (section 11).
+
+The enable of a bank with an asynchronous reset includes the asserted reset, so the
+gate passes the clock while the reset is asserted. The reset clears the registers
+without a clock in any case, but a simulation that starts with the reset low would
+otherwise leave them unknown until the first load. The release of the reset is a
+timed path into the enable.
+
+The read bank of each link side runs on ``clk_link``, and its load enable comes from
+``clk_core`` registers that change at the edge on which the divider raises
+``clk_link``. A gate there would see its enable change just after its own closing
+edge, and the bank stays on the free clock.
 
 10 Timing Budgets
 =================
@@ -1107,6 +1145,13 @@ in the layout.
 Shift runs at 25 MHz with every register on ``clk_core``, the resets taken from the
 pins and the macro enables held off.
 
+The test enable of every clock gate is ``scan_en``, so every gate is open while the
+chains shift, and a gated bank shifts on the edges of its tree's root and shares that
+root's chains without a lockup latch. In capture ``scan_en`` is low and each gate
+follows its own enable, so the capture cycles test the enable logic. ``test_mode``
+would hold every gate open in capture as well and leave the enables untested, so it
+does not drive the gates.
+
 12 Protocol Rules
 =================
 
@@ -1166,3 +1211,216 @@ Each one is an open item of Rolleston-DLP Verification Plan, section 10.
 The rank stage has no second bank, and the releases without data come from the
 allocator. Both depart from the plan's description without missing a requirement
 (sections 3.1 and 4.1).
+
+14 Power and Clock Gating
+=========================
+
+Release 1.0 has no clock gate. Every register bank takes every clock edge and holds
+its value through a feedback multiplexer, so flops and the clock network take about
+three quarters of the block's power. Release 1.1 gates each bank by its existing
+load enable through the wrapper ``dlp_clk_gate`` around the kit's
+``sg13g2_slgcp_1``, one gate per bank. The power report of release 1.0 is the
+reason for this change after the RTL freeze. The function is unchanged.
+
+14.1 Power of release 1.0
+-------------------------
+
+The figures below come from the sign-off power run on the routed layouts of run
+r20, with the activity of the workload test (``+test=workload``, seed 8 for the
+partition and seed 12 for the top) at the typical corner (1.20 V, 25 C). The top
+counts each partition with the 25.27 mW of the partition's own run. The power of
+each level is listed below by kind.
+
+=============================  ==============  ========  ==========
+Kind                           Partition, mW   Top, mW   Block, mW
+=============================  ==============  ========  ==========
+Sequential                     14.64           46.79     105.35
+Clock network                  4.42            19.15     36.83
+Combinational                  4.22            10.47     27.35
+Macros                         1.99            12.86     20.82
+Total                          25.27           89.27     190.36
+=============================  ==============  ========  ==========
+
+A cell is counted as clock network when a clock reaches one of its outputs. The
+trace starts at the clocks of the mode and passes every cell that is neither a
+register nor a macro, so the root multiplexers, the tree and every clock gate are
+clock network. The other flops and latches are sequential. A flop's clock pin
+energy is sequential power, and the charge of a clock net counts with the cell that
+drives it.
+
+The power of a partition is listed below by unit. A cell is counted with the unit
+whose instance prefix it carries. Synthesis and the layout flow give flat names to
+the cells that they create, and each of those is counted with the unit of the
+nearest named cell that it feeds.
+
+==========  ======  ==========  ========  ======  ========  ======
+Unit        Flops   Sequential  Clock     Comb.   Macros    Total
+                    mW          mW        mW      mW        mW
+==========  ======  ==========  ========  ======  ========  ======
+u_front     512     2.11        -         0.43    -         2.54
+u_finder    649     4.33        -         1.13    -         5.47
+u_store     935     5.62        -         0.86    1.99      8.48
+u_config    343     2.35        -         0.92    -         3.27
+u_crc       24      0.16        -         0.73    -         0.89
+own module  10      0.06        -         0.02    -         0.08
+clock tree  -       -           4.41      -       -         4.41
+ports       -       -           -         0.13    -         0.13
+Total       2,473   14.64       4.41      4.22    1.99      25.27
+==========  ======  ==========  ========  ======  ========  ======
+
+The power of the top's own cells is listed below by unit.
+
+========================  ======  ==========  ========  ======  ========  ======
+Unit                      Flops   Sequential  Clock     Comb.   Macros    Total
+                                  mW          mW        mW      mW        mW
+========================  ======  ==========  ========  ======  ========  ======
+Lane writers (8)          5,576   32.00       -         5.05    -         37.05
+Lane FIFOs (8)            200     1.41        -         1.45    12.86     15.72
+Link sides (8)            424     1.85        0.01      0.64    -         2.50
+Crossbar transport (4)    693     4.45        -         0.53    -         4.98
+Read arbiters (4)         240     1.93        -         0.63    -         2.56
+Lane allocator            324     2.08        -         0.67    -         2.75
+CRC combination           141     1.13        -         0.90    -         2.03
+Lane order                28      0.16        -         0.13    -         0.29
+APB registers             307     1.64        -         0.06    -         1.71
+Clock and reset unit      19      0.13        0.01      0.03    -         0.17
+Clock trunk and tree      -       -           19.12     -       -         19.12
+Ports                     -       -           -         0.39    -         0.39
+Total                     7,952   46.78       19.14     10.48   12.86     89.27
+========================  ======  ==========  ========  ======  ========  ======
+
+The unit tables are generated from the sign-off power tables, with the split
+checked against each report's totals within 1% (Rolleston-DLP Power Figures, Run
+r20). Their sums may differ from the kind totals by 0.01 mW of rounding.
+
+14.2 Gate cell and smallest bank
+--------------------------------
+
+A flop's clock pin (``sg13g2_sdfrbpq_1``, 2.94 fF) takes 25.5 fJ per cycle when it
+holds its value, 21.3 fJ of internal energy and 4.2 fJ to charge the pin. The gate
+takes 21.9 fJ per cycle at its clock pin whether it is open or not, and about 14 fJ
+at its output in each cycle that it is open. A bank of n flops with load rate r
+therefore saves (1 - r) x n x 25.5 fJ - 21.9 fJ - r x 14 fJ per cycle. The
+energies are read from the typical Liberty at a clock slew of 0.20 ns, and change
+by under 3% between 0.1 ns and 0.25 ns.
+
+The smallest bank whose gate saves energy is listed below by load rate.
+
+===========  =============
+Load rate    Smallest bank
+===========  =============
+0 to 5%      1
+10 to 25%    2
+50%          3
+75%          6
+90%          14
+===========  =============
+
+A bank gets a gate when it has at least 4 flops. A bank of 4 flops saves energy up
+to a load rate of 69%, so a bank of 4 or more flops with a load rate above 69%, or
+a larger bank above its own break-even rate, is not gated. The leaf level of the
+tree (its last buffers and nets) takes 8.5 fJ per flop and cycle in the partition
+and 9.6 fJ in the top, against the 4.2 fJ of the pin alone. A gate placed by its
+bank takes that level behind it, so the pin-only figure is the lower bound of the
+saving.
+
+14.3 Load rates
+---------------
+
+The load rate of a bank is the share of the edges of its clock at which the
+gate's enable is 1. It is measured in the same workload runs as the power, on the
+gated RTL, by a monitor bound into every ``dlp_clk_gate``, and the flops behind
+each gate are counted in the synthesized netlist. A bank with an asynchronous
+reset keeps its gate open during reset, and those cycles count as loads. The
+saving in the tables is the pin-only figure of section 14.2. The banks of a
+partition are listed below.
+
+===========================  =====  ======  ==========  ==========
+Bank                         Gates  Flops   Load rate   Saving, mW
+===========================  =====  ======  ==========  ==========
+u_front masked strips        1      256     25.2%       0.73
+u_finder rank stage          1      355     25.2%       1.01
+u_finder prefix sums         1      81      25.2%       0.23
+u_finder detection crossing  1      7       25.2%       0.02
+u_store ring slots           64     832     1.0%        2.94
+u_store count                1      13      25.2%       0.03
+u_config mask words          8      256     0.3%        0.95
+u_crc crossing               1      7       25.2%       0.02
+u_crc register               1      16      99.9%       -0.01
+Total                        79     1,823   11.3%       5.93
+===========================  =====  ======  ==========  ==========
+
+In the partition 650 flops have no gate. 256 of them form the capture register,
+which loads at every ``clk_fe`` edge, and 394 are in banks that the RTL leaves free.
+
+The banks of the top are listed below by gate. The gates of the eight lanes are
+counted together, with the range of their load rates.
+
+=================================  =====  ======  =============  ==========
+Gate                               Gates  Flops   Load rate      Saving, mW
+=================================  =====  ======  =============  ==========
+u_writer ``u_gate_queue`` (8 x 8)  64     2,048   0.7%           7.58
+u_writer ``u_gate_stage`` (8 x 4)  32     2,176   7.5 to 7.6%    7.60
+u_writer ``u_gate_request``        32     416     6.5 to 7.6%    1.37
+(8 x 4)
+u_writer ``u_gate_read``           8      224     14.2 to 14.4%  0.71
+u_writer ``u_gate_stream``         8      184     41.2 to 41.4%  0.38
+u_writer ``u_gate_crc``            8      104     6.2%           0.35
+u_writer ``u_gate_push``           8      80      6.2 to 7.1%    0.26
+u_writer ``u_gate_reserve``        8      64      3.2 to 3.6%    0.21
+u_writer ``u_gate_written``        8      64      47.0 to 47.8%  0.09
+u_writer ``u_gate_issue``          8      40      14.7 to 14.9%  0.10
+u_writer ``u_gate_tail``           8      32      3.2%           0.09
+u_link ``u_gate_staged``           8      128     93.7 to 95.2%  -0.01
+u_alloc ``u_gate_assign``          1      82      25.2%          0.23
+u_crc_combine ``u_gate_step``      1      121     99.8%          0.00
+u_crc_combine ``u_gate_done``      1      19      25.2%          0.05
+u_apb core side (3 gates)          3      92      0.2 to 0.5%    0.34
+u_apb ``pclk`` side (2 gates)      2      77      0.5 to 0.8%    0.10
+u_apb status counters (3 gates)    3      48      0.3 to 25.2%   0.16
+u_crg ``u_gate_xing_num``          1      7       25.2%          0.02
+Total                              212    6,006   10.7%          19.62
+=================================  =====  ======  =============  ==========
+
+In the top 1,946 flops have no gate, among them the crossbar transport (693), the
+read arbiters (240) and the lane FIFOs' pointers (200).
+
+Every bank of at least 4 flops with a load enable gets a gate; the smallest gated
+banks are the 4-flop tail pointers of the lane writers. Three banks load in nearly
+every cycle: the CRC register of ``u_crc`` (99.9%), the step register of the CRC
+combination (99.8%) and the staged word of each link side (94% to 95%). Their gates
+save no clock energy (0.01 mW or less in all), but with the gate each bank's
+registers lose their feedback multiplexers, so the gates stay.
+
+14.4 Test enable
+----------------
+
+The test enable of every gate is ``scan_en``. Every gate is open while the chains
+shift, so each chain shifts through gated and free banks alike. In capture
+(``scan_en`` low, ``test_mode`` high) each gate follows its enable, so the enable
+logic is tested by the capture cycles. ``scan_en`` is 0 in the functional mode.
+
+14.5 Expected saving
+--------------------
+
+The expected saving applies the energies of section 14.2 to every gated bank at
+its own load rate and clock. It leaves out the feedback multiplexers that the gates
+replace. It is given twice, with the flop's clock net counted as its pin alone and
+as its share of the tree's leaf level, which a gate placed by its bank takes behind
+it. The expected block power is listed below against release 1.0 and the target.
+
+==========================================  ==========  ===========
+Item                                        Pins, mW    Leaves, mW
+==========================================  ==========  ===========
+Release 1.0, sign-off workload run          190.36      190.36
+Saving of the four partitions (4 x 5.93,    23.71       27.82
+4 x 6.95)
+Saving of the top's own gates               19.62       23.89
+Expected block power                        147.03      138.66
+Target, 25% below release 1.0               142.77      142.77
+==========================================  ==========  ===========
+
+The target is met when the tree is built through the gates, with the leaf level
+behind each gate, as section 9 requires. Counted with the pins alone, the block
+would stay 4.3 mW above the target. The sign-off power run of the gated layout
+decides.

@@ -401,43 +401,86 @@ written in by hand, as section 7.4 describes.
 
 The check's own proof, which works from the ports of the level, settled none of the
 mutants below. Each is argued here to change no output of the top under any
-input.
+input. The numbers are those of the top's draw on the gated RTL.
 They are weaknesses of the mutant figures, not of the design, and no test is
 removed or excluded for them.
 
-``request_nodata`` without reset. Both readers of the register, the macro's read
-enable and the release condition, are gated by ``request_valid``, which is reset.
-``request_nodata`` is loaded from ``rd_nodata`` at every ``clk_core`` edge, at the
-same edge as ``request_valid``. Whenever ``request_valid`` is high, both therefore
-hold the values of one edge with ``rst_core_n`` high, and the mutant differs from
-the RTL only while ``request_valid`` is low and nothing reads it.
+``slot_owner`` without reset (top mutant 0). The owner is read only by the
+release condition, for the slot that the release names. After ``rst_n`` the
+crossing counter starts again at 0, and the allocator, the read arbiters and the
+lane writers are empty, so every release that reaches a partition names a
+crossing whose busy check ran after the reset. That check either claimed the
+slot, which writes the owner, or found it busy, which needs an earlier claim
+after the reset. The owner of a slot is therefore written after the reset
+before any release compares it, and the mutant differs from the RTL only in
+owners that nothing reads.
 
-``write_enable_q`` without reset. Every register behind ``write_valid`` in the lane
-writer (``push_left``, ``crc_pending``, ``in_body``, ``head`` and ``tail``) is reset,
-so ``write_valid`` is low for as long as ``rst_core_n`` is. The mutant differs from
-the RTL only from the assertion of ``rst_core_n`` to the next ``clk_core`` edge, at
-which the macro can take one write of ``write_data_q`` (reset to 0) at
-``write_addr_q`` (reset to 0). After the reset the lane's first packet writes its
-header at address 0, and the link side reads only below ``publish_pointer``, which
-never passes a word that is not yet written. The zero word is therefore overwritten
-before any read can return it.
+``u_core_mux`` select held at 1 (top mutant 21). Both inputs of the root mux of
+``clk_core`` are the ``clk_core`` pin (section 4.7 of the specification), so
+either select gives the same clock.
 
-``macro_valid`` without reset. The register is loaded from ``read_enable``, which
-is reset, at every ``clk_link`` edge. The divided clocks have no edge while
+``write_enable_q`` without reset (top mutants 22 and 92). Every register behind
+``write_valid`` in the lane writer (``push_left``, ``crc_pending``, ``in_body``,
+``head`` and ``tail``) is reset, so ``write_valid`` is low for as long as
+``rst_core_n`` is. The mutant differs from the RTL only from the assertion of
+``rst_core_n`` to the next ``clk_core`` edge, at which the macro can take one
+write of ``write_data_q`` (reset to 0) at ``write_addr_q`` (reset to 0). After the
+reset the lane's first packet writes its header at address 0, and the link side
+reads only below ``publish_pointer``, which never passes a word that is not yet
+written. The zero word is therefore overwritten before any read can return it.
+
+``cluster_valid`` of slot 3 held high on the mask of the second macro (top
+mutant 27). At four finder slots, slot ``k`` always fills field ``k``, so the
+mutant only adds field 3 to a write of that macro that field 2 makes. Such a
+write has field 2 valid and field 3 not, so the crossing's count is 4r + 3 for
+the row ``r`` written, and field 3 holds rank 4r + 3, one past the last cluster.
+The lane writer writes ``row_words(count, row)`` words of each row it reads,
+three of this one, and every field that a later owner of the ring slot reads is
+written by that owner. The extra field reaches the partition's ``rd_data`` pins
+and no port of the top.
+
+``request_nodata`` without reset (top mutant 30). Both readers of the register,
+the macro's read enable and the release condition, are gated by
+``request_valid``, which is reset. ``request_nodata`` is loaded from ``rd_nodata``
+at every ``clk_core`` edge, at the same edge as ``request_valid``. Whenever
+``request_valid`` is high, both therefore hold the values of one edge with
+``rst_core_n`` high, and the mutant differs from the RTL only while
+``request_valid`` is low and nothing reads it.
+
+``slot_count`` loaded on a release (top control mutant 96). With the mutant a
+release also copies the ``count_kept`` of that cycle into the released slot's
+count. The count is read only through ``read_count``, which takes the count of
+the slot that the last request named at every edge. The release is its crossing's
+last request to that partition, and a read that names the slot again comes only
+from the next owner after its claim, which writes the count again. A crossing
+that finds the slot busy is truncated and gets no read. In between, the changed
+count can reach the partition's ``rd_count`` pins only while ``rd_rvalid`` is
+low, and the lane writer takes ``resp_count`` only with ``resp_valid``.
+
+``macro_valid`` without reset (top control mutant 111). The register is loaded
+from ``read_enable``, which is reset, at every ``clk_link`` edge. Its readers are
+``staged_valid`` and the enable of the gate of ``staged_data``, which also holds
+the gate open while ``rst_link_n`` is low. The divided clocks have no edge while
 ``rst_n`` is asserted, and their first edge after it, E0, comes while
 ``rst_link_n`` is still low. ``macro_valid`` therefore takes 0 at E0, where
-``staged_valid`` and ``staged_data``, its only readers, are still held at their
-reset values, and the mutant differs from the RTL only while the link side is in
-reset.
+``staged_valid`` and ``staged_data`` are still held at their reset values, and
+the mutant differs from the RTL only while the link side is in reset.
 
-``cluster_valid`` of slot 3 held high on the mask of the second macro. At four
-finder slots, slot ``k`` always fills field ``k``, so the mutant only adds field 3
-to a write of that macro that field 2 makes. Such a write has field 2 valid and
-field 3 not, so the crossing's count is 4r + 3 for the row ``r`` written, and
-field 3 holds rank 4r + 3, one past the last cluster. The lane writer writes
-``row_words(count, row)`` words of each row it reads, three of this one, and every
-field that a later owner of the ring slot reads is written by that owner. The extra
-field reaches the partition's ``rd_data`` pins and no port of the top.
+Four more survivors of the top do change its outputs, but only in cases that the
+top's bench cannot reach. Mutant 19 holds the masking register's gate open, so the
+register loads at every edge. A mask write that reaches the mask at the edge
+before the masking edge then acts one edge early, and the selection copy uses the
+new mask while the counts used the old one. The top cannot aim a mask write at
+that edge (section 10). The partition testbench's ``masks`` run does, and fails on
+the same change (``tests/cases/part_masked_gate_open.patch``). Mutants 101, 107 and
+110 open a ring slot's gate at every edge, so the busy bit falls at the edge after
+the claim. They change an output only where the RTL loses a crossing, which no run
+of the top reaches (Rolleston-DLP Specification, section 4.9), and the partition
+testbench's ``lost`` run covers the busy check at the partition's ports.
+
+The partition's own survivor, mutant 102, is the partition's counterpart of
+mutant 96. It changes the partition's ``rd_count`` pins only in cycles with
+``rd_rvalid`` low, where the interface gives them no meaning.
 
 7.4 Bad inputs for the bench
 ----------------------------
@@ -645,8 +688,12 @@ partition's pins                            testbench accepts it from the end of
                                             rests on the scan shift run of section 8
 ``FINDER_SLOTS`` of 1 to 3                  five top-level runs at each value, without the
                                             runs that need 14 clusters per crossing
-                                            (section 6). The partition testbench is run at
-                                            4 only
+                                            (section 6). The partition testbench runs all
+                                            eight tests at 1 to 4 (``make tb-part-slots``).
+                                            Its ``counters`` run expects the overflow
+                                            increment of 112 that 4 gives, so it fails at
+                                            1 to 3, as on release 1.0's RTL; the miss is
+                                            listed in the open items
 mutants that change no port of the top      request_nodata, write_enable_q and
                                             macro_valid without reset, and a cluster store
                                             mask bit held high, argued in section 7.3
@@ -687,8 +734,8 @@ partition configuration answer              waited for without a timeout
 ==========================================  ================================================
 
 
-The weaknesses of the checks themselves, as run on the layouts of release 1.0
-(run r20), are listed below.
+The weaknesses of the checks themselves, as run on the layouts of release 1.1
+(run r22), are listed below.
 
 ==========================================  ================================================
 Weakness                                    Figure and reason
@@ -696,20 +743,40 @@ Weakness                                    Figure and reason
 sign-off's RTL check of the partition       13 of 8,181 compare points (CRC registers) rest
                                             on random cycles. The project's equivalence run
                                             proves both routed netlists in full
-partition setup in flat timing against      +0.086 ns in the project's flat timing, +0.339 ns
-sign-off's                                  in sign-off's, on the same layout and corner.
-                                            The cause was not found, and the smaller figure
-                                            is the one quoted for flat timing
-clock slew margin                           the worst tree pin is at 0.247 ns at the slow
-                                            corner, 3 ps under the 0.25 ns limit
-corner parasitics                           each corner scales the pattern rules'
-                                            capacitance (1.12 and 0.88) and keeps their
-                                            resistance, as sign-off does. The kit's rule
-                                            sets derived for Magic are not used (Rolleston-
-                                            DLP Specification, section 9.1)
-hand-off Liberty                            functional mode only. The top's view leaves out
-                                            exceptions given with ``-to``, so it may be
-                                            tighter than the block
+flat timing of the top against sign-off's   the partition alone agreed with sign-off to
+                                            0.1 ps on its ten worst paths of each class on
+                                            the layouts of r20, and on r22 its worst setup
+                                            and hold equal sign-off's. The
+                                            flat top reads the partitions' netlists where
+                                            sign-off reads their views, and its paths to and
+                                            from ports differ by up to about 0.1 ns, because
+                                            its timer takes another register for the port
+                                            budgets' mean clock arrival
+clock slew margin                           the worst tree pin of run r22 is a top buffer
+                                            at 0.242 ns at the slow corner, 8 ps under the
+                                            0.25 ns limit; the worst gate pin is at 0.231 ns
+corner parasitics                           OpenRCX extracts with the pattern rules, and
+                                            each corner scales the capacitance (1.12 and
+                                            0.88) and keeps the resistance, as sign-off
+                                            does. The kit's rule sets derived for Magic are
+                                            not used (Rolleston-DLP Specification, section
+                                            9.1). The flow's stages, the ECO included, time
+                                            on the router's estimates and its own extraction
+                                            at nominal capacitance, which the ECO's hold
+                                            margin covers
+hand-off Liberty                            the top's functional views leave out
+                                            exceptions given with ``-to``, so they may be
+                                            tighter than the block. The shift constraints
+                                            hold no exception
+release equivalence                         the gated netlists are proved equal to release
+                                            1.0's RTL with ``scan_en`` held at 0 and a
+                                            reset's release taken as settled at the clock
+                                            edge, since a gate open in shift or in reset
+                                            passes edges on which the release's registers
+                                            held (``make equiv-release``)
+mutants of the top                          24 of 30 caught, against 26, on the locked
+                                            bench of release 1.0 (section 7.3). The item
+                                            is open in the sign-off's list
 GDS checksums                               the GDS header carries its write time, so GDS
                                             files differ between rebuilds while DEF and
                                             netlists are byte-equal
