@@ -311,12 +311,18 @@ def read_flat(path):
             if not words:
                 in_table = False
                 continue
-            if len(words) != 9:
+            # Reports since the clock gates add the gated registers and the gates
+            if len(words) == 11:
+                mode, corner, domain, region, registers, gated, gates, skew, insertion, from_pin, at_pin = words
+            elif len(words) == 9:
+                mode, corner, domain, region, registers, skew, insertion, from_pin, at_pin = words
+                gated, gates = "0", "0"
+            else:
                 fail(f"{path}: unread clock tree line: {line}")
-            mode, corner, domain, region, registers, skew, insertion, from_pin, at_pin = words
             rows.append({
                 "mode": mode, "corner": corner, "domain": domain, "region": region,
-                "registers": int(registers), "skew": float(skew), "insertion": float(insertion),
+                "registers": int(registers), "gated": int(gated), "gates": int(gates),
+                "skew": float(skew), "insertion": float(insertion),
                 "from_pin": None if from_pin == "-" else float(from_pin),
                 "at_pin": None if at_pin == "-" else float(at_pin),
             })

@@ -1424,3 +1424,26 @@ The target is met when the tree is built through the gates, with the leaf level
 behind each gate, as section 9 requires. Counted with the pins alone, the block
 would stay 4.3 mW above the target. The sign-off power run of the gated layout
 decides.
+
+14.6 Measured power
+-------------------
+
+The sign-off power run on the layouts of run r23, with the same workload and
+corner as in section 14.1, gave the figures below in mW.
+
+=============================  ==============  ==============  ==========
+Kind                           Partition, mW   Top's own, mW   Block, mW
+=============================  ==============  ==============  ==========
+Sequential                     5.78            18.09           41.21
+Clock network                  3.23            13.72           26.64
+Combinational                  3.69            9.48            24.24
+Macros                         2.00            12.86           20.86
+Total                          14.70           54.15           112.94
+=============================  ==============  ==============  ==========
+
+The block takes 112.94 mW, 40.7% less than release 1.0 and 29.8 mW under the
+target of 142.77 mW, where section 14.5 expected 138.66 mW. The expectation left
+out the feedback multiplexers that the gates replace, the clock trees' cells
+behind each gate, which stand still while their gate is closed, and the
+combinational logic that the gates' banks no longer toggle. Power by unit is
+generated from the same sign-off tables (Rolleston-DLP Power Figures, Run r23).

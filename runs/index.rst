@@ -37,6 +37,12 @@ r17    tree     top    GDS         -1.803 flow   -28.0     +0.057 flow   0      
 r18    tree     top    GDS         +0.204 flow   0         +0.050 flow   0         0    5.88      ``r10_r20_clock_closure``
 r20    8d0ef51  part   sign-off    +0.339        0         +0.051        0         0    0.814     ``r10_r20_clock_closure``
 r20    8d0ef51  top    sign-off    +0.664        0         +0.053        0         0    5.88      ``r10_r20_clock_closure``
+r21    tree     part   sign-off    +0.162        0         +0.062        0         0    0.814     ``r21_r23_clock_gating``
+r21    tree     top    sign-off    -0.279        -0.279    +0.075 flow   0         0    5.88      ``r21_r23_clock_gating``
+r22    tree     part   sign-off    +0.162        0         +0.062        0         0    0.814     ``r21_r23_clock_gating``
+r22    tree     top    sign-off    +0.575 flow   0         -0.054        0         0    5.88      ``r21_r23_clock_gating``
+r23    66b151d  part   sign-off    +0.162        0         +0.062        0         0    0.814     ``r21_r23_clock_gating``
+r23    66b151d  top    sign-off    +0.042        0         +0.018        0         0    5.88      ``r21_r23_clock_gating``
 =====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ==============================
 
 Runs r02 and r03 ran from the work tree between two commits (``tree``); their
@@ -52,9 +58,13 @@ and r19 each tried one change that the record describes, and r15 was stopped
 after its partition. Run r20 holds the content
 of commit 8d0ef51, from which the release was rebuilt (section 6 of its record).
 
-``release_1_0`` records release 1.0 on the layouts of r20: the sign-off
-verdicts, ``make signoff`` from a clean clone and the checksums of the hand-off
-views.
+Runs r21 and r22 ran from the work tree while the clock gates went through the
+flow; their record says what each build changed, and the r22 top row is its last
+build. Run r23 holds the content of commit 66b151d, its partition copied from r22.
+
+``release_1_0`` and ``release_1_1`` record the releases on the layouts of r20 and
+r23: the sign-off verdicts, ``make signoff`` from a clean clone and the checksums
+of the hand-off views.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which the sign-off command compares on every run.
