@@ -133,7 +133,7 @@ detail_divider_slew := u_crg.clk_fe_div$$_DFF_PN0_/Q (divider) 2.000 ns
 expect_part_slew    := FAIL clock slew func slow:
 detail_part_slew    := /A_CLK (macro) 0.900 ns
 expect_gate_slew    := FAIL clock slew func slow:
-detail_gate_slew    := /GCLK (gate) 0.900 ns
+detail_gate_slew    := 0.900 ns, limit 0.25
 expect_wrong_spef   := FAIL parasitics func slow:
 detail_wrong_spef   := dlp_part $(FLAT_PART_DIR)/fast.spef
 
