@@ -57,12 +57,14 @@ logic cells in the first synthesis of the flow are listed below.
 ================  ===========
 
 Every value stays far below the plan, so ``FINDER_SLOTS`` is 4, its maximum and the
-value nearest the plan. In the present synthesis the partition has about 11,700
-cells (11,016 logic cells and 709 buffers) with 2,473 registers. The top has about
-41,000 cells (36,368 logic cells and 4,970 buffers) with 7,952 registers, against
-20,000 in the plan, and its eight lane writers take about 31,700 of them. The block therefore comes to about 88,000 cells instead of the
-required 120,000 (section 13). Every figure in this document is given for 4 unless
-it names ``FINDER_SLOTS``.
+value nearest the plan. With the clock gates of release 1.1, whose banks lost
+their feedback multiplexers (section 14), the synthesis of run r23 gives the
+partition about 10,400 cells (9,723 logic cells and 644 buffers) with 2,473
+registers, and the top about 35,100 (31,029 logic cells and 4,091 buffers) with
+7,952 registers, against 20,000 in the plan. Release 1.0 had about 11,700 and
+41,000. The block therefore comes to about 77,000 cells instead of the required
+120,000 (section 13). Every figure in this document is given for 4 unless it names
+``FINDER_SLOTS``.
 
 2 Clusters and Packets
 ======================
