@@ -1198,12 +1198,13 @@ D2 is the nearest one.
 The built design departs from the plan and the requirements in the points below.
 Each one is an open item of Rolleston-DLP Verification Plan, section 10.
 
-- The top is about 41,000 cells against the plan's 20,000. The specification's
-  limit counts 40,000 and allows 1.5 times that, so the limit holds while the plan
-  is missed.
-- A partition is about 11,700 cells against the plan's 25,000, even at
-  ``FINDER_SLOTS`` = 4. The block comes to about 88,000 cells, not the 120,000 of
-  the requirements, and the outline must be set again from the measured area.
+- The top is about 35,100 cells against the plan's 20,000 (about 41,000 before
+  the clock gates of release 1.1). The specification's limit counts 40,000 and
+  allows 1.5 times that, so the limit holds while the plan is missed.
+- A partition is about 10,400 cells against the plan's 25,000 (11,700 before the
+  clock gates), even at ``FINDER_SLOTS`` = 4. The block comes to about 77,000
+  cells, not the 120,000 of the requirements, and the outline was set again from
+  the measured area at release 1.0.
 - The top had 9,140 flops at the first synthesis against the estimate of 4,300,
   which took it to 10 chains. A partition's 2,452 flops needed only 3, so the
   block's scan ports are 22 bits instead of 24 (section 11).

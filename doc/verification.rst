@@ -718,12 +718,12 @@ below. Each stays open until it is met or the requirement is changed.
 ==========================================  ================================================
 Item                                        Figure
 ==========================================  ================================================
-cells in the top                            about 41,000 against 20,000 planned. Within the
-                                            specification's limit of 40,000 with its
-                                            allowance of 1.5 times
-cells in a partition                        about 11,700 against 25,000 planned, at the
+cells in the top                            about 35,100 against 20,000 planned (41,000 in
+                                            release 1.0). Within the specification's limit
+                                            of 40,000 with its allowance of 1.5 times
+cells in a partition                        about 10,400 against 25,000 planned, at the
                                             largest ``FINDER_SLOTS``
-cells in the block                          about 88,000 against about 120,000 in the
+cells in the block                          about 77,000 against about 120,000 in the
                                             requirements
 flops in the top                            9,140 at the first synthesis against 4,300
                                             planned, 10 chains instead of 8 and 22 scan
