@@ -131,6 +131,9 @@ if {$found > 0} {
 # ------------------------------------------------------------------ Results --
 time_on max
 save_stage eco
+if {$corner_wires} {
+  set ::stage_parasitics time_on
+}
 write_verilog $build_dir/eco.v
 report_stage eco $timing_scenes
 report_hold_share $build_dir/eco.hold_share.txt

@@ -131,17 +131,22 @@ proc report_stage {stage {scenes {}} {box {}}} {
   set summary [open $build_dir/$stage.summary.txt w]
   puts $summary [format "%-12s %-12s %-6s %10s %12s %9s %8s" clock scene check wns_ns tns_ns endpoints failing]
   set worst [dict create]
-  foreach scene $scenes {
-    set mode [lindex [split $scene _] 0]
-    if {$mode ne $scene} {
-      set_mode $mode
+  # A stage that times setup and hold on different parasitics names the
+  # command that reads them in stage_parasitics
+  foreach {check delay} {setup max hold min} {
+    if {[info exists ::stage_parasitics]} {
+      {*}$::stage_parasitics $delay
     }
-    set groups {}
-    foreach clock [all_clocks] {
-      lappend groups [get_name $clock]
-    }
-    foreach group [concat [lsort $groups] asynchronous] {
-      foreach {check delay} {setup max hold min} {
+    foreach scene $scenes {
+      set mode [lindex [split $scene _] 0]
+      if {$mode ne $scene} {
+        set_mode $mode
+      }
+      set groups {}
+      foreach clock [all_clocks] {
+        lappend groups [get_name $clock]
+      }
+      foreach group [concat [lsort $groups] asynchronous] {
         set slack [group_slack $group $scene $delay]
         if {$slack eq ""} {
           continue
