@@ -73,9 +73,10 @@ That build's sign-off missed hold by 0.054 ns on 66 scan hops between the lanes'
 gated banks, which the router's nominal extraction had read 0.1 ns better.
 
 Run r23 times the top's ECO round on OpenRCX's corner extractions, setup on the
-slow one and hold on the fast one, as sign-off does. It mended 164 ends, and
-sized up the drivers of clock pins still over 0.25 ns on the slow corner's
-wires.
+slow one and hold on the fast one, as sign-off does. It mended 164 ends. Its stage summary first read hold on the slow
+corner's wires too (-0.022 ns), so the routing gate failed in CI; the summary now
+reads each check on its own corner's wires (+0.018 ns), and a rebuild of the top
+with that change gave a DEF byte-equal to r23's and passed the gate.
 
 The last build of each run is listed below with the flow's own figures after
 the ECO stage, in ns, and the hold cells' share of the cell area.
