@@ -2,10 +2,10 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit b86132f. It hands over the layouts of run r23 (built from
+Release 1.1 is commit 6684497. It hands over the layouts of run r23 (built from
 the content of commit 66b151d, with its record in ``r21_r23_clock_gating``) with
 the views that ``make handoff`` builds from them. It is rebuilt from its commit
-by ``git checkout b86132f``, then ``make signoff`` and ``make handoff`` in a
+by ``git checkout 6684497``, then ``make signoff`` and ``make handoff`` in a
 clean clone with the locked limits beside it. Release 1.0 stays buildable from
 commit bfb9294.
 
