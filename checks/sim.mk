@@ -105,7 +105,7 @@ SIM_EXPECT_part_held     := scan_out[1]: bit
 SIM_EXPECT_top_held      := scan_out[3]: bit
 SIM_EXPECT_part_capture  := scan_out[0]: bit
 SIM_EXPECT_top_apb       := scan_out[0]: bit
-SIM_EXPECT_part_no_reset := unknown: cnt_lost
+SIM_EXPECT_part_no_reset := unknown: cnt_crc_valid
 SIM_EXPECT_top_no_reset  := unknown: lane_valid[0]
 SIM_EXPECT_rtl_no_reset  := unknown: lane_valid[0]
 

@@ -129,8 +129,10 @@ Run           Covers
               comes at once or after the next owner has claimed the slot
 ``masks``     mask writes sent in cycles -5 to 2 of a crossing, against the
               masking stage, mask access and rewrites in mid-traffic
-``counters``  overflow counter writes sent in cycles -2 to 12 of a crossing that
-              adds 112, saturation, addresses 9 to 15, ``cfg_rdata`` of writes
+``counters``  overflow counter writes sent in cycles -2 to 12 of a crossing with
+              every other strip hit, which adds 128 less ``4 x FINDER_SLOTS``
+              (112 at four slots), saturation, addresses 9 to 15, ``cfg_rdata``
+              of writes
 ``reads``     every count from 0 to 18 read at cycle 8, interleaved reads, sixty
               crossings held and released together, releases without data for
               crossings with clusters
@@ -157,8 +159,10 @@ the run fails unless both cycle 1 and cycle 2 were reached. In ``masks`` a write
 sent in cycle -2 or earlier reaches the crossing and one sent in cycle -1 or later
 reaches only the next one, as Rolleston-DLP Interface, section 8 gives for a
 write in the cycle of the masking stage. In ``counters`` the results must switch
-exactly once from the written value plus 112 to the written value alone, which is
-the write winning in the cycle of the increment. The results of the RTL in
+exactly once from the written value plus the increment to the written value
+alone, which is the write winning in the cycle of the increment. The testbench
+takes the number of clusters kept as ``4 x FINDER_SLOTS`` from the parameter
+itself, not from the package's ``MAX_CLUSTERS``. The results of the RTL in
 Verilator are listed below.
 
 ============  ====  =======  =========  =====  ========  ==========  ======
@@ -304,6 +308,22 @@ partition keeps only 4, 8 or 12 clusters there. The last sweep passed all twenty
 runs, five at each value. Below four slots the ``skew`` run does not check the
 lanes of its queued pair (section 7.2), because a partition then keeps too few
 clusters to load seven lanes.
+
+``make tb-part-slots`` runs all eight partition runs at each value. The
+``counters`` run expects the increment that the value gives, which is listed
+below for its crossing of 128 starts.
+
+================  ============  =========
+``FINDER_SLOTS``  Kept starts   Increment
+================  ============  =========
+1                 4             124
+2                 8             120
+3                 12            116
+4                 16            112
+================  ============  =========
+
+The last sweep passed all 32 runs, eight at each value. The RTL gave the
+increment above at every value.
 
 7 Coverage and Mutants
 ======================
@@ -552,10 +572,11 @@ Script                Checks                                          Bad inputs
                       mode, arriving after exactly the chain's        chain flop held in reset, a capture
                       length, with the hits and APB inputs taking     register and an APB register with
                       new values on every edge                        scan enable tied low
-``check-xprop``       from unknown values, both resets at their       the resets of the registers behind    pass; ``scan_out``
-                      minimum lengths, then no control output         ``cnt_lost`` and of the lane output   unknown in 65 of 528
-                      unknown, on the RTL and the routed netlists     registers removed, in the netlists    top cycles (a note)
-                                                                      and in the RTL
+``check-xprop``       from unknown values, both resets at their       the resets of the selection phase     pass; ``scan_out``
+                      minimum lengths, then no control output         registers behind ``cnt_crc_valid``    unknown in 65 of 528
+                      unknown, on the RTL and the routed netlists     and of the lane output registers      top cycles (a note)
+                                                                      removed, in the netlists and in the
+                                                                      RTL
 ``check-flat``        the partition alone and the top with every      a period 10% shorter, a root mux      fails on r09, see
                       partition copy's netlist and wires, both        pin named hierarchically, a slow      below
                       modes, slow and fast corners each on its own    leaf buffer, a clock slew limit of
@@ -574,6 +595,13 @@ Script                Checks                                          Bad inputs
 ``ci-gate-bad``       the flow's routed reports against the open      a router violation and a setup        pass
                       items                                           miss
 ====================  ==============================================  ====================================  ======================
+
+The partition's bad netlist removes the reset of the registers behind
+``cnt_crc_valid`` that hold through feedback on the ungated ``clk_core``, which are
+the finder's ``select_active`` and ``select_phase``. A register in a gated bank
+cannot show a missing reset, because reset opens its gate and it loads a known
+value. Without their reset ``cnt_crc_valid`` is unknown for 7 cycles after the
+partition's reset ends, until the first crossing loads the selection phase.
 
 The four-state run takes ``scan_out`` as a test output. In functional mode it
 shows the last flop of its chain, and two of the top's chains end on registers
@@ -689,11 +717,7 @@ partition's pins                            testbench accepts it from the end of
 ``FINDER_SLOTS`` of 1 to 3                  five top-level runs at each value, without the
                                             runs that need 14 clusters per crossing
                                             (section 6). The partition testbench runs all
-                                            eight tests at 1 to 4 (``make tb-part-slots``).
-                                            Its ``counters`` run expects the overflow
-                                            increment of 112 that 4 gives, so it fails at
-                                            1 to 3, as on release 1.0's RTL; the miss is
-                                            listed in the open items
+                                            eight tests at 1 to 4 (``make tb-part-slots``)
 mutants that change no port of the top      request_nodata, write_enable_q and
                                             macro_valid without reset, and a cluster store
                                             mask bit held high, argued in section 7.3

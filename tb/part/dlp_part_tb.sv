@@ -1123,11 +1123,14 @@ module dlp_part_tb;
   // Overflow counter: writes against increments, saturation, unused addresses
   // --------------------------------------------------------------------------
 
-  // One crossing adds 112 to the counter. A write of a value W is sent in
-  // every cycle around it and read back once the crossing has passed. Each
-  // result must be W + 112 for an early write or W for a late one, and the
-  // write in the cycle of the increment must win, so the results switch from
-  // one to the other exactly once.
+  // Every other strip hit gives STRIPS / 2 starts, so the crossing adds the
+  // starts beyond KEEP_LIMIT (112 at four finder slots, 124 at one). A write
+  // of a value W is sent in every cycle around it and read back once the
+  // crossing has passed. Each result must be W plus the increment for an early
+  // write or W for a late one, and the write in the cycle of the increment
+  // must win, so the results switch from one to the other exactly once.
+  localparam int ALTERNATE_INCREMENT = STRIPS / 2 - KEEP_LIMIT;
+
   task automatic test_counters();
     int          n;
     logic [15:0] value;
@@ -1165,7 +1168,7 @@ module dlp_part_tb;
         cycles(3);
         if (cfg_answers != answers + 1)
           outcome = {outcome, "x"};
-        else if (cfg_last_rdata[15:0] == 16'(value + 112))
+        else if (cfg_last_rdata[15:0] == 16'(value + ALTERNATE_INCREMENT))
           outcome = {outcome, "1"};
         else if (cfg_last_rdata[15:0] == value)
           outcome = {outcome, "0"};
@@ -1176,8 +1179,8 @@ module dlp_part_tb;
       for (int i = 1; i < outcome.len(); i++)
         if (outcome[i] != outcome[i - 1])
           switches++;
-      note($sformatf("counter writes from cycle -2 to 12 of an increment: %s (1 counted, 0 lost to the write)",
-                     outcome));
+      note($sformatf("counter writes from cycle -2 to 12 of an increment of %0d: %s (1 counted, 0 lost to the write)",
+                     ALTERNATE_INCREMENT, outcome));
       if (outcome[0] != "1" || outcome[outcome.len() - 1] != "0" || switches != 1)
         fail($sformatf("counter writes against an increment gave %s, expected one switch from 1 to 0", outcome));
     end

@@ -15,7 +15,7 @@ package dlp_part_tb_pkg;
   // ==========================================================================
 
   localparam int STRIPS     = dlp_pkg::STRIPS_PER_PART;
-  localparam int KEEP_LIMIT = dlp_pkg::MAX_CLUSTERS;
+  localparam int KEEP_LIMIT = 4 * dlp_pkg::FINDER_SLOTS;
   localparam int RING_SLOTS = 64;
   localparam int MASK_WORDS = STRIPS / 32;
 

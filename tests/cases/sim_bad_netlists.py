@@ -21,11 +21,13 @@ CASES = {
     "top_held":      "reset pin of the 300th flop of chain 3 tied low",
     "part_capture":  "scan enable of a capture register in chain 0 tied low",
     "top_apb":       "scan enable of an APB register in chain 0 tied low",
-    "part_no_reset": "reset pins of the registers behind cnt_lost tied high",
+    "part_no_reset": "reset pins of the held registers behind cnt_crc_valid tied high",
     "top_no_reset":  "reset pins of the lane_valid output registers tied high",
 }
 
 TIE_CELLS = {"low": ("sg13g2_tielo", "L_LO"), "high": ("sg13g2_tiehi", "L_HI")}
+
+CLOCK_BUFFERS = re.compile(r"sg13g2_(buf|inv|clkbuf|clkinv)_")
 
 # Inputs that the shift constraints hold constant
 SHIFT_HELD_INPUTS = {
@@ -105,6 +107,46 @@ def registers_behind(module, modules, port, depth):
     return [module.instances[name] for name in sorted(registers)]
 
 
+def free_clock(module, net):
+    """True when net comes from a port through buffers alone, with no gate."""
+    while True:
+        driver = module.drivers.get(net)
+        if driver is None:
+            return False
+        if driver[0] == "port":
+            return True
+        instance = module.instances[driver[0]]
+        if not CLOCK_BUFFERS.match(instance.master):
+            return False
+        net = instance.nets["A"]
+
+
+def held_registers(module, modules, port):
+    """Registers in the data cone of port, at any depth, that sit on the free
+    clock and feed their own D pin. Without a reset they keep an unknown value
+    for as long as nothing loads them."""
+    registers = set()
+    stack = module.bits(port)
+    while stack:
+        found = control_cones.registers_behind(module, modules, stack)
+        stack = []
+        for kind, path in found:
+            if kind == "register" and path[0] not in registers:
+                registers.add(path[0])
+                stack.append(module.instances[path[0]].nets["D"])
+    held = []
+    for name in sorted(registers):
+        instance = module.instances[name]
+        if "RESET_B" not in instance.nets or not free_clock(module, instance.nets["CLK"]):
+            continue
+        feedback = control_cones.registers_behind(module, modules, [instance.nets["D"]])
+        if ("register", (name, "Q")) in feedback:
+            held.append(instance)
+    if not held:
+        raise netlist.NetlistError(f"no register behind {port} holds through feedback on a free clock")
+    return held
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", choices=sorted(CASES))
@@ -145,8 +187,10 @@ def main():
         text = reconnect(text, flop, "SCE", net)
         changed = [flop]
     else:
-        port, depth = ("cnt_lost", 2) if args.case == "part_no_reset" else ("lane_valid", 1)
-        changed = registers_behind(module, modules, port, depth)
+        if args.case == "part_no_reset":
+            changed = held_registers(module, modules, "cnt_crc_valid")
+        else:
+            changed = registers_behind(module, modules, "lane_valid", 1)
         text, net = add_tie(text, level, "high")
         for register in changed:
             text = reconnect(text, register, "RESET_B", net)
