@@ -38,8 +38,9 @@ Run               Covers                                                        
                   boundary, runs longer than four strips, the neighbour exchange
 ``overflow``      crossings with the most starts, the rank limit, ``OVERFLOW[p]``
                   and its saturation
-``masks``         mask register access, masked strips, mask writes against the
-                  masking stage
+``masks``         mask register access, masked strips, mask rewrites in
+                  mid-traffic, and 96 mask words each flipped at a random
+                  ``pclk`` phase while hits fill its strips
 ``truncation``    a burst to truncation followed by light load, with no truncation  R1
                   once the backlog has drained, full load of 56 to 64 clusters a
                   crossing until allocations meet sampled backlogs of 127, 128
@@ -78,7 +79,7 @@ Run               Seed  Crossings   Idle-lane latency    Worst latency        Re
 ``random``        1     758         29                   61                   pass
 ``boundary``      2     685         29                   29                   pass
 ``overflow``      3     378         29                   129                  pass
-``masks``         4     1,361       29                   141                  pass
+``masks``         4     2,087       29                   145                  pass
 ``truncation``    5     1,010       29                   353                  pass
 ``latency``       6     278         21                   29                   pass
 ``skew``          7     1,091       31                   125                  pass
@@ -93,8 +94,17 @@ The ``latency`` run measures 21 cycles for a two-word packet and 29 cycles for
 packets of 14, 20 and 64 clusters. The ``workload`` run sustains 14.000 clusters
 per crossing with a worst latency of 7.75 crossings (31 cycles). The latencies
 above 40 cycles in the other runs are on lanes with a backlog, where the bound does
-not apply. The twelve runs take about 2.5 s together in Verilator and 5.6 s in the
-simulator, and all pass in both.
+not apply. The twelve runs take 5.3 s together in the sign-off's bench check in
+Verilator and 18 s in the simulator (``make sim-bench``), and all pass in both.
+
+In ``masks`` the old and the new word of a mask write give different packets for
+723 crossings, of which 349 used the old word and 374 the new. The run fails when
+either count is 0, so that the flipped words are seen to meet the crossings that
+they change. The writes are not aimed at a cycle. Because ``pclk`` is
+asynchronous, about one in four should reach the mask in the cycle of a masking
+stage, where a crossing that took the counts from one word and the clusters from
+the other fails the packet check. With mutant 19, which holds partition 2's
+masking gate open, 6 of the 24 writes to that partition did so (section 7.2).
 
 The ``truncation`` run judges 2, 4 and 3 allocations at a sampled backlog of 127,
 128 and 129 words, and the ``registers`` run 14, 0 and 15 more. Each run prints
@@ -194,6 +204,10 @@ Every run applies the following checks, and any failure makes it end with
 
 - Every packet has the format of Rolleston-DLP Specification, section 2, its CRC is
   correct, and its clusters equal the model's.
+- A crossing captured between the setup phase of a mask write and its ``pready``
+  gives the model's packet under the old word or under the new word, with the
+  count and the clusters taken from the same word (Rolleston-DLP Interface,
+  section 8). Once a crossing has used the new word, no later one uses the old.
 - Every crossing gives exactly one packet, and the crossing numbers follow each
   other without a gap after each reset.
 - ``lane_valid`` never falls inside a packet, and ``lane_data`` is 0 while
@@ -347,8 +361,15 @@ no longer changes a port (section 7.3). The partition's figures were 19 of 20 in
 control logic with the top-level testbench, which missed mutant 98, and the
 partition testbench catches it. The partition's counts fell from 348 lines and 99
 branches to 334 and 95, because the lane FIFO's wrapper, which only the top-level
-testbench instantiated, is no longer counted. The new checks of the top-level
-testbench changed none of the top's figures.
+testbench instantiated, is no longer counted.
+
+The clock gates of release 1.1 changed the RTL, and with it the top's draw. On the
+gated RTL the bench of release 1.1 caught 24 of 30 and 14 of 20 (run r23). The
+flipped mask words of the ``masks`` run (section 2.1) then caught mutant 19, which
+gives 25 of 30, one short of the bar of 26. The five survivors left over all
+modules and the six in control logic are argued in section 7.3, and no test
+reaches them. The top's line and branch counts did not change with the new
+stimulus. The figures are listed below, the top's from the gated RTL.
 
 ========  ===================  ===================  ===================  ===================
 Level     Lines                Branches             Mutants over all     Mutants in control
@@ -356,8 +377,8 @@ Level     Lines                Branches             Mutants over all     Mutants
 ========  ===================  ===================  ===================  ===================
 part      100% (334 of 334)    98.95% (94 of 95)    30 of 30, 4 proved   20 of 20, 1 proved
                                                     equivalent           equivalent
-top       99.45% (1,079 of     97.44% (343 of 352)  27 of 30, 2 proved   18 of 20
-          1,085)                                    equivalent, 1 set
+top       99.46% (1,097 of     97.25% (318 of 327)  25 of 30, 2 proved   14 of 20, 2 proved
+          1,103)                                    equivalent, 1 set    equivalent
                                                     aside
 ========  ===================  ===================  ===================  ===================
 
@@ -388,11 +409,17 @@ is still high (``dlp_apb_pclk``)                before the next access is armed
 -------------
 
 The mutants that survived a run of the sign-off's mutant check, and what answers
-each one, are listed below. Numbers are those of the check's mutant list.
+each one, are listed below. Numbers are those of the check's mutant list at the
+time. The gated RTL of release 1.1 gave a new draw, whose survivors on that
+release's bench were 0, 19, 21, 22, 27 and 30 over all modules and 92, 96, 101,
+107, 110 and 111 in control logic (run r23). Of these only mutant 19 is answered by
+a test, and the others stand in section 7.3.
 
 ========  ======  ============================================  ====================================
 Level     Mutant  Change                                        Answer
 ========  ======  ============================================  ====================================
+top       19      gate of partition 2's masking register held   caught by ``masks``, whose flipped
+                  open, so the register loads at every edge     mask words meet the masking edge
 top       105     ``prdata`` cleared as an access leaves the    caught by the check of ``prdata``
                   arming state of the ``pclk`` side             between ``pready`` cycles (section 3)
 top       96      bit 3 of queue entry 1 of lane writer 0       caught by ``skew``, where lane 0
@@ -413,17 +440,28 @@ part      98      busy bit of ring slot 19 set in every cycle   caught by the pa
                                                                 19, and the next owner is lost
 ========  ======  ============================================  ====================================
 
-Each of the three checks was also seen to fail on the RTL with the mutant's change
+Each of these checks was also seen to fail on the RTL with the mutant's change
 written in by hand, as section 7.4 describes.
+
+Mutant 19 holds the masking register's gate open, so the register loads at every
+edge. A mask write that lands at the masking edge, where the RTL still uses the old
+word, then reaches the masking register one edge later, in time for the selection
+copy but not for the counts. The top cannot aim a write at that edge, but the
+``masks`` run flips 96 mask words at random ``pclk`` phases while hits fill their
+strips, and the packet check of section 3 fails on the crossings that mix the two
+words (section 7.1). The partition testbench's ``masks`` run aims at the edge and
+fails on the same change (``tests/cases/part_masked_gate_open.patch``).
 
 7.3 Mutants that no run can catch
 ---------------------------------
 
 The check's own proof, which works from the ports of the level, settled none of the
 mutants below. Each is argued here to change no output of the top under any
-input. The numbers are those of the top's draw on the gated RTL.
-They are weaknesses of the mutant figures, not of the design, and no test is
-removed or excluded for them.
+input. The numbers are those of the top's draw on the gated RTL. The top's runs
+all pass with each of them, including the runs that assert ``rst_n`` in
+mid-traffic, where the registers hold values other than their reset values. They
+are weaknesses of the mutant figures, not of the design, and no test is removed or
+excluded for them.
 
 ``slot_owner`` without reset (top mutant 0). The owner is read only by the
 release condition, for the slot that the release names. After ``rst_n`` the
@@ -486,17 +524,13 @@ the gate open while ``rst_link_n`` is low. The divided clocks have no edge while
 ``staged_valid`` and ``staged_data`` are still held at their reset values, and
 the mutant differs from the RTL only while the link side is in reset.
 
-Four more survivors of the top do change its outputs, but only in cases that the
-top's bench cannot reach. Mutant 19 holds the masking register's gate open, so the
-register loads at every edge. A mask write that reaches the mask at the edge
-before the masking edge then acts one edge early, and the selection copy uses the
-new mask while the counts used the old one. The top cannot aim a mask write at
-that edge (section 10). The partition testbench's ``masks`` run does, and fails on
-the same change (``tests/cases/part_masked_gate_open.patch``). Mutants 101, 107 and
-110 open a ring slot's gate at every edge, so the busy bit falls at the edge after
-the claim. They change an output only where the RTL loses a crossing, which no run
-of the top reaches (Rolleston-DLP Specification, section 4.9), and the partition
-testbench's ``lost`` run covers the busy check at the partition's ports.
+Three more survivors of the top change its outputs only in a case that the top's
+bench cannot reach. Mutants 101, 107 and 110 open a ring slot's gate at every edge,
+so the busy bit falls at the edge after the claim. They differ from the RTL only
+where it loses a crossing, which needs a ring slot held for 256 cycles or more. No
+run of the top reaches that (Rolleston-DLP Specification, section 4.9, and section
+10), and the partition testbench's ``lost`` run covers the busy check at the
+partition's ports.
 
 The partition's own survivor, mutant 102, is the partition's counterpart of
 mutant 96. It changes the partition's ``rd_count`` pins only in cycles with
@@ -534,6 +568,8 @@ Patch                                   Runs                          Change
 ``.patch``                                                            clears the slot before the busy check
 ``part_mask_write_bypass.patch``        partition ``masks``           a mask write used by the masking stage
                                                                       in the cycle in which it lands
+``part_masked_gate_open.patch``         ``masks``; partition          masking register's gate held open in
+                                        ``masks``                     every partition, as mutant 19
 ======================================  ============================  ==========================================
 
 The first two were run and failed as required, with 99 and 19 failures. The
@@ -555,6 +591,13 @@ the first crossing 275 flagged lost in slot 19. The patch of the release before
 the busy check failed ``lost`` with 122 failures, every release sent in cycle 2
 leaving its crossing kept. ``part_mask_write_bypass.patch`` failed ``masks`` with 182
 failures, the first crossing 53 counting 0 clusters where the old mask kept 16.
+
+``part_masked_gate_open.patch`` failed the top's ``masks`` run with 25 failures.
+One came from the earlier mask rewrites and 24 from the flipped words, each a
+packet with the count of the old word and clusters that match neither word. The
+same change in partition 2 alone, as the mutant has it, run from all ones, gave 6
+failures. Before the flipped words were added, the run failed once on the patch
+and passed on the mutant.
 
 8 Project Scripts
 =================
@@ -705,9 +748,10 @@ the top                                     The ring slot hold is measured, not 
                                             lost-case`` loses crossings with an arbiter
                                             that grants every other cycle
 write against an increment of ``LOST``      ``LOST`` never increments in a top-level run
-mask write in the cycle of the masking      cannot be aimed at from the top's ports,
-stage, at the top                           because the APB handshake hides the cycle of
-                                            the write
+mask write in the cycle of the masking      not aimed at from the top's ports, because
+stage, at the top                           the APB handshake hides the cycle of the
+                                            write. The ``masks`` run reaches it by chance
+                                            and cannot count how often
 cycle of the overflow increment at the      not given by the specification. The partition
 partition's pins                            testbench accepts it from the end of cycle 3
                                             to the end of cycle 8 and judges the write
@@ -718,9 +762,13 @@ partition's pins                            testbench accepts it from the end of
                                             runs that need 14 clusters per crossing
                                             (section 6). The partition testbench runs all
                                             eight tests at 1 to 4 (``make tb-part-slots``)
-mutants that change no port of the top      request_nodata, write_enable_q and
-                                            macro_valid without reset, and a cluster store
-                                            mask bit held high, argued in section 7.3
+mutants that change no port of the top      slot_owner, request_nodata, write_enable_q
+                                            and macro_valid without reset, the select of
+                                            the ``clk_core`` root mux, a cluster store
+                                            mask bit held high and a slot count loaded on
+                                            a release, argued in section 7.3
+mutants that change a port only through a   a ring slot's gate held open (mutants 101,
+lost crossing                               107 and 110), section 7.3
 ==========================================  ================================================
 
 A crossing is lost at the top only when a partition's release of the crossing 64
@@ -798,9 +846,11 @@ release equivalence                         the gated netlists are proved equal 
                                             edge, since a gate open in shift or in reset
                                             passes edges on which the release's registers
                                             held (``make equiv-release``)
-mutants of the top                          24 of 30 caught, against 26, on the locked
-                                            bench of release 1.0 (section 7.3). The item
-                                            is open in the sign-off's list
+mutants of the top                          25 of 30 caught, against 26, and 14 of 20 in
+                                            control logic (section 7.1). The five
+                                            survivors over all modules change no output
+                                            of the top (section 7.3). The item is open in
+                                            the sign-off's list
 GDS checksums                               the GDS header carries its write time, so GDS
                                             files differ between rebuilds while DEF and
                                             netlists are byte-equal

@@ -101,6 +101,8 @@ ci-tb-cases:
 	  TB_CASE=tests/cases/part_overflow_increment_wins.patch TB_CASE_TESTS=counters
 	$(MAKE) --no-print-directory tb-part-case TB_BUILD=$(CI_DIR)/tb_part_masked_gate \
 	  TB_CASE=tests/cases/part_masked_gate_open.patch TB_CASE_TESTS=masks
+	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_masked_gate \
+	  TB_CASE=tests/cases/part_masked_gate_open.patch TB_CASE_TESTS=masks
 	@if $(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_noop \
 	     TB_CASE=tests/cases/noop.patch TB_CASE_TESTS=latency > $(CI_DIR)/tb_noop.log 2>&1; then \
 	  echo "the case runner passed a harmless patch"; exit 1; \

@@ -612,6 +612,9 @@ module dlp_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_masks();
+    logic [11:0] addr;
+    logic [31:0] value;
+
     for (int i = 0; i < 8 * NUM_PARTS; i++)
       write_reg(ADDR_MASK + 12'(4 * i), $urandom());
     for (int i = 0; i < 8 * NUM_PARTS; i++)
@@ -638,6 +641,26 @@ module dlp_tb;
     for (int i = 0; i < 8 * NUM_PARTS; i++)
       write_reg(ADDR_MASK + 12'(4 * i), 32'h0);
     crossings(20);
+
+    // Mask words flipped while their strips are busy. Each write reaches the
+    // mask at a random phase of the crossing, since pclk is asynchronous. About
+    // one in four lands in the cycle of a masking stage, which must still use
+    // the old word whole.
+    sb.bg_mode = BG_FOCUS;
+    for (int i = 0; i < 96; i++) begin
+      sb.focus_part = i % NUM_PARTS;
+      sb.focus_word = $urandom_range(7, 0);
+      addr          = mask_address(sb.focus_part, sb.focus_word);
+      value         = sb.model_value(addr);
+      #($urandom_range(26667, 0) / 1000.0);
+      write_reg(addr, (value == '0) ? $urandom() : ~value);
+    end
+    sb.bg_mode = BG_RANDOM;
+    crossings(12);
+    sb.note($sformatf("crossings that the two words of a mask write split: %0d took the old word, %0d the new",
+                      sb.mask_split_old, sb.mask_split_new));
+    if (sb.mask_split_old == 0 || sb.mask_split_new == 0)
+      sb.fail("the mask writes met no crossing that the old and the new word both reach");
   endtask
 
   // --------------------------------------------------------------------------

@@ -41,6 +41,7 @@ package dlp_tb_pkg;
   localparam int BG_LIGHT    = 2;
   localparam int BG_WORKLOAD = 3;
   localparam int BG_SKEWED   = 4;
+  localparam int BG_FOCUS    = 5;
 
   function automatic logic [11:0] mask_address(int part, int word);
     return ADDR_MASK + 12'(32 * part + 4 * word);
@@ -173,6 +174,8 @@ package dlp_tb_pkg;
     int      mask_writes      = 0;
     int      mask_switched    = 0;
     real     mask_busy_until  = -1.0;
+    int      mask_split_old   = 0;
+    int      mask_split_new   = 0;
     int      counter_base    [NUM_COUNTERS];
     real     counter_base_lo [NUM_COUNTERS];
     real     counter_base_hi [NUM_COUNTERS];
@@ -181,9 +184,11 @@ package dlp_tb_pkg;
     int            backlog_reads_checked = 0;
 
     // Traffic
-    int      bg_mode  = BG_ZERO;
-    strips_t bg_clear = '0;
+    int      bg_mode    = BG_ZERO;
+    strips_t bg_clear   = '0;
     int      bg_permille [$];
+    int      focus_part = 0;
+    int      focus_word = 0;
 
     function new();
       for (int k = 0; k < NUM_LANES; k++) begin
@@ -317,9 +322,29 @@ package dlp_tb_pkg;
           skewed_split(counts);
           return clustered_hits(counts);
         end
+        BG_FOCUS:
+          return focus_hits();
         default:
           return '0;
       endcase
+    endfunction
+
+    // Runs of 1 to 3 strips filling the mask word focus_word of focus_part,
+    // over 2 permille elsewhere
+    function strips_t focus_hits();
+      strips_t hits = random_hits(2);
+      int      base = focus_part * STRIPS_PER_PART + 32 * focus_word;
+      int      strip;
+      int      length;
+      hits[base +: 32] = '0;
+      strip = $urandom_range(1, 0);
+      while (strip < 32) begin
+        length = $urandom_range(3, 1);
+        for (int s = strip; s < strip + length && s < 32; s++)
+          hits[base + s] = 1'b1;
+        strip += length + $urandom_range(3, 1);
+      end
+      return hits;
     endfunction
 
     function void plan(strips_t hits, bit marked = 1'b0);
@@ -590,6 +615,7 @@ package dlp_tb_pkg;
       word_t expect_second[$];
       real   latency;
       int    clusters;
+      bit    split;
 
       // Oldest crossing still waiting for a packet with this number
       for (int i = next_unreceived; i < xings.size(); i++)
@@ -622,9 +648,17 @@ package dlp_tb_pkg;
       expect_a[n].packet(truncated, expect_first);
       expect_b[n].packet(truncated, expect_second);
       xings[n].mask_match = {words_equal(words, expect_second), words_equal(words, expect_first)};
+      split = !words_equal(expect_first, expect_second);
       if (xings[n].mask_match == 2'b00)
-        fail($sformatf("lane %0d crossing %0d (%0d words, truncated %0d) differs from the model\n  seen    %s\n  expected%s",
-                       lane, n, words.size(), truncated, words_text(words), words_text(expect_first)));
+        fail($sformatf("lane %0d crossing %0d (%0d words, truncated %0d) differs from the model\n  seen    %s\n  expected%s%s",
+                       lane, n, words.size(), truncated, words_text(words), words_text(expect_first),
+                       split ? $sformatf("\n  or new  %s", words_text(expect_second)) : ""));
+
+      // Crossings split by a mask write
+      if (split && xings[n].mask_match == 2'b01)
+        mask_split_old++;
+      if (split && xings[n].mask_match == 2'b10)
+        mask_split_new++;
 
       // Masked strips never appear
       if (!truncated)
