@@ -128,7 +128,6 @@ $(BUILD)/$1/place.sig: $(BUILD)/$1/pdn.odb $(SDC_$1) $(SDC_SHARED) $(FLOW_LOAD) 
 	$$(call signature,$$(PNR_STAMP))
 
 $(BUILD)/$1/place.odb: $(BUILD)/$1/place.sig
-	@rm -f $$(@D)/hold_cells.*.txt
 	$$(call run_stage,place,$$(PNR_ENV_$1) $$(PNR_CMD) flow/$1/place.tcl)
 	@cat $$(@D)/place.summary.txt
 
@@ -138,7 +137,6 @@ $(BUILD)/$1/cts.sig: $(BUILD)/$1/place.odb $(SDC_$1) $(SDC_SHARED) $(FLOW_LOAD) 
 	$$(call signature,$$(PNR_STAMP))
 
 $(BUILD)/$1/cts.odb: $(BUILD)/$1/cts.sig
-	@rm -f $$(@D)/hold_cells.{cts,groute,eco}.txt
 	$$(call run_stage,clock,$$(PNR_ENV_$1) $$(PNR_CMD) flow/$1/clock.tcl)
 	@cat $$(@D)/clock.summary.txt
 	$$(call run_stage,cts,$$(PNR_ENV_$1) $$(PNR_CMD) flow/common/repair.tcl)

@@ -132,12 +132,14 @@ check-channels-bad:
 	$(call expect_pass,$(call tcl_check,channels,dlp_top,$(CHECK_CASE_DIR)/channel_wide/good/eco.def,BLOCK_DIR=$(CHECK_CASE_DIR)/channel_wide/good),$(CHECK_CASE_DIR)/channel_wide/good.log)
 	$(call expect_fail,$(call tcl_check,channels,dlp_top,$(CHECK_CASE_DIR)/channel_wide/bad/eco.def,BLOCK_DIR=$(CHECK_CASE_DIR)/channel_wide/bad),$(CHECK_CASE_DIR)/channel_wide/bad.log,channels/width)
 
-# Hold cells over the budget, and a hold buffer missing from the records
+# Hold cells over the budget, a hold buffer missing from the records, and a
+# listed cell that the layout no longer holds
 check-hold-bad:
 	@$(PYTHON) tests/cases/hold_over_budget/make_case.py $(CHECK_CASE_DIR)/hold_over_budget
 	$(call expect_pass,$(call tcl_check,hold_area,dlp_part,$(CHECK_CASE_DIR)/hold_over_budget/good/eco.def),$(CHECK_CASE_DIR)/hold_over_budget/good.log)
 	$(call expect_fail,$(call tcl_check,hold_area,dlp_part,$(CHECK_CASE_DIR)/hold_over_budget/extra_margin/eco.def),$(CHECK_CASE_DIR)/hold_over_budget/extra_margin.log,hold/area)
 	$(call expect_fail,$(call tcl_check,hold_area,dlp_part,$(CHECK_CASE_DIR)/hold_over_budget/unrecorded/eco.def),$(CHECK_CASE_DIR)/hold_over_budget/unrecorded.log,hold/records)
+	$(call expect_fail,$(call tcl_check,hold_area,dlp_part,$(CHECK_CASE_DIR)/hold_over_budget/gone/eco.def),$(CHECK_CASE_DIR)/hold_over_budget/gone.log,hold/records)
 
 # A 6 um strap 4 um from another over 60 um
 check-topmetal2-bad:

@@ -25,18 +25,14 @@ foreach inst [$block getInsts] {
 # Recorded hold cells
 # =============================================================================
 
-# Clock tree repair and global routing write their lists on every run, the
-# ECO round only when it repairs
-set absent {}
-foreach stage {cts groute} {
-  if {![file exists $records/hold_cells.$stage.txt]} {
-    lappend absent hold_cells.$stage.txt
-  }
-}
+# Each stage writes the layout's hold cells after it, so the record of the
+# layout's own stage must name exactly the hold cells that it holds
+set stage     [file rootname [file tail $def_file]]
+set absent    {}
 set recorded  [dict create]
 set malformed 0
-foreach list_file [glob -nocomplain $records/hold_cells.*.txt] {
-  set in [open $list_file]
+if {[file exists $records/hold_cells.$stage.txt]} {
+  set in [open $records/hold_cells.$stage.txt]
   while {[gets $in line] >= 0} {
     if {[llength $line] == 2} {
       dict set recorded [lindex $line 0] 1
@@ -45,15 +41,20 @@ foreach list_file [glob -nocomplain $records/hold_cells.*.txt] {
     }
   }
   close $in
+} else {
+  lappend absent hold_cells.$stage.txt
 }
 
 set present       0
+set missing       {}
 set recorded_area 0.0
 foreach name [dict keys $recorded] {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
     incr present
     set recorded_area [expr {$recorded_area + [master_area [$inst getMaster]]}]
+  } else {
+    lappend missing $name
   }
 }
 
@@ -88,10 +89,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-result hold/records [expr {[llength $absent] == 0 && $malformed == 0 && [llength $unrecorded] == 0}] \
-  [format "%d cells listed, %d in the layout (%.0f um2), %d unrecorded (%.0f um2) %s%s" \
-     [dict size $recorded] $present $recorded_area [llength $unrecorded] $unrecorded_area \
-     [lrange $unrecorded 0 2] [expr {$malformed + [llength $absent] > 0 ? " $malformed bad lines, absent $absent" : ""}]]
+result hold/records [expr {[llength $absent] == 0 && $malformed == 0 && [llength $unrecorded] == 0 &&
+                            [llength $missing] == 0}] \
+  [format "%d cells listed, %d in the layout (%.0f um2), %d not in it %s, %d unrecorded (%.0f um2) %s%s" \
+     [dict size $recorded] $present $recorded_area [llength $missing] [lrange $missing 0 2] \
+     [llength $unrecorded] $unrecorded_area [lrange $unrecorded 0 2] \
+     [expr {$malformed + [llength $absent] > 0 ? " $malformed bad lines, absent $absent" : ""}]]
 
 set hold_area [expr {$recorded_area + $unrecorded_area}]
 set share     [expr {100.0 * $hold_area / $cell_area}]

@@ -106,14 +106,13 @@ if {$found > 0} {
   set placed [instance_names]
   time_on max
   repair_design -case_ports
-  set before [instance_names]
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use $hold_delay_cells
   if {!([info exists eco_mend_only] && $eco_mend_only)} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
   }
   mend_hold $hold_mend_cell $hold_mend_limit
-  record_hold_cells $before eco
+  record_hold_cells $placed eco groute
   puts "Fenced repair cells: [fence_new_cells $placed]"
   detailed_placement
   global_route -end_incremental -allow_congestion
@@ -124,6 +123,7 @@ if {$found > 0} {
   extract_routed
   puts "ECO: [violations] violations after the round"
 } else {
+  record_hold_cells [instance_names] eco groute
   set antennas [check_antennas -report_file $build_dir/eco.antenna.rpt]
   file copy -force $build_dir/route.drc.rpt $build_dir/eco.drc.rpt
 }

@@ -44,13 +44,12 @@ estimate_parasitics -global_routing
 report_stage groute_pre $timing_scenes
 set placed [instance_names]
 repair_design -case_ports
-set before [instance_names]
 sram_hold_margin on
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 sram_hold_margin off
-record_hold_cells $before groute
+record_hold_cells $placed groute cts
 puts "Fenced repair cells: [fence_new_cells $placed]"
 detailed_placement
 global_route -start_incremental

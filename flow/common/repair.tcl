@@ -21,13 +21,12 @@ report_stage clock_pre $timing_scenes
 # repair would otherwise take one as a slow buffer on a critical path.
 set placed [instance_names]
 repair_design -case_ports
-set before [instance_names]
 sram_hold_margin on
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 sram_hold_margin off
-record_hold_cells $before cts
+record_hold_cells $placed cts place
 puts "Fenced repair cells: [fence_new_cells $placed]"
 detailed_placement
 check_placement -verbose

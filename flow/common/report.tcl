@@ -31,16 +31,30 @@ proc instance_names {} {
   return $names
 }
 
-# Cells that a hold repair added, in a list of the stage's own: those that
-# repair names as hold cells, whichever repair call made them, since setup
-# repair also pads hold where the tree has skew on purpose, and every delay
-# cell off the clock network, since repair also pads hold by sizing a buffer
-# into one
-proc record_hold_cells {before stage} {
+# The layout's hold cells after a stage: the earlier stage's that remain,
+# those that this stage's repair names as hold cells, and every delay cell
+# off the clock network, since repair also pads hold by sizing a buffer into
+# one. The names before the stage are taken ahead of repair_design, which
+# in the layout tool also pads hold where a mode misses.
+proc record_hold_cells {before stage {previous {}}} {
   global build_dir hold_delay_cells
-  set out [open $build_dir/hold_cells.$stage.txt w]
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
+  set block [ord::get_db_block]
+
+  # The earlier stage's cells that the layout still holds
+  set listed [dict create]
+  if {$previous ne ""} {
+    set in [open $build_dir/hold_cells.$previous.txt r]
+    while {[gets $in line] >= 0} {
+      set inst [$block findInst [lindex $line 0]]
+      if {$inst ne "NULL"} {
+        dict set listed [$inst getName] [[$inst getMaster] getName]
+      }
+    }
+    close $in
+  }
+
+  # Cells that this stage's repair added, and delay cells off the clock
+  foreach inst [$block getInsts] {
     set new [expr {![dict exists $before [$inst getName]]}]
     set delay [expr {[lsearch -exact $hold_delay_cells [[$inst getMaster] getName]] >= 0}]
     if {$delay} {
@@ -50,12 +64,16 @@ proc record_hold_cells {before stage} {
       }
     }
     if {($new && [string match hold* [$inst getName]]) || $delay} {
-      puts $out "[$inst getName] [[$inst getMaster] getName]"
-      incr count
+      dict set listed [$inst getName] [[$inst getMaster] getName]
     }
   }
+
+  set out [open $build_dir/hold_cells.$stage.txt w]
+  dict for {name master} $listed {
+    puts $out "$name $master"
+  }
   close $out
-  puts "Hold repair at $stage: $count cells"
+  puts "Hold cells after $stage: [dict size $listed]"
 }
 
 # Count and area of the listed hold cells that the design still holds

@@ -111,11 +111,11 @@ estimate_parasitics -placement
 
 # scan_en is held by case analysis in the functional constraints, so its
 # buffer tree needs the case ports included
+set before [instance_names]
 repair_design -case_ports
 detailed_placement
 
 estimate_parasitics -placement
-set before [instance_names]
 repair_timing -setup -setup_margin $setup_margin
 record_hold_cells $before place
 detailed_placement

@@ -192,9 +192,8 @@ repair_design -case_ports
 detailed_placement
 
 estimate_parasitics -placement
-set before [instance_names]
 repair_timing -setup -setup_margin $setup_margin
-record_hold_cells $before place
+record_hold_cells $placed place
 puts "Fenced repair cells: [fence_new_cells $placed]"
 detailed_placement
 check_placement -verbose
