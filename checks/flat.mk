@@ -10,17 +10,19 @@ FLAT_SESSIONS   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS)
 FLAT_BLOCKS     := u_part0 u_part1 u_part2 u_part3
 FLAT_PART_DIR   := $(FLAT_DIR)/dlp_part
 FLAT_TOP_DIR    := $(FLAT_DIR)/dlp_top
+FLAT_JOIN_DIR   := $(FLAT_TOP_DIR)/joined
+FLAT_PART_NETLISTS := build/dlp_part/eco.v
+FLAT_TOP_NETLISTS  := build/dlp_part/eco.v build/dlp_top/eco.v
 
 # One thread a session, so that make -j 4 runs four sessions side by side
 FLAT_THREADS    ?= 1
 
-# The partition is timed in OpenROAD, as sign-off times it, since the
+# Both levels are timed in OpenROAD, whose timer sign-off runs, since the
 # layout tool's timer picks another register for the port budgets' mean
-# clock arrival. The flat top stays in the layout tool, because OpenROAD
-# leaves the nets at the partition pins without parasitics when each
-# partition's file is read into its instance.
-FLAT_CMD_dlp_part = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
-FLAT_CMD_dlp_top  = $(PNR_CMD)
+# clock arrival. OpenROAD leaves a net that crosses a partition pin without
+# parasitics when each partition's file is read into its instance, so the
+# top reads one file that joins them at the partition pins.
+FLAT_CMD        = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
 # Clock tree limits of Rolleston-DLP Specification, section 9
 FLAT_LIMITS     := --skew-partition 0.5 --skew-block 0.8 \
@@ -29,7 +31,7 @@ FLAT_LIMITS     := --skew-partition 0.5 --skew-block 0.8 \
 flat_mode   = $(word 1,$(subst _, ,$1))
 flat_corner = $(word 2,$(subst _, ,$1))
 
-.PHONY: check-flat check-flat-dlp_part check-flat-dlp_top flat-spef test-flat
+.PHONY: check-flat check-flat-dlp_part check-flat-dlp_top flat-spef test-flat compare-flat
 
 # Sign-off times each level alone, the top on the partition's views. This
 # check times the partition alone and the top flat, with every partition
@@ -59,6 +61,16 @@ $(FLAT_TOP_DIR)/%.spef: build/dlp_top/eco.def checks/flat_spef.tcl flow/common/s
 	@env CORNER=$* DEF_FILE=$< SPEF_FILE=$@ BLOCK_LEFS=build/dlp_part/dlp_part.lef \
 	  $(PNR_CMD) checks/flat_spef.tcl > $(@D)/spef_$*.log 2>&1 || { tail -n 20 $(@D)/spef_$*.log; exit 1; }
 
+# Each partition copy's wires joined to the top's at its partition pins,
+# with a map of the cell pins on the partitions' port nets
+$(FLAT_JOIN_DIR)/%.spef: $(FLAT_TOP_DIR)/%.spef $(FLAT_PART_DIR)/%.spef $(FLAT_TOP_NETLISTS) checks/flat_spef_join.py
+	@mkdir -p $(@D)
+	@echo "[flat] joined parasitics of dlp_top, $*"
+	@$(PYTHON) checks/flat_spef_join.py --top $< $(foreach block,$(FLAT_BLOCKS),--block $(block) $(FLAT_PART_DIR)/$*.spef) \
+	  --master dlp_part --netlists $(FLAT_TOP_NETLISTS) --output $@.part --pins $(basename $@).pins \
+	  > $(@D)/join_$*.log 2>&1 || { tail -n 20 $(@D)/join_$*.log; exit 1; }
+	@mv $@.part $@
+
 $(FLAT_DIR)/%.spef: THREADS = $(FLAT_THREADS)
 $(FLAT_DIR)/%.txt:  THREADS = $(FLAT_THREADS)
 
@@ -66,13 +78,13 @@ $(FLAT_DIR)/%.txt:  THREADS = $(FLAT_THREADS)
 # Sessions, one mode and corner each
 # =============================================================================
 
-# Session command: output, design, netlists, level parasitics, block
-# instances with their parasitics, constraints folder and an extra
-# constraints file
+# Session command: output, design, netlists, parasitics, block instances
+# with their parasitics, constraints folder and an extra constraints file.
+# With block instances the parasitics are the joined file, beside its pin map.
 flat_command = env CORNER=$(call flat_corner,$(notdir $(basename $1))) MODE=$(call flat_mode,$(notdir $(basename $1))) \
-  DESIGN=$2 NETLISTS="$3" SPEF_FILE=$4 BLOCK_SPEFS="$5" \
+  DESIGN=$2 NETLISTS="$3" SPEF_FILE=$4 BLOCK_SPEFS="$5" $(if $5,BOUNDARY_FILE=$(basename $4).pins) \
   SDC_FILE=$6/$(call flat_mode,$(notdir $(basename $1))).sdc EXTRA_SDC="$7" OUT_FILE=$1 \
-  $(FLAT_CMD_$2) checks/flat_timing.tcl > $(basename $1).log 2>&1
+  $(FLAT_CMD) checks/flat_timing.tcl > $(basename $1).log 2>&1
 
 define flat_session
 	@mkdir -p $(dir $1)
@@ -81,8 +93,6 @@ define flat_session
 	  { tail -n 20 $(basename $1).log; echo "[flat] session failed, see $(basename $1).log"; exit 1; }
 endef
 
-FLAT_PART_NETLISTS := build/dlp_part/eco.v
-FLAT_TOP_NETLISTS  := build/dlp_part/eco.v build/dlp_top/eco.v
 flat_block_spefs    = $(foreach block,$(FLAT_BLOCKS),$(block) $(FLAT_PART_DIR)/$1.spef)
 
 define flat_level_sessions
@@ -90,10 +100,9 @@ $(FLAT_PART_DIR)/$1.txt: $(FLAT_PART_NETLISTS) $(FLAT_PART_DIR)/$(call flat_corn
                          constraints/dlp_part/$(call flat_mode,$1).sdc
 	$$(call flat_session,$$@,dlp_part,$(FLAT_PART_NETLISTS),$(FLAT_PART_DIR)/$(call flat_corner,$1).spef,,constraints/dlp_part,)
 
-$(FLAT_TOP_DIR)/$1.txt: $(FLAT_TOP_NETLISTS) $(FLAT_TOP_DIR)/$(call flat_corner,$1).spef \
-                        $(FLAT_PART_DIR)/$(call flat_corner,$1).spef checks/flat_timing.tcl \
+$(FLAT_TOP_DIR)/$1.txt: $(FLAT_TOP_NETLISTS) $(FLAT_JOIN_DIR)/$(call flat_corner,$1).spef checks/flat_timing.tcl \
                         constraints/dlp_top/$(call flat_mode,$1).sdc
-	$$(call flat_session,$$@,dlp_top,$(FLAT_TOP_NETLISTS),$(FLAT_TOP_DIR)/$(call flat_corner,$1).spef,$(call flat_block_spefs,$(call flat_corner,$1)),constraints/dlp_top,)
+	$$(call flat_session,$$@,dlp_top,$(FLAT_TOP_NETLISTS),$(FLAT_JOIN_DIR)/$(call flat_corner,$1).spef,$(call flat_block_spefs,$(call flat_corner,$1)),constraints/dlp_top,)
 endef
 
 $(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_level_sessions,$(session))))
@@ -109,6 +118,14 @@ check-flat-dlp_part: $(addprefix $(FLAT_PART_DIR)/,$(addsuffix .txt,$(FLAT_SESSI
 check-flat-dlp_top: $(addprefix $(FLAT_TOP_DIR)/,$(addsuffix .txt,$(FLAT_SESSIONS))) checks/flat_report.py
 	@$(PYTHON) checks/flat_report.py --level dlp_top --dir $(FLAT_TOP_DIR) --blocks $(FLAT_BLOCKS) \
 	  $(FLAT_LIMITS) --output $(FLAT_TOP_DIR)/flat.rpt --paths $(FLAT_TOP_DIR)/paths.rpt
+
+# The top's worst paths of each class against the timing reports of a
+# sign-off run on the same layouts
+FLAT_SIGNOFF_TIMING ?= $(BUILD)/signoff/dlp_top/timing
+
+compare-flat: $(addprefix $(FLAT_TOP_DIR)/,$(addsuffix .txt,$(FLAT_SESSIONS))) checks/flat_compare.py
+	@$(PYTHON) checks/flat_compare.py --flat-dir $(FLAT_TOP_DIR) --signoff-dir $(FLAT_SIGNOFF_TIMING) \
+	  --blocks $(FLAT_BLOCKS) --output $(FLAT_TOP_DIR)/signoff.rpt
 
 # =============================================================================
 # Bad inputs
@@ -145,9 +162,9 @@ blocks_of_case = $(if $(filter $1,$(FLAT_TOP_CASES)),--blocks $(FLAT_BLOCKS))
 test-flat: $(addprefix test-flat-,$(FLAT_CASES) missing missing_spef)
 
 $(addprefix $(FLAT_CASE_DIR)/,$(addsuffix /func_slow.txt,$(FLAT_TOP_CASES))): \
-$(FLAT_CASE_DIR)/%/func_slow.txt: tests/cases/flat_%/extra.sdc $(FLAT_TOP_NETLISTS) $(FLAT_TOP_DIR)/slow.spef \
-                                  $(FLAT_PART_DIR)/slow.spef checks/flat_timing.tcl constraints/dlp_top/func.sdc
-	$(call flat_session,$@,dlp_top,$(FLAT_TOP_NETLISTS),$(FLAT_TOP_DIR)/slow.spef,$(call flat_block_spefs,slow),constraints/dlp_top,$<)
+$(FLAT_CASE_DIR)/%/func_slow.txt: tests/cases/flat_%/extra.sdc $(FLAT_TOP_NETLISTS) $(FLAT_JOIN_DIR)/slow.spef \
+                                  checks/flat_timing.tcl constraints/dlp_top/func.sdc
+	$(call flat_session,$@,dlp_top,$(FLAT_TOP_NETLISTS),$(FLAT_JOIN_DIR)/slow.spef,$(call flat_block_spefs,slow),constraints/dlp_top,$<)
 
 $(addprefix $(FLAT_CASE_DIR)/,$(addsuffix /func_slow.txt,$(FLAT_PART_CASES))): \
 $(FLAT_CASE_DIR)/%/func_slow.txt: tests/cases/flat_%/extra.sdc $(FLAT_PART_NETLISTS) $(FLAT_PART_DIR)/slow.spef \

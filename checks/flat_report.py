@@ -119,6 +119,8 @@ def main():
             report.add(f"     {name}")
         for (line,) in records.get("TIMING_WARNING", [])[:20]:
             report.add(f"     {line}")
+        for (line,) in records.get("TIMING_NOTE", []):
+            report.note(f"timing {mode} {corner}: {line}")
     report.add()
 
     # Slack by path group

@@ -12,10 +12,11 @@ set sdc_file   $::env(SDC_FILE)
 set top_spef   $::env(SPEF_FILE)
 set out_file   $::env(OUT_FILE)
 set blocks     [expr {[info exists ::env(BLOCK_SPEFS)] ? $::env(BLOCK_SPEFS) : {}}]
+set pin_map    [expr {[info exists ::env(BOUNDARY_FILE)] ? $::env(BOUNDARY_FILE) : {}}]
 set extra_sdc  [expr {[info exists ::env(EXTRA_SDC)] ? $::env(EXTRA_SDC) : {}}]
 set path_count [expr {[info exists ::env(PATH_COUNT)] ? $::env(PATH_COUNT) : 20}]
 
-set inputs [concat $netlists [list $sdc_file $top_spef] $extra_sdc]
+set inputs [concat $netlists [list $sdc_file $top_spef] $extra_sdc $pin_map]
 foreach {instance spef} $blocks {
   lappend inputs $spef
 }
@@ -23,6 +24,9 @@ foreach file $inputs {
   if {![file readable $file]} {
     error "missing input $file"
   }
+}
+if {[llength $blocks] && $pin_map eq ""} {
+  error "no partition pin map for the joined parasitics"
 }
 
 # Records go to a temporary file, which is renamed only once the session ends
@@ -76,12 +80,16 @@ foreach lib [liberty_files $corner] {
 foreach netlist $netlists {
   read_verilog $netlist
 }
-link_design -hier $design
+# Linked flat. With -hier, OpenROAD stores the parasitics of a net that
+# crosses a partition pin under one of the net's objects and looks them up
+# under another, so every such net would time without wires. The flat link
+# has no partition pins, and the pin map below names them instead.
+link_design $design
 
-# Every leaf cell must have a timing view
+# Every cell must have a timing view
 set unlinked {}
 foreach cell [get_cells -hierarchical *] {
-  if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] eq ""} {
+  if {[get_property $cell liberty_cell] eq ""} {
     lappend unlinked [get_full_name $cell]
   }
 }
@@ -90,18 +98,37 @@ if {[llength $unlinked]} {
 }
 
 # -------------------------------------------------------------- Parasitics --
+# At the top, one file holds the top's wires and every partition copy's,
+# joined at the partition pins. Its pin map names the files it was joined
+# from and, for each cell pin on a partition port's net, that partition pin.
+set sources [list $design $top_spef]
+set boundary_of [dict create]
+if {$pin_map ne ""} {
+  set sources {}
+  set in [open $pin_map r]
+  foreach line [split [read $in] \n] {
+    set fields [split $line \t]
+    switch -- [lindex $fields 0] {
+      SOURCE { lappend sources [lindex $fields 1] [lindex $fields 2] }
+      PIN    { dict set boundary_of [lindex $fields 1] [lindex $fields 2] }
+    }
+  }
+  close $in
+  dict for {name boundary} $boundary_of {
+    if {[get_pins -quiet [escaped $name]] eq ""} {
+      error "$pin_map: no pin $name"
+    }
+  }
+}
+
 # Read ahead of the constraints, whose port budgets pick their reference
 # register from the arrivals on the routed wires
 proc read_parasitics {} {
   read_spef $::top_spef
-  foreach {instance spef} $::blocks {
-    read_spef -path $instance $spef
-  }
 }
 read_parasitics
-record PARASITICS $design $top_spef
-foreach {instance spef} $blocks {
-  record PARASITICS $instance $spef
+foreach {scope spef} $sources {
+  record PARASITICS $scope $spef
 }
 
 # ------------------------------------------------------------- Constraints --
@@ -179,9 +206,22 @@ foreach name $unannotated {
 }
 
 # Warnings of the first timing update, such as loads that the parasitics
-# leave apart from their drivers
+# leave apart from their drivers. Clocks without a common period (pclk
+# against the core's) are only noted, because sign-off's timer warns of them
+# alike on the same constraints.
 with_output_to_variable text {report_checks -path_delay max -format end -group_path_count 1}
-set update_warnings [warnings_of $text]
+set update_warnings {}
+set update_notes [dict create]
+foreach line [warnings_of $text] {
+  if {[string match {*STA-1010*} $line]} {
+    dict set update_notes $line 1
+  } else {
+    lappend update_warnings $line
+  }
+}
+foreach line [dict keys $update_notes] {
+  record TIMING_NOTE $line
+}
 record TIMING_WARNINGS [llength $update_warnings]
 foreach line $update_warnings {
   record TIMING_WARNING $line
@@ -195,6 +235,20 @@ proc scope_of {name} {
     }
   }
   return top
+}
+
+# The leaf cell pin that drives a net
+proc leaf_driver {net} {
+  return [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+}
+
+# Partition pin of a pin on a partition port's net, or the net's name
+proc boundary_name {pin} {
+  set name [get_full_name $pin]
+  if {[dict exists $::boundary_of $name]} {
+    return [dict get $::boundary_of $name]
+  }
+  return [get_full_name [net_of $pin]]
 }
 
 # Path group as the timer forms it without group_path: the asynchronous
@@ -286,9 +340,9 @@ proc path_class {path_end delay} {
   return [expr {$delay eq "max" ? "setup" : "hold"}]
 }
 
-# The search over every end keeps only each end's pin. On the flat top the
-# layout tool's timer lets the paths of such a search go stale before they
-# are read, so each listed end's path is found again on its own.
+# The search over every end keeps only each end's pin, and each listed end's
+# path is found again on its own, because the paths of such a search can go
+# stale before they are read.
 proc worst_path_to {end delay} {
   set path_end [lindex [find_timing_paths -path_delay $delay -to $end -group_path_count 1 -slack_max 1e30] 0]
   if {$path_end eq ""} {
@@ -300,6 +354,10 @@ proc worst_path_to {end delay} {
 set gates [get_cells -quiet -hierarchical -filter "is_clock_gate == 1"]
 record GATES [llength $gates]
 set worst_count 10
+
+# Every end's slack and class also goes to a table beside the records, for
+# comparison with sign-off's reports
+set ends_file [open [file rootname $out_file].ends.tsv w]
 foreach {check delay classes} {setup max {setup recovery gating_setup} hold min {hold removal gating_hold}} {
   set groups [dict create]
   set class_ends [dict create]
@@ -309,7 +367,10 @@ foreach {check delay classes} {setup max {setup recovery gating_setup} hold min 
     set slack [expr {[$path_end slack] * 1e9}]
     dict lappend groups [path_group $path_end] $slack
     set end [get_property $path_end endpoint]
-    dict lappend class_ends [path_class $path_end $delay] [list $slack $end]
+    set class [path_class $path_end $delay]
+    dict lappend class_ends $class [list $slack $end]
+    puts $ends_file [join [list $class [format %.4f $slack] [get_full_name $end] \
+                             [get_full_name [get_property $path_end startpoint]]] \t]
     if {$slack < 0} {
       lappend misses [list $slack $end]
     }
@@ -346,14 +407,30 @@ foreach {check delay classes} {setup max {setup recovery gating_setup} hold min 
   }
 }
 
+close $ends_file
+
 # ------------------------------------------------------ Partition crossings --
 # Worst paths through a pin of a hardened block's instance, with the block
-# pins that each crosses
+# pins that each crosses. A path crosses a partition pin where it reaches a
+# load of that pin's net on the other side from the net's driver.
 if {[llength $blocks]} {
-  set block_pins {}
-  foreach {instance spef} $blocks {
-    set block_pins [concat $block_pins [get_pins $instance/*]]
+  set crossing [dict create]
+  dict for {name boundary} $boundary_of {
+    set net    [net_of [get_pins [escaped $name]]]
+    set driver [leaf_driver $net]
+    set side   [expr {$driver eq "" ? "top" : [scope_of [get_full_name $driver]]}]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[scope_of [get_full_name $load]] ne $side} {
+        dict set crossing [get_full_name $load] $load
+      }
+    }
+    foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
+      if {$side ne "top"} {
+        dict set crossing [get_full_name $port] $port
+      }
+    }
   }
+  set block_pins [dict values $crossing]
   foreach {check delay} {setup max hold min} {
     set found {}
     foreach path_end [find_timing_paths -path_delay $delay -through $block_pins \
@@ -369,10 +446,10 @@ if {[llength $blocks]} {
         set scope [scope_of [get_full_name $pin]]
         if {$previous ne "" && $scope ne $previous} {
           if {$previous ne "top"} {
-            lappend crossed [get_full_name [get_nets -of_objects $last_pin]]
+            lappend crossed [boundary_name $last_pin]
           }
           if {$scope ne "top"} {
-            lappend crossed [get_full_name [get_nets -of_objects $pin]]
+            lappend crossed [boundary_name $pin]
           }
         }
         set previous $scope
@@ -396,8 +473,8 @@ proc sequential {cell} {
 }
 
 # Each register's clock pin is traced back to its source. The trace notes
-# every pin of the tree, and where it enters a block instance, the input
-# pin that the block's clock pin drives.
+# every pin of the tree, and where it enters a block instance, the partition
+# pin and the input pin that the partition pin drives.
 set tree_pins [dict create]
 set entry_of  [dict create]
 
@@ -411,27 +488,25 @@ proc clock_inputs {cell} {
   return $found
 }
 
-# The leaf cell pin that drives a net, looked for inside a block instance
-# where the net is driven through the instance's pin
-proc leaf_driver {net} {
-  while {$net ne ""} {
-    set inner {}
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      if {![get_property $pin is_hierarchical]} {
-        return $pin
-      }
-      set inner [get_nets -quiet [string map {[ \\[ ] \\]} [get_full_name $pin]]]
-    }
-    set net $inner
+# Partition pin through which a pin's net enters the pin's partition
+proc entry_boundary {pin} {
+  set name [get_full_name $pin]
+  if {![dict exists $::boundary_of $name]} {
+    return {}
   }
-  return {}
+  set driver [leaf_driver [net_of $pin]]
+  if {$driver ne "" && [scope_of [get_full_name $driver]] eq [scope_of $name]} {
+    return {}
+  }
+  return [dict get $::boundary_of $name]
 }
 
 proc trace_clock {pin} {
   global tree_pins entry_of
   dict set tree_pins [get_full_name $pin] $pin
   set net [net_of $pin]
-  set key [get_full_name $net]
+  set boundary [entry_boundary $pin]
+  set key [list [get_full_name $net] $boundary]
   if {[dict exists $entry_of $key]} {
     return [dict get $entry_of $key]
   }
@@ -448,16 +523,11 @@ proc trace_clock {pin} {
         }
       }
     }
-  } else {
-    # A net without a driver at its own level enters through the pin of its
-    # block instance, named like the net
-    set boundary [get_pins -quiet [string map {[ \\[ ] \\]} $key]]
-    if {$boundary ne "" && [get_property $boundary is_hierarchical]} {
-      trace_clock $boundary
-      set entry [list $key $pin]
-    } elseif {[llength [get_ports -quiet -of_objects $net]]} {
-      set entry [list [get_full_name [lindex [get_ports -of_objects $net] 0]] $pin]
-    }
+  } elseif {[llength [get_ports -quiet -of_objects $net]]} {
+    set entry [list [get_full_name [lindex [get_ports -of_objects $net] 0]] $pin]
+  }
+  if {$boundary ne ""} {
+    set entry [list $boundary $pin]
   }
   dict set entry_of $key $entry
   return $entry
@@ -469,13 +539,10 @@ proc drives_clock {cell depth} {
     if {[llength [get_property $output clocks]]} {
       return 1
     }
-    if {$depth == 0 || [get_property $output is_hierarchical]} {
+    if {$depth == 0} {
       continue
     }
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-      if {[get_property $load is_hierarchical]} {
-        continue
-      }
       set next [get_cells -of_objects $load]
       if {![sequential $next] && [drives_clock $next [expr {$depth - 1}]]} {
         return 1
@@ -595,11 +662,6 @@ proc follow_clock {clock} {
     }
     foreach pin [get_pins -quiet -of_objects $net] {
       set name [get_full_name $pin]
-      # A block pin joins the wire inside the instance to the one outside
-      if {[get_property $pin is_hierarchical]} {
-        lappend queue [get_nets -quiet [escaped $name]] [get_nets -quiet -of_objects $pin]
-        continue
-      }
       dict set tree_pins $name $pin
       dict lappend traced_clocks $name $clock_name
       if {[get_property $pin direction] ne "input"} {
@@ -670,9 +732,6 @@ foreach {object value} $slew_limits {
 record TREE_PINS [dict size $tree_pins]
 if {[llength $slew_limits]} {
   dict for {name pin} $tree_pins {
-    if {[string first / $name] >= 0 && [get_property $pin is_hierarchical]} {
-      continue
-    }
     set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
     if {![llength $clocks] && [dict exists $traced_clocks $name]} {
       set clocks [lsort -unique [dict get $traced_clocks $name]]

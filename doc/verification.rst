@@ -651,12 +651,26 @@ shows the last flop of its chain, and two of the top's chains end on registers
 that need no reset (an APB response register and one that loads SRAM data), so
 its unknown cycles are printed and not failed.
 
-The flat check runs eight sessions, each level in both modes at the slow and fast
-corners. Each corner is timed on its own parasitics, which the check extracts from
-each routed level with the platform's nominal pattern rules and scales like
-sign-off, by 1.12 for the slow corner and 0.88 for the fast corner (Rolleston-DLP
-Specification, section 9.1). A session that did not end, a missing parasitics
-file or one of another corner fails the check.
+The flat check runs eight sessions in OpenROAD, each level in both modes at the
+slow and fast corners. Each corner is timed on its own parasitics, which the check
+extracts from each routed level with the platform's nominal pattern rules and
+scales like sign-off, by 1.12 for the slow corner and 0.88 for the fast corner
+(Rolleston-DLP Specification, section 9.1). A session that did not end, a missing
+parasitics file or one of another corner fails the check.
+
+The top is linked flat and reads one parasitics file for each corner, in which
+``checks/flat_spef_join.py`` joins every partition copy's extraction to the
+top's. The join turns each partition pin into an inner node of the top net that
+meets it, so every net that crosses a partition pin is annotated from its driver
+to its last load. OpenROAD cannot annotate these nets when each partition's file
+is read into its instance of a hierarchical link, because it files their
+parasitics under one net object and looks them up under another. The join also
+writes a map from each cell pin on a partition port's net to that partition pin,
+from which the check names the partition pins of the crossing paths and the
+clock's entry into each partition. Each session also lists every end's slack and
+class, and ``make compare-flat`` sets the top's ten worst paths of each class
+beside those of a sign-off run on the same layouts (``signoff.rpt`` in the top's
+folder).
 
 The clock trees are traced backward from every register, latch and macro clock
 pin, and forward from the sources of every clock through the buffers, muxes, gates
@@ -818,12 +832,18 @@ sign-off's RTL check of the partition       13 of 8,181 compare points (CRC regi
 flat timing of the top against sign-off's   the partition alone agreed with sign-off to
                                             0.1 ps on its ten worst paths of each class on
                                             the layouts of r20, and on r22 its worst setup
-                                            and hold equal sign-off's. The
-                                            flat top reads the partitions' netlists where
-                                            sign-off reads their views, and its paths to and
-                                            from ports differ by up to about 0.1 ns, because
-                                            its timer takes another register for the port
-                                            budgets' mean clock arrival
+                                            and hold equal sign-off's. On r23 the flat
+                                            top's ten worst paths of each class that lie
+                                            in the top agree with sign-off's to 0.1 ps, and
+                                            paths launched in a partition to 0.7 ps. Paths
+                                            to and from ports whose budgets count from the
+                                            mean clock arrival differ by one offset a mode
+                                            and corner (up to 0.144 ns), because the flat
+                                            top's mean includes the partitions' registers
+                                            and sign-off's, which reads the partitions as
+                                            views, counts the top's own. Paths into a
+                                            partition are timed on its netlist here and on
+                                            its view's checks at sign-off
 clock slew margin                           the worst tree pin of run r22 is a top buffer
                                             at 0.242 ns at the slow corner, 8 ps under the
                                             0.25 ns limit; the worst gate pin is at 0.231 ns
