@@ -74,5 +74,8 @@ set_output_delay {*}$core_mean -min 0.0  $tester_outputs
 # =============================================================================
 
 # The tester holds the hits and the APB inputs still while the chains shift.
-# They reach only D pins, which scan_en leaves unsampled in this mode.
-set_case_analysis 0 [get_ports {hit* psel penable pwrite paddr* pwdata*}]
+# They reach only D pins, which scan_en leaves unsampled in this mode. psel
+# stays free: it enables the gate of the pclk side's request registers, and
+# held at 0 it stops that gate's clock in the timer, which does not see the
+# gate's test enable, so the 45 registers behind it went untimed in shift.
+set_case_analysis 0 [get_ports {hit* penable pwrite paddr* pwdata*}]
