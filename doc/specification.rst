@@ -918,6 +918,15 @@ The 0.25 ns limit of section 9.1 holds at the gates' clock and output pins, and 
 project's checks count the gates' clock pins among the tree pins for insertion and
 skew.
 
+Some banks of the top lie in runs far apart along the band. A lane writer's queue
+entry keeps its request rows beside the crossbar and its bases beside the lane's
+own FIFO, up to 2.4 mm away, and lane 1's stream bank is split the same way. A bank
+whose registers lie in runs more than 1 mm apart along x has its gate midway between
+the runs. A ``sg13g2_buf_16`` beside the gate and a wire with a ``sg13g2_buf_8``
+every 500 um take the gated clock to a ``sg13g2_buf_4`` at each run, under which the
+tree builder grows the run's own tree. Built as one tree, such a bank took a ``sg13g2_buf_16`` on a 1.1 mm net,
+whose slew came to 0.256 ns at the slow corner once routed.
+
 The latch needs its enable before the rising edge at the gate's clock pin, which
 lies one or more stages above the registers. An enable path therefore has the period
 less that lead and the gate's setup time. The clock-gating setup and hold checks come
@@ -1143,6 +1152,12 @@ partition this is the step between the ``clk_fe`` capture registers and the
 ``clk_link`` and ``pclk`` trees. Clock muxes, synchronizers and macros stand behind
 their wrappers. In the RTL the scan outputs are tied to 0 and the chains are added
 in the layout.
+
+The top's scan ports stand on the west edge, while its chains start and end
+anywhere along the 4.4 mm band. The wire between a scan port's buffer and its
+chain end takes a ``sg13g2_buf_8`` every 600 um, laid before the timing-driven
+placement. The scan port budgets hold in every mode (section 10), so the
+functional mode times these wires at 150 MHz as well.
 
 Shift runs at 25 MHz with every register on ``clk_core``, the resets taken from the
 pins and the macro enables held off.

@@ -11,6 +11,11 @@ source flow/common/report.tcl
 
 set block [ord::get_db_block]
 
+# Setup ends under this margin on the routed wires are repaired here
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin $setup_margin
+}
+
 # ----------------------------------------------------------- Violations --
 # Timing from the routed wires. A clean level passes through unchanged and
 # still writes its own database. Where eco_corner_wires is set, setup is
@@ -44,7 +49,7 @@ proc violations {} {
     time_on $delay
     foreach scene $timing_scenes {
       set_mode [lindex [split $scene _] 0]
-      set limit [expr {$delay eq "min" ? $::eco_hold_margin - 1e-12 : -1e-12}]
+      set limit [expr {($delay eq "min" ? $::eco_hold_margin : $::eco_setup_margin) - 1e-12}]
       set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 -slack_max $limit]
       incr count [llength $ends]
     }
@@ -106,7 +111,7 @@ if {$found > 0} {
   set placed [instance_names]
   time_on max
   repair_design -case_ports
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
   unset_dont_use $hold_delay_cells
   if {!([info exists eco_mend_only] && $eco_mend_only)} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent

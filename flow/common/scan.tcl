@@ -315,3 +315,79 @@ proc scan_stitch {report_file} {
   close $report
   puts "Scan stitch: $flops flops in $chains chains of up to $length, $lockups lockup latches; $needed chains needed at $scan_chain_max flops a chain"
 }
+
+# Repeaters on a wire from a point to one load, along x and then y, a cell
+# every step. The new cells and the nets between them are held, so that
+# repair keeps the line as laid. The last net stays free for hold repair at
+# the load. Returns the number of cells.
+proc repeat_wire {source_net load from to master step prefix} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  lassign $from x0 y0
+  lassign $to   x1 y1
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set count  [expr {int(ceil($length / $step)) - 1}]
+  set net $source_net
+  set held {}
+  for {set i 1} {$i <= $count} {incr i} {
+    set along [expr {$length * $i / ($count + 1) * $dbu}]
+    if {$along <= abs($x1 - $x0)} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set rest [expr {$along - abs($x1 - $x0)}]
+      set y [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]
+    }
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$i]
+    set out  [odb::dbNet_create $block ${prefix}_${i}_net]
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $out
+    $cell setLocation [expr {round($x)}] [expr {round($y)}]
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+    lappend held $out
+    set net $out
+  }
+  if {$count > 0} {
+    set held_load [[$load getInst] isDoNotTouch]
+    [$load getInst] setDoNotTouch 0
+    $load disconnect
+    $load connect $net
+    [$load getInst] setDoNotTouch $held_load
+  }
+  foreach out [lrange $held 0 end-1] {
+    $out setDoNotTouch 1
+  }
+  return [expr {max($count, 0)}]
+}
+
+# The scan ports stand on one edge, while a chain may start or end across
+# the die. The wire between a scan port's buffer and its chain end takes a
+# repeater every step, since repair otherwise lines it with small inverters
+# that the input and output budgets cannot afford.
+proc scan_port_repeaters {master step} {
+  set block [ord::get_db_block]
+  set cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^scan_in_buffer_(\d+)$} $name -> chain]} {
+      set net   [[$inst findITerm X] getNet]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1} {
+        error "scan input $chain: [llength $loads] loads on [$net getName]"
+      }
+      set load [lindex $loads 0]
+      incr cells [repeat_wire $net $load [iterm_location [$inst findITerm X]] [iterm_location $load] \
+                    $master $step scan_in_repeater_$chain]
+    } elseif {[regexp {^scan_out_buffer_(\d+)$} $name -> chain]} {
+      set load  [$inst findITerm A]
+      set net   [$load getNet]
+      set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+      incr cells [repeat_wire $net $load [iterm_location [lindex $drivers 0]] [iterm_location $load] \
+                    $master $step scan_out_repeater_$chain]
+    }
+  }
+  puts "Scan port repeaters: $cells"
+  return $cells
+}

@@ -121,6 +121,11 @@ global_placement -timing_driven -density $place_density
 scan_stitch $build_dir/scan_chains.txt
 global_connect
 
+# Repeated wires between the scan ports and their chain ends, laid before
+# the timing-driven placement can line them with small inverters
+source flow/common/clock.tcl
+scan_port_repeaters $scan_repeater_cell $scan_repeater_step
+
 # scan_en likewise, behind its port buffer, once the chains are stitched
 set scan_en_net [[[[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst] findITerm X] getNet]
 set nets [list $scan_en_net]
@@ -154,7 +159,6 @@ estimate_parasitics -placement
 # repair does not chain them again. scan_en is constant in both modes, so
 # repair sees no slew on it, and its net to the clock gates' test enables
 # reached 3.2 ns at sign-off.
-source flow/common/clock.tcl
 foreach {release net_name} $reset_nets {
   set net [$block findNet $net_name]
   $net setDoNotTouch 0
