@@ -40,17 +40,47 @@ proc time_on {delay} {
   }
 }
 
+# Hold is timed in each scene on its own corner's wires where
+# eco_corner_wires is set. The slow corner's hold ends between a partition
+# and the top were left at +0.008 ns when only the fast corner's wires were
+# read. Returns pairs of a corner's wires and the scenes timed on them.
+proc hold_passes {} {
+  global corner_wires timing_scenes
+  if {!$corner_wires} {
+    return [list {} $timing_scenes]
+  }
+  set passes {}
+  foreach corner {fast slow} {
+    lappend passes $corner [lsearch -all -inline $timing_scenes *_$corner]
+  }
+  return $passes
+}
+
+proc read_wires {corner} {
+  global build_dir
+  if {$corner ne ""} {
+    read_spef $build_dir/eco_$corner.spef
+  }
+}
+
 extract_routed
 
 proc violations {} {
   global timing_scenes
   set count 0
-  foreach delay {max min} {
-    time_on $delay
-    foreach scene $timing_scenes {
+  time_on max
+  foreach scene $timing_scenes {
+    set_mode [lindex [split $scene _] 0]
+    set ends [find_timing_paths -path_delay max -scenes $scene -group_path_count 100000 \
+                -slack_max [expr {$::eco_setup_margin - 1e-12}]]
+    incr count [llength $ends]
+  }
+  foreach {corner scenes} [hold_passes] {
+    read_wires $corner
+    foreach scene $scenes {
       set_mode [lindex [split $scene _] 0]
-      set limit [expr {($delay eq "min" ? $::eco_hold_margin : $::eco_setup_margin) - 1e-12}]
-      set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 -slack_max $limit]
+      set ends [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+                  -slack_max [expr {$::eco_hold_margin - 1e-12}]]
       incr count [llength $ends]
     }
   }
@@ -71,19 +101,22 @@ puts "ECO: $found violations on the routed database"
 # Hold ends that the repair leaves, each given a delay cell of its own
 # ahead of its pin, round by round
 proc mend_hold {cell rounds} {
-  global timing_scenes
-  time_on min
   for {set round 1} {$round <= $rounds} {incr round} {
     set pins {}
-    foreach scene $timing_scenes {
-      set_mode [lindex [split $scene _] 0]
-      foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
-                          -slack_max [expr {$::eco_hold_margin - 1e-12}]] {
-        set pin [$path_end pin]
-        if {[get_property $pin is_port]} {
-          continue
+    foreach {corner scenes} [hold_passes] {
+      if {$round == 1} {
+        read_wires $corner
+      }
+      foreach scene $scenes {
+        set_mode [lindex [split $scene _] 0]
+        foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
+                            -slack_max [expr {$::eco_hold_margin - 1e-12}]] {
+          set pin [$path_end pin]
+          if {[get_property $pin is_port]} {
+            continue
+          }
+          dict set pins [get_full_name $pin] $pin
         }
-        dict set pins [get_full_name $pin] $pin
       }
     }
     set_mode func
