@@ -11,6 +11,7 @@ SIGNOFF       ?= signoff
 # ============================================================================
 
 # Each step runs on its own, so one failure still leaves the rest judged.
+# The flat timing sessions run CI_JOBS side by side, one thread each.
 # The flow goes first, since the later steps read its layouts and netlists.
 # A step that runs nothing fails. A project check that fails on a miss
 # listed as checks:STEP in signoff/pending counts as open, not failed. Its
@@ -35,7 +36,8 @@ ci:
 	@rm -f $(CI_DIR)/steps.txt
 	@for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1 && \
+	  case $$step in check-flat|test-flat) jobs="-j $(CI_JOBS)";; *) jobs="";; esac; \
+	  if $(MAKE) --no-print-directory $$jobs $$step > $(CI_DIR)/$$step.log 2>&1 && \
 	     ! grep -q "Nothing to be done for '$$step'" $(CI_DIR)/$$step.log; then verdict=PASS; \
 	  elif grep -q "^checks:$$step " signoff/pending; then verdict=OPEN; \
 	  else verdict=FAIL; fi; \
