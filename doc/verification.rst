@@ -844,9 +844,12 @@ flat timing of the top against sign-off's   the partition alone agreed with sign
                                             views, counts the top's own. Paths into a
                                             partition are timed on its netlist here and on
                                             its view's checks at sign-off
-clock slew margin                           the worst tree pin of run r22 is a top buffer
-                                            at 0.242 ns at the slow corner, 8 ps under the
-                                            0.25 ns limit; the worst gate pin is at 0.231 ns
+clock slew and skew margins                 the worst tree pin of run r30 is a ``pclk``
+                                            leaf buffer of the top at 0.216 ns at the slow
+                                            corner, against 0.25 ns, and the worst gate pin
+                                            is at 0.172 ns. The block's skew is 0.756 ns,
+                                            0.044 ns inside its 0.8 ns limit, because the
+                                            split banks' registers are the latest
 corner parasitics                           OpenRCX extracts with the pattern rules, and
                                             each corner scales the capacitance (1.12 and
                                             0.88) and keeps the resistance, as sign-off
