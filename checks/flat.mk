@@ -11,6 +11,12 @@ FLAT_BLOCKS     := u_part0 u_part1 u_part2 u_part3
 FLAT_PART_DIR   := $(FLAT_DIR)/dlp_part
 FLAT_TOP_DIR    := $(FLAT_DIR)/dlp_top
 FLAT_JOIN_DIR   := $(FLAT_TOP_DIR)/joined
+
+# Static pattern rules, so that a joined file is never taken for an
+# extraction of the top when the top's own file is not there yet
+FLAT_PART_SPEFS := $(foreach corner,$(FLAT_RC_CORNERS),$(FLAT_PART_DIR)/$(corner).spef)
+FLAT_TOP_SPEFS  := $(foreach corner,$(FLAT_RC_CORNERS),$(FLAT_TOP_DIR)/$(corner).spef)
+FLAT_JOIN_SPEFS := $(foreach corner,$(FLAT_CORNERS),$(FLAT_JOIN_DIR)/$(corner).spef)
 FLAT_PART_NETLISTS := build/dlp_part/eco.v
 FLAT_TOP_NETLISTS  := build/dlp_part/eco.v build/dlp_top/eco.v
 
@@ -47,7 +53,7 @@ check-flat: check-flat-dlp_part check-flat-dlp_top
 # here.
 flat-spef: $(foreach level,dlp_part dlp_top,$(foreach corner,$(FLAT_RC_CORNERS),$(FLAT_DIR)/$(level)/$(corner).spef))
 
-$(FLAT_PART_DIR)/%.spef: build/dlp_part/eco.def checks/flat_spef.tcl flow/common/settings.tcl
+$(FLAT_PART_SPEFS): $(FLAT_PART_DIR)/%.spef: build/dlp_part/eco.def checks/flat_spef.tcl flow/common/settings.tcl
 	@mkdir -p $(@D)
 	@echo "[flat] parasitics of dlp_part, $*"
 	@env CORNER=$* DEF_FILE=$< SPEF_FILE=$@ BLOCK_LEFS= $(PNR_CMD) checks/flat_spef.tcl > $(@D)/spef_$*.log 2>&1 || \
@@ -55,7 +61,7 @@ $(FLAT_PART_DIR)/%.spef: build/dlp_part/eco.def checks/flat_spef.tcl flow/common
 
 # The block view is no prerequisite, since it is a flow target and a check
 # must never start the flow
-$(FLAT_TOP_DIR)/%.spef: build/dlp_top/eco.def checks/flat_spef.tcl flow/common/settings.tcl
+$(FLAT_TOP_SPEFS): $(FLAT_TOP_DIR)/%.spef: build/dlp_top/eco.def checks/flat_spef.tcl flow/common/settings.tcl
 	@mkdir -p $(@D)
 	@echo "[flat] parasitics of dlp_top, $*"
 	@env CORNER=$* DEF_FILE=$< SPEF_FILE=$@ BLOCK_LEFS=build/dlp_part/dlp_part.lef \
@@ -63,7 +69,8 @@ $(FLAT_TOP_DIR)/%.spef: build/dlp_top/eco.def checks/flat_spef.tcl flow/common/s
 
 # Each partition copy's wires joined to the top's at its partition pins,
 # with a map of the cell pins on the partitions' port nets
-$(FLAT_JOIN_DIR)/%.spef: $(FLAT_TOP_DIR)/%.spef $(FLAT_PART_DIR)/%.spef $(FLAT_TOP_NETLISTS) checks/flat_spef_join.py
+$(FLAT_JOIN_SPEFS): $(FLAT_JOIN_DIR)/%.spef: $(FLAT_TOP_DIR)/%.spef $(FLAT_PART_DIR)/%.spef $(FLAT_TOP_NETLISTS) \
+                    checks/flat_spef_join.py
 	@mkdir -p $(@D)
 	@echo "[flat] joined parasitics of dlp_top, $*"
 	@$(PYTHON) checks/flat_spef_join.py --top $< $(foreach block,$(FLAT_BLOCKS),--block $(block) $(FLAT_PART_DIR)/$*.spef) \
