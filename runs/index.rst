@@ -43,13 +43,13 @@ r22    tree     part   sign-off    +0.162        0         +0.062        0      
 r22    tree     top    sign-off    +0.575 flow   0         -0.054        0         0    5.88      ``r21_r23_clock_gating``
 r23    66b151d  part   sign-off    +0.162        0         +0.062        0         0    0.814     ``r21_r23_clock_gating``
 r23    66b151d  top    sign-off    +0.042        0         +0.018        0         0    5.88      ``r21_r23_clock_gating``
-r25    tree     top    timing      +0.456        0         +0.021        0         0    5.88      ``r25_r31_release_1_2``
-r26    tree     top    timing      +0.188        0         +0.021        0         0    5.88      ``r25_r31_release_1_2``
-r27    tree     top    timing      +0.044        0         +0.020        0         0    5.88      ``r25_r31_release_1_2``
-r28    tree     top    timing      +0.401        0         +0.021        0         0    5.88      ``r25_r31_release_1_2``
-r29    tree     top    sign-off    +0.338        0         +0.008        0         0    5.88      ``r25_r31_release_1_2``
-r30    0b5696f  part   sign-off    +0.162        0         +0.062        0         0    0.814     ``r25_r31_release_1_2``
-r30    0b5696f  top    sign-off    +0.338        0         +0.019        0         0    5.88      ``r25_r31_release_1_2``
+r25    tree     top    timing      +0.456        0         +0.021        0         0    5.88      ``r25_r32_release_1_2``
+r26    tree     top    timing      +0.188        0         +0.021        0         0    5.88      ``r25_r32_release_1_2``
+r27    tree     top    timing      +0.044        0         +0.020        0         0    5.88      ``r25_r32_release_1_2``
+r28    tree     top    timing      +0.401        0         +0.021        0         0    5.88      ``r25_r32_release_1_2``
+r29    tree     top    sign-off    +0.338        0         +0.008        0         0    5.88      ``r25_r32_release_1_2``
+r30    0b5696f  part   sign-off    +0.162        0         +0.062        0         0    0.814     ``r25_r32_release_1_2``
+r30    0b5696f  top    sign-off    +0.338        0         +0.019        0         0    5.88      ``r25_r32_release_1_2``
 =====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ==============================
 
 Runs r02 and r03 ran from the work tree between two commits (``tree``); their
@@ -80,5 +80,6 @@ Runs r25 to r30 rebuilt the top from its placement or clock tree stage in one
 build folder that started as a copy of r23's, and the partition in the same
 folder stayed byte-equal to r23's; their record says what each changed. Runs
 r25 to r28 were judged by sign-off's slack and electrical checks alone. Run r30
-holds the content of commit 0b5696f, and run r31 rebuilt the release commit
-from a clean clone (``release_1_2``).
+holds the content of commit 0b5696f. Runs r31 and r32 rebuilt release candidate
+9cd674f and release commit 83ee405 from clean clones, byte-equal to r30
+(``release_1_2``).

@@ -1,13 +1,14 @@
 ==================================================
-Runs r25 to r31: release 1.2, closing release 1.1
+Runs r25 to r32: release 1.2, closing release 1.1
 ==================================================
 
 Runs r25 to r30 rebuilt the top from its placement or its clock tree stage, at
 eight threads, in one build folder that started as a copy of r23's. The
 partition was rebuilt in the same folder by each run whose flow change reached
 it, and its DEF, netlist, LEF and Liberty views stayed byte-equal to r23's
-throughout. Run r30 holds the layouts of release 1.2. Run r31 rebuilt the
-release commit from a clean clone (section 8). The RTL is unchanged since
+throughout. Run r30 holds the layouts of release 1.2. Runs r31 and r32
+rebuilt a release candidate and the release commit from clean clones
+(section 8). The RTL is unchanged since
 release 1.1.
 
 .. image:: images/r30_dlp_top_route.png
@@ -281,4 +282,8 @@ within 0.044 ns of its limit, because the split banks are the latest registers.
 The partition scan inputs at the top have no repeaters (section 3). The flat
 check's port paths in shift differ from sign-off's by one offset a corner
 (section 4). Runs r25 to r30 were built from the work tree on r23's copied
-folder; the release run r31 is the only one built from an empty folder.
+folder. Runs r31 and r32 were built from empty folders in clean clones, and
+both gave DEF, routed and synthesized netlists byte-equal to r30. In r31, of
+candidate 9cd674f, the flat check stopped on a make rule that only a clean
+folder exposes (release record, section 1). Run r32, of release commit 83ee405,
+ended ``make signoff`` without error in 50 minutes.
