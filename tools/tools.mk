@@ -21,3 +21,7 @@ ROUTE_OVERFLOW  := tools/route_overflow.sh
 
 # Equivalence job of each level
 -include tools/eqcheck/eqcheck.mk
+
+# Difference logic of a metal-only ECO, built from the spare kinds alone
+DIFFERENCE_SCRIPT := tools/synth_difference.tcl
+DIFFERENCE_CMD     = $(SYNTH_TOOL) --run-record $(@D)/difference.run.json $(DIFFERENCE_SCRIPT)
