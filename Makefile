@@ -123,7 +123,8 @@ $(BUILD)/$1/pdn.odb: $(BUILD)/$1/pdn.sig
 	$$(call run_stage,pdn,$$(PNR_ENV_$1) $$(PNR_CMD) flow/$1/pdn.tcl)
 
 $(BUILD)/$1/place.sig: $(BUILD)/$1/pdn.odb $(SDC_$1) $(SDC_SHARED) $(FLOW_LOAD) flow/common/scan.tcl \
-                       flow/common/report.tcl flow/common/clock.tcl flow/$1/setup.tcl flow/$1/place.tcl \
+                       flow/common/report.tcl flow/common/clock.tcl flow/common/spares.tcl \
+                       flow/$1/setup.tcl flow/$1/place.tcl \
                        $(VIEWS_$1) FORCE
 	$$(call signature,$$(PNR_STAMP))
 

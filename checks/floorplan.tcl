@@ -499,4 +499,26 @@ result scan/length [expr {$longest <= $chain_limit}] "longest chain $longest flo
 result scan/count [expr {[llength $chains] >= $needed}] \
   "[llength $chains] chains of the level's own flops, $needed needed at $chain_limit a chain"
 
+# Spare flip-flops are plain flops placed after stitching, so they stay off
+# the chains, whether idle on their island's tie net or taken by a change
+set spare_flops 0
+set spare_taken 0
+set spare_scan  {}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {![string match spare_* [$inst getName]] || ![regexp {^sg13g2_s?df} $master]} {
+    continue
+  }
+  incr spare_flops
+  if {$master in $scan_flops || [dict exists $visited [$inst getId]]} {
+    lappend spare_scan [$inst getName]
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net ne "NULL" && ![string match spare_*_tie_* [$net getName]]} {
+    incr spare_taken
+  }
+}
+result scan/spares [expr {[llength $spare_scan] == 0}] \
+  "$spare_flops spare flip-flops off the chains, $spare_taken of them taken by a change [lrange $spare_scan 0 3]"
+
 verdict floorplan

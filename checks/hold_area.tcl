@@ -74,12 +74,26 @@ proc drives_clock {inst} {
   return 0
 }
 
+# A spare cell with its inputs on its island's tie net serves nothing yet
+proc idle_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_tie_* [$net getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set unrecorded      {}
 set unrecorded_area 0.0
 foreach inst [$block getInsts] {
   set name   [$inst getName]
   set master [$inst getMaster]
-  if {[dict exists $recorded $name]} {
+  if {[dict exists $recorded $name] || [idle_spare $inst]} {
     continue
   }
   if {[regexp {^hold([0-9]+$|_mend_)} $name] ||

@@ -100,7 +100,8 @@ proc utilization {} {
   if {[llength $parts] > 0} {
     set uy [tcl::mathfunc::min {*}[lmap part $parts {microns [[$part getBBox] yMin]}]]
   }
-  set used 0.0
+  set used  0.0
+  set spare 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[is_fill $master] || [lsearch -exact $parts $inst] >= 0} {
@@ -111,17 +112,20 @@ proc utilization {} {
     set y [expr {($cly + $cuy) / 2}]
     if {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy} {
       set used [expr {$used + [master_area $master]}]
+      if {[string match spare_* [$inst getName]]} {
+        set spare [expr {$spare + [master_area $master]}]
+      }
     }
   }
   set area [area_um2 [list $lx $ly $ux $uy]]
-  return [list [expr {100.0 * $used / $area}] $used $area]
+  return [list [expr {100.0 * $used / $area}] $used $area $spare]
 }
 
 proc utilization_result {} {
   global level utilization_target utilization_tolerance
   set target [dict get $utilization_target $level]
-  lassign [utilization] measured used area
+  lassign [utilization] measured used area spare
   result utilization [expr {abs($measured - $target) <= $utilization_tolerance}] \
-    [format "%.1f%% (%.0f of %.0f um2), target %.0f%% within %.0f points" \
-       $measured $used $area $target $utilization_tolerance]
+    [format "%.1f%% (%.0f of %.0f um2), %.1f%% without the %.0f um2 of spare cells, target %.0f%% within %.0f points" \
+       $measured $used $area [expr {100.0 * ($used - $spare) / $area}] $spare $target $utilization_tolerance]
 }

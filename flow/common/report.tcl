@@ -36,6 +36,20 @@ proc instance_names {} {
 # off the clock network, since repair also pads hold by sizing a buffer into
 # one. The names before the stage are taken ahead of repair_design, which
 # in the layout tool also pads hold where a mode misses.
+# A spare cell whose inputs are all on its island's tie net serves nothing yet
+proc idle_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_tie_* [$net getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc record_hold_cells {before stage {previous {}}} {
   global build_dir hold_delay_cells
   set block [ord::get_db_block]
@@ -59,7 +73,7 @@ proc record_hold_cells {before stage {previous {}}} {
     set delay [expr {[lsearch -exact $hold_delay_cells [[$inst getMaster] getName]] >= 0}]
     if {$delay} {
       set net [[$inst findITerm X] getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      if {($net ne "NULL" && [$net getSigType] eq "CLOCK") || [idle_spare $inst]} {
         set delay 0
       }
     }
@@ -204,6 +218,21 @@ proc report_stage {stage {scenes {}} {box {}}} {
   puts $summary [format "%-24s %12d" hold_cells $hold_count]
   puts $summary [format "%-24s %12.0f" hold_cell_area_um2 $hold_area]
   puts $summary [format "%-24s %12.2f" hold_cell_share_pct [expr {100.0 * $hold_area / $all_cells}]]
+
+  # Spare cells, counted above like any other, and their share
+  set spare_count 0
+  set spare_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_count
+      set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}]
+    }
+  }
+  puts $summary [format "%-24s %12d" spare_cells $spare_count]
+  puts $summary [format "%-24s %12.0f" spare_cell_area_um2 $spare_area]
+  puts $summary [format "%-24s %12.2f" spare_cell_share_pct [expr {100.0 * $spare_area / $all_cells}]]
+  puts $summary [format "%-24s %12.1f" utilization_without_spares_pct \
+                   [expr {100.0 * ($cell_area + $macro_area - $spare_area) / $box_area}]]
   close $summary
 
   report_design_area > $build_dir/$stage.area.rpt

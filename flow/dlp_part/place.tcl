@@ -55,6 +55,14 @@ global_placement -incremental -timing_driven -density $place_density
 pull_port_buffers $port_buffer
 estimate_parasitics -placement
 
+# -------------------------------------------------------------- Spare cells --
+# Placed after the chains are stitched, so that no spare joins them, and
+# ahead of the reset trees, which take the spare flops' resets
+source flow/common/spares.tcl
+set core [[ord::get_db_block] getCoreArea]
+place_spare_cells [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]] \
+  {*}$spare_pitch $spare_hot_spots $spare_halo $build_dir/spares.txt [port_buffer_net rst_core_n]
+
 # ---------------------------------------------------------- Reset trees --
 # The store macros block vertical wires below Metal5, so a load between
 # them and the south edge is reached round their sides. For grouping it
@@ -107,7 +115,7 @@ proc build_reset_tree {port cells root_cell fanout} {
 foreach port $reset_ports {
   build_reset_tree $port $reset_tree_cells $reset_root_cell $fanout_limit
 }
-estimate_parasitics -placement
+
 
 # scan_en is held by case analysis in the functional constraints, so its
 # buffer tree needs the case ports included

@@ -130,3 +130,13 @@ set antenna_diode         sg13g2_antennanp
 set antenna_margin        10
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set droute_end_iter       64
+
+# ------------------------------------------------------------- Spare cells --
+# About 1% of the cell area: a grid of general islands, one more by the
+# finder's slots and one by the store's control
+set spare_pitch     {520.0 370.0}
+set spare_halo      10.0
+set spare_hot_spots {
+  u_finder.g_slot* {general}
+  u_store.*        {general}
+}

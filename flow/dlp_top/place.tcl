@@ -153,6 +153,16 @@ global_placement -incremental -timing_driven -density $place_density
 pull_port_buffers $port_buffer
 estimate_parasitics -placement
 
+# -------------------------------------------------------------- Spare cells --
+# Placed after the chains are stitched, so that no spare joins them, and
+# ahead of the reset trees, which take the spare flops' resets. The islands
+# cover the band under the partitions.
+source flow/common/spares.tcl
+set spare_top [lindex [lsort -real [lmap partition [instances_of $block_master] {microns [[$partition getBBox] yMin]}]] 0]
+place_spare_cells [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] $spare_top] \
+  {*}$spare_pitch $spare_hot_spots $spare_halo $build_dir/spares.txt \
+  [$block findNet [dict get $reset_nets u_crg.core_release]]
+
 # ------------------------------------------------------------ Reset trees --
 # A balanced tree on each reset net, with its root by the bypass mux, and on
 # scan_en behind its port buffer. The tree cells and nets are held, so that
@@ -186,7 +196,7 @@ foreach {release net_name} $reset_nets {
   puts [format "%s: %d loads, %d buffers in %d levels" $release [llength $loads] [llength $tree] \
           [tree_depth [lindex $tree end]]]
 }
-detailed_placement
+
 estimate_parasitics -placement
 
 # scan_en and test_mode are held by case analysis in the functional

@@ -206,3 +206,34 @@ set held_clock_cells   {clock_* *_clock u_crg.u_*_mux.u_cell}
 
 # lane_clk inverter input after the lane registers' clock pins
 set lane_clock_lag     0.50
+
+# ------------------------------------------------------------- Spare cells --
+# About 1% of the band's cell area: a grid of general islands, comparison
+# islands beside the allocator's backlog registers, whose lane choice forces
+# each backlog bit in both polarities, a queue island by each lane writer's
+# queue pointers, register islands by the APB registers and a general
+# island by the allocator. The mix of the
+# extra islands follows the trial mapping of the lane-enable change.
+set spare_pitch     {860.0 260.0}
+set spare_halo      10.0
+set spare_hot_spots {
+  u_alloc.backlog*           {compare compare compare compare compare compare}
+  u_apb.u_core.*             {register register}
+  u_alloc.b_quad*            {general}
+  {g_lane*0*.u_writer.tail* g_lane*0*.u_writer.head*} {queue}
+  {g_lane*1*.u_writer.tail* g_lane*1*.u_writer.head*} {queue}
+  {g_lane*2*.u_writer.tail* g_lane*2*.u_writer.head*} {queue}
+  {g_lane*3*.u_writer.tail* g_lane*3*.u_writer.head*} {queue}
+  {g_lane*4*.u_writer.tail* g_lane*4*.u_writer.head*} {queue}
+  {g_lane*5*.u_writer.tail* g_lane*5*.u_writer.head*} {queue}
+  {g_lane*6*.u_writer.tail* g_lane*6*.u_writer.head*} {queue}
+  {g_lane*7*.u_writer.tail* g_lane*7*.u_writer.head*} {queue}
+}
+
+# ---------------------------------------------------------- Metal-only ECO --
+# Hold on the changed paths is mended with spare delay cells, antennas with
+# spare diodes; both on the global route's wires, round by round
+set lanes_hold_cell      sg13g2_dlygate4sd3_1
+set lanes_hold_margin    0.02
+set lanes_hold_rounds    3
+set lanes_antenna_rounds 3
