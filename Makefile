@@ -253,20 +253,22 @@ clean-flow:
 # ============================================================================
 
 -include mk/handoff.mk
+-include mk/eco.mk
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# Every level from its RTL to GDS, the sign-off command on each (partition
-# first), then the project's own checks of what the command does not measure
+# Every level from its RTL to GDS and the top's lane-enable ECO, the sign-off
+# command on each (partition first), then the project's own checks of what
+# the command does not measure
 SIGNOFF_JOBS   ?= 8
-SIGNOFF_CHECKS ?= check-floorplan check-layout check-flat check-scan-sim check-xprop equiv
+SIGNOFF_CHECKS ?= check-floorplan check-layout check-lanes check-flat check-scan-sim check-xprop equiv
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 
-signoff: layout
-	$(MAKE) -k --no-print-directory signoff-dlp_part signoff-dlp_top $(SIGNOFF_CHECKS)
+signoff: layout lanes
+	$(MAKE) -k --no-print-directory signoff-dlp_part signoff-dlp_top signoff-dlp_top_lanes $(SIGNOFF_CHECKS)
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*

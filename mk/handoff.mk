@@ -16,6 +16,14 @@ HANDOFF_TOLERANCE := 0.001
 # The top reads the partition through the partition's hand-off views
 HANDOFF_BLOCK_dlp_top := dlp_part
 
+# Layout of each level: the partition's final database, and the top's with
+# the lane-enable change of release 1.3 made on it
+HANDOFF_SRC_dlp_part   := $(BUILD)/dlp_part
+HANDOFF_STAGE_dlp_part := eco
+HANDOFF_SRC_dlp_top    := $(BUILD)/lanes/dlp_top
+HANDOFF_STAGE_dlp_top  := lanes
+handoff_layout          = $(HANDOFF_SRC_$1)/$(HANDOFF_STAGE_$1).$2
+
 # Liberty of a level, mode and corner. Functional views keep their release 1.0 names.
 handoff_lib        = $(HANDOFF_DIR)/$1/$1_$(if $(filter shift,$2),shift_)$3.lib
 handoff_block_lefs = $(foreach block,$(HANDOFF_BLOCK_$1),$(HANDOFF_DIR)/$(block)/$(block).lef)
@@ -40,7 +48,8 @@ endef
 # The routed layout is read as files and never as a flow target, so that the
 # hand-off starts no stage. Its signature reruns the views after a new layout.
 define handoff_level_rules
-HANDOFF_LAYOUT_$1 := $(BUILD)/$1/eco.odb $(BUILD)/$1/eco.def $(BUILD)/$1/eco.v $(BUILD)/$1/final.gds
+HANDOFF_LAYOUT_$1 := $(call handoff_layout,$1,odb) $(call handoff_layout,$1,def) $(call handoff_layout,$1,v) \
+                     $(HANDOFF_SRC_$1)/final.gds
 
 HANDOFF_LIBS_$1   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
                        $(call handoff_lib,$1,$(mode),$(corner))))
@@ -59,21 +68,21 @@ $(HANDOFF_WORK)/$1/layout.sig: FORCE
 
 $(HANDOFF_DIR)/$1/$1.gds: $(HANDOFF_WORK)/$1/layout.sig
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$1/final.gds $$@
+	cp $(HANDOFF_SRC_$1)/final.gds $$@
 
 $(HANDOFF_DIR)/$1/$1.v: $(HANDOFF_WORK)/$1/layout.sig
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$1/eco.v $$@
+	cp $(call handoff_layout,$1,v) $$@
 
 $(HANDOFF_DIR)/$1/$1.lef $(HANDOFF_DIR)/$1/$1_power.v &: $(HANDOFF_WORK)/$1/layout.sig \
     flow/handoff/views.tcl flow/common/settings.tcl
-	$$(call handoff_session,$1,views,env LAYOUT_DB=$(BUILD)/$1/eco.odb LEF_FILE=$(HANDOFF_DIR)/$1/$1.lef \
+	$$(call handoff_session,$1,views,env LAYOUT_DB=$(call handoff_layout,$1,odb) LEF_FILE=$(HANDOFF_DIR)/$1/$1.lef \
 	  NETLIST_FILE=$(HANDOFF_DIR)/$1/$1_power.v $$(PNR_CMD) flow/handoff/views.tcl)
 
 # Each corner's parasitics, extracted as the flow's settings give them
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$1/$1_$(corner).spef): $(HANDOFF_DIR)/$1/$1_%.spef: \
     $(HANDOFF_WORK)/$1/layout.sig flow/handoff/spef.tcl flow/common/settings.tcl $(call handoff_block_lefs,$1)
-	$$(call handoff_session,$1,spef_$$*,env CORNER=$$* LAYOUT_DB=$(BUILD)/$1/eco.odb SPEF_FILE=$$@ \
+	$$(call handoff_session,$1,spef_$$*,env CORNER=$$* LAYOUT_DB=$(call handoff_layout,$1,odb) SPEF_FILE=$$@ \
 	  BLOCK_LEFS="$(call handoff_block_lefs,$1)" \
 	  $$(PNR_CMD) flow/handoff/spef.tcl)
 endef
@@ -84,7 +93,7 @@ $(call handoff_lib,$1,$2,$3): $(HANDOFF_WORK)/$1/layout.sig $(HANDOFF_DIR)/$1/$1
     $(HANDOFF_DIR)/$1/$1_$3.spef $(call handoff_block_libs,$1,$2,$3) flow/handoff/liberty.tcl flow/common/settings.tcl
 	@mkdir -p $(HANDOFF_WORK)/$1
 	@grep -v '^ *set_driving_cell' $(HANDOFF_DIR)/$1/$1_$2_$3.sdc > $(HANDOFF_WORK)/$1/liberty_$2_$3.sdc
-	$$(call handoff_session,$1,liberty_$2_$3,env DESIGN=$1 CORNER=$3 LAYOUT_DB=$(BUILD)/$1/eco.odb \
+	$$(call handoff_session,$1,liberty_$2_$3,env DESIGN=$1 CORNER=$3 LAYOUT_DB=$(call handoff_layout,$1,odb) \
 	  SPEF_FILE=$(HANDOFF_DIR)/$1/$1_$3.spef SDC_FILE=$(HANDOFF_WORK)/$1/liberty_$2_$3.sdc LIB_FILE=$$@ \
 	  BLOCK_LIBS="$(call handoff_block_libs,$1,$2,$3)" $$(PNR_CMD) flow/handoff/liberty.tcl)
 endef
@@ -126,7 +135,7 @@ handoff_check = $(PYTHON) flow/handoff/check_views.py --level $1 --lef $2/$1.lef
   --power-netlist $2/$1_power.v --liberty $(foreach corner,$(HANDOFF_CORNERS),$2/$1_$(corner).lib) \
   --shift-liberty $(foreach corner,$(HANDOFF_CORNERS),$2/$1_shift_$(corner).lib) \
   --func-sdc constraints/$1/func.sdc --shift-sdc constraints/$1/shift.sdc \
-  --def $(BUILD)/$1/eco.def --gds $2/$1.gds --config signoff/$1.toml
+  --def $(call handoff_layout,$1,def) --gds $2/$1.gds --config signoff/$1.toml
 
 # Worst slacks under both constraints: $1 level, $2 sessions folder, $3 more options
 handoff_compare = $(PYTHON) flow/handoff/compare_timing.py --level $1 --dir $2 \
