@@ -64,3 +64,11 @@ equiv-release-bad: build/dlp_part/synth.v
 	    tools/eqcheck/prove_release.sh dlp_part $(EQ_RELEASE) $(EQ_DIR)/release_bad/synth.v $(EQ_DIR)/release_bad/work; then \
 	  echo "equiv-release-bad: a closed gate was proved equal"; exit 1; \
 	else echo "equiv-release-bad: failed as expected"; fi
+
+# ----------------------------------------------------------------- Mutants --
+# Prover of checks/mutants.mk: a mutated RTL copy against the RTL, from reset
+MUTSEQ_WALL_S     ?= 300
+MUTSEQ_LIBS       := $(EQ_CELL_LIB) $(call EQ_SRAM_LIB,RM_IHPSG13_2P_256x16_c2_bm_bist) \
+                     $(call EQ_SRAM_LIB,RM_IHPSG13_2P_256x32_c2_bm_bist)
+MUTSEQ_PROVER     := tools/eqcheck/prove_mutant.sh
+MUTSEQ_PROVER_ENV  = EQ_LIBS="$(MUTSEQ_LIBS)" EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(MUTSEQ_WALL_S)
