@@ -74,8 +74,13 @@ def level_banks(level, rates_path, netlist, liberty, gate, gate_leaf):
     if level == TOP:
         rates = {name: value for name, value in rates.items() if not re.match(r"u_part\d\.", name)}
     behind, flops = banks(netlist, liberty)
-    cells = {name[:-len(".u_cell")]: name for name in behind if name.endswith(".u_cell")}
-    if len(cells) != len(behind):
+    # A bank split into runs far apart has a copy of its gate at each further
+    # run (name_runN), on the same enable, so the copies count with the bank
+    cells = {}
+    for name in behind:
+        if name.endswith(".u_cell"):
+            cells.setdefault(re.sub(r"_run\d+$", "", name[:-len(".u_cell")]), []).append(name)
+    if sum(len(names) for names in cells.values()) != len(behind):
         fail(f"{netlist}: a gate cell stands outside the clock gate wrapper")
     unmeasured = sorted(set(cells) - set(rates))
     unknown = sorted(set(rates) - set(cells))
@@ -87,10 +92,11 @@ def level_banks(level, rates_path, netlist, liberty, gate, gate_leaf):
     rows = []
     gated = set()
     for name in sorted(cells, key=natural):
-        count = len(behind[cells[name]])
-        if count == 0:
+        count = sum(len(behind[cell]) for cell in cells[name])
+        if any(len(behind[cell]) == 0 for cell in cells[name]):
             fail(f"{netlist}: gate {name} drives no flop")
-        gated.update(behind[cells[name]])
+        for cell in cells[name]:
+            gated.update(behind[cell])
         measured = rates[name]
         rate = measured["loads"] / measured["cycles"]
         rows.append({"gate": name, "unit": unit_prefix(name, level) or CLOCK_TREE, "flops": count,

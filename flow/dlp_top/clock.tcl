@@ -47,53 +47,12 @@ foreach name $root_cells {
 estimate_parasitics -placement
 
 # ------------------------------------------------------------- Clock gates --
-# Registers of one bank in runs along x, split where two neighbours lie
-# further apart than a gated net can serve. Each run is {loads x y}.
-proc bank_runs {loads gap} {
-  global dbu
-  set located {}
-  foreach iterm $loads {
-    lassign [iterm_location $iterm] x y
-    lappend located [list $iterm $x $y]
-  }
-  set runs {}
-  set run {}
-  set last_x ""
-  foreach item [lsort -integer -index 1 $located] {
-    lassign $item iterm x y
-    if {$last_x ne "" && $x - $last_x > $gap * $dbu} {
-      lappend runs $run
-      set run {}
-    }
-    lappend run $item
-    set last_x $x
-  }
-  lappend runs $run
-  set result {}
-  foreach run $runs {
-    set sum_x 0
-    set sum_y 0
-    foreach item $run {
-      set sum_x [expr {$sum_x + [lindex $item 1]}]
-      set sum_y [expr {$sum_y + [lindex $item 2]}]
-    }
-    lappend result [list [lmap item $run {lindex $item 0}] \
-                      [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]]
-  }
-  return $result
-}
-
 # Each gate stands at the middle of the registers that it clocks, so that
-# the tree under it spans only its bank. Where the placer has split a bank
-# into runs far apart (a lane's queue entries hold the request rows by the
-# partitions' ports and the bases by the lane's own FIFO), the gate stands
-# between the runs and a repeated wire takes its clock to a driver at each
-# run, under which the tree builder works as under a single bank. Built as
-# one tree, such a bank took a buf_16 on a 1.1 mm net, 0.256 ns of slew at
-# the slow corner once routed.
+# the tree under it spans only its bank. Banks that placement found in runs
+# far apart have a copy of the gate at each run by now.
 set gates [instances_of $clock_gate_master]
 set gated_roots {}
-set split_banks 0
+set widest_bank 0.0
 foreach gate $gates {
   set loads {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -104,82 +63,36 @@ foreach gate $gates {
   if {[llength $loads] == 0} {
     error "clock gate [$gate getName] clocks nothing"
   }
-  set runs [bank_runs $loads $gated_split_gap]
-  set sum_x 0
-  set sum_y 0
-  foreach run $runs {
-    set sum_x [expr {$sum_x + [lindex $run 1]}]
-    set sum_y [expr {$sum_y + [lindex $run 2]}]
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [iterm_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
   }
+  set widest_bank [expr {max($widest_bank, double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu)}]
   set master [$gate getMaster]
-  set x [expr {$sum_x / [llength $runs] - [$master getWidth] / 2}]
-  set y [expr {$sum_y / [llength $runs] - [$master getHeight] / 2}]
-  if {[llength $runs] == 1} {
-    set x [expr {[lindex $runs 0 1] - [$master getWidth] / 2}]
-    set y [expr {[lindex $runs 0 2] - [$master getHeight] / 2}]
-  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $loads] - [$master getWidth] / 2}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $loads] - [$master getHeight] / 2}]
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
 
   # The gate's output is weak, and the tree builder sizes its first cell
   # for the wire behind it (up to a buf_16, 0.30 ns of slew at the gate).
-  # A small buffer beside the gate takes the whole gated net, and a strong
-  # one the first stretch of every run's wire in a split bank.
+  # A small buffer beside the gate takes the whole gated net.
   set gated_net [[$gate findITerm GCLK] getNet]
   set base [regsub {\.u_cell$} [$gate getName] {}]
-  set gate_x [expr {double($x + [$master getWidth]) / $dbu}]
-  set gate_y [expr {double($y) / $dbu}]
-  set driver [make_clock_cell [expr {[llength $runs] == 1 ? $gated_root_buffer : $gated_split_buffer}] \
-                $base.gated_clock $gated_net $gate_x $gate_y]
+  set driver [make_clock_cell $gated_root_buffer $base.gated_clock $gated_net \
+                [expr {double($x + [$master getWidth]) / $dbu}] [expr {double($y) / $dbu}]]
   $gated_net setSigType CLOCK
-  if {[llength $runs] == 1} {
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect [output_net $driver]
-    }
-    lappend gated_roots [output_net $driver]
-    continue
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [output_net $driver]
   }
-
-  # Split bank: a repeated wire along x, then y, to each run's driver
-  incr split_banks
-  set index 0
-  foreach run $runs {
-    lassign $run run_loads run_x run_y
-    set to_x [expr {double($run_x) / $dbu}]
-    set to_y [expr {double($run_y) / $dbu}]
-    set length [expr {abs($to_x - $gate_x) + abs($to_y - $gate_y)}]
-    set count [expr {int(ceil($length / $gated_trunk_step)) - 1}]
-    set net [output_net $driver]
-    for {set step 1} {$step <= $count} {incr step} {
-      set along [expr {$length * $step / ($count + 1)}]
-      if {$along <= abs($to_x - $gate_x)} {
-        set cell_x [expr {$gate_x + ($to_x > $gate_x ? $along : -$along)}]
-        set cell_y $gate_y
-      } else {
-        set cell_x $to_x
-        set rest [expr {$along - abs($to_x - $gate_x)}]
-        set cell_y [expr {$gate_y + ($to_y > $gate_y ? $rest : -$rest)}]
-      }
-      set cell [make_clock_cell $gated_trunk_buffer ${base}.run${index}_repeater${step}_clock $net $cell_x $cell_y]
-      $cell setDoNotTouch 1
-      set net [output_net $cell]
-    }
-    set run_driver [make_clock_cell $gated_root_buffer ${base}.run${index}_gated_clock $net $to_x $to_y]
-    $run_driver setDoNotTouch 1
-    foreach iterm $run_loads {
-      $iterm disconnect
-      $iterm connect [output_net $run_driver]
-    }
-    lappend gated_roots [output_net $run_driver]
-    puts [format "Split bank %s: run %d of %d registers at %.0f %.0f, %d repeaters" \
-            $base $index [llength $run_loads] $to_x $to_y $count]
-    incr index
-  }
-  $driver setDoNotTouch 1
+  lappend gated_roots [output_net $driver]
 }
 detailed_placement
-puts "Clock gates placed: [llength $gates], $split_banks banks split"
+puts [format "Clock gates placed: %d, widest bank %.0f um along x" [llength $gates] $widest_bank]
 
 # ----------------------------------------------------------- Divider loads --
 # Each divider drives its root mux alone. Its loads in the crossing counter

@@ -126,6 +126,56 @@ global_connect
 source flow/common/clock.tcl
 scan_port_repeaters $scan_repeater_cell $scan_repeater_step
 
+# The partitions' scan inputs likewise, from each port's buffer to the
+# partition pin that it feeds. The first placement has lined these wires
+# with pairs of inverters already, and those go first.
+set partition_repeaters 0
+set partition_inputs 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit] || [$bterm getNet] eq "NULL" ||
+      [llength [[$bterm getNet] getITerms]] == 0} {
+    continue
+  }
+  set source [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set net [[$source findITerm X] getNet]
+  set chain {}
+  set chain_nets {}
+  set inverted 0
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![regexp {^sg13g2_(buf|inv)_} $master]} {
+      break
+    }
+    set inverted [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
+    set net [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
+    lappend chain $inst
+    lappend chain_nets $net
+  }
+  set load [lindex $loads 0]
+  if {[llength $loads] != 1 || ![[[$load getInst] getMaster] isBlock] || $inverted} {
+    continue
+  }
+  if {[llength $chain] > 0} {
+    $load disconnect
+    foreach inst $chain {
+      odb::dbInst_destroy $inst
+    }
+    foreach net $chain_nets {
+      odb::dbNet_destroy $net
+    }
+    $load connect [[$source findITerm X] getNet]
+  }
+  incr partition_repeaters [repeat_wire [[$source findITerm X] getNet] $load [port_location $bterm] \
+                              [iterm_location $load] $scan_repeater_cell $scan_repeater_step scan_in_repeater_$bit]
+  incr partition_inputs
+}
+puts "Partition scan inputs: $partition_inputs, $partition_repeaters repeaters"
+
 # scan_en likewise, behind its port buffer, once the chains are stitched
 set scan_en_net [[[[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst] findITerm X] getNet]
 set nets [list $scan_en_net]
@@ -152,6 +202,79 @@ puts "scan_en: [llength $buffers] buffers of synthesis removed from [$scan_en_ne
 global_placement -incremental -timing_driven -density $place_density
 pull_port_buffers $port_buffer
 estimate_parasitics -placement
+
+# ------------------------------------------------------ Clock gate copies --
+# Registers of one bank in runs along x, split where two neighbours lie
+# more than a gap apart. Each run is {loads x y}, in database units.
+proc bank_runs {loads gap} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set located {}
+  foreach iterm $loads {
+    lassign [iterm_location $iterm] x y
+    lappend located [list $iterm $x $y]
+  }
+  set runs {}
+  set run {}
+  set last_x ""
+  foreach item [lsort -integer -index 1 $located] {
+    lassign $item iterm x y
+    if {$last_x ne "" && $x - $last_x > $gap * $dbu} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $item
+    set last_x $x
+  }
+  lappend runs $run
+  set result {}
+  foreach run $runs {
+    set sum_x 0
+    set sum_y 0
+    foreach item $run {
+      set sum_x [expr {$sum_x + [lindex $item 1]}]
+      set sum_y [expr {$sum_y + [lindex $item 2]}]
+    }
+    lappend result [list [lmap item $run {lindex $item 0}] \
+                      [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]]
+  }
+  return $result
+}
+
+# A bank whose registers lie in runs far apart (a lane's queue entry holds
+# its request rows by the crossbar and its bases by the lane's FIFO) gets a
+# copy of its gate at each further run, on the same clock, enable and test
+# enable. Every run then hangs on a gate of its own, and no clock wire
+# crosses the band between the runs.
+set gate_copies 0
+foreach gate [instances_of $clock_gate_master] {
+  set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set runs [bank_runs $loads $gate_copy_gap]
+  set wrapper [regsub {\.u_cell$} [$gate getName] {}]
+  set master [$gate getMaster]
+  for {set index 1} {$index < [llength $runs]} {incr index} {
+    lassign [lindex $runs $index] run_loads x y
+    set copy [odb::dbInst_create $block $master ${wrapper}_run$index.u_cell]
+    foreach pin {CLK GATE SCE} {
+      set net  [[$gate findITerm $pin] getNet]
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      [$copy findITerm $pin] connect $net
+      $net setDoNotTouch $held
+    }
+    set gated_net [odb::dbNet_create $block ${wrapper}_run${index}_gated]
+    [$copy findITerm GCLK] connect $gated_net
+    foreach iterm $run_loads {
+      $iterm disconnect
+      $iterm connect $gated_net
+    }
+    $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+    puts [format "Gate copy %s: %d of %d registers at %.0f %.0f um" [$copy getName] [llength $run_loads] \
+            [llength $loads] [microns $x] [microns $y]]
+  }
+}
+puts "Clock gate copies: $gate_copies"
 
 # -------------------------------------------------------------- Spare cells --
 # Placed after the chains are stitched, so that no spare joins them, and
@@ -180,6 +303,31 @@ foreach {release net_name} $reset_nets {
       set y [microns $y]
       lappend loads [list [sta_pin $iterm] $x $y $y]
     }
+  }
+
+  # The inverter that drives a reset net, and any buffer that the first
+  # placement put in front of it, can stand far from the bypass mux, since
+  # the net's loads pull them across the band. Left 250 um away, they put
+  # 0.27 ns between the mux and the tree, on the reset path into the
+  # partitions' clock gate enables. They go back beside the cell that feeds
+  # them, and the tree's root with them.
+  set chain {}
+  set cell [[driver_iterm $net] getInst]
+  while {[regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]] && ![$cell isDoNotTouch]} {
+    set input [[$cell findITerm A] getNet]
+    set feed  [driver_iterm $input]
+    if {$feed eq "NULL"} {
+      set chain {}
+      break
+    }
+    lappend chain $cell
+    set cell [$feed getInst]
+    if {[llength [$input getITerms]] > 2} {
+      break
+    }
+  }
+  foreach inst $chain {
+    $inst setLocation {*}[$cell getLocation]
   }
   lassign [iterm_location [driver_iterm $net]] x y
   set prefix [string map {. _} $release]_tree

@@ -66,9 +66,18 @@ set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set reset_root_cell  sg13g2_buf_16
 set fanout_limit     8
 
-# Scan ports on the west edge, chain ends up to 4 mm away. Repair had lined
-# such a wire with ten small inverters, 3 ns of the 4 ns that the input
-# budget leaves at the slow corner.
+# A gated bank whose registers placement leaves in runs more than this apart
+# along x takes a copy of its gate at each further run. The queue entries of
+# lanes 5 to 7 and lane 1's stream bank lie in runs 1.0 to 2.4 mm apart, by
+# the crossbar and by their lane's FIFO. Fed from one gate over a repeated
+# wire, their registers were the block's latest in run r30, 4.35 ns from the
+# clk_core pin, and held its skew at 0.756 ns. Banks with runs 0.6 to 0.7 mm
+# apart keep one gate and read 0.17 ns of clock slew at most.
+set gate_copy_gap    1000.0
+
+# Scan ports on the west edge, chain ends and partition scan pins up to 4 mm
+# away. Repair had lined such a wire with ten small inverters, 3 ns of the
+# 4 ns that the input budget leaves at the slow corner.
 set scan_repeater_cell sg13g2_buf_8
 set scan_repeater_step 600.0
 
@@ -153,19 +162,6 @@ set clock_gate_master      sg13g2_slgcp_1
 set gated_root_buffer      sg13g2_buf_4
 set gated_tree_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set gated_cluster_diameter 150
-# A bank whose registers lie in runs more than gated_split_gap apart along x
-# takes a repeated wire from its gate to a driver at each run. On run r23,
-# built as single trees, the banks with runs 1.0 to 2.4 mm apart (queue
-# entries of lanes 5 to 7, stream bank of lane 1) reached 0.227 to 0.256 ns
-# of clock slew at the slow corner, and those with runs 0.6 to 0.7 mm apart
-# 0.17 ns at most. Splitting the latter as well put the allocator's bank
-# 0.16 ns later than any other and the block's skew over 0.8 ns. With a
-# repeater every 800 um the gate's buffer drove two 650 um stretches, 0.24 ns
-# at the slow corner, over the tree builder's aim of 0.20 ns.
-set gated_split_gap        1000.0
-set gated_trunk_buffer     sg13g2_buf_8
-set gated_split_buffer     sg13g2_buf_16
-set gated_trunk_step       500.0
 
 # Leaf trees; the kit's Liberty limits every net to a fanout of 8
 set clock_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
