@@ -167,3 +167,4 @@ check-topmetal2-bad:
 
 include checks/sim.mk
 include checks/flat.mk
+include checks/mutants.mk

@@ -27,7 +27,9 @@ CI_STEPS := ci-flow ci-gate-bad \
             equiv equiv-release equiv-release-bad \
             tb-part-run tb-part-slots tb-random-start ci-tb-cases \
             lost-run lost-case \
-            ci-front-dlp_part ci-front-dlp_top
+            check-mutants-seq check-mutants-seq-bad \
+            lanes-layout ci-gate-lanes check-lanes tb-lanes-cases \
+            ci-front-dlp_part ci-front-dlp_top ci-front-dlp_top_lanes
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 
@@ -62,6 +64,10 @@ ci-gate-bad:
 	  echo "routing gate fails the bad case, as it must"; \
 	fi
 
+# The lane-enable ECO on the routed base top, held to the same gate
+ci-gate-lanes:
+	$(PYTHON) flow/common/gate.py --pending signoff/pending --level dlp_top=$(BUILD)/lanes/dlp_top --stage lanes
+
 # ============================================================================
 # Sign-off in part: constraints on the placed layouts, then the RTL's
 # bench, mutants and coverage
@@ -70,7 +76,7 @@ ci-gate-bad:
 ci-early-dlp_part ci-early-dlp_top: ci-early-%:
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place.def -j $(CI_JOBS) --out $(CI_DIR)/early_$*
 
-ci-front-dlp_part ci-front-dlp_top: ci-front-%:
+ci-front-dlp_part ci-front-dlp_top ci-front-dlp_top_lanes: ci-front-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
 	  --out $(CI_DIR)/front_$*
 

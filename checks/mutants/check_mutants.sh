@@ -1,0 +1,88 @@
+#!/bin/bash
+# -----------------------------------------------------------------------------
+# check_mutants.sh : prove listed mutants against the RTL from reset
+# -----------------------------------------------------------------------------
+# Usage: check_mutants.sh LIST OUT_DIR, with MUTSEQ_PROVER, MUTSEQ_MODULES,
+# MUTSEQ_PATCHES, MUTSEQ_ECO and MUTSEQ_ONLY set by checks/mutants.mk
+
+set -uo pipefail
+
+list=$1
+out=$2
+
+mkdir -p "$out"
+table=$out/table.txt
+printf '%-7s %-16s %-10s %7s  %s\n' mutant module verdict time_s patch > "$table"
+
+# Module facts: clocks, resets and the inputs held at 0
+module_field() {
+  awk -v module="$1" -v field="$2" '!/^#/ && $1 == module {print $field}' "$MUTSEQ_MODULES" | tr ',' ' '
+}
+
+while read -r number module patch memories boxes; do
+  case $number in ''|'#'*) continue ;; esac
+  if [ -n "$MUTSEQ_ONLY" ] && ! [[ " $MUTSEQ_ONLY " == *" $number "* ]]; then
+    continue
+  fi
+  work=$out/$number
+  rm -rf "$work"
+  mkdir -p "$work/golden" "$work/mutant"
+  start=$(date +%s)
+
+  # Both copies take the ECO patches, the mutant copy its own patch on top
+  verdict=""
+  for copy in golden mutant; do
+    cp -r rtl designs "$work/$copy/"
+    for eco in $MUTSEQ_ECO; do
+      patch -s -p1 --forward --batch -d "$work/$copy" < "$eco" >> "$work/patch.log" 2>&1 || verdict=no_eco
+    done
+  done
+  if [ -z "$verdict" ]; then
+    patch -s -p1 --forward --batch -d "$work/mutant" < "$MUTSEQ_PATCHES/$patch" >> "$work/patch.log" 2>&1 ||
+      verdict=no_patch
+  fi
+
+  # Memories named in the list are modelled, other macros stay boxes, and
+  # so do the modules named under boxes
+  models=""
+  for size in ${memories//,/ }; do
+    [ "$size" = - ] || models="$models checks/mutants/sram_${size}_model.sv"
+  done
+
+  export MUTSEQ_CLOCKS="$(module_field "$module" 2)"
+  export MUTSEQ_RESETS="$(module_field "$module" 3)"
+  export MUTSEQ_HELD="$(module_field "$module" 4 | sed 's/^-$//')"
+  export MUTSEQ_MODELS="$models"
+  export MUTSEQ_BOXES="$(echo "${boxes:--}" | tr ',' ' ' | sed 's/^-$//')"
+
+  log=$work/patch.log
+  if [ -z "$verdict" ]; then
+    log=$work/prove.log
+    status=0
+    $MUTSEQ_PROVER "$module" "$work/golden" "$work/mutant" "$work/proof" > "$log" 2>&1 || status=$?
+    case $status in
+      0) verdict=proved ;;
+      1) verdict=differs ;;
+      2) verdict=undecided ;;
+      *) verdict=error ;;
+    esac
+  fi
+  seconds=$(( $(date +%s) - start ))
+  printf '%-7s %-16s %-10s %7d  %s\n' "$number" "$module" "$verdict" "$seconds" "$patch" | tee -a "$table"
+  if [ "$verdict" != proved ]; then
+    tail -n 1 "$log" 2>/dev/null | sed 's/^/        /' | tee -a "$table"
+  fi
+done < "$list"
+
+count() {
+  awk -v pattern="$1" 'NR > 1 && $3 ~ pattern' "$table" | wc -l
+}
+proved=$(count '^proved$')
+differ=$(count '^differs$')
+undecided=$(count '^undecided$')
+failed=$(count '^(error|no_patch|no_eco)$')
+echo "mutants: $proved proved, $differ differ, $undecided undecided, $failed not run" | tee -a "$table"
+
+# A difference, an undecided proof or a mutant that could not be checked
+# fails the check
+[ "$differ" -eq 0 ] && [ "$failed" -eq 0 ] && [ "$undecided" -eq 0 ] && [ "$proved" -gt 0 ]
