@@ -18,7 +18,9 @@ FLAT_PART_SPEFS := $(foreach corner,$(FLAT_RC_CORNERS),$(FLAT_PART_DIR)/$(corner
 FLAT_TOP_SPEFS  := $(foreach corner,$(FLAT_RC_CORNERS),$(FLAT_TOP_DIR)/$(corner).spef)
 FLAT_JOIN_SPEFS := $(foreach corner,$(FLAT_CORNERS),$(FLAT_JOIN_DIR)/$(corner).spef)
 FLAT_PART_NETLISTS := build/dlp_part/eco.v
-FLAT_TOP_NETLISTS  := build/dlp_part/eco.v build/dlp_top/eco.v
+# The top's layout, the base's or the lane-enable ECO's (build/lanes/dlp_top/lanes)
+FLAT_TOP_LAYOUT ?= build/dlp_top/eco
+FLAT_TOP_NETLISTS  := build/dlp_part/eco.v $(FLAT_TOP_LAYOUT).v
 
 # One thread a session, so that make -j 4 runs four sessions side by side
 FLAT_THREADS    ?= 1
@@ -61,7 +63,7 @@ $(FLAT_PART_SPEFS): $(FLAT_PART_DIR)/%.spef: build/dlp_part/eco.def checks/flat_
 
 # The block view is no prerequisite, since it is a flow target and a check
 # must never start the flow
-$(FLAT_TOP_SPEFS): $(FLAT_TOP_DIR)/%.spef: build/dlp_top/eco.def checks/flat_spef.tcl flow/common/settings.tcl
+$(FLAT_TOP_SPEFS): $(FLAT_TOP_DIR)/%.spef: $(FLAT_TOP_LAYOUT).def checks/flat_spef.tcl flow/common/settings.tcl
 	@mkdir -p $(@D)
 	@echo "[flat] parasitics of dlp_top, $*"
 	@env CORNER=$* DEF_FILE=$< SPEF_FILE=$@ BLOCK_LEFS=build/dlp_part/dlp_part.lef \

@@ -81,6 +81,7 @@ $(LANES_TOP)/lanes.odb: $(LANES_TOP)/edits.tcl $(BUILD)/dlp_top/eco.odb flow/dlp
 	@cp $(BUILD)/dlp_top/eco.odb $(@D)/base.odb
 	$(call run_stage,lanes,env DESIGN=dlp_top BUILD_DIR=$(@D) SDC_FILE=$(SDC_dlp_top) BLOCK_DIR=$(BLOCK_dlp_top) \
 	  EDITS=$(LANES_TOP)/edits.tcl BASE_DIR=$(BUILD)/dlp_top $(PNR_CMD) flow/dlp_top/lanes.tcl)
+	@$(ROUTE_OVERFLOW) $(@D)/lanes.log > $(@D)/groute.overflow.txt
 	@cat $(@D)/lanes.checks.txt
 
 $(LANES_TOP)/final.gds: $(LANES_TOP)/lanes.odb flow/common/gds.py $(filter %.gds,$(GDS_dlp_top))
@@ -106,13 +107,19 @@ $(LANES_TOP)/masks.txt: $(LANES_TOP)/final.gds $(BUILD)/dlp_top/final.gds flow/h
 	$(KLAYOUT) -zz -rd base_gds=$(BUILD)/dlp_top/final.gds -rd changed_gds=$(LANES_TOP)/final.gds \
 	  -rd out=$@ -r flow/handoff/mask_layers.py
 
-# The change list goes with the hand-off views, from the ECO's sign-off run
+# The change list goes with the hand-off views. Its frozen figures come from
+# a run of the sign-off command's frozen check alone, in a folder of its own.
+$(LANES_TOP)/frozen/report.json: $(LANES_TOP)/lanes.odb $(BUILD)/dlp_top/eco.odb signoff/dlp_top_lanes.toml
+	signoff run signoff/dlp_top_lanes.toml --only frozen --out $(LANES_TOP)/frozen > $(LANES_TOP)/frozen.log 2>&1 || \
+	  { tail -n 10 $(LANES_TOP)/frozen.log; exit 1; }
+	@grep -q '^PASS  frozen' $(LANES_TOP)/frozen.log || { tail -n 10 $(LANES_TOP)/frozen.log; exit 1; }
+
 $(HANDOFF_DIR)/dlp_top/change_list.txt: $(LANES_TOP)/masks.txt $(LANES_TOP)/lanes.odb flow/handoff/change_list.py \
-                                        $(BUILD)/signoff/dlp_top_lanes/report.json
+                                        $(LANES_TOP)/frozen/report.json
 	@mkdir -p $(@D)
 	$(PYTHON) flow/handoff/change_list.py --map $(LANES_TOP)/map.txt --nets $(LANES_TOP)/lanes.nets.txt \
 	  --hold $(LANES_TOP)/lanes.hold.txt --diodes $(LANES_TOP)/lanes.diodes.txt --masks $(LANES_TOP)/masks.txt \
-	  --signoff $(BUILD)/signoff/dlp_top_lanes/report.json --out $@
+	  --signoff $(LANES_TOP)/frozen/report.json --out $@
 
 handoff: $(HANDOFF_DIR)/dlp_top/change_list.txt
 
@@ -153,3 +160,28 @@ tb-lanes-cases:
 	  LANES_SRC=$(LANES_SRC) LANES_CASE=tests/cases/lanes/lanes_zero_write_accepted.patch LANES_CASE_TESTS=registers
 	$(MAKE) --no-print-directory tb-lanes-case LANES_DIR=$(LANES_DIR)/enable_late \
 	  LANES_SRC=$(LANES_SRC) LANES_CASE=tests/cases/lanes/lanes_enable_late.patch LANES_CASE_TESTS=random
+
+# The ECO's front sign-off checks read the changed copy
+ci-front-dlp_top_lanes: $(LANES_SRC)/applied.txt
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# The base top with its spares, and the ECO's top with the spares it took and
+# its nets. Marks need ImageMagick's magick.
+$(LANES_TOP)/route.png: $(LANES_TOP)/lanes.odb flow/common/picture.tcl
+	@echo "[lanes] routed picture"
+	@env QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(filter %.lef,$(VIEWS_dlp_top))" DEF_FILE=$(LANES_TOP)/lanes.def \
+	  PICTURE=$@ $(OPENROAD) -no_init -exit flow/common/picture.tcl > $(LANES_TOP)/route_picture.log 2>&1
+
+$(LANES_TOP)/base_spares.png: $(BUILD)/dlp_top/route.png flow/common/picture_marks.py
+	$(PYTHON) flow/common/picture_marks.py --def $(BUILD)/dlp_top/eco.def --picture $< --out $@
+
+$(LANES_TOP)/lanes_marked.png: $(LANES_TOP)/route.png $(LANES_TOP)/map.txt flow/common/picture_marks.py
+	@grep '^eco_lanes' $(LANES_TOP)/lanes.nets.txt > $(LANES_TOP)/lanes.new_nets.txt
+	$(PYTHON) flow/common/picture_marks.py --def $(LANES_TOP)/lanes.def --picture $< --out $@ \
+	  --used $(LANES_TOP)/map.txt --nets $(LANES_TOP)/lanes.new_nets.txt
+
+.PHONY: picture-lanes
+picture-lanes: $(LANES_TOP)/base_spares.png $(LANES_TOP)/lanes_marked.png

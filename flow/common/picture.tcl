@@ -11,4 +11,8 @@ foreach lef [concat [sram_lefs] $::env(BLOCK_LEFS)] {
 }
 read_def $::env(DEF_FILE)
 
-save_image -width 2400 $::env(PICTURE)
+# The die alone, so that marks drawn on the picture can be placed by scale
+set die [[ord::get_db_block] getDieArea]
+set units [[ord::get_db_block] getDefUnits]
+save_image -width 2400 -area [list [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] \
+  [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]] $::env(PICTURE)

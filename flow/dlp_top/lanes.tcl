@@ -240,5 +240,6 @@ save_stage lanes
 write_verilog $build_dir/lanes.v
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_stage lanes $timing_scenes
+report_hold_share $build_dir/lanes.hold_share.txt
 set drc_report $build_dir/lanes.drc.rpt
 route_checks $build_dir/lanes.checks.txt $antennas
