@@ -263,6 +263,9 @@ clean-flow:
 # command on each (partition first), then the project's own checks of what
 # the command does not measure
 SIGNOFF_JOBS   ?= 8
+# --record writes the runs' figures to runs/signoff.csv, --release applies the
+# release bars
+SIGNOFF_FLAGS  ?=
 SIGNOFF_CHECKS ?= check-floorplan check-layout check-lanes check-flat check-scan-sim check-xprop equiv
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
@@ -271,6 +274,6 @@ signoff: layout lanes
 	$(MAKE) -k --no-print-directory signoff-dlp_part signoff-dlp_top signoff-dlp_top_lanes $(SIGNOFF_CHECKS)
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
 -include checks/checks.mk

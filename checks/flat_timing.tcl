@@ -585,6 +585,20 @@ set sinks [all_registers -clock_pins]
 foreach cell $gates {
   set sinks [concat $sinks [clock_inputs $cell]]
 }
+
+# An idle spare flip-flop has its clock tied low, so it has no clock to time
+set idle_spares 0
+set clocked {}
+foreach pin $sinks {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [string match *spare_*_tie_* [get_full_name $net]]} {
+    incr idle_spares
+  } else {
+    lappend clocked $pin
+  }
+}
+set sinks $clocked
+record IDLE_SPARES $idle_spares
 record SINKS [llength $sinks]
 foreach pin $sinks {
   set cell   [get_cells -of_objects $pin]

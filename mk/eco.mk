@@ -100,7 +100,7 @@ lanes:        lanes-synth lanes-layout
 
 .PHONY: signoff-dlp_top_lanes
 signoff-dlp_top_lanes:
-	signoff run signoff/dlp_top_lanes.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dlp_top_lanes
+	signoff run signoff/dlp_top_lanes.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/dlp_top_lanes
 
 # Layers whose shapes differ from the base's GDS
 $(LANES_TOP)/masks.txt: $(LANES_TOP)/final.gds $(BUILD)/dlp_top/final.gds flow/handoff/mask_layers.py
