@@ -9,7 +9,8 @@
 #             split    the output takes the base net's loads whose logic
 #                      reaches only the named registers, in the net's own
 #                      polarity; split_n takes them behind the net's inverters
-#             clock    each flip-flop joins the nearest leaf net of that tree
+#             clock    each flip-flop joins the nearest leaf net of that tree that
+#                      drives flip-flops alone
 #             reset    each flip-flop joins the nearest leaf net of that tree
 # object      the base object; ranges expand outermost first
 

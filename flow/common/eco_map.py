@@ -481,7 +481,8 @@ def main():
 
     # ------------------------------------------------ Clocks and resets --
     # Each flip-flop's clock and reset join the nearest leaf of their tree
-    # that has room under the fanout limit
+    # that has room under the fanout limit, a clock leaf only where it drives
+    # flip-flops alone
     leaf_loads = {}
     edits = []
     attach = []
@@ -509,7 +510,16 @@ def main():
                 driver = base.driver.get(candidate)
                 return base.place(driver[0]) if driver and driver[0] in components else (1e9, 1e9)
 
-            usable = [candidate for candidate in candidates if room(candidate)]
+            def at_registers(candidate):
+                # A clock leaf that also drives clock gates or tree buffers
+                # sits higher in the tree, and a flop on it would be clocked
+                # early by the delay of the levels below
+                if kind != "clock":
+                    return True
+                sinks = base.sinks(candidate)
+                return bool(sinks) and all(re.match(r"sg13g2_s?df", base.master(inst) or "") for inst, _ in sinks)
+
+            usable = [candidate for candidate in candidates if room(candidate) and at_registers(candidate)]
             if not usable:
                 sys.exit(f"no {kind} net of {pattern} has room for {name}")
             leaf = min(usable, key=lambda candidate: distance(where(candidate), here))

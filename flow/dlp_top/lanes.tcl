@@ -241,5 +241,28 @@ write_verilog $build_dir/lanes.v
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_stage lanes $timing_scenes
 report_hold_share $build_dir/lanes.hold_share.txt
+
+# The taken spare flip-flops join the tree by metal. Their clock arrivals
+# stand against those of all the top's registers of the same clock.
+set new_register_groups {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {[catch {register_clock_pins $name} pins]} {
+    continue
+  }
+  set taken {}
+  foreach pin $pins {
+    if {[string match spare_* [get_full_name [$pin instance]]]} {
+      lappend taken $pin
+    }
+  }
+  if {[llength $taken] > 0} {
+    lappend new_register_groups [list "taken spare flip-flops, $name" $name $taken]
+  }
+}
+if {[llength $new_register_groups] == 0} {
+  error "ECO: no taken spare flip-flop is reached by a clock"
+}
+report_clock_tree $build_dir/lanes.clock.txt $timing_scenes $new_register_groups
 set drc_report $build_dir/lanes.drc.rpt
 route_checks $build_dir/lanes.checks.txt $antennas
