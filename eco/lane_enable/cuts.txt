@@ -4,6 +4,8 @@
 #
 # port        the difference module's port; [a:b] expands bit by bit
 # kind        net      the base net of that name
+#             net_near the same, and the gates that read it sit by its driver,
+#                      for a driver on a tight base path
 #             pin_net  the net on a base pin now (an input of the difference)
 #             pin      the base pin, moved onto the difference's output
 #             split    the output takes the base net's loads whose logic
@@ -22,7 +24,7 @@ rst_n                reset     u_crg_core_release_tree_*
 copy_addr[0:11]      net       u_apb.u_core.copy_addr[0:11]
 copy_wdata[0:7]      net       u_apb.u_core.copy_wdata[0:7]
 copy_write           net       u_apb.u_core.copy_write
-state[0:2]           net       u_apb.u_core.state[0:2]
+state[0:2]           net_near  u_apb.u_core.state[0:2]
 access_error         net       u_apb.u_core.access_error
 access_local         net       u_apb.u_core.access_local
 

@@ -297,6 +297,8 @@ def main():
     parser.add_argument("--spares", default="spare_*")
     parser.add_argument("--repeat-length", type=float, default=800.0)
     parser.add_argument("--reach", type=float, default=400.0, help="longest wire that a small cell drives alone")
+    parser.add_argument("--tap-reach", type=float, default=100.0,
+                        help="longest new branch on a base net that its driver takes without a spare buffer")
     parser.add_argument("--repeaters", nargs="+", default=["sg13g2_buf_8", "sg13g2_buf_2"])
     parser.add_argument("--fanout-limit", type=int, default=8)
     parser.add_argument("--prefix", default="eco_lanes")
@@ -328,15 +330,18 @@ def main():
     base_net = {}       # difference net -> base net it is
     out_pins = defaultdict(list)  # difference net -> base pins it takes over
     classes = {}        # difference port -> (kind, pattern)
+    near_ports = set()  # difference ports whose readers sit by the base driver
     memo = {}
     split_cache = {}
     for port, kind, target, extra in cuts:
         if port not in ports:
             sys.exit(f"cut table: {port} is no port of the difference")
-        if kind == "net":
+        if kind in ("net", "net_near"):
             if target not in nets:
                 sys.exit(f"cut table: no base net {target}")
             base_net[port] = target
+            if kind == "net_near":
+                near_ports.add(port)
         elif kind == "pin_net":
             base_net[port] = base.net_of[base.find_pin(target)]
         elif kind == "pin":
@@ -466,6 +471,22 @@ def main():
                 by_master[kept[name]["master"]].append(name)
             else:
                 shortage[kept[name]["master"]] += 1
+    # A gate that reads a net_near cut aims at that net's base driver, so
+    # that the driver, sized for the base's loads, takes a short branch
+    near_nets = {resolve(port) for port in near_ports}
+    for name, cell in kept.items():
+        if name not in aim:
+            continue
+        points = []
+        for pin, net in cell["pins"].items():
+            net = resolve(net)
+            if net in near_nets and not is_output(cell, pin):
+                driver = base.driver.get(base_net[net])
+                if driver and driver[0] in components:
+                    points.append(base.place(driver[0]))
+        if points:
+            aim[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
     for master, names in sorted(by_master.items()):
         pairs = sorted((distance(base.place(spare), aim[name]), name, spare)
                        for name in names for spare in free.get(master, []))
@@ -565,7 +586,7 @@ def main():
 
     # ------------------------------------------------ Long wires --
     # A new net whose driver lies further than the repeat length from a load
-    # takes repeaters from the spares on the straight way, nearest first
+    # takes repeaters from the spares on the straight way, nearest first.
     spare_at = {spare: base.place(spare) for names in free.values() for spare in names}
     place_of = {}
     for spare, pin, net in connections:
@@ -583,7 +604,57 @@ def main():
                 if net in new_net and masters[cell["master"]]["pins"].get(pin) == "OUTPUT":
                     drivers[new_net[net]] = (chosen[name], pin)
     repeats = []
+
+    # A base net whose sinks would pass the fanout limit takes all its new
+    # loads through the free spare buffer nearest its driver. A new branch on
+    # a flip-flop's output loads a weak driver that was sized for the base's
+    # loads alone: a branch longer than the tap reach, and shorter than the
+    # reach, is taken through the free spare buffer nearest the flip-flop, if
+    # it stands at most half as far from it as the branch's nearest load.
+    # Nets over the fanout limit choose first, then the longest branches,
+    # and the small buffer wins unless the strong one is 50 um nearer, since
+    # it loads the driver less.
+    moved_off = defaultdict(set)
+    for inst, pin, old, net in moved:
+        moved_off[old].add((inst, pin))
+    tapped = []
+    for net, pins in net_pins.items():
+        if net in drivers or net not in nets or not base.driver.get(net) or base.driver[net][0] not in components:
+            continue
+        source = base.place(base.driver[net][0])
+        sinks = len(set(base.sinks(net)) - moved_off[net]) + len(pins)
+        if sinks > args.fanout_limit:
+            tapped.append((1, 0.0, net, source, list(pins), None))
+            continue
+        if not re.match(r"sg13g2_s?df", base.master(base.driver[net][0]) or ""):
+            continue
+        branch = [p for p in pins if distance(base.place(p[0]), source) > args.tap_reach]
+        if branch and all(distance(base.place(p[0]), source) <= args.reach for p in branch):
+            nearest_load = min(distance(base.place(inst), source) for inst, _ in branch)
+            tapped.append((0, max(distance(base.place(inst), source) for inst, _ in branch), net, source, branch,
+                           0.5 * nearest_load))
+    tap_misses = 0
+    for _, _, net, source, taps, limit in sorted(tapped, key=lambda item: (-item[0], -item[1], item[2])):
+        pool = [spare for master in args.repeaters for spare in free.get(master, [])
+                if distance(spare_at[spare], source) <= (args.reach if limit is None else limit)]
+        if not pool:
+            if limit is None:
+                shortage["repeater"] += 1
+                print(f"eco_map: no spare buffer within {args.reach:.0f} um of the driver of {net}, "
+                      f"whose fanout passes {args.fanout_limit}")
+            else:
+                tap_misses += 1
+            continue
+        best = min(pool, key=lambda spare: distance(spare_at[spare], source) +
+                   (50.0 if components[spare]["master"] == args.repeaters[0] else 0.0))
+        free[components[best]["master"]].remove(best)
+        target = (sum(base.place(i)[0] for i, _ in taps) / len(taps), sum(base.place(i)[1] for i, _ in taps) / len(taps))
+        repeats.append((net, [best], taps, distance(source, target)))
+    isolated = {net for net, _, _, _ in repeats}
+
     for net, pins in list(net_pins.items()):
+        if net in isolated:
+            continue
         if net in drivers:
             source = base.place(drivers[net][0])
         elif net in nets and base.driver.get(net) and base.driver[net][0] in components:
@@ -637,6 +708,7 @@ def main():
         report.write(f"{'master':22s} {'spares':>6s} {'used':>5s} {'short':>5s}\n")
         for master in sorted(set(spare_count) | set(used) | set(shortage)):
             report.write(f"{master:22s} {spare_count.get(master, 0):6d} {used.get(master, 0):5d} {shortage.get(master, 0):5d}\n")
+        report.write(f"flip-flop branches left without a buffer, none near enough: {tap_misses}\n")
         report.write("\nrepeated wires\n")
         for net, chain, far, length in repeats:
             report.write(f"  {net}: {length:.0f} um to {len(far)} loads, through {' '.join(chain)}\n")

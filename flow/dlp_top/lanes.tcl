@@ -112,21 +112,38 @@ proc route_touched {} {
 }
 route_touched
 
+# ------------------------------------------------------------- Wires --
+# Each corner's wires as sign-off extracts them: the pattern rules'
+# extraction with the corner's capacitance. Setup is timed on the slow
+# corner's and hold in each scene on its own corner's, as in the base's
+# repair round.
+proc extract_corners {} {
+  global build_dir
+  write_corner_spefs [dict create slow $build_dir/lanes_slow.spef fast $build_dir/lanes_fast.spef]
+}
+proc lanes_time_on {delay} {
+  global build_dir
+  read_spef $build_dir/lanes_[expr {$delay eq "max" ? "slow" : "fast"}].spef
+}
+
 # ------------------------------------------------------------- Hold repair --
 # Hold ends left short on the routed wires each take the nearest spare delay
 # cell ahead of their pin, and the touched nets are routed again
 set hold_cells_used 0
 set hold_spares {}
 for {set round 1} {$round <= $lanes_hold_rounds} {incr round} {
-  extract_parasitics -ext_model_file $rcx_rules -for_timing
+  extract_corners
   set pins {}
-  foreach scene $timing_scenes {
-    set_mode [lindex [split $scene _] 0]
-    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
-                        -slack_max [expr {$lanes_hold_margin - 1e-12}]] {
-      set pin [$path_end pin]
-      if {![get_property $pin is_port]} {
-        dict set pins [get_full_name $pin] 1
+  foreach corner {fast slow} {
+    read_spef $build_dir/lanes_$corner.spef
+    foreach scene [lsearch -all -inline $timing_scenes *_$corner] {
+      set_mode [lindex [split $scene _] 0]
+      foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
+                          -slack_max [expr {$lanes_hold_margin - 1e-12}]] {
+        set pin [$path_end pin]
+        if {![get_property $pin is_port]} {
+          dict set pins [get_full_name $pin] 1
+        }
       }
     }
   }
@@ -238,8 +255,10 @@ close $out
 
 save_stage lanes
 write_verilog $build_dir/lanes.v
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_corners
+set ::stage_parasitics lanes_time_on
 report_stage lanes $timing_scenes
+lanes_time_on max
 report_hold_share $build_dir/lanes.hold_share.txt
 
 # The taken spare flip-flops join the tree by metal. Their clock arrivals
@@ -263,6 +282,21 @@ foreach clock [all_clocks] {
 if {[llength $new_register_groups] == 0} {
   error "ECO: no taken spare flip-flop is reached by a clock"
 }
-report_clock_tree $build_dir/lanes.clock.txt $timing_scenes $new_register_groups
+# Each corner's scenes on that corner's wires
+foreach corner {slow fast} {
+  read_spef $build_dir/lanes_$corner.spef
+  report_clock_tree $build_dir/lanes.clock_$corner.txt [lsearch -all -inline $timing_scenes *_$corner] \
+    $new_register_groups
+}
+set out [open $build_dir/lanes.clock.txt w]
+foreach corner {slow fast} {
+  set in [open $build_dir/lanes.clock_$corner.txt r]
+  puts $out "# [string totitle $corner] corner's scenes, on that corner's wires"
+  puts -nonewline $out [read $in]
+  close $in
+  file delete $build_dir/lanes.clock_$corner.txt
+}
+close $out
+lanes_time_on max
 set drc_report $build_dir/lanes.drc.rpt
 route_checks $build_dir/lanes.checks.txt $antennas
