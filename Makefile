@@ -266,7 +266,8 @@ SIGNOFF_JOBS   ?= 8
 # --record writes the runs' figures to runs/signoff.csv, --release applies the
 # release bars
 SIGNOFF_FLAGS  ?=
-SIGNOFF_CHECKS ?= check-floorplan check-layout check-lanes check-flat check-scan-sim check-xprop equiv
+SIGNOFF_CHECKS ?= check-floorplan check-layout check-lanes check-flat check-flat-lanes check-scan-sim \
+                  check-xprop equiv
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 

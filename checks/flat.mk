@@ -46,6 +46,12 @@ flat_corner = $(word 2,$(subst _, ,$1))
 # copy's netlist and wires, each corner on its own parasitics.
 check-flat: check-flat-dlp_part check-flat-dlp_top
 
+# The top after the lane-enable change of release 1.3, in a folder of its own
+.PHONY: check-flat-lanes
+check-flat-lanes:
+	$(MAKE) --no-print-directory check-flat-dlp_top FLAT_DIR=build/checks/flat_lanes \
+	  FLAT_TOP_LAYOUT=build/lanes/dlp_top/lanes
+
 # =============================================================================
 # Parasitics of each routed level, once a corner
 # =============================================================================

@@ -28,7 +28,7 @@ CI_STEPS := ci-flow ci-gate-bad \
             tb-part-run tb-part-slots tb-random-start ci-tb-cases \
             lost-run lost-case \
             check-mutants-seq check-mutants-seq-bad \
-            lanes-layout ci-gate-lanes check-lanes tb-lanes-cases \
+            lanes-layout ci-gate-lanes check-lanes check-flat-lanes tb-lanes-cases \
             ci-front-dlp_part ci-front-dlp_top ci-front-dlp_top_lanes
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
@@ -38,7 +38,7 @@ ci:
 	@rm -f $(CI_DIR)/steps.txt
 	@for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
-	  case $$step in check-flat|test-flat) jobs="-j $(CI_JOBS)";; *) jobs="";; esac; \
+	  case $$step in check-flat|check-flat-lanes|test-flat) jobs="-j $(CI_JOBS)";; *) jobs="";; esac; \
 	  if $(MAKE) --no-print-directory $$jobs $$step > $(CI_DIR)/$$step.log 2>&1 && \
 	     ! grep -q "Nothing to be done for '$$step'" $(CI_DIR)/$$step.log; then verdict=PASS; \
 	  elif grep -q "^checks:$$step " signoff/pending; then verdict=OPEN; \
