@@ -606,7 +606,8 @@ def main():
     repeats = []
 
     # A base net whose sinks would pass the fanout limit takes all its new
-    # loads through the free spare buffer nearest its driver. A new branch on
+    # loads, and as many of its own as it must, through the free spare buffer
+    # nearest its driver. A new branch on
     # a flip-flop's output loads a weak driver that was sized for the base's
     # loads alone: a branch longer than the tap reach, and shorter than the
     # reach, is taken through the free spare buffer nearest the flip-flop, if
@@ -622,9 +623,15 @@ def main():
         if net in drivers or net not in nets or not base.driver.get(net) or base.driver[net][0] not in components:
             continue
         source = base.place(base.driver[net][0])
-        sinks = len(set(base.sinks(net)) - moved_off[net]) + len(pins)
-        if sinks > args.fanout_limit:
-            tapped.append((1, 0.0, net, source, list(pins), None))
+        staying = sorted(set(base.sinks(net)) - moved_off[net])
+        if len(staying) + len(pins) > args.fanout_limit:
+            # The buffer is a load of its own, so where the base's sinks
+            # already fill the limit, the buffer takes some of them too: scan
+            # inputs first, whose shift paths have time to spare, then the
+            # farthest from the driver
+            extra = max(0, len(staying) + 1 - args.fanout_limit)
+            staying.sort(key=lambda item: (item[1] != "SCD", -distance(base.place(item[0]), source), item))
+            tapped.append((1, 0.0, net, source, list(pins) + staying[:extra], None))
             continue
         if not re.match(r"sg13g2_s?df", base.master(base.driver[net][0]) or ""):
             continue
