@@ -179,9 +179,18 @@ $(LANES_TOP)/base_spares.png: $(BUILD)/dlp_top/route.png flow/common/picture_mar
 	$(PYTHON) flow/common/picture_marks.py --def $(BUILD)/dlp_top/eco.def --picture $< --out $@
 
 $(LANES_TOP)/lanes_marked.png: $(LANES_TOP)/route.png $(LANES_TOP)/map.txt flow/common/picture_marks.py
-	@grep '^eco_lanes' $(LANES_TOP)/lanes.nets.txt > $(LANES_TOP)/lanes.new_nets.txt
+	@grep -E '^eco_lanes|_repeat_[0-9]+$$' $(LANES_TOP)/lanes.nets.txt > $(LANES_TOP)/lanes.new_nets.txt
 	$(PYTHON) flow/common/picture_marks.py --def $(LANES_TOP)/lanes.def --picture $< --out $@ \
 	  --used $(LANES_TOP)/map.txt --nets $(LANES_TOP)/lanes.new_nets.txt
 
+# The band of the marked ECO top, the lower 42% of the die, and the
+# partition with its spares
+$(LANES_TOP)/lanes_band.png: $(LANES_TOP)/lanes_marked.png
+	magick $< -gravity south -crop 100%x42%+0+0 +repage $@
+
+$(BUILD)/dlp_part/spares.png: $(BUILD)/dlp_part/route.png flow/common/picture_marks.py
+	$(PYTHON) flow/common/picture_marks.py --def $(BUILD)/dlp_part/eco.def --picture $< --out $@
+
 .PHONY: picture-lanes
-picture-lanes: $(LANES_TOP)/base_spares.png $(LANES_TOP)/lanes_marked.png
+picture-lanes: $(LANES_TOP)/base_spares.png $(LANES_TOP)/lanes_marked.png $(LANES_TOP)/lanes_band.png \
+               $(BUILD)/dlp_part/spares.png

@@ -55,7 +55,9 @@ def main():
                 used[master][island] += 1
 
     nets = [line.strip() for line in need(args.nets).splitlines() if line.strip()]
-    added = [net for net in nets if net.startswith("eco_lanes")]
+    # New nets are the difference's and the hold mends' (eco_lanes*) and the
+    # outputs of spare buffers on a repeated net (NET_repeat_N)
+    added = [net for net in nets if net.startswith("eco_lanes") or re.search(r"_repeat_\d+$", net)]
     masks = need(args.masks)
 
     report = json.loads(need(args.signoff))
