@@ -10,7 +10,10 @@ it step by step: area and pin counts against the floorplan, timing budgets acros
 boundaries and corners, the clock and power plans, and the design's own hazards.
 Each finding below comes with the case that fails. Findings R1 to R9 came from the
 first review. S1 came from a second review of the read arbitration that R3 had
-introduced. Every finding was fixed in the design before the RTL was written.
+introduced. Every one of these was fixed in the design before the RTL was written.
+E1 to E5 came from a review of the plan of release 1.3, with its spare cells and
+its lane enables, made from the requirements, the plan and the project at release
+1.2. They were fixed in that plan before the change was made.
 
 The findings are listed below, with the test or run that covers each. Bench runs
 are named by their ``+test`` argument (Rolleston-DLP Verification Plan, section 2).
@@ -71,6 +74,37 @@ S1    All lanes idle. Crossings 0 to 6 have         serious   The arbiter grants
       serves partition 3 to the older writers
       first, and lane 7 underruns after its
       header.
+E1    With lane 0 alone in service and a 6-word     serious   Each writer flags a queue with 7 or more      the top bench's one-lane cases
+      packet every crossing, the writer's FIFO                entries in use, and the allocator passes      at 3 to 12 clusters a crossing
+      port takes four words a crossing, so its                over a flagged lane as it does one out of     and its re-enable after a
+      8-entry queue fills at about the 17th                   service. The flag's timing bounds the queue   burst, in existing runs
+      packet, with a backlog near 70 words and no             to 8 entries for every enable pattern and     (``truncation``), with
+      truncation yet. A drained lane put back in              after a re-enable.                            the writer's queue overflow
+      service beside lanes near 128 words takes                                                             assertion
+      every packet for 10 to 20 crossings and
+      overflows the same way.
+E2    Sign-off allows twelve bench runs and the     serious   The new cases go into existing runs, the      the ECO's sign-off run, design
+      top has twelve, so a thirteenth fails the               ``workload`` run stays on eight lanes, and    and goals checks, with the
+      design check. Figures printed under the                 the seven-lane figures have names of their    seven-lane figures
+      workload's names are judged from the                    own.
+      workload run alone.
+E3    The base's routed database comes before the   serious   The change starts from the base's final       the ECO's sign-off run, frozen
+      base's own repair round, which adds and                 database, in a stage, script and build        check, started from the base's
+      moves cells and from which the base's GDS               folder of its own.                            final database
+      is written. A frozen check against it would
+      pass a layout whose base layers differ from
+      the base's GDS.
+E4    The masked lane choice changes the quad       serious   Only the difference is mapped, and a trial    the trial mapping, and the
+      comparators and selects, about 300 cells,               mapping onto the planned islands comes        ECO's change list
+      and the read-back about 100, against some               before the base is frozen.
+      600 spares at 1% of the band's cell area.
+      Forcing a disabled lane's backlog to all
+      ones needs about 70.
+E5    The flow repairs antennas by inserting        serious   The islands hold spare diodes, and the        the ECO's sign-off run,
+      diodes, and the enable bits cross up to                 change repairs antennas only with them or     antenna and frozen checks
+      4.5 mm of the band. A new diode fails the               by a change of layer.
+      frozen check of the base layers, and the
+      kit allows no DRC waiver.
 ====  ============================================  ========  ============================================  ==============================
 
 Serious findings break a requirement in ordinary operation. Minor findings break

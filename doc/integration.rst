@@ -143,6 +143,13 @@ pins against its own registers by that much.
    :start-after: .. begin clock_over
    :end-before: .. end clock_over
 
+The figures of this section and of section 2 are those of the base of release 1.3.
+The lane-enable change keeps the outline, the pins and the partitions' places,
+and its 17 new flip-flops join leaves of the ``clk_core`` tree: by the project's
+flat timing of the changed top, the block's skew is 0.533 ns and the worst slacks
+are +0.062 ns of setup and +0.021 ns of hold (Rolleston-DLP Specification, section
+15.4).
+
 5 Resets and APB at the Ports
 =============================
 
@@ -274,7 +281,45 @@ and the serializers, and the pads themselves. The block's timing assumes the dri
 and the load of the table at every port, so a larger load or a weaker driver must be
 timed again at chip level.
 
-11 Estimates
+11 Lanes Out of Service
+=======================
+
+From release 1.3 software can take lanes out of service through the register
+``LANE_ENABLE`` at address 0x01C, for instance while a serializer or its link is
+down (Rolleston-DLP Interface, section 7.4). Release 1.2 does not have the register
+and ends every access to 0x01C with ``pslverr``. ``ID`` reads the same in both
+releases, so a read of 0x01C tells them apart. It ends with ``pslverr`` in release
+1.2 and returns the enables in release 1.3, 0xFF after a reset.
+
+A lane is taken out of service in the following steps:
+
+1. Read ``LANE_ENABLE``.
+2. Write it back with bit ``k`` cleared. A write that would clear the last bit set
+   ends with ``pslverr`` and changes nothing, because one lane must stay in
+   service.
+3. Once the write has ended with ``pready``, no crossing captured later is given
+   to lane ``k``. Packets already given to it are still sent on it, whole.
+4. Read ``BACKLOG[k]`` until it is 0. Lane ``k`` has then sent its last word and
+   idles with ``lane_valid[k]`` low. ``lane_clk[k]`` keeps running, and the
+   receiver of lane ``k`` may then be stopped.
+
+A lane is put back in service in the following steps:
+
+1. Start the receiver of lane ``k``, which must take ``lane_clk[k]`` and the words
+   as before.
+2. Read ``LANE_ENABLE`` and write it back with bit ``k`` set.
+3. Crossings captured after ``pready`` may be given to lane ``k`` again. It starts
+   from its drained backlog, so it takes most of the next packets, until its
+   backlog meets the others' or its writer's queue is nearly full.
+
+``rst_n`` puts every lane back in service, so software must write
+``LANE_ENABLE`` again after each ``rst_n``. ``presetn`` leaves it unchanged. With
+``k`` lanes in service the block sustains ``2k - 2`` clusters a crossing, 12 with
+seven lanes against 14 with all eight, and above that rate packets are truncated
+and ``TRUNCATED`` counts them (Rolleston-DLP Specification, section 4.1). The
+ports, pins and timing of release 1.3 are those of release 1.2.
+
+12 Estimates
 ============
 
 The layout figures above are measured on the routed levels of the named run. The

@@ -205,11 +205,11 @@ earlier than the second cycle after ``psel``, which is the access phase.
 
 Every access takes several ``pclk`` cycles, because the registers are in the
 ``clk_core`` domain and are reached through a handshake (Rolleston-DLP
-Specification, section 4.6). A read of ``ID``, a counter or ``BACKLOG[k]`` takes 7
-``pclk`` cycles from the setup phase to ``pready``. When no reset intervenes, every
-access ends with ``pready`` within 20 ``pclk`` cycles of its setup phase, including
-the wait for the previous handshake to return to idle. The ``clk_core`` side has no
-timeout on a partition's answer.
+Specification, section 4.6). A read of ``ID``, a counter, ``BACKLOG[k]`` or
+``LANE_ENABLE`` takes 7 ``pclk`` cycles from the setup phase to ``pready``. When no
+reset intervenes, every access ends with ``pready`` within 20 ``pclk`` cycles of its
+setup phase, including the wait for the previous handshake to return to idle. The
+``clk_core`` side has no timeout on a partition's answer.
 
 7 Register Map
 ==============
@@ -230,6 +230,8 @@ Address                 Name             Access  Reset        Bits    Meaning
 0x014                   ``TRUNCATED``    RW      0            15:0    truncated packets
 0x018                   ``LOST``         RW      0            15:0    crossings flagged lost by any
                                                                       partition
+0x01C                   ``LANE_ENABLE``  RW      0xFF         7:0     bit ``k`` is 1 while lane ``k``
+                                                                      is in service (release 1.3)
 0x020 + 4p              ``OVERFLOW[p]``  RW      0            15:0    clusters beyond the rank limit in
                                                                       partition ``p``
 0x040 + 4k              ``BACKLOG[k]``   RO      0            7:0     lane ``k`` backlog in words
@@ -238,6 +240,8 @@ Address                 Name             Access  Reset        Bits    Meaning
 ======================  ===============  ======  ===========  ======  =================================
 
 Here ``p`` runs from 0 to 3, ``k`` from 0 to 7 and ``w`` from 0 to 7.
+``LANE_ENABLE`` exists from release 1.3. In release 1.2 address 0x01C is not in the
+table, so every access to it ends with an error (section 7.3).
 
 7.2 Counters
 ------------
@@ -257,7 +261,32 @@ cases:
 - ``paddr`` is not in the table above.
 - ``paddr[1:0]`` is not 0.
 - It writes ``ID`` or ``BACKLOG[k]``.
+- It writes ``LANE_ENABLE`` with ``pwdata[7:0]`` = 0, which would take every lane
+  out of service. The register keeps its value.
 - The ``clk_core`` side is in reset (section 9).
+
+7.4 Lane enables
+----------------
+
+``LANE_ENABLE`` takes lanes out of service. Bit ``k`` is 1 while lane ``k`` is in
+service, and the allocator gives new packets only to lanes in service. It resets
+to 0xFF with ``rst_n``, so every lane is in service after a reset, and ``presetn``
+leaves it unchanged. A read returns the register in bits 7:0 and 0 in bits 31:8. A
+write with ``pwdata[7:0]`` not 0 sets the register to ``pwdata[7:0]`` and ignores
+bits 31:8. A write of 0 to bits 7:0 is an error (section 7.3), so at least one lane
+is always in service.
+
+A lane taken out of service first sends every packet already assigned to it, whole
+and in order, and then idles with ``lane_valid`` low. ``lane_clk[k]`` keeps
+running and the lane's words keep their timing. ``BACKLOG[k]`` of such a lane
+falls to 0 as it drains. A lane put back in service takes packets again from the
+first crossing that uses the new value (section 8).
+
+A packet goes to the least loaded lane in service, except that a lane whose
+writer's queue is nearly full is passed over while another lane in service is not
+nearly full. When every lane in service is nearly full, the packet is truncated on
+the lowest of them (Rolleston-DLP Specification, section 4.1).
+``k`` lanes in service sustain ``2k - 2`` clusters a crossing, 12 with seven lanes.
 
 8 Where Requests Meet
 =====================
@@ -291,7 +320,20 @@ last read on the same row                      the edge at which that read's add
 several lane writers request one partition     the writer whose FIFO holds the fewest words written
 in one cycle                                   and not yet sent wins. The lowest lane index wins a
                                                tie
-several lanes share the least backlog          the lowest lane index is chosen
+several lanes share the least backlog          the lowest lane index is chosen. In release 1.3
+                                               the lanes compare by their effective values
+                                               (Rolleston-DLP Specification, section 4.1)
+``LANE_ENABLE`` write against the allocator's  crossings captured after ``pready`` use the new
+lane choice, seen at the pins                  enables, and crossings whose counts reached the
+                                               allocator (cycle 5 of the crossing) before the
+                                               setup phase use the old ones. Between them the
+                                               order is free, and each crossing uses either
+                                               value whole
+lane taken out of service with packets         each such packet is sent whole and in order on
+assigned to it, queued in its writer or        that lane. No packet moves to another lane, and
+partly sent                                    the lane idles once they have left
+lane put back in service before it has         it keeps its packets and takes new ones behind
+drained                                        them, compared by its backlog at that time
 backlog addition and decrement in one cycle    both take effect
 several partitions flag one crossing lost      one truncated packet, ``LOST`` counts one
 counter at 0xFFFF and an increment             the counter stays at 0xFFFF
@@ -403,3 +445,10 @@ clock network, and every register bank took every clock edge (Rolleston-DLP
 Specification, section 14). The ports, their timing budgets and the behaviour at
 them are unchanged. ``scan_en`` now also opens every clock gate, which changes
 nothing at the ports in either mode.
+
+Release 1.3 adds ``LANE_ENABLE`` at address 0x01C (section 7.4), which release 1.2
+answers with an error. The allocator then chooses among the lanes in service and
+passes over a lane whose writer's queue is nearly full (Rolleston-DLP
+Specification, sections 4.1 and 4.3). The change is wired into the routed top of
+the base of release 1.3 in metal alone. The ports, their timing budgets and the
+packet format are unchanged, and ``ID`` reads the same value as in release 1.2.

@@ -66,6 +66,15 @@ registers, and the top about 35,100 (31,029 logic cells and 4,091 buffers) with
 120,000 (section 13). Every figure in this document is given for 4 unless it names
 ``FINDER_SLOTS``.
 
+This document describes release 1.3. It adds the register ``LANE_ENABLE``, through
+which lanes are taken out of service (sections 4.1 and 4.3), and spare cells in
+both levels (section 15). Release 1.3 is built in two steps. Its base has the RTL
+and function of release 1.2 with the spare cells added, and the lane enables are
+then wired into the base's routed top as a metal-only change on those spares.
+Release 1.2 has neither the register nor the spares. With every lane enabled the
+lane choice of release 1.3 differs from release 1.2's only in a crossing that finds
+a lane writer's queue nearly full (section 4.3).
+
 2 Clusters and Packets
 ======================
 
@@ -131,9 +140,11 @@ Bits        Full packet                      Truncated packet
 ==========  ===============================  ===============================
 
 A full packet carries ``2 + count`` words, at most 66. A truncated packet carries
-only its two header words. A packet is truncated when its lane's backlog is 128
-words or more at assignment, or when any partition flagged the crossing as lost
-(section 3.3).
+only its two header words. A packet is truncated when the effective value of its
+lane is 128 or more at assignment, or when any partition flagged the crossing as
+lost (section 3.3). The effective value is the lane's backlog in words, raised to
+0xFE while its writer's queue is nearly full and to 0xFF while the lane is out of
+service (section 4.1). In release 1.2 it is the backlog itself.
 
 2.4 CRC
 -------
@@ -283,26 +294,94 @@ the following:
 
 1. The four counts and lost flags of the crossing arrive together. Their counts are
    summed and their lost flags ORed.
-2. The eight lane backlogs are sampled, and the lane of least backlog is found.
-   The lowest lane index wins a tie.
-3. The packet is truncated when that lane's sampled backlog is 128 words or more,
-   or when any partition flagged the crossing as lost. Word 0 and the packet
-   length (``2 + count``, or 2 when truncated) are formed.
+2. The eight lane backlogs are sampled and turned into effective values with the
+   lane enables and the writers' queue flags, and the lane of least effective
+   value is found. The lowest lane index wins a tie.
+3. The packet is truncated when that least effective value is 128 or more, or when
+   any partition flagged the crossing as lost. Word 0 and the packet length
+   (``2 + count``, or 2 when truncated) are formed.
 4. The length is added to the chosen lane's backlog, and the assignment is queued
    for that lane's writer. In the same step the allocator issues the releases
    without data, one to every partition with a count of 0 and one to every
    partition of a truncated packet. They go straight to the read arbiters, which
    serve them ahead of reads.
 
-The counts reach the allocator through the transport registers in cycle 5, and the
-assignment leaves step 4 in cycle 9.
+The counts reach the allocator through the transport registers in cycle 5, step 2
+runs in cycle 6, and the assignment leaves step 4 in cycle 9.
 
 A lane's backlog counts the words assigned to it and not yet sent. It falls by one
 for every word that the link side loads into the lane output register. An addition
 and a decrement in the same cycle both take effect. A full packet of at most 66
 words is only added to a backlog below 128, and a truncated packet of 2 words only
-to the least loaded lane, so a backlog never exceeds 193 words. A FIFO holds no
-more than its lane's backlog, so it never holds more than 193 of its 256 words.
+to the lane of least effective value, so a backlog never exceeds 193 words. With
+one lane in service that lane takes the two words of every truncated packet, and
+the bound then rests on the lane sending a word in every ``clk_link`` cycle while
+its backlog is 128 or more. A FIFO holds no more than its lane's backlog, so it
+never holds more than 193 of its 256 words.
+
+The effective value of lane ``k`` is formed from its backlog, bit ``k`` of
+``LANE_ENABLE`` (Rolleston-DLP Interface, section 7.4) and the flag
+``queue_near_full`` of its writer (section 4.3), as listed below. Release 1.2 has
+neither input and compares the backlogs themselves.
+
+==========================================  ===============
+Lane                                        Effective value
+==========================================  ===============
+in service, writer's queue not nearly full  backlog
+in service, writer's queue nearly full      0xFE
+out of service                              0xFF
+==========================================  ===============
+
+In the RTL each bit of the backlog is forced, so that the comparators and the
+selects of step 2 are those of release 1.2 and ``b_quad_value`` holds effective
+values::
+
+   effective[k][7:1] = backlog[k][7:1] | {7{~lane_enable[k] | queue_near_full[k]}}
+   effective[k][0]   = ~lane_enable[k] | (backlog[k][0] & ~queue_near_full[k])
+
+A backlog never exceeds 193 (0xC1), so the three kinds of lane never compare
+equal. The rule has the following consequences:
+
+- A lane out of service is never chosen, because ``LANE_ENABLE`` always holds at
+  least one lane in service, at 0xFE or less.
+- A lane whose writer's queue is nearly full is passed over while any lane in
+  service has a value below 0xFE.
+- When every lane in service is nearly full, the lowest of them is chosen at 0xFE
+  and the packet is truncated. A truncated packet is two words and takes no queue
+  entry, so every crossing still gets its packet.
+- Step 3 is unchanged. The packet is truncated on the chosen lane when its value is
+  128 or more, which is a backlog of 128 words or more or a queue nearly full on
+  every lane in service, or when the crossing is lost. ``TRUNCATED`` counts it in
+  either case.
+- The backlogs are counted as before, and ``BACKLOG[k]`` reads the real backlog.
+  The backlog of a lane out of service falls as its FIFO drains.
+
+A write to ``LANE_ENABLE`` changes the enables at the ``clk_core`` edge that ends
+the cycle in which the access executes (section 4.6). A crossing whose step 2 comes
+after that edge uses the new enables, and one whose step 2 comes before it the old
+ones. All eight bits change at one edge, so every crossing uses one value whole.
+The order seen from the APB port is given in Rolleston-DLP Interface, section 8.
+
+Each lane carries two words a crossing. With ``k`` lanes in service the lanes carry
+``2k`` words a crossing and sustain ``2k - 2`` clusters a crossing, since every
+crossing's packet adds its two header words. Above that rate the backlogs rise to
+128 and packets are truncated. The sustained rates are listed below.
+
+=================  ===================  ==========================
+Lanes in service   Words a crossing     Clusters a crossing
+=================  ===================  ==========================
+8                  16                   14
+7                  14                   12
+6                  12                   10
+5                  10                   8
+4                  8                    6
+3                  6                    4
+2                  4                    2
+1                  2                    0
+=================  ===================  ==========================
+
+One lane alone is filled by the headers, so every packet with clusters raises its
+backlog. The latency with seven lanes is given in section 10.1.
 
 4.2 CRC combination
 -------------------
@@ -354,6 +433,49 @@ cycle. A release without data from the allocator goes ahead of every read, and
 comes at most once per crossing. Oldest-first arbitration is not used,
 because it can starve a young packet whose clusters all lie in one partition
 (Rolleston-DLP Design Review, S1).
+
+In release 1.3 each writer also reports a nearly full queue to the allocator. The
+flag ``queue_near_full`` is a register on ``clk_core`` without a clock gate, reset
+to 0 by ``rst_core_n``, that loads ``(tail - head) >= 7`` in every cycle. Here
+``tail`` and ``head`` are the queue's 4-bit push and pop pointers, so their
+difference modulo 16 is the number of entries in use, 0 to 8.
+
+The flag holds the queue to its 8 entries for every pattern of lane enables. The
+allocator samples it for one crossing while the previous crossing's push to the
+same lane may still be on its way. The events that matter are listed below for
+crossing ``n`` and the crossing ``n + 1`` after it, in the cycles of crossing
+``n``.
+
+=======  =================================================================
+Cycle    Event
+=======  =================================================================
+6        step 2 of ``n``. ``tail`` moves at the end of the cycle for the push
+         of ``n - 1``
+9        assignment of ``n`` at the writer's input. The flag loads from
+         ``tail`` and ``head`` of this cycle
+10       step 2 of ``n + 1`` reads the flag. The writer's push of ``n`` is
+         registered, and ``tail`` moves at the end of the cycle
+14       ``tail`` moves at the end of the cycle for the push of ``n + 1``
+=======  =================================================================
+
+The flag read in cycle 10 was formed from the same ``tail`` as that cycle's and an
+older ``head``, so it counts at least the entries in use in cycle 10. A lane chosen
+for ``n + 1`` with its flag clear therefore has at most 6 entries in use in cycle
+10, at most 7 after the push of ``n`` and at most 8 after its own push. No other
+push comes between, because the push of ``n + 2`` is decided in the same way from
+the flag of cycle 14. A lane chosen with its flag set gets a truncated packet,
+which is not queued. The bound uses neither the enables nor the backlogs, so it
+holds for every enable pattern, across a change of the enables and after a lane is
+enabled again.
+
+A lane taken out of service sends every packet already assigned to it whole,
+including those still in its writer's queue, whose reads the arbiters serve as
+before. It then idles as an empty lane does, with ``lane_valid`` low, and
+``lane_clk`` and the lane protocol do not change. A lane put back in service starts
+from its real backlog, which has drained meanwhile, so it is usually the least
+loaded. It then takes every packet until its queue is nearly full or another lane
+is less loaded. Without the flag such a lane took the packets of 10 to 20
+crossings in a row and overflowed its queue (Rolleston-DLP Design Review, E1).
 
 4.4 Lane FIFOs
 --------------
@@ -411,13 +533,24 @@ held and served after the current access.
 
 The slave does not use ``penable``. Its sequence takes at least two ``pclk`` cycles
 from ``psel``, so ``pready`` rises only in the access phase. A read of a local
-register (``ID``, the counters of the top and ``BACKLOG[k]``) takes 7 ``pclk``
-cycles from the setup phase to ``pready``. A partition register adds the round trip
-over the configuration bus, which passes the transport registers at both ends, so
-``cfg_rvalid`` returns to ``dlp_apb`` 4 cycles after its ``cfg_valid``. The
-``clk_core`` side waits for that answer without a timeout. The counter increments
-and the lane backlogs pass an input register in ``dlp_apb`` before any logic, so
-the registers see them one cycle later than the allocator.
+register (``ID``, the counters of the top, ``BACKLOG[k]`` and ``LANE_ENABLE``)
+takes 7 ``pclk`` cycles from the setup phase to ``pready``. A partition register
+adds the round trip over the configuration bus, which passes the transport
+registers at both ends, so ``cfg_rvalid`` returns to ``dlp_apb`` 4 cycles after
+its ``cfg_valid``. The ``clk_core`` side waits for that answer without a timeout.
+The counter increments and the lane backlogs pass an input register in ``dlp_apb``
+before any logic, so the registers see them one cycle later than the allocator.
+
+In release 1.3 the ``clk_core`` side also holds the lane enables. They are kept as
+their complement in ``lane_off[7:0]``, a register without a clock gate that
+``rst_core_n`` clears, so that a reset leaves every lane in service, and
+``lane_enable = ~lane_off`` goes to the allocator. The ``clk_core`` side decodes
+its copy of the access in one cycle and executes it in the next. A write to
+``LANE_ENABLE`` with a non-zero ``pwdata[7:0]`` loads ``lane_off`` at the edge that
+ends the execute cycle, which comes before the acknowledge rises and therefore
+before ``pready``. A write of 0 to those bits ends with the error flag and leaves
+the register as it was. A read returns ``lane_enable`` in bits 7:0 and 0 in bits
+31:8.
 
 The ``clk_core`` side only acts on a rise that it has seen from low, and its edge
 register resets to the high state, so a request left standing across ``rst_n`` is
@@ -550,6 +683,13 @@ not proven. The testbench fails a run whose hold reaches 256 cycles, and with an
 arbiter that grants at most every other cycle it loses crossings in the
 ``single`` and ``after_burst`` workloads (Rolleston-DLP Verification Plan,
 section 10).
+
+The holds were measured with every lane in service. With fewer lanes a writer can
+have more words of earlier packets to write before it reads a new one, up to the
+127 words that a backlog below the limit allows. With one lane alone the headers of
+the following packets also take half of its FIFO port. The holds with lanes out of
+service are not measured, and a hold past the deadline there loses the crossing
+that comes round to the slot, which ``LOST`` counts.
 
 5 Clocks and Modes
 ==================
@@ -761,7 +901,9 @@ partition   1,065.60 x 763.56    0.814          62.2%            61.6%
 top         4,392.00 x 1,338.12  5.877          60.2% of band    60.4% of band
 ==========  ===================  =============  ===============  ===============
 
-The top's band is 540.54 um high and its channels are 29.76 um wide.
+The top's band is 540.54 um high and its channels are 29.76 um wide. From release
+1.3 the cell areas and the utilization include the spare cells, and section 15.3
+gives each figure with and without them.
 
 7.5 Pins
 --------
@@ -921,11 +1063,12 @@ skew.
 Some banks of the top lie in runs far apart along the band. A lane writer's queue
 entry keeps its request rows beside the crossbar and its bases beside the lane's
 own FIFO, up to 2.4 mm away, and lane 1's stream bank is split the same way. A bank
-whose registers lie in runs more than 1 mm apart along x has its gate midway between
-the runs. A ``sg13g2_buf_16`` beside the gate and a wire with a ``sg13g2_buf_8``
-every 500 um take the gated clock to a ``sg13g2_buf_4`` at each run, under which the
-tree builder grows the run's own tree. Built as one tree, such a bank took a ``sg13g2_buf_16`` on a 1.1 mm net,
-whose slew came to 0.256 ns at the slow corner once routed.
+whose registers lie in runs more than 1 mm apart along x takes a copy of its gate at
+each further run, with the same clock, enable and test enable, and each gate drives
+only the registers of its own run. No clock wire then crosses the band between the
+runs. In release 1.2 one gate midway between the runs drove a repeated wire to a
+buffer at each run, and those registers came latest in the block (0.756 ns of skew in
+run r30). With the copies, 25 gates of lanes 1 and 5 to 7, the skew is 0.498 ns.
 
 The latch needs its enable before the rising edge at the gate's clock pin, which
 lies one or more stages above the registers. An enable path therefore has the period
@@ -985,6 +1128,14 @@ to back. A lane cycle lost to a late header is never won back, which is why the
 sustained run measures the latency at full load. The ``workload`` run at seed 12
 sustains 14.000 clusters per crossing with a worst latency of 7.75 crossings
 (31 cycles).
+
+With one lane out of service the seven others carry 14 words a crossing and are
+fully loaded at 12 clusters a crossing (section 4.1). The bound of 10 crossings
+applies to seven lanes as well. The top's testbench runs a sustained stretch with
+one lane out of service and prints ``FIGURE seven_lane_clusters_per_crossing`` and
+``FIGURE seven_lane_worst_latency_crossings``. In the ``latency`` run at seed 6 the
+stretch sustains 12.000 clusters per crossing with a worst latency of 7.25
+crossings (29 cycles). The ``workload`` run stays on eight lanes.
 
 10.2 Macro read path
 --------------------
@@ -1150,8 +1301,8 @@ hops short. A chain that passes from one clock tree to another gets a lockup lat
 partition this is the step between the ``clk_fe`` capture registers and the
 ``clk_core`` registers. In the top it is each step between the ``clk_core``,
 ``clk_link`` and ``pclk`` trees. Clock muxes, synchronizers and macros stand behind
-their wrappers. In the RTL the scan outputs are tied to 0 and the chains are added
-in the layout.
+their wrappers. Spare flops stay off the chains (section 15.2). In the RTL the
+scan outputs are tied to 0 and the chains are added in the layout.
 
 The top's scan ports stand on the west edge, while its chains start and end
 anywhere along the 4.4 mm band. The wire between a scan port's buffer and its
@@ -1193,8 +1344,9 @@ D6    The arbiter compares the FIFO levels of the previous cycle, words written 
       words sent, with the lowest lane winning a tie
 D7    The link side starts a packet with clusters only once its header and first
       cluster word are in the FIFO, and a two-word packet once its header is in
-D8    Step 3 of the allocator truncates on the backlog sampled in step 2. An
-      addition and a decrement of one backlog in the same cycle both apply
+D8    Step 3 of the allocator truncates on the backlog sampled in step 2, in
+      release 1.3 on its effective value. An addition and a decrement of one
+      backlog in the same cycle both apply
 D9    A crossing must be released in every partition before its ring slot comes
       round again, 64 crossings later, or the later crossing is lost
 ====  ==============================================================================
@@ -1205,7 +1357,9 @@ the pipeline model with the RTL's start rule also passes, with releases in
 partition order as well. The model sends the releases without data from the
 writer after its reads, while the RTL sends them from the allocator ahead of all
 reads (D2). No model run covers that placement exactly, and the variant without
-D2 is the nearest one.
+D2 is the nearest one. The models have every lane in service and no queue flag,
+so the lane choice of release 1.3 and the bound on the writer's queue rest on the
+derivation of section 4.3 and on the testbench.
 
 13 Departures From the Plan
 ===========================
@@ -1465,3 +1619,191 @@ out the feedback multiplexers that the gates replace, the clock trees' cells
 behind each gate, which stand still while their gate is closed, and the
 combinational logic that the gates' banks no longer toggle. Power by unit is
 generated from the same sign-off tables (Rolleston-DLP Power Figures, Run r23).
+
+15 Spare Cells and Late Changes
+===============================
+
+From release 1.3 both levels carry spare cells, so that a late functional change
+can be made in metal alone on a routed level. The spares stand in small islands
+spread over the placeable rows, with more of them where a change is most likely.
+The mix of the extra islands was set from the trial mapping of section 15.4.
+
+15.1 Islands
+------------
+
+Three kinds of island are used. A general island serves any small change, and
+every level carries a grid of them. Each kind of cell in it is there for the use
+given beside it.
+
+========================  =====  ==========================================================
+Cell                      Count  Use
+========================  =====  ==========================================================
+``sg13g2_dfrbp_1``        2      a new state bit, reset like every register. The cell
+                                 has both outputs, so a register held as its
+                                 complement needs no inverter
+``sg13g2_nand2_1``        4      inverting two-input logic, and with an inverter any
+                                 function
+``sg13g2_nor2_1``         4      the same in the other polarity
+``sg13g2_and2_1``         2      a term added to a signal without changing its polarity
+``sg13g2_or2_1``          2      a bit forced high, or a term added in the other polarity
+``sg13g2_inv_1``          4      polarity changes
+``sg13g2_mux2_1``         2      a choice between an old and a new source, as in a
+                                 register read-back
+``sg13g2_xor2_1``         2      a comparison, a counter or a CRC change
+``sg13g2_xnor2_1``        2      the same in the other polarity
+``sg13g2_a21oi_1``        1      an enable or mask joined to an existing term in one stage
+``sg13g2_o21ai_1``        1      the same in the other polarity
+``sg13g2_a22oi_1``        1      a two-way select in one stage
+``sg13g2_buf_8``          2      a repeater for a wire across the band
+``sg13g2_buf_2``          2      a repeater for a lighter wire, or a local fanout
+``sg13g2_dlygate4sd3_1``  2      hold repair on a new path
+``sg13g2_antennanp``      2      antenna repair on a new wire without a new cell
+total                     35
+========================  =====  ==========================================================
+
+The two other kinds stand only at the top, where the trial mapping of the
+lane-enable change (section 15.4) showed what a change there takes. A comparison
+island stands beside the allocator's backlog registers. A change in the lane
+choice forces backlog bits ahead of the comparators, and synthesis feeds the
+comparators each bit in both polarities, so the true bit takes an OR gate and its
+complement a NOR gate. A queue island stands by each lane writer's queue
+pointers, where a comparison of the two pointers takes exclusive-OR gates and a
+flag register.
+
+==================  ==========================================================================
+Island              Cells
+==================  ==========================================================================
+comparison          8 ``or2_1``, 9 ``nor2_1``, 6 ``nand2_1``, 2 ``inv_1``, 1 ``mux2_1``
+queue               1 ``dfrbp_1``, 4 ``xnor2_1``, 1 ``xor2_1``, 6 ``nand2_1``, 3 ``nor2_1``,
+                    2 ``inv_1``, 1 ``mux2_1``, 1 ``or2_1``, 1 ``buf_8``, 1 ``buf_2``
+==================  ==========================================================================
+
+The general islands stand on a grid over the partition's rows and over the top's
+band. A grid point that falls on a macro or its halo moves to the nearest free
+place. The pitch is 520 um by 370 um in the partition, which gives two columns and
+two rows, and 860 um by 260 um in the top, which gives five columns and two rows
+over the band. At the top a wire between islands is thus at most about 900 um
+long, and each island holds two ``buf_8`` and two ``buf_2`` cells for repeaters.
+The north strip and the channels of the top hold no spares. Extra islands stand
+where a late change is most likely, on a ring round the centre of the cells that
+they serve.
+
+=================================  ==================  ==========================
+Extra islands                      Partition           Top
+=================================  ==================  ==========================
+general                            1 by the finder's   2 by the APB registers,
+                                   slots, 1 by the     1 by the allocator's
+                                   store's control     quad registers
+comparison                         none                6 by the backlog registers
+queue                              none                1 by each lane writer
+=================================  ==================  ==========================
+
+The resulting spares of each level are listed in section 15.3. They come to about
+1% of each level's cell area, and each level stays within a point of its
+utilization target.
+
+15.2 Ties, protection and scan
+------------------------------
+
+Every input of a spare is tied low to a tie cell (``sg13g2_tielo``) in its island,
+with at most eight inputs on each tie cell, the kit's fanout limit. The reset of
+each spare flop is the exception: it joins the level's ``clk_core`` reset net
+before the reset tree is built, so that a spare flop that a change takes is reset
+like every register and the tree has room for it. An idle spare flop thus holds 0.
+The outputs are left open. A change cuts a tie in metal and connects the input to
+its new net.
+
+Each spare instance is named with the prefix ``spare_`` and its island's number.
+The spares other than the flops, and their tie nets, are kept from optimization,
+so that the repair, resizing and buffering steps of the flow leave them as they
+are. The spare flops are left free, since the clock tree builder stops on a kept
+flop, and no step of the flow removes a register. The spares are placed once the
+scan chains are stitched, and the spare flop ``sg13g2_dfrbp_1`` has no scan input,
+so no spare joins a chain. The floorplan and scan check of the project counts the
+spare flops and fails if any is on a chain. The spare delay cells do not count as
+hold cells until a change uses one for hold.
+
+15.3 Counting
+-------------
+
+The spares count in the cell figures, in utilization and in power like every other
+cell. Each such figure of a level with spares is given twice, with and without
+them. Tied low, a spare takes only leakage power. The figures of the base of
+release 1.3 are listed below.
+
+==============================  ===================  ===================
+Figure                          Partition, with /    Top, with /
+                                without spares       without spares
+==============================  ===================  ===================
+spare cells, of them tie cells  258, 48              1,041, 206
+spare cell area, share          3,070 um2, 1.05%     11,667 um2, 1.18%
+cells after routing             16,063 / 15,805      54,865 / 53,824
+cell area, um2                  293,256 / 290,186    968,864 / 957,197
+                                                     over the band
+utilization                     61.5% / 61.1%        60.3% / 59.8%
+                                                     of the band
+power, workload run, mW         14.70 / 14.70        113.28 / 113.28
+==============================  ===================  ===================
+
+The figures are those of run r47, the base of release 1.3. The power is
+sign-off's, on the workload run at the typical corner. The spares' own power is
+their leakage, 0.04 uW in the partition and 0.16 uW in the top by the typical
+Liberty, so the two power figures agree to 0.01 mW. The spare flops' resets add
+loads to the reset trees, which switch only at a reset.
+
+15.4 Late changes
+-----------------
+
+A late functional change is made as a metal-only change on a frozen base. The
+base's RTL and scripts stay as they are, so that make still rebuilds the base's
+database. The change to the RTL and to the testbench is a patch that make applies
+to a copy of the sources. The steps are the following:
+
+1. Before the base is frozen, the change is mapped once onto the planned islands.
+   Only the difference is mapped, the gates that the change adds or rewires, and
+   never the whole fan-in cones that it touches. The island mix and the
+   extra islands are then set again from that mapping.
+2. The change starts from the base's final database, after the base's own repair
+   round, from which the base's GDS is written. It has its own stage, script and
+   build folder.
+3. The change takes spares, cuts their ties and wires them in metal and via layers
+   only. A long wire is repeated with spare ``buf_8`` cells, hold is repaired with
+   spare delay cells and antennas with spare diodes or by a change of layer. No
+   cell is added, moved or removed.
+4. The change list names every spare taken and every net changed.
+5. The change has its own sign-off configuration, with the same locked limits, a
+   frozen check that keeps the base's layers, ports, pins, pin order and outline,
+   and its own goals.
+
+The change of release 1.3 adds the register ``LANE_ENABLE`` and the lane choice of
+section 4.1. Its difference holds 17 flops, the 8 bits of ``lane_off`` and the
+decoded ``access_lanes`` in the APB block's ``clk_core`` side and one
+``queue_near_full`` flag for each lane writer, and 330 gates: the forcing of the
+backlogs beside the allocator, the address decode and read-back of the register
+in the APB block and the comparison of each writer's queue pointers. The trial
+mapping onto the placed base of run r44 found every kind and every gate within
+381 um of the centre of its group, and the mix of the extra islands of section
+15.1 was set from it. In run r47 the change takes the spares below, by the kind of
+island that holds them. 31 spare buffers repeat its long wires, the longest the
+flags of lanes 5 to 7, 3.1 to 3.4 mm to the allocator through four ``buf_8`` cells
+each. 15 more take the change's new loads off base flip-flops: three where a
+base net would pass the fanout limit of 8, with one or two of the base's own
+sinks that the buffer takes as well, and twelve where a new branch of more than
+100 um would hang on a flip-flop's output and a spare buffer stands at most half
+as far away. The gates that read the APB block's ``state`` bits sit in the
+register island nearest those flip-flops, since that register starts the read
+path of ``prdata``. Each new flip-flop's clock joins a leaf of the tree that
+drives flip-flops alone. The change needed no spare delay cell and no spare
+diode. Its goals are the seven-lane figures of section 10.1.
+
+======================================  =======  ===========  ===========
+Islands                                 Flops    Other gates  Buffers
+======================================  =======  ===========  ===========
+comparison, by the allocator            0        156          6
+general, by the allocator               0        11           3
+register, by the APB block              7        23           3
+queue, by the lane writers              7        105          20
+grid                                    3        35           14
+all, of 835 spares without tie cells    17       330          46
+======================================  =======  ===========  ===========
+

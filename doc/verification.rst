@@ -13,7 +13,7 @@ port and the resets at the pins, samples every lane on the rising edge of its
 ``lane_clk``, and compares each packet with the model. It reaches nothing inside
 the design. The partition is handed over as a hard macro, so it also has a
 testbench of its own, which drives its ports directly against a model of the
-partition written from the same documents (section 2.2). That testbench serves the
+partition written from the same documents (section 2.3). That testbench serves the
 partition's sign-off.
 
 Each run, model and script below is given with its result where it has been run,
@@ -110,7 +110,62 @@ The ``truncation`` run judges 2, 4 and 3 allocations at a sampled backlog of 127
 128 and 129 words, and the ``registers`` run 14, 0 and 15 more. Each run prints
 these counts in its summary line, and ``truncation`` fails when one of them is 0.
 
-2.2 Partition
+2.2 Top Level with the Lane Enables
+-----------------------------------
+
+Release 1.3 adds ``LANE_ENABLE`` and the lane choice of the specification, section
+4.1, as a change on a copy of the sources (``make lanes-src``). The bench and the
+model change with it, by ``eco/lane_enable/bench.patch``, and the additions go
+into existing runs, since sign-off allows twelve. ``workload`` stays on eight
+lanes. The model holds the register and judges every allocation of every run
+against the effective values: a disabled lane is never chosen, a nearly full lane
+is passed over or truncated when it is the least, and release 1.2's rule holds
+otherwise. During a ``LANE_ENABLE`` access either value is accepted, after
+``pready`` only the new one, and once a crossing has used the new value no later
+one may use the old. The model bounds the entries in use in each writer's queue,
+from the writer's port, staging and priority rules below and from word 0 of each
+packet at the lane pins above. The flag counts as surely set when the lower bound
+reaches 7 and surely clear when the upper bound is below 7, and a run fails if the
+lower bound ever exceeds 8. The additions are listed below.
+
+================  ================================================================  ==========
+Run               Adds                                                              Finding
+================  ================================================================  ==========
+``random``        48 enable writes at random ``pclk`` phases in mid-traffic, and a  E1
+                  refused all-zero write. It fails unless some crossings fit only
+                  the old value and some only the new one, and packets left lanes
+                  after they were disabled
+``skew``          each lane disabled in turn for 30 crossings, with seven lanes
+                  fully loaded; no crossing captured after ``pready`` goes to the
+                  disabled lane
+``truncation``    one lane alone at 3 to 12 clusters a crossing, which fails        E1
+                  unless the near-full flag truncates packets below 128 words,
+                  and a lane enabled again after a burst, which takes the next
+                  crossings and must be passed over as nearly full
+``latency``       seven lanes at 12 clusters a crossing for 1,000 crossings,        E2
+                  printing ``FIGURE seven_lane_clusters_per_crossing`` and
+                  ``FIGURE seven_lane_worst_latency_crossings``
+``registers``     reset value 0xFF, read-back of each single lane and of random
+                  values, bits 31:8 read 0, an all-zero write ends with
+                  ``pslverr``, ``prdata`` 0 and no effect, and 0x01D, 0x01E and
+                  0x11C give errors
+``resets``        ``LANE_ENABLE`` written before each reset: 0xFF after ``rst_n``,
+                  the written value kept through ``presetn``
+================  ================================================================  ==========
+
+With the change the twelve runs pass in Verilator and in the simulator, the
+writer's queue overflow assertion never fires, and sign-off's bench check takes
+4.0 s for them. The ``latency`` run sustains 12.000 clusters a crossing on seven
+lanes with a worst latency of 7.25 crossings (29 cycles), and ``workload`` still
+gives 14.000 and 7.75. Line coverage is 99.47% and branch coverage 97.34%, and the
+uncovered branches are those of release 1.2. ``make tb-lanes-cases`` builds the
+changed bench on six wrong versions of the change, and each fails the run named:
+the flag ignored (``truncation``), the flag at eight entries (``truncation``), a
+disabled lane still chosen (``skew``), a nearly full lane treated as disabled
+(``random``), an all-zero write accepted (``registers``) and enables that act 24
+cycles late (``random``).
+
+2.3 Partition
 -------------
 
 The partition testbench (``tb/part/``, ``make tb-part-run``) instantiates
@@ -353,7 +408,7 @@ passes.
 
 The sign-off's bench, coverage and mutant checks were run at both levels with
 ``signoff run signoff/LEVEL.toml --only design,bench,mutants,coverage -j 4``, the
-partition with the eight runs of section 2.2 and the top with the twelve runs of
+partition with the eight runs of section 2.3 and the top with the twelve runs of
 section 2.1. Their figures are listed below. Before the checks of section 7.2 were
 added, the top's runs caught 27 of 30 and 17 of 20. Since the change to the domain
 reset release (section 4) they catch 18 of 20 in control logic, because mutant 101
@@ -536,13 +591,43 @@ The partition's own survivor, mutant 102, is the partition's counterpart of
 mutant 96. It changes the partition's ``rd_count`` pins only in cycles with
 ``rd_rvalid`` low, where the interface gives them no meaning.
 
+The project's sequential check (``make check-mutants-seq``) settles three of the
+top's survivors. It applies each survivor as a patch to a copy of the RTL
+(``tests/cases/mutants``) and proves the copy against the RTL with the equivalence
+checker. Both start in reset, later resets are free and the scan inputs are held
+at 0, so the proof covers the functional mode. Each proof runs at the smallest
+module at whose ports the argument above holds. Macros are compared at their
+pins, unless the argument rests on their contents, in which case they are
+modelled as memories. The results of one run are listed below.
+
+=========  ==============================================  ==========  ======
+Mutant     Module                                          Result      Time
+=========  ==============================================  ==========  ======
+0          ``dlp_part_store``                              proved      108 s
+21         ``dlp_crg``                                     proved      1 s
+22         ``dlp_top``, partitions as boxes, FIFO macros   undecided   261 s
+           as memories
+27         ``dlp_top``, store macros as memories           undecided   318 s
+30         ``dlp_part_store``                              proved      3 s
+=========  ==============================================  ==========  ======
+
+Mutants 22 and 27 rest on the lane writer's order of writes and reads, so they
+can only be checked at the top. There the checker found neither a difference nor
+a proof within its 300 s budget, and it reports no bound in cycles, so the
+arguments above stand for them and the check fails. ``make
+check-mutants-seq-bad`` runs the same check on caught mutant 3, which it shows to
+differ at the lane writer's ``write_addr`` 22 frames after reset. The control
+draw's survivors 96, 101, 107, 110 and 111 were not run. The draw of release 1.3's
+RTL has the same five survivors, and 21 and 30 prove again with the lane-enable
+patch on both copies.
+
 7.4 Bad inputs for the bench
 ----------------------------
 
 ``make tb-case TB_CASE=PATCH TB_CASE_TESTS="RUNS"`` applies a patch to a copy of the
 RTL, builds the bench on it without the RTL's assertions, and passes only when every
 named run ends with ``BENCH FAIL``. ``make tb-part-case`` does the same with the
-partition testbench and the runs of section 2.2. The patches kept under
+partition testbench and the runs of section 2.3. The patches kept under
 ``tests/cases`` and the runs that must catch them are listed below.
 
 ======================================  ============================  ==========================================
@@ -720,7 +805,7 @@ A miss stands in the pending list with its figure until it is met.
 
 Each level is signed off by the machine's sign-off command with its own
 configuration and the specification's limits. The partition's design description
-names the partition testbench of section 2.2 as its bench, so its bench, gate
+names the partition testbench of section 2.3 as its bench, so its bench, gate
 simulation, coverage, mutant and power checks use those eight runs, the power
 those of ``workload``. An extra bench in the sign-off configuration would count
 for coverage and mutants in CI but not at a release, so the partition testbench is
@@ -747,7 +832,7 @@ each level's routed netlist equals its RTL.
 
 The gaps of the testbenches are listed below. The partition's lost crossings, the
 release and busy check in one cycle and the mask write in the cycle of the masking
-stage are covered at the partition's ports (section 2.2), and are listed here only
+stage are covered at the partition's ports (section 2.3), and are listed here only
 where the top cannot reach them.
 
 ==========================================  ================================================
@@ -847,9 +932,11 @@ flat timing of the top against sign-off's   the partition alone agreed with sign
 clock slew and skew margins                 the worst tree pin of run r30 is a ``pclk``
                                             leaf buffer of the top at 0.216 ns at the slow
                                             corner, against 0.25 ns, and the worst gate pin
-                                            is at 0.172 ns. The block's skew is 0.756 ns,
-                                            0.044 ns inside its 0.8 ns limit, because the
-                                            split banks' registers are the latest
+                                            is at 0.172 ns. The block's skew was 0.756 ns
+                                            in r30, because the split banks' registers were
+                                            the latest. With a gate copy at each run it is
+                                            0.531 ns in run r47, and 0.533 ns with the
+                                            lane-enable change (flat check)
 corner parasitics                           OpenRCX extracts with the pattern rules, and
                                             each corner scales the capacitance (1.12 and
                                             0.88) and keeps the resistance, as sign-off

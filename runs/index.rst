@@ -50,6 +50,13 @@ r28    tree     top    timing      +0.401        0         +0.021        0      
 r29    tree     top    sign-off    +0.338        0         +0.008        0         0    5.88      ``r25_r32_release_1_2``
 r30    0b5696f  part   sign-off    +0.162        0         +0.062        0         0    0.814     ``r25_r32_release_1_2``
 r30    0b5696f  top    sign-off    +0.338        0         +0.019        0         0    5.88      ``r25_r32_release_1_2``
+r41    tree     top    GDS         +0.316 flow   0         +0.020 flow   0         0    5.88      ``r40_r48_release_1_3``
+r45    tree     part   sign-off    +0.204        0         +0.022        0         0    0.814     ``r40_r48_release_1_3``
+r45    tree     top    sign-off    +0.161        0         +0.021        0         0    5.88      ``r40_r48_release_1_3``
+r45    tree     ECO    GDS         +0.436 flow   0         +0.020 flow   0         0    5.88      ``r40_r48_release_1_3``
+r47    9d82c6b  part   sign-off    +0.204        0         +0.022        0         0    0.814     ``r40_r48_release_1_3``
+r47    9d82c6b  top    sign-off    +0.161        0         +0.021        0         0    5.88      ``r40_r48_release_1_3``
+r47    d865072  ECO    sign-off    +0.062        0         +0.021        0         0    5.88      ``r40_r48_release_1_3``
 =====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ==============================
 
 Runs r02 and r03 ran from the work tree between two commits (``tree``); their
@@ -83,3 +90,14 @@ r25 to r28 were judged by sign-off's slack and electrical checks alone. Run r30
 holds the content of commit 0b5696f. Runs r31 and r32 rebuilt release candidate
 9cd674f and release commit 83ee405 from clean clones, byte-equal to r30
 (``release_1_2``).
+
+Runs r40 to r45 built release 1.3's base and its lane-enable change (level
+``ECO``, the base top with the change) in one build folder that started as a copy
+of r30's; their record says what each changed, and rows are given for the runs
+whose figures it keeps. Run r45's folder was lost, and r46, a clean clone, was cut
+off before it ended. Run r47 rebuilt both levels from an empty folder at commit
+9d82c6b with r45's figures, and the change again at 1e4e2db, b381ea5 and
+d865072; it holds the layouts of release 1.3. Run r48 rebuilds the release commit
+from a clean clone (``r40_r48_release_1_3``, section 8). The ECO's
+figure in r45 is the flow's on nominal wires, which later proved 0.49 ns
+optimistic on one path.
