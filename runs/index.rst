@@ -76,8 +76,8 @@ Runs r21 and r22 ran from the work tree while the clock gates went through the
 flow; their record says what each build changed, and the r22 top row is its last
 build. Run r23 holds the content of commit 66b151d, its partition copied from r22.
 
-``release_1_0`` and ``release_1_1`` record the releases on the layouts of r20 and
-r23: the sign-off verdicts, ``make signoff`` from a clean clone and the checksums
+``release_1_0``, ``release_1_1`` and ``release_1_3`` record the releases on the
+layouts of r20, r23 and r47: the sign-off verdicts, ``make signoff`` from a clean clone and the checksums
 of the hand-off views.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
@@ -97,7 +97,7 @@ of r30's; their record says what each changed, and rows are given for the runs
 whose figures it keeps. Run r45's folder was lost, and r46, a clean clone, was cut
 off before it ended. Run r47 rebuilt both levels from an empty folder at commit
 9d82c6b with r45's figures, and the change again at 1e4e2db, b381ea5 and
-d865072; it holds the layouts of release 1.3. Run r48 rebuilds the release commit
-from a clean clone (``r40_r48_release_1_3``, section 8). The ECO's
+d865072; it holds the layouts of release 1.3. Run r48 rebuilt release commit
+084c235 from a clean clone, byte-equal to r47 (``r40_r48_release_1_3``, section 8). The ECO's
 figure in r45 is the flow's on nominal wires, which later proved 0.49 ns
 optimistic on one path.

@@ -402,8 +402,8 @@ What release 1.3 leaves open or did not do is listed below.
 - The split banks' insertion delays of section 2 were measured on the base
   without spares; r47 reports the block's skew, 0.531 ns, but not those delays
   again.
-- The sign-off runs with ``--release`` and the clean-clone run are in section 8;
-  the whole CI (``.ci/run``) was not run on the release commit.
+- The sign-off runs with ``--release`` fail on both tops' mutant row, as the
+  release bars allow no open item; ``dlp_part``'s passes.
 - ``doc/power_gates.py`` now takes the gate copies of section 2. ``make
   power-gates RUN=r47`` ran through on r47, but its output was not kept:
   ``doc/power_gates.rst`` stays the analysis of release 1.0 on run r20.
@@ -416,4 +416,12 @@ What release 1.3 leaves open or did not do is listed below.
 8 Clean clone
 =============
 
-[CLONE]
+Commit 084c235 is release 1.3. ``make signoff`` ran from a clean clone of it
+(run r48), with an empty HOME, an empty build folder and the locked limits beside
+it, at eight threads. It rebuilt the partition, the base top and the lane-enable
+change with DEF, routed and synthesized netlists byte-equal to r47, ran the three
+sign-off runs and the project's checks, and ended without error in 134 minutes:
+dlp_part PASS, both tops OPEN on the mutant row alone, and every project check
+passed, the flat timing of the changed top among them. ``make handoff`` in the
+same clone rebuilt the 38 views and the change list in 6 minutes. The verdicts of
+the runs with ``--release`` and the checksums are in ``release_1_3``.
