@@ -12,7 +12,9 @@ SIGNOFF       ?= signoff
 
 # Each step runs on its own, so one failure still leaves the rest judged.
 # The flat timing sessions run CI_JOBS side by side, one thread each.
-# The flow goes first, since the later steps read its layouts and netlists.
+# The flow goes first, since the later steps read its layouts and netlists,
+# and the lane-enable change's layout before the hand-off, whose top views
+# are the changed top's.
 # A step that runs nothing fails. A project check that fails on a miss
 # listed as checks:STEP in signoff/pending counts as open, not failed. Its
 # bad case must still fail.
@@ -21,6 +23,7 @@ CI_STEPS := ci-flow ci-gate-bad \
             check-floorplan check-floorplan-bad \
             check-layout check-layout-bad \
             check-flat test-flat \
+            lanes-layout ci-gate-lanes check-lanes check-flat-lanes \
             handoff handoff-bad \
             check-scan-sim check-scan-sim-bad \
             check-xprop check-xprop-bad \
@@ -28,7 +31,7 @@ CI_STEPS := ci-flow ci-gate-bad \
             tb-part-run tb-part-slots tb-random-start ci-tb-cases \
             lost-run lost-case \
             check-mutants-seq check-mutants-seq-bad \
-            lanes-layout ci-gate-lanes check-lanes check-flat-lanes tb-lanes-cases \
+            tb-lanes-cases \
             ci-front-dlp_part ci-front-dlp_top ci-front-dlp_top_lanes
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
