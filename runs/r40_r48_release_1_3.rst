@@ -404,6 +404,13 @@ What release 1.3 leaves open or did not do is listed below.
   again.
 - The sign-off runs with ``--release`` fail on both tops' mutant row, as the
   release bars allow no open item; ``dlp_part``'s passes.
+- The whole CI (``.ci/run``) ran once, on commit 084c235 in a clean clone with an
+  empty HOME, in 7,282 s beside run r48: 32 steps passed, ``check-mutants-seq``
+  was open as listed, and ``handoff`` and ``handoff-bad`` failed, because they ran
+  before ``lanes-layout`` had built the changed top whose views the hand-off
+  takes. Commit 3e6f682 runs the change's layout and checks first; in the same
+  clone, with the changed top built, both steps then passed (273 s and 44 s).
+  The whole CI was not run again after that commit.
 - ``doc/power_gates.py`` now takes the gate copies of section 2. ``make
   power-gates RUN=r47`` ran through on r47, but its output was not kept:
   ``doc/power_gates.rst`` stays the analysis of release 1.0 on run r20.
