@@ -376,6 +376,11 @@ module dlp_tb;
       read_reg(ADDR_OVERFLOW + 12'(4 * p));
   endtask
 
+  // Bits 31:8 carry random values, which the register ignores
+  task automatic write_lanes(logic [7:0] enable);
+    write_reg(ADDR_LANE_ENABLE, {24'($urandom()), enable});
+  endtask
+
   // ==========================================================================
   // Sequencing helpers
   // ==========================================================================
@@ -456,6 +461,30 @@ module dlp_tb;
     end
     crossings(60);
     read_counters();
+
+    // Lanes out of service and back in mid-traffic, each write at a random
+    // phase of the crossing
+    sb.bg_permille = '{3, 8, 15, 30};
+    for (int i = 0; i < 48; i++) begin
+      #($urandom_range(26667, 0) / 1000.0);
+      write_lanes(8'($urandom_range(255, 1)));
+      crossings($urandom_range(6, 1));
+    end
+
+    // The write that would disable every lane is refused and changes nothing
+    write_reg(ADDR_LANE_ENABLE, {24'($urandom()), 8'h00});
+    crossings(8);
+    read_reg(ADDR_LANE_ENABLE);
+    write_lanes(8'hFF);
+    sb.bg_mode = BG_ZERO;
+    crossings(4);
+    drain();
+    sb.note($sformatf("LANE_ENABLE writes: %0d crossings fit only the old value, %0d only the new; %0d packets left lanes out of service",
+                      sb.lanes_split_old, sb.lanes_split_new, sb.disabled_packets));
+    if (sb.lanes_split_old == 0 || sb.lanes_split_new == 0)
+      sb.fail("the LANE_ENABLE writes met no crossing that the old and the new value send to different lanes");
+    if (sb.disabled_packets == 0)
+      sb.fail("no lane was taken out of service with packets in flight");
   endtask
 
   // --------------------------------------------------------------------------
@@ -722,6 +751,66 @@ module dlp_tb;
     crossings(160);
     drain();
     read_counters();
+
+    lone_lane();
+    enable_after_burst();
+  endtask
+
+  // One lane alone at 3 to 12 clusters a crossing, on another lane at each
+  // step. The writer's port, at one word a cycle, falls behind before the
+  // backlog reaches 128 words, so the near-full flag must truncate packets.
+  task automatic lone_lane();
+    int lane;
+    int truncated_before;
+    sb.bg_mode = BG_TOTAL;
+    for (int clusters = 3; clusters <= 12; clusters++) begin
+      lane = (3 * clusters) % NUM_LANES;
+      write_lanes(8'd1 << lane);
+      truncated_before = sb.near_full_truncated;
+      sb.bg_total = clusters;
+      crossings(60);
+      drain();
+      sb.note($sformatf("lane %0d alone at %0d clusters a crossing: %0d packets truncated below 128 words of backlog",
+                        lane, clusters, sb.near_full_truncated - truncated_before));
+    end
+    write_lanes(8'hFF);
+    sb.bg_mode = BG_ZERO;
+    crossings(4);
+    drain();
+    if (sb.near_full_truncated == 0)
+      sb.fail("no packet on a lone lane was truncated by the near-full flag");
+  endtask
+
+  // A lane kept out of service through a burst comes back drained beside
+  // lanes near 128 words, and takes every packet until its queue is nearly
+  // full. The others must then take the packets that it passes over.
+  task automatic enable_after_burst();
+    int lane;
+    int first;
+    int taken;
+    int passed_before;
+    lane = $urandom_range(NUM_LANES - 1, 0);
+    write_lanes(~(8'd1 << lane));
+    repeat (30)
+      sb.plan_counts(12, 12, 12, 12);
+    wait_plan();
+    crossings(2);
+    passed_before = sb.near_full_passed;
+    write_lanes(8'hFF);
+    first      = sb.xings.size();
+    sb.bg_total = 6;
+    sb.bg_mode  = BG_TOTAL;
+    crossings(40);
+    sb.bg_mode = BG_ZERO;
+    crossings(4);
+    drain();
+    taken = 0;
+    while (first + taken < sb.xings.size() && sb.xings[first + taken].lane == lane)
+      taken++;
+    sb.note($sformatf("lane %0d in service again after a burst: took the next %0d crossings, %0d later allocations passed over a nearly full lane",
+                      lane, taken, sb.near_full_passed - passed_before));
+    if (sb.near_full_passed == passed_before)
+      sb.fail($sformatf("lane %0d in service again after a burst was never passed over as nearly full", lane));
   endtask
 
   // --------------------------------------------------------------------------
@@ -741,6 +830,39 @@ module dlp_tb;
     sb.plan_idle(12);
     wait_plan();
     crossings(12);
+    seven_lanes();
+  endtask
+
+  // Seven lanes in service at 12 clusters a crossing, which fills them
+  task automatic seven_lanes();
+    int  lane;
+    int  count;
+    real sustained;
+    lane = $urandom_range(NUM_LANES - 1, 0);
+    write_lanes(~(8'd1 << lane));
+    sb.bg_total = 12;
+    sb.bg_mode  = BG_TOTAL;
+    crossings(1);
+    sb.workload_first  = sb.xings.size();
+    sb.workload_active = 1'b1;
+    crossings(1000);
+    sb.workload_last = sb.xings.size() - 1;
+    sb.bg_mode = BG_ZERO;
+    drain();
+    count     = sb.workload_last - sb.workload_first + 1;
+    sustained = real'(sb.workload_clusters) / real'(count);
+    $display("FIGURE seven_lane_clusters_per_crossing %0.3f", sustained);
+    $display("FIGURE seven_lane_worst_latency_crossings %0.3f", sb.workload_worst_latency);
+    sb.note($sformatf("lane %0d out of service: %0d crossings, %0d clusters in full packets", lane, count,
+                      sb.workload_clusters));
+    for (int n = sb.workload_first; n <= sb.workload_last; n++)
+      if (sb.xings[n].lane == lane)
+        sb.fail($sformatf("crossing %0d went to lane %0d, which is out of service", n, lane));
+    if (sustained < 12.0)
+      sb.fail($sformatf("seven lanes sustained %0.3f clusters per crossing, below 12", sustained));
+    if (sb.workload_worst_latency > 10.0)
+      sb.fail($sformatf("seven lanes: worst latency %0.3f crossings, above 10", sb.workload_worst_latency));
+    write_lanes(8'hFF);
   endtask
 
   // --------------------------------------------------------------------------
@@ -784,6 +906,32 @@ module dlp_tb;
     queue_pair(1'b1);
     for (int round = 0; round < 7; round++)
       queue_pair(1'b0);
+    each_lane_out();
+  endtask
+
+  // Every lane out of service in turn while the other seven are fully
+  // loaded. A crossing captured after pready must avoid the lane.
+  task automatic each_lane_out();
+    real ready  [NUM_LANES];
+    real finish [NUM_LANES];
+    sb.bg_total = 12;
+    sb.bg_mode  = BG_TOTAL;
+    for (int k = 0; k < NUM_LANES; k++) begin
+      #($urandom_range(26667, 0) / 1000.0);
+      write_lanes(~(8'd1 << k));
+      ready[k] = $realtime;
+      crossings(30);
+      finish[k] = $realtime;
+    end
+    write_lanes(8'hFF);
+    sb.bg_mode = BG_ZERO;
+    crossings(4);
+    drain();
+    for (int n = 0; n < sb.xings.size(); n++)
+      for (int k = 0; k < NUM_LANES; k++)
+        if (sb.xings[n].captured && sb.xings[n].lane == k && sb.xings[n].capture_time >= ready[k] &&
+            sb.xings[n].capture_time < finish[k] - 6.0 * period_ns)
+          sb.fail($sformatf("crossing %0d went to lane %0d while it was out of service", n, k));
   endtask
 
   // Seven packets of 64 clusters load every lane but one, and that lane is
@@ -860,6 +1008,7 @@ module dlp_tb;
   // Every mask word, or the ones the reset tests wrote and one at random
   task automatic check_registers(bit all_masks = 1'b1);
     read_reg(ADDR_ID);
+    read_reg(ADDR_LANE_ENABLE);
     read_counters();
     if (all_masks) begin
       for (int i = 0; i < 8 * NUM_PARTS; i++)
@@ -886,6 +1035,7 @@ module dlp_tb;
 
     for (int iteration = 0; iteration < 3; iteration++) begin
       // rst_n alone
+      write_lanes(8'($urandom_range(254, 1)));
       length = (iteration == 0) ? 16 : $urandom_range(40, 17);
       #($urandom_range(6000, 0) / 1000.0);
       sb.note($sformatf("rst_n alone for %0d cycles", length));
@@ -894,7 +1044,8 @@ module dlp_tb;
       crossings(12);
       check_registers(1'b0);
 
-      // presetn alone, traffic goes on
+      // presetn alone, traffic goes on, LANE_ENABLE kept
+      write_lanes(8'($urandom_range(254, 1)));
       length = (iteration == 0) ? 4 : $urandom_range(12, 5);
       #($urandom_range(19000, 0) / 1000.0);
       sb.note($sformatf("presetn alone for %0d pclk cycles", length));
@@ -1100,9 +1251,9 @@ module dlp_tb;
       read_reg(ADDR_BACKLOG + 12'(4 * k));
 
     // Error responses: unmapped, misaligned, read-only
-    invalid = '{12'h004, 12'h008, 12'h00C, 12'h01C, 12'h030, 12'h03C, 12'h060, 12'h0FC,
+    invalid = '{12'h004, 12'h008, 12'h00C, 12'h030, 12'h03C, 12'h060, 12'h0FC,
                 12'h180, 12'h200, 12'h7FC, 12'hFFC, 12'h001, 12'h012, 12'h013, 12'h102,
-                12'h041, 12'h17E};
+                12'h041, 12'h17E, 12'h01D, 12'h01E, 12'h11C};
     foreach (invalid[i]) begin
       write_reg(invalid[i], $urandom());
       read_reg(invalid[i]);
@@ -1111,6 +1262,22 @@ module dlp_tb;
     for (int k = 0; k < NUM_LANES; k++)
       write_reg(ADDR_BACKLOG + 12'(4 * k), $urandom());
     check_registers();
+
+    // LANE_ENABLE read-back, and the write of zero refused after each value
+    for (int k = 0; k < NUM_LANES; k++) begin
+      write_lanes(8'd1 << k);
+      read_reg(ADDR_LANE_ENABLE);
+      write_reg(ADDR_LANE_ENABLE, {24'($urandom()), 8'h00});
+      read_reg(ADDR_LANE_ENABLE);
+    end
+    repeat (8) begin
+      write_lanes(8'($urandom_range(255, 1)));
+      read_reg(ADDR_LANE_ENABLE);
+    end
+    write_reg(ADDR_LANE_ENABLE, 32'hFFFF_FF00);
+    read_reg(ADDR_LANE_ENABLE);
+    write_reg(ADDR_LANE_ENABLE, 32'h0000_00FF);
+    read_reg(ADDR_LANE_ENABLE);
 
     // Counters: write, read back, upper half ignored
     write_reg(ADDR_TRUNCATED, 32'hABCD_1234);
@@ -1221,8 +1388,9 @@ module dlp_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("pclk_period_ns=%f", pclk_period_ns));
     void'($urandom(seed));
-    sb.period_ns = period_ns;
-    sb.verbose   = $test$plusargs("verbose");
+    sb.period_ns      = period_ns;
+    sb.pclk_period_ns = pclk_period_ns;
+    sb.verbose        = $test$plusargs("verbose");
     sb.note($sformatf("test %s seed %0d clk_core period %0.3f ns FINDER_SLOTS %0d",
                       test_name, seed, period_ns, dlp_pkg::FINDER_SLOTS));
     if (!crc_self_test())

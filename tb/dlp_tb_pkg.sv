@@ -25,6 +25,7 @@ package dlp_tb_pkg;
   localparam int KIND_COUNTER = 2;
   localparam int KIND_BACKLOG = 3;
   localparam int KIND_MASK    = 4;
+  localparam int KIND_LANES   = 5;
 
   localparam int COUNTER_PACKETS   = 0;
   localparam int COUNTER_TRUNCATED = 1;
@@ -42,6 +43,7 @@ package dlp_tb_pkg;
   localparam int BG_WORKLOAD = 3;
   localparam int BG_SKEWED   = 4;
   localparam int BG_FOCUS    = 5;
+  localparam int BG_TOTAL    = 6;
 
   function automatic logic [11:0] mask_address(int part, int word);
     return ADDR_MASK + 12'(32 * part + 4 * word);
@@ -54,6 +56,8 @@ package dlp_tb_pkg;
       return;
     if (addr == ADDR_ID) begin
       kind  = KIND_ID;
+    end else if (addr == ADDR_LANE_ENABLE) begin
+      kind  = KIND_LANES;
     end else if (addr == ADDR_PACKETS) begin
       kind  = KIND_COUNTER;
       index = COUNTER_PACKETS;
@@ -110,16 +114,25 @@ package dlp_tb_pkg;
     real t_ready;
   } backlog_read_t;
 
+  typedef struct {
+    int         id;
+    real        t_setup;
+    real        t_ready;
+    logic [7:0] old_enable;
+    logic [7:0] new_enable;
+  } lane_write_t;
+
   // ==========================================================================
   // Scoreboard
   // ==========================================================================
 
   class dlp_scoreboard;
 
-    real period_ns = 6.667;
-    bit  verbose   = 1'b0;
-    int  errors    = 0;
-    bit  finishing = 1'b0;
+    real period_ns      = 6.667;
+    real pclk_period_ns = 19.9;
+    bit  verbose        = 1'b0;
+    int  errors         = 0;
+    bit  finishing      = 1'b0;
 
     // Crossings of the current reset epoch
     crossing_t     xings        [$];
@@ -183,12 +196,29 @@ package dlp_tb_pkg;
     backlog_read_t backlog_reads [$];
     int            backlog_reads_checked = 0;
 
+    // Lane enables of this reset epoch, with the window of each write
+    logic [7:0]        lanes_current       = LANE_ENABLE_RESET;
+    lane_write_t       lane_writes [$];
+    int                lane_write_count    = 0;
+    int                lane_write_switched = -1;
+    writer_queue_bound queues [NUM_LANES];
+
+    // Lane outcomes
+    int lanes_split_old     = 0;
+    int lanes_split_new     = 0;
+    int near_full_truncated = 0;
+    int near_full_passed    = 0;
+    int near_full_sure      = 0;
+    int queue_entries_max   = 0;
+    int disabled_packets    = 0;
+
     // Traffic
     int      bg_mode    = BG_ZERO;
     strips_t bg_clear   = '0;
     int      bg_permille [$];
     int      focus_part = 0;
     int      focus_word = 0;
+    int      bg_total   = 14;
 
     function new();
       for (int k = 0; k < NUM_LANES; k++) begin
@@ -200,6 +230,7 @@ package dlp_tb_pkg;
         lane_last_xing[k]      = -1;
         lane_change[k]         = -1.0e6;
         lane_clk_rise[k]       = -1.0e6;
+        queues[k]              = new(period_ns);
       end
       for (int p = 0; p < NUM_PARTS; p++) begin
         fe_index[p]    = 0;
@@ -234,6 +265,9 @@ package dlp_tb_pkg;
                test_name, seed, total_crossings, total_packets, total_truncated, worst_latency_cycles,
                worst_idle_latency_cycles, judged_at_limit[0], judged_at_limit[1], judged_at_limit[2],
                backlog_reads_checked);
+      $display("LANES test=%s lane_enable_writes=%0d split_old_new=%0d,%0d near_full_truncated=%0d near_full_passed_over=%0d near_full_sure=%0d queue_entries_max=%0d packets_on_disabled_lanes=%0d",
+               test_name, lane_write_count, lanes_split_old, lanes_split_new, near_full_truncated,
+               near_full_passed, near_full_sure, queue_entries_max, disabled_packets);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -324,6 +358,10 @@ package dlp_tb_pkg;
         end
         BG_FOCUS:
           return focus_hits();
+        BG_TOTAL: begin
+          random_split(bg_total, 16, counts);
+          return clustered_hits(counts);
+        end
         default:
           return '0;
       endcase
@@ -678,6 +716,8 @@ package dlp_tb_pkg;
       total_packets++;
       if (truncated)
         total_truncated++;
+      if (!lanes_current[lane])
+        disabled_packets++;
       if (latency > worst_latency_cycles)
         worst_latency_cycles = latency;
 
@@ -721,31 +761,105 @@ package dlp_tb_pkg;
     // cycle after the word entered the lane output register, and lane words
     // are sampled at odd cycles of a crossing, so the backlog of cycle 6 has
     // lost every word sampled before the start of cycle 6.
+    //
+    // Lanes out of service and nearly full writer queues take the effective
+    // values 0xFF and 0xFE. The enables are those of the LANE_ENABLE write in
+    // force, or either value for a crossing that meets the write's access.
+    // The near-full flag is judged from the bounds of the writer queue model,
+    // and left open where the bounds straddle seven entries.
     function void allocation_check(int n);
-      int    lane = xings[n].lane;
-      int    backlog [NUM_LANES];
-      int    least = 0;
-      real   sample;
-      real   latency;
-      string text = "";
+      int         lane      = xings[n].lane;
+      bit         truncated = xings[n].truncated;
+      int         backlog [NUM_LANES];
+      int         entries_low [NUM_LANES];
+      int         entries_high [NUM_LANES];
+      int         value [NUM_LANES];
+      int         least = 0;
+      int         write_id;
+      int         chosen_value;
+      logic [7:0] enable_old;
+      logic [7:0] enable_new;
+      logic [7:0] full_possible;
+      logic [7:0] clear_possible;
+      bit         old_fits;
+      bit         new_fits;
+      int         kept [NUM_PARTS];
+      real        sample;
+      real        latency;
+      string      text = "";
 
       latency = (xings[n].word0_time - xings[n].capture_time) / period_ns;
       sample  = xings[n].capture_time + 6.0 * period_ns;
+      lane_enables(xings[n].capture_time, enable_old, enable_new, write_id);
       for (int k = 0; k < NUM_LANES; k++) begin
         backlog[k] = assigned[k] - sent_before(k, sample - 0.25 * period_ns);
-        if (backlog[k] < backlog[least])
+        queues[k].flag_entries(n, sample, entries_low[k], entries_high[k]);
+        full_possible[k]  = entries_high[k] >= NEAR_FULL_ENTRIES;
+        clear_possible[k] = entries_low[k] < NEAR_FULL_ENTRIES;
+        value[k] = effective_value(backlog[k], enable_old[k], !clear_possible[k]);
+        if (value[k] < value[least])
           least = k;
         text = {text, $sformatf(" %0d:%0d", k, backlog[k])};
+        if (!enable_old[k] || !enable_new[k])
+          text = {text, enable_old[k] == enable_new[k] ? "(off)" : "(switched)"};
+        else if (full_possible[k])
+          text = {text, clear_possible[k] ? $sformatf("(queue %0d..%0d)", entries_low[k], entries_high[k]) : "(near full)"};
+        if (entries_low[k] > queue_entries_max)
+          queue_entries_max = entries_low[k];
+        if (entries_low[k] > QUEUE_DEPTH)
+          fail($sformatf("writer queue of lane %0d held at least %0d entries at crossing %0d, more than its %0d",
+                         k, entries_low[k], n, QUEUE_DEPTH));
+        if (!clear_possible[k] && enable_old[k] && enable_new[k])
+          near_full_sure++;
       end
 
-      if (lane != least)
-        fail($sformatf("crossing %0d went to lane %0d, expected lane %0d of least backlog, backlogs%s",
-                       n, lane, least, text));
-      if (backlog[lane] >= BACKLOG_LIMIT && !xings[n].truncated)
-        fail($sformatf("crossing %0d on lane %0d not truncated at backlog %0d", n, lane, backlog[lane]));
-      if (backlog[lane] < BACKLOG_LIMIT && xings[n].truncated)
-        fail($sformatf("crossing %0d on lane %0d truncated at backlog %0d, which only a lost crossing allows",
-                       n, lane, backlog[lane]));
+      // Every value known: the rule gives one lane and one outcome
+      if (enable_old == enable_new && full_possible == ~clear_possible) begin
+        if (lane != least && !enable_old[lane])
+          fail($sformatf("crossing %0d went to lane %0d, which is out of service (LANE_ENABLE %h), backlogs%s",
+                         n, lane, enable_old, text));
+        else if (lane != least)
+          fail($sformatf("crossing %0d went to lane %0d, expected lane %0d of least backlog, backlogs%s",
+                         n, lane, least, text));
+        else if (value[lane] == VALUE_NEAR_FULL && !truncated)
+          fail($sformatf("crossing %0d on lane %0d not truncated, though its writer queue held at least %0d entries",
+                         n, lane, entries_low[lane]));
+        else if (value[lane] >= BACKLOG_LIMIT && !truncated)
+          fail($sformatf("crossing %0d on lane %0d not truncated at backlog %0d", n, lane, backlog[lane]));
+        else if (value[lane] < BACKLOG_LIMIT && truncated)
+          fail($sformatf("crossing %0d on lane %0d truncated at backlog %0d, which only a lost crossing allows",
+                         n, lane, backlog[lane]));
+      end else begin
+        old_fits = choice_allowed(lane, truncated, backlog, enable_old, full_possible, clear_possible);
+        new_fits = choice_allowed(lane, truncated, backlog, enable_new, full_possible, clear_possible);
+        if (!old_fits && !new_fits)
+          fail($sformatf("crossing %0d on lane %0d (truncated %0d) fits no allowed choice, LANE_ENABLE %h%s, backlogs%s",
+                         n, lane, truncated, enable_old,
+                         (enable_new != enable_old) ? $sformatf(" or %h", enable_new) : "", text));
+
+        // Once a crossing used the new enables, no later one uses the old
+        if (old_fits && !new_fits) begin
+          lanes_split_old++;
+          if (lane_write_switched == write_id)
+            fail($sformatf("crossing %0d used the old LANE_ENABLE after an earlier crossing used the new one", n));
+        end
+        if (new_fits && !old_fits) begin
+          lanes_split_new++;
+          lane_write_switched = write_id;
+        end
+      end
+
+      // Outcomes that only a nearly full queue explains
+      chosen_value = (truncated && backlog[lane] < BACKLOG_LIMIT) ? VALUE_NEAR_FULL : backlog[lane];
+      if (truncated && backlog[lane] < BACKLOG_LIMIT)
+        near_full_truncated++;
+      for (int k = 0; k < NUM_LANES; k++)
+        if (k != lane && enable_old[k] && enable_new[k] &&
+            (backlog[k] < chosen_value || (backlog[k] == chosen_value && k < lane))) begin
+          near_full_passed++;
+          break;
+        end
+
       if (backlog[lane] >= BACKLOG_LIMIT - 1 && backlog[lane] <= BACKLOG_LIMIT + 1)
         judged_at_limit[backlog[lane] - BACKLOG_LIMIT + 1]++;
 
@@ -765,6 +879,33 @@ package dlp_tb_pkg;
       end
 
       assigned[lane] += xings[n].length;
+      kept = xings[n].mask_match[0] ? expect_a[n].kept : expect_b[n].kept;
+      queues[lane].add(n, xings[n].capture_time, xings[n].length, kept, xings[n].word0_time);
+    endfunction
+
+    // Enables for a crossing captured at capture_time. A crossing whose
+    // counts reach the allocator in cycle 5 after pready rose takes the new
+    // value, one whose sample comes before the setup phase the old one, and
+    // one between them either. pready rose a pclk cycle before t_ready, and
+    // the counts are taken a cycle early. Writes are a pclk cycle apart, so a
+    // crossing meets one at most.
+    function void lane_enables(real capture_time, output logic [7:0] enable_old, output logic [7:0] enable_new,
+                               output int write_id);
+      enable_old = LANE_ENABLE_RESET;
+      enable_new = LANE_ENABLE_RESET;
+      write_id   = -1;
+      foreach (lane_writes[i]) begin
+        if (capture_time + 4.0 * period_ns >= lane_writes[i].t_ready - pclk_period_ns) begin
+          enable_old = lane_writes[i].new_enable;
+          enable_new = lane_writes[i].new_enable;
+        end else begin
+          if (capture_time + 6.0 * period_ns >= lane_writes[i].t_setup) begin
+            enable_new = lane_writes[i].new_enable;
+            write_id   = lane_writes[i].id;
+          end
+          break;
+        end
+      end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -814,10 +955,16 @@ package dlp_tb_pkg;
       mask_busy        = 1'b0;
       mask_write_setup = -1.0;
       mask_busy_until  = -1.0;
+      lanes_current    = LANE_ENABLE_RESET;
+      lane_writes.delete();
+      for (int k = 0; k < NUM_LANES; k++)
+        queues[k].clear();
     endfunction
 
     function void core_reset_release();
       core_release_time = now();
+      for (int k = 0; k < NUM_LANES; k++)
+        queues[k].period_ns = period_ns;
       reset_counter_bases(now());
       core_reset_active = 1'b0;
     endfunction
@@ -883,6 +1030,8 @@ package dlp_tb_pkg;
       decode(addr, kind, index);
       if (kind == KIND_MASK)
         return mask_word(mask_current, index / 8, index % 8);
+      if (kind == KIND_LANES)
+        return lane_enable_word(lanes_current);
       if (kind == KIND_COUNTER) begin
         counter_bounds(index, now(), now(), lo, hi);
         return 32'(lo);
@@ -901,13 +1050,16 @@ package dlp_tb_pkg;
       end
       if (kind == KIND_COUNTER)
         set_counter(index, int'(value), now(), now());
+      if (kind == KIND_LANES)
+        lanes_current = value[7:0];
     endfunction
 
     // A crossing captured between the setup phase and pready of a mask write
     // may use either word, one captured later must use the new one
     function int write_begin(logic [11:0] addr, logic [31:0] data);
-      int kind;
-      int index;
+      int          kind;
+      int          index;
+      lane_write_t entry;
       decode(addr, kind, index);
       if (kind == KIND_MASK) begin
         mask_prev        = mask_current;
@@ -916,6 +1068,15 @@ package dlp_tb_pkg;
         mask_write_setup = now();
         mask_busy_until  = NEVER;
         mask_writes++;
+      end
+      if (kind == KIND_LANES) begin
+        entry.id         = lane_write_count;
+        entry.t_setup    = now();
+        entry.t_ready    = NEVER;
+        entry.old_enable = lanes_current;
+        entry.new_enable = lane_enable_after(lanes_current, data);
+        lane_writes.push_back(entry);
+        lane_write_count++;
       end
       return epoch;
     endfunction
@@ -927,8 +1088,21 @@ package dlp_tb_pkg;
       bit applied;
       decode(addr, kind, index);
       applied = completed && !slverr && epoch == start_epoch && !core_reset_active;
-      if (completed && check && slverr != (kind == KIND_NONE || kind == KIND_ID || kind == KIND_BACKLOG))
+      if (completed && check && slverr != (kind == KIND_NONE || kind == KIND_ID || kind == KIND_BACKLOG ||
+                                           (kind == KIND_LANES && lane_enable_refused(data))))
         fail($sformatf("write of %h to %h: pslverr %0d", data, addr, slverr));
+
+      // A refused write leaves the enables as they were. One cut by presetn
+      // keeps its window open.
+      if (kind == KIND_LANES && epoch == start_epoch && lane_writes.size() > 0) begin
+        lane_writes[$].t_setup = t_setup;
+        if (completed)
+          lane_writes[$].t_ready = t_ready;
+        if (applied)
+          lanes_current = lane_writes[$].new_enable;
+        else if (completed)
+          lane_writes[$].new_enable = lane_writes[$].old_enable;
+      end
       if (completed && rdata !== '0)
         fail($sformatf("write to %h ended with prdata %h", addr, rdata));
       if (applied && kind == KIND_COUNTER)
@@ -988,6 +1162,9 @@ package dlp_tb_pkg;
           entry.t_ready = t_ready;
           backlog_reads.push_back(entry);
         end
+        KIND_LANES:
+          if (value !== lane_enable_word(lanes_current))
+            fail($sformatf("LANE_ENABLE reads %h, expected %h", value, lane_enable_word(lanes_current)));
         KIND_MASK: begin
           expected = mask_word(mask_current, index / 8, index % 8);
           if (value !== expected)

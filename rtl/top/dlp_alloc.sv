@@ -33,10 +33,13 @@ module dlp_alloc
   output logic                          inc_packets,
   output logic                          inc_truncated,
   output logic                          inc_lost,
-  output logic [NUM_LANES-1:0][7:0]     lane_backlog
+  output logic [NUM_LANES-1:0][7:0]     lane_backlog,
+  input  logic [NUM_LANES-1:0]          lane_enable,
+  input  logic [NUM_LANES-1:0]          queue_near_full
 );
 
   logic [NUM_LANES-1:0][7:0] backlog;
+  logic [NUM_LANES-1:0][7:0] effective;
 
   logic                      a_valid;
   logic [6:0]                a_xing;
@@ -92,6 +95,17 @@ module dlp_alloc
   // Step B: backlog sample, pairs and quads
   // ==========================================================================
 
+  // A lane out of service compares as 0xFF and one whose writer queue is
+  // nearly full as 0xFE, so either is passed over while a lane below the
+  // backlog limit remains, and a packet given to a nearly full lane is
+  // truncated and takes no queue entry
+  always_comb begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      effective[lane][7:1] = backlog[lane][7:1] | {7{~lane_enable[lane] | queue_near_full[lane]}};
+      effective[lane][0]   = ~lane_enable[lane] | (backlog[lane][0] & ~queue_near_full[lane]);
+    end
+  end
+
   // The previous crossing's update is registered one cycle before this step.
   // Within each group of four lanes all six comparisons run side by side, so
   // the least lane of the group is known after one comparator and a select.
@@ -105,9 +119,9 @@ module dlp_alloc
         least[i] = 1'b1;
         for (int j = 0; j < 4; j++) begin
           if (j < i) begin
-            least[i] = least[i] & (backlog[4*quad+i] < backlog[4*quad+j]);
+            least[i] = least[i] & (effective[4*quad+i] < effective[4*quad+j]);
           end else if (j > i) begin
-            least[i] = least[i] & (backlog[4*quad+i] <= backlog[4*quad+j]);
+            least[i] = least[i] & (effective[4*quad+i] <= effective[4*quad+j]);
           end
         end
       end
@@ -115,7 +129,7 @@ module dlp_alloc
       quad_lane_next[quad]  = '0;
       for (int i = 0; i < 4; i++) begin
         if (least[i]) begin
-          quad_value_next[quad] = quad_value_next[quad] | backlog[4*quad+i];
+          quad_value_next[quad] = quad_value_next[quad] | effective[4*quad+i];
           quad_lane_next[quad]  = quad_lane_next[quad] | 3'(4*quad+i);
         end
       end

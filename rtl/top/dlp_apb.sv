@@ -25,7 +25,8 @@ module dlp_apb (
   output logic [3:0]   cfg_addr,
   output logic [31:0]  cfg_wdata,
   input  logic [3:0]   cfg_rvalid,
-  input  logic [127:0] cfg_rdata
+  input  logic [127:0] cfg_rdata,
+  output logic [7:0]   lane_enable
 );
 
   logic        request;
@@ -92,7 +93,8 @@ module dlp_apb (
     .cfg_addr       (cfg_addr),
     .cfg_wdata      (cfg_wdata),
     .cfg_rvalid     (cfg_rvalid),
-    .cfg_rdata      (cfg_rdata)
+    .cfg_rdata      (cfg_rdata),
+    .lane_enable    (lane_enable)
   );
 
   dlp_regs u_regs (

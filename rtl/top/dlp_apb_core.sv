@@ -23,7 +23,8 @@ module dlp_apb_core (
   output logic [3:0]   cfg_addr,
   output logic [31:0]  cfg_wdata,
   input  logic [3:0]   cfg_rvalid,
-  input  logic [127:0] cfg_rdata
+  input  logic [127:0] cfg_rdata,
+  output logic [7:0]   lane_enable
 );
 
   typedef enum logic [2:0] {
@@ -54,11 +55,14 @@ module dlp_apb_core (
   logic        hit_overflow;
   logic        hit_backlog;
   logic        hit_mask;
+  logic        hit_lanes;
   logic        read_only;
   logic        decode_error;
   logic        decode_local;
   logic        access_error;
   logic        access_local;
+  logic        access_lanes;
+  logic [7:0]  lane_off;
   logic [3:0]  access_part;
   logic [31:0] cfg_read_word;
   logic        cfg_done;
@@ -165,14 +169,24 @@ module dlp_apb_core (
   assign hit_overflow = copy_addr[11:4] == 8'h02;
   assign hit_backlog  = copy_addr[11:5] == 7'h02;
   assign hit_mask     = copy_addr[11:7] == 5'h02;
+  assign hit_lanes    = copy_addr == 12'h01C;
   assign read_only    = hit_id | hit_backlog;
 
-  assign decode_error = ~aligned
-                      | ~(hit_id | hit_counter | hit_overflow | hit_backlog | hit_mask)
-                      | (copy_write & read_only);
-  assign decode_local = hit_id | hit_counter | hit_backlog;
+  // A write that would take every lane out of service is refused
+  always_comb begin
+    if (hit_lanes) begin
+      decode_error = copy_write & (copy_wdata[7:0] == 8'd0);
+    end else begin
+      decode_error = ~aligned
+                   | ~(hit_id | hit_counter | hit_overflow | hit_backlog | hit_mask)
+                   | (copy_write & read_only);
+    end
+  end
 
-  // Select codes: 0 PACKETS, 1 TRUNCATED, 2 LOST, 3 ID, 8 + k BACKLOG[k]
+  assign decode_local = hit_id | hit_counter | hit_backlog | hit_lanes;
+
+  // Select codes: 0 PACKETS, 1 TRUNCATED, 2 LOST, 3 ID, 8 + k BACKLOG[k].
+  // LANE_ENABLE takes code 11, a backlog read, so that bits 31:8 read 0.
   dlp_clk_gate u_gate_decode (
     .clk         (clk),
     .enable      (state == DECODE || !rst_n),
@@ -184,19 +198,21 @@ module dlp_apb_core (
     if (!rst_n) begin
       access_error <= 1'b0;
       access_local <= 1'b0;
+      access_lanes <= 1'b0;
       access_part  <= '0;
       reg_select   <= '0;
       cfg_addr     <= '0;
     end else begin
       access_error <= decode_error;
       access_local <= decode_local;
+      access_lanes <= hit_lanes;
       access_part  <= 4'b0001 << (hit_mask ? copy_addr[6:5] : copy_addr[3:2]);
       if (hit_backlog) begin
         reg_select <= {1'b1, copy_addr[4:2]};
       end else if (hit_id) begin
         reg_select <= 4'd3;
       end else begin
-        reg_select <= {2'b00, copy_addr[3:2]};
+        reg_select <= {hit_lanes, 1'b0, copy_addr[3:2]};
       end
       if (hit_mask) begin
         cfg_addr <= {1'b0, copy_addr[4:2]};
@@ -211,6 +227,21 @@ module dlp_apb_core (
   // ==========================================================================
 
   assign reg_write = (state == EXECUTE) & ~access_error & access_local & copy_write;
+
+  // ==========================================================================
+  // Lane enables
+  // ==========================================================================
+
+  // Held inverted, so that a reset leaves every lane in service
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_off <= '0;
+    end else if (reg_write && access_lanes) begin
+      lane_off <= ~copy_wdata[7:0];
+    end
+  end
+
+  assign lane_enable = ~lane_off;
 
   always_comb begin
     cfg_read_word = '0;
@@ -297,8 +328,9 @@ module dlp_apb_core (
       response_data  <= '0;
       response_error <= 1'b1;
     end else if (state == EXECUTE && access_local) begin
-      response_data  <= copy_write ? 32'd0 : reg_rdata;
-      response_error <= 1'b0;
+      response_data[31:8] <= copy_write ? 24'd0 : reg_rdata[31:8];
+      response_data[7:0]  <= copy_write ? 8'd0 : (access_lanes ? lane_enable : reg_rdata[7:0]);
+      response_error      <= 1'b0;
     end else begin
       response_data  <= copy_write ? 32'd0 : cfg_read_word;
       response_error <= 1'b0;

@@ -41,7 +41,8 @@ module dlp_lane_writer
   output logic [7:0]                  write_addr,
   output logic [15:0]                 write_data,
   output logic [7:0]                  publish_pointer,
-  output logic [7:0]                  fill
+  output logic [7:0]                  fill,
+  output logic                        queue_near_full
 );
 
   // A lane is given packets back to back only while its backlog is the
@@ -550,6 +551,20 @@ module dlp_lane_writer
     end else begin
       publish_pointer <= publish_next;
       fill            <= written_count - read_pointer;
+    end
+  end
+
+  // ==========================================================================
+  // Queue flag for the allocator
+  // ==========================================================================
+
+  // Seven entries in use leave one for the push that may still be on its
+  // way when the allocator samples this flag, so the queue never overflows
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_near_full <= 1'b0;
+    end else begin
+      queue_near_full <= (tail - head) >= (QUEUE_BITS+1)'(QUEUE_DEPTH - 1);
     end
   end
 

@@ -120,6 +120,8 @@ module dlp_top
   logic                               inc_truncated;
   logic                               inc_lost;
   logic [NUM_LANES-1:0][7:0]          lane_backlog;
+  logic [NUM_LANES-1:0]               lane_enable;
+  logic [NUM_LANES-1:0]               queue_near_full;
   logic                               done_valid;
   logic [2:0]                         done_lane;
   logic [15:0]                        done_crc;
@@ -197,7 +199,8 @@ module dlp_top
     .cfg_addr      (cfg_addr),
     .cfg_wdata     (cfg_wdata),
     .cfg_rvalid    (cfg_rvalid),
-    .cfg_rdata     (cfg_rdata)
+    .cfg_rdata     (cfg_rdata),
+    .lane_enable   (lane_enable)
   );
 
   // ==========================================================================
@@ -445,8 +448,10 @@ module dlp_top
     .release_xing  (release_xing),
     .inc_packets   (inc_packets),
     .inc_truncated (inc_truncated),
-    .inc_lost      (inc_lost),
-    .lane_backlog  (lane_backlog)
+    .inc_lost        (inc_lost),
+    .lane_backlog    (lane_backlog),
+    .lane_enable     (lane_enable),
+    .queue_near_full (queue_near_full)
   );
 
   dlp_crc_combine u_crc_combine (
@@ -561,7 +566,8 @@ module dlp_top
       .write_addr      (write_addr[lane]),
       .write_data      (write_data[lane]),
       .publish_pointer (publish_pointer[lane]),
-      .fill            (fill[lane])
+      .fill            (fill[lane]),
+      .queue_near_full (queue_near_full[lane])
     );
 
     dlp_lane_fifo u_fifo (
