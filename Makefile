@@ -15,6 +15,10 @@ export FLOW_HOME   ?= /opt/orfs/flow
 export DESIGN_HOME := $(CURDIR)
 
 BUILD         := build
+
+# Speed grade that the layouts are built for (Rolleston-DLP Specification,
+# section 16); the constraints read it, and each sign-off mode names its own
+export DLP_GRADE ?= 175
 FINDER_SLOTS  ?= 4
 SIGNOFF_HOME  ?= /opt/signoff
 OPENROAD      ?= openroad
@@ -77,7 +81,7 @@ PYTHON            ?= python3
 # change of content and never on a new date alone
 define signature
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $1)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $1) grade $(DLP_GRADE)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
@@ -182,6 +186,12 @@ $(BUILD)/$1/route.png: $(BUILD)/$1/eco.odb flow/common/picture.tcl
 	@echo "[$1] routed picture"
 	@env QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(filter %.lef,$(VIEWS_$1))" DEF_FILE=$$(@D)/eco.def \
 	  PICTURE=$$@ $(OPENROAD) -no_init -exit flow/common/picture.tcl > $$(@D)/route_picture.log 2>&1
+
+# Setup slack histogram and failing endpoints by unit of a saved stage
+$(BUILD)/$1/%.slack.txt: $(BUILD)/$1/%.odb flow/common/slack_profile.tcl
+	@$$(PNR_ENV_$1) STAGE=$$* $$(PNR_CMD) flow/common/slack_profile.tcl > $$(@D)/$$*.slack.log 2>&1 || \
+	  { tail -n 20 $$(@D)/$$*.slack.log; exit 1; }
+	@cat $$@
 
 PNR_ENV_$1      = env DESIGN=$1 BUILD_DIR=$(BUILD)/$1 SDC_FILE=$(SDC_$1) BLOCK_DIR=$(BLOCK_$1)
 ABSTRACT_ENV_$1 = env BUILD_DIR=$(BUILD)/$1 SDC_FILE=$(BUILD)/$1/abstract.sdc DESIGN=$1 INPUT_DB=eco

@@ -24,10 +24,12 @@ gds   = "$build/dlp_part/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/dlp_part/func.sdc"]
+vars = { DLP_GRADE = "150" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/dlp_part/shift.sdc"]
+vars = { DLP_GRADE = "150" }
 
 # =============================================================================
 # Port budgets of the partition

@@ -22,10 +22,12 @@ gds   = "$build/dlp_top/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/dlp_top/func.sdc"]
+vars = { DLP_GRADE = "150" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/dlp_top/shift.sdc"]
+vars = { DLP_GRADE = "150" }
 
 # =============================================================================
 # Macros and the hardened partition

@@ -6,10 +6,14 @@
 # Clocks
 # =============================================================================
 
+# Periods and budgets of the grade that DLP_GRADE names
+# Read from the project's root, where every tool of the flow and sign-off runs
+source constraints/grade.tcl
+
 # clk_fe is clk_core divided by 4 at the top. The periods are kept exact multiples so that the
-# timer finds their common edges, and 6.666 ns keeps clk_fe within its limit of 26.667 ns.
-create_clock -name clk_core -period 6.666  [get_ports clk_core]
-create_clock -name clk_fe   -period 26.664 [get_ports clk_fe]
+# timer finds their common edges.
+create_clock -name clk_core -period $dlp_period(core) [get_ports clk_core]
+create_clock -name clk_fe   -period $dlp_period(fe)   [get_ports clk_fe]
 
 # Forwarded front-end clock on the north edge
 create_generated_clock -name fe_clk -source [get_ports clk_fe] -master_clock clk_fe \
@@ -64,9 +68,9 @@ set transport_inputs  [get_ports {xing_* rd_valid rd_xing* rd_row* rd_last rd_no
     cfg_valid cfg_write cfg_addr* cfg_wdata* part_id*}]
 set transport_outputs [get_ports {cnt_* rd_rvalid rd_data* rd_count* cfg_rvalid cfg_rdata*}]
 
-set_input_delay  {*}$core_mean -max 4.0 $transport_inputs
+set_input_delay  {*}$core_mean -max $dlp_budget(transport) $transport_inputs
 set_input_delay  {*}$core_mean -min 0.0 $transport_inputs
-set_output_delay {*}$core_mean -max 4.0 $transport_outputs
+set_output_delay {*}$core_mean -max $dlp_budget(transport) $transport_outputs
 set_output_delay {*}$core_mean -min 0.0 $transport_outputs
 
 # =============================================================================
@@ -75,23 +79,23 @@ set_output_delay {*}$core_mean -min 0.0 $transport_outputs
 
 # The clk_fe domain's release leaves its clk_core register one cycle after E0,
 # so its recovery at the capture registers is timed over one clk_core period
-set_input_delay {*}$core_mean -max 3.5 [get_ports {rst_core_n rst_fe_n}]
+set_input_delay {*}$core_mean -max $dlp_budget(reset) [get_ports {rst_core_n rst_fe_n}]
 set_input_delay {*}$core_mean -min 0.0 [get_ports {rst_core_n rst_fe_n}]
 
 # =============================================================================
 # Neighbour exchange across the 30 um channel
 # =============================================================================
 
-set_input_delay  {*}$core_mean -max 1.7 [get_ports {nbr_lo_in* nbr_hi_in*}]
+set_input_delay  {*}$core_mean -max $dlp_budget(nbr_in) [get_ports {nbr_lo_in* nbr_hi_in*}]
 set_input_delay  {*}$core_mean -min 0.0 [get_ports {nbr_lo_in* nbr_hi_in*}]
-set_output_delay {*}$core_mean -max 5.0 [get_ports {nbr_lo_out* nbr_hi_out*}]
+set_output_delay {*}$core_mean -max $dlp_budget(nbr_out) [get_ports {nbr_lo_out* nbr_hi_out*}]
 set_output_delay {*}$core_mean -min 0.0 [get_ports {nbr_lo_out* nbr_hi_out*}]
 
 # =============================================================================
 # Scan ports
 # =============================================================================
 
-set_input_delay  {*}$core_mean -max 3.001 [get_ports scan_in*]
+set_input_delay  {*}$core_mean -max $dlp_budget(part_scan) [get_ports scan_in*]
 set_input_delay  {*}$core_mean -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_mean -max 3.001 [get_ports scan_out*]
+set_output_delay {*}$core_mean -max $dlp_budget(part_scan) [get_ports scan_out*]
 set_output_delay {*}$core_mean -min 0.0 [get_ports scan_out*]

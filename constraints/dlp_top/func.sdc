@@ -6,9 +6,12 @@
 # Reference and APB clocks
 # =============================================================================
 
-# 6.666 ns rather than 6.667 ns, because the divided clocks would otherwise exceed their
-# limits of 26.667 ns and 13.333 ns by a picosecond
-create_clock -name clk_core -period 6.666 [get_ports clk_core]
+# Periods and budgets of the grade that DLP_GRADE names. clk_core's period is a picosecond
+# short of the limit, because the divided clocks would otherwise exceed theirs.
+# Read from the project's root, where every tool of the flow and sign-off runs
+source constraints/grade.tcl
+
+create_clock -name clk_core -period $dlp_period(core) [get_ports clk_core]
 create_clock -name pclk     -period 20.0  [get_ports pclk]
 
 # =============================================================================
@@ -117,7 +120,7 @@ set_output_delay {*}$apb_mean -min 0.0  $apb_outputs
 
 # The request and the held address and data cross through a two-flop synchronizer. The bound of
 # less than one clk_core period lets the held registers settle before the copy is taken.
-set_max_delay 6.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $dlp_budget(apb_request) -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 # No hold relation exists between the asynchronous clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 # Acknowledge, core ready and response data go back to pclk, where the data is used two pclk
@@ -135,7 +138,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 # synchronizers and, for rst_n, of the three domain release registers, whose data input is
 # still low when the pin releases them. The bound keeps that route well inside one clk_core
 # period.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $dlp_budget(reset_pin) -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # An asynchronous reset input has no hold relation
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
@@ -145,9 +148,9 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 set core_mean [at_mean_arrival clk_core]
 
-set_input_delay  {*}$core_mean -max 2.667 [get_ports scan_in*]
+set_input_delay  {*}$core_mean -max $dlp_budget(top_scan) [get_ports scan_in*]
 set_input_delay  {*}$core_mean -min 0.0   [get_ports scan_in*]
-set_output_delay {*}$core_mean -max 2.667 [get_ports scan_out*]
+set_output_delay {*}$core_mean -max $dlp_budget(top_scan) [get_ports scan_out*]
 set_output_delay {*}$core_mean -min 0.0   [get_ports scan_out*]
 
 # =============================================================================
@@ -159,7 +162,7 @@ set lockups [all_registers -level_sensitive -cells]
 if {[llength $lockups] > 0} {
     # A lockup latch only feeds the next scan data pin, which scan_en ignores in this mode. The
     # hop can start in pclk, so it is bounded like a crossing rather than timed across clocks.
-    set_max_delay 6.0 -ignore_clock_latency -from $lockups
+    set_max_delay $dlp_budget(lockup) -ignore_clock_latency -from $lockups
     # Hold on the hop is checked in the shift mode, where both ends take clk_core
     set_false_path -hold -from $lockups
 }
