@@ -45,7 +45,6 @@ module dlp_part_store
 
   logic [SLOT_BITS-1:0]             check_slot;
   logic                             check_busy;
-  logic                             claim;
 
   logic                             request_valid;
   logic [6:0]                       request_xing;
@@ -54,7 +53,7 @@ module dlp_part_store
   logic                             request_nodata;
   logic [SLOT_BITS-1:0]             request_slot;
   logic                             read_request;
-  logic                             release_owned;
+  logic                             release_request;
   logic                             read_pending;
   logic [4:0]                       read_count;
 
@@ -79,23 +78,26 @@ module dlp_part_store
   // flagged lost. A release clearing that slot at the same edge does not help.
   assign check_slot = count_xing[SLOT_BITS-1:0];
   assign check_busy = slot_busy[check_slot];
-  assign claim      = count_strobe && !check_busy;
 
   // A release only clears a slot that its crossing still owns
-  assign request_slot = request_xing[SLOT_BITS-1:0];
-  assign release_owned = request_valid && (request_last || request_nodata)
-                        && (slot_owner[request_slot] == request_xing);
+  assign request_slot    = request_xing[SLOT_BITS-1:0];
+  assign release_request = request_valid && (request_last || request_nodata);
 
   // The clear lands on the edge at which the last read's address enters the
   // macro, so a new owner can never write a row in the cycle of that read.
-  // Each ring slot has its own gate, open in the cycle of its claim or release
+  // Each ring slot has its own gate, open in the cycle of its claim or release.
+  // Each slot tests its own busy flag and owner, rather than those that the
+  // crossing's slot selects, so that a claim or a release reaches the slot's
+  // gate through one comparison and no 64-way selection (Rolleston-DLP
+  // Specification, section 16.4).
   for (genvar slot = 0; slot < RING_SLOTS; slot++) begin : g_ring_slot
     logic slot_claim;
     logic slot_release;
     logic slot_clk;
 
-    assign slot_claim   = claim && check_slot == SLOT_BITS'(slot);
-    assign slot_release = release_owned && request_slot == SLOT_BITS'(slot);
+    assign slot_claim   = count_strobe && !slot_busy[slot] && check_slot == SLOT_BITS'(slot);
+    assign slot_release = release_request && request_slot == SLOT_BITS'(slot)
+                          && slot_owner[slot] == request_xing;
 
     dlp_clk_gate u_gate_slot (
       .clk         (clk_core),

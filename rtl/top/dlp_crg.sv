@@ -2,7 +2,9 @@
 // dlp_crg.sv : root clocks, domain resets and crossing strobe
 // ----------------------------------------------------------------------------
 
-module dlp_crg (
+module dlp_crg
+  import dlp_pkg::*;
+(
   input  logic       clk_core,
   input  logic       rst_n,
   input  logic       pclk,
@@ -13,9 +15,10 @@ module dlp_crg (
   output logic       clk_fe_root,
   output logic       clk_link_root,
   output logic       pclk_root,
-  output logic       rst_core_n,
-  output logic       rst_fe_n,
-  output logic       rst_link_n,
+  output logic [NUM_PARTS-1:0] rst_core_part_n,
+  output logic [NUM_PARTS-1:0] rst_fe_part_n,
+  output logic [NUM_PARTS-1:0] rst_core_band_n,
+  output logic [NUM_PARTS-1:0] rst_link_band_n,
   output logic       rst_pclk_n,
   output logic       xing_pre,
   output logic [6:0] xing_num,
@@ -25,9 +28,11 @@ module dlp_crg (
   logic rst_sync_n;
   logic clk_link_div;
   logic clk_fe_div;
-  logic core_release;
-  logic fe_release;
-  logic link_release;
+  logic [NUM_PARTS-1:0] core_part_release;
+  logic [NUM_PARTS-1:0] fe_part_release;
+  logic [NUM_PARTS-1:0] core_band_release;
+  logic [NUM_PARTS-1:0] link_band_release;
+  logic rst_core_n;
   logic fe_phase;
   logic xing_num_clk;
 
@@ -117,25 +122,38 @@ module dlp_crg (
   // so that E0 clocks their registers in reset, as the removal check at E0
   // does in the layout. That edge is what clears a register on a stopped
   // clock whose reset started low. Recovery at the clk_fe and clk_link
-  // registers is timed over one clk_core period. Each domain keeps its own
-  // register, so that each reset tree has its own driver.
-  always_ff @(posedge clk_core_root or negedge rst_n) begin
-    if (!rst_n) begin
-      core_release <= 1'b0;
-      fe_release   <= 1'b0;
-      link_release <= 1'b0;
-    end else begin
-      core_release <= rst_sync_n;
-      fe_release   <= core_release;
-      link_release <= core_release;
+  // registers is timed over one clk_core period.
+  //
+  // Each region of the die has its own copies, released on the same edges:
+  // one for each partition, placed at its south edge, and one for the band
+  // logic below it. The release then crosses the band as data, a whole cycle
+  // ahead, and each reset tree starts beside its loads. Region r is the
+  // partition u_part<r> and the band below it.
+  for (genvar region = 0; region < NUM_PARTS; region++) begin : g_region
+    always_ff @(posedge clk_core_root or negedge rst_n) begin
+      if (!rst_n) begin
+        core_part_release[region] <= 1'b0;
+        fe_part_release[region]   <= 1'b0;
+        core_band_release[region] <= 1'b0;
+        link_band_release[region] <= 1'b0;
+      end else begin
+        core_part_release[region] <= rst_sync_n;
+        fe_part_release[region]   <= core_part_release[region];
+        core_band_release[region] <= rst_sync_n;
+        link_band_release[region] <= core_band_release[region];
+      end
     end
+
+    // Scan shift takes the resets straight from the pin. test_mode is held
+    // constant in each mode, so these choices cannot glitch.
+    assign rst_core_part_n[region] = test_mode ? rst_n : core_part_release[region];
+    assign rst_fe_part_n[region]   = test_mode ? rst_n : fe_part_release[region];
+    assign rst_core_band_n[region] = test_mode ? rst_n : core_band_release[region];
+    assign rst_link_band_n[region] = test_mode ? rst_n : link_band_release[region];
   end
 
-  // Scan shift takes the resets straight from the pin. test_mode is held
-  // constant in each mode, so these choices cannot glitch.
-  assign rst_core_n = test_mode ? rst_n : core_release;
-  assign rst_fe_n   = test_mode ? rst_n : fe_release;
-  assign rst_link_n = test_mode ? rst_n : link_release;
+  // The unit itself stands in region 0
+  assign rst_core_n = rst_core_band_n[0];
 
   // ==========================================================================
   // Divider phase in clk_core

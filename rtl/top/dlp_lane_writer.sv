@@ -394,23 +394,32 @@ module dlp_lane_writer
 
     assign stage_release = slot_release && slot_done[1:0] == 2'(slot);
 
+    // The stage's data loads only on a landing row, so its gate waits for
+    // that alone. The release comes late in the cycle from the stream logic
+    // by the FIFO, and clears the filled flag on the free clock.
     dlp_clk_gate u_gate_stage (
       .clk         (clk),
-      .enable      (land[slot] || stage_release || !rst_n),
+      .enable      (land[slot] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (stage_clk)
     );
 
     always_ff @(posedge stage_clk or negedge rst_n) begin
       if (!rst_n) begin
+        slot_words[slot] <= '0;
+        slot_data[slot]  <= '0;
+      end else begin
+        slot_words[slot] <= land_words[slot];
+        slot_data[slot]  <= land_data[slot];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
         slot_filled[slot] <= 1'b0;
-        slot_words[slot]  <= '0;
-        slot_data[slot]   <= '0;
       end else if (land[slot]) begin
         slot_filled[slot] <= 1'b1;
-        slot_words[slot]  <= land_words[slot];
-        slot_data[slot]   <= land_data[slot];
-      end else begin
+      end else if (stage_release) begin
         slot_filled[slot] <= 1'b0;
       end
     end

@@ -45,9 +45,10 @@ module dlp_top
   logic                               clk_fe_root;
   logic                               clk_link_root;
   logic                               pclk_root;
-  logic                               rst_core_n;
-  logic                               rst_fe_n;
-  logic                               rst_link_n;
+  logic [NUM_PARTS-1:0]               rst_core_part_n;
+  logic [NUM_PARTS-1:0]               rst_fe_part_n;
+  logic [NUM_PARTS-1:0]               rst_core_band_n;
+  logic [NUM_PARTS-1:0]               rst_link_band_n;
   logic                               rst_pclk_n;
   logic                               xing_pre;
   logic [6:0]                         xing_num;
@@ -167,9 +168,10 @@ module dlp_top
     .clk_fe_root   (clk_fe_root),
     .clk_link_root (clk_link_root),
     .pclk_root     (pclk_root),
-    .rst_core_n    (rst_core_n),
-    .rst_fe_n      (rst_fe_n),
-    .rst_link_n    (rst_link_n),
+    .rst_core_part_n (rst_core_part_n),
+    .rst_fe_part_n   (rst_fe_part_n),
+    .rst_core_band_n (rst_core_band_n),
+    .rst_link_band_n (rst_link_band_n),
     .rst_pclk_n    (rst_pclk_n),
     .xing_pre      (xing_pre),
     .xing_num      (xing_num),
@@ -189,7 +191,7 @@ module dlp_top
     .pready        (pready),
     .pslverr       (pslverr),
     .clk_core_root (clk_core_root),
-    .rst_core_n    (rst_core_n),
+    .rst_core_n    (rst_core_band_n[0]),
     .inc_packets   (inc_packets),
     .inc_truncated (inc_truncated),
     .inc_lost      (inc_lost),
@@ -210,8 +212,8 @@ module dlp_top
   dlp_part u_part0 (
     .clk_core      (clk_core_root),
     .clk_fe        (clk_fe_root),
-    .rst_core_n    (rst_core_n),
-    .rst_fe_n      (rst_fe_n),
+    .rst_core_n    (rst_core_part_n[0]),
+    .rst_fe_n      (rst_fe_part_n[0]),
     .part_id       (2'd0),
     .hit           (hit[255:0]),
     .fe_clk        (fe_clk[0]),
@@ -251,8 +253,8 @@ module dlp_top
   dlp_part u_part1 (
     .clk_core      (clk_core_root),
     .clk_fe        (clk_fe_root),
-    .rst_core_n    (rst_core_n),
-    .rst_fe_n      (rst_fe_n),
+    .rst_core_n    (rst_core_part_n[1]),
+    .rst_fe_n      (rst_fe_part_n[1]),
     .part_id       (2'd1),
     .hit           (hit[511:256]),
     .fe_clk        (fe_clk[1]),
@@ -292,8 +294,8 @@ module dlp_top
   dlp_part u_part2 (
     .clk_core      (clk_core_root),
     .clk_fe        (clk_fe_root),
-    .rst_core_n    (rst_core_n),
-    .rst_fe_n      (rst_fe_n),
+    .rst_core_n    (rst_core_part_n[2]),
+    .rst_fe_n      (rst_fe_part_n[2]),
     .part_id       (2'd2),
     .hit           (hit[767:512]),
     .fe_clk        (fe_clk[2]),
@@ -333,8 +335,8 @@ module dlp_top
   dlp_part u_part3 (
     .clk_core      (clk_core_root),
     .clk_fe        (clk_fe_root),
-    .rst_core_n    (rst_core_n),
-    .rst_fe_n      (rst_fe_n),
+    .rst_core_n    (rst_core_part_n[3]),
+    .rst_fe_n      (rst_fe_part_n[3]),
     .part_id       (2'd3),
     .hit           (hit[1023:768]),
     .fe_clk        (fe_clk[3]),
@@ -381,7 +383,7 @@ module dlp_top
   for (genvar part = 0; part < NUM_PARTS; part++) begin : g_transport
     dlp_transport u_transport (
       .clk                (clk_core_root),
-      .rst_n              (rst_core_n),
+      .rst_n              (rst_core_band_n[part]),
       .top_xing_pre       (xing_pre),
       .top_xing_num       (xing_num),
       .part_xing_start    (part_xing_start[part]),
@@ -427,7 +429,7 @@ module dlp_top
 
   dlp_alloc u_alloc (
     .clk           (clk_core_root),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_core_band_n[1]),
     .scan_en       (scan_en),
     .cnt_valid     (cnt_valid),
     .cnt_xing      (cnt_xing),
@@ -456,7 +458,7 @@ module dlp_top
 
   dlp_crc_combine u_crc_combine (
     .clk           (clk_core_root),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_core_band_n[1]),
     .scan_en       (scan_en),
     .crc_valid     (crc_valid),
     .crc_xing      (crc_xing),
@@ -477,7 +479,7 @@ module dlp_top
 
   dlp_lane_order u_lane_order (
     .clk   (clk_core_root),
-    .rst_n (rst_core_n),
+    .rst_n (rst_core_band_n[1]),
     .fill  (fill),
     .ahead (ahead)
   );
@@ -485,7 +487,7 @@ module dlp_top
   for (genvar part = 0; part < NUM_PARTS; part++) begin : g_arbiter
     dlp_read_arbiter u_arbiter (
       .clk            (clk_core_root),
-      .rst_n          (rst_core_n),
+      .rst_n          (rst_core_band_n[part]),
       .request_valid  (request_valid[part]),
       .request_xing   (request_xing[part]),
       .request_row    (request_row[part]),
@@ -538,7 +540,7 @@ module dlp_top
       .LANE (lane)
     ) u_writer (
       .clk             (clk_core_root),
-      .rst_n           (rst_core_n),
+      .rst_n           (rst_core_band_n[lane / 2]),
       .scan_en         (scan_en),
       .assign_select   (assign_select[lane]),
       .assign_xing     (assign_xing),
@@ -572,7 +574,7 @@ module dlp_top
 
     dlp_lane_fifo u_fifo (
       .clk_core    (clk_core_root),
-      .rst_core_n  (rst_core_n),
+      .rst_core_n  (rst_core_band_n[lane / 2]),
       .clk_link    (clk_link_root),
       .test_mode   (test_mode),
       .write_valid (write_valid[lane]),
@@ -585,10 +587,10 @@ module dlp_top
 
     dlp_link_side u_link (
       .clk_link        (clk_link_root),
-      .rst_link_n      (rst_link_n),
+      .rst_link_n      (rst_link_band_n[lane / 2]),
       .scan_en         (scan_en),
       .clk_core        (clk_core_root),
-      .rst_core_n      (rst_core_n),
+      .rst_core_n      (rst_core_band_n[lane / 2]),
       .link_phase      (link_phase),
       .publish_pointer (publish_pointer[lane]),
       .read_pointer    (read_pointer[lane]),
