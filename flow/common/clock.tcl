@@ -18,6 +18,20 @@ proc rise_arrival {pin clock scene} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# Arrival of a clock's rising edge where it has been inverted, in ns
+proc fall_arrival {pin clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 5 $pin]
+  set at [string first "($clock ^) r " $text]
+  if {$at < 0} {
+    return ""
+  }
+  set at [string first " f " $text $at]
+  if {$at < 0 || [scan [string range $text [expr {$at + 3}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
 # Smallest, mean and largest arrival over a list of pins
 proc arrival_spread {pins clock scene} {
   set values {}

@@ -96,20 +96,35 @@ proc build_reset_tree {port cells root_cell fanout} {
   set port_buffer [[lindex [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] 0] getInst]
   $net setDoNotTouch 0
   set loads {}
+  set logic_loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
       lappend loads [pin_with_location $iterm]
+    } else {
+      lappend logic_loads [pin_with_location $iterm]
     }
   }
   lassign [pin_with_location [$port_buffer findITerm X]] port_pin x y
-  set tree [build_buffer_tree $loads $cells $root_cell $fanout ${port}_tree $x $y]
+
+  # Logic that reads the reset, mostly the clock gates' enables, gets a
+  # shallow tree of its own. At the leaves of the reset pins' deep tree the
+  # enables missed their gating setup by 0.16 ns at 175 MHz, since a gate's
+  # clock pin stands high in the clock tree.
+  set tree {}
+  if {[llength $logic_loads] > 0} {
+    set tree [build_buffer_tree $logic_loads $cells $root_cell $fanout ${port}_logic $x $y]
+  }
+  lappend tree {*}[build_buffer_tree $loads $cells $root_cell $fanout ${port}_tree $x $y]
   foreach cell $tree {
     $cell setDoNotTouch 1
     [[$cell findITerm X] getNet] setDoNotTouch 1
   }
   [[[lindex $tree end] findITerm A] getNet] setDoNotTouch 1
-  puts [format "%s: %d loads, %d buffers in %d levels below the port buffer" \
-          $port [llength $loads] [llength $tree] [tree_depth [lindex $tree end]]]
+  puts [format "%s: %d reset pins and %d logic loads, %d buffers, %d levels below the port buffer" \
+          $port [llength $loads] [llength $logic_loads] [llength $tree] [tree_depth [lindex $tree end]]]
 }
 
 foreach port $reset_ports {

@@ -76,11 +76,12 @@ set clock_max_slew         0.20
 set clock_port_buffer      sg13g2_buf_16
 set clock_wire_reach       250.0
 
-# Store macros lead the registers around them by up to 0.3 ns
+# Store macros lead the registers around them by about 1.0 ns, which the
+# read path needs at 175 MHz (Rolleston-DLP Specification, section 16.2)
 set store_clock_pins       {A_CLK B_CLK}
-set store_clock_lead       0.20
-set store_clock_lead_limit 0.25
-set store_clock_lead_least 0.15
+set store_clock_lead       1.00
+set store_clock_lead_limit 1.05
+set store_clock_lead_least 0.90
 set store_delay_buffer     sg13g2_buf_2
 set store_clock_reach      500.0
 set store_clock_buffer     sg13g2_buf_8

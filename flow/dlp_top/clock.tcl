@@ -581,6 +581,23 @@ foreach fifo $fifos {
     {expr {[mean_arrival $lane_registers clk_link func_slow] + $lane_clock_lag - [rise_arrival [sta_pin $input] clk_link func_slow]}} \
     $leaf_delay_target $leaf_delay_limit $root_delay_coarse $root_delay_buffer $root_delay_step \
     clock_lane_delay_$lane [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+
+  # At 175 MHz half a lane period leaves the outputs 0.21 ns after the
+  # serializers' 5.3 ns, against about 0.39 ns that the registers and port
+  # buffers take. The forwarded edge is therefore delayed behind the
+  # inverter as well, from the outputs' hold margin of about 5 ns.
+  set output [$inverter findITerm Y]
+  set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    error "lane_clk inverter of lane $lane drives [llength $loads] pins, not its port buffer alone"
+  }
+  set load_pin [sta_pin [lindex $loads 0]]
+  set output_pin [sta_pin $output]
+  lassign [iterm_location [lindex $loads 0]] x y
+  pad_clock $loads \
+    [list expr "$lane_clock_delay - (\[fall_arrival $load_pin clk_link func_slow\] - \[fall_arrival $output_pin clk_link func_slow\])"] \
+    $leaf_delay_target $leaf_delay_limit $root_delay_coarse $root_delay_buffer $root_delay_step \
+    clock_lane_forward_$lane [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -42,6 +42,16 @@ foreach bterm [$block getBTerms] {
 puts "North strip: $fenced port buffers fenced"
 
 # ------------------------------------------------------------- Reset nets --
+# The release register, found by its name without escapes
+proc release_register {release} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "${release}\$*" [string map {\\ {}} [$inst getName]]]} {
+      return $inst
+    }
+  }
+  error "no release register $release"
+}
+
 # Each domain's reset leaves its release register through the test mode's
 # bypass mux, and synthesis may invert it on the way. The reset net is the
 # net behind the register, through buffers, inverters and the mux, that
@@ -51,11 +61,7 @@ puts "North strip: $fenced port buffers fenced"
 # cells.
 proc reset_root_net {release} {
   set block [ord::get_db_block]
-  set flop [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] "${release}\$*"] 0]
-  if {$flop eq ""} {
-    error "no release register $release"
-  }
-  set nets [list [[[$block findInst $flop] findITerm Q] getNet]]
+  set nets [list [[[release_register $release] findITerm Q] getNet]]
   set best NULL
   set best_count 0
   set seen {}
@@ -203,6 +209,63 @@ global_placement -incremental -timing_driven -density $place_density
 pull_port_buffers $port_buffer
 estimate_parasitics -placement
 
+# ----------------------------------------------------- Partition releases --
+# The placer leaves a partition's release register halfway between the
+# reset synchronizer and the partition, since both nets have two pins. The
+# register and the cells between it and the partition's reset pin go just
+# below that pin, so that the release enters the partition on a short wire
+# and crosses the band as data a cycle ahead.
+set release_moves 0
+foreach {release net_name} $reset_nets {
+  if {![string match *_part_release* $release]} {
+    continue
+  }
+  set net [$block findNet $net_name]
+  set target NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set target $iterm
+    }
+  }
+  if {$target eq "NULL"} {
+    error "$release drives no partition pin"
+  }
+  set flop [release_register $release]
+  lassign [iterm_location $target] x y
+  set y [expr {[[[$target getInst] getBBox] yMin] - round($release_gap * [$block getDefUnits])}]
+  # The cells from the register's output to the pin: the bypass mux, and
+  # any buffer or inverter that synthesis put beside it
+  set cells [list $flop]
+  set nets [list [[$flop findITerm Q] getNet]]
+  set reached 0
+  while {[llength $nets] > 0 && [llength $cells] < 6} {
+    set nets [lassign $nets next]
+    foreach iterm [$next getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        set reached 1
+      } elseif {[regexp {^sg13g2_(buf|inv|mux2)_} [[$inst getMaster] getName]] && $inst ni $cells} {
+        lappend cells $inst
+        lappend nets [[$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+      }
+    }
+  }
+  if {!$reached} {
+    error "$release: no path of buffers and muxes from its register to the partition pin"
+  }
+  foreach cell $cells {
+    $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] [expr {$y - [[$cell getMaster] getHeight]}]
+    incr release_moves
+  }
+  puts [format "%s: %d cells below the partition pin at %.0f, %.0f um" $release [llength $cells] \
+          [microns $x] [microns $y]]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # ------------------------------------------------------ Clock gate copies --
 # Registers of one bank in runs along x, split where two neighbours lie
 # more than a gap apart. Each run is {loads x y}, in database units.
@@ -284,7 +347,7 @@ source flow/common/spares.tcl
 set spare_top [lindex [lsort -real [lmap partition [instances_of $block_master] {microns [[$partition getBBox] yMin]}]] 0]
 place_spare_cells [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] $spare_top] \
   {*}$spare_pitch $spare_hot_spots $spare_halo $build_dir/spares.txt \
-  [$block findNet [dict get $reset_nets u_crg.core_release]]
+  [$block findNet [dict get $reset_nets {u_crg.core_band_release\[1\]}]]
 
 # ------------------------------------------------------------ Reset trees --
 # A balanced tree on each reset net, with its root by the bypass mux, and on
@@ -330,7 +393,7 @@ foreach {release net_name} $reset_nets {
     $inst setLocation {*}[$cell getLocation]
   }
   lassign [iterm_location [driver_iterm $net]] x y
-  set prefix [string map {. _} $release]_tree
+  set prefix [string trim [regsub -all {[^A-Za-z0-9]+} $release _] _]_tree
   set tree [build_buffer_tree $loads $reset_tree_cells $reset_root_cell $fanout_limit $prefix [microns $x] [microns $y]]
   foreach cell $tree {
     $cell setDoNotTouch 1

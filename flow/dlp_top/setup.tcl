@@ -61,7 +61,16 @@ set place_density     0.70
 set setup_margin      0.0
 
 # Reset trees from the release registers of the clock and reset unit
-set reset_releases   {u_crg.core_release u_crg.fe_release u_crg.link_release}
+# Each region has its own copies: region r is partition u_part<r> and the
+# band below it
+set reset_releases   {}
+for {set region 0} {$region < 4} {incr region} {
+  foreach release {core_part fe_part core_band link_band} {
+    lappend reset_releases "u_crg.${release}_release\\\[$region\\\]"
+  }
+}
+# A partition's release cells stand this far below its reset pin, in um
+set release_gap      6.0
 set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set reset_root_cell  sg13g2_buf_16
 set fanout_limit     8
@@ -202,6 +211,8 @@ set held_clock_cells   {clock_* *_clock u_crg.u_*_mux.u_cell}
 
 # lane_clk inverter input after the lane registers' clock pins
 set lane_clock_lag     0.50
+# and lane_clk at its port buffer after the inverter's output
+set lane_clock_delay   0.45
 
 # ------------------------------------------------------------- Spare cells --
 # About 1% of the band's cell area: a grid of general islands, comparison
