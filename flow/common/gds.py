@@ -6,7 +6,9 @@
 #         -rd cells="..." -rd top=NAME -r flow/common/gds.py
 
 import os
+import struct
 import sys
+import time
 
 import pya
 
@@ -29,6 +31,45 @@ def argument(name):
     if value is None:
         sys.exit(f"gds.py: -rd {name}=... is missing")
     return value
+
+
+# KLayout dates the library and every structure with the time of writing.
+# The file is written with zero dates instead, which are then set to
+# SOURCE_DATE_EPOCH, or else to 1970-01-01 00:00:00 UTC, so that a rebuild of
+# the same layout gives the same bytes.
+BGNLIB = 0x0102
+BGNSTR = 0x0502
+ENDLIB = 0x0400
+
+
+def layout_date():
+    return time.gmtime(int(os.environ.get("SOURCE_DATE_EPOCH", "0")))
+
+
+def set_dates(path):
+    date = layout_date()[:6]
+    fields = struct.pack(">12h", *date, *date)
+    with open(path, "r+b") as stream:
+        data = bytearray(stream.read())
+        offset = 0
+        count = 0
+        while True:
+            if offset + 4 > len(data):
+                sys.exit(f"gds.py: {path} ends without ENDLIB")
+            length, kind = struct.unpack_from(">HH", data, offset)
+            if kind == ENDLIB:
+                break
+            if length < 4:
+                sys.exit(f"gds.py: bad record at byte {offset} of {path}")
+            if kind in (BGNLIB, BGNSTR):
+                if length != 28:
+                    sys.exit(f"gds.py: date record of {length} bytes at byte {offset} of {path}")
+                data[offset + 4:offset + 28] = fields
+                count += 1
+            offset += length
+        stream.seek(0)
+        stream.write(data)
+    return count
 
 
 def main():
@@ -92,8 +133,12 @@ def main():
     if missing:
         sys.exit(f"gds.py: cells without layout: {' '.join(sorted(set(missing)))}")
 
-    layout.write(out_file)
-    print(f"gds.py: wrote {out_file}, {copied} pin shapes copied to drawing")
+    options = pya.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(out_file, options)
+    dated = set_dates(out_file)
+    print(f"gds.py: wrote {out_file}, {copied} pin shapes copied to drawing, "
+          f"{dated} dates set to {time.strftime('%Y-%m-%d %H:%M:%S', layout_date())} UTC")
 
 
 main()
