@@ -106,7 +106,7 @@ HANDOFF_ENV_$1_$2_$3 = env DESIGN=$1 CORNER=$3 NETLIST=$(HANDOFF_DIR)/$1/$1.v SP
                        BLOCK_LEFS="$(call handoff_block_lefs,$1)" BLOCK_LIBS="$(call handoff_block_libs,$1,$2,$3)"
 
 $(HANDOFF_DIR)/$1/$1_$2_$3.sdc $(HANDOFF_WORK)/$1/original_$2_$3.txt &: $(HANDOFF_DIR)/$1/$1.v \
-    $(HANDOFF_DIR)/$1/$1_$3.spef constraints/$1/$2.sdc $(call handoff_block_lefs,$1) \
+    $(HANDOFF_DIR)/$1/$1_$3.spef constraints/$1/$2.sdc $(SDC_SHARED) $(call handoff_block_lefs,$1) \
     $(call handoff_block_libs,$1,$2,$3) flow/handoff/constraints.tcl flow/handoff/read_netlist.tcl flow/common/settings.tcl
 	$$(call handoff_session,$1,sdc_$2_$3,$$(HANDOFF_ENV_$1_$2_$3) MODE=$2 SDC_FILE=constraints/$1/$2.sdc \
 	  OUT_SDC=$(HANDOFF_DIR)/$1/$1_$2_$3.sdc RESULT_FILE=$(HANDOFF_WORK)/$1/original_$2_$3.txt TARGET=handoff \

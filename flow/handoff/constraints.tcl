@@ -49,6 +49,20 @@ foreach {match variable clock} [regexp -all -inline -line \
   lappend notes [list ARRIVAL $variable $clock [get_full_name $pin] [format %.6f $early] [format %.6f $late]]
 }
 
+# ---------------------------------------------------------- Speed grade --
+# The periods and budgets of the grade that DLP_GRADE names are written in as
+# numbers, so that the file needs no grade table
+set grade_interp [interp create]
+interp eval $grade_interp [list set ::DLP_GRADE $::env(DLP_GRADE)]
+interp eval $grade_interp [list source constraints/grade.tcl]
+set grade_map {}
+foreach table {dlp_period dlp_budget} {
+  foreach {key value} [interp eval $grade_interp [list array get $table]] {
+    lappend grade_map "\$$table\($key\)" $value
+  }
+}
+interp delete $grade_interp
+
 # ---------------------------------------------------------------- Rewrite --
 # An input delay counts from the late arrival for setup and the early one
 # for hold. An output delay counts the other way round, and there the timer
@@ -59,10 +73,16 @@ set lines {}
 set resolved 0
 foreach line [split [string trimright $original_text \n] \n] {
   if {[regexp {^\s*source\s+(\S+)} $line -> sourced]} {
-    if {[file tail $sourced] ne "sdc.tcl"} {
+    if {$sourced eq "constraints/grade.tcl"} {
+      lappend lines "# Periods and budgets of speed grade $::env(DLP_GRADE), written in below"
+    } elseif {[file tail $sourced] ne "sdc.tcl"} {
       error "the constraints source $sourced, so the file would not stand alone"
     }
     continue
+  }
+  set line [string map $grade_map $line]
+  if {[regexp {\$dlp_(period|budget|grade)} $line]} {
+    error "unresolved line: $line"
   }
   if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+\w+\]\s*$} $line]} {
     continue
