@@ -263,28 +263,28 @@ clean-flow:
 # ============================================================================
 
 -include mk/handoff.mk
--include mk/eco.mk
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# Every level from its RTL to GDS and the top's lane-enable ECO, the sign-off
-# command on each (partition first), then the project's own checks of what
-# the command does not measure
-SIGNOFF_JOBS   ?= 8
+# Every level from its RTL to GDS, the sign-off command on each configuration
+# (partitions first), then the project's own checks of what the command does
+# not measure. One layout of each level is judged against the limits of both
+# speed grades.
+SIGNOFF_JOBS    ?= 8
 # --record writes the runs' figures to runs/signoff.csv, --release applies the
 # release bars
-SIGNOFF_FLAGS  ?=
-SIGNOFF_CHECKS ?= check-floorplan check-layout check-lanes check-flat check-flat-lanes check-scan-sim \
-                  check-xprop equiv
+SIGNOFF_FLAGS   ?=
+SIGNOFF_CONFIGS := dlp_part dlp_part_175 dlp_top dlp_top_175
+SIGNOFF_CHECKS  ?= check-floorplan check-layout check-flat check-scan-sim check-xprop equiv
 
-.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
-signoff: layout lanes
-	$(MAKE) -k --no-print-directory signoff-dlp_part signoff-dlp_top signoff-dlp_top_lanes $(SIGNOFF_CHECKS)
+signoff: layout
+	$(MAKE) -k --no-print-directory $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(SIGNOFF_CHECKS)
 
-$(addprefix signoff-,$(LEVELS)): signoff-%:
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
 -include checks/checks.mk

@@ -112,18 +112,6 @@ check-channels:
 	$(call check_routed,dlp_top,eco.def)
 	$(call run_check,$(call tcl_check,channels,dlp_top,build/dlp_top/eco.def),$(CHECK_DIR)/channels_dlp_top.log)
 
-# The top after the lane-enable change of release 1.3, with the same targets
-LANES_DEF := build/lanes/dlp_top/lanes.def
-LANES_GDS := build/lanes/dlp_top/final.gds
-
-.PHONY: check-lanes
-check-lanes:
-	@test -f $(LANES_DEF) -a -f $(LANES_GDS) || { echo "no $(LANES_DEF) or $(LANES_GDS)"; exit 1; }
-	$(call run_check,$(call tcl_check,floorplan,dlp_top,$(LANES_DEF)),$(CHECK_DIR)/floorplan_lanes.log)
-	$(call run_check,$(call tcl_check,utilization,dlp_top,$(LANES_DEF)),$(CHECK_DIR)/utilization_lanes.log)
-	$(call run_check,$(call tcl_check,hold_area,dlp_top,$(LANES_DEF)),$(CHECK_DIR)/hold_lanes.log)
-	$(call run_check,$(call gds_check,,dlp_top,$(LANES_GDS)),$(CHECK_DIR)/topmetal2_lanes.log)
-
 # =============================================================================
 # Bad cases of the routed layout targets
 # =============================================================================

@@ -18,7 +18,7 @@ FLAT_PART_SPEFS := $(foreach corner,$(FLAT_RC_CORNERS),$(FLAT_PART_DIR)/$(corner
 FLAT_TOP_SPEFS  := $(foreach corner,$(FLAT_RC_CORNERS),$(FLAT_TOP_DIR)/$(corner).spef)
 FLAT_JOIN_SPEFS := $(foreach corner,$(FLAT_CORNERS),$(FLAT_JOIN_DIR)/$(corner).spef)
 FLAT_PART_NETLISTS := build/dlp_part/eco.v
-# The top's layout, the base's or the lane-enable ECO's (build/lanes/dlp_top/lanes)
+# The top's layout, the base's or that of a metal-only change on it
 FLAT_TOP_LAYOUT ?= build/dlp_top/eco
 FLAT_TOP_NETLISTS  := build/dlp_part/eco.v $(FLAT_TOP_LAYOUT).v
 
@@ -45,12 +45,6 @@ flat_corner = $(word 2,$(subst _, ,$1))
 # check times the partition alone and the top flat, with every partition
 # copy's netlist and wires, each corner on its own parasitics.
 check-flat: check-flat-dlp_part check-flat-dlp_top
-
-# The top after the lane-enable change of release 1.3, in a folder of its own
-.PHONY: check-flat-lanes
-check-flat-lanes:
-	$(MAKE) --no-print-directory check-flat-dlp_top FLAT_DIR=build/checks/flat_lanes \
-	  FLAT_TOP_LAYOUT=build/lanes/dlp_top/lanes
 
 # =============================================================================
 # Parasitics of each routed level, once a corner

@@ -158,8 +158,9 @@ writer's queue overflow assertion never fires, and sign-off's bench check takes
 4.0 s for them. The ``latency`` run sustains 12.000 clusters a crossing on seven
 lanes with a worst latency of 7.25 crossings (29 cycles), and ``workload`` still
 gives 14.000 and 7.75. Line coverage is 99.47% and branch coverage 97.34%, and the
-uncovered branches are those of release 1.2. ``make tb-lanes-cases`` builds the
-changed bench on six wrong versions of the change, and each fails the run named:
+uncovered branches are those of release 1.2. From release 2.0 the change is part
+of the RTL, the bench and the model, and ``make ci-tb-cases`` builds the bench on
+six wrong versions of it, each a patch on ``rtl/``, and each fails the run named:
 the flag ignored (``truncation``), the flag at eight entries (``truncation``), a
 disabled lane still chosen (``skew``), a nearly full lane treated as disabled
 (``random``), an all-zero write accepted (``registers``) and enables that act 24

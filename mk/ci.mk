@@ -12,9 +12,7 @@ SIGNOFF       ?= signoff
 
 # Each step runs on its own, so one failure still leaves the rest judged.
 # The flat timing sessions run CI_JOBS side by side, one thread each.
-# The flow goes first, since the later steps read its layouts and netlists,
-# and the lane-enable change's layout before the hand-off, whose top views
-# are the changed top's.
+# The flow goes first, since the later steps read its layouts and netlists.
 # A step that runs nothing fails. A project check that fails on a miss
 # listed as checks:STEP in signoff/pending counts as open, not failed. Its
 # bad case must still fail.
@@ -23,7 +21,6 @@ CI_STEPS := ci-flow ci-gate-bad \
             check-floorplan check-floorplan-bad \
             check-layout check-layout-bad \
             check-flat test-flat \
-            lanes-layout ci-gate-lanes check-lanes check-flat-lanes \
             handoff handoff-bad \
             check-scan-sim check-scan-sim-bad \
             check-xprop check-xprop-bad \
@@ -31,8 +28,7 @@ CI_STEPS := ci-flow ci-gate-bad \
             tb-part-run tb-part-slots tb-random-start ci-tb-cases \
             lost-run lost-case \
             check-mutants-seq check-mutants-seq-bad \
-            tb-lanes-cases \
-            ci-front-dlp_part ci-front-dlp_top ci-front-dlp_top_lanes
+            ci-front-dlp_part ci-front-dlp_part_175 ci-front-dlp_top ci-front-dlp_top_175
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 
@@ -41,7 +37,7 @@ ci:
 	@rm -f $(CI_DIR)/steps.txt
 	@for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
-	  case $$step in check-flat|check-flat-lanes|test-flat) jobs="-j $(CI_JOBS)";; *) jobs="";; esac; \
+	  case $$step in check-flat|test-flat) jobs="-j $(CI_JOBS)";; *) jobs="";; esac; \
 	  if $(MAKE) --no-print-directory $$jobs $$step > $(CI_DIR)/$$step.log 2>&1 && \
 	     ! grep -q "Nothing to be done for '$$step'" $(CI_DIR)/$$step.log; then verdict=PASS; \
 	  elif grep -q "^checks:$$step " signoff/pending; then verdict=OPEN; \
@@ -67,10 +63,6 @@ ci-gate-bad:
 	  echo "routing gate fails the bad case, as it must"; \
 	fi
 
-# The lane-enable ECO on the routed base top, held to the same gate
-ci-gate-lanes:
-	$(PYTHON) flow/common/gate.py --pending signoff/pending --level dlp_top=$(BUILD)/lanes/dlp_top --stage lanes
-
 # ============================================================================
 # Sign-off in part: constraints on the placed layouts, then the RTL's
 # bench, mutants and coverage
@@ -79,13 +71,17 @@ ci-gate-lanes:
 ci-early-dlp_part ci-early-dlp_top: ci-early-%:
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place.def -j $(CI_JOBS) --out $(CI_DIR)/early_$*
 
-ci-front-dlp_part ci-front-dlp_top ci-front-dlp_top_lanes: ci-front-%:
+# The bench runs at the first clock period of the design description, so the
+# 175 MHz configurations run the bench, mutants and coverage at 5.714 ns and
+# the 150 MHz ones at 6.667 ns. Neither grade's run stands in for the other's.
+ci-front-dlp_part ci-front-dlp_part_175 ci-front-dlp_top ci-front-dlp_top_175: ci-front-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
 	  --out $(CI_DIR)/front_$*
 
 # ============================================================================
-# Bench checks that once let mutants through, seen to fail on the RTL patched
-# as those mutants were, and the case runner seen to fail on a harmless patch
+# Bench checks that once let mutants through, and the checks of the lane
+# enables, each seen to fail on the RTL patched as a wrong version would be,
+# and the case runner seen to fail on a harmless patch
 # ============================================================================
 
 ci-tb-cases:
@@ -114,6 +110,18 @@ ci-tb-cases:
 	  TB_CASE=tests/cases/part_masked_gate_open.patch TB_CASE_TESTS=masks
 	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_masked_gate \
 	  TB_CASE=tests/cases/part_masked_gate_open.patch TB_CASE_TESTS=masks
+	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_lanes_near_full_ignored \
+	  TB_CASE=tests/cases/lanes/lanes_near_full_ignored.patch TB_CASE_TESTS=truncation
+	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_lanes_near_full_at_eight \
+	  TB_CASE=tests/cases/lanes/lanes_near_full_at_eight.patch TB_CASE_TESTS=truncation
+	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_lanes_disabled_lane_chosen \
+	  TB_CASE=tests/cases/lanes/lanes_disabled_lane_chosen.patch TB_CASE_TESTS=skew
+	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_lanes_near_full_as_disabled \
+	  TB_CASE=tests/cases/lanes/lanes_near_full_as_disabled.patch TB_CASE_TESTS=random
+	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_lanes_zero_write_accepted \
+	  TB_CASE=tests/cases/lanes/lanes_zero_write_accepted.patch TB_CASE_TESTS=registers
+	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_lanes_enable_late \
+	  TB_CASE=tests/cases/lanes/lanes_enable_late.patch TB_CASE_TESTS=random
 	@if $(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_noop \
 	     TB_CASE=tests/cases/noop.patch TB_CASE_TESTS=latency > $(CI_DIR)/tb_noop.log 2>&1; then \
 	  echo "the case runner passed a harmless patch"; exit 1; \

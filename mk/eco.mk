@@ -2,6 +2,14 @@
 # eco.mk : release 1.3 lane-enable change on a patched copy
 # ----------------------------------------------------------------------------
 
+# From release 2.0 the lane-enable change is part of rtl/, tb/ and model/, so
+# rtl.patch no longer applies and the Makefile does not include this file.
+# The change is built from release 1.3's commit (084c235), which also holds
+# its sign-off configuration. The rules stay here, with flow/common/eco_map.py,
+# flow/dlp_top/lanes.tcl and eco/lane_enable/, as the steps of the next
+# metal-only change. The change's bench cases now patch rtl/ and run in
+# ci-tb-cases (mk/ci.mk).
+
 LANES_PATCHES := eco/lane_enable/rtl.patch $(wildcard eco/lane_enable/bench.patch)
 LANES_DIR     := $(BUILD)/lanes
 LANES_SRC     := $(LANES_DIR)/src
@@ -124,45 +132,26 @@ $(HANDOFF_DIR)/dlp_top/change_list.txt: $(LANES_TOP)/masks.txt $(LANES_TOP)/lane
 handoff: $(HANDOFF_DIR)/dlp_top/change_list.txt
 
 # ============================================================================
-# Bench cases on the changed sources
+# Checks of the changed top
 # ============================================================================
 
-# The changed bench built on the changed RTL with the patch LANES_CASE
-# applied as well must end every run of LANES_CASE_TESTS with BENCH FAIL.
-# The RTL's assertions are left out, as in tb-case.
-LANES_CASE       ?=
-LANES_CASE_TESTS ?= random
-LANES_CASE_DIR   := $(LANES_DIR)/case
+# The top after the lane-enable change of release 1.3, with the same targets
+LANES_DEF := build/lanes/dlp_top/lanes.def
+LANES_GDS := build/lanes/dlp_top/final.gds
 
-.PHONY: tb-lanes-case tb-lanes-cases
-tb-lanes-case: $(LANES_SRC)/applied.txt
-	@test -f "$(LANES_CASE)" || { echo "tb-lanes-case: LANES_CASE names no patch file"; exit 1; }
-	@rm -rf $(LANES_CASE_DIR)
-	@mkdir -p $(LANES_CASE_DIR)
-	@cp -r $(LANES_SRC)/rtl $(LANES_SRC)/tb $(LANES_SRC)/model $(LANES_CASE_DIR)/
-	patch -s -p1 -d $(LANES_CASE_DIR) < $(LANES_CASE)
-	verilator $(VERILATOR_FLAGS) --no-assert -Mdir $(LANES_CASE_DIR)/verilator \
-	  $(addprefix $(LANES_CASE_DIR)/,$(RTL_FILES) $(TB_FILES)) $(KIT_MODELS) > $(LANES_CASE_DIR)/build.log 2>&1
-	$(call tb_runs,$(LANES_CASE_DIR)/verilator/Vdlp_tb,$(LANES_CASE_DIR)/runs,$(foreach test,$(LANES_CASE_TESTS),$(test):$(TB_SEED_$(test))),)
-	@! grep -v ' BENCH FAIL [0-9]* errors$$' $(LANES_CASE_DIR)/runs/summary.txt
+.PHONY: check-lanes
+check-lanes:
+	@test -f $(LANES_DEF) -a -f $(LANES_GDS) || { echo "no $(LANES_DEF) or $(LANES_GDS)"; exit 1; }
+	$(call run_check,$(call tcl_check,floorplan,dlp_top,$(LANES_DEF)),$(CHECK_DIR)/floorplan_lanes.log)
+	$(call run_check,$(call tcl_check,utilization,dlp_top,$(LANES_DEF)),$(CHECK_DIR)/utilization_lanes.log)
+	$(call run_check,$(call tcl_check,hold_area,dlp_top,$(LANES_DEF)),$(CHECK_DIR)/hold_lanes.log)
+	$(call run_check,$(call gds_check,,dlp_top,$(LANES_GDS)),$(CHECK_DIR)/topmetal2_lanes.log)
 
-# Each review case of the lane-enable change, seen to fail
-tb-lanes-cases:
-	$(MAKE) --no-print-directory tb-lanes-case LANES_DIR=$(LANES_DIR)/near_full_ignored \
-	  LANES_SRC=$(LANES_SRC) LANES_CASE=tests/cases/lanes/lanes_near_full_ignored.patch LANES_CASE_TESTS=truncation
-	$(MAKE) --no-print-directory tb-lanes-case LANES_DIR=$(LANES_DIR)/near_full_at_eight \
-	  LANES_SRC=$(LANES_SRC) LANES_CASE=tests/cases/lanes/lanes_near_full_at_eight.patch LANES_CASE_TESTS=truncation
-	$(MAKE) --no-print-directory tb-lanes-case LANES_DIR=$(LANES_DIR)/disabled_lane_chosen \
-	  LANES_SRC=$(LANES_SRC) LANES_CASE=tests/cases/lanes/lanes_disabled_lane_chosen.patch LANES_CASE_TESTS=skew
-	$(MAKE) --no-print-directory tb-lanes-case LANES_DIR=$(LANES_DIR)/near_full_as_disabled \
-	  LANES_SRC=$(LANES_SRC) LANES_CASE=tests/cases/lanes/lanes_near_full_as_disabled.patch LANES_CASE_TESTS=random
-	$(MAKE) --no-print-directory tb-lanes-case LANES_DIR=$(LANES_DIR)/zero_write_accepted \
-	  LANES_SRC=$(LANES_SRC) LANES_CASE=tests/cases/lanes/lanes_zero_write_accepted.patch LANES_CASE_TESTS=registers
-	$(MAKE) --no-print-directory tb-lanes-case LANES_DIR=$(LANES_DIR)/enable_late \
-	  LANES_SRC=$(LANES_SRC) LANES_CASE=tests/cases/lanes/lanes_enable_late.patch LANES_CASE_TESTS=random
-
-# The ECO's front sign-off checks read the changed copy
-ci-front-dlp_top_lanes: $(LANES_SRC)/applied.txt
+# The top after the lane-enable change of release 1.3, in a folder of its own
+.PHONY: check-flat-lanes
+check-flat-lanes:
+	$(MAKE) --no-print-directory check-flat-dlp_top FLAT_DIR=build/checks/flat_lanes \
+	  FLAT_TOP_LAYOUT=build/lanes/dlp_top/lanes
 
 # ============================================================================
 # Pictures

@@ -16,12 +16,11 @@ HANDOFF_TOLERANCE := 0.001
 # The top reads the partition through the partition's hand-off views
 HANDOFF_BLOCK_dlp_top := dlp_part
 
-# Layout of each level: the partition's final database, and the top's with
-# the lane-enable change of release 1.3 made on it
+# Layout of each level: its final database
 HANDOFF_SRC_dlp_part   := $(BUILD)/dlp_part
 HANDOFF_STAGE_dlp_part := eco
-HANDOFF_SRC_dlp_top    := $(BUILD)/lanes/dlp_top
-HANDOFF_STAGE_dlp_top  := lanes
+HANDOFF_SRC_dlp_top    := $(BUILD)/dlp_top
+HANDOFF_STAGE_dlp_top  := eco
 handoff_layout          = $(HANDOFF_SRC_$1)/$(HANDOFF_STAGE_$1).$2
 
 # Liberty of a level, mode and corner. Functional views keep their release 1.0 names.

@@ -1,102 +1,0 @@
-{
-  "top": "dlp_top",
-  "files": [
-    "build/lanes/src/rtl/common/dlp_pkg.sv",
-    "build/lanes/src/rtl/common/dlp_clk_buf.sv",
-    "build/lanes/src/rtl/common/dlp_clk_inv.sv",
-    "build/lanes/src/rtl/common/dlp_clk_mux.sv",
-    "build/lanes/src/rtl/common/dlp_clk_gate.sv",
-    "build/lanes/src/rtl/common/dlp_reset_sync.sv",
-    "build/lanes/src/rtl/common/dlp_sram_256x16.sv",
-    "build/lanes/src/rtl/common/dlp_sram_256x32.sv",
-    "build/lanes/src/rtl/common/dlp_sync2.sv",
-    "build/lanes/src/rtl/part/dlp_part.sv",
-    "build/lanes/src/rtl/part/dlp_part_config.sv",
-    "build/lanes/src/rtl/part/dlp_part_crc.sv",
-    "build/lanes/src/rtl/part/dlp_part_finder.sv",
-    "build/lanes/src/rtl/part/dlp_part_front.sv",
-    "build/lanes/src/rtl/part/dlp_part_slot.sv",
-    "build/lanes/src/rtl/part/dlp_part_store.sv",
-    "build/lanes/src/rtl/top/dlp_alloc.sv",
-    "build/lanes/src/rtl/top/dlp_apb.sv",
-    "build/lanes/src/rtl/top/dlp_apb_core.sv",
-    "build/lanes/src/rtl/top/dlp_apb_pclk.sv",
-    "build/lanes/src/rtl/top/dlp_crc_combine.sv",
-    "build/lanes/src/rtl/top/dlp_crg.sv",
-    "build/lanes/src/rtl/top/dlp_lane_fifo.sv",
-    "build/lanes/src/rtl/top/dlp_lane_order.sv",
-    "build/lanes/src/rtl/top/dlp_lane_writer.sv",
-    "build/lanes/src/rtl/top/dlp_link_side.sv",
-    "build/lanes/src/rtl/top/dlp_read_arbiter.sv",
-    "build/lanes/src/rtl/top/dlp_regs.sv",
-    "build/lanes/src/rtl/top/dlp_top.sv",
-    "build/lanes/src/rtl/top/dlp_transport.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_core",
-      "period_ns": 6.667,
-      "target_ns": 6.667
-    },
-    {
-      "port": "pclk",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "presetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "dlp_tb",
-    "files": [
-      "build/lanes/src/model/dlp_model.sv",
-      "build/lanes/src/tb/dlp_tb_pkg.sv",
-      "build/lanes/src/tb/dlp_tb.sv"
-    ],
-    "inc": [],
-    "plusargs": [
-      "+test=random +seed=1",
-      "+test=boundary +seed=2",
-      "+test=overflow +seed=3",
-      "+test=masks +seed=4",
-      "+test=truncation +seed=5",
-      "+test=latency +seed=6",
-      "+test=skew +seed=7",
-      "+test=resets +seed=8",
-      "+test=apb_resets +seed=9",
-      "+test=first_packet +seed=10",
-      "+test=registers +seed=11",
-      "+test=workload +seed=12"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/lanes/src/model/dlp_model.sv",
-  "macros": [
-    "RM_IHPSG13_2P_256x16_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "dlp_part"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/dlp_top/setup.tcl",
-    "sdc": [
-      "constraints/dlp_top/func.sdc"
-    ]
-  },
-  "goal": null,
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
