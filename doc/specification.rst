@@ -1728,15 +1728,19 @@ hold cells until a change uses one for hold.
 
 The spares count in the cell figures, in utilization and in power like every other
 cell. Each such figure of a level with spares is given twice, with and without
-them. Tied low, a spare takes only leakage power. The figures of the base of
-release 1.3 are listed below.
+them, and the figures without spares leave out their tie cells as well. The tie
+cells are counted apart from the spares, and each share is taken of the level's
+whole cell area. Tied low, a spare takes only leakage power. The figures of the
+base of release 1.3 are listed below.
 
 ==============================  ===================  ===================
 Figure                          Partition, with /    Top, with /
                                 without spares       without spares
 ==============================  ===================  ===================
-spare cells, of them tie cells  258, 48              1,041, 206
-spare cell area, share          3,070 um2, 1.05%     11,667 um2, 1.18%
+spare cells                     210                  835
+spare cell area, share          2,722 um2, 0.93%     10,172 um2, 1.03%
+tie cells of the spares         48                   206
+tie cell area, share            348 um2, 0.12%       1,495 um2, 0.15%
 cells after routing             16,063 / 15,805      54,865 / 53,824
 cell area, um2                  293,256 / 290,186    968,864 / 957,197
                                                      over the band
@@ -1745,7 +1749,8 @@ utilization                     61.5% / 61.1%        60.3% / 59.8%
 power, workload run, mW         14.70 / 14.70        113.28 / 113.28
 ==============================  ===================  ===================
 
-The figures are those of run r47, the base of release 1.3. The power is
+The figures are those of run r47, the base of release 1.3, with the spare and tie
+cells counted from its final databases. The power is
 sign-off's, on the workload run at the typical corner. The spares' own power is
 their leakage, 0.04 uW in the partition and 0.16 uW in the top by the typical
 Liberty, so the two power figures agree to 0.01 mW. The spare flops' resets add

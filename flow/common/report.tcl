@@ -151,6 +151,30 @@ proc utilization_in {box} {
   return [list $cell_area $macro_area $box_area]
 }
 
+# Count and area of the spare cells and of the tie cells that hold their
+# inputs, which are named after the island's tie nets
+proc spare_figures {} {
+  set spare_count 0
+  set spare_area  0.0
+  set tie_count   0
+  set tie_area    0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    set area [master_area [$inst getMaster]]
+    if {[regexp {^spare_\d+_tie_\d+$} $name]} {
+      incr tie_count
+      set tie_area [expr {$tie_area + $area}]
+    } else {
+      incr spare_count
+      set spare_area [expr {$spare_area + $area}]
+    }
+  }
+  return [list $spare_count $spare_area $tie_count $tie_area]
+}
+
 # Slack of every path group in every scene, area and the hold cells' share.
 # Without scenes, setup is read at slow and hold at fast.
 proc report_stage {stage {scenes {}} {box {}}} {
@@ -219,20 +243,16 @@ proc report_stage {stage {scenes {}} {box {}}} {
   puts $summary [format "%-24s %12.0f" hold_cell_area_um2 $hold_area]
   puts $summary [format "%-24s %12.2f" hold_cell_share_pct [expr {100.0 * $hold_area / $all_cells}]]
 
-  # Spare cells, counted above like any other, and their share
-  set spare_count 0
-  set spare_area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-      incr spare_count
-      set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}]
-    }
-  }
+  # Spare cells and their tie cells, counted above like any other
+  lassign [spare_figures] spare_count spare_area tie_count tie_area
   puts $summary [format "%-24s %12d" spare_cells $spare_count]
   puts $summary [format "%-24s %12.0f" spare_cell_area_um2 $spare_area]
   puts $summary [format "%-24s %12.2f" spare_cell_share_pct [expr {100.0 * $spare_area / $all_cells}]]
+  puts $summary [format "%-24s %12d" spare_tie_cells $tie_count]
+  puts $summary [format "%-24s %12.0f" spare_tie_cell_area_um2 $tie_area]
+  puts $summary [format "%-24s %12.2f" spare_tie_cell_share_pct [expr {100.0 * $tie_area / $all_cells}]]
   puts $summary [format "%-24s %12.1f" utilization_without_spares_pct \
-                   [expr {100.0 * ($cell_area + $macro_area - $spare_area) / $box_area}]]
+                   [expr {100.0 * ($cell_area + $macro_area - $spare_area - $tie_area) / $box_area}]]
   close $summary
 
   report_design_area > $build_dir/$stage.area.rpt

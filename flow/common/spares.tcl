@@ -25,9 +25,10 @@ set spare_islands [dict create \
   }]
 
 # Number of the next island, so that names stay unique over several calls,
-# and the boxes that islands already take
+# the boxes that islands already take, and the spare and tie cells of each
 set spare_next_island 0
 set spare_taken {}
+set spare_counts [dict create]
 
 # Signal inputs of a master
 proc spare_input_pins {master} {
@@ -68,7 +69,7 @@ proc spare_overlaps {x0 y0 x1 y1 boxes} {
 # their sites. Returns the island's name, or an empty string if no place near
 # the point is free.
 proc place_spare_island {kind x y region keep_outs reset_net} {
-  global spare_islands spare_tie_master spare_next_island spare_taken fanout_limit
+  global spare_islands spare_tie_master spare_next_island spare_taken spare_counts fanout_limit
   set block [ord::get_db_block]
   set db [ord::get_db]
   set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
@@ -163,6 +164,8 @@ proc place_spare_island {kind x y region keep_outs reset_net} {
     }
   }
 
+  dict set spare_counts $island [list [llength $cells] $tie_index]
+
   # Kept from repair, but for the flip-flops, which the tree builder must
   # be free to pass over
   foreach net $tie_nets {
@@ -215,6 +218,7 @@ proc spare_centre {patterns} {
 # Islands on a grid over the region, then the extra islands of each hot spot
 # in a ring around its centre. Writes one line per island to the report.
 proc place_spare_cells {region pitch_x pitch_y hot_spots halo report_file {reset_net NULL}} {
+  global spare_counts
   set keep_outs [spare_keep_outs $halo]
   lassign $region rx0 ry0 rx1 ry1
   set columns [expr {max(1, int(($rx1 - $rx0) / $pitch_x))}]
@@ -223,7 +227,9 @@ proc place_spare_cells {region pitch_x pitch_y hot_spots halo report_file {reset
   set step_y  [expr {($ry1 - $ry0) / $rows}]
 
   set report [open $report_file w]
-  puts $report [format "%-9s %-8s %-24s %9s %9s" island kind place x_um y_um]
+  set header_format "%-9s %-8s %-24s %9s %9s %6s %5s"
+  set line_format  "%-9s %-8s %-24s %9.1f %9.1f %6d %5d"
+  puts $report [format $header_format island kind place x_um y_um spares ties]
   set placed {}
   for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
@@ -232,7 +238,7 @@ proc place_spare_cells {region pitch_x pitch_y hot_spots halo report_file {reset
       set island [place_spare_island general $x $y $region $keep_outs $reset_net]
       if {$island ne ""} {
         lappend placed $island
-        puts $report [format "%-9s %-8s %-24s %9.1f %9.1f" $island general grid $x $y]
+        puts $report [format $line_format $island general grid $x $y {*}[dict get $spare_counts $island]]
       }
     }
   }
@@ -252,11 +258,19 @@ proc place_spare_cells {region pitch_x pitch_y hot_spots halo report_file {reset
         error "spare islands: no room by $pattern"
       }
       lappend placed $island
-      puts $report [format "%-9s %-8s %-24s %9.1f %9.1f" $island $kind $pattern $x $y]
+      puts $report [format $line_format $island $kind $pattern $x $y {*}[dict get $spare_counts $island]]
       incr index
     }
   }
+  set spares 0
+  set ties   0
+  foreach island $placed {
+    lassign [dict get $spare_counts $island] island_spares island_ties
+    incr spares $island_spares
+    incr ties $island_ties
+  }
+  puts $report [format "%-9s %-8s %-24s %9s %9s %6d %5d" all "" "" "" "" $spares $ties]
   close $report
-  puts "Spare islands: [llength $placed] placed, see $report_file"
+  puts "Spare islands: [llength $placed] placed, $spares spare cells and $ties tie cells, see $report_file"
   return $placed
 }
