@@ -50,6 +50,10 @@ SDC          ``LEVEL_MODE_CORNER.sdc``   ``func`` and ``shift`` at each corner, 
 checksums    ``SHA256SUMS``              sha256 of every view above
 ===========  ==========================  ====================================================
 
+The GDS and SPEF headers carry a fixed date, 1970-01-01 00:00:00 UTC unless
+``SOURCE_DATE_EPOCH`` gives another, so a rebuild of the same layouts gives the
+same checksums.
+
 The kit also ships minimum, nominal and maximum rule sets derived for Magic. They
 give 2.5 to 3.2 times the capacitance of the pattern rules and are not used
 (Rolleston-DLP Specification, section 9.1). ``make handoff`` also reads each
