@@ -27,6 +27,7 @@ OPENROAD      ?= openroad
 -include model/model.mk
 -include tb/tb.mk
 -include mk/lost.mk
+-include mk/lane_choice.mk
 -include tb/part.mk
 -include mk/slots.mk
 -include tools/sim.mk

@@ -11,7 +11,8 @@ LOST_CASE      ?= tests/cases/lost_half_rate_arbiter.patch
 # Up to 14 clusters a crossing from reset, then loads above the rate
 LOST_TESTS     := single skew split mixed after_burst port overload random_overload full
 
-LOST_SOURCES   := $(RTL_FILES) tb/dlp_lost_tb.sv
+# Every lane stays in service, so the lane choice counter is bound in too
+LOST_SOURCES   := $(RTL_FILES) tb/dlp_lost_tb.sv checks/bench/lane_choice_count.sv
 LOST_FLAGS     := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TB_JOBS) \
                   --top-module dlp_lost_tb -DFUNCTIONAL
 
@@ -27,7 +28,8 @@ $(LOST_BUILD)/verilator/Vdlp_lost_tb: $(LOST_SOURCES)
 
 # Every run must end in BENCH PASS: no crossing flagged lost, no LOST
 # increment, and every ring slot released within 255 cycles of its claim.
-# The table lists the worst hold and the longest refusal of each test.
+# The table lists the worst hold and the longest refusal of each test, and
+# the crossings that found a nearly full writer queue.
 define lost_runs
 	@mkdir -p $(2)
 	@rm -f $(2)/summary.txt
@@ -38,20 +40,23 @@ define lost_runs
 	    verdict=$$(grep -v '^- ' $$log | tail -n 1); \
 	    hold=$$(awk '/FIGURE worst_slot_hold_cycles/ { print $$3 }' $$log); \
 	    refusal=$$(awk '/FIGURE worst_refusal_cycles/ { print $$3 }' $$log); \
-	    echo "$$test $$seed $${hold:--} $${refusal:--} $$verdict" >> $(2)/summary.txt; \
+	    near=$$(awk '/^- lane choice: .* from reset / { print $$4 }' $$log); \
+	    echo "$$test $$seed $${hold:--} $${refusal:--} $${near:--} $$verdict" >> $(2)/summary.txt; \
 	  done; \
 	done
-	@printf "%-16s %5s %12s %14s %7s\n" test runs "worst hold" "worst refusal" failed
+	@printf "%-16s %5s %12s %14s %10s %7s\n" test runs "worst hold" "worst refusal" "near full" failed
 	@awk '{ if (!($$1 in hold) || $$3 > hold[$$1]) hold[$$1] = $$3; \
 	        if (!($$1 in refusal) || $$4 > refusal[$$1]) refusal[$$1] = $$4; \
+	        near[$$1] = ($$5 == "-" || near[$$1] == "-") ? "-" : near[$$1] + $$5; \
 	        if ($$0 !~ / BENCH PASS$$/) failed[$$1]++; runs[$$1]++ } \
-	      END { for (t in runs) printf "%-16s %5d %12s %14s %7d\n", t, runs[t], hold[t], refusal[t], failed[t] }' \
+	      END { for (t in runs) printf "%-16s %5d %12s %14s %10s %7d\n", t, runs[t], hold[t], refusal[t], near[t], failed[t] }' \
 	  $(2)/summary.txt | sort
 endef
 
 lost-run: $(LOST_BUILD)/verilator/Vdlp_lost_tb
 	$(call lost_runs,$<,$(LOST_BUILD)/runs)
 	@! grep -v ' BENCH PASS$$' $(LOST_BUILD)/runs/summary.txt
+	@! awk '$$5 == "-" { print "lost-run: no lane choice count in", $$1, $$2; found = 1 } END { exit !found }' $(LOST_BUILD)/runs/summary.txt
 
 # ============================================================================
 # Bad input
