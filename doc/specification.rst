@@ -477,6 +477,46 @@ loaded. It then takes every packet until its queue is nearly full or another lan
 is less loaded. Without the flag such a lane took the packets of 10 to 20
 crossings in a row and overflowed its queue (Rolleston-DLP Design Review, E1).
 
+With every lane in service since reset, a lane's effective value differs from its
+backlog only while its writer's queue is nearly full, so only such a crossing can
+be allocated otherwise than in release 1.2. Eight lanes in service do reach it. A
+writer puts at most one word a cycle into its FIFO, four a crossing, and its lane
+sends two words a crossing. The 64 cluster words of a full packet therefore hold
+the writer's port for at least 16 crossings, and every packet with clusters that
+the lane takes meanwhile waits in the queue behind that body. The lane keeps
+being chosen while its backlog stays below the others'. Each packet of ``n``
+clusters that it takes adds ``n + 2`` words, and it sends two words a crossing as
+the other lanes do, so its lead shrinks by ``n + 2`` words a crossing. With one
+cluster in each partition (6 words a packet), a lead of more than 36 words puts 7
+packets into the queue, which sets the flag.
+
+Such a lead arises from reset. The first 8 crossings of 64 clusters go to lanes 0
+to 7 in turn, because the lowest index wins a tie, and the next 7 to lanes 0 to 6.
+At crossing 15 lane 7 then holds one full packet, 61 words, and the others hold
+two, 113 to 125 words, a lead of 52 words. With one cluster in each partition from
+crossing 15 on, lane 7 takes crossings 15 to 22, and its writer is still writing
+the full packet of crossing 7. The allocation of crossing 23 finds the flag set,
+and the queue holds all 8 entries from crossing 24 to crossing 30, until that body
+has been written. Every backlog stays below 128, so no packet is truncated. The
+figures of this trace, from its testbench (Rolleston-DLP Verification Plan,
+section 2.2), are listed below for the lane choice of this release and for
+release 1.2's, which is this release's with the flag ignored.
+
+===============================================  ============  ===========
+Figure                                           Release 1.3   Release 1.2
+===============================================  ============  ===========
+crossings that find a nearly full writer queue   14            17
+crossings sent to another lane than in 1.2       10            0
+most entries in one writer's queue               8             10
+===============================================  ============  ===========
+
+Release 1.2 thus overflows a writer's queue with eight lanes. Lane 7 also takes
+crossings 23 and 24, and its queue would hold 10 entries. The RTL of release 1.2
+fails its queue overflow assertion on the same input. This release's choice
+keeps the queue within its 8 entries, as the bound above requires. The bench runs
+reach a nearly full queue with eight lanes only after a lane was out of service,
+and the ring slot runs of section 4.9 not at all.
+
 4.4 Lane FIFOs
 --------------
 

@@ -166,6 +166,72 @@ disabled lane still chosen (``skew``), a nearly full lane treated as disabled
 (``random``), an all-zero write accepted (``registers``) and enables that act 24
 cycles late (``random``).
 
+With eight lanes in service the lane choice can differ from release 1.2's only in
+a crossing whose allocation finds a writer's queue nearly full (Rolleston-DLP
+Specification, section 4.3). The counter ``checks/bench/lane_choice_count.sv`` is
+bound into ``dlp_alloc`` and counts those crossings. In step 2 of each crossing it
+takes the enables, the writers' flags and the backlogs, forms release 1.2's lane
+and truncation from the backlogs alone, and compares them with the assignment
+three cycles later. It keeps apart the crossings with eight lanes in service since
+reset, which is release 1.2's case, and those after a lane was out of service. It
+prints both counts after the verdict, on lines that start with ``-`` so that the
+verdict stays the last line that the run scripts read. The sign-off's design check
+refuses a bench that reaches inside the design, and fails on the bind, so the
+counter is not among the bench files of ``designs/dlp_top.json``. ``make
+lane-choice`` builds the bench with it and runs the twelve runs of that file, and
+``make lost-run`` binds it into the ring slot runs, where every lane stays in
+service.
+
+The counts of the twelve runs are listed below, from ``make lane-choice`` at a
+``clk_core`` period of 6.667 ns on the RTL and bench of commit 6fa985d. Each entry
+gives the crossings that found a nearly full queue, of the crossings allocated
+with eight lanes, and the crossings sent to another lane or truncated otherwise
+than in release 1.2.
+
+================  =====================  ================================  ===========
+Run               From reset             After a lane was out of service   Fewer lanes
+================  =====================  ================================  ===========
+``random``        0 of 631, 0 changed    0 of 182, 0 changed               482
+``boundary``      0 of 684, 0 changed    none                              0
+``overflow``      0 of 377, 0 changed    none                              0
+``masks``         0 of 2,086, 0 changed  none                              0
+``truncation``    0 of 896, 0 changed    12 of 277, 9 changed              1,388
+``latency``       0 of 158, 0 changed    0 of 118, 0 changed               1,021
+``skew``          0 of 976, 0 changed    0 of 132, 0 changed               290
+``resets``        0 of 1,584, 0 changed  none                              370
+``apb_resets``    0 of 3,289, 0 changed  none                              0
+``first_packet``  0 of 201, 0 changed    none                              0
+``registers``     0 of 944, 0 changed    0 of 3,384, 0 changed             289
+``workload``      0 of 2,132, 0 changed  none                              0
+================  =====================  ================================  ===========
+
+Only ``truncation`` finds a nearly full queue with eight lanes, in the crossings
+after a lane is enabled again beside lanes near 128 words. No run reaches it from
+reset, and none of the 90 ring slot runs of 20,000 crossings does (section 10). At
+5.714 ns, the period of ``designs/dlp_top_175.json``, the counts are alike, with
+13 of 295 crossings in ``truncation`` after a lane was out of service (11
+changed) and none from reset. At that period ``apb_resets`` fails with 3 errors,
+with or without the counter, where a read of address 0x000 after an access cut by
+``rst_n`` returns 0x444C5001 and the bench expects 0. That miss is not yet
+examined.
+
+The trace of the specification, section 4.3, has a testbench of its own
+(``checks/bench/lane_trace_tb.sv``, ``make lane-trace``). From reset, with
+``LANE_ENABLE`` left at its reset value, it drives 15 crossings of 64 clusters and
+then one cluster in each partition for 60 crossings. Apart from the counter, it
+counts the crossings whose count strobe finds 7 or more entries in some writer's
+queue by the queue pointers. It fails unless that count is above zero and equal to
+the counter's, some crossing went otherwise than in release 1.2, and no queue ever
+held more than 8 entries. It passes with 14 crossings on both counts, 10 changed
+choices and at most 8 entries. ``make lane-trace-case`` builds it on the RTL with
+the flag ignored (``tests/cases/lanes/lanes_near_full_ignored.patch``), which is
+release 1.2's choice with eight lanes, and without the RTL's assertions. The run
+then fails with 47 errors, as lane 7's queue reaches 10 entries and no choice
+differs, and the counter again agrees with the pointers, at 17 crossings. The
+RTL of release 1.2 itself fails its queue overflow assertion on lane 7 with the
+same input. The counter and the trace testbench run in the simulator as well,
+with the same counts for the trace.
+
 2.3 Partition
 -------------
 
@@ -883,6 +949,8 @@ arbiter that grants at most every other cycle, and the ``single`` and
 ``after_burst`` workloads then lose crossings and increment ``LOST``. With the
 design's arbiter the ``LOST`` increment stays unreached by every top-level run
 (section 7.1).
+The same runs bind the lane choice counter of section 2.2, with every lane in
+service from reset, and none of their crossings finds a nearly full writer queue.
 
 The points where the built design misses the plan or the requirements are listed
 below. Each stays open until it is met or the requirement is changed.
