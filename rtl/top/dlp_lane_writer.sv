@@ -45,9 +45,10 @@ module dlp_lane_writer
   output logic                        queue_near_full
 );
 
-  // A lane is given packets back to back only while its backlog is the
-  // least, and the lanes' backlogs never spread by more than one packet of
-  // 66 words, so about five packets can wait behind the one being written
+  // A lane is given packets back to back while its backlog is the least.
+  // Behind a full packet's body that can put eight short packets into the
+  // queue, and the allocator passes over a lane whose queue is nearly full
+  // (Rolleston-DLP Specification, section 4.3).
   localparam int QUEUE_DEPTH = 8;
   localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
   localparam int SLOTS       = 4;
