@@ -629,6 +629,13 @@ registers, identically, so that the partitions stay in step. In ``test_mode`` th
 domain resets come straight from ``rst_n``, and the ``pclk`` side's reset straight
 from ``presetn``. ``presetn`` has its own ``dlp_reset_sync`` in ``pclk``.
 
+Each region of the die, a partition and the band below it, has its own copies of
+the release registers. The copies of region ``r`` drive ``u_part<r>``'s
+``rst_core_n`` and ``rst_fe_n`` from beside its south edge, and the band logic of
+that region from within it. All copies take the same data on the same edges, so
+every domain is released at E0 or E1 as above, and the release crosses the band
+as data one cycle ahead of its trees (section 16.4).
+
 4.8 Clock-domain crossings
 --------------------------
 
@@ -1852,3 +1859,203 @@ grid                                    3        35           14
 all, of 835 spares without tie cells    17       330          46
 ======================================  =======  ===========  ===========
 
+
+16 Speed Grade of 175 MHz
+=========================
+
+Release 2.0 adds a grade at 175 MHz. The function, the outline, the partition, the
+16 macros, the pins and every layout target of the sections above are those of the
+150 MHz grade, and one layout serves both. It is signed off against the limits of
+each grade, and the constraints take the grade from ``DLP_GRADE`` (150 or 175), which
+the layout flow sets to 175 and each sign-off mode names for itself. A crossing is
+still four ``clk_core`` cycles, so the throughput and latency targets, given in
+clusters and crossings, are unchanged.
+
+16.1 Clocks
+-----------
+
+The periods of both grades are listed below. ``clk_core`` is set a picosecond short
+of its limit at 150 MHz so that the divided clocks stay within theirs, and the
+divided periods are exact multiples at both grades.
+
+==================  =============  =============  =================================
+Clock               150 MHz grade  175 MHz grade  Relation
+==================  =============  =============  =================================
+``clk_core``        6.666 ns       5.714 ns       reference
+``clk_fe``          26.664 ns      22.856 ns      divide by 4
+``clk_link``        13.332 ns      11.428 ns      divide by 2
+``pclk``            20 ns          20 ns          asynchronous
+shift ``clk_core``  40 ns          40 ns          scan shift at 25 MHz
+==================  =============  =============  =================================
+
+Uncertainty (0.2 ns setup, 0.05 ns hold), the 5% derates and the corners of
+section 5 hold at both grades. The hits keep 9.3 ns and 1.0 ns against ``fe_clk``,
+the lanes keep 5.3 ns and 0.5 ns at the serializers, and the APB budgets stay
+10 ns.
+
+16.2 Macro read path
+--------------------
+
+At 175 MHz the read path of section 10.2 misses by about 0.48 ns with aligned
+clock pins. The read port's interface takes a read in any cycle and answers three
+cycles later, so the read cannot take two cycles, and the cluster store macros'
+clock pins lead their registers by about 1.0 ns instead. The budget at the slow
+corner is given below.
+
+=============================================================  =========
+Item                                                           ns
+=============================================================  =========
+clock period                                                   5.714
+setup uncertainty                                              -0.200
+macro clock to output, 10 fF and 0.19 ns clock transition      -5.345
+(Liberty)
+5% late derate on the macro                                    -0.267
+50 um of wire (estimate)                                       -0.030
+register setup, ``sg13g2_sdfrbpq_1`` (Liberty)                 -0.325
+variation on the unshared clock paths (estimate)               -0.030
+slack with aligned clock pins                                  -0.483
+lead of the macro clock pins                                   1.000
+slack                                                          0.517
+=============================================================  =========
+
+The lead is a scheduled offset of the store's clock buffers, taken from the
+``clk_core`` tree where it arrives 1.0 ns ahead of the mean of the store's
+neighbour registers, and budgeted apart from the registers' skew. Both ports of a
+macro share one clock buffer, so the write port has the same lead. The address,
+enable, mask and write data inputs give up the lead. Their registers launch 1.0 ns
+after the macro's edge and leave 5.714 - 0.2 - 1.0 = 4.51 ns for clock to output,
+wire and the macro's setup, which is negative in the Liberty (-0.74 ns to -0.20 ns
+on the address). The same lead adds 1.0 ns to the inputs' hold, whose Liberty
+requirement reaches 0.85 ns. The read data's hold at the fast corner has the
+macro's clock to output of 1.81 ns, less the lead at that corner, against the
+register's hold and 0.05 ns of uncertainty.
+
+16.3 Partition boundary
+-----------------------
+
+The partition's port budgets at both grades are given below as the input or
+output delay that the partition's constraints set against the mean clock arrival
+at its registers. The partition keeps the period less the uncertainty and that
+delay.
+
+==========================================  ==========  ==========  =============================
+Port group                                  150 MHz     175 MHz     Inside the partition at
+                                                                    175 MHz
+==========================================  ==========  ==========  =============================
+crossbar, crossing strobe, configuration,   4.0 ns      3.4 ns      2.11 ns, pin to register or
+both directions                                                     register to pin
+``rst_core_n``, ``rst_fe_n``                3.5 ns      2.4 ns      3.11 ns for the reset trees
+                                                                    with recovery and gating
+``nbr_*_in``                                1.7 ns      1.7 ns      3.61 ns to the start
+                                                                    detection
+``nbr_*_out``                               5.0 ns      4.04 ns     1.47 ns, register to pin
+``scan_in*``, ``scan_out*``                 45%         45%         50% of the period
+==========================================  ==========  ==========  =============================
+
+The transport has 3.4 ns at the top, for a register's clock to output and up to
+4.5 mm of repeated wire, against 4.0 ns at 150 MHz. The top meets it on the
+partitions' timing views, with the skew across the block. The reset's share at
+the top falls to 2.4 ns because each partition's release register stands beside
+its pins (section 16.4). The neighbour exchange keeps the sender's 1.47 ns and the
+channel's 0.23 ns, and the receiver takes the rest.
+
+16.4 Reset release and clock gates
+----------------------------------
+
+At 150 MHz a single release register at the southwest corner drove every reset
+tree across the band, and the release into a partition's clock gates had 0.11 ns of
+gating setup in hand. At 5.714 ns that path would miss by about 0.9 ns, and the
+repeated wire holds no logic to remove. Each region therefore has its own copies
+of the release registers (section 4.7), released on the same edges. The
+partition's copies and their bypass muxes are placed just below the partition's
+reset pins, and the band's copies among their loads. The release then crosses the
+band as data from the synchronizer, which has a whole period for it, and the
+cycle at which the first crossing starts is unchanged. The regions are listed
+below.
+
+========  ===========================================================================
+Region    Logic released by its copies
+========  ===========================================================================
+0         ``u_part0``, the APB block, the clock and reset unit, transport 0,
+          arbiter 0, lanes 0 and 1
+1         ``u_part1``, the allocator, the CRC combination, the lane order, transport
+          1, arbiter 1, lanes 2 and 3
+2         ``u_part2``, transport 2, arbiter 2, lanes 4 and 5
+3         ``u_part3``, transport 3, arbiter 3, lanes 6 and 7
+========  ===========================================================================
+
+Inside the partition the reset pins' tree is deep, since it reaches some 2,500
+registers, and a clock gate's clock pin stands one or more stages above the
+registers. The logic that reads a domain reset, mostly the gates' enables, has a
+shallow tree of its own beside the reset pins' tree. The partition's timing view
+carries the gating checks of its inputs, so that the top sees the release's
+gating setup as the flat design does.
+
+Two enables were deeper than the shorter period allows, and their RTL was
+restructured with the same function. Each ring slot of the cluster store compares
+its own busy flag and owner for its claim and release, instead of the owner that a
+64-way selection picks. A lane writer's stage gate opens on a landing row alone,
+and the stage's filled flag, which the late release from the stream logic clears,
+is on the free clock.
+
+16.5 Lane outputs
+-----------------
+
+Half a lane period is 5.714 ns at 175 MHz. The forwarded ``lane_clk`` is delayed
+by 0.45 ns after its inverter, in addition to the 0.5 ns by which the inverter's
+input follows the lane's output registers, and the output delay keeps the
+serializers' 5.3 ns. The setup budget is given below.
+
+=============================================================  =========
+Item                                                           ns
+=============================================================  =========
+half ``clk_link`` period                                       5.714
+output delay at the serializer                                 -5.300
+setup uncertainty                                              -0.200
+available                                                      0.214
+output register clock to output (Liberty)                      -0.380
+port buffer ``sg13g2_buf_4`` into 20 fF (Liberty)              -0.210
+wire to the pin (estimate)                                     -0.050
+forwarded ``lane_clk`` path beyond the register's leaf,        0.300
+inverter and buffer (estimate)
+delay after the inverter                                       0.450
+variation on the unshared clock paths (estimate)               -0.050
+slack (estimate)                                               0.274
+=============================================================  =========
+
+The hold check is against the ``lane_clk`` edge half a period before the launch,
+so the hold margin is about 5.714 - 0.95 + 0.6 - 0.55 = 4.8 ns, from which the
+delay is paid.
+
+16.6 Crossings between the synchronous clocks
+---------------------------------------------
+
+Each clock leaves the root through its own mux, so a path between ``clk_core`` and
+``clk_fe`` or ``clk_link`` shares no clock cell below the pin. With 4.1 ns to 4.3 ns
+of insertion from the block pin, 5% late on the launch and 5% early on the capture
+cost about 0.42 ns, against the 0.2 ns of the first plan. The budget of such a
+path at 175 MHz is one ``clk_core`` period less 0.2 ns of uncertainty and 0.42 ns
+of variation, 5.09 ns, and its worst paths are read from the crossing classes of
+the flat check at the slow corner. Paths within one clock get credit for their
+shared trunk.
+
+16.7 APB and reset bounds
+-------------------------
+
+The bounds inside one ``clk_core`` period are set again for 5.714 ns, as listed
+below. The APB budgets at the ports and the 10 ns bound into ``pclk`` are those of
+the 150 MHz grade.
+
+============================================================  ==========  ==========
+Bound                                                         150 MHz     175 MHz
+============================================================  ==========  ==========
+APB request, address and data into ``clk_core``               6.0 ns      5.0 ns
+``rst_n`` and ``presetn`` to their clear pins                 5.0 ns      4.5 ns
+lockup latch hop                                              6.0 ns      5.0 ns
+response into ``pclk``                                        10.0 ns     10.0 ns
+============================================================  ==========  ==========
+
+The request bound stays under one ``clk_core`` period, so that the held registers
+settle before the synchronized request copies them. ``rst_n`` now reaches the
+region copies of the release registers across the band, whose data input is still
+low when the pin releases them.

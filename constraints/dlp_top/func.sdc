@@ -134,10 +134,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 # Asynchronous resets
 # =============================================================================
 
-# In this mode rst_n and presetn reach only clear pins beside the west edge: those of their
-# synchronizers and, for rst_n, of the three domain release registers, whose data input is
-# still low when the pin releases them. The bound keeps that route well inside one clk_core
-# period.
+# In this mode rst_n and presetn reach only clear pins: those of their synchronizers beside
+# the west edge and, for rst_n, of each region's release registers, whose data input is still
+# low when the pin releases them. The bound keeps that route well inside one clk_core period.
 set_max_delay $dlp_budget(reset_pin) -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # An asynchronous reset input has no hold relation
 set_false_path -hold -from [get_ports {rst_n presetn}]
