@@ -172,7 +172,7 @@ $(BUILD)/$1/final.gds: $(BUILD)/$1/eco.odb flow/common/gds.py $(filter %.gds,$(G
 # Views of the routed level, one corner a session, from constraints without
 # the driving cells
 $(BUILD)/$1/$1.lef $(BUILD)/$1/$1_slow.lib $(BUILD)/$1/$1_typ.lib $(BUILD)/$1/$1_fast.lib &: \
-    $(BUILD)/$1/eco.odb $(SDC_$1) flow/common/abstract.tcl
+    $(BUILD)/$1/eco.odb $(SDC_$1) flow/common/abstract.tcl flow/common/timing_view.tcl flow/common/view_checks.py
 	@grep -v '^ *set_driving_cell' $(SDC_$1) > $$(@D)/abstract.sdc
 	$$(call run_stage,abstract_slow,$$(ABSTRACT_ENV_$1) CORNER=slow $$(PNR_CMD) flow/common/abstract.tcl)
 	$$(call run_stage,abstract_typ,$$(ABSTRACT_ENV_$1) CORNER=typ $$(PNR_CMD) flow/common/abstract.tcl)

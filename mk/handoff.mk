@@ -89,7 +89,8 @@ endef
 # Timing view of one mode and corner, from that mode's stand-alone constraints
 define handoff_liberty_rules
 $(call handoff_lib,$1,$2,$3): $(HANDOFF_WORK)/$1/layout.sig $(HANDOFF_DIR)/$1/$1_$2_$3.sdc \
-    $(HANDOFF_DIR)/$1/$1_$3.spef $(call handoff_block_libs,$1,$2,$3) flow/handoff/liberty.tcl flow/common/settings.tcl
+    $(HANDOFF_DIR)/$1/$1_$3.spef $(call handoff_block_libs,$1,$2,$3) flow/handoff/liberty.tcl flow/common/settings.tcl \
+    flow/common/timing_view.tcl flow/common/view_checks.py
 	@mkdir -p $(HANDOFF_WORK)/$1
 	@grep -v '^ *set_driving_cell' $(HANDOFF_DIR)/$1/$1_$2_$3.sdc > $(HANDOFF_WORK)/$1/liberty_$2_$3.sdc
 	$$(call handoff_session,$1,liberty_$2_$3,env DESIGN=$1 CORNER=$3 LAYOUT_DB=$(call handoff_layout,$1,odb) \

@@ -4,6 +4,7 @@
 
 source flow/common/settings.tcl
 source flow/common/util.tcl
+source flow/common/timing_view.tcl
 
 set build_dir $::env(BUILD_DIR)
 set corner    $::env(CORNER)
@@ -28,14 +29,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Derates act once, where the view is used
-foreach edge {-early -late} {
-  foreach kind {-cell_delay -net_delay} {
-    set_timing_derate $edge $kind 1.0
-  }
-}
-
-write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
+write_timing_view ${design}_$corner $build_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 }

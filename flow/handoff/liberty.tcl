@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/common/settings.tcl
+source flow/common/timing_view.tcl
 
 set corner     $::env(CORNER)
 set lib_file   $::env(LIB_FILE)
@@ -58,13 +59,5 @@ puts $handle [join $lines \n]
 close $handle
 read_sdc $clock_sdc
 
-# Derates act once, where the view is used
-foreach edge {-early -late} {
-  foreach kind {-cell_delay -net_delay} {
-    set_timing_derate $edge $kind 1.0
-  }
-}
-
 # Library named after its file
-write_timing_model -library_name [file rootname [file tail $lib_file]] $lib_file.part
-file rename -force $lib_file.part $lib_file
+write_timing_view [file rootname [file tail $lib_file]] $lib_file
