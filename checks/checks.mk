@@ -155,4 +155,5 @@ check-topmetal2-bad:
 
 include checks/sim.mk
 include checks/flat.mk
+include checks/view.mk
 include checks/mutants.mk

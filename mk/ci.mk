@@ -20,7 +20,7 @@ CI_STEPS := ci-flow ci-gate-bad \
             ci-early-dlp_part ci-early-dlp_top \
             check-floorplan check-floorplan-bad \
             check-layout check-layout-bad \
-            check-flat test-flat \
+            check-flat test-flat check-view check-view-bad \
             handoff handoff-bad \
             check-scan-sim check-scan-sim-bad \
             check-xprop check-xprop-bad \
