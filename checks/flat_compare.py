@@ -28,6 +28,18 @@ def read_flat(path):
     return ends
 
 
+def read_pins(path):
+    """Worst slack through each partition input of a session, which sign-off
+    times as an endpoint at the partition pin."""
+    pins = {}
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "PIN_SLACK":
+            _, kind, pin, slack = fields
+            pins[(kind, pin)] = (float(slack), "-")
+    return pins
+
+
 def read_signoff(path, gating):
     """The same from sign-off's timing facts. A clock gate's enable is known by
     the flat session's class of that endpoint, since the facts name no cell."""
@@ -77,11 +89,13 @@ def main():
             flat = read_flat(table)
             gating = {end for kind, end in flat if kind.startswith("gating")}
             signoff = read_signoff(facts[0], gating)
+            pins = read_pins(session)
 
             for kind in CLASSES:
                 worst_signoff = sorted((value[0], end) for (other, end), value in signoff.items() if other == kind)
-                worst_flat = sorted((value[0], end) for (other, end), value in flat.items()
-                                    if other == kind and not inside(end))
+                worst_flat = sorted([(value[0], end) for (other, end), value in flat.items()
+                                     if other == kind and not inside(end)] +
+                                    [(value[0], end) for (other, end), value in pins.items() if other == kind])
                 ends = []
                 for _, end in worst_signoff[:args.count] + worst_flat[:args.count]:
                     if end not in ends:
@@ -92,10 +106,10 @@ def main():
                 lines.append(f"  {'flat':>8} {'sign-off':>8} {'diff':>8}  {'path':<14} endpoint <- startpoint")
                 counts = {}
                 for end in ends:
-                    flat_slack, flat_start = flat.get((kind, end), (None, "-"))
+                    flat_slack, flat_start = flat.get((kind, end), pins.get((kind, end), (None, "-")))
                     signoff_slack, signoff_start = signoff.get((kind, end), (None, "-"))
-                    start = flat_start if flat_slack is not None else signoff_start
-                    if flat_slack is None:
+                    start = flat_start if flat_start != "-" else signoff_start
+                    if (kind, end) in pins or flat_slack is None:
                         path = "partition pin"
                     elif "/" not in start or "/" not in end:
                         path = "port"

@@ -431,6 +431,31 @@ if {[llength $blocks]} {
     }
   }
   set block_pins [dict values $crossing]
+
+  # Worst slack through each partition data input, at the loads that it
+  # drives inside, which sign-off times as the partition pin's own checks
+  set pin_slacks [dict create]
+  dict for {name load} $crossing {
+    set boundary [boundary_name $load]
+    if {[get_property $load is_port] || [scope_of $name] eq "top" || ![string match [scope_of $name]/* $boundary]
+        || [llength [get_property $load clocks]]} {
+      continue
+    }
+    foreach {check property} {setup slack_max hold slack_min} {
+      set slack [get_property $load $property]
+      if {![string is double -strict $slack] || $slack > 1e20} {
+        continue
+      }
+      if {![dict exists $pin_slacks $check $boundary] || $slack < [dict get $pin_slacks $check $boundary]} {
+        dict set pin_slacks $check $boundary $slack
+      }
+    }
+  }
+  dict for {check slacks} $pin_slacks {
+    dict for {boundary slack} $slacks {
+      record PIN_SLACK $check $boundary [format %.4f $slack]
+    }
+  }
   foreach {check delay} {setup max hold min} {
     set found {}
     foreach path_end [find_timing_paths -path_delay $delay -through $block_pins \

@@ -822,7 +822,16 @@ from which the check names the partition pins of the crossing paths and the
 clock's entry into each partition. Each session also lists every end's slack and
 class, and ``make compare-flat`` sets the top's ten worst paths of each class
 beside those of a sign-off run on the same layouts (``signoff.rpt`` in the top's
-folder).
+folder). Each top session also records the worst slack through every partition
+data input at the cells that it drives, which the comparison sets beside
+sign-off's end at that partition pin.
+
+``make check-view`` times every input of the partition in OpenROAD under the
+constraints' derates and holds each view's setup and hold arcs at zero slew to
+the worst margin that the port reaches, with the clock gates' enables reported
+apart. It allows 5 ps and runs in ``make ci``, not in ``make signoff``. On r47's
+layouts the views of the derated writer pass within 1 ps, and a view written with
+plain checks fails by 138 ps (run record ``r47_partition_views``).
 
 The clock trees are traced backward from every register, latch and macro clock
 pin, and forward from the sources of every clock through the buffers, muxes, gates
