@@ -101,3 +101,7 @@ d865072; it holds the layouts of release 1.3. Run r48 rebuilt release commit
 084c235 from a clean clone, byte-equal to r47 (``r40_r48_release_1_3``, section 8). The ECO's
 figure in r45 is the flow's on nominal wires, which later proved 0.49 ns
 optimistic on one path.
+
+``r47_partition_views`` records r47's layouts timed again at the top on
+partition views whose check arcs carry the partition's derates, against the flat
+check. It placed and routed nothing, so it has no row of its own.
