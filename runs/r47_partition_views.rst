@@ -29,9 +29,9 @@ the view's delay arcs but leaves its check arcs alone. In an OpenROAD session
 of the top on sign-off's layout, parasitics and constraints as read, which gave
 sign-off's slacks to the digit, the setup time at ``u_part0/rst_core_n`` went
 from 0.9504 ns to 0.9980 ns once ``-cell_check`` derates were added. So the
-constraints' own derates had not reached the checks. So the partition's late
+constraints' own derates had not reached the checks, and the partition's late
 5% on the 1.6 ns from the port to the gate's enable and its early 5% on the
-gate's clock latency were lost at the top. That is 0.139 ns on the gating setup
+gate's clock latency were lost at the top. That is 0.138 ns on the gating setup
 at the slow corner and 0.054 ns on the gating hold at the fast corner. The same
 loss applied to every check of every port and to the partition's minimum period.
 
@@ -80,8 +80,9 @@ Every other port's arcs meet the timer within 1 ps at each corner in the new
 views. The minimum period of ``clk_core`` in the slow view went from 6.101 ns to
 6.462 ns. The top's period check therefore reads +0.204 ns, which is the
 partition's own sign-off setup slack, where it read +0.565 ns before. The
-hand-off's functional views of ``dlp_part``, written by ``flow/handoff/liberty.tcl``
-from r47's hand-off constraints and parasitics, took the same values.
+hand-off's functional views of ``dlp_part`` at the slow and fast corners, written
+by ``flow/handoff/liberty.tcl`` from r47's hand-off constraints and parasitics,
+took the same arcs on ``rst_core_n``.
 
 ``make check-view`` on the new views, and its run on r47's views::
 
@@ -149,14 +150,22 @@ at the slow corner, against r47's sign-off and against the new one::
 
 With ``--count 400`` the setup ends at ``rst_core_n`` of ``u_part0`` to
 ``u_part2`` at the slow corner and of all four partitions at the fast corner are
-paired. Each is within 0.5 ps on the new views, against 76 ps to 146 ps on r47's. The same
-run shows the scan inputs ``u_partN/scan_in[0..2]`` apart, in the functional
-mode. At those pins sign-off's hold slack is above the flat check's by 125 ps
+paired. Each is within 0.5 ps on the new views, against 76 ps to 146 ps on
+r47's. The same run shows the scan inputs ``u_partN/scan_in[0..2]`` apart, in
+the functional mode. At those pins sign-off's hold slack is above the flat check's by 125 ps
 at the slow corner and 33 ps at the fast corner (+0.0619 ns against +0.0294 ns
 at ``u_part0/scan_in[0]``), and its setup slack is 36 ps below the flat one at
-the fast corner. On r47's views the hold difference was 256 ps and 88 ps. These
-pins are captured by ``clk_fe``, which the partition's constraints create on its
-port and the top divides from ``clk_core``. Their cause was not found (section 6).
+the fast corner. On r47's views the hold difference was 256 ps and 88 ps. At the
+fast corner the views are not the cause of the hold difference. The top's
+``scan_in`` budgets count from the mean clock
+arrival of the registers, and the flat session, whose registers include the
+partitions', takes ``u_part3/u_store.slot_count[277]`` as its reference pin
+(1.5183 ns at the fast corner), where sign-off takes
+``g_lane[3].u_writer.request_xing[20]`` (1.5509 ns). In a flat session that reads
+sign-off's constraints as read, the path from ``scan_in[10]`` to
+``u_part0/u_front.captured[241]`` gives +0.0620 ns, against sign-off's
++0.0619 ns. The setup difference has the size of that shift, but it and the slow
+corner's hold difference were not traced.
 
 6 Not done or open
 ==================
@@ -167,10 +176,10 @@ port and the top divides from ``clk_core``. Their cause was not found (section 6
   in a separate folder, and ``make handoff-check`` and ``make handoff-timing``
   were not run on them.
 - The shift views of the hand-off were not written or compared.
-- The scan inputs' hold at the partition pins still differs between sign-off
-  and the flat check by up to 125 ps in sign-off's favour (section 5). The view
-  meets the partition's own timer there, so the difference lies in how the top
-  times ``clk_fe`` into the view. It was not traced further.
+- The flat check and sign-off still differ at the scan inputs of the
+  partitions, by up to 125 ps in hold. At the fast corner that was traced to the
+  reference register that each picks for the top's port budgets (section 5); the
+  rest was not traced, and the difference was left as it is.
 - ``check-view`` holds the views to the timer at zero slew alone. The other
   table entries were compared at the top, through sign-off's slacks, and in two
   slew pairs of the view step's own session.
