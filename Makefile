@@ -278,7 +278,7 @@ SIGNOFF_JOBS    ?= 8
 # release bars
 SIGNOFF_FLAGS   ?=
 SIGNOFF_CONFIGS := dlp_part dlp_part_175 dlp_top dlp_top_175
-SIGNOFF_CHECKS  ?= check-floorplan check-layout check-flat check-scan-sim check-xprop equiv
+SIGNOFF_CHECKS  ?= check-floorplan check-layout check-flat check-view check-scan-sim check-xprop equiv
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
