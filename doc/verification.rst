@@ -212,8 +212,8 @@ reset, and none of the 90 ring slot runs of 20,000 crossings does (section 10). 
 13 of 295 crossings in ``truncation`` after a lane was out of service (11
 changed) and none from reset. At that period ``apb_resets`` fails with 3 errors,
 with or without the counter, where a read of address 0x000 after an access cut by
-``rst_n`` returns 0x444C5001 and the bench expects 0. That miss is not yet
-examined.
+``rst_n`` returns 0x444C5001 and the bench expects 0. That miss is the bench's,
+and is listed in section 10.
 
 The trace of the specification, section 4.3, has a testbench of its own
 (``checks/bench/lane_trace_tb.sv``, ``make lane-trace``). From reset, with
@@ -944,6 +944,17 @@ mutants that change no port of the top      slot_owner, request_nodata, write_en
                                             a release, argued in section 7.3
 mutants that change a port only through a   a ring slot's gate held open (mutants 101,
 lost crossing                               107 and 110), section 7.3
+``apb_resets`` at 5.714 ns                  the bench expects 0 from every register read
+                                            right after a core reset cut a transfer, and
+                                            the ID register at 0x000 reads 0x444C5001. At
+                                            5.714 ns three such reads complete normally,
+                                            as the Rolleston-DLP Interface, sections 9.3
+                                            and 9.4, allows, and the run fails with 3
+                                            errors at RTL and gate level. At 6.667 ns the
+                                            same reads end with ``pslverr`` and the run
+                                            passes. The 175 MHz sign-off lists the run,
+                                            and its coverage and mutants, which cannot
+                                            run without it, as open
 ==========================================  ================================================
 
 A crossing is lost at the top only when a partition's release of the crossing 64
