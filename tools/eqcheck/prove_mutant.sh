@@ -119,12 +119,28 @@ rm -f "$work/mutant.json"
   echo "trace_vcd: 'trace.vcd'"
 } > "$work/job.yaml"
 
+# EQCHECK_VERBOSE, which eqcheck's help does not list, adds the search's
+# progress to run.log, among it the frames that its settle rounds checked
 cd "$work"
 status=0
-eqcheck --config job.yaml > run.log 2>&1 || status=$?
+EQCHECK_VERBOSE=1 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 cd "$root"
 grep "Verdict" "$work/run.log" | tail -n 1 || tail -n 5 "$work/run.log"
+
+# Where the search stopped, for checks/mutants/check_mutants.sh
+frames=$(sed -n 's/^settle round [0-9]*: \([0-9]*\) frames, no plain difference$/\1/p' "$work/run.log" |
+         sort -n | tail -n 1)
+echo "frames: ${frames:-none}"
 if [ -f "$work/report.json" ]; then
-  python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("why", ""))' "$work/report.json"
+  python3 - "$work/report.json" <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+wall = report.get("resources", {}).get("wall_s")
+budget = report.get("budgets", {}).get("wall_s")
+print(f"stop: {wall:.0f} s of {budget} s" if wall is not None else "stop: none")
+print(report.get("why", ""))
+PY
+else
+  echo "stop: none"
 fi
 exit $status
