@@ -35,3 +35,50 @@ check-mutants-seq-bad:
 	else \
 	  tail -n 5 $$out.log; echo "$@: no difference shown"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------- Draw --
+MUTSEQ_DRAW_CONFIG ?= signoff/dlp_top.toml
+MUTSEQ_DRAW_DIR    ?= $(MUTSEQ_DIR)/draw_$(basename $(notdir $(MUTSEQ_DRAW_CONFIG)))
+MUTSEQ_DRAW_LIST   ?= tests/cases/mutants/top_draw.txt
+MUTSEQ_DRAW_JOBS   ?= 4
+SIGNOFF            ?= signoff
+
+.PHONY: mutants-draw mutants-draw-list check-mutants-draw check-mutants-draw-bad mutants-rerun
+
+# The sign-off's own mutant check, whose draw both lists follow
+mutants-draw:
+	$(SIGNOFF) run $(MUTSEQ_DRAW_CONFIG) --only mutants -j $(MUTSEQ_DRAW_JOBS) --out $(MUTSEQ_DRAW_DIR)
+
+mutants-draw-list:
+	$(PYTHON) checks/mutants/draw_survivors.py $(MUTSEQ_DRAW_DIR) --config $(MUTSEQ_DRAW_CONFIG) \
+	  --write $(MUTSEQ_DRAW_LIST)
+
+# The survivors of the last draw, with the sign-off's text and version, must
+# be those of the committed list, and each must have a patch
+check-mutants-draw:
+	$(PYTHON) checks/mutants/draw_survivors.py $(MUTSEQ_DRAW_DIR) --check $(MUTSEQ_DRAW_LIST) \
+	  --proofs $(MUTSEQ_LIST)
+
+# A list that lacks one survivor of the draw must fail
+check-mutants-draw-bad:
+	@mkdir -p $(MUTSEQ_DIR)
+	@awk '!/^#/ && NF && !done {done = 1; next} {print}' $(MUTSEQ_DRAW_LIST) > $(MUTSEQ_DIR)/draw_bad.txt
+	@out=$(MUTSEQ_DIR)/draw_bad.log; \
+	if $(PYTHON) checks/mutants/draw_survivors.py $(MUTSEQ_DRAW_DIR) --check $(MUTSEQ_DIR)/draw_bad.txt \
+	     --proofs $(MUTSEQ_LIST) > $$out 2>&1; then \
+	  cat $$out; echo "$@: a list without a drawn survivor passed"; exit 1; \
+	elif grep -q '^drawn, not in ' $$out; then \
+	  cat $$out; echo "$@: fails as it should"; \
+	else \
+	  cat $$out; echo "$@: no missing survivor shown"; exit 1; \
+	fi
+
+# Draw, lists and proofs again after an RTL change. Every step runs, and a
+# failed one fails the whole.
+mutants-rerun:
+	@failed=""; \
+	for step in mutants-draw check-mutants-draw check-mutants-draw-bad check-mutants-seq \
+	            check-mutants-seq-bad; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	test -z "$$failed" || { echo "mutants-rerun: failed:$$failed"; exit 1; }

@@ -12,7 +12,7 @@ out=$2
 
 mkdir -p "$out"
 table=$out/table.txt
-printf '%-7s %-16s %-10s %7s  %s\n' mutant module verdict time_s patch > "$table"
+printf '%-7s %-16s %-10s %7s %7s %7s  %s\n' mutant module verdict time_s stop_s frames patch > "$table"
 
 # Module facts: clocks, resets and the inputs held at 0
 module_field() {
@@ -68,7 +68,16 @@ while read -r number module patch memories boxes; do
     esac
   fi
   seconds=$(( $(date +%s) - start ))
-  printf '%-7s %-16s %-10s %7d  %s\n' "$number" "$module" "$verdict" "$seconds" "$patch" | tee -a "$table"
+
+  # The prover's stop time, and for an undecided proof the frames from
+  # reset that it ran without a difference
+  stop=$(sed -n 's/^stop: \([0-9]*\) s of .*/\1/p' "$log" | tail -n 1)
+  frames=""
+  if [ "$verdict" = undecided ]; then
+    frames=$(sed -n 's/^frames: \([0-9]*\)$/\1/p' "$log" | tail -n 1)
+  fi
+  printf '%-7s %-16s %-10s %7d %7s %7s  %s\n' "$number" "$module" "$verdict" "$seconds" \
+    "${stop:--}" "${frames:--}" "$patch" | tee -a "$table"
   if [ "$verdict" != proved ]; then
     tail -n 1 "$log" 2>/dev/null | sed 's/^/        /' | tee -a "$table"
   fi
