@@ -54,10 +54,11 @@ mutants-draw-list:
 	  --write $(MUTSEQ_DRAW_LIST)
 
 # The survivors of the last draw, with the sign-off's text and version, must
-# be those of the committed list, and each must have a patch
+# be those of the committed list, each must have a patch, and the bad case's
+# mutant must be caught
 check-mutants-draw:
 	$(PYTHON) checks/mutants/draw_survivors.py $(MUTSEQ_DRAW_DIR) --check $(MUTSEQ_DRAW_LIST) \
-	  --proofs $(MUTSEQ_LIST)
+	  --proofs $(MUTSEQ_LIST) --caught $(MUTSEQ_BAD_LIST)
 
 # A list that lacks one survivor of the draw must fail
 check-mutants-draw-bad:

@@ -25,8 +25,9 @@ def draw_survivors(out_dir):
         sys.exit(f"draw_survivors: {table} has no verdict column")
     survivors = [(row["number"], row["change"]) for row in rows
                  if row["draw"] == "all" and row["verdict"] == "survived"]
+    caught = {row["number"] for row in rows if row["draw"] == "all" and row["verdict"] == "caught"}
     version = json.loads(report.read_text()).get("version", "unknown")
-    return survivors, version
+    return survivors, caught, version
 
 
 def rtl_commit():
@@ -53,10 +54,11 @@ def main():
     parser.add_argument("--write", metavar="LIST", help="write the survivor list")
     parser.add_argument("--check", metavar="LIST", help="compare with a written list")
     parser.add_argument("--proofs", metavar="LIST", help="list of patches, same numbers")
+    parser.add_argument("--caught", metavar="LIST", help="list of mutants that the draw must catch")
     parser.add_argument("--config", default="signoff/dlp_top.toml")
     args = parser.parse_args()
 
-    survivors, version = draw_survivors(args.out_dir)
+    survivors, caught, version = draw_survivors(args.out_dir)
 
     # Written list
     if args.write:
@@ -99,6 +101,11 @@ def main():
         for number in sorted(proved - numbers, key=int):
             print(f"{args.proofs} lists {number}, which did not survive the draw")
             failed = True
+    if args.caught:
+        for number in listed(args.caught, 1):
+            if number not in caught:
+                print(f"{args.caught} lists {number}, which the draw did not catch")
+                failed = True
     names = " ".join(number for number, _ in survivors)
     print(f"draw: {len(survivors)} survivors ({names}), signoff {version}: "
           + ("the lists do not match" if failed else "the lists match"))
