@@ -491,7 +491,9 @@ flipped mask words of the ``masks`` run (section 2.1) then caught mutant 19, whi
 gives 25 of 30, one short of the bar of 26. The five survivors left over all
 modules and the six in control logic are argued in section 7.3, and no test
 reaches them. The top's line and branch counts did not change with the new
-stimulus. The figures are listed below, the top's from the gated RTL.
+stimulus. The figures are listed below, the top's from the gated RTL. The RTL of
+release 2.0, with the lane enables folded in, gives the same mutant figures and
+survivors (section 7.3).
 
 ========  ===================  ===================  ===================  ===================
 Level     Lines                Branches             Mutants over all     Mutants in control
@@ -579,7 +581,8 @@ fails on the same change (``tests/cases/part_masked_gate_open.patch``).
 
 The check's own proof, which works from the ports of the level, settled none of the
 mutants below. Each is argued here to change no output of the top under any
-input. The numbers are those of the top's draw on the gated RTL. The top's runs
+input. The numbers are those of the top's draw on the RTL of release 2.0, whose
+survivors are those of the gated RTL's draw with the same text. The top's runs
 all pass with each of them, including the runs that assert ``rst_n`` in
 mid-traffic, where the registers hold values other than their reset values. They
 are weaknesses of the mutant figures, not of the design, and no test is removed or
@@ -661,32 +664,63 @@ mutant 96. It changes the partition's ``rd_count`` pins only in cycles with
 The project's sequential check (``make check-mutants-seq``) settles three of the
 top's survivors. It applies each survivor as a patch to a copy of the RTL
 (``tests/cases/mutants``) and proves the copy against the RTL with the equivalence
-checker. Both start in reset, later resets are free and the scan inputs are held
-at 0, so the proof covers the functional mode. Each proof runs at the smallest
-module at whose ports the argument above holds. Macros are compared at their
+checker. Each patch makes the drawn change in the drawn instance alone, which is
+lane 6's FIFO for mutant 22, partition 0's second store macro for mutant 27 and
+ring slot 23 for mutant 0. Both copies start in reset, later resets are free and
+the scan inputs are held at 0, so the proof covers the functional mode. Each
+proof runs at the smallest module at whose ports the argument above holds, and a
+proof at a module holds for each of its instances. Macros are compared at their
 pins, unless the argument rests on their contents, in which case they are
-modelled as memories. The results of one run are listed below.
+modelled as memories. Each proof has 300 s of wall time on four threads.
 
-=========  ==============================================  ==========  ======
-Mutant     Module                                          Result      Time
-=========  ==============================================  ==========  ======
-0          ``dlp_part_store``                              proved      108 s
-21         ``dlp_crg``                                     proved      1 s
-22         ``dlp_top``, partitions as boxes, FIFO macros   undecided   261 s
+The survivors are taken from the sign-off's own draw. ``make mutants-draw`` runs
+its mutant check on the top, and ``make mutants-draw-list`` writes the survivors
+with the check's text and version into ``tests/cases/mutants/top_draw.txt``.
+``make check-mutants-draw`` fails when a later draw's survivors, their text or the
+command's version differ from that list, when a survivor has no patch, or when the
+bad case's mutant is no longer caught.
+``make mutants-rerun`` runs the draw, the comparison and both sequential checks
+after an RTL change, and fails if any of them fails.
+
+The draw of the RTL at commit 19ce3b7 (signoff 1.6d, the check's default seed)
+is that of release 1.3's changed RTL, which is byte-equal to it. Against release
+1.3's base draw it holds the same mutants with the same verdicts, and only
+mutants 6 to 11 are numbered anew. The benches catch 25 of 30, and the five
+survivors keep their numbers and text. The results of one run of the check on
+that draw, within ``make mutants-rerun``, are listed below. The stop is the checker's own wall time at the end
+of the proof. For an undecided proof, the frames are the most that the checker's
+settle rounds ran from reset without a difference, as its log gives them.
+
+=========  ==============================================  ==========  ======  ======  ======
+Mutant     Module                                          Result      Time    Stop    Frames
+=========  ==============================================  ==========  ======  ======  ======
+0          ``dlp_part_store``                              proved      119 s   118 s
+21         ``dlp_crg``                                     proved      0 s     0 s
+22         ``dlp_top``, partitions as boxes, FIFO macros   undecided   308 s   289 s   47
            as memories
-27         ``dlp_top``, store macros as memories           undecided   318 s
-30         ``dlp_part_store``                              proved      3 s
-=========  ==============================================  ==========  ======
+27         ``dlp_top``, store macros as memories           undecided   323 s   288 s   10
+30         ``dlp_part_store``                              proved      3 s     1 s
+=========  ==============================================  ==========  ======  ======  ======
 
-Mutants 22 and 27 rest on the lane writer's order of writes and reads, so they
-can only be checked at the top. There the checker found neither a difference nor
-a proof within its 300 s budget, and it reports no bound in cycles, so the
-arguments above stand for them and the check fails. ``make
+The checker gives no induction depth and no depth of a bounded proof when it
+ends without an answer. Its help does not say whether the settle rounds cover
+every input sequence, or how a frame maps onto the cycles of ``clk_core`` and
+``pclk``, so the frames are not a bounded proof. Mutants 22 and 27 rest on the lane
+writer's order of writes and reads, so they can only be checked at the top. There
+the checker found neither a difference nor a proof within its budget, and the check
+fails. The lane-enable change adds the allocator's lane flags and the lane writer's
+queue flag, and leaves the writer's FIFO port, its reads of the store and the store
+itself as they were, so the arguments above still hold for both. ``make
 check-mutants-seq-bad`` runs the same check on caught mutant 3, which it shows to
-differ at the lane writer's ``write_addr`` 22 frames after reset. The control
-draw's survivors 96, 101, 107, 110 and 111 were not run. The draw of release 1.3's
-RTL has the same five survivors, and 21 and 30 prove again with the lane-enable
-patch on both copies.
+differ at the lane writer's ``write_addr`` in frame 22. The control draw's
+survivors 92, 96, 101, 107, 110 and 111 were not run.
+
+The 175 MHz configuration reads the same RTL, and its check's mutated netlist is
+byte-equal to that of the 150 MHz configuration, so its draw is the same. Its
+mutant check ended before any mutant ran, because the ``apb_resets`` run fails
+at 5.714 ns with no mutant on ("read cut in cycle 3 by rst_n: 000 reads 444c5001
+after the reset, expected 0"). The sign-off's bench check of that configuration
+fails the same run on the RTL.
 
 7.4 Bad inputs for the bench
 ----------------------------
