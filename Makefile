@@ -28,6 +28,7 @@ OPENROAD      ?= openroad
 -include tb/tb.mk
 -include mk/lost.mk
 -include mk/lane_choice.mk
+-include mk/test_mode.mk
 -include tb/part.mk
 -include mk/slots.mk
 -include tools/sim.mk
