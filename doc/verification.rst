@@ -491,18 +491,20 @@ flipped mask words of the ``masks`` run (section 2.1) then caught mutant 19, whi
 gives 25 of 30, one short of the bar of 26. The five survivors left over all
 modules and the six in control logic are argued in section 7.3, and no test
 reaches them. The top's line and branch counts did not change with the new
-stimulus. The figures are listed below, the top's from the gated RTL. The RTL of
-release 2.0, with the lane enables folded in, gives the same mutant figures and
-survivors (section 7.3).
+stimulus. The RTL of release 2.0, with the lane enables folded in and the 175 MHz
+restructuring of the store's slot gates, the domain releases and the lane writer's
+stage gates, changes both draws. The top catches 24 of 30, with the new survivor
+12 (section 7.3), and the partition 29 of 30 and 18 of 20, with the new survivors
+29 and 110 beside 102. The figures of the 150 MHz sign-off runs of r51 are listed
+below.
 
 ========  ===================  ===================  ===================  ===================
 Level     Lines                Branches             Mutants over all     Mutants in control
                                                     modules              logic
 ========  ===================  ===================  ===================  ===================
-part      100% (334 of 334)    98.95% (94 of 95)    30 of 30, 4 proved   20 of 20, 1 proved
-                                                    equivalent           equivalent
-top       99.46% (1,097 of     97.25% (318 of 327)  25 of 30, 2 proved   14 of 20, 2 proved
-          1,103)                                    equivalent, 1 set    equivalent
+part      100%                 98.86%               29 of 30             18 of 20
+top       99.47%               97.08%               24 of 30, 2 proved   14 of 20
+                                                    equivalent, 1 set
                                                     aside
 ========  ===================  ===================  ===================  ===================
 
@@ -682,24 +684,30 @@ bad case's mutant is no longer caught.
 ``make mutants-rerun`` runs the draw, the comparison and both sequential checks
 after an RTL change, and fails if any of them fails.
 
-The draw of the RTL at commit 19ce3b7 (signoff 1.6d, the check's default seed)
-is that of release 1.3's changed RTL, which is byte-equal to it. Against release
-1.3's base draw it holds the same mutants with the same verdicts, and only
-mutants 6 to 11 are numbered anew. The benches catch 25 of 30, and the five
-survivors keep their numbers and text. The results of one run of the check on
-that draw, within ``make mutants-rerun``, are listed below. The stop is the checker's own wall time at the end
-of the proof. For an undecided proof, the frames are the most that the checker's
-settle rounds ran from reset without a difference, as its log gives them.
+The draw of the RTL at commit 39534b3, release 2.0's RTL with the lane enables
+folded in and the 175 MHz restructuring (signoff 1.6d, the check's default seed),
+holds the survivors 0, 21, 22, 27 and 30 with release 1.3's text, and one new
+survivor, 12, which inverts ``rst_n`` in the partitions' test-mode reset bypass of
+the clock and reset unit. The benches catch 24 of 30. Mutant 12 changes the
+partitions' resets only while ``test_mode`` is high, which the locked bench never
+sets. ``make check-test-mode-reset`` compares every partition's and band region's
+reset with ``rst_n`` in test mode, and its bad twin fails on the mutant's patch.
+The results of the sequential check on that draw, within ``make mutants-rerun``
+in run r51 (mutant 12 in a run of its own), are listed below. The stop is the
+checker's own wall time at the end of the proof. For an undecided proof, the
+frames are the most that the checker's settle rounds ran from reset without a
+difference, as its log gives them.
 
 =========  ==============================================  ==========  ======  ======  ======
 Mutant     Module                                          Result      Time    Stop    Frames
 =========  ==============================================  ==========  ======  ======  ======
-0          ``dlp_part_store``                              proved      119 s   118 s
-21         ``dlp_crg``                                     proved      0 s     0 s
-22         ``dlp_top``, partitions as boxes, FIFO macros   undecided   308 s   289 s   47
+0          ``dlp_part_store``                              proved      58 s    57 s
+12         ``dlp_crg``                                     proved      1 s     0 s
+21         ``dlp_crg``                                     proved      2 s     0 s
+22         ``dlp_top``, partitions as boxes, FIFO macros   undecided   299 s   280 s   47
            as memories
-27         ``dlp_top``, store macros as memories           undecided   323 s   288 s   10
-30         ``dlp_part_store``                              proved      3 s     1 s
+27         ``dlp_top``, store macros as memories           undecided   327 s   288 s   10
+30         ``dlp_part_store``                              proved      2 s     1 s
 =========  ==============================================  ==========  ======  ======  ======
 
 The checker gives no induction depth and no depth of a bounded proof when it
@@ -715,12 +723,13 @@ check-mutants-seq-bad`` runs the same check on caught mutant 3, which it shows t
 differ at the lane writer's ``write_addr`` in frame 22. The control draw's
 survivors 92, 96, 101, 107, 110 and 111 were not run.
 
-The 175 MHz configuration reads the same RTL, and its check's mutated netlist is
-byte-equal to that of the 150 MHz configuration, so its draw is the same. Its
-mutant check ended before any mutant ran, because the ``apb_resets`` run fails
+The 175 MHz configuration reads the same RTL, and its check's mutated netlist was
+byte-equal to that of the 150 MHz configuration on the RTL of commit 19ce3b7, so
+its draw is the same. Its mutant check ends before any mutant runs, because the ``apb_resets`` run fails
 at 5.714 ns with no mutant on ("read cut in cycle 3 by rst_n: 000 reads 444c5001
 after the reset, expected 0"). The sign-off's bench check of that configuration
-fails the same run on the RTL.
+fails the same run on the RTL, and its coverage check cannot run for the same
+reason. Both are open in ``signoff/pending``.
 
 7.4 Bad inputs for the bench
 ----------------------------
