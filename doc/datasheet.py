@@ -284,8 +284,9 @@ def read_signoff(folder, level, files):
     """Sign-off report of a level, which must have judged these very files."""
     report_path = need(Path(folder) / "report.json")
     report = json.loads(report_path.read_text())
-    if report.get("name") != level:
-        fail(f"{report_path} judges {report.get('name')}, not {level}")
+    # A speed grade's configuration carries the grade after the level's name
+    if not re.fullmatch(re.escape(level) + r"(_\d+)?", str(report.get("name"))):
+        fail(f"{report_path} judges {report.get('name')}, not {level} or a grade of it")
     for path in files:
         recorded = report.get("inputs", {}).get(str(path))
         if recorded is None:

@@ -147,12 +147,9 @@ pins against its own registers by that much.
    :start-after: .. begin clock_over
    :end-before: .. end clock_over
 
-The figures of this section and of section 2 are those of the base of release 1.3.
-The lane-enable change keeps the outline, the pins and the partitions' places,
-and its 17 new flip-flops join leaves of the ``clk_core`` tree: by the project's
-flat timing of the changed top, the block's skew is 0.533 ns and the worst slacks
-are +0.062 ns of setup and +0.021 ns of hold (Rolleston-DLP Specification, section
-15.4).
+The figures of this section and of section 2 are those of release 2.0's layouts
+(run r51) at the slow and fast corners. The trees and their insertion delays do not
+depend on the grade.
 
 5 Resets and APB at the Ports
 =============================
@@ -275,9 +272,35 @@ control across the die.
    :start-after: .. begin sdc
    :end-before: .. end sdc
 
+One layout serves both speed grades, and the constraints take the grade from
+``DLP_GRADE``, 175 or 150 (Rolleston-DLP Specification, section 16). The port
+timing that the chip sees at each grade is listed below. Only the clocks and the
+bounds inside the block change with the grade.
+
+====================================  ======================  ======================
+Item                                  175 MHz grade           150 MHz grade
+====================================  ======================  ======================
+``clk_core`` period                   5.714 ns                6.666 ns
+``fe_clk[p]``, ``lane_clk[k]``        22.856 ns, 11.428 ns    26.664 ns, 13.332 ns
+periods
+hits against ``fe_clk[p]`` at the     valid 9.3 ns after,     valid 9.3 ns after,
+pins                                  held 1.0 ns             held 1.0 ns
+lanes against ``lane_clk[k]`` at the  5.3 ns setup, 0.5 ns    5.3 ns setup, 0.5 ns
+pins                                  hold                    hold
+APB against ``pclk``                  10 ns each way          10 ns each way
+scan ports, functional mode           40% of the period       40% of the period
+====================================  ======================  ======================
+
+At 175 MHz the forwarded ``lane_clk[k]`` rises about 0.95 ns after the lane's
+output registers' clock edge, 0.45 ns of it behind the inverter, so that half a
+lane period still holds the serializers' 5.3 ns. The lanes' hold margin at the
+pins is then about 4.4 ns at the slow corner.
+
 The hand-off's constraints of each mode and corner are these files with every delay
 against the mean clock arrival written out against the reference register's arrival
-at that corner, so they need no helper script.
+at that corner, so they need no helper script. They are written for one grade, 175 MHz
+unless ``make handoff DLP_GRADE=150`` names the slower one, with the grade's
+periods and budgets as numbers.
 
 The constraints leave to the chip the source latency of ``clk_core`` and ``pclk``
 from the pads to the block's pins, the wires from the block's pins to the front end

@@ -1848,6 +1848,10 @@ path of ``prdata``. Each new flip-flop's clock joins a leaf of the tree that
 drives flip-flops alone. The change needed no spare delay cell and no spare
 diode. Its goals are the seven-lane figures of section 10.1.
 
+Release 2.0 folds that change into the RTL, the bench and the model, and builds
+a new base on it (section 16). The mapping and ECO scripts stay in the repository
+for the next late change, and release 1.3's layouts are built from its own commit.
+
 ======================================  =======  ===========  ===========
 Islands                                 Flops    Other gates  Buffers
 ======================================  =======  ===========  ===========

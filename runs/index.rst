@@ -57,6 +57,12 @@ r45    tree     ECO    GDS         +0.436 flow   0         +0.020 flow   0      
 r47    9d82c6b  part   sign-off    +0.204        0         +0.022        0         0    0.814     ``r40_r48_release_1_3``
 r47    9d82c6b  top    sign-off    +0.161        0         +0.021        0         0    5.88      ``r40_r48_release_1_3``
 r47    d865072  ECO    sign-off    +0.062        0         +0.021        0         0    5.88      ``r40_r48_release_1_3``
+r49    6fa985d  part   tree        -0.613 flow   -25.97    +0.032 flow   n/a       n/a  0.814     ``r49_r52_release_2_0``
+r49    6fa985d  top    tree        -0.153 flow   -0.17     +0.040 flow   n/a       n/a  5.88      ``r49_r52_release_2_0``
+r50    tree     part   sign-off    +0.369        0         +0.019        0         0    0.814     ``r49_r52_release_2_0``
+r50    tree     top    sign-off    +0.105        0         +0.027        0         0    5.88      ``r49_r52_release_2_0``
+r51    7ae465b  part   sign-off    +0.369        0         +0.019        0         0    0.814     ``r49_r52_release_2_0``
+r51    7ae465b  top    sign-off    +0.131        0         +0.021        0         0    5.88      ``r49_r52_release_2_0``
 =====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ==============================
 
 Runs r02 and r03 ran from the work tree between two commits (``tree``); their
@@ -105,3 +111,12 @@ optimistic on one path.
 ``r47_partition_views`` records r47's layouts timed again at the top on
 partition views whose check arcs carry the partition's derates, against the flat
 check. It placed and routed nothing, so it has no row of its own.
+
+Runs r49 to r51 are those of release 2.0 at 175 MHz, whose setup and hold are
+given at that grade; r51's layouts also sign off at 150 MHz (+0.403 ns and
++0.773 ns of setup). Run r49 took the folded RTL through the clock tree without
+changes, at four threads in a folder of its own; overflow and DRC do not apply
+to it. Run r50 rebuilt the levels from the work tree as each fix landed, and its
+row is its last build. Run r51 built both levels from an empty folder at the
+content of commit 7ae465b, whose layout inputs the later commits of its record
+keep.

@@ -54,7 +54,7 @@ dlp_top_175,exceptions,13
 dlp_top_175,hold_slack_ns,0.020819
 dlp_top_175,max_delays_ns,19.5
 dlp_top_175,period_ns,5.714
-dlp_top_175,power_mw,122.219
+dlp_top_175,power_mw,132.09
 dlp_top_175,setup_slack_ns,0.131013
 dlp_top_175,synth_cells,32372
 dlp_top_175,timed_endpoints,50353

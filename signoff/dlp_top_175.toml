@@ -44,6 +44,8 @@ name = "dlp_part"
 lef  = "$build/dlp_part/dlp_part.lef"
 gds  = "$build/dlp_part/final.gds"
 lib  = { slow = "$build/dlp_part/dlp_part_slow.lib", typical = "$build/dlp_part/dlp_part_typ.lib", fast = "$build/dlp_part/dlp_part_fast.lib" }
+# The partition's own sign-off run at the same grade gives its power and its verdict
+report = "$build/signoff/dlp_part_175/report.json"
 
 # =============================================================================
 # Decks
