@@ -117,3 +117,62 @@ lane only once its first cluster word is in the FIFO. The rank stage has no seco
 bank, because the selection copy holds a crossing while the masking register takes
 the next. Each is covered by the bench runs of Rolleston-DLP Verification Plan,
 section 2, and the second by a variant of the pipeline model.
+
+2 Review of the 175 MHz Grade
+=============================
+
+The plan of release 2.0, its 175 MHz grade on a new base with the lane enables
+folded into the RTL (Rolleston-DLP Specification, section 16), was reviewed from
+the requirements, the plan and the layouts of release 1.3 (run r47). Its findings
+S1 to S4 are listed below; they are apart from finding S1 of section 1. Each was
+fixed in the plan and the budgets before the layout was changed.
+
+====  ============================================  ========  ============================================  ==============================
+ID    Failing case                                  Severity  Fix                                           Covered by
+====  ============================================  ========  ============================================  ==============================
+S1    The store read path measured +0.21 ns at      serious   The store macros' clock pins lead their       the read path's budget
+      150 MHz, so -0.74 ns at 5.714 ns. The                   registers by about 1.0 ns, a scheduled        (specification, section 16.2);
+      planned lead of 0.3 ns was taken from the               offset budgeted apart from the registers'     sign-off and flat timing of
+      Liberty's fastest entry. A two-cycle read               skew, with the address and write paths        r51 at the slow corner (store
+      breaks the read port's interface.                       budgeted against it.                          lead 0.98 ns, partition
+                                                                                                            +0.369 ns) and hold at the
+                                                                                                            fast corner (+0.019 ns)
+S2    The first 175 MHz limits scaled the           serious   The limits keep 5.3 ns and 0.5 ns. The        sign-off's port budgets on
+      serializers' 5.3 ns output delay to 4.55                forwarded ``lane_clk`` is delayed 0.45 ns     ``lane_data`` and ``lane_valid``
+      ns. With 5.3 ns half a lane period leaves               after its inverter, from the outputs' hold    in both modes and corners
+      0.21 ns against 0.39 ns needed.                         margin of about 5 ns.                         (r51: +0.131 ns flat setup,
+                                                                                                            +4.41 ns hold)
+S3    The reset release into the partitions'        serious   The release registers are copied for each     recovery and gating classes of
+      clock gates had +0.113 ns of gating setup               region, on the same edges, with each          the flat check and of sign-off
+      and +0.335 ns of recovery in r47, and                   partition's copies beside its reset pins;     (r51 flat: gating +0.224 ns,
+      misses by up to 0.92 ns at 5.714 ns. The                the partition's view carries its gating       recovery +0.387 ns), the
+      partition's view hid its gating check by                check under its derates.                      locked bench's reset runs, and
+      about 0.17 ns.                                                                                        ``make check-view``
+S4    A path between ``clk_core`` and ``clk_fe``    serious   The budgets take 5% of each side's            the crossing budgets
+      or ``clk_link`` shares no clock cell below              unshared insertion, 0.42 ns on the            (specification, section 16.6)
+      the pin, so 5% OCV on 4.1 ns and 4.3 ns of              crossings between the synchronous clocks.     and the crossing classes of the
+      insertion costs 0.42 ns, not 0.2 ns.                                                                  flat check of r51 (+2.138 ns
+                                                                                                            into ``clk_link``, +0.343 ns
+                                                                                                            into ``clk_fe``)
+====  ============================================  ========  ============================================  ==============================
+
+The review of release 1.3 found six more points, listed below with the work of
+release 2.0 that answers them.
+
+====  ============================================  ============================================  ==============================
+ID    Finding                                       Answer                                        Covered by
+====  ============================================  ============================================  ==============================
+a     The partition's view hid the gating check     The view's check arcs are written under the   ``make check-view``, and the
+      of the reset release into ``u_part2``'s       constraints' derates                          top's sign-off against the flat
+      clock gates by about 0.17 ns                                                                check (``make compare-flat``)
+b     Nothing showed whether eight enabled lanes    Specification, section 4.3, derives and       ``make lane-choice``,
+      reach a nearly full writer queue              traces that they do                           ``make lane-trace``
+c     The mutant stand-in had not run on the        The sequential check runs on the draw of the  ``make mutants-rerun``
+      changed RTL                                   RTL of release 2.0, with each undecided
+                                                    proof's stop
+d     GDS and SPEF headers carry the time they      Both are written with a fixed date            the clean clone's
+      were written                                                                                ``SHA256SUMS`` against r51's
+e     Tie cells were counted as spares              Spare cells and their tie cells are given     the stage reports and
+                                                    apart                                         ``spares.txt``
+f     The power-gate analysis was release 1.0's     Renewed on r51 at 5.714 ns                    ``make power-gates``
+====  ============================================  ============================================  ==============================
