@@ -29,6 +29,7 @@ OPENROAD      ?= openroad
 -include mk/lost.mk
 -include mk/lane_choice.mk
 -include mk/test_mode.mk
+-include mk/store_release.mk
 -include tb/part.mk
 -include mk/slots.mk
 -include tools/sim.mk
