@@ -36,6 +36,23 @@ check-mutants-seq-bad:
 	  tail -n 5 $$out.log; echo "$@: no difference shown"; exit 1; \
 	fi
 
+# ------------------------------------------------------------- Partition --
+# The partition's survivors inside dlp_part_store_env, whose store takes the
+# probe of its busy bits on both copies
+MUTSEQ_PART_LIST   ?= tests/cases/mutants/part_survivors.txt
+MUTSEQ_PART_CAUGHT ?= tests/cases/mutants/part_caught.txt
+MUTSEQ_PART_PROBE  := checks/mutants/dlp_part_store_probe.patch
+
+.PHONY: check-mutants-seq-part check-mutants-seq-part-bad
+
+check-mutants-seq-part:
+	$(MAKE) --no-print-directory check-mutants-seq MUTSEQ_LIST=$(MUTSEQ_PART_LIST) \
+	  MUTSEQ_ECO="$(MUTSEQ_PART_PROBE) $(MUTSEQ_ECO)"
+
+check-mutants-seq-part-bad:
+	$(MAKE) --no-print-directory check-mutants-seq-bad MUTSEQ_BAD_LIST=$(MUTSEQ_PART_CAUGHT) \
+	  MUTSEQ_ECO="$(MUTSEQ_PART_PROBE) $(MUTSEQ_ECO)"
+
 # ----------------------------------------------------------------- Draw --
 MUTSEQ_DRAW_CONFIG ?= signoff/dlp_top.toml
 MUTSEQ_DRAW_DIR    ?= $(MUTSEQ_DIR)/draw_$(basename $(notdir $(MUTSEQ_DRAW_CONFIG)))

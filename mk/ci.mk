@@ -27,7 +27,8 @@ CI_STEPS := ci-flow ci-gate-bad \
             equiv equiv-release equiv-release-bad \
             tb-part-run tb-part-slots tb-random-start ci-tb-cases \
             lost-run lost-case \
-            check-mutants-seq check-mutants-seq-bad check-test-mode-reset check-test-mode-reset-bad \
+            check-mutants-seq check-mutants-seq-bad check-mutants-seq-part check-mutants-seq-part-bad \
+            check-test-mode-reset check-test-mode-reset-bad \
             check-store-release check-store-release-bad \
             lane-choice lane-trace lane-trace-case \
             ci-front-dlp_part ci-front-dlp_part_175 ci-front-dlp_top ci-front-dlp_top_175

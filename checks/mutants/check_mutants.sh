@@ -49,6 +49,12 @@ while read -r number module patch memories boxes; do
     [ "$size" = - ] || models="$models checks/mutants/sram_${size}_model.sv"
   done
 
+  # A module that the RTL does not hold, such as a wrapper that keeps the
+  # inputs to the interface's rules, comes from its own file here
+  if [ -f "checks/mutants/$module.sv" ]; then
+    models="$models checks/mutants/$module.sv"
+  fi
+
   export MUTSEQ_CLOCKS="$(module_field "$module" 2)"
   export MUTSEQ_RESETS="$(module_field "$module" 3)"
   export MUTSEQ_HELD="$(module_field "$module" 4 | sed 's/^-$//')"
