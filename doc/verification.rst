@@ -498,6 +498,16 @@ stage gates, changes both draws. The top catches 24 of 30, with the new survivor
 29 and 110 beside 102. The figures of the 150 MHz sign-off runs of r51 are listed
 below.
 
+The ring slots of release 2.0 test their own busy bit and owner (Rolleston-DLP
+Specification, section 16.4), which changed the partition's draw, and the
+partition's row of the table below predates that change. In sign-off run r51 the
+partition testbench catches 29 of 30 over all modules, with 5 more proved
+equivalent and 2 set aside, and 18 of 20 in control logic, with 2 more proved
+equivalent. The survivors are mutant 29 over all modules and mutants 102 and 110
+in control logic. Mutant 29 is caught by ``make check-store-release`` (section
+7.2), which is not part of the sign-off's bench, so the sign-off still counts it
+as a survivor. Mutants 102 and 110 are proved in section 7.3.
+
 ========  ===================  ===================  ===================  ===================
 Level     Lines                Branches             Mutants over all     Mutants in control
                                                     modules              logic
@@ -564,6 +574,10 @@ part      98      busy bit of ring slot 19 set in every cycle   caught by the pa
                                                                 lands at the end of cycle 4 of the
                                                                 crossing that comes round to slot
                                                                 19, and the next owner is lost
+part      29      ring slot 6 claimed in every cycle in which   caught by ``make check-store-release``,
+                  ``count_xing`` names it and the slot is       where the old owner's release frees
+                  free, not only on the count strobe (r51)      the slot while a lost crossing still
+                                                                counts, and the next owner is lost
 ========  ======  ============================================  ====================================
 
 Each of these checks was also seen to fail on the RTL with the mutant's change
@@ -577,6 +591,22 @@ copy but not for the counts. The top cannot aim a write at that edge, but the
 strips, and the packet check of section 3 fails on the crossings that mix the two
 words (section 7.1). The partition testbench's ``masks`` run aims at the edge and
 fails on the same change (``tests/cases/part_masked_gate_open.patch``).
+
+``count_xing`` holds its crossing from cycle 3 to cycle 6. With mutant 29 a
+crossing that finds slot 6 busy, and so is lost, claims the slot when the old
+owner's release frees it in cycle 4, 5 or 6, although nothing of it is written.
+The next crossing of the slot is then lost as well, unless the lost crossing's
+own release, which the RTL ignores, has come first. The ``lost`` run sends that
+release at once for two slots in three, and it passes with the mutant, so its
+late releases never followed such a claim in slot 6. The check (``checks/bench/store_release_tb.sv``) drives ``dlp_part`` alone at
+5.714 ns through 480 crossings. Round 0 claims all 64 slots and holds them. In
+rounds 1, 3 and 5 the old owner of each slot is released in cycle 2, 3 or 4 of
+the crossing that comes round, each slot meeting each cycle once, and the lost
+crossing's own release follows the next crossing's busy check. Rounds 2, 4 and 6
+must then be kept. Counts, lost flags, rows and ``rd_count`` are checked against
+the count table of the specification, section 3.3, and the run fails unless all
+192 releases and all 192 kept crossings were reached. On the RTL it passed with
+528 reads and 480 releases.
 
 7.3 Mutants that no run can catch
 ---------------------------------
@@ -659,9 +689,41 @@ run of the top reaches that (Rolleston-DLP Specification, section 4.9, and secti
 10), and the partition testbench's ``lost`` run covers the busy check at the
 partition's ports.
 
-The partition's own survivor, mutant 102, is the partition's counterpart of
-mutant 96. It changes the partition's ``rd_count`` pins only in cycles with
-``rd_rvalid`` low, where the interface gives them no meaning.
+The partition's draw in sign-off run r51 leaves control mutants 102 and 110,
+which load the count of ring slot 9 or 32 on a release as well. They are the
+partition's counterparts of mutant 96, and the argument above holds for them at
+the partition's ports. They change the ``rd_count`` pins, but only while
+``rd_rvalid`` is low or on a read of a slot that is not busy, which the top never
+sends (Rolleston-DLP Interface, section 5.2). A proof at ``dlp_part_store`` with
+free inputs shows exactly that. It finds ``rd_count`` differing in frame 14 for
+mutant 102 and in frame 12 for mutant 110, after a claim of the slot, the
+crossing's release and a later request that names the slot again.
+
+Both are therefore proved inside ``dlp_part_store_env`` (``checks/mutants``),
+which drops every request that would read a slot that is not busy after the
+current edge, and sets each data output to 0 while its valid is low, as the
+interface defines them. The wrapper takes the busy bits from the store itself,
+through an output that ``checks/mutants/dlp_part_store_probe.patch`` adds to both
+copies and that changes no other logic. ``make check-mutants-seq-part`` runs the
+list ``tests/cases/mutants/part_survivors.txt``. A first wrapper kept busy bits
+and owners of its own, and the checker ended both proofs undecided at 278 s,
+finding no relation between those registers and the store's. ``make
+check-mutants-seq-part-bad`` runs ``tests/cases/mutants/part_caught.txt`` and
+must show both of its cases to differ, so that the wrapper is seen to hide no
+difference at a defined output. They are mutant 29, shown to differ at
+``cnt_lost`` in frame 8, and slot 9's count held at its reset value, which
+differs only at ``rd_count`` on a read that the wrapper lets through, shown in
+frame 12. The results of one run of both targets are listed below. Each proof
+has the check's 300 s of wall time on four threads.
+
+=========  ======================================  ==========  ======  ======
+Mutant     Module                                  Result      Time    Stop
+=========  ======================================  ==========  ======  ======
+102        ``dlp_part_store_env``                  proved      146 s   145 s
+110        ``dlp_part_store_env``                  proved      59 s    57 s
+29         ``dlp_part_store_env``, bad case        differs     2 s     1 s
+count9     ``dlp_part_store_env``, bad case        differs     2 s     1 s
+=========  ======================================  ==========  ======  ======
 
 The project's sequential check (``make check-mutants-seq``) settles three of the
 top's survivors. It applies each survivor as a patch to a copy of the RTL
@@ -793,6 +855,15 @@ packet with the count of the old word and clusters that match neither word. The
 same change in partition 2 alone, as the mutant has it, run from all ones, gave 6
 failures. Before the flipped words were added, the run failed once on the patch
 and passed on the mutant.
+
+``make check-store-release-bad`` builds the check of section 7.2 on the RTL with
+``tests/cases/mutants/slot6_claim_strobe_high.patch``, which is partition mutant
+29 of run r51, and passes only when the check ends with ``STORE RELEASE FAIL``.
+It failed with 28 errors, the first ``crossing 134: cnt_xing 6 cnt_count 3
+cnt_lost 1, expected 6, 3, 0``, which is round 2's crossing lost in slot 6. The
+same change on slots 6 to 8 together, run once by hand, lost crossings 134, 135
+and 136, so the releases in cycles 2, 3 and 4 each catch it. The locked
+partition testbench passes all eight runs with the mutant.
 
 8 Project Scripts
 =================
