@@ -495,18 +495,17 @@ stimulus. The RTL of release 2.0, with the lane enables folded in and the 175 MH
 restructuring of the store's slot gates, the domain releases and the lane writer's
 stage gates, changes both draws. The top catches 24 of 30, with the new survivor
 12 (section 7.3), and the partition 29 of 30 and 18 of 20, with the new survivors
-29 and 110 beside 102. The figures of the 150 MHz sign-off runs of r51 are listed
-below.
+29 and 110 beside 102.
 
 The ring slots of release 2.0 test their own busy bit and owner (Rolleston-DLP
-Specification, section 16.4), which changed the partition's draw, and the
-partition's row of the table below predates that change. In sign-off run r51 the
+Specification, section 16.4), which changed the partition's draw. In sign-off run r51 the
 partition testbench catches 29 of 30 over all modules, with 5 more proved
 equivalent and 2 set aside, and 18 of 20 in control logic, with 2 more proved
 equivalent. The survivors are mutant 29 over all modules and mutants 102 and 110
 in control logic. Mutant 29 is caught by ``make check-store-release`` (section
 7.2), which is not part of the sign-off's bench, so the sign-off still counts it
-as a survivor. Mutants 102 and 110 are proved in section 7.3.
+as a survivor. Mutants 102 and 110 are proved in section 7.3. The figures of the
+150 MHz sign-off runs of r51 are listed below.
 
 ========  ===================  ===================  ===================  ===================
 Level     Lines                Branches             Mutants over all     Mutants in control
@@ -831,10 +830,15 @@ Patch                                   Runs                          Change
 
 The first two were run and failed as required, with 99 and 19 failures. The
 ``latency`` run passes on the second patch, which also shows that the target fails
-when a run misses the change. The third patch is run from random start 6, with
-``TB_RUN_ARGS="+verilator+rand+reset+2 +verilator+seed+6"``, and failed with 1,009
-and 10 failures, the first a lane word outside a packet 25 ns after the power-up
-release.
+when a run misses the change. The third patch is run from a random start, and the
+bench catches it only where that start leaves a divided-clock register in a state
+that the early release lets through. On release 1.3's RTL random start 6 caught
+it, with 1,009 and 10 failures, the first a lane word outside a packet 25 ns after
+the power-up release. On release 2.0's RTL, with the region copies of the release
+registers, the same fault was caught from random starts 2, 4, 7, 9, 10, 11 and 12
+of the first twelve and missed from 1, 3, 5, 6 and 8, so the case now runs from
+start 2 (``TB_RUN_ARGS="+verilator+rand+reset+2 +verilator+seed+2"``), where
+``random`` fails with 1,008 errors and ``first_packet`` with 26.
 
 The six patches added with the partition testbench were each run once and failed
 as required. ``truncate_above_limit.patch`` failed ``truncation`` with 5 failures,

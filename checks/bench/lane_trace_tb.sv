@@ -116,7 +116,7 @@ module dlp_lane_trace_tb;
   bit found;
 
   always @(posedge clk_core) begin
-    if (dut.rst_core_n) begin
+    if (dut.u_alloc.rst_n) begin
       found = 1'b0;
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         if (int'(entries[lane]) > most_entries)
