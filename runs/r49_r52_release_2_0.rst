@@ -18,6 +18,13 @@ The routed top of r51: the four partitions along the north edge, the band with
 the eight lane FIFOs along the south edge. The floorplan and outline are release
 1.3's.
 
+.. image:: images/r47_dlp_top_base_spares.png
+   :width: 100%
+
+Release 1.3's base top (r47) for comparison, with its spare cells marked. The
+macros, partitions and pins stand where they stood; the band's placement differs
+in the region copies of the release registers below each partition's reset pins.
+
 .. image:: images/r51_dlp_part_route.png
    :width: 60%
 
