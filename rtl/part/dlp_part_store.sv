@@ -45,6 +45,7 @@ module dlp_part_store
 
   logic [SLOT_BITS-1:0]             check_slot;
   logic                             check_busy;
+  logic                             claim;
 
   logic                             request_valid;
   logic [6:0]                       request_xing;
@@ -54,6 +55,7 @@ module dlp_part_store
   logic [SLOT_BITS-1:0]             request_slot;
   logic                             read_request;
   logic                             release_request;
+  logic                             release_owned;
   logic                             read_pending;
   logic [4:0]                       read_count;
 
@@ -82,6 +84,11 @@ module dlp_part_store
   // A release only clears a slot that its crossing still owns
   assign request_slot    = request_xing[SLOT_BITS-1:0];
   assign release_request = request_valid && (request_last || request_nodata);
+
+  // The crossing's claim and owned release as single flags. The slots' gates
+  // take the per-slot forms below, and these only name the events.
+  assign claim         = count_strobe && !check_busy;
+  assign release_owned = release_request && (slot_owner[request_slot] == request_xing);
 
   // The clear lands on the edge at which the last read's address enters the
   // macro, so a new owner can never write a row in the cycle of that read.
