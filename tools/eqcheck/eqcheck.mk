@@ -38,9 +38,15 @@ equiv-dlp_part equiv-dlp_top: equiv-%:
 	  tools/eqcheck/prove.sh $* $(call eq_netlist,$*) $(EQ_DIR)/$*
 
 # ---------------------------------------------------------------- Releases --
-# Each level's synthesized netlist against the RTL of the last release, with
-# library clock gates taken as the enables of their registers
-EQ_RELEASE    ?= bfb9294
+# Each level's synthesized netlist against the RTL of a release, with library
+# clock gates taken as the enables of their registers. The partition's
+# function is release 1.0's. The top's is release 1.3's with its lane-enable
+# change, which release 2.0 folds into the RTL, so its reference is release
+# 1.3's RTL with that change's patch applied.
+EQ_RELEASE          ?= bfb9294
+EQ_RELEASE_dlp_part ?= $(EQ_RELEASE)
+EQ_RELEASE_dlp_top  ?= 084c235
+EQ_PATCH_dlp_top    ?= eco/lane_enable/rtl.patch
 
 .PHONY: equiv-release equiv-release-dlp_part equiv-release-dlp_top
 
@@ -49,7 +55,7 @@ equiv-release: equiv-release-dlp_part equiv-release-dlp_top
 equiv-release-dlp_part equiv-release-dlp_top: equiv-release-%: build/%/synth.v
 	EQ_CLOCKS="$(EQ_CLOCKS_$*)" EQ_RESETS="$(EQ_RESETS_$*)" EQ_LIBS="$(EQ_LIBS_$*)" EQ_BLACKBOXES="$(EQ_BLACKBOXES_$*)" \
 	EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
-	  tools/eqcheck/prove_release.sh $* $(EQ_RELEASE) build/$*/synth.v $(EQ_DIR)/release_$*
+	  tools/eqcheck/prove_release.sh $* $(EQ_RELEASE_$*) build/$*/synth.v $(EQ_DIR)/release_$* $(EQ_PATCH_$*)
 
 # A partition netlist whose first clock gate never opens must fail
 .PHONY: equiv-release-bad
