@@ -1157,18 +1157,18 @@ hand-off Liberty                            the top's functional views leave out
                                             exceptions given with ``-to``, so they may be
                                             tighter than the block. The shift constraints
                                             hold no exception
-release equivalence                         the gated netlists are proved equal to release
-                                            1.0's RTL with ``scan_en`` held at 0 and a
+release equivalence                         the partition's gated netlist is proved equal
+                                            to release 1.0's RTL, and the top's to release
+                                            1.3's RTL with its lane-enable patch, with
+                                            ``scan_en`` held at 0 and a
                                             reset's release taken as settled at the clock
                                             edge, since a gate open in shift or in reset
                                             passes edges on which the release's registers
                                             held (``make equiv-release``)
-mutants of the top                          25 of 30 caught, against 26, and 14 of 20 in
-                                            control logic (section 7.1). The five
-                                            survivors over all modules change no output
-                                            of the top (section 7.3). The item is open in
-                                            the sign-off's list
-GDS checksums                               the GDS header carries its write time, so GDS
-                                            files differ between rebuilds while DEF and
-                                            netlists are byte-equal
+mutants of the top                          24 of 30 caught, against 26, and 14 of 20 in
+                                            control logic (section 7.1). Four survivors
+                                            over all modules are proved to change no
+                                            output in functional mode and two are argued
+                                            (section 7.3). The item is open in the
+                                            sign-off's list
 ==========================================  ================================================
