@@ -63,6 +63,8 @@ r50    tree     part   sign-off    +0.369        0         +0.019        0      
 r50    tree     top    sign-off    +0.105        0         +0.027        0         0    5.88      ``r49_r52_release_2_0``
 r51    7ae465b  part   sign-off    +0.369        0         +0.019        0         0    0.814     ``r49_r52_release_2_0``
 r51    7ae465b  top    sign-off    +0.131        0         +0.021        0         0    5.88      ``r49_r52_release_2_0``
+r52    df9b90a  part   sign-off    +0.369        0         +0.019        0         0    0.814     ``r49_r52_release_2_0``
+r52    df9b90a  top    sign-off    +0.131        0         +0.021        0         0    5.88      ``r49_r52_release_2_0``
 =====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ==============================
 
 Runs r02 and r03 ran from the work tree between two commits (``tree``); their
@@ -82,8 +84,8 @@ Runs r21 and r22 ran from the work tree while the clock gates went through the
 flow; their record says what each build changed, and the r22 top row is its last
 build. Run r23 holds the content of commit 66b151d, its partition copied from r22.
 
-``release_1_0``, ``release_1_1`` and ``release_1_3`` record the releases on the
-layouts of r20, r23 and r47: the sign-off verdicts, ``make signoff`` from a clean clone and the checksums
+``release_1_0``, ``release_1_1``, ``release_1_3`` and ``release_2_0`` record the
+releases on the layouts of r20, r23, r47 and r51: the sign-off verdicts, ``make signoff`` from a clean clone and the checksums
 of the hand-off views.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
@@ -119,4 +121,6 @@ changes, at four threads in a folder of its own; overflow and DRC do not apply
 to it. Run r50 rebuilt the levels from the work tree as each fix landed, and its
 row is its last build. Run r51 built both levels from an empty folder at the
 content of commit 7ae465b, whose layout inputs the later commits of its record
-keep.
+keep. Run r52 rebuilt release commit df9b90a from a clean clone, byte-equal to
+r51; r53 rebuilt the layouts of commit bfcc663, whose store names two monitor
+signals again, byte-equal as well, and has no row of its own.

@@ -305,5 +305,31 @@ their inputs the hold that buffers gave them before.
 - The run took its first-run figures (r49) after the clock tree, not after
   routing. The r49 top was timed on r49's own partition views, which still
   carried the first run's failing store path inside them.
-- Release runs with ``--release`` were made on the clean clone (section 6), not
-  on r51 itself; r52's layouts are compared with r51's there.
+- Two CI steps failed at the release commit, the ring slot bench's build and the
+  top's release equivalence; section 6 gives their mend.
+
+6 Clean clone
+=============
+
+Run r52 ran ``make signoff`` from a clean clone of release commit df9b90a, with an
+empty HOME, an empty build folder and the locked limits beside it, at eight
+threads. It ended without error in 117 minutes. Its synthesized and routed
+netlists, DEF and GDS are byte-equal to r51's, its four sign-off runs gave r51's
+verdicts and passed the record check against r51's figures, and its project
+checks passed (floorplan, utilization, channels, hold area, TopMetal2, flat
+timing at 175 MHz, the partition view, scan shift, reset propagation and
+equivalence). ``make handoff`` in the clone rebuilt the 38 views with
+``SHA256SUMS`` equal to r51's for every view (``release_2_0``).
+
+The runs with ``--release`` on r51 ended as the release bars require: both
+partitions SIGNOFF PASS with 30 checks passed, and the tops SIGNOFF FAIL on their
+listed items alone (``dlp_top`` 30 passed, ``dlp_top_175`` 27 passed).
+
+Two CI steps that the release commit fails were mended after it. The locked ring
+slot bench reads the store's ``claim`` and ``release_owned``, which the
+restructuring had removed; commit bfcc663 names them again, drives nothing with
+them, and leaves the partition's synthesized netlist byte-equal. The top's release
+equivalence compared the top with release 1.0's function; commit 260e5c6 takes
+release 1.3's RTL with its lane-enable patch instead, and the top is proved equal
+to it. Run r53 built the layouts of bfcc663 from an empty folder and gave DEF and
+GDS byte-equal to r51's.
