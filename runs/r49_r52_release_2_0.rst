@@ -307,6 +307,15 @@ their inputs the hold that buffers gave them before.
   carried the first run's failing store path inside them.
 - Two CI steps failed at the release commit, the ring slot bench's build and the
   top's release equivalence; section 6 gives their mend.
+- The whole CI was not run on the final commit. Its steps were run one by one on
+  the layouts of r51 or in r52's ``make signoff``, each passing or open as
+  listed: the bench cases, random starts, partition runs and slots, ring slot runs
+  and case, both release equivalences and the bad one, the hand-off and its bad
+  cases, the flat check and its bad cases, the view check and its bad case, the
+  scan, reset-propagation, floorplan and layout checks with their bad cases, the
+  test-mode reset and store release checks with theirs, the lane choice and trace,
+  the mutant checks, the early runs of both levels, and the front runs of the
+  partition and of ``dlp_top_175``.
 
 6 Clean clone
 =============
