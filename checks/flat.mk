@@ -25,6 +25,11 @@ FLAT_TOP_NETLISTS  := build/dlp_part/eco.v $(FLAT_TOP_LAYOUT).v
 # One thread a session, so that make -j 4 runs four sessions side by side
 FLAT_THREADS    ?= 1
 
+# Worst path through each partition input, which only the comparison with
+# sign-off reads. It adds about a quarter of an hour to a functional session
+# of the top, so only that comparison's own sessions search for it.
+FLAT_PIN_SLACKS ?= 0
+
 # Both levels are timed in OpenROAD, whose timer sign-off runs, since the
 # layout tool's timer picks another register for the port budgets' mean
 # clock arrival. OpenROAD leaves a net that crosses a partition pin without
@@ -92,7 +97,7 @@ $(FLAT_DIR)/%.txt:  THREADS = $(FLAT_THREADS)
 # With block instances the parasitics are the joined file, beside its pin map.
 flat_command = env CORNER=$(call flat_corner,$(notdir $(basename $1))) MODE=$(call flat_mode,$(notdir $(basename $1))) \
   DESIGN=$2 NETLISTS="$3" SPEF_FILE=$4 BLOCK_SPEFS="$5" $(if $5,BOUNDARY_FILE=$(basename $4).pins) \
-  SDC_FILE=$6/$(call flat_mode,$(notdir $(basename $1))).sdc EXTRA_SDC="$7" OUT_FILE=$1 \
+  SDC_FILE=$6/$(call flat_mode,$(notdir $(basename $1))).sdc EXTRA_SDC="$7" OUT_FILE=$1 PIN_SLACKS=$(FLAT_PIN_SLACKS) \
   $(FLAT_CMD) checks/flat_timing.tcl > $(basename $1).log 2>&1
 
 define flat_session
@@ -129,12 +134,16 @@ check-flat-dlp_top: $(addprefix $(FLAT_TOP_DIR)/,$(addsuffix .txt,$(FLAT_SESSION
 	  $(FLAT_LIMITS) --output $(FLAT_TOP_DIR)/flat.rpt --paths $(FLAT_TOP_DIR)/paths.rpt
 
 # The top's worst paths of each class against the timing reports of a
-# sign-off run on the same layouts
-FLAT_SIGNOFF_TIMING ?= $(BUILD)/signoff/dlp_top/timing
+# sign-off run on the same layouts at the same grade, from sessions of their
+# own that also give the worst path through each partition input
+FLAT_SIGNOFF_TIMING ?= $(BUILD)/signoff/dlp_top$(if $(filter 175,$(DLP_GRADE)),_175)/timing
+COMPARE_FLAT_DIR    ?= build/checks/flat_compare
 
-compare-flat: $(addprefix $(FLAT_TOP_DIR)/,$(addsuffix .txt,$(FLAT_SESSIONS))) checks/flat_compare.py
-	@$(PYTHON) checks/flat_compare.py --flat-dir $(FLAT_TOP_DIR) --signoff-dir $(FLAT_SIGNOFF_TIMING) \
-	  --blocks $(FLAT_BLOCKS) --output $(FLAT_TOP_DIR)/signoff.rpt
+compare-flat: checks/flat_compare.py
+	$(MAKE) --no-print-directory FLAT_DIR=$(COMPARE_FLAT_DIR) FLAT_PIN_SLACKS=1 \
+	  $(addprefix $(COMPARE_FLAT_DIR)/dlp_top/,$(addsuffix .txt,$(FLAT_SESSIONS)))
+	@$(PYTHON) checks/flat_compare.py --flat-dir $(COMPARE_FLAT_DIR)/dlp_top --signoff-dir $(FLAT_SIGNOFF_TIMING) \
+	  --blocks $(FLAT_BLOCKS) --output $(COMPARE_FLAT_DIR)/dlp_top/signoff.rpt
 
 # =============================================================================
 # Bad inputs
@@ -166,9 +175,9 @@ detail_wrong_spef   := dlp_part $(FLAT_PART_DIR)/fast.spef
 level_of_case = $(if $(filter $1,$(FLAT_TOP_CASES)),dlp_top,dlp_part)
 blocks_of_case = $(if $(filter $1,$(FLAT_TOP_CASES)),--blocks $(FLAT_BLOCKS))
 
-.PHONY: $(addprefix test-flat-,$(FLAT_CASES) missing missing_spef)
+.PHONY: $(addprefix test-flat-,$(FLAT_CASES) missing missing_spef sdc_error)
 
-test-flat: $(addprefix test-flat-,$(FLAT_CASES) missing missing_spef)
+test-flat: $(addprefix test-flat-,$(FLAT_CASES) missing missing_spef sdc_error)
 
 $(addprefix $(FLAT_CASE_DIR)/,$(addsuffix /func_slow.txt,$(FLAT_TOP_CASES))): \
 $(FLAT_CASE_DIR)/%/func_slow.txt: tests/cases/flat_%/extra.sdc $(FLAT_TOP_NETLISTS) $(FLAT_JOIN_DIR)/slow.spef \
@@ -224,3 +233,17 @@ test-flat-missing_spef: checks/flat_timing.tcl
 	@grep -F "missing input $(FLAT_CASE_DIR)/missing_spef/slow.spef" $(FLAT_CASE_DIR)/missing_spef/func_slow.log || \
 	  { echo "test-flat-missing_spef: no message on the missing file"; exit 1; }
 	@echo "test-flat-missing_spef: fails as expected"
+
+# A constraints file that stops on an error ends the session without a record
+test-flat-sdc_error: THREADS = $(FLAT_THREADS)
+test-flat-sdc_error: checks/flat_timing.tcl tests/cases/flat_sdc_error/extra.sdc $(FLAT_PART_DIR)/slow.spef
+	@rm -rf $(FLAT_CASE_DIR)/sdc_error
+	@mkdir -p $(FLAT_CASE_DIR)/sdc_error
+	@if $(call flat_command,$(FLAT_CASE_DIR)/sdc_error/func_slow.txt,dlp_part,$(FLAT_PART_NETLISTS),$(FLAT_PART_DIR)/slow.spef,,constraints/dlp_part,tests/cases/flat_sdc_error/extra.sdc); then \
+	  echo "test-flat-sdc_error: the session ended on constraints read in part"; exit 1; \
+	fi
+	@test ! -e $(FLAT_CASE_DIR)/sdc_error/func_slow.txt || \
+	  { echo "test-flat-sdc_error: the session left its records"; exit 1; }
+	@grep -F "constraints not read in full" $(FLAT_CASE_DIR)/sdc_error/func_slow.log || \
+	  { echo "test-flat-sdc_error: no message on the constraints error"; exit 1; }
+	@echo "test-flat-sdc_error: fails as expected"

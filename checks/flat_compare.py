@@ -90,6 +90,8 @@ def main():
             gating = {end for kind, end in flat if kind.startswith("gating")}
             signoff = read_signoff(facts[0], gating)
             pins = read_pins(session)
+            if not pins:
+                sys.exit(f"flat_compare: {session} holds no slack through the partition pins")
 
             for kind in CLASSES:
                 worst_signoff = sorted((value[0], end) for (other, end), value in signoff.items() if other == kind)

@@ -100,6 +100,8 @@ def main():
         for line in lines:
             if line not in unmatched:
                 report.note(f"constraints {mode} {corner}: {line}")
+        for clock, pin in records.get("REFERENCE", []):
+            report.note(f"constraints {mode} {corner}: port budgets of {clock} against {pin}")
         spefs = records.get("PARASITICS", [])
         scopes = {scope for scope, _ in spefs}
         wrong = [f"{scope} {path}" for scope, path in spefs if Path(path).name != f"{corner}.spef"]

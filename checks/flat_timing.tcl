@@ -15,6 +15,7 @@ set blocks     [expr {[info exists ::env(BLOCK_SPEFS)] ? $::env(BLOCK_SPEFS) : {
 set pin_map    [expr {[info exists ::env(BOUNDARY_FILE)] ? $::env(BOUNDARY_FILE) : {}}]
 set extra_sdc  [expr {[info exists ::env(EXTRA_SDC)] ? $::env(EXTRA_SDC) : {}}]
 set path_count [expr {[info exists ::env(PATH_COUNT)] ? $::env(PATH_COUNT) : 20}]
+set pin_paths  [expr {[info exists ::env(PIN_SLACKS)] ? $::env(PIN_SLACKS) : 1}]
 
 set inputs [concat $netlists [list $sdc_file $top_spef] $extra_sdc $pin_map]
 foreach {instance spef} $blocks {
@@ -162,12 +163,50 @@ proc set_max_transition {args} {
   uplevel 1 [list flat_set_max_transition {*}$args]
 }
 
-# Port budgets count from the registers' mean arrival on the built tree
+# Port budgets count from the registers' mean arrival on the built tree.
+# Sign-off times the top on the partition's views, so its constraints find
+# the mean and the reference register among the top's own registers. While
+# the constraints are read here, the partition copies' registers are left
+# out of that search alike, so that each port budget has sign-off's
+# reference.
 set ::clock_tree_built 1
+set ::block_prefixes [lmap {instance spef} $blocks { string cat $instance / }]
+if {[llength $::block_prefixes]} {
+  rename ::sta::all_registers ::sta::flat_all_registers
+  proc ::sta::all_registers {args} {
+    set found {}
+    foreach object [::sta::flat_all_registers {*}$args] {
+      set name [get_full_name $object]
+      set inside 0
+      foreach prefix $::block_prefixes {
+        if {[string first $prefix $name] == 0} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        lappend found $object
+      }
+    }
+    return $found
+  }
+}
+# The timer's output capture returns an error in a constraints file as its
+# result and goes on, so the rest of that file would be left unread
 set unmatched {}
 foreach file [concat [list $sdc_file] $extra_sdc] {
-  with_output_to_variable text [list read_sdc $file]
+  set result [with_output_to_variable text [list read_sdc $file]]
   set unmatched [concat $unmatched [warnings_of $text]]
+  if {[string match {Error*} $result]} {
+    error "constraints not read in full: $result"
+  }
+}
+if {[llength $::block_prefixes]} {
+  rename ::sta::all_registers {}
+  rename ::sta::flat_all_registers ::sta::all_registers
+}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  record REFERENCE {*}[split $key ,]
 }
 set_propagated_clock [all_clocks]
 
@@ -433,16 +472,27 @@ if {[llength $blocks]} {
   set block_pins [dict values $crossing]
 
   # Worst slack through each partition data input, at the loads that it
-  # drives inside, which sign-off times as the partition pin's own checks
+  # drives inside, which sign-off times as the partition pin's own checks.
+  # Each is the worst path through the load, because the timer's own slack
+  # of a pin read up to 0.115 ns above that path at the reset pins of three
+  # of the four partitions.
   set pin_slacks [dict create]
   dict for {name load} $crossing {
+    if {!$pin_paths} {
+      break
+    }
     set boundary [boundary_name $load]
     if {[get_property $load is_port] || [scope_of $name] eq "top" || ![string match [scope_of $name]/* $boundary]
         || [llength [get_property $load clocks]]} {
       continue
     }
-    foreach {check property} {setup slack_max hold slack_min} {
-      set slack [get_property $load $property]
+    foreach {check delay} {setup max hold min} {
+      set paths [find_timing_paths -path_delay $delay -through $load -group_path_count 1 -endpoint_path_count 1 \
+                   -sort_by_slack]
+      if {![llength $paths]} {
+        continue
+      }
+      set slack [get_property [lindex $paths 0] slack]
       if {![string is double -strict $slack] || $slack > 1e20} {
         continue
       }
