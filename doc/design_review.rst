@@ -176,3 +176,39 @@ e     Tie cells were counted as spares              Spare cells and their tie ce
                                                     apart                                         ``spares.txt``
 f     The power-gate analysis was release 1.0's     Renewed on r51 at 5.714 ns                    ``make power-gates``
 ====  ============================================  ============================================  ==============================
+
+3 Review of Release 2.0
+=======================
+
+Release 2.0 (run r51) was reviewed from its sign-off runs, its flat timing and
+its CI. The findings below are listed with the work of release 2.1 that answers
+each and the test or run that covers it.
+
+====  ============================================  ============================================  ==============================
+ID    Failing case                                  Answer                                        Covered by
+====  ============================================  ============================================  ==============================
+T1    At 5.714 ns a read of the ID register right   After a core reset a read that completes      bench run ``apb_resets`` at
+      after a core reset completes normally with    normally must return the register's reset     both grades, and its bad case
+      0x444C5001, and the bench expected 0 from     value of the Interface, section 9.3, from     (``make ci-tb-cases``)
+      every register                                one table of the bench
+T2    Survivor 12 inverts ``rst_n`` in the          A bench run in test mode with ``scan_en``     bench run ``test_mode_reset``
+      partitions' test-mode reset bypass, and       low checks the registers around a reset       and its bad case on survivor
+      both benches held ``test_mode`` at 0          through ``rst_n``                             12's patch
+T3    The flat check's worst hold at the fast       The flat check chooses each port budget's     ``make check-flat`` and
+      corner was +0.002 ns against the              reference register among the top's own        ``make compare-flat`` on r54
+      partition's +0.019 ns. The path was a top     registers, as sign-off does, and fails on
+      scan input (``scan_in[6]``), whose budget     constraints that stop with an error
+      the flat check counted from a partition's
+      register, 29 ps earlier than sign-off's
+      reference
+T4    Sign-off's hold at the partitions' reset      The flat check takes the worst path through   ``make compare-flat`` on r54
+      pins read 77 to 115 ps below the flat         each partition input, and agrees with
+      check's. The flat figure was the timer's      sign-off to 0.4 ps at those pins
+      own slack of the pin, which read above the
+      worst path through it in three partitions
+T5    CI ran its steps one after another for        CI runs its independent steps side by side    the release run of CI, step by
+      7,677 s, and the release was no commit on     at fixed thread counts, and release 2.1 is    step (release 2.1 record)
+      which a whole CI had passed                   such a commit
+T6    The verification plan's table of weaknesses   Renewed on the release run                    Rolleston-DLP Verification
+      was that of release 1.1 (run r22)                                                           Plan, section 10
+====  ============================================  ============================================  ==============================
