@@ -18,7 +18,6 @@ package dlp_model;
 
   localparam logic [1:0]  KIND_FULL      = 2'b10;
   localparam logic [1:0]  KIND_TRUNCATED = 2'b11;
-  localparam logic [31:0] ID_VALUE       = 32'h444C_5001;
 
   typedef logic [NUM_STRIPS-1:0] strips_t;
   typedef logic [15:0]           word_t;
@@ -175,7 +174,6 @@ package dlp_model;
   // ==========================================================================
 
   localparam logic [11:0] ADDR_LANE_ENABLE  = 12'h01C;
-  localparam logic [7:0]  LANE_ENABLE_RESET = 8'hFF;
 
   // A write that would take every lane out of service ends with pslverr
   function automatic bit lane_enable_refused(logic [31:0] wdata);

@@ -987,7 +987,7 @@ module dlp_tb;
     case (choice)
       0: begin
         reg_read(ADDR_ID, value, slverr, completed, 1'b0);
-        if (completed && !slverr && value !== ID_VALUE)
+        if (completed && !slverr && value !== reset_value(ADDR_ID))
           sb.fail($sformatf("ID read after %s gave %h", reset_name, value));
         if (completed && slverr && value !== '0)
           sb.fail($sformatf("ID read after %s ended with pslverr and prdata %h", reset_name, value));
@@ -1159,9 +1159,9 @@ module dlp_tb;
       if (readback !== '0)
         sb.fail($sformatf("read of %h right after the reset: pslverr with prdata %h", addr, readback));
     end else if (core_reset_case) begin
-      if (readback !== '0)
-        sb.fail($sformatf("%s cut in cycle %0d by rst_n: %h reads %h after the reset, expected 0",
-                       direction, cycle, addr, readback));
+      if (readback !== reset_value(addr))
+        sb.fail($sformatf("%s cut in cycle %0d by rst_n: %h reads %h after the reset, expected its reset value %h",
+                       direction, cycle, addr, readback, reset_value(addr)));
     end else begin
       if (readback !== old_value && !(write && readback === data))
         sb.fail($sformatf("%s of %h cut in cycle %0d by presetn: %h reads %h, expected %h%s",
@@ -1186,11 +1186,17 @@ module dlp_tb;
 
   task automatic test_apb_resets();
     int          length;
+    logic [11:0] quiet_mask;
+    logic [11:0] busy_mask;
     logic [11:0] quiet [4];
-    logic [11:0] busy  [4];
+    logic [11:0] busy  [6];
 
-    quiet = '{mask_address(3, 7), ADDR_TRUNCATED, ADDR_LOST, ADDR_OVERFLOW + 12'd8};
-    busy  = '{mask_address(1, 3), ADDR_OVERFLOW, ADDR_LOST, mask_address(3, 7)};
+    // The mask addresses are taken once. Verilator gives 0 for the second of
+    // two equal calls of mask_address in these array literals.
+    quiet_mask = mask_address(3, 7);
+    busy_mask  = mask_address(1, 3);
+    quiet = '{quiet_mask, ADDR_TRUNCATED, ADDR_LOST, ADDR_OVERFLOW + 12'd8};
+    busy  = '{busy_mask, ADDR_OVERFLOW, ADDR_LOST, quiet_mask, ADDR_ID, ADDR_LANE_ENABLE};
 
     // Light traffic, none in the strips of MASK[3][7]
     sb.bg_clear = '0;
@@ -1206,7 +1212,7 @@ module dlp_tb;
     for (int reset_kind = 0; reset_kind < 3; reset_kind++)
       for (int write = 0; write < 2; write++)
         for (int cycle = 0; cycle <= length + 1; cycle++)
-          sweep_case(reset_kind, write[0], cycle, (reset_kind == 0) ? quiet[(cycle + write) % 4] : busy[(cycle + write) % 4]);
+          sweep_case(reset_kind, write[0], cycle, (reset_kind == 0) ? quiet[(cycle + write) % 4] : busy[(cycle + write) % 6]);
     sb.bg_clear = '0;
   endtask
 

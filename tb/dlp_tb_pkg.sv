@@ -20,6 +20,26 @@ package dlp_tb_pkg;
   localparam logic [11:0] ADDR_BACKLOG   = 12'h040;
   localparam logic [11:0] ADDR_MASK      = 12'h100;
 
+  // Reset values after rst_n, from the register table of Rolleston-DLP
+  // Interface, section 7.1. Every expectation of a reset value reads them here.
+  typedef struct packed {
+    logic [11:0] first;
+    logic [7:0]  count;
+    logic [31:0] value;
+  } reset_row_t;
+
+  localparam int         RESET_ROWS = 8;
+  localparam reset_row_t RESET_VALUES [RESET_ROWS] = '{
+    '{ADDR_ID,          1,  32'h444C_5001},
+    '{ADDR_PACKETS,     1,  32'h0000_0000},
+    '{ADDR_TRUNCATED,   1,  32'h0000_0000},
+    '{ADDR_LOST,        1,  32'h0000_0000},
+    '{ADDR_LANE_ENABLE, 1,  32'h0000_00FF},
+    '{ADDR_OVERFLOW,    4,  32'h0000_0000},
+    '{ADDR_BACKLOG,     8,  32'h0000_0000},
+    '{ADDR_MASK,        32, 32'h0000_0000}
+  };
+
   localparam int KIND_NONE    = 0;
   localparam int KIND_ID      = 1;
   localparam int KIND_COUNTER = 2;
@@ -47,6 +67,29 @@ package dlp_tb_pkg;
 
   function automatic logic [11:0] mask_address(int part, int word);
     return ADDR_MASK + 12'(32 * part + 4 * word);
+  endfunction
+
+  // Reset value of a mapped register, 0 for an address that ends with pslverr
+  function automatic logic [31:0] reset_value(logic [11:0] addr);
+    if (addr[1:0] != 2'b00)
+      return '0;
+    for (int row = 0; row < RESET_ROWS; row++)
+      if (addr >= RESET_VALUES[row].first && int'(addr) < int'(RESET_VALUES[row].first) + 4 * RESET_VALUES[row].count)
+        return RESET_VALUES[row].value;
+    return '0;
+  endfunction
+
+  function automatic logic [7:0] lane_enable_reset();
+    return reset_value(ADDR_LANE_ENABLE) & 32'hFF;
+  endfunction
+
+  function automatic logic [11:0] counter_address(int index);
+    case (index)
+      COUNTER_PACKETS:   return ADDR_PACKETS;
+      COUNTER_TRUNCATED: return ADDR_TRUNCATED;
+      COUNTER_LOST:      return ADDR_LOST;
+      default:           return ADDR_OVERFLOW + 12'(4 * (index - COUNTER_OVERFLOW));
+    endcase
   endfunction
 
   function automatic void decode(input logic [11:0] addr, output int kind, output int index);
@@ -197,7 +240,7 @@ package dlp_tb_pkg;
     int            backlog_reads_checked = 0;
 
     // Lane enables of this reset epoch, with the window of each write
-    logic [7:0]        lanes_current       = LANE_ENABLE_RESET;
+    logic [7:0]        lanes_current       = lane_enable_reset();
     lane_write_t       lane_writes [$];
     int                lane_write_count    = 0;
     int                lane_write_switched = -1;
@@ -237,6 +280,9 @@ package dlp_tb_pkg;
         fe_clk_rise[p] = -1.0e6;
       end
       reset_counter_bases(0.0);
+      mask_current = reset_masks();
+      mask_prev    = mask_current;
+      mask_next    = mask_current;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -891,8 +937,8 @@ package dlp_tb_pkg;
     // crossing meets one at most.
     function void lane_enables(real capture_time, output logic [7:0] enable_old, output logic [7:0] enable_new,
                                output int write_id);
-      enable_old = LANE_ENABLE_RESET;
-      enable_new = LANE_ENABLE_RESET;
+      enable_old = lane_enable_reset();
+      enable_new = lane_enable_reset();
       write_id   = -1;
       foreach (lane_writes[i]) begin
         if (capture_time + 4.0 * period_ns >= lane_writes[i].t_ready - pclk_period_ns) begin
@@ -914,7 +960,7 @@ package dlp_tb_pkg;
 
     function void reset_counter_bases(real t);
       for (int i = 0; i < NUM_COUNTERS; i++) begin
-        counter_base[i]    = 0;
+        counter_base[i]    = int'(reset_value(counter_address(i)));
         counter_base_lo[i] = t;
         counter_base_hi[i] = t;
       end
@@ -949,16 +995,24 @@ package dlp_tb_pkg;
       end
       for (int p = 0; p < NUM_PARTS; p++)
         fe_index[p] = 0;
-      mask_current    = '0;
-      mask_prev       = '0;
-      mask_next       = '0;
+      mask_current    = reset_masks();
+      mask_prev       = mask_current;
+      mask_next       = mask_current;
       mask_busy        = 1'b0;
       mask_write_setup = -1.0;
       mask_busy_until  = -1.0;
-      lanes_current    = LANE_ENABLE_RESET;
+      lanes_current    = lane_enable_reset();
       lane_writes.delete();
       for (int k = 0; k < NUM_LANES; k++)
         queues[k].clear();
+    endfunction
+
+    function strips_t reset_masks();
+      strips_t masks = '0;
+      for (int p = 0; p < NUM_PARTS; p++)
+        for (int w = 0; w < 8; w++)
+          masks = set_mask_word(masks, p, w, reset_value(mask_address(p, w)));
+      return masks;
     endfunction
 
     function void core_reset_release();
@@ -1036,7 +1090,7 @@ package dlp_tb_pkg;
         counter_bounds(index, now(), now(), lo, hi);
         return 32'(lo);
       end
-      return ID_VALUE;
+      return reset_value(ADDR_ID);
     endfunction
 
     function void model_resolve(logic [11:0] addr, logic [31:0] value);
@@ -1144,8 +1198,8 @@ package dlp_tb_pkg;
       end
       case (kind)
         KIND_ID:
-          if (value !== ID_VALUE)
-            fail($sformatf("ID reads %h, expected %h", value, ID_VALUE));
+          if (value !== reset_value(ADDR_ID))
+            fail($sformatf("ID reads %h, expected %h", value, reset_value(ADDR_ID)));
         KIND_COUNTER: begin
           counter_bounds(index, t_setup, t_ready, lo, hi);
           if (verbose)
