@@ -636,6 +636,39 @@ that region from within it. All copies take the same data on the same edges, so
 every domain is released at E0 or E1 as above, and the release crosses the band
 as data one cycle ahead of its trees (section 16.4).
 
+With ``test_mode`` high and ``scan_en`` low, as in the capture cycles of a scan
+test, every register leaves reset at the first ``clk_core`` rising edge after its
+reset pin rises, because the synchronizers are bypassed. The core ready flag of
+section 4.6 still passes the two flops of its synchronizer on the ``pclk`` side,
+which now runs on ``clk_core``. What the ports show in this state is listed below.
+Edges are the ``clk_core`` rising edges after ``rst_n`` rises, counted from 1 as
+in Rolleston-DLP Interface, section 9.4.
+
+===============================  ===============================================
+Port                             With ``test_mode`` high and ``scan_en`` low
+===============================  ===============================================
+``fe_clk[p]``                    ``clk_core``, also while ``rst_n`` is low
+``lane_clk[k]``                  ``clk_core`` inverted, also while ``rst_n`` is
+                                 low
+APB                              sampled and driven on the rising edges of
+                                 ``clk_core``, and ``pclk`` is not used. While
+                                 ``rst_n`` is low every access ends with
+                                 ``pslverr``. With ``presetn`` high, a transfer
+                                 whose setup phase is at edge 4 or later
+                                 completes normally, and one at edges 1 to 3
+                                 ends with ``pslverr``. A transfer
+                                 whose setup phase is in the first ``clk_core``
+                                 cycle after ``presetn`` rises completes normally
+registers                        reset values after ``rst_n``. The crossing
+                                 strobe keeps its period of four ``clk_core``
+                                 cycles, so ``PACKETS`` counts crossings and
+                                 ``BACKLOG[k]`` changes. With every hit low the
+                                 other registers keep their values
+``lane_valid``, ``lane_data``    0 while ``rst_n`` is low. The FIFO macros are
+                                 then neither written nor read, so each word
+                                 that a lane sends repeats its FIFO's last output
+===============================  ===============================================
+
 4.8 Clock-domain crossings
 --------------------------
 
@@ -762,7 +795,8 @@ Clock                Source                         Period      Relation
 There are two modes. ``func`` is the functional mode with the clocks above. In
 ``shift`` mode ``test_mode`` is 1 and ``scan_en`` shifts the chains. Every register
 then takes ``clk_core`` through the root muxes, ``clk_core`` runs at 25 MHz (40 ns),
-the domain resets follow the reset pins directly and the macros are disabled.
+the domain resets follow the reset pins directly and the macros are disabled. The
+ports in test mode with ``scan_en`` low are given in section 4.7.
 
 Timing is closed in both modes at the slow corner (1.08 V, 125 C) for setup and
 hold, and at the fast corner (1.32 V, -40 C) for hold, with 5% on-chip variation as
