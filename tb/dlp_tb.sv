@@ -74,6 +74,12 @@ module dlp_tb;
   real   watchdog_us    = 300.0;
   bit    clocks_on      = 1'b0;
 
+  // In test mode the APB side runs on clk_core, so the master drives it on
+  // clk_core's edges while the pclk port keeps its own period
+  bit    apb_on_core    = 1'b0;
+  real   apb_period_ns  = 19.9;
+  wire   apb_clk        = apb_on_core ? clk_core : pclk;
+
   task automatic finish_run();
     if (sb.finishing)
       return;
@@ -154,10 +160,11 @@ module dlp_tb;
   always @(posedge clk_core)
     sb.core_edge(fe_clk, lane_clk, lane_valid, lane_data);
 
-  // No output is unknown once both resets have acted
+  // No output is unknown once both resets have acted. In test mode the lane
+  // FIFOs are not read, so lane_data is not defined there.
   always @(posedge clk_core)
     if (sb.powered_up && !sb.core_reset_active && presetn && !sb.finishing &&
-        $isunknown({fe_clk, lane_clk, lane_valid, lane_data, pready, pslverr, prdata, scan_out}))
+        $isunknown({fe_clk, lane_clk, lane_valid, sb.test_mode ? '0 : lane_data, pready, pslverr, prdata, scan_out}))
       sb.fail($sformatf("unknown output: fe_clk %b lane_clk %b lane_valid %b pready %b pslverr %b",
                         fe_clk, lane_clk, lane_valid, pready, pslverr));
 
@@ -186,7 +193,7 @@ module dlp_tb;
   logic [31:0] prdata_before = '0;
   bit          apb_reset_seen = 1'b0;
 
-  always @(negedge pclk) begin
+  always @(negedge apb_clk) begin
     if (!presetn && sb.powered_up && !sb.finishing && (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== '0))
       sb.fail($sformatf("during presetn pready %b pslverr %b prdata %h", pready, pslverr, prdata));
     if (pready === 1'b1 && pready_before)
@@ -240,7 +247,7 @@ module dlp_tb;
   task automatic apb_reset(int cycles);
     resets_asserted++;
     presetn = 1'b0;
-    #(cycles * pclk_period_ns);
+    #(cycles * apb_period_ns);
     presetn = 1'b1;
   endtask
 
@@ -272,7 +279,7 @@ module dlp_tb;
       response_ready     = $realtime;
 
       // Setup phase
-      @(posedge pclk);
+      @(posedge apb_clk);
       #1;
       if (presetn) begin
         psel           = 1'b1;
@@ -283,7 +290,7 @@ module dlp_tb;
         response_setup = $realtime;
 
         // Access phase
-        @(posedge pclk or negedge presetn);
+        @(posedge apb_clk or negedge presetn);
         if (presetn) begin
           #1;
           if (presetn)
@@ -293,7 +300,7 @@ module dlp_tb;
         // pready is sampled mid-cycle and ends the transfer at the next rising edge
         waited = 0;
         while (presetn) begin
-          @(negedge pclk or negedge presetn);
+          @(negedge apb_clk or negedge presetn);
           if (!presetn)
             break;
           if ($isunknown(pready)) begin
@@ -303,12 +310,12 @@ module dlp_tb;
           if (pready) begin
             response_data   = prdata;
             response_slverr = pslverr;
-            @(posedge pclk);
+            @(posedge apb_clk);
             response_ready     = $realtime;
             response_completed = 1'b1;
-            if (resets_asserted == resets_before && response_ready - response_setup > 20.0 * pclk_period_ns + 1.0)
+            if (resets_asserted == resets_before && response_ready - response_setup > 20.0 * apb_period_ns + 1.0)
               sb.fail($sformatf("access to %h took %0.1f pclk cycles with no reset", request_addr,
-                                (response_ready - response_setup) / pclk_period_ns));
+                                (response_ready - response_setup) / apb_period_ns));
             if ($isunknown(pslverr) || (!request_write && $isunknown(prdata)))
               sb.fail($sformatf("unknown pslverr or prdata from access to %h", request_addr));
             break;
@@ -317,7 +324,7 @@ module dlp_tb;
             sb.fail($sformatf("APB access to %h never ended", request_addr));
             break;
           end
-          @(posedge pclk or negedge presetn);
+          @(posedge apb_clk or negedge presetn);
         end
         #1;
         psel    = 1'b0;
@@ -414,7 +421,8 @@ module dlp_tb;
                         sb.missing(last), last, limit_crossings));
   endtask
 
-  task automatic finish_test();
+  // Every packet out and every counter and backlog read judged
+  task automatic settle();
     sb.bg_mode = BG_ZERO;
     sb.hit_plan.delete();
     crossings(3);
@@ -426,7 +434,6 @@ module dlp_tb;
     crossings(2);
     drain();
     sb.check_backlog_reads();
-    finish_run();
   endtask
 
   // ==========================================================================
@@ -1357,6 +1364,243 @@ module dlp_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test mode around rst_n
+  // --------------------------------------------------------------------------
+
+  // With test_mode high and scan_en low every register takes clk_core through
+  // the root muxes, the domain resets follow the reset pins and the macros are
+  // held off (Rolleston-DLP Specification, section 4.7)
+  localparam int TM_FIRST_NORMAL_EDGE = 4;
+
+  bit          in_test_mode    = 1'b0;
+  real         core_rise_time  = 0.0;
+  int          tm_clock_checks = 0;
+  int          tm_accesses     = 0;
+  int          tm_lane_words   [NUM_LANES];
+  logic [15:0] tm_lane_word    [NUM_LANES];
+
+  always @(posedge clk_core)
+    core_rise_time = $realtime;
+
+  // A quarter period after each clk_core edge the forwarded clocks follow
+  // clk_core, in reset as well, every lane is 0 while rst_n is low, and a lane
+  // repeats one word, since its FIFO is never read
+  always @(clk_core) begin
+    logic level;
+    if (in_test_mode && !sb.finishing) begin
+      level = clk_core;
+      #(period_ns / 4.0);
+      if (in_test_mode && !sb.finishing) begin
+        tm_clock_checks++;
+        if (fe_clk !== {NUM_PARTS{level}} || lane_clk !== {NUM_LANES{~level}})
+          sb.fail($sformatf("test mode: clk_core %b, fe_clk %b and lane_clk %b", level, fe_clk, lane_clk));
+        if (!rst_n && (lane_valid !== '0 || lane_data !== '0))
+          sb.fail($sformatf("test mode, rst_n low: lane_valid %b lane_data %h", lane_valid, lane_data));
+        if (rst_n && !level)
+          for (int k = 0; k < NUM_LANES; k++)
+            if (lane_valid[k] === 1'b1) begin
+              if (tm_lane_words[k] > 0 && lane_data[16 * k +: 16] !== tm_lane_word[k])
+                sb.fail($sformatf("test mode: lane %0d sent %h after %h, so its FIFO was read",
+                                  k, lane_data[16 * k +: 16], tm_lane_word[k]));
+              tm_lane_word[k] = lane_data[16 * k +: 16];
+              tm_lane_words[k]++;
+            end
+      end
+    end
+  end
+
+  // The APB side answers on clk_core's rising edges
+  always @(posedge pready)
+    if (in_test_mode) begin
+      #0.001;
+      if ($realtime - 0.001 - core_rise_time > 0.0005)
+        sb.fail($sformatf("test mode: pready rose %0.3f ns after a clk_core rising edge",
+                          $realtime - 0.001 - core_rise_time));
+    end
+
+  // Resets change three eighths of a period after a clk_core rising edge,
+  // away from the edges and from the checks above
+  task automatic tm_between_edges();
+    @(posedge clk_core);
+    #(period_ns * 0.375);
+  endtask
+
+  task automatic tm_core_reset_assert();
+    tm_between_edges();
+    resets_asserted++;
+    sb.core_reset_assert();
+    rst_n = 1'b0;
+  endtask
+
+  task automatic tm_core_reset_release();
+    tm_between_edges();
+    rst_n = 1'b1;
+    sb.core_reset_release();
+  endtask
+
+  task automatic tm_read(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] value;
+    bit          slverr;
+    bit          completed;
+    reg_read(addr, value, slverr, completed, 1'b0);
+    tm_accesses++;
+    if (!completed || slverr || value !== expected)
+      sb.fail($sformatf("test mode, %s: read of %h gave %h with pslverr %0d (completed %0d), expected %h",
+                        what, addr, value, slverr, completed, expected));
+  endtask
+
+  task automatic tm_write(logic [11:0] addr, logic [31:0] data, string what);
+    bit slverr;
+    bit completed;
+    reg_write(addr, data, slverr, completed, 1'b0);
+    tm_accesses++;
+    if (!completed || slverr)
+      sb.fail($sformatf("test mode, %s: write of %h to %h ended with pslverr %0d (completed %0d)",
+                        what, data, addr, slverr, completed));
+  endtask
+
+  // An access while the clk_core side is in reset ends with pslverr
+  task automatic tm_refused(logic [11:0] addr, bit write, string what);
+    logic [31:0] value;
+    bit          slverr;
+    bit          completed;
+    if (write)
+      reg_write(addr, $urandom(), slverr, completed, 1'b0);
+    else
+      reg_read(addr, value, slverr, completed, 1'b0);
+    tm_accesses++;
+    if (!completed || !slverr || (!write && value !== '0))
+      sb.fail($sformatf("test mode, %s: access to %h completed %0d with pslverr %0d, expected pslverr",
+                        what, addr, completed, slverr));
+  endtask
+
+  // Every register that the crossings leave alone while the hits are low.
+  // PACKETS counts the crossings and BACKLOG[k] follows the lanes.
+  task automatic tm_reset_values(string what);
+    logic [11:0] addr;
+    tm_read(ADDR_ID, reset_value(ADDR_ID), what);
+    tm_read(ADDR_TRUNCATED, reset_value(ADDR_TRUNCATED), what);
+    tm_read(ADDR_LOST, reset_value(ADDR_LOST), what);
+    tm_read(ADDR_LANE_ENABLE, reset_value(ADDR_LANE_ENABLE), what);
+    for (int p = 0; p < NUM_PARTS; p++) begin
+      addr = ADDR_OVERFLOW + 12'(4 * p);
+      tm_read(addr, reset_value(addr), what);
+    end
+    for (int i = 0; i < 8 * NUM_PARTS; i++) begin
+      addr = ADDR_MASK + 12'(4 * i);
+      tm_read(addr, reset_value(addr), what);
+    end
+  endtask
+
+  task automatic test_test_mode_reset();
+    logic [11:0] addr     [$];
+    logic [31:0] data     [$];
+    logic [31:0] value;
+    bit          slverr;
+    bit          completed;
+    int          normal   [7];
+    int          lanes_used;
+
+    // Both resets low before the clocks switch, so that every domain is in
+    // reset while its clock changes source
+    tm_core_reset_assert();
+    presetn = 1'b0;
+    hit     = '0;
+    cycles(4);
+    sb.test_mode  = 1'b1;
+    test_mode     = 1'b1;
+    apb_on_core   = 1'b1;
+    apb_period_ns = period_ns;
+    in_test_mode  = 1'b1;
+    cycles(16);
+
+    // presetn alone released: the clk_core side is still in reset
+    tm_between_edges();
+    presetn = 1'b1;
+    cycles(2);
+    tm_refused(ADDR_ID, 1'b0, "rst_n low");
+    tm_refused(mask_address(1, 4), 1'b1, "rst_n low");
+    tm_refused(ADDR_LANE_ENABLE, 1'b0, "rst_n low");
+
+    // A read set up at each of the first edges after rst_n rises
+    for (int edge_index = 1; edge_index <= 6; edge_index++) begin
+      if (edge_index > 1)
+        tm_core_reset_assert();
+      cycles(16);
+      tm_core_reset_release();
+      repeat (edge_index - 1)
+        @(posedge clk_core);
+      if (edge_index > 1)
+        #(period_ns / 4.0);
+      reg_read(ADDR_ID, value, slverr, completed, 1'b0);
+      normal[edge_index] = completed && !slverr && value === reset_value(ADDR_ID);
+      sb.note($sformatf("test mode: read set up at edge %0d after rst_n rose: completed %0d pslverr %0d prdata %h",
+                        edge_index, completed, slverr, value));
+      if (!completed || (slverr && value !== '0) || (!slverr && value !== reset_value(ADDR_ID)))
+        sb.fail($sformatf("test mode: read of ID set up at edge %0d after rst_n rose gave %h with pslverr %0d",
+                          edge_index, value, slverr));
+      else if (normal[edge_index] != (edge_index >= TM_FIRST_NORMAL_EDGE))
+        sb.fail($sformatf("test mode: read set up at edge %0d after rst_n rose %s, expected %s",
+                          edge_index, normal[edge_index] ? "completed normally" : "ended with pslverr",
+                          (edge_index >= TM_FIRST_NORMAL_EDGE) ? "a normal completion" : "pslverr"));
+      cycles(8);
+    end
+
+    // Reset values, from the bench's one table
+    tm_reset_values("after rst_n");
+
+    // Writes to every partition and to the top, read back
+    for (int p = 0; p < NUM_PARTS; p++) begin
+      addr.push_back(mask_address(p, $urandom_range(7, 0)));
+      data.push_back($urandom() | 32'h1);
+      addr.push_back(ADDR_OVERFLOW + 12'(4 * p));
+      data.push_back(32'($urandom_range(16'hFFFF, 1)));
+    end
+    addr.push_back(ADDR_LANE_ENABLE);
+    data.push_back(32'($urandom_range(254, 1)));
+    addr.push_back(ADDR_TRUNCATED);
+    data.push_back(32'($urandom_range(16'hFFFF, 1)));
+    addr.push_back(ADDR_LOST);
+    data.push_back(32'($urandom_range(16'hFFFF, 1)));
+    foreach (addr[i])
+      tm_write(addr[i], data[i], "write");
+    foreach (addr[i])
+      tm_read(addr[i], data[i], "read-back");
+
+    // presetn alone leaves every register, and the APB side takes a transfer
+    // in the first clk_core cycle after it
+    tm_between_edges();
+    resets_asserted++;
+    presetn = 1'b0;
+    cycles(4);
+    tm_between_edges();
+    presetn = 1'b1;
+    tm_read(addr[0], data[0], "first cycle after presetn");
+    foreach (addr[i])
+      tm_read(addr[i], data[i], "after presetn");
+
+    // rst_n again, with an access while it is low
+    tm_core_reset_assert();
+    cycles(4);
+    tm_refused(addr[2], 1'b0, "second rst_n");
+    cycles(8);
+    tm_core_reset_release();
+    repeat (TM_FIRST_NORMAL_EDGE - 1)
+      @(posedge clk_core);
+    #(period_ns / 4.0);
+    tm_reset_values("after a second rst_n");
+
+    lanes_used = 0;
+    for (int k = 0; k < NUM_LANES; k++)
+      if (tm_lane_words[k] > 0)
+        lanes_used++;
+    sb.note($sformatf("test mode: %0d clock checks, %0d APB accesses, %0d lanes sent words",
+                      tm_clock_checks, tm_accesses, lanes_used));
+    if (tm_clock_checks == 0 || tm_accesses == 0)
+      sb.fail("test mode: nothing was checked");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sustained workload: 14 clusters every crossing
   // --------------------------------------------------------------------------
 
@@ -1388,11 +1632,30 @@ module dlp_tb;
   // Run
   // ==========================================================================
 
+  // A run may join tests with '+', each with its own seed, because sign-off
+  // allows twelve runs. The test-mode test can only come last.
+  function automatic void split_plus(string text, ref string parts [$]);
+    int start = 0;
+    parts.delete();
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == "+") begin
+        parts.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   initial begin : main
+    string tests      [$];
+    string seed_texts [$];
+    string seed_text  = "1";
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("seed=%s", seed_text));
+    split_plus(test_name, tests);
+    split_plus(seed_text, seed_texts);
+    seed = seed_texts[0].atoi();
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("pclk_period_ns=%f", pclk_period_ns));
+    apb_period_ns = pclk_period_ns;
     void'($urandom(seed));
     sb.period_ns      = period_ns;
     sb.pclk_period_ns = pclk_period_ns;
@@ -1419,22 +1682,39 @@ module dlp_tb;
     sb.powered_up = 1'b1;
     crossings(2);
 
-    case (test_name)
-      "random":       test_random();
-      "boundary":     test_boundary();
-      "overflow":     test_overflow();
-      "masks":        test_masks();
-      "truncation":   test_truncation();
-      "latency":      test_latency();
-      "skew":         test_skew();
-      "resets":       test_resets();
-      "apb_resets":   test_apb_resets();
-      "first_packet": test_first_packet();
-      "registers":    test_registers();
-      "workload":     test_workload();
-      default:        sb.fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_test();
+    if (seed_texts.size() != tests.size())
+      sb.fail($sformatf("%0d tests and %0d seeds in one run", tests.size(), seed_texts.size()));
+    foreach (tests[i]) begin
+      if (tests[i] == "test_mode_reset") begin
+        if (i != tests.size() - 1)
+          sb.fail("test_mode_reset must be the last test of a run");
+        settle();
+        if (i > 0 && i < seed_texts.size())
+          void'($urandom(seed_texts[i].atoi()));
+        test_test_mode_reset();
+        continue;
+      end
+      if (i > 0 && i < seed_texts.size())
+        void'($urandom(seed_texts[i].atoi()));
+      case (tests[i])
+        "random":       test_random();
+        "boundary":     test_boundary();
+        "overflow":     test_overflow();
+        "masks":        test_masks();
+        "truncation":   test_truncation();
+        "latency":      test_latency();
+        "skew":         test_skew();
+        "resets":       test_resets();
+        "apb_resets":   test_apb_resets();
+        "first_packet": test_first_packet();
+        "registers":    test_registers();
+        "workload":     test_workload();
+        default:        sb.fail($sformatf("unknown test %s", tests[i]));
+      endcase
+      if (i == tests.size() - 1)
+        settle();
+    end
+    finish_run();
   end
 
 endmodule

@@ -177,6 +177,10 @@ package dlp_tb_pkg;
     int  errors         = 0;
     bit  finishing      = 1'b0;
 
+    // In test mode the crossings, lanes and forwarded clocks are not judged
+    // here. The test of that mode checks the ports on its own.
+    bit  test_mode      = 1'b0;
+
     // Crossings of the current reset epoch
     crossing_t     xings        [$];
     crossing_model expect_a     [$];
@@ -478,6 +482,8 @@ package dlp_tb_pkg;
       crossing_t record;
       plan_t     entry;
       int        index;
+      if (test_mode)
+        return;
       if (core_reset_active) begin
         if (powered_up && now() - reset_assert_time > 1.5 * period_ns)
           fail("fe_clk[0] rose while rst_n was asserted");
@@ -521,7 +527,7 @@ package dlp_tb_pkg;
 
     // Index of the crossing that partition p drives at this edge, or -1
     function int fe_edge(int part);
-      if (core_reset_active)
+      if (core_reset_active || test_mode)
         return -1;
       return fe_index[part]++;
     endfunction
@@ -539,6 +545,9 @@ package dlp_tb_pkg;
       crossing_model first;
       crossing_model second;
       bit            ambiguous;
+
+      if (test_mode)
+        return;
 
       // While rst_n is asserted fe_clk is low, lane_clk high and every lane 0
       if (core_reset_active && powered_up && !finishing && now() - reset_assert_time > 1.5 * period_ns &&
@@ -577,7 +586,7 @@ package dlp_tb_pkg;
 
     // fe_clk rises on a clk_core rising edge every fourth cycle
     function void fe_clk_edge(int part, logic clk_core);
-      if (core_reset_active)
+      if (core_reset_active || test_mode)
         return;
       if (clk_core !== 1'b1)
         fail($sformatf("fe_clk[%0d] rose away from a clk_core rising edge", part));
@@ -590,13 +599,15 @@ package dlp_tb_pkg;
     // Lane outputs are stable from 5.3 ns before to 0.5 ns after each lane_clk rising edge
     function void lane_outputs_changed(int lane);
       lane_change[lane] = now();
-      if (!core_reset_active && now() - core_release_time > 2.0 * period_ns &&
+      if (!core_reset_active && !test_mode && now() - core_release_time > 2.0 * period_ns &&
           now() - lane_clk_rise[lane] < 0.5)
         fail($sformatf("lane %0d outputs changed %0.3f ns after a lane_clk rising edge",
                        lane, now() - lane_clk_rise[lane]));
     endfunction
 
     function void lane_clk_edge(int lane);
+      if (test_mode)
+        return;
       if (!core_reset_active && lane_clk_rise[lane] > core_release_time &&
           (now() - lane_clk_rise[lane] < 1.99 * period_ns || now() - lane_clk_rise[lane] > 2.01 * period_ns))
         fail($sformatf("lane_clk[%0d] period %0.3f ns, expected 2 clk_core cycles", lane, now() - lane_clk_rise[lane]));
@@ -611,7 +622,7 @@ package dlp_tb_pkg;
     // ------------------------------------------------------------------------
 
     function void lane_sample(int lane, logic valid, logic [15:0] data);
-      if (core_reset_active || finishing)
+      if (core_reset_active || finishing || test_mode)
         return;
       if ($isunknown(valid)) begin
         fail($sformatf("lane_valid[%0d] is unknown", lane));
