@@ -76,7 +76,7 @@
       "+test=resets +seed=8",
       "+test=apb_resets +seed=9",
       "+test=first_packet +seed=10",
-      "+test=registers +seed=11",
+      "+test=registers+test_mode_reset +seed=11+13",
       "+test=workload +seed=12"
     ]
   },

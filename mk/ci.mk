@@ -103,6 +103,8 @@ ci-tb-cases:
 	  TB_CASE=tests/cases/part_overflow_increment_wins.patch TB_CASE_TESTS=registers
 	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_lost_kept \
 	  TB_CASE=tests/cases/lost_kept_over_reset.patch TB_CASE_TESTS=apb_resets
+	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_reset_bypass \
+	  TB_CASE=tests/cases/mutants/part_reset_bypass_inverted.patch TB_CASE_TESTS=test_mode_reset
 	$(MAKE) --no-print-directory tb-part-case TB_BUILD=$(CI_DIR)/tb_part_busy \
 	  TB_CASE=tests/cases/part_busy_set_in_count_window.patch TB_CASE_TESTS=lost
 	$(MAKE) --no-print-directory tb-part-case TB_BUILD=$(CI_DIR)/tb_part_release \

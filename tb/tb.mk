@@ -30,8 +30,10 @@ TB_SOURCES    := $(RTL_FILES) $(TB_FILES)
 # Runs, each with its own seed and +period_ns last
 # ============================================================================
 
+# Sign-off allows twelve runs, so the test-mode test follows registers in one
+# run. A joined run takes its tests' seeds joined the same way.
 TB_TESTS      := random boundary overflow masks truncation latency skew resets \
-                 apb_resets first_packet registers workload
+                 apb_resets first_packet registers+test_mode_reset workload
 TB_SEED_random       := 1
 TB_SEED_boundary     := 2
 TB_SEED_overflow     := 3
@@ -44,6 +46,11 @@ TB_SEED_apb_resets   := 9
 TB_SEED_first_packet := 10
 TB_SEED_registers    := 11
 TB_SEED_workload     := 12
+TB_SEED_test_mode_reset := 13
+
+tb_empty :=
+tb_space := $(tb_empty) $(tb_empty)
+tb_seed   = $(subst $(tb_space),+,$(foreach test,$(subst +, ,$(1)),$(TB_SEED_$(test))))
 
 # Finder slot builds run the tests that do not depend on the sustained rate
 TB_SLOT_TESTS := random boundary overflow latency skew
@@ -66,8 +73,8 @@ tb-build: $(TB_BUILD)/verilator/Vdlp_tb
 # Runs are name:seed pairs; a run passes when its last line is BENCH PASS,
 # not counting the simulator's own trailer lines, which start with "- ".
 # The fifth argument of tb_runs adds run options of the simulator.
-TB_RUNS      := $(foreach test,$(TB_TESTS),$(test):$(TB_SEED_$(test)))
-TB_SLOT_RUNS := $(foreach test,$(TB_SLOT_TESTS),$(test):$(TB_SEED_$(test)))
+TB_RUNS      := $(foreach test,$(TB_TESTS),$(test):$(call tb_seed,$(test)))
+TB_SLOT_RUNS := $(foreach test,$(TB_SLOT_TESTS),$(test):$(call tb_seed,$(test)))
 
 define tb_runs
 	@mkdir -p $(2)
@@ -79,7 +86,7 @@ define tb_runs
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -v '^- ' $$log | tail -n 1); \
 	  seconds=$$(awk "BEGIN { printf \"%.2f\", $$end - $$start }"); \
-	  printf '%-22s %-28s %8s s\n' "$(4)$$test" "$$verdict" "$$seconds"; \
+	  printf '%-26s %-28s %8s s\n' "$(4)$$test" "$$verdict" "$$seconds"; \
 	  echo "$(4)$$test $$seconds $$verdict" >> $(2)/summary.txt; \
 	done
 	@awk '{ total += $$2 } END { printf "total %.2f s\n", total }' $(2)/summary.txt
@@ -145,5 +152,5 @@ tb-case:
 	patch -s -p1 -d $(TB_CASE_DIR) < $(TB_CASE)
 	verilator $(VERILATOR_FLAGS) --no-assert -Mdir $(TB_CASE_DIR)/verilator \
 	  $(addprefix $(TB_CASE_DIR)/,$(RTL_FILES)) $(TB_FILES) $(KIT_MODELS) > $(TB_CASE_DIR)/build.log 2>&1
-	$(call tb_runs,$(TB_CASE_DIR)/verilator/Vdlp_tb,$(TB_CASE_DIR)/runs,$(foreach test,$(TB_CASE_TESTS),$(test):$(TB_SEED_$(test))),)
+	$(call tb_runs,$(TB_CASE_DIR)/verilator/Vdlp_tb,$(TB_CASE_DIR)/runs,$(foreach test,$(TB_CASE_TESTS),$(test):$(call tb_seed,$(test))),)
 	@! grep -v ' BENCH FAIL [0-9]* errors$$' $(TB_CASE_DIR)/runs/summary.txt
