@@ -17,13 +17,14 @@ $(POPPY_BUILD)/files.f: $(TB_SOURCES) tb/tb.mk tools/sim.mk
 	@mkdir -p $(POPPY_BUILD)
 	@printf '%s\n' -DFUNCTIONAL $(KIT_MODELS) $(TB_SOURCES) > $@
 
-# Four-state runs; a run passes when its last line is BENCH PASS
+# Four-state runs; a run passes when its last line is BENCH PASS. A joined
+# run gives the simulator its first seed.
 sim-bench: $(POPPY_BUILD)/files.f
 	@rm -f $(POPPY_BUILD)/summary.txt
 	@for run in $(TB_RUNS); do \
 	  test=$${run%%:*}; seed=$${run##*:}; log=$(POPPY_BUILD)/$$test.log; \
 	  start=$$(date +%s.%N); \
-	  timeout $(TB_TIMEOUT_S) $(POPPY) sim -f $(POPPY_BUILD)/files.f --top dlp_tb --threads $(POPPY_THREADS) --seed $$seed \
+	  timeout $(TB_TIMEOUT_S) $(POPPY) sim -f $(POPPY_BUILD)/files.f --top dlp_tb --threads $(POPPY_THREADS) --seed $${seed%%+*} \
 	    +test=$$test +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -v '^\s*$$' $$log | tail -n 1); \
