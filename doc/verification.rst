@@ -27,7 +27,11 @@ and is otherwise planned. A miss stays listed until it is fixed.
 
 The top-level testbench has twelve runs, selected by ``+test=NAME`` with the seed in
 ``+seed=N``, which together must take under 40 seconds. Several cases therefore
-share a run. The runs and what they cover are listed below.
+share a run. Sign-off allows twelve runs, so a run may also join tests with ``+``,
+each test with its own seed (``+test=registers+test_mode_reset +seed=11+13``).
+The tests run in that order in one simulation, and ``test_mode_reset`` comes
+last, because it leaves the block in test mode. The runs and what they cover are
+listed below.
 
 ================  ================================================================  ==========
 Run               Covers                                                            Finding
@@ -58,7 +62,9 @@ Run               Covers                                                        
                   crossing 0 with the first hits
 ``registers``     register map, reset values, ``pslverr`` cases, writes against
                   increments on ``PACKETS``, ``TRUNCATED`` and every
-                  ``OVERFLOW[p]``, saturation, ``BACKLOG[k]``
+                  ``OVERFLOW[p]``, saturation, ``BACKLOG[k]``. Then
+                  ``test_mode_reset``: ``test_mode`` high and ``scan_en`` low
+                  around ``rst_n`` and ``presetn`` (section 4)
 ``workload``      14 clusters in every crossing for 2,000 crossings with random     R1, R3
                   splits, prints the sustained rate and the worst latency, gives
                   the activity for power
@@ -72,30 +78,32 @@ The results of the RTL in Verilator, with the seeds of the bench's make include,
 are listed below. The idle-lane latency is the worst latency of a packet
 on a lane without backlog.
 
-================  ====  ==========  ===================  ===================  ==========
-Run               Seed  Crossings   Idle-lane latency    Worst latency        Result
-                                    (cycles)             (cycles)
-================  ====  ==========  ===================  ===================  ==========
-``random``        1     758         29                   61                   pass
-``boundary``      2     685         29                   29                   pass
-``overflow``      3     378         29                   129                  pass
-``masks``         4     2,087       29                   145                  pass
-``truncation``    5     1,010       29                   353                  pass
-``latency``       6     278         21                   29                   pass
-``skew``          7     1,091       31                   125                  pass
-``resets``        8     1,799       29                   47                   pass
-``apb_resets``    9     3,352       29                   31                   pass
-``first_packet``  10    215         29                   33                   pass
-``registers``     11    4,273       29                   361                  pass
-``workload``      12    2,133       29                   31                   pass
-================  ====  ==========  ===================  ===================  ==========
+=============================  =====  ==========  ===================  ===================  ==========
+Run                            Seed   Crossings   Idle-lane latency    Worst latency        Result
+                                                  (cycles)             (cycles)
+=============================  =====  ==========  ===================  ===================  ==========
+``random``                     1      758         29                   61                   pass
+``boundary``                   2      685         29                   29                   pass
+``overflow``                   3      378         29                   129                  pass
+``masks``                      4      2,087       29                   145                  pass
+``truncation``                 5      1,010       29                   353                  pass
+``latency``                    6      278         21                   29                   pass
+``skew``                       7      1,091       31                   125                  pass
+``resets``                     8      1,799       29                   47                   pass
+``apb_resets``                 9      3,352       29                   31                   pass
+``first_packet``               10     215         29                   33                   pass
+``registers+test_mode_reset``  11+13  4,619       29                   361                  pass
+``workload``                   12     2,133       29                   31                   pass
+=============================  =====  ==========  ===================  ===================  ==========
 
 The ``latency`` run measures 21 cycles for a two-word packet and 29 cycles for
 packets of 14, 20 and 64 clusters. The ``workload`` run sustains 14.000 clusters
 per crossing with a worst latency of 7.75 crossings (31 cycles). The latencies
 above 40 cycles in the other runs are on lanes with a backlog, where the bound does
-not apply. The twelve runs take 5.3 s together in the sign-off's bench check in
-Verilator and 18 s in the simulator (``make sim-bench``), and all pass in both.
+not apply. With the test-mode test the twelve runs take 8.8 s together in the
+sign-off's bench check in Verilator at 6.667 ns and 9.5 s at 5.714 ns, and all
+pass. Before that test they took 18 s in the simulator (``make sim-bench``) and
+passed there.
 
 In ``masks`` the old and the new word of a mask write give different packets for
 723 crossings, of which 349 used the old word and 374 the new. The run fails when
@@ -210,10 +218,10 @@ after a lane is enabled again beside lanes near 128 words. No run reaches it fro
 reset, and none of the 90 ring slot runs of 20,000 crossings does (section 10). At
 5.714 ns, the period of ``designs/dlp_top_175.json``, the counts are alike, with
 13 of 295 crossings in ``truncation`` after a lane was out of service (11
-changed) and none from reset. At that period ``apb_resets`` fails with 3 errors,
+changed) and none from reset. At that period ``apb_resets`` failed with 3 errors,
 with or without the counter, where a read of address 0x000 after an access cut by
-``rst_n`` returns 0x444C5001 and the bench expects 0. That miss is the bench's,
-and is listed in section 10.
+``rst_n`` returned 0x444C5001 and the bench expected 0. The bench now expects each
+register's reset value there (section 4).
 
 The trace of the specification, section 4.3, has a testbench of its own
 (``checks/bench/lane_trace_tb.sv``, ``make lane-trace``). From reset, with
@@ -364,6 +372,59 @@ The ``apb_resets`` run steps the start of each reset, and of both, across every
 clocks. ``first_packet`` asserts ``rst_n`` at random phases of the crossing, so that
 the reset meets the ``clk_core`` to ``clk_link`` transfers in every state.
 
+After ``rst_n`` a read either ends with ``pslverr`` or returns the register's reset
+value from the register table of Rolleston-DLP Interface, section 7.1, as sections
+9.3 and 9.4 allow for a transfer set up in the first ``pclk`` cycles after the
+release. The bench keeps these values in one table (``tb/dlp_tb_pkg.sv``), and the
+read-back of ``apb_resets``, the register model after every reset and the checks of
+``ID`` all take them from it. The core resets of ``apb_resets`` cut accesses to
+``MASK[1][3]``, ``OVERFLOW[0]``, ``LOST``, ``MASK[3][7]``, ``ID`` and
+``LANE_ENABLE`` in turn. At 5.714 ns 9 of the 36 reads set up in the first
+``pclk`` cycle after ``rst_n`` complete normally, one of them of ``ID``, and at
+6.667 ns all 36 end with ``pslverr``. The run passes at both periods.
+``tests/cases/lost_kept_over_reset.patch`` keeps ``LOST`` over a core reset, and
+``apb_resets`` fails on it with 45 errors at 6.667 ns and 48 at 5.714 ns, on the
+reads of ``LOST`` after each reset.
+
+``test_mode_reset`` checks the block in test mode with ``scan_en`` low at its ports,
+as Rolleston-DLP Specification, section 4.7, gives it. From the settled state at
+the end of ``registers`` it asserts both resets, raises ``test_mode`` and holds the
+hits low. The APB master then drives the port on ``clk_core``'s edges, while the
+``pclk`` port keeps toggling at its own period. A quarter period after every
+``clk_core`` edge, ``fe_clk`` must equal ``clk_core`` and ``lane_clk`` its inverse,
+also in reset, every lane must be 0 while ``rst_n`` is low, and each lane must
+repeat one word while ``lane_valid`` is high, because its FIFO is never read.
+``pready`` must rise only at a ``clk_core`` rising edge. The run then does the
+following, with every reset changing three eighths of a period after a rising
+edge:
+
+- ``presetn`` is released alone, and reads and writes end with ``pslverr`` while
+  ``rst_n`` is low.
+- ``rst_n`` is released six times, and a read of ``ID`` is set up at edge 1 to 6
+  after the release. Edges 1 to 3 must end with ``pslverr`` and edges 4 to 6 must
+  complete with 0x444C5001.
+- Every register but ``PACKETS`` and ``BACKLOG[k]`` must read its reset value from
+  the bench's table. That is 40 registers, 36 of them in the partitions.
+- A mask word and ``OVERFLOW[p]`` of every partition, ``LANE_ENABLE``,
+  ``TRUNCATED`` and ``LOST`` are written and read back.
+- ``presetn`` is asserted for four cycles, and a read set up in the first cycle
+  after it, and the read-back of every written register, must complete with the
+  written values.
+- ``rst_n`` is asserted again, an access during it must end with ``pslverr``, and
+  after it the 40 registers must again read their reset values, from a read set
+  up at edge 4.
+
+On the RTL the run makes 4,936 clock checks and 118 accesses, and all eight lanes
+send words, at 6.667 ns and at 5.714 ns. The test runs alone with seed 13 and
+after ``registers`` with seeds 11 and 13 in one run, which the design
+descriptions of both grades name, so that sign-off's bench, gate-level, coverage
+and mutant checks run it. With mutant 12 of the top's draw, which inverts
+``rst_n`` in the partitions' test-mode reset bypass
+(``tests/cases/mutants/part_reset_bypass_inverted.patch``), the partitions stay in
+reset after the release and never answer a configuration access, and the run
+fails with 212 errors. The test does not shift the chains, and it cannot see the
+cluster store macros' enables, whose data reaches no port in test mode.
+
 The testbench asserts both resets before the clocks start and releases them once,
 ``presetn`` after 20 ``clk_core`` cycles and ``rst_n`` after 24. It judges nothing
 before that release, because in a two-state run a register on a stopped clock whose
@@ -495,7 +556,8 @@ stimulus. The RTL of release 2.0, with the lane enables folded in and the 175 MH
 restructuring of the store's slot gates, the domain releases and the lane writer's
 stage gates, changes both draws. The top catches 24 of 30, with the new survivor
 12 (section 7.3), and the partition 29 of 30 and 18 of 20, with the new survivors
-29 and 110 beside 102.
+29 and 110 beside 102. The test-mode test of section 4 then catches mutant 12,
+which gives the top 25 of 30.
 
 The ring slots of release 2.0 test their own busy bit and owner (Rolleston-DLP
 Specification, section 16.4), which changed the partition's draw. In sign-off run r51 the
@@ -505,14 +567,16 @@ equivalent. The survivors are mutant 29 over all modules and mutants 102 and 110
 in control logic. Mutant 29 is caught by ``make check-store-release`` (section
 7.2), which is not part of the sign-off's bench, so the sign-off still counts it
 as a survivor. Mutants 102 and 110 are proved in section 7.3. The figures of the
-150 MHz sign-off runs of r51 are listed below.
+150 MHz sign-off runs are listed below, the partition's from r51 and the top's
+from the front checks with the test-mode test. The 175 MHz front checks of the
+top give the same figures.
 
 ========  ===================  ===================  ===================  ===================
 Level     Lines                Branches             Mutants over all     Mutants in control
                                                     modules              logic
 ========  ===================  ===================  ===================  ===================
 part      100%                 98.86%               29 of 30             18 of 20
-top       99.47%               97.08%               24 of 30, 2 proved   14 of 20
+top       99.47%               98.54%               25 of 30, 2 proved   14 of 20
                                                     equivalent, 1 set
                                                     aside
 ========  ===================  ===================  ===================  ===================
@@ -532,13 +596,14 @@ busy (``dlp_apb_core``)                         minimum ``presetn`` and the rest
                                                 ``pclk`` side
 default arm of the ``clk_core`` side's state    no unused state code is reachable
 (``dlp_apb_core``)
-access armed while the previous acknowledge     at 150 MHz against 50 MHz the acknowledge falls
-is still high (``dlp_apb_pclk``)                before the next access is armed
-``test_mode`` arms of the three domain resets   the bench holds ``test_mode`` low (section 10)
-(``dlp_crg``)
 ``LOST`` increment (``dlp_regs``)               no crossing is lost through the ports
                                                 (section 10)
 ==============================================  ================================================
+
+The test-mode test reaches the ``test_mode`` arms of the domain resets in
+``dlp_crg`` and, with both APB sides on ``clk_core``, an access armed while the
+previous acknowledge is still high in ``dlp_apb_pclk``. The functional runs reach
+neither.
 
 7.2 Survivors
 -------------
@@ -749,12 +814,15 @@ The draw of the RTL at commit 39534b3, release 2.0's RTL with the lane enables
 folded in and the 175 MHz restructuring (signoff 1.6d, the check's default seed),
 holds the survivors 0, 21, 22, 27 and 30 with release 1.3's text, and one new
 survivor, 12, which inverts ``rst_n`` in the partitions' test-mode reset bypass of
-the clock and reset unit. The benches catch 24 of 30. Mutant 12 changes the
-partitions' resets only while ``test_mode`` is high, which the locked bench never
-sets. ``make check-test-mode-reset`` compares every partition's and band region's
-reset with ``rst_n`` in test mode, and its bad twin fails on the mutant's patch.
-The results of the sequential check on that draw, within ``make mutants-rerun``
-in run r51 (mutant 12 in a run of its own), are listed below. The stop is the
+the clock and reset unit. Mutant 12 changes the partitions' resets only while
+``test_mode`` is high, which no functional test sets. The bench's
+``test_mode_reset`` test (section 4) catches it in the run
+``registers+test_mode_reset``, so the benches catch 25 of 30, and the survivors
+are 0, 21, 22, 27 and 30. ``make check-test-mode-reset`` also compares every
+partition's and band region's reset with ``rst_n`` in test mode, and its bad twin
+fails on the mutant's patch. The results of the sequential check on the draw
+before that test, within ``make mutants-rerun`` in run r51 (mutant 12 in a run of
+its own), are listed below. The stop is the
 checker's own wall time at the end of the proof. For an undecided proof, the
 frames are the most that the checker's settle rounds ran from reset without a
 difference, as its log gives them.
@@ -782,15 +850,16 @@ queue flag, and leaves the writer's FIFO port, its reads of the store and the st
 itself as they were, so the arguments above still hold for both. ``make
 check-mutants-seq-bad`` runs the same check on caught mutant 3, which it shows to
 differ at the lane writer's ``write_addr`` in frame 22. The control draw's
-survivors 92, 96, 101, 107, 110 and 111 were not run.
+survivors, 92, 97, 102, 106, 109 and 110 in this draw, were not run.
 
 The 175 MHz configuration reads the same RTL, and its check's mutated netlist was
 byte-equal to that of the 150 MHz configuration on the RTL of commit 19ce3b7, so
-its draw is the same. Its mutant check ends before any mutant runs, because the ``apb_resets`` run fails
-at 5.714 ns with no mutant on ("read cut in cycle 3 by rst_n: 000 reads 444c5001
-after the reset, expected 0"). The sign-off's bench check of that configuration
-fails the same run on the RTL, and its coverage check cannot run for the same
-reason. Both are open in ``signoff/pending``.
+its draw is the same. Its mutant check ended before any mutant ran while the
+``apb_resets`` run failed at 5.714 ns with no mutant on ("read cut in cycle 3 by
+rst_n: 000 reads 444c5001 after the reset, expected 0"). With the reset values of
+section 4 every run passes at 5.714 ns, and that check catches 25 of 30 and 14 of
+20, with the survivors of the 150 MHz check. Its coverage is 99.47% of lines and
+98.54% of branches, as at 150 MHz.
 
 7.4 Bad inputs for the bench
 ----------------------------
@@ -826,6 +895,10 @@ Patch                                   Runs                          Change
                                                                       in the cycle in which it lands
 ``part_masked_gate_open.patch``         ``masks``; partition          masking register's gate held open in
                                         ``masks``                     every partition, as mutant 19
+``lost_kept_over_reset.patch``          ``apb_resets``                ``LOST`` keeps its value over a core
+                                                                      reset
+``mutants/part_reset_bypass_``          ``test_mode_reset``           ``rst_n`` inverted in the partitions'
+``inverted.patch``                                                    test-mode reset bypass, as mutant 12
 ======================================  ============================  ==========================================
 
 The first two were run and failed as required, with 99 and 19 failures. The
@@ -859,6 +932,14 @@ packet with the count of the old word and clusters that match neither word. The
 same change in partition 2 alone, as the mutant has it, run from all ones, gave 6
 failures. Before the flipped words were added, the run failed once on the patch
 and passed on the mutant.
+
+``lost_kept_over_reset.patch`` failed ``apb_resets`` with 45 errors, the first
+``counter at 018 reads 28415, expected 0..0`` after the first core reset of the
+sweep. ``mutants/part_reset_bypass_inverted.patch`` failed ``test_mode_reset``
+with 212 errors, the first ``APB access to 020 never ended``, which is the first
+read of a partition register after ``rst_n`` in test mode. ``make
+check-test-mode-reset-bad`` fails on the same patch by comparing the reset pins
+inside the design, and the bench case now shows it at the ports.
 
 ``make check-store-release-bad`` builds the check of section 7.2 on the RTL with
 ``tests/cases/mutants/slot6_claim_strobe_high.patch``, which is partition mutant
@@ -1049,8 +1130,11 @@ cycle of the overflow increment at the      not given by the specification. The 
 partition's pins                            testbench accepts it from the end of cycle 3
                                             to the end of cycle 8 and judges the write
                                             against it by its single switch
-``test_mode`` and ``scan_en``               held at 0 by both testbenches, so shift mode
-                                            rests on the scan shift run of section 8
+``scan_en``, and ``test_mode`` at the       ``scan_en`` is held at 0 by both testbenches,
+partition                                   so shift rests on the scan shift run of
+                                            section 8. ``test_mode_reset`` sets
+                                            ``test_mode`` at the top's ports (section 4),
+                                            and the partition testbench holds it at 0
 ``FINDER_SLOTS`` of 1 to 3                  five top-level runs at each value, without the
                                             runs that need 14 clusters per crossing
                                             (section 6). The partition testbench runs all
@@ -1062,17 +1146,6 @@ mutants that change no port of the top      slot_owner, request_nodata, write_en
                                             a release, argued in section 7.3
 mutants that change a port only through a   a ring slot's gate held open (mutants 101,
 lost crossing                               107 and 110), section 7.3
-``apb_resets`` at 5.714 ns                  the bench expects 0 from every register read
-                                            right after a core reset cut a transfer, and
-                                            the ID register at 0x000 reads 0x444C5001. At
-                                            5.714 ns three such reads complete normally,
-                                            as the Rolleston-DLP Interface, sections 9.3
-                                            and 9.4, allows, and the run fails with 3
-                                            errors at RTL and gate level. At 6.667 ns the
-                                            same reads end with ``pslverr`` and the run
-                                            passes. The 175 MHz sign-off lists the run,
-                                            and its coverage and mutants, which cannot
-                                            run without it, as open
 ==========================================  ================================================
 
 A crossing is lost at the top only when a partition's release of the crossing 64
@@ -1165,8 +1238,8 @@ release equivalence                         the partition's gated netlist is pro
                                             edge, since a gate open in shift or in reset
                                             passes edges on which the release's registers
                                             held (``make equiv-release``)
-mutants of the top                          24 of 30 caught, against 26, and 14 of 20 in
-                                            control logic (section 7.1). Four survivors
+mutants of the top                          25 of 30 caught, against 26, and 14 of 20 in
+                                            control logic (section 7.1). Three survivors
                                             over all modules are proved to change no
                                             output in functional mode and two are argued
                                             (section 7.3). The item is open in the
