@@ -656,17 +656,24 @@ APB                              sampled and driven on the rising edges of
                                  ``pslverr``. With ``presetn`` high, a transfer
                                  whose setup phase is at edge 4 or later
                                  completes normally, and one at edges 1 to 3
-                                 ends with ``pslverr``. A transfer
-                                 whose setup phase is in the first ``clk_core``
-                                 cycle after ``presetn`` rises completes normally
+                                 ends with ``pslverr``. A transfer whose setup
+                                 phase is in the first ``clk_core`` cycle after
+                                 ``presetn`` rises completes normally, in as many
+                                 cycles as from an idle port
 registers                        reset values after ``rst_n``. The crossing
                                  strobe keeps its period of four ``clk_core``
                                  cycles, so ``PACKETS`` counts crossings and
                                  ``BACKLOG[k]`` changes. With every hit low the
-                                 other registers keep their values
-``lane_valid``, ``lane_data``    0 while ``rst_n`` is low. The FIFO macros are
-                                 then neither written nor read, so each word
-                                 that a lane sends repeats its FIFO's last output
+                                 other registers keep their values. The capture
+                                 registers take the hits at every ``clk_core``
+                                 edge, and ``OVERFLOW[p]`` counts the starts
+                                 beyond the rank limit
+``lane_valid``, ``lane_data``    0 while ``rst_n`` is low. After it the
+                                 allocator gives each crossing's packet to a
+                                 lane, and every lane raises ``lane_valid``. The
+                                 FIFO macros are neither written nor read, so
+                                 each word that a lane sends repeats its FIFO's
+                                 last output
 ===============================  ===============================================
 
 4.8 Clock-domain crossings
