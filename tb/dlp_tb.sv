@@ -1500,6 +1500,8 @@ module dlp_tb;
     bit          completed;
     int          normal   [7];
     int          lanes_used;
+    real         first_cycles;
+    real         idle_cycles;
 
     // Both resets low before the clocks switch, so that every domain is in
     // reset while its clock changes source
@@ -1568,7 +1570,7 @@ module dlp_tb;
       tm_read(addr[i], data[i], "read-back");
 
     // presetn alone leaves every register, and the APB side takes a transfer
-    // in the first clk_core cycle after it
+    // in the first clk_core cycle after it as fast as from an idle port
     tm_between_edges();
     resets_asserted++;
     presetn = 1'b0;
@@ -1576,8 +1578,34 @@ module dlp_tb;
     tm_between_edges();
     presetn = 1'b1;
     tm_read(addr[0], data[0], "first cycle after presetn");
+    first_cycles = (response_ready - response_setup) / period_ns;
+    cycles(20);
+    tm_read(addr[0], data[0], "idle port");
+    idle_cycles = (response_ready - response_setup) / period_ns;
+    if (first_cycles > idle_cycles + 0.1)
+      sb.fail($sformatf("test mode: a read in the first cycle after presetn took %0.1f cycles, from an idle port %0.1f",
+                        first_cycles, idle_cycles));
     foreach (addr[i])
       tm_read(addr[i], data[i], "after presetn");
+
+    // Hits at every other strip give each partition more starts than it
+    // keeps, so every overflow counter rises from 0
+    for (int p = 0; p < NUM_PARTS; p++)
+      tm_write(ADDR_OVERFLOW + 12'(4 * p), 32'h0, "overflow cleared");
+    tm_between_edges();
+    for (int strip = 0; strip < NUM_STRIPS; strip += 2)
+      hit[strip] = 1'b1;
+    cycles(40);
+    tm_between_edges();
+    hit = '0;
+    cycles(20);
+    for (int p = 0; p < NUM_PARTS; p++) begin
+      reg_read(ADDR_OVERFLOW + 12'(4 * p), value, slverr, completed, 1'b0);
+      tm_accesses++;
+      if (!completed || slverr || value == '0 || value > 32'hFFFF)
+        sb.fail($sformatf("test mode: OVERFLOW[%0d] reads %h with pslverr %0d after hits at every other strip",
+                          p, value, slverr));
+    end
 
     // rst_n again, with an access while it is low
     tm_core_reset_assert();
@@ -1598,6 +1626,8 @@ module dlp_tb;
                       tm_clock_checks, tm_accesses, lanes_used));
     if (tm_clock_checks == 0 || tm_accesses == 0)
       sb.fail("test mode: nothing was checked");
+    if (lanes_used != NUM_LANES)
+      sb.fail($sformatf("test mode: %0d of %0d lanes sent a word", lanes_used, NUM_LANES));
   endtask
 
   // --------------------------------------------------------------------------
