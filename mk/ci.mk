@@ -82,9 +82,9 @@ ci-front-dlp_part ci-front-dlp_part_175 ci-front-dlp_top ci-front-dlp_top_175: c
 	  --out $(CI_DIR)/front_$*
 
 # ============================================================================
-# Bench checks that once let mutants through, and the checks of the lane
-# enables, each seen to fail on the RTL patched as a wrong version would be,
-# and the case runner seen to fail on a harmless patch
+# Bench checks that once let mutants through, the checks of the lane enables
+# and of test mode, each seen to fail on the RTL patched as a wrong version
+# would be, and the case runner seen to fail on a harmless patch
 # ============================================================================
 
 ci-tb-cases:
@@ -105,6 +105,10 @@ ci-tb-cases:
 	  TB_CASE=tests/cases/lost_kept_over_reset.patch TB_CASE_TESTS=apb_resets
 	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_reset_bypass \
 	  TB_CASE=tests/cases/mutants/part_reset_bypass_inverted.patch TB_CASE_TESTS=test_mode_reset
+	@for case in $(basename $(notdir $(wildcard tests/cases/test_mode/*.patch))); do \
+	  $(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_test_mode_$$case \
+	    TB_CASE=tests/cases/test_mode/$$case.patch TB_CASE_TESTS=test_mode_reset || exit 1; \
+	done
 	$(MAKE) --no-print-directory tb-part-case TB_BUILD=$(CI_DIR)/tb_part_busy \
 	  TB_CASE=tests/cases/part_busy_set_in_count_window.patch TB_CASE_TESTS=lost
 	$(MAKE) --no-print-directory tb-part-case TB_BUILD=$(CI_DIR)/tb_part_release \
