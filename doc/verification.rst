@@ -100,10 +100,9 @@ The ``latency`` run measures 21 cycles for a two-word packet and 29 cycles for
 packets of 14, 20 and 64 clusters. The ``workload`` run sustains 14.000 clusters
 per crossing with a worst latency of 7.75 crossings (31 cycles). The latencies
 above 40 cycles in the other runs are on lanes with a backlog, where the bound does
-not apply. With the test-mode test the twelve runs take 8.8 s together in the
-sign-off's bench check in Verilator at 6.667 ns and 9.5 s at 5.714 ns, and all
-pass. Before that test they took 18 s in the simulator (``make sim-bench``) and
-passed there.
+not apply. With the test-mode test the twelve runs take 7.6 s together in the
+sign-off's bench check in Verilator at 6.667 ns and 7.3 s at 5.714 ns, and 25 s
+and 31 s in the simulator (``make sim-bench``), and all pass in both.
 
 In ``masks`` the old and the new word of a mask write give different packets for
 723 crossings, of which 349 used the old word and 374 the new. The run fails when
@@ -409,12 +408,16 @@ edge:
   ``TRUNCATED`` and ``LOST`` are written and read back.
 - ``presetn`` is asserted for four cycles, and a read set up in the first cycle
   after it, and the read-back of every written register, must complete with the
-  written values.
+  written values. That first read may take no more cycles than a read from an
+  idle port.
+- With the overflow counters cleared, hits at every other strip for 40 cycles
+  must raise ``OVERFLOW[p]`` of every partition from 0.
 - ``rst_n`` is asserted again, an access during it must end with ``pslverr``, and
   after it the 40 registers must again read their reset values, from a read set
   up at edge 4.
+- Every lane must have raised ``lane_valid`` by the end.
 
-On the RTL the run makes 4,936 clock checks and 118 accesses, and all eight lanes
+On the RTL the run makes 5,452 clock checks and 127 accesses, and all eight lanes
 send words, at 6.667 ns and at 5.714 ns. The test runs alone with seed 13 and
 after ``registers`` with seeds 11 and 13 in one run, which the design
 descriptions of both grades name, so that sign-off's bench, gate-level, coverage
@@ -422,8 +425,13 @@ and mutant checks run it. With mutant 12 of the top's draw, which inverts
 ``rst_n`` in the partitions' test-mode reset bypass
 (``tests/cases/mutants/part_reset_bypass_inverted.patch``), the partitions stay in
 reset after the release and never answer a configuration access, and the run
-fails with 212 errors. The test does not shift the chains, and it cannot see the
-cluster store macros' enables, whose data reaches no port in test mode.
+fails with 232 errors. Six more wrong versions of test mode fail it as well
+(section 7.4). The test does not shift the chains. It cannot see the cluster
+store macros' enables, whose data reaches no port in test mode, nor the bypass of
+the ``clk_core`` reset synchronizer, which in test mode only moves the crossing
+strobe's phase. A version with that synchronizer kept passes the run. The
+refusals while ``rst_n`` is low and the edges of the first normal transfer are
+checked, but no wrong version was built to fail them.
 
 The testbench asserts both resets before the clocks start and releases them once,
 ``presetn`` after 20 ``clk_core`` cycles and ``rst_n`` after 24. It judges nothing
@@ -472,7 +480,11 @@ The partition's gate simulation with its own testbench was run with ``signoff ru
 signoff/dlp_part.toml --only gatesim`` on the netlists of run r09. The top's
 netlists in the last row were synthesized from the RTL before the change to the
 clock and reset unit, and ``make sim-bench-random-start`` drops the RTL's
-assertions in ``dlp_top``.
+assertions in ``dlp_top``. With the test-mode test the top's gate simulation was
+run again with ``signoff run signoff/dlp_top.toml --only gatesim`` and its 175 MHz
+twin on the synthesized and final netlists of run r54. Every run, the joined
+``registers+test_mode_reset`` among them, passes from the three random starts and
+from all ones at both grades, 24 of 24 items each.
 
 5 Protocol Models
 =================
@@ -899,6 +911,18 @@ Patch                                   Runs                          Change
                                                                       reset
 ``mutants/part_reset_bypass_``          ``test_mode_reset``           ``rst_n`` inverted in the partitions'
 ``inverted.patch``                                                    test-mode reset bypass, as mutant 12
+``test_mode/fe_mux_divided.patch``      ``test_mode_reset``           ``clk_fe`` root mux on the divided clock
+                                                                      in test mode
+``test_mode/pclk_mux_kept.patch``       ``test_mode_reset``           ``pclk`` root mux on ``pclk`` in test
+                                                                      mode
+``test_mode/fifo_read_enabled``         ``test_mode_reset``           lane FIFOs read in test mode
+``.patch``
+``test_mode/fe_reset_inverted``         ``test_mode_reset``           partitions' ``clk_fe`` reset inverted in
+``.patch``                                                            test mode
+``test_mode/link_reset_inverted``       ``test_mode_reset``           link sides' reset inverted in test mode
+``.patch``
+``test_mode/pclk_reset_``               ``test_mode_reset``           ``presetn`` through its synchronizer in
+``synchronized.patch``                                                test mode
 ======================================  ============================  ==========================================
 
 The first two were run and failed as required, with 99 and 19 failures. The
@@ -936,10 +960,26 @@ and passed on the mutant.
 ``lost_kept_over_reset.patch`` failed ``apb_resets`` with 45 errors, the first
 ``counter at 018 reads 28415, expected 0..0`` after the first core reset of the
 sweep. ``mutants/part_reset_bypass_inverted.patch`` failed ``test_mode_reset``
-with 212 errors, the first ``APB access to 020 never ended``, which is the first
+with 232 errors, the first ``APB access to 020 never ended``, which is the first
 read of a partition register after ``rst_n`` in test mode. ``make
 check-test-mode-reset-bad`` fails on the same patch by comparing the reset pins
-inside the design, and the bench case now shows it at the ports.
+inside the design, and the bench case now shows it at the ports. Each of the six
+``test_mode`` patches fails one check of the run, as listed below.
+
+===================================  ======  ===============================================
+Patch                                Errors  First failure
+===================================  ======  ===============================================
+``fe_mux_divided.patch``             1,000   ``fe_clk`` 0000 a quarter period after a
+                                             ``clk_core`` rising edge
+``pclk_mux_kept.patch``              502     ``pready`` rose 0.938 ns after a ``clk_core``
+                                             rising edge
+``fifo_read_enabled.patch``          463     lane 0 sent 0x0697 after 0x8000
+``fe_reset_inverted.patch``          4       ``OVERFLOW[0]`` reads 0 after hits at every
+                                             other strip
+``link_reset_inverted.patch``        1       0 of 8 lanes sent a word
+``pclk_reset_synchronized.patch``    1       a read in the first cycle after ``presetn``
+                                             took 18.9 cycles, from an idle port 16.9
+===================================  ======  ===============================================
 
 ``make check-store-release-bad`` builds the check of section 7.2 on the RTL with
 ``tests/cases/mutants/slot6_claim_strobe_high.patch``, which is partition mutant
