@@ -24,8 +24,8 @@ check-test-mode-reset:
 	$(call test_mode_run,$(TEST_MODE_DIR)/rtl,$(RTL_dlp_top))
 	@grep -q '^TEST MODE RESET PASS' $(TEST_MODE_DIR)/rtl/run.log
 
-# The RTL with the partitions' test-mode reset inverted, a mutant that the
-# locked bench, which holds test_mode low, cannot catch
+# The RTL with the partitions' test-mode reset inverted, mutant 12 of the
+# top's draw, which the bench's test_mode_reset test also fails at the ports
 check-test-mode-reset-bad:
 	@rm -rf $(TEST_MODE_DIR)/bad_src && mkdir -p $(TEST_MODE_DIR)/bad_src
 	@cp -r rtl $(TEST_MODE_DIR)/bad_src/
