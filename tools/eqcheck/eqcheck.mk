@@ -52,7 +52,10 @@ EQ_PATCH_dlp_top    ?= eco/lane_enable/rtl.patch
 
 equiv-release: equiv-release-dlp_part equiv-release-dlp_top
 
-equiv-release-dlp_part equiv-release-dlp_top: equiv-release-%: build/%/synth.v
+# The synthesized netlists are read as files, never as flow targets, so that
+# a proof starts no synthesis
+equiv-release-dlp_part equiv-release-dlp_top: equiv-release-%:
+	@test -f build/$*/synth.v || { echo "$*: no build/$*/synth.v"; exit 1; }
 	EQ_CLOCKS="$(EQ_CLOCKS_$*)" EQ_RESETS="$(EQ_RESETS_$*)" EQ_LIBS="$(EQ_LIBS_$*)" EQ_BLACKBOXES="$(EQ_BLACKBOXES_$*)" \
 	EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
 	  tools/eqcheck/prove_release.sh $* $(EQ_RELEASE_$*) build/$*/synth.v $(EQ_DIR)/release_$* $(EQ_PATCH_$*)
@@ -60,7 +63,8 @@ equiv-release-dlp_part equiv-release-dlp_top: equiv-release-%: build/%/synth.v
 # A partition netlist whose first clock gate never opens must fail
 .PHONY: equiv-release-bad
 
-equiv-release-bad: build/dlp_part/synth.v
+equiv-release-bad:
+	@test -f build/dlp_part/synth.v || { echo "dlp_part: no build/dlp_part/synth.v"; exit 1; }
 	@mkdir -p $(EQ_DIR)/release_bad
 	awk '/sg13g2_slgcp_1/ {gate = 1} gate && /\.GATE\(/ && !done {sub(/\.GATE\([^)]*\)/, ".GATE(1'"'"'b0)"); done = 1} {print}' \
 	  build/dlp_part/synth.v > $(EQ_DIR)/release_bad/synth.v
