@@ -47,9 +47,13 @@ $(TB_PART_BUILD)/verilator/Vdlp_part_tb: $(PART_SOURCES)
 
 tb-part-build: $(TB_PART_BUILD)/verilator/Vdlp_part_tb
 
-tb-part-run: tb-part-build
-	$(call tb_runs,$(TB_PART_BUILD)/verilator/Vdlp_part_tb,$(TB_PART_BUILD)/runs,$(PART_RUNS),)
-	@! grep -v ' BENCH PASS$$' $(TB_PART_BUILD)/runs/summary.txt
+# The runs' summary is a file, so that tb-part-slots takes these runs as its
+# FINDER_SLOTS 4 value and does not run them again
+$(TB_PART_BUILD)/runs/summary.txt: $(TB_PART_BUILD)/verilator/Vdlp_part_tb
+	$(call tb_runs,$<,$(TB_PART_BUILD)/runs,$(PART_RUNS),)
+
+tb-part-run: $(TB_PART_BUILD)/runs/summary.txt
+	@! grep -v ' BENCH PASS$$' $<
 
 # ============================================================================
 # Bad inputs
