@@ -24,6 +24,7 @@ FLAT_TOP_NETLISTS  := build/dlp_part/eco.v $(FLAT_TOP_LAYOUT).v
 
 # One thread a session, so that make -j 4 runs four sessions side by side
 FLAT_THREADS    ?= 1
+FLAT_JOBS       ?= 4
 
 # Both levels are timed in OpenROAD, whose timer sign-off runs, since the
 # layout tool's timer picks another register for the port budgets' mean
@@ -39,12 +40,17 @@ FLAT_LIMITS     := --skew-partition 0.5 --skew-block 0.8 \
 flat_mode   = $(word 1,$(subst _, ,$1))
 flat_corner = $(word 2,$(subst _, ,$1))
 
-.PHONY: check-flat check-flat-dlp_part check-flat-dlp_top flat-spef test-flat compare-flat
+.PHONY: check-flat check-flat-dlp_part check-flat-dlp_top flat-spef test-flat compare-flat flat-checks
 
 # Sign-off times each level alone, the top on the partition's views. This
 # check times the partition alone and the top flat, with every partition
 # copy's netlist and wires, each corner on its own parasitics.
 check-flat: check-flat-dlp_part check-flat-dlp_top
+
+# The check and its bad inputs in one make, which builds their shared
+# parasitics once and runs FLAT_JOBS sessions side by side
+flat-checks:
+	$(MAKE) --no-print-directory -k -j $(FLAT_JOBS) check-flat test-flat
 
 # =============================================================================
 # Parasitics of each routed level, once a corner
@@ -52,14 +58,16 @@ check-flat: check-flat-dlp_part check-flat-dlp_top
 
 # Extracted in OpenROAD with the kit's pattern rules and the capacitance of
 # each corner, as sign-off extracts them. The typical files are not timed
-# here.
+# here. The partition's files are those that the flow wrote for its views
+# from the same routed layout, byte for byte but the date line, so they are
+# copied and not extracted again. They are read as files, never as a flow
+# target.
 flat-spef: $(foreach level,dlp_part dlp_top,$(foreach corner,$(FLAT_RC_CORNERS),$(FLAT_DIR)/$(level)/$(corner).spef))
 
-$(FLAT_PART_SPEFS): $(FLAT_PART_DIR)/%.spef: build/dlp_part/eco.def checks/flat_spef.tcl flow/common/settings.tcl
+$(FLAT_PART_SPEFS): $(FLAT_PART_DIR)/%.spef: build/dlp_part/abstract_%.spef
 	@mkdir -p $(@D)
-	@echo "[flat] parasitics of dlp_part, $*"
-	@env CORNER=$* DEF_FILE=$< SPEF_FILE=$@ BLOCK_LEFS= $(PNR_CMD) checks/flat_spef.tcl > $(@D)/spef_$*.log 2>&1 || \
-	  { tail -n 20 $(@D)/spef_$*.log; exit 1; }
+	@echo "[flat] parasitics of dlp_part, $*, from the partition's views"
+	@cp $< $@.part && mv $@.part $@
 
 # The block view is no prerequisite, since it is a flow target and a check
 # must never start the flow
