@@ -273,14 +273,15 @@ clean-flow:
 
 # Every level from its RTL to GDS, the sign-off command on each configuration
 # (partitions first), then the project's own checks of what the command does
-# not measure. One layout of each level is judged against the limits of both
-# speed grades.
+# not measure, with the bad inputs of those that CI leaves out. One layout of
+# each level is judged against the limits of both speed grades.
 SIGNOFF_JOBS    ?= 8
 # --record writes the runs' figures to runs/signoff.csv, --release applies the
 # release bars
 SIGNOFF_FLAGS   ?=
 SIGNOFF_CONFIGS := dlp_part dlp_part_175 dlp_top dlp_top_175
-SIGNOFF_CHECKS  ?= check-floorplan check-layout check-flat check-view check-scan-sim check-xprop equiv
+SIGNOFF_CHECKS  ?= check-floorplan check-layout flat-checks check-view check-scan-sim check-xprop equiv \
+                   handoff handoff-bad
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
