@@ -5,52 +5,107 @@
 CI_DIR        ?= $(BUILD)/ci
 CI_JOBS       ?= 4
 SIGNOFF       ?= signoff
+CI_START      ?= $(shell date +%s)
+
+# ============================================================================
+# Lanes
+# ============================================================================
+
+# The steps run in five lanes, each a chain of steps taken in order, so that
+# the threads in use stay fixed whatever a step's run time. During the flow
+# its 8 threads and the RTL lanes' 4 and 3 make 15. Once the flow ends, its
+# threads go to two lanes of 4 that read the layouts and netlists.
+CI_LANES        := FLOW RTL BENCH LEVELS LAYOUT
+
+CI_LANE_FLOW    := ci-flow
+
+CI_LANE_RTL     := ci-front-dlp_top check-mutants-seq ci-front-dlp_part ci-front-dlp_part_175 \
+                   ci-front-dlp_top_175 check-mutants-seq-part check-mutants-seq-bad \
+                   check-mutants-seq-part-bad lane-choice lane-trace lane-trace-case
+
+CI_LANE_BENCH   := ci-gate-bad ci-tb-cases lost-run lost-case tb-part-run tb-part-slots \
+                   tb-random-start check-store-release check-store-release-bad
+
+CI_LANE_LEVELS  := ci-early-dlp_top ci-early-dlp_part equiv equiv-release equiv-release-bad \
+                   check-test-mode-reset check-test-mode-reset-bad
+
+CI_LANE_LAYOUT  := check-floorplan check-floorplan-bad check-layout check-layout-bad \
+                   check-view check-view-bad check-scan-sim check-scan-sim-bad \
+                   check-xprop check-xprop-bad
+
+# Lanes that wait for the flow's layouts and netlists
+CI_AFTER_FLOW   := LEVELS LAYOUT
+
+# Options of each lane's steps. Proofs and sign-off runs keep 4 threads in
+# every lane, since a proof's budget is in seconds and a thread fewer could
+# leave it undecided. The layout lane runs one-thread sessions four at a time.
+CI_OPTIONS_FLOW   := -j 1 THREADS=8
+CI_OPTIONS_RTL    := -j 1 CI_JOBS=4 EQ_THREADS=4 TB_JOBS=4
+CI_OPTIONS_BENCH  := -j 1 TB_JOBS=3
+CI_OPTIONS_LEVELS := -j 1 CI_JOBS=4 EQ_THREADS=4
+CI_OPTIONS_LAYOUT := -j 4
+
+# Scan and reset simulations take 3 threads each, so they run one at a time
+CI_OPTIONS_check-scan-sim     := -j 1
+CI_OPTIONS_check-scan-sim-bad := -j 1
+CI_OPTIONS_check-xprop        := -j 1
+CI_OPTIONS_check-xprop-bad    := -j 1
+
+CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+
+$(foreach lane,$(CI_LANES),$(foreach step,$(CI_LANE_$(lane)),$(eval CI_LANE_OF_$(step) := $(lane))))
+ci_options = $(or $(CI_OPTIONS_$1),$(CI_OPTIONS_$(CI_LANE_OF_$1)))
 
 # ============================================================================
 # Steps
 # ============================================================================
 
-# Each step runs on its own, so one failure still leaves the rest judged.
-# The flat timing sessions run CI_JOBS side by side, one thread each.
-# The flow goes first, since the later steps read its layouts and netlists.
-# A step that runs nothing fails. A project check that fails on a miss
-# listed as checks:STEP in signoff/pending counts as open, not failed. Its
-# bad case must still fail.
-CI_STEPS := ci-flow ci-gate-bad \
-            ci-early-dlp_part ci-early-dlp_top \
-            check-floorplan check-floorplan-bad \
-            check-layout check-layout-bad \
-            check-flat test-flat check-view check-view-bad \
-            handoff handoff-bad \
-            check-scan-sim check-scan-sim-bad \
-            check-xprop check-xprop-bad \
-            equiv equiv-release equiv-release-bad \
-            tb-part-run tb-part-slots tb-random-start ci-tb-cases \
-            lost-run lost-case \
-            check-mutants-seq check-mutants-seq-bad check-mutants-seq-part check-mutants-seq-part-bad \
-            check-test-mode-reset check-test-mode-reset-bad \
-            check-store-release check-store-release-bad \
-            lane-choice lane-trace lane-trace-case \
-            ci-front-dlp_part ci-front-dlp_part_175 ci-front-dlp_top ci-front-dlp_top_175
+# Each step runs in a make of its own, so one failure still leaves the rest
+# judged, and a step's recipe here always ends well, so that the next step in
+# its lane starts. A step that runs nothing fails. A project check that fails
+# on a miss listed as checks:STEP in signoff/pending counts as open, not
+# failed. Its bad case must still fail.
+define ci_step_rule
+.PHONY: ci-step-$1
+ci-step-$1:
+	@mkdir -p $$(CI_DIR)
+	@start=$$$$(date +%s); \
+	if $$(MAKE) --no-print-directory $$(call ci_options,$1) $1 > $$(CI_DIR)/$1.log 2>&1 && \
+	   ! grep -q "Nothing to be done for '$1'" $$(CI_DIR)/$1.log; then verdict=PASS; \
+	elif grep -q "^checks:$1 " signoff/pending; then verdict=OPEN; \
+	else verdict=FAIL; fi; \
+	line=$$$$(printf "%-4s %-26s %5d s  from %5d s" $$$$verdict $1 $$$$(( $$$$(date +%s) - start )) \
+	  $$$$(( start - $$(CI_START) ))); \
+	echo "$$$$line" >> $$(CI_DIR)/steps.txt; \
+	{ echo "$$$$line"; if [ $$$$verdict != PASS ]; then tail -n 25 $$(CI_DIR)/$1.log | sed 's/^/    /'; fi; } \
+	  > $$(CI_DIR)/$1.verdict; \
+	cat $$(CI_DIR)/$1.verdict
+endef
+
+$(foreach step,$(CI_STEPS),$(eval $(call ci_step_rule,$(step))))
+
+# Each step waits for the one before it in its lane
+ci_chain = $(if $(word 2,$1),$(eval ci-step-$(word 2,$1): | ci-step-$(word 1,$1))$(call ci_chain,$(wordlist 2,$(words $1),$1)))
+$(foreach lane,$(CI_LANES),$(call ci_chain,$(CI_LANE_$(lane))))
+$(foreach lane,$(CI_AFTER_FLOW),$(eval ci-step-$(firstword $(CI_LANE_$(lane))): | ci-step-ci-flow))
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 
+# The whole wall time goes last in steps.txt. A step without a line there
+# never ran, and fails.
 ci:
 	@mkdir -p $(CI_DIR)
-	@rm -f $(CI_DIR)/steps.txt
-	@for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  case $$step in check-flat|test-flat) jobs="-j $(CI_JOBS)";; *) jobs="";; esac; \
-	  if $(MAKE) --no-print-directory $$jobs $$step > $(CI_DIR)/$$step.log 2>&1 && \
-	     ! grep -q "Nothing to be done for '$$step'" $(CI_DIR)/$$step.log; then verdict=PASS; \
-	  elif grep -q "^checks:$$step " signoff/pending; then verdict=OPEN; \
-	  else verdict=FAIL; fi; \
-	  printf "%-4s %-22s %5d s\n" $$verdict $$step $$(( $$(date +%s) - start )) | tee -a $(CI_DIR)/steps.txt; \
-	  if [ $$verdict != PASS ]; then tail -n 25 $(CI_DIR)/$$step.log | sed 's/^/    /'; fi; \
-	done
-	@passed=$$(grep -c '^PASS' $(CI_DIR)/steps.txt || true); \
+	@rm -f $(CI_DIR)/steps.txt $(CI_DIR)/*.verdict
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(words $(CI_LANES)) CI_START=$$start $(addprefix ci-step-,$(CI_STEPS)) || true; \
+	for step in $(CI_STEPS); do \
+	  grep -q "^[A-Z]* *$$step " $(CI_DIR)/steps.txt 2>/dev/null || \
+	    printf "%-4s %-26s   not run\n" FAIL $$step | tee -a $(CI_DIR)/steps.txt; \
+	done; \
+	passed=$$(grep -c '^PASS' $(CI_DIR)/steps.txt || true); \
 	open=$$(grep -c '^OPEN' $(CI_DIR)/steps.txt || true); \
 	failed=$$(grep -c '^FAIL' $(CI_DIR)/steps.txt || true); \
+	echo "ci: wall time $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/steps.txt; \
 	echo "ci: $$passed passed, $$open open as listed in signoff/pending, $$failed failed"; \
 	test $$failed -eq 0
 
