@@ -14,24 +14,26 @@ CI_START      ?= $(shell date +%s)
 # The steps run in five lanes, each a chain of steps taken in order, so that
 # the threads in use stay fixed whatever a step's run time. During the flow
 # its 8 threads and the RTL lanes' 4 and 3 make 15. Once the flow ends, its
-# threads go to two lanes of 4 that read the layouts and netlists.
+# threads go to two lanes of 4 that read the layouts and netlists and then
+# take the shorter RTL steps, so that all lanes end near the same time.
 CI_LANES        := FLOW RTL BENCH LEVELS LAYOUT
 
 CI_LANE_FLOW    := ci-flow
 
 CI_LANE_RTL     := ci-front-dlp_top check-mutants-seq ci-front-dlp_part ci-front-dlp_part_175 \
                    ci-front-dlp_top_175 check-mutants-seq-part check-mutants-seq-bad \
-                   check-mutants-seq-part-bad lane-choice lane-trace lane-trace-case
+                   check-mutants-seq-part-bad
 
-CI_LANE_BENCH   := ci-gate-bad ci-tb-cases lost-run lost-case tb-part-run tb-part-slots \
-                   tb-random-start check-store-release check-store-release-bad
+CI_LANE_BENCH   := ci-gate-bad ci-tb-cases lost-run
 
 CI_LANE_LEVELS  := ci-early-dlp_top ci-early-dlp_part equiv equiv-release equiv-release-bad \
-                   check-test-mode-reset check-test-mode-reset-bad
+                   check-test-mode-reset check-test-mode-reset-bad tb-part-run tb-part-slots \
+                   tb-random-start
 
 CI_LANE_LAYOUT  := check-floorplan check-floorplan-bad check-layout check-layout-bad \
                    check-view check-view-bad check-scan-sim check-scan-sim-bad \
-                   check-xprop check-xprop-bad
+                   check-xprop check-xprop-bad lost-case lane-choice lane-trace lane-trace-case \
+                   check-store-release check-store-release-bad
 
 # Lanes that wait for the flow's layouts and netlists
 CI_AFTER_FLOW   := LEVELS LAYOUT
@@ -42,8 +44,8 @@ CI_AFTER_FLOW   := LEVELS LAYOUT
 CI_OPTIONS_FLOW   := -j 1 THREADS=8
 CI_OPTIONS_RTL    := -j 1 CI_JOBS=4 EQ_THREADS=4 TB_JOBS=4
 CI_OPTIONS_BENCH  := -j 1 TB_JOBS=3
-CI_OPTIONS_LEVELS := -j 1 CI_JOBS=4 EQ_THREADS=4
-CI_OPTIONS_LAYOUT := -j 4
+CI_OPTIONS_LEVELS := -j 1 CI_JOBS=4 EQ_THREADS=4 TB_JOBS=4
+CI_OPTIONS_LAYOUT := -j 4 TB_JOBS=4
 
 # Scan and reset simulations take 3 threads each, so they run one at a time
 CI_OPTIONS_check-scan-sim     := -j 1
