@@ -20,20 +20,19 @@ CI_LANES        := FLOW RTL BENCH LEVELS LAYOUT
 
 CI_LANE_FLOW    := ci-flow
 
-CI_LANE_RTL     := ci-front-dlp_top check-mutants-seq ci-front-dlp_part ci-front-dlp_part_175 \
-                   ci-front-dlp_top_175 check-mutants-seq-part check-mutants-seq-bad \
-                   check-mutants-seq-part-bad
+CI_LANE_RTL     := ci-front-dlp_top_175 check-mutants-seq ci-front-dlp_part_175 check-mutants-seq-part \
+                   check-mutants-seq-bad check-mutants-seq-part-bad
 
-CI_LANE_BENCH   := ci-gate-bad ci-tb-cases lost-run
+CI_LANE_BENCH   := ci-gate-bad ci-tb-cases
 
 CI_LANE_LEVELS  := ci-early-dlp_top ci-early-dlp_part equiv equiv-release equiv-release-bad \
                    check-test-mode-reset check-test-mode-reset-bad tb-part-run tb-part-slots \
-                   tb-random-start
+                   tb-random-start lost-case lane-choice lane-trace lane-trace-case \
+                   check-store-release check-store-release-bad
 
 CI_LANE_LAYOUT  := check-floorplan check-floorplan-bad check-layout check-layout-bad \
                    check-view check-view-bad check-scan-sim check-scan-sim-bad \
-                   check-xprop check-xprop-bad lost-case lane-choice lane-trace lane-trace-case \
-                   check-store-release check-store-release-bad
+                   check-xprop check-xprop-bad lost-run
 
 # Lanes that wait for the flow's layouts and netlists
 CI_AFTER_FLOW   := LEVELS LAYOUT
@@ -134,6 +133,9 @@ ci-early-dlp_part ci-early-dlp_top: ci-early-%:
 # The bench runs at the first clock period of the design description, so the
 # 175 MHz configurations run the bench, mutants and coverage at 5.714 ns and
 # the 150 MHz ones at 6.667 ns. Neither grade's run stands in for the other's.
+# CI runs those of the 175 MHz grade, which the flow builds. make signoff runs
+# both grades' configurations in full, the 150 MHz bench, mutants and
+# coverage with them.
 ci-front-dlp_part ci-front-dlp_part_175 ci-front-dlp_top ci-front-dlp_top_175: ci-front-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
 	  --out $(CI_DIR)/front_$*
