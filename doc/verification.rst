@@ -1204,68 +1204,70 @@ The same runs bind the lane choice counter of section 2.2, with every lane in
 service from reset, and none of their crossings finds a nearly full writer queue.
 
 The points where the built design misses the plan or the requirements are listed
-below. Each stays open until it is met or the requirement is changed.
+below, with the run that gives each figure. Each stays open until it is met or the
+requirement is changed.
 
 ==========================================  ================================================
 Item                                        Figure
 ==========================================  ================================================
-cells in the top                            about 35,100 against 20,000 planned (41,000 in
-                                            release 1.0). Within the specification's limit
-                                            of 40,000 with its allowance of 1.5 times
-cells in a partition                        about 10,400 against 25,000 planned, at the
-                                            largest ``FINDER_SLOTS``
-cells in the block                          about 77,000 against about 120,000 in the
-                                            requirements
-flops in the top                            9,140 at the first synthesis against 4,300
-                                            planned, 10 chains instead of 8 and 22 scan
-                                            ports instead of 24
+cells in the top                            32,372 at synthesis, 28,971 without buffers and
+                                            ties, against 20,000 planned, and 52,780 placed
+                                            (run r55)
+cells in a partition                        10,493 at synthesis, 9,958 without buffers and
+                                            ties, against 25,000 planned at the largest
+                                            ``FINDER_SLOTS``, and 15,929 placed (run r55)
+cells in the block                          74,344 at synthesis, 68,803 without buffers and
+                                            ties, and 116,496 placed, against about
+                                            120,000 in the requirements (run r55, the four
+                                            partitions counted)
+flops in the top                            7,982 against 4,300 planned (run r55), 10
+                                            chains instead of 8 and 22 scan ports instead
+                                            of 24
 idle-lane latency of a packet with          29 to 31 cycles against the plan's budget of
-clusters                                    21, within the bound of 40
+clusters                                    21, within the bound of 40 (the bench runs of
+                                            section 2.1)
 partition configuration answer              waited for without a timeout
 ==========================================  ================================================
 
-
-The weaknesses of the checks themselves, as run on the layouts of release 1.1
-(run r22), are listed below.
+The weaknesses of the checks themselves, on the release run r55 and the flat
+timing of run r54 on the same layouts, are listed below.
 
 ==========================================  ================================================
 Weakness                                    Figure and reason
 ==========================================  ================================================
-sign-off's RTL check of the partition       13 of 8,181 compare points (CRC registers) rest
-                                            on random cycles. The project's equivalence run
-                                            proves both routed netlists in full
-flat timing of the top against sign-off's   the partition alone agreed with sign-off to
-                                            0.1 ps on its ten worst paths of each class on
-                                            the layouts of r20, and on r22 its worst setup
-                                            and hold equal sign-off's. On r23 the flat
-                                            top's ten worst paths of each class that lie
-                                            in the top agree with sign-off's to 0.1 ps, and
-                                            paths launched in a partition to 0.7 ps. Paths
-                                            to and from ports whose budgets count from the
-                                            mean clock arrival differ by one offset a mode
-                                            and corner (up to 0.144 ns), because the flat
-                                            top's mean includes the partitions' registers
-                                            and sign-off's, which reads the partitions as
-                                            views, counts the top's own. Paths into a
-                                            partition are timed on its netlist here and on
-                                            its view's checks at sign-off
-clock slew and skew margins                 the worst tree pin of run r30 is a ``pclk``
-                                            leaf buffer of the top at 0.216 ns at the slow
-                                            corner, against 0.25 ns, and the worst gate pin
-                                            is at 0.172 ns. The block's skew was 0.756 ns
-                                            in r30, because the split banks' registers were
-                                            the latest. With a gate copy at each run it is
-                                            0.531 ns in run r47, and 0.533 ns with the
-                                            lane-enable change (flat check)
+sign-off's RTL check                        12 of 8,181 compare points of the partition
+                                            (CRC registers) and 2 of 26,884 of the top
+                                            rest on random cycles (run r55). The
+                                            project's equivalence run proves both routed
+                                            netlists in full
+flat timing of the top against sign-off's   the port budgets count from the same reference
+                                            register, and the worst path through each
+                                            partition input is searched in ``make
+                                            compare-flat``. On r54 the ten worst paths of
+                                            each class, mode and corner agree with r51's
+                                            sign-off to 0.7 ps, and the partitions' own
+                                            paths with the partition alone to 0.1 ps but
+                                            for 256 ``clk_fe`` paths of ``u_part3`` at
+                                            15 ps less. The 1,024 ``hit`` inputs read
+                                            0.073 to 0.087 ns (fast) and 0.165 to 0.199
+                                            ns (slow) more slack flat than at sign-off,
+                                            on setup and hold alike, with +11.9 ns of
+                                            setup and +1.2 ns of hold. That difference was
+                                            not traced
+clock slew and skew margins                 the worst tree pin is a buffer at 0.204 ns at
+                                            the slow corner, against 0.25 ns, and the
+                                            worst gate pin is at 0.142 ns. The block's
+                                            skew is 0.524 ns against 0.8 ns, and the
+                                            insertion 4.200 ns (``clk_core``) and 4.296 ns
+                                            (``clk_fe``) against 5.1 ns (flat check, r54)
 corner parasitics                           OpenRCX extracts with the pattern rules, and
                                             each corner scales the capacitance (1.12 and
                                             0.88) and keeps the resistance, as sign-off
                                             does. The kit's rule sets derived for Magic are
                                             not used (Rolleston-DLP Specification, section
-                                            9.1). The flow's stages, the ECO included, time
-                                            on the router's estimates and its own extraction
-                                            at nominal capacitance, which the ECO's hold
-                                            margin covers
+                                            9.1). The flow's stages time on the router's
+                                            estimates and its own extraction at nominal
+                                            capacitance
 hand-off Liberty                            the top's functional views leave out
                                             exceptions given with ``-to``, so they may be
                                             tighter than the block. The shift constraints
@@ -1278,10 +1280,37 @@ release equivalence                         the partition's gated netlist is pro
                                             edge, since a gate open in shift or in reset
                                             passes edges on which the release's registers
                                             held (``make equiv-release``)
-mutants of the top                          25 of 30 caught, against 26, and 14 of 20 in
-                                            control logic (section 7.1). Three survivors
-                                            over all modules are proved to change no
-                                            output in functional mode and two are argued
-                                            (section 7.3). The item is open in the
-                                            sign-off's list
+mutants of the top                          25 of 30 caught at both grades, against 26, and
+                                            14 of 20 in control logic (run r55, section
+                                            7.1). Of the five survivors over all modules
+                                            the sequential check proves 0, 21 and 30 and
+                                            leaves 22 and 27 undecided at 270 s and 288 s
+                                            (run r54), which section 7.3 argues. The item
+                                            is open in the sign-off's list at both grades
+mutants of the partition                    29 of 30 and 18 of 20 (run r55). Survivor 29 is
+                                            caught by ``make check-store-release``, and 102
+                                            and 110 are proved under the read port's rules
+                                            (section 7.3)
+test mode at the ports                      a core reset synchronizer left in the path in
+                                            test mode only moves the crossing strobe's
+                                            phase, which no port shows, and the store
+                                            macros' enables are not seen at the ports. No
+                                            wrong version shows the checks of the refusals
+                                            during ``rst_n`` and of the fourth edge
+                                            failing
+bench reset timing                          the bench's release of ``rst_n`` judges its
+                                            phase from 5.0 ns while ``clk_core``'s edges
+                                            fall at 6.0 ns and a period after, so a
+                                            release can land on an edge. The synchronizer
+                                            takes it in functional mode, and the test-mode
+                                            run times its own releases
+CI wall time                                1,843 s from a clean clone (run r57), against
+                                            the aim of 30 minutes. The bench cases, 1,693 s
+                                            at 3 threads, are the longest lane
+proof budgets in wall time                  the sequential mutant checks stop a proof at
+                                            300 s of wall time, so the machine's load can
+                                            leave a proof undecided: survivor 102 of the
+                                            partition stopped at 276 s under a load near
+                                            25 (run r56), and its check failed there,
+                                            where it passes in 165 s to 195 s otherwise
 ==========================================  ================================================
