@@ -65,6 +65,10 @@ r51    7ae465b  part   sign-off    +0.369        0         +0.019        0      
 r51    7ae465b  top    sign-off    +0.131        0         +0.021        0         0    5.88      ``r49_r52_release_2_0``
 r52    df9b90a  part   sign-off    +0.369        0         +0.019        0         0    0.814     ``r49_r52_release_2_0``
 r52    df9b90a  top    sign-off    +0.131        0         +0.021        0         0    5.88      ``r49_r52_release_2_0``
+r54    88d9404  part   GDS         +0.369        0         +0.019        0         0    0.814     ``r54_r57_release_2_1``
+r54    88d9404  top    GDS         +0.131        0         +0.021        0         0    5.88      ``r54_r57_release_2_1``
+r55    88d9404  part   sign-off    +0.369        0         +0.019        0         0    0.814     ``r54_r57_release_2_1``
+r55    88d9404  top    sign-off    +0.131        0         +0.021        0         0    5.88      ``r54_r57_release_2_1``
 =====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ==============================
 
 Runs r02 and r03 ran from the work tree between two commits (``tree``); their
@@ -84,9 +88,10 @@ Runs r21 and r22 ran from the work tree while the clock gates went through the
 flow; their record says what each build changed, and the r22 top row is its last
 build. Run r23 holds the content of commit 66b151d, its partition copied from r22.
 
-``release_1_0``, ``release_1_1``, ``release_1_3`` and ``release_2_0`` record the
-releases on the layouts of r20, r23, r47 and r51: the sign-off verdicts, ``make signoff`` from a clean clone and the checksums
-of the hand-off views.
+``release_1_0``, ``release_1_1``, ``release_1_3``, ``release_2_0`` and
+``release_2_1`` record the releases on the layouts of r20, r23, r47 and r51 (the
+last two both on r51's): the sign-off verdicts, ``make signoff`` from a clean clone
+and the checksums of the hand-off views.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which the sign-off command compares on every run.
@@ -124,3 +129,12 @@ content of commit 7ae465b, whose layout inputs the later commits of its record
 keep. Run r52 rebuilt release commit df9b90a from a clean clone, byte-equal to
 r51; r53 rebuilt the layouts of commit bfcc663, whose store names two monitor
 signals again, byte-equal as well, and has no row of its own.
+
+Runs r54 to r57 are those of release 2.1, whose findings change no layout. Run r54
+rebuilt every stage of both levels at the content of commit 88d9404 in a folder
+that started as a copy of r53's, byte-equal to r51, and its setup and hold are
+r51's sign-off figures on the same layouts; its flat timing and probes are those
+of the record. Run r55 is ``make signoff`` from a clean clone of 88d9404, with the
+record and release runs. Runs r56 and r57 are whole CI runs from clean clones of
+the same commit; they rebuilt the layouts as well and have no rows of their own.
+
