@@ -253,7 +253,7 @@ module dlp_lost_tb;
   int worst_refusal = 0;
   int worst_refusal_part = 0;
   int worst_refusal_lane = 0;
-  int worst_refusal_fill = 0;
+  logic [8:0] worst_refusal_rank = '0;
 
   for (genvar p = 0; p < NUM_PARTS; p++) begin : g_refusal
     always @(posedge clk_core) begin
@@ -267,7 +267,7 @@ module dlp_lost_tb;
               worst_refusal      = refused[p][k];
               worst_refusal_part = p;
               worst_refusal_lane = k;
-              worst_refusal_fill = dut.fill[k];
+              worst_refusal_rank = dut.rank[k];
             end
           end
         end
@@ -299,8 +299,9 @@ module dlp_lost_tb;
     $display("test %s seed %0d: %0d crossings, %0d releases", test_name, seed, plan.size(), releases);
     $display("FIGURE worst_slot_hold_cycles %0d (partition %0d, crossing %0d mod 128)",
              worst_hold, worst_hold_part, worst_hold_xing);
-    $display("FIGURE worst_refusal_cycles %0d (partition %0d, lane %0d, fill %0d)",
-             worst_refusal, worst_refusal_part, worst_refusal_lane, worst_refusal_fill);
+    $display("FIGURE worst_refusal_cycles %0d (partition %0d, lane %0d, rank %0d)",
+             worst_refusal, worst_refusal_part, worst_refusal_lane,
+             worst_refusal_rank);
     $display("FIGURE lost_crossings %0d", lost_flags);
     $display("FIGURE lost_increments %0d", lost_increments);
     if (lost_flags != 0 || lost_increments != 0 || worst_hold >= SLOT_PERIOD)

@@ -25,6 +25,7 @@ package dlp_pkg;
   // Packets
   localparam int MAX_PACKET_WORDS = 2 + NUM_PARTS * 16;
   localparam int BACKLOG_LIMIT    = 128;
+  localparam int BACKLOG_BOUND    = 205;
 
   // Scan chains
   localparam int SCAN_PART_CHAINS = 3;

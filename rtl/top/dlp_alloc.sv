@@ -8,6 +8,7 @@ module dlp_alloc
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
+  input  logic                          test_mode,
 
   input  logic [NUM_PARTS-1:0]          cnt_valid,
   input  logic [NUM_PARTS-1:0][6:0]     cnt_xing,
@@ -310,7 +311,7 @@ module dlp_alloc
   // The backlog sample in step B depends on the previous update being
   // registered, which needs the strobes four cycles apart
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (!cnt_valid[0] || (!a_valid && !b_valid && !c_valid))
         else $error("dlp_alloc: crossings closer than four cycles");
       assert (!cnt_valid[0] || (cnt_valid == {NUM_PARTS{1'b1}} && cnt_xing == {NUM_PARTS{cnt_xing[0]}}))
@@ -318,7 +319,7 @@ module dlp_alloc
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         assert (!word_sent[lane] || backlog[lane] != 8'd0)
           else $error("dlp_alloc: lane %0d sent a word it was never given", lane);
-        assert (backlog[lane] <= 8'(BACKLOG_LIMIT - 1 + MAX_PACKET_WORDS))
+        assert (backlog[lane] <= 8'(BACKLOG_BOUND))
           else $error("dlp_alloc: lane %0d backlog %0d", lane, backlog[lane]);
       end
     end

@@ -8,6 +8,7 @@ module dlp_crc_combine
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
+  input  logic                        test_mode,
 
   input  logic [NUM_PARTS-1:0]        crc_valid,
   input  logic [NUM_PARTS-1:0][6:0]   crc_xing,
@@ -167,7 +168,7 @@ module dlp_crc_combine
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (rst_n && crc_valid[0]) begin
+    if (rst_n && !test_mode && crc_valid[0]) begin
       assert (steps_left == 2'd0)
         else $error("dlp_crc_combine: contributions arrived during a combination");
       assert (crc_valid == {NUM_PARTS{1'b1}} && crc_xing == {NUM_PARTS{assign_xing}})

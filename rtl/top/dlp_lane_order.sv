@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// dlp_lane_order.sv : lane order by FIFO fill for read arbitration
+// dlp_lane_order.sv : lane order by rank for read arbitration
 // ----------------------------------------------------------------------------
 
 module dlp_lane_order
@@ -7,7 +7,7 @@ module dlp_lane_order
 (
   input  logic                                clk,
   input  logic                                rst_n,
-  input  logic [NUM_LANES-1:0][7:0]           fill,
+  input  logic [NUM_LANES-1:0][8:0]           rank,
   output logic [NUM_LANES-1:0][NUM_LANES-1:0] ahead
 );
 
@@ -21,8 +21,8 @@ module dlp_lane_order
   // Pairwise comparison
   // ==========================================================================
 
-  // Lane k is ahead of lane j when its FIFO holds fewer words, or as many and
-  // k is the lower index. Only the upper half is registered, since the lower
+  // Lane k is ahead of lane j when its rank is lower, or equal and k is the
+  // lower index. Only the upper half is registered, since the lower
   // half is its complement. The four arbiters share the register, so each
   // needs no more than an AND-OR per lane in its own cycle.
   logic [PAIRS-1:0] lower_wins;
@@ -31,7 +31,7 @@ module dlp_lane_order
   always_comb begin
     for (int low = 0; low < NUM_LANES; low++) begin
       for (int high = low + 1; high < NUM_LANES; high++) begin
-        lower_wins_next[pair_index(low, high)] = fill[low] <= fill[high];
+        lower_wins_next[pair_index(low, high)] = rank[low] <= rank[high];
       end
     end
   end

@@ -10,6 +10,7 @@ module dlp_lane_writer
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
+  input  logic                        test_mode,
 
   input  logic                        assign_select,
   input  logic [6:0]                  assign_xing,
@@ -41,7 +42,7 @@ module dlp_lane_writer
   output logic [7:0]                  write_addr,
   output logic [15:0]                 write_data,
   output logic [7:0]                  publish_pointer,
-  output logic [7:0]                  fill,
+  output logic [8:0]                  rank,
   output logic                        queue_near_full
 );
 
@@ -52,7 +53,7 @@ module dlp_lane_writer
   localparam int QUEUE_DEPTH = 8;
   localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
   localparam int SLOTS       = 4;
-  localparam int FIFO_LIMIT  = BACKLOG_LIMIT - 1 + MAX_PACKET_WORDS;
+  localparam int START_WORDS = 10;
 
   // ==========================================================================
   // Address reservation
@@ -321,7 +322,10 @@ module dlp_lane_writer
     end
   end
 
-  // A request stays until the arbiter's grant comes back
+  // A request stays until the arbiter's grant comes back. Each keeps the
+  // queue entry it reads for the rank below.
+  logic [NUM_PARTS-1:0][QUEUE_BITS:0] request_entry;
+
   for (genvar part = 0; part < NUM_PARTS; part++) begin : g_request
     logic request_issue;
     logic request_clk;
@@ -342,12 +346,14 @@ module dlp_lane_writer
         request_row[part]   <= '0;
         request_last[part]  <= 1'b0;
         request_slot[part]  <= '0;
+        request_entry[part] <= '0;
       end else if (request_issue) begin
         request_valid[part] <= 1'b1;
         request_xing[part]  <= read_xing;
         request_row[part]   <= read_row;
         request_last[part]  <= row_last;
         request_slot[part]  <= slot_alloc[1:0];
+        request_entry[part] <= issue - 1'b1;
       end else begin
         request_valid[part] <= 1'b0;
       end
@@ -524,7 +530,6 @@ module dlp_lane_writer
   // until its first cluster word is in, or with neither, the end of the
   // reserved words less those still going in. A packet's header thus appears
   // together with its first cluster word.
-  logic [7:0] written_count;
   logic [7:0] publish_next;
 
   always_comb begin
@@ -537,30 +542,49 @@ module dlp_lane_writer
     end
   end
 
-  logic       written_clk;
-
-  dlp_clk_gate u_gate_written (
-    .clk         (clk),
-    .enable      (write_valid || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (written_clk)
-  );
-
-  always_ff @(posedge written_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      written_count <= '0;
+      publish_pointer <= '0;
     end else begin
-      written_count <= written_count + 8'd1;
+      publish_pointer <= publish_next;
     end
+  end
+
+  // ==========================================================================
+  // Rank for the read arbiters
+  // ==========================================================================
+
+  // The rank is the lane's runway in words: words published and not yet
+  // read, and words of granted rows not yet written, counted four to a row.
+  // Held back words don't count, because the lane can't send them. A writer
+  // whose lane has started the packet of a read not yet granted is urgent,
+  // since that lane runs dry inside the packet if the read comes late. Any
+  // other writer ranks START_WORDS later, which weighs a started packet's
+  // runway against the latency left to a packet that has not started.
+  logic [NUM_PARTS-1:0] pending;
+  logic [NUM_PARTS-1:0] pending_body;
+  logic [2:0]           pending_count;
+  logic [2:0]           granted_rows;
+  logic                 urgent;
+  logic [7:0]           lead;
+
+  always_comb begin
+    pending_count = '0;
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      pending[part]      = request_valid[part] && !grant[part];
+      pending_body[part] = pending[part] && request_entry[part] == head - 1'b1;
+      pending_count      = pending_count + 3'(pending[part]);
+    end
+    granted_rows = (slot_alloc - slot_done) - pending_count;
+    urgent       = in_body && ((reading && issue == head) || pending_body != '0);
+    lead         = (publish_pointer - read_pointer) + {3'b000, granted_rows, 2'b00} - 8'(word_index);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      publish_pointer <= '0;
-      fill            <= '0;
+      rank <= '0;
     end else begin
-      publish_pointer <= publish_next;
-      fill            <= written_count - read_pointer;
+      rank <= {1'b0, lead} + (urgent ? 9'd0 : 9'(START_WORDS));
     end
   end
 
@@ -583,7 +607,7 @@ module dlp_lane_writer
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (!push_body || (tail - head) != (QUEUE_BITS+1)'(QUEUE_DEPTH))
         else $error("dlp_lane_writer %0d: assignment queue overflow", LANE);
       assert (!push || push_left == 2'd0)
@@ -592,8 +616,9 @@ module dlp_lane_writer
         else $error("dlp_lane_writer %0d: CRC without an assignment", LANE);
       assert (!pop || issue != head)
         else $error("dlp_lane_writer %0d: packet written before its reads were issued", LANE);
-      assert (fill <= 8'(FIFO_LIMIT))
-        else $error("dlp_lane_writer %0d: FIFO holds %0d words", LANE, fill);
+      assert (8'(reserve_pointer - read_pointer) <= 8'(BACKLOG_BOUND))
+        else $error("dlp_lane_writer %0d: %0d FIFO words reserved and not read", LANE,
+                    8'(reserve_pointer - read_pointer));
       assert ((land & slot_filled) == '0)
         else $error("dlp_lane_writer %0d: row landed on a full slot", LANE);
     end

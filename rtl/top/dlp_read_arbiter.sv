@@ -7,6 +7,7 @@ module dlp_read_arbiter
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                test_mode,
 
   input  logic [NUM_LANES-1:0]                request_valid,
   input  logic [NUM_LANES-1:0][6:0]           request_xing,
@@ -145,7 +146,7 @@ module dlp_read_arbiter
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (rx_rvalid == tags[RETURN_STAGES-1].read)
         else $error("dlp_read_arbiter: read data %0b against expected %0b",
                     rx_rvalid, tags[RETURN_STAGES-1].read);

@@ -150,7 +150,7 @@ module dlp_top
   logic [NUM_LANES-1:0]               read_enable;
   logic [NUM_LANES-1:0][7:0]          read_addr;
   logic [NUM_LANES-1:0][15:0]         read_data;
-  logic [NUM_LANES-1:0][7:0]          fill;
+  logic [NUM_LANES-1:0][8:0]          rank;
   logic [NUM_LANES-1:0]               word_sent;
 
   // ==========================================================================
@@ -431,6 +431,7 @@ module dlp_top
     .clk           (clk_core_root),
     .rst_n         (rst_core_band_n[1]),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .cnt_valid     (cnt_valid),
     .cnt_xing      (cnt_xing),
     .cnt_count     (cnt_count),
@@ -460,6 +461,7 @@ module dlp_top
     .clk           (clk_core_root),
     .rst_n         (rst_core_band_n[1]),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .crc_valid     (crc_valid),
     .crc_xing      (crc_xing),
     .crc_value     (crc_value),
@@ -480,7 +482,7 @@ module dlp_top
   dlp_lane_order u_lane_order (
     .clk   (clk_core_root),
     .rst_n (rst_core_band_n[1]),
-    .fill  (fill),
+    .rank  (rank),
     .ahead (ahead)
   );
 
@@ -488,6 +490,7 @@ module dlp_top
     dlp_read_arbiter u_arbiter (
       .clk            (clk_core_root),
       .rst_n          (rst_core_band_n[part]),
+      .test_mode      (test_mode),
       .request_valid  (request_valid[part]),
       .request_xing   (request_xing[part]),
       .request_row    (request_row[part]),
@@ -542,6 +545,7 @@ module dlp_top
       .clk             (clk_core_root),
       .rst_n           (rst_core_band_n[lane / 2]),
       .scan_en         (scan_en),
+      .test_mode       (test_mode),
       .assign_select   (assign_select[lane]),
       .assign_xing     (assign_xing),
       .assign_rows     (assign_rows),
@@ -568,7 +572,7 @@ module dlp_top
       .write_addr      (write_addr[lane]),
       .write_data      (write_data[lane]),
       .publish_pointer (publish_pointer[lane]),
-      .fill            (fill[lane]),
+      .rank            (rank[lane]),
       .queue_near_full (queue_near_full[lane])
     );
 
