@@ -157,3 +157,19 @@ include checks/sim.mk
 include checks/flat.mk
 include checks/view.mk
 include checks/mutants.mk
+
+# ============================================================================
+# Scan chain order, seen to fail on the order with the band as tie-break
+# ============================================================================
+
+.PHONY: check-scan-order check-scan-order-bad
+
+check-scan-order:
+	tclsh checks/scan_order.tcl
+
+check-scan-order-bad:
+	@if tclsh checks/scan_order.tcl tests/cases/scan_order/position_first.tcl; then \
+	  echo "scan order check passed a bad case"; exit 1; \
+	else \
+	  echo "scan order check fails the bad case, as it must"; \
+	fi

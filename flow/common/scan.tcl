@@ -86,8 +86,9 @@ proc serpentine {insts band} {
     set sort [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $row $sort $inst]
   }
+  # lsort is stable, so the last sort, on the band, is the primary key
   set ordered {}
-  foreach item [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
   }
   return $ordered
