@@ -186,8 +186,8 @@ and the top never does it.
 5.3 Partition boundary budgets
 ------------------------------
 
-The partition's port timing is budgeted in Rolleston-DLP Specification, section
-10.5, from the ``clk_core`` edge at the partition's clock pin.
+The partition's port timing is budgeted in Rolleston-DLP Specification, sections
+10.5 and 16.3.
 
 6 APB Protocol
 ==============
@@ -206,10 +206,10 @@ earlier than the second cycle after ``psel``, which is the access phase.
 Every access takes several ``pclk`` cycles, because the registers are in the
 ``clk_core`` domain and are reached through a handshake (Rolleston-DLP
 Specification, section 4.6). A read of ``ID``, a counter, ``BACKLOG[k]`` or
-``LANE_ENABLE`` takes 7 ``pclk`` cycles from the setup phase to ``pready``. When no
-reset intervenes, every access ends with ``pready`` within 20 ``pclk`` cycles of its
-setup phase, including the wait for the previous handshake to return to idle. The
-``clk_core`` side has no timeout on a partition's answer.
+``LANE_ENABLE`` takes 7 or 8 ``pclk`` cycles from the setup phase to ``pready``.
+When no reset intervenes, every access ends with ``pready`` within 20 ``pclk``
+cycles of its setup phase, including the wait for the previous handshake to return
+to idle. The ``clk_core`` side has no timeout on a partition's answer.
 
 7 Register Map
 ==============

@@ -574,8 +574,8 @@ held and served after the current access.
 The slave does not use ``penable``. Its sequence takes at least two ``pclk`` cycles
 from ``psel``, so ``pready`` rises only in the access phase. A read of a local
 register (``ID``, the counters of the top, ``BACKLOG[k]`` and ``LANE_ENABLE``)
-takes 7 ``pclk`` cycles from the setup phase to ``pready``. A partition register
-adds the round trip over the configuration bus, which passes the transport
+takes 7 or 8 ``pclk`` cycles from the setup phase to ``pready``. A partition
+register adds the round trip over the configuration bus, which passes the transport
 registers at both ends, so ``cfg_rvalid`` returns to ``dlp_apb`` 4 cycles after
 its ``cfg_valid``. The ``clk_core`` side waits for that answer without a timeout.
 The counter increments and the lane backlogs pass an input register in ``dlp_apb``
@@ -931,9 +931,9 @@ macro keeps a halo of 5 um. The stack stays centred when the outline is set agai
 
 The band along the south edge is 240 um high. Its south part is the row of eight
 lane FIFOs, each mirrored about the x axis so that its pins face north. Each lane
-has one eighth of the width (625 um). FIFO ``k`` stands at the west end of lane
+has one eighth of the width (625 um). FIFO ``k`` stands at the east end of lane
 ``k``'s eighth, 5 um in from it, on the south edge of the rows, and lane ``k``'s
-output registers, port buffers and pins take the 200 um gap east of it. The
+output registers, port buffers and pins take the gap west of it. The
 allocator, the CRC combination and the transport registers fill the rows between the
 FIFO row and the partitions, each lane writer above its FIFO. The APB block and the
 clock and reset unit stand at the west end.
@@ -1006,7 +1006,7 @@ Edge         Pins                                                         Count 
 north        ``hit[256p+255:256p]`` above partition ``p``, ``fe_clk[p]``  1,028   4.7
              among them at the middle of partition ``p``
 south        lane ``k`` (``lane_data[16k+15:16k]``, ``lane_valid[k]``,    144     10
-             ``lane_clk[k]``) in the gap east of FIFO ``k``
+             ``lane_clk[k]``) in the gap west of FIFO ``k``
 west         ``clk_core`` lowest, then ``rst_n``, the APB ports, and the  135     8.4
              scan ports (``scan_en``, ``test_mode``, ``scan_in``,
              ``scan_out``)
@@ -1069,7 +1069,7 @@ skew across the block                                       0.8 ns
 ``clk_fe`` at the capture registers, after ``clk_core`` at  0.2 ns to 0.4 ns
 the masking registers of the same partition
 ``clk_link`` against ``clk_core`` in each band region       within 0.15 ns
-lead of the cluster store macros' clock pins over their     up to 0.3 ns
+lead of the cluster store macros' clock pins over their     1.0 ns
 registers
 lead of the FIFO clock pins over their registers, both      0.5 ns to 0.6 ns
 ports
@@ -1243,8 +1243,8 @@ macro clock to output, 10 fF and 0.19 ns clock transition      -5.345
 register setup, ``sg13g2_sdfrbpq_1`` (Liberty)                 -0.325
 variation on the unshared clock paths (estimate)               -0.030
 slack with aligned clock pins                                  0.470
-lead of the macro clock pin, at most                           0.300
-slack                                                          0.770
+lead of the macro clock pins                                   1.000
+slack                                                          1.470
 =============================================================  =========
 
 The FIFO read path has a whole ``clk_link`` period of 13.333 ns and is not at risk.
@@ -1291,23 +1291,24 @@ Every partition output to the top comes straight from a register, and every inpu
 from the top goes into a register first, because the transport runs up to 4.5 mm
 with no logic. The neighbour ports are the exception. ``nbr_*_out`` come straight
 from the masking register and ``nbr_*_in`` feed the start detection directly,
-across a 30 um channel. The budgets inside the partition, measured from the
-``clk_core`` edge at the partition's clock pin, are listed below.
+across a 30 um channel. The constraints set the top's share of each path as an
+input or output delay against the mean clock arrival at the partition's registers
+(section 16.3). The budgets that they leave the partition at 150 MHz are listed
+below.
 
 ====================================  ================================  ==========
 Port group                            Budget inside the partition       ns
 ====================================  ================================  ==========
-registered outputs                    clock to pin, at most             1.0
-registered inputs                     pin to register with setup, at    1.0
+registered outputs                    clock to pin, at most             2.47
+registered inputs                     pin to register with setup, at    2.47
                                       most
-``nbr_*_out``                         clock to pin, at most             1.4
-``nbr_*_in``                          arrival at the pin, at most       2.0
+``nbr_*_out``                         clock to pin, at most             1.47
+``nbr_*_in``                          arrival at the pin, at most       1.7
 ====================================  ================================  ==========
 
-The transport then has 6.667 - 0.2 - 1.0 - 1.0 - 0.8 = 3.67 ns for up to 4.5 mm of
-buffered wire after uncertainty and skew across the block. The neighbour path
-leaves 0.3 ns for the channel and 0.3 ns for the skew between adjacent partitions
-(estimate). Hold across the boundary is checked on the flat design.
+The neighbour path leaves 0.23 ns for the channel and the skew between adjacent
+partitions, and the receiver keeps 4.77 ns to the start detection. Hold across the
+boundary is checked on the flat design.
 
 10.6 Hold buffers
 -----------------
@@ -1325,13 +1326,12 @@ Item                               Count       Margin without buffers           
 =================================  ==========  ============================================  ==========
 capture to masking, fast corner    256 paths   at least 0.4 ns, from the late ``clk_fe``     0
                                                and the register's clock to output
-cluster store inputs, slow corner  108 nets    0.3 ns lead and 0.36 ns clock to output       1,764
-                                               against up to 1.03 ns address hold, one
-                                               ``sg13g2_dlygate4sd3_1`` each
+cluster store inputs, slow corner  108 nets    1.0 ns lead and 0.36 ns clock to output       0
+                                               against up to 1.03 ns address hold
 neighbour ports                    8 paths     register and 30 um of channel                 0
 scan, shift mode, fast corner      2,473       one hop in 30 between leaf clusters, half     598
                                    flops       of those with one ``sg13g2_dlygate4sd1_1``
-total                                          23% of 10,410 um2                             2,362
+total                                          6% of 10,410 um2                              598
 =================================  ==========  ============================================  ==========
 
 The top's starting figures are those of Rolleston-DLP Design Review, R8. With
@@ -1991,7 +1991,7 @@ crossbar, crossing strobe, configuration,   4.0 ns      3.4 ns      2.11 ns, pin
 both directions                                                     register to pin
 ``rst_core_n``, ``rst_fe_n``                3.5 ns      2.4 ns      3.11 ns for the reset trees
                                                                     with recovery and gating
-``nbr_*_in``                                1.7 ns      1.7 ns      3.61 ns to the start
+``nbr_*_in``                                1.7 ns      1.7 ns      3.81 ns to the start
                                                                     detection
 ``nbr_*_out``                               5.0 ns      4.04 ns     1.47 ns, register to pin
 ``scan_in*``, ``scan_out*``                 45%         45%         50% of the period
