@@ -130,7 +130,8 @@ given in Rolleston-DLP Specification, section 2.
 
 The latency runs from the ``fe_clk`` edge that captures a crossing to the
 ``lane_clk`` rising edge that samples word 0 of its packet. It is at most 10
-crossings (266.67 ns) on a lane without backlog, for a packet of any length.
+crossings (266.67 ns) on a lane whose backlog is 0 when the allocator samples it
+(Rolleston-DLP Specification, section 4.1, step 2), for a packet of any length.
 
 5 Partition Interface Timing
 ============================
@@ -209,7 +210,8 @@ Specification, section 4.6). A read of ``ID``, a counter, ``BACKLOG[k]`` or
 ``LANE_ENABLE`` takes 7 or 8 ``pclk`` cycles from the setup phase to ``pready``.
 When no reset intervenes, every access ends with ``pready`` within 20 ``pclk``
 cycles of its setup phase, including the wait for the previous handshake to return
-to idle. The ``clk_core`` side has no timeout on a partition's answer.
+to idle. The ``clk_core`` side has no timeout on a partition's answer. ``pclk`` may
+stop while no transfer is in progress.
 
 7 Register Map
 ==============
@@ -304,10 +306,11 @@ APB read of a counter or ``BACKLOG[k]``        the order is free. The value is t
 while it changes                               between the setup phase and ``pready``
 mask write in the cycle in which a masking     the masking stage uses the old mask. The new mask
 stage uses the mask                            applies from the next crossing
-mask write against the hits, seen at the       crossings captured after ``pready`` use the new
-pins                                           word, crossings captured before the setup phase the
-                                               old one. Between them the order is free, and each
-                                               crossing uses either word whole
+mask write against the hits, seen at the       crossings captured after the ``pclk`` edge at which
+pins                                           ``pready`` rises use the new word, crossings
+                                               captured before the setup phase the old one.
+                                               Between them the order is free, and each crossing
+                                               uses either word whole
 configuration write to the overflow counter    the write wins
 in the cycle of an increment
 release and a new crossing's busy check on     the check sees the slot busy. The new crossing is
@@ -323,12 +326,12 @@ in one cycle                                   and not yet sent wins. The lowest
 several lanes share the least backlog          the lowest lane index is chosen. In release 1.3
                                                the lanes compare by their effective values
                                                (Rolleston-DLP Specification, section 4.1)
-``LANE_ENABLE`` write against the allocator's  crossings captured after ``pready`` use the new
-lane choice, seen at the pins                  enables, and crossings whose counts reached the
-                                               allocator (cycle 5 of the crossing) before the
-                                               setup phase use the old ones. Between them the
-                                               order is free, and each crossing uses either
-                                               value whole
+``LANE_ENABLE`` write against the allocator's  crossings captured after the ``pclk`` edge at which
+lane choice, seen at the pins                  ``pready`` rises use the new enables, and crossings
+                                               whose counts reached the allocator (cycle 5 of the
+                                               crossing) before the setup phase use the old ones.
+                                               Between them the order is free, and each crossing
+                                               uses either value whole
 lane taken out of service with packets         each such packet is sent whole and in order on
 assigned to it, queued in its writer or        that lane. No packet moves to another lane, and
 partly sent                                    the lane idles once they have left
@@ -430,11 +433,12 @@ A transfer whose setup phase falls in the first ``pclk`` cycle after ``presetn``
 rises is held with ``pready`` low until the APB side leaves reset, and then
 completes normally.
 
-Counting the ``pclk`` rising edges after ``rst_n`` rises from 1, a transfer whose
-setup phase is at edge 5 or later completes normally. One whose setup phase is at
-edge 1 to 4 either ends with ``pslverr`` and no effect or completes normally. The
-order is free there, because the ``pclk`` side sees the end of the ``clk_core``
-reset through a synchronizer.
+The ``pclk`` rising edges after ``rst_n`` rises are counted from 1. A setup phase
+is at edge ``k`` when it starts at edge ``k``, so that ``psel`` is first sampled
+high at edge ``k + 1``. A transfer whose setup phase is at edge 5 or later
+completes normally. One whose setup phase is at edge 1 to 4 either ends with
+``pslverr`` and no effect or completes normally. The order is free there, because
+the ``pclk`` side sees the end of the ``clk_core`` reset through a synchronizer.
 
 10 Revisions
 ============

@@ -438,7 +438,8 @@ In release 1.3 each writer also reports a nearly full queue to the allocator. Th
 flag ``queue_near_full`` is a register on ``clk_core`` without a clock gate, reset
 to 0 by ``rst_core_n``, that loads ``(tail - head) >= 7`` in every cycle. Here
 ``tail`` and ``head`` are the queue's 4-bit push and pop pointers, so their
-difference modulo 16 is the number of entries in use, 0 to 8.
+difference modulo 16 is the number of entries in use, 0 to 8. An entry leaves the
+queue when the first cluster word of its packet is written.
 
 The flag holds the queue to its 8 entries for every pattern of lane enables. The
 allocator samples it for one crossing while the previous crossing's push to the
@@ -541,9 +542,10 @@ other without an idle cycle. Once started, a packet never runs dry, because its
 writer fills the FIFO at twice the lane's rate and the arbitration serves the lane
 nearest to running dry.
 
-The backlog of section 4.1 falls one cycle after a word enters the lane output
-register, because ``lane_valid`` is sampled in ``clk_core`` together with the
-divider phase ``link_phase``, so that each word counts once.
+The backlog of section 4.1 is one lower from the second ``clk_core`` edge after the
+edge at which a word enters the lane output register, because ``lane_valid`` is
+sampled in ``clk_core`` together with the divider phase ``link_phase``, so that each
+word counts once.
 
 4.6 APB block
 -------------
@@ -641,8 +643,9 @@ test, every register leaves reset at the first ``clk_core`` rising edge after it
 reset pin rises, because the synchronizers are bypassed. The core ready flag of
 section 4.6 still passes the two flops of its synchronizer on the ``pclk`` side,
 which now runs on ``clk_core``. What the ports show in this state is listed below.
-Edges are the ``clk_core`` rising edges after ``rst_n`` rises, counted from 1 as
-in Rolleston-DLP Interface, section 9.4.
+Edges are the ``clk_core`` rising edges after ``rst_n`` rises, counted from 1, and
+a setup phase is at the edge at which it starts (Rolleston-DLP Interface, section
+9.4).
 
 ===============================  ===============================================
 Port                             With ``test_mode`` high and ``scan_en`` low
@@ -1182,11 +1185,12 @@ edge, and the bank stays on the free clock.
 ------------
 
 The latency runs from the ``clk_fe`` edge that captures crossing ``n`` to the
-``lane_clk`` rising edge that samples word 0 of its packet, on a lane without
-backlog. The bound is 10 crossings (40 ``clk_core`` cycles, 266.67 ns) for a packet
-of any length. The as-built steps are given below in ``clk_core`` cycles. The
-header of a packet with clusters waits for its first cluster word (section 4.5), so
-the two kinds of packet take different paths.
+``lane_clk`` rising edge that samples word 0 of its packet, on a lane whose backlog
+is 0 when the allocator samples it (section 4.1, step 2). The bound is 10 crossings
+(40 ``clk_core`` cycles, 266.67 ns) for a packet of any length. The as-built steps
+are given below in ``clk_core`` cycles. The header of a packet with clusters waits
+for its first cluster word (section 4.5), so the two kinds of packet take different
+paths.
 
 ==================================================  ==========  ==============
 Step                                                Two words   With clusters
