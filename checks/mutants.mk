@@ -30,7 +30,7 @@ check-mutants-seq-bad:
 	@out=$(MUTSEQ_DIR)/$(basename $(notdir $(MUTSEQ_BAD_LIST))); \
 	if $(call mutseq_run,$(MUTSEQ_BAD_LIST),$$out,) > $$out.log 2>&1; then \
 	  cat $$out/table.txt; echo "$@: a mutant that changes an output passed"; exit 1; \
-	elif grep -q '^mutants: 0 proved, [1-9][0-9]* differ, 0 undecided, 0 not run$$' $$out/table.txt; then \
+	elif grep -q '^mutants: 0 proved, [1-9][0-9]* differ ([^)]*), 0 undecided, 0 not run$$' $$out/table.txt; then \
 	  cat $$out/table.txt; echo "$@: fails as it should"; \
 	else \
 	  tail -n 5 $$out.log; echo "$@: no difference shown"; exit 1; \

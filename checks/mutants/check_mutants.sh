@@ -14,6 +14,12 @@ mkdir -p "$out"
 table=$out/table.txt
 printf '%-7s %-16s %-10s %7s %7s %7s  %s\n' mutant module verdict time_s stop_s frames patch > "$table"
 
+# Mutant numbers by result
+proved=""
+differ=""
+undecided=""
+failed=""
+
 # Module facts: clocks, resets and the inputs held at 0
 module_field() {
   awk -v module="$1" -v field="$2" '!/^#/ && $1 == module {print $field}' "$MUTSEQ_MODULES" | tr ',' ' '
@@ -87,17 +93,24 @@ while read -r number module patch memories boxes; do
   if [ "$verdict" != proved ]; then
     tail -n 1 "$log" 2>/dev/null | sed 's/^/        /' | tee -a "$table"
   fi
+  case $verdict in
+    proved)    proved="$proved $number" ;;
+    differs)   differ="$differ $number" ;;
+    undecided) undecided="$undecided $number" ;;
+    *)         failed="$failed $number" ;;
+  esac
 done < "$list"
 
-count() {
-  awk -v pattern="$1" 'NR > 1 && $3 ~ pattern' "$table" | wc -l
+# Summary, each count followed by its mutants, for example
+# "mutants: 3 proved (0 21 30), 0 differ, 2 undecided (22 27), 0 not run"
+summary() {
+  local result=$1
+  set -- $2
+  if [ $# -eq 0 ]; then echo "0 $result"; else echo "$# $result ($*)"; fi
 }
-proved=$(count '^proved$')
-differ=$(count '^differs$')
-undecided=$(count '^undecided$')
-failed=$(count '^(error|no_patch|no_eco)$')
-echo "mutants: $proved proved, $differ differ, $undecided undecided, $failed not run" | tee -a "$table"
+echo "mutants: $(summary proved "$proved"), $(summary differ "$differ")," \
+     "$(summary undecided "$undecided"), $(summary "not run" "$failed")" | tee -a "$table"
 
 # A difference, an undecided proof or a mutant that could not be checked
 # fails the check
-[ "$differ" -eq 0 ] && [ "$failed" -eq 0 ] && [ "$undecided" -eq 0 ] && [ "$proved" -gt 0 ]
+[ -z "$differ" ] && [ -z "$failed" ] && [ -z "$undecided" ] && [ -n "$proved" ]
