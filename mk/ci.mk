@@ -63,18 +63,20 @@ ci_options = $(or $(CI_OPTIONS_$1),$(CI_OPTIONS_$(CI_LANE_OF_$1)))
 
 # Each step runs in a make of its own, so one failure still leaves the rest
 # judged, and a step's recipe here always ends well, so that the next step in
-# its lane starts. A step that runs nothing fails. A project check that fails
-# on a miss listed as checks:STEP in signoff/pending counts as open, not
-# failed. Its bad case must still fail.
+# its lane starts. A step that runs nothing fails. A project check listed as
+# checks:STEP in signoff/pending counts as open only when it fails with the
+# result line that its row quotes, and any other result of a listed step
+# fails, a pass included. Its bad case must still fail.
 define ci_step_rule
 .PHONY: ci-step-$1
 ci-step-$1:
 	@mkdir -p $$(CI_DIR)
-	@start=$$$$(date +%s); \
-	if $$(MAKE) --no-print-directory $$(call ci_options,$1) $1 > $$(CI_DIR)/$1.log 2>&1 && \
-	   ! grep -q "Nothing to be done for '$1'" $$(CI_DIR)/$1.log; then verdict=PASS; \
-	elif grep -q "^checks:$1 " signoff/pending; then verdict=OPEN; \
-	else verdict=FAIL; fi; \
+	@start=$$$$(date +%s); status=0; \
+	$$(MAKE) --no-print-directory $$(call ci_options,$1) $1 > $$(CI_DIR)/$1.log 2>&1 || status=$$$$?; \
+	if grep -q "Nothing to be done for '$1'" $$(CI_DIR)/$1.log; then verdict=FAIL; \
+	else verdict=$$$$($$(PYTHON) checks/listed_result.py --pending signoff/pending --step $1 \
+	  --log $$(CI_DIR)/$1.log --status $$$$status 2>> $$(CI_DIR)/$1.log) || true; fi; \
+	case $$$$verdict in PASS|OPEN) ;; *) verdict=FAIL ;; esac; \
 	line=$$$$(printf "%-4s %-26s %5d s  from %5d s" $$$$verdict $1 $$$$(( $$$$(date +%s) - start )) \
 	  $$$$(( start - $$(CI_START) ))); \
 	echo "$$$$line" >> $$(CI_DIR)/steps.txt; \
