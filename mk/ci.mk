@@ -23,7 +23,7 @@ CI_LANE_FLOW    := ci-flow
 CI_LANE_RTL     := ci-front-dlp_top_175 check-mutants-seq ci-front-dlp_part_175 check-mutants-seq-part \
                    check-mutants-seq-bad check-mutants-seq-part-bad
 
-CI_LANE_BENCH   := ci-gate-bad ci-tb-cases
+CI_LANE_BENCH   := ci-gate-bad ci-listed-bad ci-tb-cases
 
 CI_LANE_LEVELS  := ci-early-dlp_top ci-early-dlp_part equiv equiv-release equiv-release-bad \
                    check-test-mode-reset check-test-mode-reset-bad tb-part-run tb-part-slots \
@@ -123,6 +123,32 @@ ci-gate-bad:
 	else \
 	  echo "routing gate fails the bad case, as it must"; \
 	fi
+
+# ============================================================================
+# Rule for listed steps, seen to fail on a bad case
+# ============================================================================
+
+# Each case gives a pending list, a log of check-mutants-seq and its exit
+# status. Only the log that repeats its row's result is open.
+LISTED_CASES := tests/cases/listed_result
+
+ci-listed-bad:
+	@mkdir -p $(CI_DIR)
+	@failed=0; \
+	while read -r pending log status expected reason; do \
+	  case $$pending in ''|'#'*) continue ;; esac; \
+	  verdict=$$($(PYTHON) checks/listed_result.py --pending $(LISTED_CASES)/$$pending \
+	    --step check-mutants-seq --log $(LISTED_CASES)/$$log --status $$status \
+	    2> $(CI_DIR)/listed_bad.txt) || true; \
+	  sed 's/^/    /' $(CI_DIR)/listed_bad.txt; \
+	  if [ "$$verdict" = "$$expected" ] && grep -qF "$$reason" $(CI_DIR)/listed_bad.txt; then \
+	    echo "$$pending, $$log, status $$status: $$verdict, as it must"; \
+	  else \
+	    echo "$$pending, $$log, status $$status: $$verdict, where $$expected ($$reason) is expected"; \
+	    failed=1; \
+	  fi; \
+	done < $(LISTED_CASES)/cases.txt; \
+	test $$failed -eq 0
 
 # ============================================================================
 # Sign-off in part: constraints on the placed layouts, then the RTL's
