@@ -66,12 +66,12 @@ R9    Four scan chains in the top were too few.     minor     The chain count fo
       Staging, transport, lane output and CRC                 most 1,000 flops a chain. The top has 10      script, scan shift simulation
       registers alone fill 3,336 of 4,000                     chains and each partition 3.                  through every chain
       positions, before about 1,000 more.
-S1    All lanes idle. Crossings 0 to 6 have         serious   The arbiter grants the writer whose lane      bench run ``skew`` with the
-      16 - 2i clusters in each of partitions 0                will run dry first, the one with the fewest   ``lane_valid`` assertion,
-      and 1 and 16 in partition 3, crossing 7 has             FIFO words written and not yet sent. The      pipeline model case
-      16 in partition 3 alone, and they go to                 lowest lane index wins a tie.
-      lanes 0 to 7. Oldest-first arbitration
-      serves partition 3 to the older writers
+S1    All lanes idle. Crossings 0 to 6 have         serious   The arbiter grants the writer of lowest       bench run ``skew`` with the
+      16 - 2i clusters in each of partitions 0                rank, its lane's runway in published and      ``lane_valid`` assertion,
+      and 1 and 16 in partition 3, crossing 7 has             granted words, and ranks a writer 10 words    pipeline model case
+      16 in partition 3 alone, and they go to                 later unless its lane has started the
+      lanes 0 to 7. Oldest-first arbitration                  packet of the read. The lowest lane index
+      serves partition 3 to the older writers                 wins a tie.
       first, and lane 7 underruns after its
       header.
 E1    With lane 0 alone in service and a 6-word     serious   Each writer flags a queue with 7 or more      the top bench's one-lane cases

@@ -312,12 +312,18 @@ runs in cycle 6, and the assignment leaves step 4 in cycle 9.
 A lane's backlog counts the words assigned to it and not yet sent. It falls by one
 for every word that the link side loads into the lane output register. An addition
 and a decrement in the same cycle both take effect. A full packet of at most 66
-words is only added to a backlog below 128, and a truncated packet of 2 words only
-to the lane of least effective value, so a backlog never exceeds 193 words. With
-one lane in service that lane takes the two words of every truncated packet, and
-the bound then rests on the lane sending a word in every ``clk_link`` cycle while
-its backlog is 128 or more. A FIFO holds no more than its lane's backlog, so it
-never holds more than 193 of its 256 words.
+words is only added to a backlog below 128, so it leaves the backlog at 193 words
+or less. Above that only truncated packets of 2 words are added, at most one a
+crossing, while a sending lane takes 2 words a crossing. The backlog therefore
+rises further only while its lane waits for the first cluster word of a packet
+(rule D7 of section 12). That word leaves within the latency bound of section 10.1,
+40 cycles after the packet's capture, and the backlog is one lower two edges later.
+The eight crossings after the packet add their lengths in cycles 13 to 41 of it, at
+the first decrement at the latest. At most two of them are full, the second raising
+127 words to 193, so the other six add 12 words and a backlog never exceeds 205
+words (0xCD). The bound rests on the latency bound, which the testbench measures,
+and on the lane sending a word in every ``clk_link`` cycle once a packet has
+started (section 4.5).
 
 The effective value of lane ``k`` is formed from its backlog, bit ``k`` of
 ``LANE_ENABLE`` (Rolleston-DLP Interface, section 7.4) and the flag
@@ -339,7 +345,7 @@ values::
    effective[k][7:1] = backlog[k][7:1] | {7{~lane_enable[k] | queue_near_full[k]}}
    effective[k][0]   = ~lane_enable[k] | (backlog[k][0] & ~queue_near_full[k])
 
-A backlog never exceeds 193 (0xC1), so the three kinds of lane never compare
+A backlog never exceeds 205 (0xCD), so the three kinds of lane never compare
 equal. The rule has the following consequences:
 
 - A lane out of service is never chosen, because ``LANE_ENABLE`` always holds at
@@ -425,11 +431,19 @@ the writer. The FIFO port serves a new assignment's words first, then a CRC, the
 the body.
 
 Each partition has one read arbiter, since its port takes one request per cycle.
-Among the writers that request it, the arbiter grants the one whose lane will run
-dry first, which is the writer whose FIFO holds the fewest words written and not
-yet sent. The lowest lane index wins a tie. The comparison of the eight FIFO levels
-is a register shared by the four arbiters, so it uses the levels of the previous
-cycle. A release without data from the allocator goes ahead of every read, and
+Among the writers that request it, the arbiter grants the one of lowest rank, and
+the lowest lane index wins a tie. A writer's rank is its lane's runway in words:
+the words published to the link side and not yet read, and 4 words for every
+granted row not yet written, less the words of that row already written. Words held
+back under rule D7 (section 12) don't count, because the lane can't send them. A
+writer ranks by its runway alone while its lane has started the packet of a read
+not yet granted, and 10 words later otherwise. A granted row takes about 12 cycles
+to reach the lane, which sends 6 words meanwhile, and the first row of a packet on
+an idle lane has about 9 cycles of the latency bound to spare (section 10.1), so
+the offset serves a started packet whose runway is shorter than about 10 words
+ahead of a packet that has not started. Each writer registers its rank, and the
+comparison of the eight ranks is a register shared by the four arbiters, so a grant
+rests on the ranks of two cycles before. A release without data from the allocator goes ahead of every read, and
 comes at most once per crossing. Oldest-first arbitration is not used,
 because it can starve a young packet whose clusters all lie in one partition
 (Rolleston-DLP Design Review, S1).
@@ -523,7 +537,9 @@ and the ring slot runs of section 4.9 not at all.
 
 Each lane FIFO is one ``dlp_sram_256x16`` (``RM_IHPSG13_2P_256x16_c2_bm_bist``). Port A
 is written on ``clk_core`` by the lane writer and port B is read on ``clk_link`` by
-the link side. The write mask is tied to all ones. The pointers cross between the
+the link side. The write mask is tied to all ones. A FIFO holds no more than its
+lane's backlog, so it never holds more than 205 of its 256 words (section 4.1), and
+the writer never waits for room. The pointers cross between the
 two clocks as timed synchronous paths, since ``clk_link`` is ``clk_core`` divided by
 two at the same root.
 
@@ -538,9 +554,10 @@ FIFO read data is registered at the first ``clk_link`` edge and again in the lan
 output register, which sends one word per ``clk_link`` cycle next to the lane pins.
 ``lane_valid`` is high for every word of a packet and low while the lane is idle,
 and ``lane_data`` is 0 while ``lane_valid`` is low. Packets may follow each
-other without an idle cycle. Once started, a packet never runs dry, because its
-writer fills the FIFO at twice the lane's rate and the arbitration serves the lane
-nearest to running dry.
+other without an idle cycle. Once started, a packet never runs dry. Its writer
+fills the FIFO at twice the lane's rate, and the arbitration of section 4.3 serves
+first the started packet whose lane has the shortest runway. This is measured in
+the testbench and the ring slot runs of section 4.9, not proven.
 
 The backlog of section 4.1 is one lower from the second ``clk_core`` edge after the
 edge at which a word enters the lane output register, because ``lane_valid`` is
@@ -719,13 +736,17 @@ Interface, section 7.2), so it rises only when a hold reaches 256 cycles.
 A release without data leaves the allocator at assignment, in cycle 9, and goes
 ahead of every read, so only a writer's last read of a partition can come late.
 That read waits for the writer's earlier reads and for the read arbiters. The
-arbiter grants the writer whose FIFO holds the fewest words, and a refused
-writer's level falls by one word every two cycles while it writes nothing.
-Words that the writer holds back under rule D7 (section 12) count in its level
-but cannot be sent, so a writer refused on the first read of a packet can keep
-its level. The arbitration alone therefore gives no bound on a refusal below the
+arbiter grants the writer of lowest rank (section 4.3). A refused writer's
+runway falls by one word every two cycles while its lane sends, but a writer whose
+lane has not started the packet of its read and has nothing left to send keeps
+its rank of 10 words, so a writer refused on the first read of a packet can keep
+its rank. The arbitration alone therefore gives no bound on a refusal below the
 deadline. With the port idle every other cycle, the longest refusal in the
 testbench below exceeded 30,000 cycles.
+
+With every lane in service no crossing may be lost, because the requirements drop
+a packet's clusters only when its lane is 64 crossings behind, and that is a
+truncation, not a loss. Every workload below keeps all eight lanes in service.
 
 The bound is measured on the RTL. The testbench of the top's ring slot hold
 drives whole crossings through all four partitions and records the hold of every
@@ -748,27 +769,27 @@ Workload             Clusters per crossing
 ``full``             64
 ===================  ==============================================================
 
-The results are listed below, in ``clk_core`` cycles. No run flagged a crossing
-lost or incremented ``LOST``.
+The results of run r58 are listed below, in ``clk_core`` cycles. No run flagged a
+crossing lost or incremented ``LOST``.
 
 ===================  ===========  ===============
 Workload             Worst hold   Longest refusal
 ===================  ===========  ===============
 ``single``           21           2
-``skew``             43           19
-``split``            32           5
-``mixed``            40           15
-``after_burst``      171          38
-``port``             77           27
-``overload``         125          35
-``random_overload``  129          25
-``full``             215          33
+``skew``             30           7
+``split``            30           6
+``mixed``            30           6
+``after_burst``      180          32
+``port``             63           28
+``overload``         125          33
+``random_overload``  126          26
+``full``             193          35
 ===================  ===========  ===============
 
-At the sustained rate of 14 clusters per crossing the worst hold is 43 cycles,
-213 cycles inside the deadline, and no crossing is lost. Backlogs held at the
-truncation limit by an earlier burst raise it to 171 cycles, and 64 clusters in
-every crossing to 215 cycles, 41 inside the deadline. These figures are measured,
+At the sustained rate of 14 clusters per crossing the worst hold is 30 cycles,
+226 cycles inside the deadline, and no crossing is lost. Backlogs held at the
+truncation limit by an earlier burst raise it to 180 cycles, and 64 clusters in
+every crossing to 193 cycles, 63 inside the deadline. These figures are measured,
 not proven. The testbench fails a run whose hold reaches 256 cycles, and with an
 arbiter that grants at most every other cycle it loses crossings in the
 ``single`` and ``after_burst`` workloads (Rolleston-DLP Verification Plan,
@@ -1432,8 +1453,10 @@ D4    A read is issued only when a staging slot is free for its row, counting th
       slots of every read still outstanding
 D5    Busy clears at the edge at which the last read's address enters the macro. A
       busy check at the same edge sees the slot busy, and that crossing is lost
-D6    The arbiter compares the FIFO levels of the previous cycle, words written less
-      words sent, with the lowest lane winning a tie
+D6    The arbiter compares the writers' ranks of two cycles before: the lane's
+      runway in published and granted words, 10 words more unless the lane has
+      started the packet of a read not yet granted, with the lowest lane winning
+      a tie
 D7    The link side starts a packet with clusters only once its header and first
       cluster word are in the FIFO, and a two-word packet once its header is in
 D8    Step 3 of the allocator truncates on the backlog sampled in step 2, in
