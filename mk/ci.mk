@@ -23,7 +23,7 @@ CI_LANE_FLOW    := ci-flow
 CI_LANE_RTL     := ci-front-dlp_top_175 check-mutants-seq ci-front-dlp_part_175 check-mutants-seq-part \
                    check-mutants-seq-bad check-mutants-seq-part-bad
 
-CI_LANE_BENCH   := ci-gate-bad ci-listed-bad ci-tb-cases
+CI_LANE_BENCH   := ci-gate-bad ci-listed-bad check-scan-order check-scan-order-bad ci-tb-cases
 
 CI_LANE_LEVELS  := ci-early-dlp_top ci-early-dlp_part equiv equiv-release equiv-release-bad \
                    check-test-mode-reset check-test-mode-reset-bad tb-part-run tb-part-slots \
