@@ -70,6 +70,7 @@ module dlp_tb;
   string test_name      = "random";
   int    seed           = 1;
   real   period_ns      = 6.667;
+  real   core_period_ns = 6.667;
   real   pclk_period_ns = 19.9;
   real   watchdog_us    = 300.0;
   bit    clocks_on      = 1'b0;
@@ -101,18 +102,27 @@ module dlp_tb;
   // Clocks
   // ==========================================================================
 
+  // clk_core runs at core_period_ns, which differs from period_ns only in
+  // scan shift
   initial begin : core_clock
+    real cycle_ns;
     real high_ns;
     wait (clocks_on);
-    high_ns = $floor(period_ns * 500.0) / 1000.0;
     #5;
     forever begin
+      cycle_ns = core_period_ns;
+      high_ns  = $floor(cycle_ns * 500.0) / 1000.0;
       clk_core = 1'b1;
       #(high_ns);
       clk_core = 1'b0;
-      #(period_ns - high_ns);
+      #(cycle_ns - high_ns);
     end
   end
+
+  real core_rise_time = 0.0;
+
+  always @(posedge clk_core)
+    core_rise_time = $realtime;
 
   // pclk runs 0.5% fast of 50 MHz, so its edges sweep through the clk_core
   // cycle every 66 pclk cycles. At exactly 20 ns the phase would hardly move.
@@ -230,8 +240,8 @@ module dlp_tb;
   // edge it must count from is never a race
   task automatic core_reset_release();
     real phase;
-    phase = ($realtime - 5.0) - period_ns * $floor(($realtime - 5.0) / period_ns);
-    if (phase < 0.5 || phase > period_ns - 0.5)
+    phase = $realtime - core_rise_time;
+    if (phase < 0.5 || phase > core_period_ns - 0.5)
       #1;
     hit   = sb.random_hits(80);
     rst_n = 1'b1;
@@ -1373,14 +1383,10 @@ module dlp_tb;
   localparam int TM_FIRST_NORMAL_EDGE = 4;
 
   bit          in_test_mode    = 1'b0;
-  real         core_rise_time  = 0.0;
   int          tm_clock_checks = 0;
   int          tm_accesses     = 0;
   int          tm_lane_words   [NUM_LANES];
   logic [15:0] tm_lane_word    [NUM_LANES];
-
-  always @(posedge clk_core)
-    core_rise_time = $realtime;
 
   // A quarter period after each clk_core edge the forwarded clocks follow
   // clk_core, in reset as well, every lane is 0 while rst_n is low, and a lane
@@ -1422,7 +1428,7 @@ module dlp_tb;
   // away from the edges and from the checks above
   task automatic tm_between_edges();
     @(posedge clk_core);
-    #(period_ns * 0.375);
+    #(core_period_ns * 0.375);
   endtask
 
   task automatic tm_core_reset_assert();
@@ -1700,6 +1706,7 @@ module dlp_tb;
     // Power-up. Both resets fall before the clocks start, because a two-state
     // simulator gives no edge to a value that it starts with. Nothing is
     // judged until rst_n is released.
+    core_period_ns = period_ns;
     hit = sb.random_hits(80);
     #1;
     rst_n     = 1'b0;
