@@ -987,6 +987,147 @@ module dlp_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Packets that must not run dry while writers contend for a read port
+  // --------------------------------------------------------------------------
+
+  localparam int DRY_ROTATED_CROSSINGS = 2000;
+  localparam int DRY_SPLIT_CROSSINGS   = 2000;
+  localparam int DRY_BURST_ROUNDS      = 250;
+
+  string dry_first_part = "";
+
+  // Packets that ran dry in crossings first to last, counted from entry
+  // start of the scoreboard's list
+  task automatic dry_note(string name, int first, int last, int start);
+    int count    = 0;
+    int earliest = -1;
+    for (int i = start; i < sb.dry_xings.size(); i++)
+      if (sb.dry_xings[i] >= first && sb.dry_xings[i] <= last) begin
+        count++;
+        if (earliest < 0 || sb.dry_xings[i] < earliest)
+          earliest = sb.dry_xings[i];
+      end
+    if (count == 0) begin
+      sb.note($sformatf("run_dry %s: crossings %0d to %0d, no packet ran dry", name, first, last));
+    end else begin
+      sb.note($sformatf("run_dry %s: crossings %0d to %0d, %0d packets ran dry, the first of crossing %0d (crossing %0d of the stretch)",
+                        name, first, last, count, earliest, earliest - first + 1));
+      if (dry_first_part == "") begin
+        dry_first_part = name;
+        sb.note($sformatf("run_dry: %s is the first part in which a packet ran dry", name));
+      end
+    end
+  endtask
+
+  // Crossing N-1 on lane 0 carries 1, 1, 1 and 5 clusters, and N to N+9 carry
+  // 14 clusters each in partition 3, four rows of one read port, so that
+  // lanes 1 to 7 and then lane 0 queue reads on that port together
+  task automatic dry_contention_case();
+    int    start;
+    int    first = 60;
+    string lanes = "";
+    core_reset_assert();
+    start = sb.dry_xings.size();
+    sb.plan_idle(first);
+    sb.plan_counts(1, 1, 1, 5);
+    repeat (10)
+      sb.plan_counts(0, 0, 0, 14);
+    #(16 * period_ns);
+    core_reset_release();
+    wait_plan();
+    crossings(20);
+    drain();
+    for (int n = first; n <= first + 10; n++)
+      lanes = {lanes, $sformatf(" %0d", sb.xings[n].lane)};
+    sb.note($sformatf("run_dry contention case: crossings %0d to %0d went to lanes%s", first, first + 10, lanes));
+    dry_note("contention case", first, first + 10, start);
+  endtask
+
+  // One stretch of background traffic, with its sustained rate and worst
+  // latency taken as in the workload run
+  task automatic dry_stretch(string name, int mode, int count, output real sustained, output real worst);
+    int start = sb.dry_xings.size();
+    sb.bg_mode = mode;
+    crossings(1);
+    sb.workload_first         = sb.xings.size();
+    sb.workload_last          = -1;
+    sb.workload_clusters      = 0;
+    sb.workload_worst_latency = 0.0;
+    sb.workload_active        = 1'b1;
+    crossings(count);
+    sb.workload_last = sb.xings.size() - 1;
+    sb.bg_mode = BG_ZERO;
+    drain();
+    sb.workload_active = 1'b0;
+    sustained = real'(sb.workload_clusters) / real'(sb.workload_last - sb.workload_first + 1);
+    worst     = sb.workload_worst_latency;
+    dry_note(name, sb.workload_first, sb.workload_last, start);
+    crossings(10);
+  endtask
+
+  // Bursts of 4 to 19 crossings after 6 to 20 quiet ones, in which every
+  // lane goes idle. Four crossings of five put 13 to 16 clusters into the
+  // burst's partition and at most one into each other, the fifth splits 14
+  // at random.
+  task automatic dry_bursts(int rounds);
+    int start = sb.dry_xings.size();
+    int first;
+    int hot;
+    int length;
+    int counts [NUM_PARTS];
+    sb.bg_mode = BG_ZERO;
+    cycles(1);
+    #1;
+    first = sb.xings.size();
+    for (int round = 0; round < rounds; round++) begin
+      sb.plan_idle($urandom_range(20, 6));
+      hot    = $urandom_range(NUM_PARTS - 1, 0);
+      length = $urandom_range(19, 4);
+      for (int i = 0; i < length; i++) begin
+        if ($urandom_range(4, 0) == 0)
+          sb.random_split(14, 16, counts);
+        else
+          for (int p = 0; p < NUM_PARTS; p++)
+            counts[p] = (p == hot) ? $urandom_range(16, 13) : $urandom_range(1, 0);
+        sb.plan(sb.clustered_hits(counts));
+      end
+      wait_plan();
+    end
+    crossings(4);
+    drain();
+    dry_note("bursts", first, sb.xings.size() - 1, start);
+  endtask
+
+  task automatic test_run_dry();
+    real rotated_sustained;
+    real rotated_worst;
+    real split_sustained;
+    real split_worst;
+
+    dry_contention_case();
+
+    // 12 to 14 clusters in one partition, rotated every 16 crossings
+    dry_stretch("rotated", BG_ROTATED, DRY_ROTATED_CROSSINGS, rotated_sustained, rotated_worst);
+
+    // 14 clusters split at random
+    sb.bg_total = 14;
+    dry_stretch("split", BG_TOTAL, DRY_SPLIT_CROSSINGS, split_sustained, split_worst);
+
+    dry_bursts(DRY_BURST_ROUNDS);
+
+    $display("FIGURE run_dry_rotated_clusters_per_crossing %0.3f", rotated_sustained);
+    $display("FIGURE run_dry_rotated_worst_latency_crossings %0.3f", rotated_worst);
+    $display("FIGURE run_dry_split_clusters_per_crossing %0.3f", split_sustained);
+    $display("FIGURE run_dry_split_worst_latency_crossings %0.3f", split_worst);
+    if (rotated_sustained < 14.0 || split_sustained < 14.0)
+      sb.fail($sformatf("run_dry: sustained %0.3f (rotated) and %0.3f (split) clusters per crossing, below 14",
+                        rotated_sustained, split_sustained));
+    if (rotated_worst > 10.0 || split_worst > 10.0)
+      sb.fail($sformatf("run_dry: worst latency %0.3f (rotated) and %0.3f (split) crossings, above 10",
+                        rotated_worst, split_worst));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Each reset alone in mid-traffic, at minimum length and together
   // --------------------------------------------------------------------------
 
@@ -1700,8 +1841,9 @@ module dlp_tb;
                       test_name, seed, period_ns, dlp_pkg::FINDER_SLOTS));
     if (!crc_self_test())
       sb.fail("model CRC misses the CRC-16-CCITT check value 0x29B1");
-    if (test_name == "workload")
-      watchdog_us = 600.0;
+    foreach (tests[i])
+      if (tests[i] == "workload" || tests[i] == "run_dry")
+        watchdog_us = 600.0;
 
     // Power-up. Both resets fall before the clocks start, because a two-state
     // simulator gives no edge to a value that it starts with. Nothing is
@@ -1734,19 +1876,20 @@ module dlp_tb;
       if (i > 0 && i < seed_texts.size())
         void'($urandom(seed_texts[i].atoi()));
       case (tests[i])
-        "random":       test_random();
-        "boundary":     test_boundary();
-        "overflow":     test_overflow();
-        "masks":        test_masks();
-        "truncation":   test_truncation();
-        "latency":      test_latency();
-        "skew":         test_skew();
-        "resets":       test_resets();
-        "apb_resets":   test_apb_resets();
-        "first_packet": test_first_packet();
-        "registers":    test_registers();
-        "workload":     test_workload();
-        default:        sb.fail($sformatf("unknown test %s", tests[i]));
+        "random":        test_random();
+        "boundary":      test_boundary();
+        "overflow":      test_overflow();
+        "masks":         test_masks();
+        "truncation":    test_truncation();
+        "latency":       test_latency();
+        "skew":          test_skew();
+        "resets":        test_resets();
+        "apb_resets":    test_apb_resets();
+        "first_packet":  test_first_packet();
+        "registers":     test_registers();
+        "workload":      test_workload();
+        "run_dry":       test_run_dry();
+        default:         sb.fail($sformatf("unknown test %s", tests[i]));
       endcase
       if (i == tests.size() - 1)
         settle();

@@ -64,6 +64,7 @@ package dlp_tb_pkg;
   localparam int BG_SKEWED   = 4;
   localparam int BG_FOCUS    = 5;
   localparam int BG_TOTAL    = 6;
+  localparam int BG_ROTATED  = 7;
 
   function automatic logic [11:0] mask_address(int part, int word);
     return ADDR_MASK + 12'(32 * part + 4 * word);
@@ -205,6 +206,7 @@ package dlp_tb_pkg;
     real   lane_times          [NUM_LANES][$];
     word_t lane_words          [NUM_LANES][$];
     bit    lane_in_packet      [NUM_LANES];
+    bit    lane_gap            [NUM_LANES];
     bit    lane_idle_data_seen [NUM_LANES];
     int    lane_expected       [NUM_LANES];
     real   lane_word0          [NUM_LANES];
@@ -243,6 +245,9 @@ package dlp_tb_pkg;
     backlog_read_t backlog_reads [$];
     int            backlog_reads_checked = 0;
 
+    // Crossings whose packet stopped with lane_valid low before its last word
+    int dry_xings [$];
+
     // Lane enables of this reset epoch, with the window of each write
     logic [7:0]        lanes_current       = lane_enable_reset();
     lane_write_t       lane_writes [$];
@@ -271,6 +276,7 @@ package dlp_tb_pkg;
       for (int k = 0; k < NUM_LANES; k++) begin
         assigned[k]            = 0;
         lane_in_packet[k]      = 1'b0;
+        lane_gap[k]            = 1'b0;
         lane_idle_data_seen[k] = 1'b0;
         lane_expected[k]       = 0;
         lane_word0[k]          = 0.0;
@@ -386,6 +392,21 @@ package dlp_tb_pkg;
         counts[(p + rotate) % NUM_PARTS] = shapes[shape][p];
     endfunction
 
+    // 14 clusters with 12 to 14 in partition hot and the rest spread over
+    // the others
+    function void hot_split(int hot, output int counts [NUM_PARTS]);
+      int p;
+      for (int i = 0; i < NUM_PARTS; i++)
+        counts[i] = 0;
+      counts[hot] = $urandom_range(14, 12);
+      for (int c = counts[hot]; c < 14; c++) begin
+        do
+          p = $urandom_range(NUM_PARTS - 1, 0);
+        while (p == hot);
+        counts[p]++;
+      end
+    endfunction
+
     function strips_t background_hits();
       int counts [NUM_PARTS];
       case (bg_mode)
@@ -410,6 +431,10 @@ package dlp_tb_pkg;
           return focus_hits();
         BG_TOTAL: begin
           random_split(bg_total, 16, counts);
+          return clustered_hits(counts);
+        end
+        BG_ROTATED: begin
+          hot_split((xings.size() / 16) % NUM_PARTS, counts);
           return clustered_hits(counts);
         end
         default:
@@ -651,13 +676,20 @@ package dlp_tb_pkg;
       end
 
       // A started packet never runs dry. Plain checks rather than
-      // assertions, so that a build without assertions still checks.
+      // assertions, so that a build without assertions still checks. The
+      // packet stays open across the gap and takes its remaining words when
+      // lane_valid returns, so that one gap gives one failure and the lane's
+      // later packets are still judged.
       if (valid !== 1'b1) begin
-        fail($sformatf("lane %0d: lane_valid dropped after word %0d of a %0d-word packet",
-                       lane, lane_words[lane].size(), lane_expected[lane]));
-        lane_in_packet[lane] = 1'b0;
+        if (!lane_gap[lane]) begin
+          fail($sformatf("lane %0d: lane_valid dropped after word %0d of a %0d-word packet",
+                         lane, lane_words[lane].size(), lane_expected[lane]));
+          dry_xings.push_back(crossing_of(int'(lane_words[lane][0][13:7])));
+        end
+        lane_gap[lane] = 1'b1;
         return;
       end
+      lane_gap[lane] = 1'b0;
       lane_times[lane].push_back(now());
       if ($isunknown(data))
         fail($sformatf("lane %0d: unknown data inside a packet", lane));
@@ -702,22 +734,24 @@ package dlp_tb_pkg;
     // Packet checks
     // ------------------------------------------------------------------------
 
+    // Oldest crossing still waiting for a packet with this number, or -1
+    function int crossing_of(int xing_field);
+      for (int i = next_unreceived; i < xings.size(); i++)
+        if (xings[i].captured && !xings[i].received && (i % XING_MODULUS) == xing_field)
+          return i;
+      return -1;
+    endfunction
+
     function void packet_done(int lane, word_t words[$], real word0_time, real last_time);
       int    xing_field = int'(words[0][13:7]);
       bit    truncated  = words[0][14];
-      int    n          = -1;
+      int    n          = crossing_of(xing_field);
       word_t expect_first[$];
       word_t expect_second[$];
       real   latency;
       int    clusters;
       bit    split;
 
-      // Oldest crossing still waiting for a packet with this number
-      for (int i = next_unreceived; i < xings.size(); i++)
-        if (xings[i].captured && !xings[i].received && (i % XING_MODULUS) == xing_field) begin
-          n = i;
-          break;
-        end
       if (n < 0) begin
         fail($sformatf("lane %0d: packet for crossing number %0d matches no captured crossing:%s",
                        lane, xing_field, words_text(words)));
@@ -1000,6 +1034,7 @@ package dlp_tb_pkg;
       for (int k = 0; k < NUM_LANES; k++) begin
         assigned[k]       = 0;
         lane_in_packet[k] = 1'b0;
+        lane_gap[k]       = 1'b0;
         lane_last_xing[k] = -1;
         lane_times[k].delete();
         lane_words[k].delete();
