@@ -831,6 +831,108 @@ module dlp_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Backlog of a lane alone before its first full packet leaves
+  // --------------------------------------------------------------------------
+
+  localparam int LONE_LANE = 4;
+
+  // Backlog of lane in step 2 of crossing n (at_sample), or once the
+  // assignment of n has been added. The second still counts the words sampled
+  // in cycle 9, so it can be a word high but never low.
+  function automatic int lane_backlog_at(int lane, int n, bit at_sample);
+    int  words = 0;
+    real when;
+    for (int m = 0; m < n + (at_sample ? 0 : 1); m++)
+      if (sb.xings[m].lane == lane)
+        words += sb.xings[m].length;
+    when = sb.xings[n].capture_time + (at_sample ? 6.0 : 9.0) * period_ns;
+    return words - sb.sent_before(lane, when - 0.25 * period_ns);
+  endfunction
+
+  // Crossings N and N+2 carry 64 clusters and N+1 carries second. With a
+  // sampled backlog below 128 all three go in full, and the truncated
+  // packets after them still add two words each until the first word of N
+  // leaves. BACKLOG[LONE_LANE] is read throughout.
+  task automatic backlog_round(int second, inout int peak_largest, inout int read_largest, inout bit worst_reached);
+    int    counts [NUM_PARTS];
+    int    first;
+    int    backlog;
+    int    peak        = 0;
+    int    sampled;
+    int    lost_before = sb.lost_crossings;
+    bit    reading     = 1'b1;
+    string outcome     = "in full";
+    sb.backlog_read_largest = 0;
+    fork
+      begin
+        cycles(1);
+        #1;
+        first = sb.xings.size();
+        sb.plan_counts(16, 16, 16, 16);
+        sb.random_split(second, 16, counts);
+        sb.plan(sb.clustered_hits(counts));
+        sb.plan_counts(16, 16, 16, 16);
+        crossings(40);
+        reading = 1'b0;
+      end
+      while (reading)
+        read_reg(ADDR_BACKLOG + 12'(4 * LONE_LANE));
+    join
+
+    // Every lane in service again until the lone lane has drained
+    write_lanes(8'hFF);
+    crossings(2);
+    sb.holds_unbounded = 1'b0;
+    crossings(98);
+    drain();
+    sb.check_backlog_reads();
+    for (int n = first; n < first + 40; n++) begin
+      backlog = lane_backlog_at(LONE_LANE, n, 1'b0);
+      if (sb.xings[n].lane == LONE_LANE && backlog > peak)
+        peak = backlog;
+    end
+    sampled = lane_backlog_at(LONE_LANE, first + 2, 1'b1);
+    if (sb.xings[first + 2].truncated)
+      outcome = "truncated";
+    sb.note($sformatf("backlog_bound: N+1 with %0d clusters, N+2 went %s at a sampled backlog of %0d words, lane %0d peak %0d words, largest BACKLOG[%0d] read %0d, %0d crossings lost",
+                      second, outcome, sampled, LONE_LANE, peak, LONE_LANE, sb.backlog_read_largest,
+                      sb.lost_crossings - lost_before));
+    if (peak > BACKLOG_BOUND)
+      sb.fail($sformatf("lane %0d backlog reached %0d words, above the bound of %0d", LONE_LANE, peak, BACKLOG_BOUND));
+    if (sampled == BACKLOG_LIMIT - 1 && !sb.xings[first + 2].truncated)
+      worst_reached = 1'b1;
+    if (peak > peak_largest)
+      peak_largest = peak;
+    if (sb.backlog_read_largest > read_largest)
+      read_largest = sb.backlog_read_largest;
+    sb.holds_unbounded = 1'b1;
+    write_lanes(8'd1 << LONE_LANE);
+    crossings(20);
+  endtask
+
+  task automatic test_backlog_bound();
+    int peak_largest  = 0;
+    int read_largest  = 0;
+    bit worst_reached = 1'b0;
+
+    // A lane alone may hold a ring slot past the deadline, so the crossing
+    // that comes round to it may be lost
+    sb.holds_unbounded = 1'b1;
+    write_lanes(8'd1 << LONE_LANE);
+    sb.bg_mode = BG_ZERO;
+    crossings(100);
+    for (int second = 55; second <= 61; second++)
+      backlog_round(second, peak_largest, read_largest, worst_reached);
+    write_lanes(8'hFF);
+    crossings(2);
+    sb.holds_unbounded = 1'b0;
+    $display("FIGURE lone_lane_backlog_peak_words %0d", peak_largest);
+    $display("FIGURE lone_lane_largest_backlog_read_words %0d", read_largest);
+    if (!worst_reached)
+      sb.fail("backlog_bound: no round gave a full packet at a sampled backlog of 127 words");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Idle-lane latency at 0, 14, 20 and 64 clusters
   // --------------------------------------------------------------------------
 
@@ -1889,6 +1991,7 @@ module dlp_tb;
         "registers":     test_registers();
         "workload":      test_workload();
         "run_dry":       test_run_dry();
+        "backlog_bound": test_backlog_bound();
         default:         sb.fail($sformatf("unknown test %s", tests[i]));
       endcase
       if (i == tests.size() - 1)

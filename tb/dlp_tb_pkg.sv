@@ -56,6 +56,12 @@ package dlp_tb_pkg;
   localparam int  LATENCY_LIMIT_CYCLES = 40;
   localparam real NEVER                = 1.0e12;
 
+  // Highest lane backlog in words. A full packet of 66 words can meet a
+  // backlog of 127, and with one lane in service the truncated packets that
+  // follow add two words each until the first word of the earliest full
+  // packet leaves, about 30 cycles after its capture.
+  localparam int  BACKLOG_BOUND        = 205;
+
   // Background traffic
   localparam int BG_ZERO     = 0;
   localparam int BG_RANDOM   = 1;
@@ -138,6 +144,7 @@ package dlp_tb_pkg;
     logic [1:0]      mask_match;
     logic [3:0][7:0] overflow_lo;
     logic [3:0][7:0] overflow_hi;
+    bit              hold_unbounded;
     bit              received;
     int              lane;
     bit              truncated;
@@ -244,9 +251,17 @@ package dlp_tb_pkg;
 
     backlog_read_t backlog_reads [$];
     int            backlog_reads_checked = 0;
+    int            backlog_read_largest  = 0;
 
     // Crossings whose packet stopped with lane_valid low before its last word
     int dry_xings [$];
+
+    // With lanes out of service the ring slot hold has no bound, and a hold
+    // past the deadline loses the crossing that comes round to the slot. A
+    // test that takes lanes out of service on purpose sets holds_unbounded
+    // while it captures the crossings concerned.
+    bit holds_unbounded = 1'b0;
+    int lost_crossings  = 0;
 
     // Lane enables of this reset epoch, with the window of each write
     logic [7:0]        lanes_current       = lane_enable_reset();
@@ -484,22 +499,23 @@ package dlp_tb_pkg;
 
     function crossing_t empty_record();
       crossing_t record;
-      record.hits         = '0;
-      record.marked       = 1'b0;
-      record.captured     = 1'b0;
-      record.evaluated    = 1'b0;
-      record.capture_time = 0.0;
-      record.ambiguous    = 1'b0;
-      record.mask_write   = 0;
-      record.mask_match   = 2'b00;
-      record.overflow_lo  = '0;
-      record.overflow_hi  = '0;
-      record.received     = 1'b0;
-      record.lane         = -1;
-      record.truncated    = 1'b0;
-      record.length       = 0;
-      record.word0_time   = 0.0;
-      record.last_time    = 0.0;
+      record.hits           = '0;
+      record.marked         = 1'b0;
+      record.captured       = 1'b0;
+      record.evaluated      = 1'b0;
+      record.capture_time   = 0.0;
+      record.ambiguous      = 1'b0;
+      record.mask_write     = 0;
+      record.mask_match     = 2'b00;
+      record.overflow_lo    = '0;
+      record.overflow_hi    = '0;
+      record.hold_unbounded = 1'b0;
+      record.received       = 1'b0;
+      record.lane           = -1;
+      record.truncated      = 1'b0;
+      record.length         = 0;
+      record.word0_time     = 0.0;
+      record.last_time      = 0.0;
       return record;
     endfunction
 
@@ -547,6 +563,7 @@ package dlp_tb_pkg;
       end else begin
         record.hits = background_hits() & ~bg_clear;
       end
+      record.hold_unbounded = holds_unbounded;
       xings.push_back(record);
     endfunction
 
@@ -734,6 +751,10 @@ package dlp_tb_pkg;
     // Packet checks
     // ------------------------------------------------------------------------
 
+    function bit lost_possible(int n);
+      return n >= dlp_pkg::RING_SLOTS && xings[n - dlp_pkg::RING_SLOTS].hold_unbounded;
+    endfunction
+
     // Oldest crossing still waiting for a packet with this number, or -1
     function int crossing_of(int xing_field);
       for (int i = next_unreceived; i < xings.size(); i++)
@@ -917,12 +938,18 @@ package dlp_tb_pkg;
                          n, lane, entries_low[lane]));
         else if (value[lane] >= BACKLOG_LIMIT && !truncated)
           fail($sformatf("crossing %0d on lane %0d not truncated at backlog %0d", n, lane, backlog[lane]));
+        else if (value[lane] < BACKLOG_LIMIT && truncated && lost_possible(n))
+          lost_crossings++;
         else if (value[lane] < BACKLOG_LIMIT && truncated)
           fail($sformatf("crossing %0d on lane %0d truncated at backlog %0d, which only a lost crossing allows",
                          n, lane, backlog[lane]));
       end else begin
-        old_fits = choice_allowed(lane, truncated, backlog, enable_old, full_possible, clear_possible);
-        new_fits = choice_allowed(lane, truncated, backlog, enable_new, full_possible, clear_possible);
+        old_fits = choice_allowed(lane, truncated, backlog, enable_old, full_possible, clear_possible) ||
+                   (truncated && lost_possible(n) &&
+                    choice_allowed(lane, 1'b0, backlog, enable_old, full_possible, clear_possible));
+        new_fits = choice_allowed(lane, truncated, backlog, enable_new, full_possible, clear_possible) ||
+                   (truncated && lost_possible(n) &&
+                    choice_allowed(lane, 1'b0, backlog, enable_new, full_possible, clear_possible));
         if (!old_fits && !new_fits)
           fail($sformatf("crossing %0d on lane %0d (truncated %0d) fits no allowed choice, LANE_ENABLE %h%s, backlogs%s",
                          n, lane, truncated, enable_old,
@@ -941,8 +968,8 @@ package dlp_tb_pkg;
       end
 
       // Outcomes that only a nearly full queue explains
-      chosen_value = (truncated && backlog[lane] < BACKLOG_LIMIT) ? VALUE_NEAR_FULL : backlog[lane];
-      if (truncated && backlog[lane] < BACKLOG_LIMIT)
+      chosen_value = (truncated && backlog[lane] < BACKLOG_LIMIT && !lost_possible(n)) ? VALUE_NEAR_FULL : backlog[lane];
+      if (truncated && backlog[lane] < BACKLOG_LIMIT && !lost_possible(n))
         near_full_truncated++;
       for (int k = 0; k < NUM_LANES; k++)
         if (k != lane && enable_old[k] && enable_new[k] &&
@@ -1098,7 +1125,8 @@ package dlp_tb_pkg;
             amount_lo = xings[n].received ? int'(xings[n].truncated) : 0;
             amount_hi = xings[n].received ? int'(xings[n].truncated) : 1;
           end
-          COUNTER_LOST: ;
+          COUNTER_LOST:
+            amount_hi = int'(lost_possible(n));
           default: begin
             part      = index - COUNTER_OVERFLOW;
             last      = xings[n].capture_time + 12.0 * period_ns;
@@ -1254,8 +1282,10 @@ package dlp_tb_pkg;
             fail($sformatf("counter at %h reads %0d, expected %0d..%0d", addr, value, lo, hi));
         end
         KIND_BACKLOG: begin
-          if (value > 32'd255)
-            fail($sformatf("BACKLOG[%0d] reads %0d", index, value));
+          if (value > 32'(BACKLOG_BOUND))
+            fail($sformatf("BACKLOG[%0d] reads %0d, above the bound of %0d words", index, value, BACKLOG_BOUND));
+          if (int'(value) > backlog_read_largest)
+            backlog_read_largest = int'(value);
           entry.lane    = index;
           entry.value   = int'(value);
           entry.t_setup = t_setup;
