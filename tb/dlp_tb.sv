@@ -171,9 +171,10 @@ module dlp_tb;
     sb.core_edge(fe_clk, lane_clk, lane_valid, lane_data);
 
   // No output is unknown once both resets have acted. In test mode the lane
-  // FIFOs are not read, so lane_data is not defined there.
+  // FIFOs are not read, so lane_data is not defined there. While scan_en is
+  // high the outputs carry the scan chains and are not judged at all.
   always @(posedge clk_core)
-    if (sb.powered_up && !sb.core_reset_active && presetn && !sb.finishing &&
+    if (sb.powered_up && !sb.core_reset_active && presetn && !sb.finishing && !scan_en &&
         $isunknown({fe_clk, lane_clk, lane_valid, sb.test_mode ? '0 : lane_data, pready, pslverr, prdata, scan_out}))
       sb.fail($sformatf("unknown output: fe_clk %b lane_clk %b lane_valid %b pready %b pslverr %b",
                         fe_clk, lane_clk, lane_valid, pready, pslverr));
@@ -204,18 +205,20 @@ module dlp_tb;
   bit          apb_reset_seen = 1'b0;
 
   always @(negedge apb_clk) begin
-    if (!presetn && sb.powered_up && !sb.finishing && (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== '0))
-      sb.fail($sformatf("during presetn pready %b pslverr %b prdata %h", pready, pslverr, prdata));
-    if (pready === 1'b1 && pready_before)
-      sb.fail("pready high for two cycles");
+    if (!scan_en) begin
+      if (!presetn && sb.powered_up && !sb.finishing && (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== '0))
+        sb.fail($sformatf("during presetn pready %b pslverr %b prdata %h", pready, pslverr, prdata));
+      if (pready === 1'b1 && pready_before)
+        sb.fail("pready high for two cycles");
 
-    // Between pready cycles prdata keeps the value of the last one, and
-    // pslverr is low, so a master that samples late still reads its data
-    if (presetn && apb_reset_seen && !sb.finishing) begin
-      if (pready !== 1'b1 && prdata !== prdata_before)
-        sb.fail($sformatf("prdata changed from %h to %h without pready", prdata_before, prdata));
-      if (pready !== 1'b1 && pslverr !== 1'b0)
-        sb.fail("pslverr high without pready");
+      // Between pready cycles prdata keeps the value of the last one, and
+      // pslverr is low, so a master that samples late still reads its data
+      if (presetn && apb_reset_seen && !sb.finishing) begin
+        if (pready !== 1'b1 && prdata !== prdata_before)
+          sb.fail($sformatf("prdata changed from %h to %h without pready", prdata_before, prdata));
+        if (pready !== 1'b1 && pslverr !== 1'b0)
+          sb.fail("pslverr high without pready");
+      end
     end
     if (!presetn)
       apb_reset_seen = 1'b1;
@@ -1880,6 +1883,84 @@ module dlp_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Scan shift from power-up, then the functional mode
+  // --------------------------------------------------------------------------
+
+  localparam real SHIFT_PERIOD_NS = 40.0;
+  localparam int  SHIFT_CYCLES    = 300;
+
+  // Power-up in test mode with clk_core at the shift rate, both resets held
+  // for 20 cycles. The bench judges no packet while test_mode is high.
+  task automatic shift_power_up();
+    core_period_ns = SHIFT_PERIOD_NS;
+    apb_period_ns  = SHIFT_PERIOD_NS;
+    apb_on_core    = 1'b1;
+    sb.test_mode   = 1'b1;
+    test_mode      = 1'b1;
+    hit            = '0;
+    #1;
+    rst_n     = 1'b0;
+    presetn   = 1'b0;
+    clocks_on = 1'b1;
+    cycles(20);
+    tm_between_edges();
+    presetn = 1'b1;
+    core_reset_release();
+    sb.powered_up = 1'b1;
+  endtask
+
+  // The chains shift random data while the hits change at random. The block
+  // then goes back to the functional mode through both resets and must carry
+  // crossings and answer the APB port as after power-up.
+  task automatic test_shift_mode();
+    cycles(4);
+    tm_between_edges();
+    scan_en = 1'b1;
+    repeat (SHIFT_CYCLES) begin
+      tm_between_edges();
+      scan_in = SCAN_CHAINS'($urandom());
+      hit     = sb.random_hits($urandom_range(200, 0));
+    end
+    tm_between_edges();
+    scan_en = 1'b0;
+    scan_in = '0;
+    sb.note($sformatf("shift_mode: %0d cycles of scan shift at %0.1f ns", SHIFT_CYCLES, SHIFT_PERIOD_NS));
+
+    // Back to the functional mode, with the clocks switched in reset
+    tm_between_edges();
+    core_reset_assert();
+    presetn = 1'b0;
+    resets_asserted++;
+    cycles(2);
+    tm_between_edges();
+    test_mode      = 1'b0;
+    sb.test_mode   = 1'b0;
+    apb_on_core    = 1'b0;
+    apb_period_ns  = pclk_period_ns;
+    core_period_ns = period_ns;
+    cycles(20);
+    presetn = 1'b1;
+    cycles(4);
+    core_reset_release();
+
+    // Crossings and registers checked as usual
+    crossings(2);
+    sb.plan_counts(1, 2, 3, 4);
+    sb.plan_counts(16, 0, 0, 16);
+    sb.plan_counts(0, 14, 0, 0);
+    sb.bg_permille = '{5, 20};
+    sb.bg_mode     = BG_RANDOM;
+    crossings(30);
+    sb.bg_mode = BG_ZERO;
+    crossings(4);
+    drain();
+    check_registers();
+    for (int k = 0; k < NUM_LANES; k++)
+      read_reg(ADDR_BACKLOG + 12'(4 * k));
+    sb.note($sformatf("shift_mode: %0d crossings after the return to the functional mode", sb.xings.size()));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sustained workload: 14 clusters every crossing
   // --------------------------------------------------------------------------
 
@@ -1949,19 +2030,23 @@ module dlp_tb;
 
     // Power-up. Both resets fall before the clocks start, because a two-state
     // simulator gives no edge to a value that it starts with. Nothing is
-    // judged until rst_n is released.
+    // judged until rst_n is released. The shift test powers up in test mode.
     core_period_ns = period_ns;
-    hit = sb.random_hits(80);
-    #1;
-    rst_n     = 1'b0;
-    presetn   = 1'b0;
-    clocks_on = 1'b1;
-    #(20 * period_ns);
-    presetn = 1'b1;
-    #(4 * period_ns);
-    core_reset_release();
-    sb.powered_up = 1'b1;
-    crossings(2);
+    if (tests[0] == "shift_mode") begin
+      shift_power_up();
+    end else begin
+      hit = sb.random_hits(80);
+      #1;
+      rst_n     = 1'b0;
+      presetn   = 1'b0;
+      clocks_on = 1'b1;
+      #(20 * period_ns);
+      presetn = 1'b1;
+      #(4 * period_ns);
+      core_reset_release();
+      sb.powered_up = 1'b1;
+      crossings(2);
+    end
 
     if (seed_texts.size() != tests.size())
       sb.fail($sformatf("%0d tests and %0d seeds in one run", tests.size(), seed_texts.size()));
@@ -1975,6 +2060,8 @@ module dlp_tb;
         test_test_mode_reset();
         continue;
       end
+      if (tests[i] == "shift_mode" && i != 0)
+        sb.fail("shift_mode must be the first test of a run");
       if (i > 0 && i < seed_texts.size())
         void'($urandom(seed_texts[i].atoi()));
       case (tests[i])
@@ -1991,6 +2078,7 @@ module dlp_tb;
         "registers":     test_registers();
         "workload":      test_workload();
         "run_dry":       test_run_dry();
+        "shift_mode":    test_shift_mode();
         "backlog_bound": test_backlog_bound();
         default:         sb.fail($sformatf("unknown test %s", tests[i]));
       endcase
