@@ -70,12 +70,12 @@
       "+test=boundary +seed=2",
       "+test=overflow +seed=3",
       "+test=masks +seed=4",
-      "+test=truncation +seed=5",
+      "+test=truncation+backlog_bound +seed=5+16",
       "+test=latency +seed=6",
-      "+test=skew +seed=7",
+      "+test=skew+run_dry +seed=7+14",
       "+test=resets +seed=8",
       "+test=apb_resets +seed=9",
-      "+test=first_packet +seed=10",
+      "+test=shift_mode+first_packet +seed=15+10",
       "+test=registers+test_mode_reset +seed=11+13",
       "+test=workload +seed=12"
     ]

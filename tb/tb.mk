@@ -30,23 +30,29 @@ TB_SOURCES    := $(RTL_FILES) $(TB_FILES)
 # Runs, each with its own seed and +period_ns last
 # ============================================================================
 
-# Sign-off allows twelve runs, so the test-mode test follows registers in one
-# run. A joined run takes its tests' seeds joined the same way.
-TB_TESTS      := random boundary overflow masks truncation latency skew resets \
-                 apb_resets first_packet registers+test_mode_reset workload
-TB_SEED_random       := 1
-TB_SEED_boundary     := 2
-TB_SEED_overflow     := 3
-TB_SEED_masks        := 4
-TB_SEED_truncation   := 5
-TB_SEED_latency      := 6
-TB_SEED_skew         := 7
-TB_SEED_resets       := 8
-TB_SEED_apb_resets   := 9
-TB_SEED_first_packet := 10
-TB_SEED_registers    := 11
-TB_SEED_workload     := 12
-TB_SEED_test_mode_reset := 13
+# Sign-off allows twelve runs, so later tests join existing runs. The
+# test-mode test ends its run and the scan shift test, which powers up in
+# test mode, starts its own. A joined run takes its tests' seeds joined the
+# same way.
+TB_TESTS      := random boundary overflow masks truncation+backlog_bound latency \
+                 skew+run_dry resets apb_resets shift_mode+first_packet \
+                 registers+test_mode_reset workload
+TB_SEED_random            := 1
+TB_SEED_boundary          := 2
+TB_SEED_overflow          := 3
+TB_SEED_masks             := 4
+TB_SEED_truncation        := 5
+TB_SEED_latency           := 6
+TB_SEED_skew              := 7
+TB_SEED_resets            := 8
+TB_SEED_apb_resets        := 9
+TB_SEED_first_packet      := 10
+TB_SEED_registers         := 11
+TB_SEED_workload          := 12
+TB_SEED_test_mode_reset   := 13
+TB_SEED_run_dry           := 14
+TB_SEED_shift_mode        := 15
+TB_SEED_backlog_bound     := 16
 
 tb_empty :=
 tb_space := $(tb_empty) $(tb_empty)
@@ -95,6 +101,16 @@ endef
 tb-run: tb-build
 	$(call tb_runs,$(TB_BUILD)/verilator/Vdlp_tb,$(TB_BUILD)/runs,$(TB_RUNS),)
 	@! grep -v ' BENCH PASS$$' $(TB_BUILD)/runs/summary.txt
+
+# Some tests alone, each with its own seed, for a quick rerun after an RTL
+# change. By default the read arbitration, scan shift and backlog bound tests.
+TB_SELECT     ?= run_dry shift_mode backlog_bound
+
+.PHONY: tb-select
+
+tb-select: tb-build
+	$(call tb_runs,$(TB_BUILD)/verilator/Vdlp_tb,$(TB_BUILD)/select,$(foreach test,$(TB_SELECT),$(test):$(call tb_seed,$(test))),)
+	@! grep -v ' BENCH PASS$$' $(TB_BUILD)/select/summary.txt
 
 # ============================================================================
 # Random start states
