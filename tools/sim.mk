@@ -9,7 +9,7 @@ POPPY_THREADS ?= 4
 POPPY_BUILD   := $(TB_BUILD)/poppy
 
 POPPY_RANDOM_STARTS := 1 2 3
-POPPY_RESET_RUNS    := $(filter resets:% apb_resets:% first_packet:%,$(TB_RUNS))
+POPPY_RESET_RUNS    := $(filter resets:% apb_resets:% shift_mode+first_packet:%,$(TB_RUNS))
 
 .PHONY: sim-bench sim-bench-random-start
 
@@ -42,7 +42,7 @@ sim-bench-random-start: $(POPPY_BUILD)/files.f
 	  for run in $(POPPY_RESET_RUNS); do \
 	    test=$${run%%:*}; seed=$${run##*:}; log=$(POPPY_BUILD)/$${test}_start$$start.log; \
 	    timeout $(TB_TIMEOUT_S) $(POPPY) sim -f $(POPPY_BUILD)/files.f --top dlp_tb --threads $(POPPY_THREADS) \
-	      --seed $$seed --two-state=random:$$start --two-state-module dlp_top --two-state-no-assert \
+	      --seed $${seed%%+*} --two-state=random:$$start --two-state-module dlp_top --two-state-no-assert \
 	      +test=$$test +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 	    verdict=$$(grep -v '^\s*$$' $$log | tail -n 1); \
 	    printf '%-26s %s\n' "$${test}_start$$start" "$$verdict"; \
