@@ -29,9 +29,10 @@ The top-level testbench has twelve runs, selected by ``+test=NAME`` with the see
 ``+seed=N``, which together must take under 40 seconds. Several cases therefore
 share a run. Sign-off allows twelve runs, so a run may also join tests with ``+``,
 each test with its own seed (``+test=registers+test_mode_reset +seed=11+13``).
-The tests run in that order in one simulation, and ``test_mode_reset`` comes
-last, because it leaves the block in test mode. The runs and what they cover are
-listed below.
+The tests run in that order in one simulation. ``test_mode_reset`` comes last,
+because it leaves the block in test mode, and ``shift_mode`` comes first, because
+it powers the block up in test mode. The runs and what they cover are listed
+below.
 
 ================  ================================================================  ==========
 Run               Covers                                                            Finding
@@ -48,18 +49,24 @@ Run               Covers                                                        
 ``truncation``    a burst to truncation followed by light load, with no truncation  R1
                   once the backlog has drained, full load of 56 to 64 clusters a
                   crossing until allocations meet sampled backlogs of 127, 128
-                  and 129 words, ``TRUNCATED`` saturation
+                  and 129 words, ``TRUNCATED`` saturation. Then
+                  ``backlog_bound``: the backlog of lane 4 alone under three
+                  full packets, with ``BACKLOG[4]`` read throughout
 ``latency``       idle-lane latency at 0, 14, 20 and 64 clusters, at most 40        R2
                   cycles
 ``skew``          skewed partition splits at full load, the second review's case    R3, S1
                   twice, and one lane given packets of 15 and 16 rows in
-                  consecutive crossings while the seven others are loaded
+                  consecutive crossings while the seven others are loaded. Then
+                  ``run_dry``: eight lane writers on one read port, two
+                  sustained stretches and bursts after quiet stretches, with
+                  ``lane_valid`` held high inside every packet
 ``resets``        each reset alone in mid-traffic at its minimum length, both       R4
                   together, and an access in the first cycle after each reset
 ``apb_resets``    each reset, and both, asserted in every ``pclk`` cycle of a read  R4
                   and a write, to a top register and to a partition register
 ``first_packet``  ``rst_n`` at random phases, the first packet after each reset is  R5
-                  crossing 0 with the first hits
+                  crossing 0 with the first hits. Before it ``shift_mode``: scan
+                  shift from power-up and the return to the functional mode
 ``registers``     register map, reset values, ``pslverr`` cases, writes against
                   increments on ``PACKETS``, ``TRUNCATED`` and every
                   ``OVERFLOW[p]``, saturation, ``BACKLOG[k]``. Then
@@ -86,12 +93,12 @@ Run                            Seed   Crossings   Idle-lane latency    Worst lat
 ``boundary``                   2      685         29                   29                   pass
 ``overflow``                   3      378         29                   129                  pass
 ``masks``                      4      2,087       29                   145                  pass
-``truncation``                 5      1,010       29                   353                  pass
+``truncation+backlog_bound``   5+16                                                          fail
 ``latency``                    6      278         21                   29                   pass
-``skew``                       7      1,091       31                   125                  pass
+``skew+run_dry``               7+14   11,716      31                   125                  fail
 ``resets``                     8      1,799       29                   47                   pass
 ``apb_resets``                 9      3,352       29                   31                   pass
-``first_packet``               10     215         29                   33                   pass
+``shift_mode+first_packet``    15+10                                                         fail
 ``registers+test_mode_reset``  11+13  4,619       29                   361                  pass
 ``workload``                   12     2,133       29                   31                   pass
 =============================  =====  ==========  ===================  ===================  ==========
@@ -100,9 +107,13 @@ The ``latency`` run measures 21 cycles for a two-word packet and 29 cycles for
 packets of 14, 20 and 64 clusters. The ``workload`` run sustains 14.000 clusters
 per crossing with a worst latency of 7.75 crossings (31 cycles). The latencies
 above 40 cycles in the other runs are on lanes with a backlog, where the bound does
-not apply. With the test-mode test the twelve runs take 7.6 s together in the
-sign-off's bench check in Verilator at 6.667 ns and 7.3 s at 5.714 ns, and 25 s
-and 31 s in the simulator (``make sim-bench``), and all pass in both.
+not apply. The three runs that fail hold the tests of section 2.4, which fail on
+the RTL of release 2.1, and the RTL's assertions stop two of them before they
+print a summary. The twelve runs take 15.4 s together in ``make tb-run`` at
+6.667 ns and 17.5 s at 5.714 ns, of which ``skew+run_dry`` takes 5.1 s and 5.9 s,
+and the sign-off's bench check took 25 s with its build. Before these tests were
+added the twelve runs passed in 7.6 s at 6.667 ns and 7.3 s at 5.714 ns, and in
+25 s and 31 s in the simulator (``make sim-bench``).
 
 In ``masks`` the old and the new word of a mask write give different packets for
 723 crossings, of which 349 used the old word and 374 the new. The run fails when
@@ -325,6 +336,117 @@ reached four times. In ``counters`` the results switched from the counted to the
 lost increment at a write sent in cycle 3 of the crossing, in all three rounds.
 All eight runs also pass from random two-state starts 1 and 2 and from all ones.
 
+2.4 Tests of the Faults of Release 2.1
+--------------------------------------
+
+Three tests hold the top to rules that the RTL of release 2.1 breaks. Each joins
+an existing run with a seed of its own, fails on release 2.1 and stays in the
+bench for the mended RTL. ``make tb-select`` runs the three alone with their own
+seeds in about 5 s after the build, and ``TB_SELECT`` can name other tests. The
+tests and their first failures on release 2.1, alike at 6.667 ns and 5.714 ns, are
+listed below.
+
+=================  ============================  ====================================  ======================================
+Test               Run                           Rule                                  First failure on release 2.1
+=================  ============================  ====================================  ======================================
+``run_dry``        ``skew+run_dry``              ``lane_valid`` never falls inside a   ``lane 1: lane_valid dropped after
+                                                 packet (Rolleston-DLP Interface,      word 14 of a 16-word packet``
+                                                 section 4)
+``shift_mode``     ``shift_mode+first_packet``   no check of the design fails in a     ``dlp_alloc: lane 0 sent a word it
+                                                 mode that Rolleston-DLP               was never given``, eight cycles into
+                                                 Specification, section 5, gives       the shift
+``backlog_bound``  ``truncation+backlog_bound``  every ``BACKLOG[k]`` read and the     ``dlp_alloc: lane 4 backlog 195``, in
+                                                 backlog counted at the lane pins      the first round
+                                                 stay within the bound of section 3
+=================  ============================  ====================================  ======================================
+
+``run_dry`` starts from ``rst_n``. After 60 crossings without hits, crossing N-1
+carries 1, 1, 1 and 5 clusters in partitions 0 to 3 and goes to lane 0, and
+crossings N to N+9 carry 14 clusters each in partition 3, four rows of one read
+port, and go to lanes 1 to 7 and then 0 to 2. On release 2.1 lane 1 sends no word
+at the ``lane_clk`` edge 57 cycles after the capture of N, when 14 of the packet's
+16 words have left, and words 14 and 15 follow two words late. Three parts follow,
+each from idle lanes: ``rotated``, 2,000 crossings of 14 clusters with 12 to 14 of
+them in one partition, which changes every 16 crossings, ``split``, 2,000 crossings
+of 14 clusters split at random, and ``bursts``, 250 bursts of 4 to 19 crossings
+after 6 to 20 quiet ones, four crossings of five with 13 to 16 clusters in the
+burst's partition and at most one in each other. A packet that runs dry fails once
+and takes its remaining words when ``lane_valid`` returns, and the test notes the
+first crossing of each part that ran dry. It prints
+``FIGURE run_dry_rotated_clusters_per_crossing``,
+``FIGURE run_dry_rotated_worst_latency_crossings`` and the same two for ``split``,
+and fails below 14 clusters a crossing or above 10 crossings. The parts gave the
+results below on release 2.1, alike at both periods.
+
+===================  =========  ======================================================
+Part                 Crossings  Result on release 2.1
+===================  =========  ======================================================
+contention case      11         crossing N runs dry on lane 1, first
+``rotated``          2,000      none runs dry, 14.000 clusters a crossing, worst
+                                latency 8.75 crossings
+``split``            2,000      none runs dry, 14.000 clusters a crossing, worst
+                                latency 7.25 crossings
+``bursts``           6,166      3 run dry, the first at crossing 1,292 of the part
+===================  =========  ======================================================
+
+The sustained parts run dry far less often on release 2.1. With the parts
+lengthened, ``rotated`` ran dry at its 238th crossing and twice more in 200,000
+crossings from seed 2, and not at all in 200,000 from seed 14. ``split`` did not
+run dry in 200,000 crossings from each of seeds 2 and 14, nor in 100,000 from each
+of seeds 3 to 6. ``bursts`` runs dry in about one burst of 75. In the simulator,
+whose random numbers differ, ``rotated`` ran dry at its 270th crossing. The two
+sustained parts stay at 2,000 crossings to keep the run within the bench's time,
+so on release 2.1 the contention case and ``bursts`` carry the failure, and the
+sustained parts give the figures that the mended arbitration must keep.
+
+``shift_mode`` powers up with ``test_mode`` high and ``clk_core`` at 40 ns, and
+holds both resets for 20 cycles. ``scan_en`` is then high for 300 cycles while
+``scan_in`` and the hits change at random between edges. Both resets are then
+asserted, ``test_mode`` falls and ``clk_core`` returns to the run's period while
+they are low, and after their release the block must carry crossings and answer
+reads of every register as after power-up. The bench judges no packet while
+``test_mode`` is high, and no output while ``scan_en`` is high, because the outputs
+then carry the chains. The test passes when its run ends with ``BENCH PASS``, which
+needs that no assertion of the design fired. The simulator, which does not stop at
+an assertion, reports 1,172 failed assertions of the allocator, the lane writers
+and the CRC combination in this run on release 2.1, all before the resets that end
+test mode. With the RTL's assertions left out the run passes at both periods, so
+the return to the functional mode works.
+
+``backlog_bound`` writes 0x10 to ``LANE_ENABLE`` and lets 100 crossings without
+hits pass, so lane 4 is idle. In each of seven rounds crossing N then has 64
+clusters, N+1 has 55 to 61, N+2 has 64 and the crossings after them have none.
+``BACKLOG[4]`` is read without a break for 40 crossings, and every lane is then put
+back in service until lane 4 has drained. The test also counts lane 4's backlog
+after each assignment from the words sent at the pins, at most one word high, and
+holds both figures to the bound. It fails unless one round sends N+2 in full at a
+sampled backlog of 127 words, the worst case, and prints
+``FIGURE lone_lane_backlog_peak_words`` and
+``FIGURE lone_lane_largest_backlog_read_words``. The rounds on release 2.1 with the
+RTL's assertions left out are listed below.
+
+=========  ==============  =========  ============  ===================  ==========
+N+1        N+2 sampled     N+2        Peak at the   Largest read,        Crossings
+clusters   backlog                    pins          6.667 / 5.714 ns     lost
+=========  ==============  =========  ============  ===================  ==========
+55         126             full       196           195 / 195            1
+56         127             full       197           197 / 195            1
+57         128             truncated  134           134 / 133            0
+58         129             truncated  135           134 / 135            0
+59         130             truncated  136           134 / 136            0
+60         131             truncated  137           137 / 136            0
+61         132             truncated  138           137 / 137            0
+=========  ==============  =========  ============  ===================  ==========
+
+The backlog that N+2 meets holds N's 66 words, N+1's words and about 3 words of
+packets without clusters still in flight, so 56 clusters in N+1 give the worst
+case. A read of 197 words passes the 193 of Rolleston-DLP Specification, section
+4.1. With lane 4 alone the release of N+2 comes more than 256 cycles after its
+claim, which section 4.9 of the specification allows with lanes out of service,
+so crossing N+66 is lost in the two rounds that send N+2 in full. The bench
+accepts a lost crossing only 64 crossings after one that this test captured with
+a lane alone, and there lets ``LOST`` count it.
+
 3 Checks in Every Run
 =====================
 
@@ -340,7 +462,8 @@ Every run applies the following checks, and any failure makes it end with
 - Every crossing gives exactly one packet, and the crossing numbers follow each
   other without a gap after each reset.
 - ``lane_valid`` never falls inside a packet, and ``lane_data`` is 0 while
-  ``lane_valid`` is low.
+  ``lane_valid`` is low. A packet stays open across a fall and takes its
+  remaining words when ``lane_valid`` returns, so each fall fails once.
 - The lane choice and the truncation follow the allocator's rule, judged against
   the backlogs that the allocator samples in cycle 6 of the crossing
   (Rolleston-DLP Specification, section 4.1). A backlog falls at the edge where
@@ -348,7 +471,11 @@ Every run applies the following checks, and any failure makes it end with
   of a crossing, so the testbench takes each backlog as the words assigned to the
   lane less the words sampled before the start of cycle 6. Every allocation is
   judged. A truncation below 128 words fails, since it needs a lost crossing,
-  which no run reaches (section 10).
+  except 64 crossings after one that ``backlog_bound`` captured with a lane alone
+  (section 2.4).
+- Every ``BACKLOG[k]`` read is at most 205 words, the bound that the bench keeps
+  as ``BACKLOG_BOUND``. A lane alone passes the 193 words of Rolleston-DLP
+  Specification, section 4.1.
 - No packet on a lane without backlog has a latency above 40 cycles. A lane counts
   as without backlog when every earlier packet on it has left.
 - Every APB access ends within 20 ``pclk`` cycles, or with one of the reset
@@ -358,7 +485,8 @@ Every run applies the following checks, and any failure makes it end with
   of the last ``pready`` cycle, or 0 after ``presetn``. The interface gives
   ``prdata`` only with ``pready``, so this holds the design to its own behaviour,
   which a master that samples late relies on.
-- No output is unknown once reset has acted, and a watchdog ends a run that hangs.
+- No output is unknown once reset has acted while ``scan_en`` is low, and a
+  watchdog ends a run that hangs.
 
 4 Resets
 ========
@@ -1153,15 +1281,19 @@ where the top cannot reach them.
 ==========================================  ================================================
 Gap                                         Reason
 ==========================================  ================================================
-``LOST`` rising, and a lost crossing at     not reached at or above the sustained rate.
-the top                                     The ring slot hold is measured, not proven:
-                                            43 cycles at 14 clusters a crossing, 215 at
-                                            64, against the deadline of 256 (Rolleston-
-                                            DLP Specification, section 4.9). ``make
+``LOST`` rising, and a lost crossing at     not reached at or above the sustained rate
+the top                                     with every lane in service. The ring slot
+                                            hold is measured, not proven: 43 cycles at
+                                            14 clusters a crossing, 215 at 64, against
+                                            the deadline of 256 (Rolleston-DLP
+                                            Specification, section 4.9). ``make
                                             lost-run`` fails at 256, and ``make
                                             lost-case`` loses crossings with an arbiter
-                                            that grants every other cycle
-write against an increment of ``LOST``      ``LOST`` never increments in a top-level run
+                                            that grants every other cycle. With a lane
+                                            alone ``backlog_bound`` loses crossings on
+                                            release 2.1 (section 2.4)
+write against an increment of ``LOST``      ``LOST`` increments only in
+                                            ``backlog_bound``, where no write meets it
 mask write in the cycle of the masking      not aimed at from the top's ports, because
 stage, at the top                           the APB handshake hides the cycle of the
                                             write. The ``masks`` run reaches it by chance
@@ -1170,11 +1302,15 @@ cycle of the overflow increment at the      not given by the specification. The 
 partition's pins                            testbench accepts it from the end of cycle 3
                                             to the end of cycle 8 and judges the write
                                             against it by its single switch
-``scan_en``, and ``test_mode`` at the       ``scan_en`` is held at 0 by both testbenches,
-partition                                   so shift rests on the scan shift run of
-                                            section 8. ``test_mode_reset`` sets
-                                            ``test_mode`` at the top's ports (section 4),
-                                            and the partition testbench holds it at 0
+``scan_en``, and ``test_mode`` at the       the partition testbench holds ``scan_en`` at
+partition                                   0, and the top's ``shift_mode`` raises it
+                                            only to see that no check of the design
+                                            fails and that the block returns to the
+                                            functional mode (section 2.4). Shift rests
+                                            on the scan shift run of section 8.
+                                            ``test_mode_reset`` sets ``test_mode`` at the
+                                            top's ports (section 4), and the partition
+                                            testbench holds it at 0
 ``FINDER_SLOTS`` of 1 to 3                  five top-level runs at each value, without the
                                             runs that need 14 clusters per crossing
                                             (section 6). The partition testbench runs all
@@ -1198,8 +1334,8 @@ a packet keeps the words of its held header in its FIFO level, so the figures re
 on these runs and not on a proof. ``make lost-case`` builds the RTL with an
 arbiter that grants at most every other cycle, and the ``single`` and
 ``after_burst`` workloads then lose crossings and increment ``LOST``. With the
-design's arbiter the ``LOST`` increment stays unreached by every top-level run
-(section 7.1).
+design's arbiter and every lane in service the ``LOST`` increment stays
+unreached by every top-level run (section 7.1).
 The same runs bind the lane choice counter of section 2.2, with every lane in
 service from reset, and none of their crossings finds a nearly full writer queue.
 
@@ -1298,12 +1434,6 @@ test mode at the ports                      a core reset synchronizer left in th
                                             wrong version shows the checks of the refusals
                                             during ``rst_n`` and of the fourth edge
                                             failing
-bench reset timing                          the bench's release of ``rst_n`` judges its
-                                            phase from 5.0 ns while ``clk_core``'s edges
-                                            fall at 6.0 ns and a period after, so a
-                                            release can land on an edge. The synchronizer
-                                            takes it in functional mode, and the test-mode
-                                            run times its own releases
 CI wall time                                1,843 s from a clean clone (run r57), against
                                             the aim of 30 minutes. The bench cases, 1,693 s
                                             at 3 threads, are the longest lane
