@@ -220,6 +220,10 @@ ci-tb-cases:
 	  TB_CASE=tests/cases/lanes/lanes_zero_write_accepted.patch TB_CASE_TESTS=registers
 	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_lanes_enable_late \
 	  TB_CASE=tests/cases/lanes/lanes_enable_late.patch TB_CASE_TESTS=random
+	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_rank_granted \
+	  TB_CASE=tests/cases/rank_without_granted_rows.patch TB_CASE_TESTS=run_dry
+	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_rank_started \
+	  TB_CASE=tests/cases/rank_started_first.patch TB_CASE_TESTS=skew
 	@if $(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_noop \
 	     TB_CASE=tests/cases/noop.patch TB_CASE_TESTS=latency > $(CI_DIR)/tb_noop.log 2>&1; then \
 	  echo "the case runner passed a harmless patch"; exit 1; \
