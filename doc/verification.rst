@@ -357,7 +357,9 @@ Test               Run                           Rule                           
                                                  Specification, section 5, gives       the shift
 ``backlog_bound``  ``truncation+backlog_bound``  every ``BACKLOG[k]`` read and the     ``dlp_alloc: lane 4 backlog 195``, in
                                                  backlog counted at the lane pins      the first round
-                                                 stay within the bound of section 3
+                                                 stay within the bound of
+                                                 Rolleston-DLP Specification,
+                                                 section 4.1
 =================  ============================  ====================================  ======================================
 
 ``run_dry`` starts from ``rst_n``. After 60 crossings without hits, crossing N-1
@@ -440,12 +442,31 @@ clusters   backlog                    pins          6.667 / 5.714 ns     lost
 
 The backlog that N+2 meets holds N's 66 words, N+1's words and about 3 words of
 packets without clusters still in flight, so 56 clusters in N+1 give the worst
-case. A read of 197 words passes the 193 of Rolleston-DLP Specification, section
-4.1. With lane 4 alone the release of N+2 comes more than 256 cycles after its
+case. A read of 197 words passes the 193 words that release 2.1 gave as the bound,
+and stays within the 205 words that Rolleston-DLP Specification, section 4.1, now
+derives. With lane 4 alone the release of N+2 comes more than 256 cycles after its
 claim, which section 4.9 of the specification allows with lanes out of service,
 so crossing N+66 is lost in the two rounds that send N+2 in full. The bench
 accepts a lost crossing only 64 crossings after one that this test captured with
 a lane alone, and there lets ``LOST`` count it.
+
+On the RTL of release 2.2 the three tests pass at both periods, with every other
+run of the bench (run r58, ``make tb-run`` at 6.667 ns and 5.714 ns on commit
+867055b). Their figures are listed below.
+
+============================================  ==========  ==========
+Figure                                        6.667 ns    5.714 ns
+============================================  ==========  ==========
+``run_dry_rotated_clusters_per_crossing``     14.000      14.000
+``run_dry_rotated_worst_latency_crossings``   7.750       7.750
+``run_dry_split_clusters_per_crossing``       14.000      14.000
+``run_dry_split_worst_latency_crossings``     7.250       7.250
+``lone_lane_backlog_peak_words``              197         197
+``lone_lane_largest_backlog_read_words``      197         195
+============================================  ==========  ==========
+
+No packet runs dry in any part of ``run_dry``, and every round of
+``backlog_bound`` gives the same peak and reads as on release 2.1.
 
 3 Checks in Every Run
 =====================
@@ -466,18 +487,17 @@ Every run applies the following checks, and any failure makes it end with
   remaining words when ``lane_valid`` returns, so each fall fails once.
 - The lane choice and the truncation follow the allocator's rule, judged against
   the backlogs that the allocator samples in cycle 6 of the crossing
-  (Rolleston-DLP Specification, section 4.1). A backlog falls at the edge where
-  its word is sampled at the lane pins, and lane words are sampled at odd cycles
-  of a crossing, so the testbench takes each backlog as the words assigned to the
-  lane less the words sampled before the start of cycle 6. Every allocation is
+  (Rolleston-DLP Specification, section 4.1). A backlog falls one ``clk_core``
+  edge after its word is sampled at the lane pins, and lane words are sampled at
+  odd cycles of a crossing, so the testbench takes each backlog as the words
+  assigned to the lane less the words sampled before the start of cycle 6. Every allocation is
   judged. A truncation below 128 words fails, since it needs a lost crossing,
   except 64 crossings after one that ``backlog_bound`` captured with a lane alone
   (section 2.4).
-- Every ``BACKLOG[k]`` read is at most 205 words, the bound that the bench keeps
-  as ``BACKLOG_BOUND``. A lane alone passes the 193 words of Rolleston-DLP
-  Specification, section 4.1.
-- No packet on a lane without backlog has a latency above 40 cycles. A lane counts
-  as without backlog when every earlier packet on it has left.
+- Every ``BACKLOG[k]`` read is at most 205 words, the bound of Rolleston-DLP
+  Specification, section 4.1, which the bench keeps as ``BACKLOG_BOUND``.
+- No packet on a lane whose backlog is 0 in the allocator's sample has a latency
+  above 40 cycles.
 - Every APB access ends within 20 ``pclk`` cycles, or with one of the reset
   outcomes of Rolleston-DLP Interface, section 9.3, and its read data and error
   flag are correct.

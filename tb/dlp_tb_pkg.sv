@@ -869,10 +869,10 @@ package dlp_tb_pkg;
     // ------------------------------------------------------------------------
 
     // The allocator samples the backlogs in cycle 6 of the crossing. A
-    // backlog falls at the edge where a word is sampled at the lane pins, one
-    // cycle after the word entered the lane output register, and lane words
-    // are sampled at odd cycles of a crossing, so the backlog of cycle 6 has
-    // lost every word sampled before the start of cycle 6.
+    // backlog falls one clk_core edge after its word is sampled at the lane
+    // pins, and lane words are sampled at odd cycles of a crossing, so the
+    // backlog of cycle 6 has lost every word sampled before the start of
+    // cycle 6.
     //
     // Lanes out of service and nearly full writer queues take the effective
     // values 0xFF and 0xFE. The enables are those of the LANE_ENABLE write in
