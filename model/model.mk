@@ -4,18 +4,18 @@
 
 MODEL_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD   ?= build/model
-MODEL_THREADS ?= 8
+MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 MODEL_CC      ?= gcc
 MODEL_CFLAGS  := -std=c11 -O2 -mcx16
 
-.PHONY: model model-messages model-pipeline model-starve-case model-oldest-first
+.PHONY: model model-messages model-pipeline model-starve-case model-oldest-first model-fifo-level
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
 
 # Each verifier takes every thread that it is given, so the runs go one by one.
 .NOTPARALLEL: model
 
-model: model-messages model-pipeline model-starve-case model-oldest-first
+model: model-messages model-pipeline model-starve-case model-oldest-first model-fifo-level
 
 # ============================================================================
 # Model sources
@@ -40,8 +40,12 @@ $(MODEL_BUILD)/starve-case.m: $(MODEL_DIR)/murphi/dlp_pipeline.m
 	grep -q '^  INPUTS  *: STARVE_CASE;' $@
 
 $(MODEL_BUILD)/oldest-first.m: $(MODEL_BUILD)/starve-case.m
-	sed -e 's/^\(  ARBITRATION  *\): RUN_DRY_FIRST;/\1: OLDEST_FIRST;/' $< > $@
+	sed -e 's/^\(  ARBITRATION  *\): RUNWAY;/\1: OLDEST_FIRST;/' $< > $@
 	grep -q '^  ARBITRATION  *: OLDEST_FIRST;' $@
+
+$(MODEL_BUILD)/fifo-level.m: $(MODEL_BUILD)/starve-case.m
+	sed -e 's/^\(  ARBITRATION  *\): RUNWAY;/\1: FIFO_LEVEL;/' $< > $@
+	grep -q '^  ARBITRATION  *: FIFO_LEVEL;' $@
 
 # ============================================================================
 # Verifiers
@@ -62,21 +66,22 @@ $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 model-messages model-pipeline model-starve-case: model-%: $(MODEL_BUILD)/%.verifier
 	@echo "model $*"
 	@status=0; timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
-	grep -h 'states, ' $(MODEL_BUILD)/$*.log; \
+	grep -h 'states, ' $(MODEL_BUILD)/$*.log || true; \
 	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.log; then \
-	  grep -h -A2 'error trace for' $(MODEL_BUILD)/$*.log; \
+	  grep -h -A2 'error trace for' $(MODEL_BUILD)/$*.log || true; \
 	  echo "model $* FAILED (status $$status, log $(MODEL_BUILD)/$*.log)"; \
 	  exit 1; \
 	fi
 	@echo "model $* passed"
 
-# Oldest-first arbitration must show the underrun of the starvation case.
-model-oldest-first: $(MODEL_BUILD)/oldest-first.verifier
-	@echo "model oldest-first, underrun expected"
-	@status=0; timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/oldest-first.log 2>&1 || status=$$?; \
-	grep -h 'states, ' $(MODEL_BUILD)/oldest-first.log; \
-	if [ $$status -ne 1 ] || ! grep -A2 'error trace for' $(MODEL_BUILD)/oldest-first.log | grep -q 'lane underrun inside a packet'; then \
-	  echo "model oldest-first FAILED: underrun not found (status $$status, log $(MODEL_BUILD)/oldest-first.log)"; \
+# Oldest-first arbitration and the FIFO level rule of release 2.1 must each
+# show a lane underrun in the starvation case.
+model-oldest-first model-fifo-level: model-%: $(MODEL_BUILD)/%.verifier
+	@echo "model $*, underrun expected"
+	@status=0; timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
+	grep -h 'states, ' $(MODEL_BUILD)/$*.log || true; \
+	if [ $$status -ne 1 ] || ! grep -A2 'error trace for' $(MODEL_BUILD)/$*.log | grep -q 'lane underrun inside a packet'; then \
+	  echo "model $* FAILED: underrun not found (status $$status, log $(MODEL_BUILD)/$*.log)"; \
 	  exit 1; \
 	fi
-	@echo "model oldest-first found the underrun, as expected"
+	@echo "model $* found the underrun, as expected"

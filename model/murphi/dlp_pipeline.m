@@ -35,10 +35,14 @@ const
 
   WAIT_LIMIT      : 16;
 
-  -- Read arbitration
-  RUN_DRY_FIRST   : 0;
-  OLDEST_FIRST    : 1;
-  ARBITRATION     : RUN_DRY_FIRST;
+  -- Read arbitration. FIFO_LEVEL is the rule of release 2.1.
+  RUNWAY          : 0;
+  FIFO_LEVEL      : 1;
+  OLDEST_FIRST    : 2;
+  ARBITRATION     : RUNWAY;
+
+  -- A writer whose packet has not started ranks this many words later.
+  START_WORDS     : 5;
 
   -- Inputs
   ANY_COUNTS      : 0;
@@ -60,6 +64,7 @@ type
   length_t   : 0 .. PACKET_WORDS;
   backlog_t  : 0 .. BACKLOG_MAX;
   phase_t    : 0 .. 3;
+  rank_t     : 0 .. FIFO_DEPTH + MAX_READS + STAGING + START_WORDS;
 
   slot_entry : record
     busy  : boolean;
@@ -149,6 +154,12 @@ var
   combine   : crc_combine;
   backlog   : array [lane_t] of backlog_t;
 
+  -- Each writer registers its rank, and the shared lane order register
+  -- compares the registered ranks, so a grant in cycle t rests on the state
+  -- at the start of cycle t - 2.
+  rank      : array [lane_t] of rank_t;
+  ahead     : array [lane_t] of array [lane_t] of boolean;
+
   lane      : array [lane_t] of lane_state;
   allocated : 0 .. LANES;
 
@@ -209,7 +220,7 @@ begin
   return nodata(k) | lane[k].outstanding + lane[k].staged < STAGING;
 end;
 
-function winner(p : part_t; level : array [lane_t] of 0 .. FIFO_DEPTH) : 0 .. LANES;
+function winner(p : part_t) : 0 .. LANES;
 var best : 0 .. LANES;
 begin
   best := LANES;
@@ -217,14 +228,32 @@ begin
     if requesting(k, p) then
       if best = LANES then
         best := k;
-      elsif ARBITRATION = RUN_DRY_FIRST & level[k] < level[best] then
-        best := k;
-      elsif ARBITRATION = OLDEST_FIRST & age(lane[k].job.xing) > age(lane[best].job.xing) then
+      elsif ARBITRATION = OLDEST_FIRST then
+        if age(lane[k].job.xing) > age(lane[best].job.xing) then
+          best := k;
+        endif;
+      elsif ahead[k][best] then
         best := k;
       endif;
     endif;
   end;
   return best;
+end;
+
+-- Every written word counts in the runway, because the link side starts a
+-- packet on its header. A writer whose header is in and whose reads are not
+-- all granted is urgent and ranks by its runway alone.
+function next_rank(k : lane_t) : rank_t;
+var words : rank_t;
+begin
+  if ARBITRATION = FIFO_LEVEL then
+    return lane[k].fifo;
+  endif;
+  words := lane[k].fifo + lane[k].outstanding + lane[k].staged;
+  if lane[k].active & lane[k].written >= 2 & lane[k].step < PARTS then
+    return words;
+  endif;
+  return words + START_WORDS;
 end;
 
 procedure advance(k : lane_t);
@@ -292,6 +321,7 @@ end;
 
 procedure clock(c0 : rows_t; c1 : rows_t);
 var level    : array [lane_t] of 0 .. FIFO_DEPTH;
+    ranked   : array [lane_t] of rank_t;
     start    : array [lane_t] of backlog_t;
     send     : array [lane_t] of boolean;
     write    : array [lane_t] of boolean;
@@ -307,6 +337,7 @@ var level    : array [lane_t] of 0 .. FIFO_DEPTH;
 begin
   for j : lane_t do
     level[j] := lane[j].fifo;
+    ranked[j] := next_rank(j);
     start[j] := backlog[j];
     send[j] := false;
     write[j] := false;
@@ -331,9 +362,9 @@ begin
     endif;
   end;
 
-  -- Read arbitration per partition, on the state at the start of the cycle
+  -- Read arbitration per partition
   for p : part_t do
-    grant[p] := winner(p, level);
+    grant[p] := winner(p);
     for j : lane_t do
       if requesting(j, p) then
         asked[j] := true;
@@ -584,6 +615,18 @@ begin
     undefine alloc.level;
   endif;
 
+  -- Rank and lane order registers
+  if ARBITRATION != OLDEST_FIRST then
+    for j : lane_t do
+      for k : lane_t do
+        ahead[j][k] := (j != k) & (rank[j] < rank[k] | (rank[j] = rank[k] & j < k));
+      end;
+    end;
+    for j : lane_t do
+      rank[j] := ranked[j];
+    end;
+  endif;
+
   -- Next cycle
   if phase = 3 then
     capture := (capture + 1) % XINGS;
@@ -670,6 +713,13 @@ begin
   combine.valid := false;
   undefine combine.xing;
   undefine combine.lane;
+
+  for k : lane_t do
+    rank[k] := 0;
+    for j : lane_t do
+      ahead[k][j] := k > j;
+    end;
+  end;
 
   for k : lane_t do
     backlog[k] := 0;
