@@ -643,7 +643,7 @@ deadlock of the ring slots at the smallest size at which requests collide. The
 pipeline model follows the writers, arbiters and FIFOs cycle by cycle and checks
 that no lane underruns. The second review's case and R3's splits are cases of the
 pipeline model. Every counterexample becomes a bench case. ``make model`` runs both
-outside CI, and its four checks pass.
+outside CI, and its five checks pass.
 
 The models do not follow the RTL in two places (Rolleston-DLP Specification,
 section 12). The model's main run starts a packet on its header alone, while the
