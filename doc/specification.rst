@@ -953,9 +953,9 @@ macro keeps a halo of 5 um. The stack stays centred when the outline is set agai
 7.3 Top band
 ------------
 
-The band along the south edge is 240 um high. Its south part is the row of eight
-lane FIFOs, each mirrored about the x axis so that its pins face north. Each lane
-has one eighth of the width (625 um). FIFO ``k`` stands at the east end of lane
+The band along the south edge is 540.54 um high. Its south part is the row of
+eight lane FIFOs, each mirrored about the x axis so that its pins face north. Each
+lane has one eighth of the core's width (547.8 um). FIFO ``k`` stands at the east end of lane
 ``k``'s eighth, 5 um in from it, on the south edge of the rows, and lane ``k``'s
 output registers, port buffers and pins take the gap west of it. The
 allocator, the CRC combination and the transport registers fill the rows between the
@@ -1027,11 +1027,11 @@ directly above.
 ===========  ===========================================================  ======  =============
 Edge         Pins                                                         Count   Pitch um
 ===========  ===========================================================  ======  =============
-north        ``hit[256p+255:256p]`` above partition ``p``, ``fe_clk[p]``  1,028   4.7
+north        ``hit[256p+255:256p]`` above partition ``p``, ``fe_clk[p]``  1,028   3.84
              among them at the middle of partition ``p``
-south        lane ``k`` (``lane_data[16k+15:16k]``, ``lane_valid[k]``,    144     10
+south        lane ``k`` (``lane_data[16k+15:16k]``, ``lane_valid[k]``,    144     5.28
              ``lane_clk[k]``) in the gap west of FIFO ``k``
-west         ``clk_core`` lowest, then ``rst_n``, the APB ports, and the  135     8.4
+west         ``clk_core`` lowest, then ``rst_n``, the APB ports, and the  131     3.78
              scan ports (``scan_en``, ``test_mode``, ``scan_in``,
              ``scan_out``)
 east         none                                                         0
