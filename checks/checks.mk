@@ -173,3 +173,15 @@ check-scan-order-bad:
 	else \
 	  echo "scan order check fails the bad case, as it must"; \
 	fi
+
+# ============================================================================
+# Scan hop wire of each level's routed layout, a figure for the run records
+# ============================================================================
+
+.PHONY: scan-wire
+
+scan-wire:
+	@for level in $(CHECK_LEVELS); do \
+	  echo "$$level: $(BUILD)/$$level/route.def"; \
+	  $(call tcl_check,scan_wire,$$level,$(BUILD)/$$level/route.def) || exit 1; \
+	done
