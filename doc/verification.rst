@@ -1303,15 +1303,17 @@ Gap                                         Reason
 ==========================================  ================================================
 ``LOST`` rising, and a lost crossing at     not reached at or above the sustained rate
 the top                                     with every lane in service. The ring slot
-                                            hold is measured, not proven: 43 cycles at
-                                            14 clusters a crossing, 215 at 64, against
-                                            the deadline of 256 (Rolleston-DLP
+                                            hold is measured, not proven: 30 cycles at
+                                            14 clusters a crossing, 193 at 64, against
+                                            the deadline of 256 (run r58, Rolleston-DLP
                                             Specification, section 4.9). ``make
                                             lost-run`` fails at 256, and ``make
                                             lost-case`` loses crossings with an arbiter
                                             that grants every other cycle. With a lane
-                                            alone ``backlog_bound`` loses crossings on
-                                            release 2.1 (section 2.4)
+                                            alone ``backlog_bound`` loses a crossing in
+                                            two of its rounds (section 2.4), which the
+                                            specification allows with lanes out of
+                                            service
 write against an increment of ``LOST``      ``LOST`` increments only in
                                             ``backlog_bound``, where no write meets it
 mask write in the cycle of the masking      not aimed at from the top's ports, because
@@ -1347,11 +1349,11 @@ lost crossing                               107 and 110), section 7.3
 A crossing is lost at the top only when a partition's release of the crossing 64
 before it clears the ring slot 256 cycles or more after its claim. The ring slot
 testbench of the top (``make lost-run``) measures that hold under nine workloads,
-20,000 crossings and ten seeds each, and the longest hold was 43 cycles at 14
-clusters a crossing and 215 cycles at 64. The read arbiter's rule alone does not
-bound a refusal below the deadline, because a writer refused on the first read of
-a packet keeps the words of its held header in its FIFO level, so the figures rest
-on these runs and not on a proof. ``make lost-case`` builds the RTL with an
+20,000 crossings and ten seeds each, and the longest hold was 30 cycles at 14
+clusters a crossing and 193 cycles at 64 (run r58). The read arbiter's rule alone
+does not bound a refusal below the deadline, because a writer refused on the first
+read of a packet on an idle lane keeps its rank, so the figures rest on these runs
+and not on a proof. ``make lost-case`` builds the RTL with an
 arbiter that grants at most every other cycle, and the ``single`` and
 ``after_burst`` workloads then lose crossings and increment ``LOST``. With the
 design's arbiter and every lane in service the ``LOST`` increment stays
@@ -1454,6 +1456,28 @@ test mode at the ports                      a core reset synchronizer left in th
                                             wrong version shows the checks of the refusals
                                             during ``rst_n`` and of the fourth edge
                                             failing
+read arbitration's start offset             no bench run, ring slot run or scratch run
+                                            tells the offset of 10 words from 0 to 14.
+                                            Each passes ``run_dry``, ``skew`` and the
+                                            ring slot runs, and an offset that serves
+                                            every started packet first fails ``skew`` on
+                                            the idle-lane latency (``make
+                                            ci-tb-cases``). The pipeline model's
+                                            starvation case passes with its scaled
+                                            offset from 0 to 5 words and fails from 6
+                                            (Rolleston-DLP Protocol Models). That a
+                                            started packet never runs dry is measured,
+                                            not proven
+sustained parts of ``run_dry``              on release 2.1 the ``rotated`` and ``split``
+                                            parts, 2,000 crossings each, ran dry in none
+                                            of their runs, so the contention case and
+                                            ``bursts`` carry the test's failure there
+                                            (section 2.4)
+random shift at gate level                  ``shift_mode`` shifts random data through the
+                                            RTL only. The routed netlists are shifted by
+                                            the scan shift run of section 8, and no run
+                                            returns a gate-level netlist to the
+                                            functional mode after random data
 CI wall time                                1,843 s from a clean clone (run r57), against
                                             the aim of 30 minutes. The bench cases, 1,693 s
                                             at 3 threads, are the longest lane
