@@ -404,8 +404,9 @@ sustained parts give the figures that the mended arbitration must keep.
 ``shift_mode`` powers up with ``test_mode`` high and ``clk_core`` at 40 ns, and
 holds both resets for 20 cycles. ``scan_en`` is then high for 300 cycles while
 ``scan_in`` and the hits change at random between edges. Both resets are then
-asserted, ``test_mode`` falls and ``clk_core`` returns to the run's period while
-they are low, and after their release the block must carry crossings and answer
+asserted before ``scan_en`` falls, since the shifted state is arbitrary, and
+``test_mode`` falls and ``clk_core`` returns to the run's period while they are
+low. After their release the block must carry crossings and answer
 reads of every register as after power-up. The bench judges no packet while
 ``test_mode`` is high, and no output while ``scan_en`` is high, because the outputs
 then carry the chains. The test passes when its run ends with ``BENCH PASS``, which

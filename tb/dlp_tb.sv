@@ -1921,16 +1921,18 @@ module dlp_tb;
       scan_in = SCAN_CHAINS'($urandom());
       hit     = sb.random_hits($urandom_range(200, 0));
     end
-    tm_between_edges();
-    scan_en = 1'b0;
-    scan_in = '0;
     sb.note($sformatf("shift_mode: %0d cycles of scan shift at %0.1f ns", SHIFT_CYCLES, SHIFT_PERIOD_NS));
 
-    // Back to the functional mode, with the clocks switched in reset
+    // Back to the functional mode, with the clocks switched in reset. The
+    // resets fall before scan_en does, because the shifted state is arbitrary
+    // and the ports are judged again as soon as scan_en is low.
     tm_between_edges();
     core_reset_assert();
     presetn = 1'b0;
     resets_asserted++;
+    tm_between_edges();
+    scan_en = 1'b0;
+    scan_in = '0;
     cycles(2);
     tm_between_edges();
     test_mode      = 1'b0;
