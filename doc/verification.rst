@@ -1013,6 +1013,14 @@ check-mutants-seq-bad`` runs the same check on caught mutant 3, which it shows t
 differ at the lane writer's ``write_addr`` in frame 22. The control draw's
 survivors, 92, 97, 102, 106, 109 and 110 in this draw, were not run.
 
+The draw on the RTL of release 2.2 holds the same survivors with the same text,
+but for the net that mutant 21 names at the mux's select. ``make
+check-mutants-seq`` in run r58 proved 0 in 47 s (stop 45 s), 21 in 0 s and 30 in
+1 s, and left 22 undecided at 271 s (stop 260 s, 47 frames) and 27 at 305 s
+(stop 285 s, 10 frames). The read arbitration of release 2.2 changes the order in
+which the writers' reads are granted, not a writer's own order of FIFO writes
+and store reads, so the arguments for 22 and 27 above still hold.
+
 The 175 MHz configuration reads the same RTL, and its check's mutated netlist was
 byte-equal to that of the 150 MHz configuration on the RTL of commit 19ce3b7, so
 its draw is the same. Its mutant check ended before any mutant ran while the
