@@ -1619,8 +1619,9 @@ gate's enable is 1. It is measured in the same workload runs as the power, on th
 gated RTL, by a monitor bound into every ``dlp_clk_gate``, and the flops behind
 each gate are counted in the synthesized netlist. A bank with an asynchronous
 reset keeps its gate open during reset, and those cycles count as loads. The
-saving in the tables is the pin-only figure of section 14.2. The banks of a
-partition are listed below.
+saving in the tables is the pin-only figure of section 14.2, and the figures are
+those of run r62 at 175 MHz (Rolleston-DLP Clock Gates). The banks of a partition
+are listed below.
 
 ===========================  =====  ======  ==========  ==========
 Bank                         Gates  Flops   Load rate   Saving, mW
@@ -1647,30 +1648,29 @@ counted together, with the range of their load rates.
 Gate                               Gates  Flops   Load rate      Saving, mW
 =================================  =====  ======  =============  ==========
 u_writer ``u_gate_queue`` (8 x 8)  64     2,048   0.7%           7.58
-u_writer ``u_gate_stage`` (8 x 4)  32     2,176   7.5 to 7.6%    7.60
-u_writer ``u_gate_request``        32     416     6.5 to 7.6%    1.37
+u_writer ``u_gate_stage`` (8 x 4)  32     2,144   3.9 to 4.0%    7.78
+u_writer ``u_gate_request``        32     544     6.5 to 7.6%    1.83
 (8 x 4)
 u_writer ``u_gate_read``           8      224     14.2 to 14.4%  0.71
 u_writer ``u_gate_stream``         8      184     41.2 to 41.4%  0.38
 u_writer ``u_gate_crc``            8      104     6.2%           0.35
 u_writer ``u_gate_push``           8      80      6.2 to 7.1%    0.26
 u_writer ``u_gate_reserve``        8      64      3.2 to 3.6%    0.21
-u_writer ``u_gate_written``        8      64      47.0 to 47.8%  0.09
 u_writer ``u_gate_issue``          8      40      14.7 to 14.9%  0.10
 u_writer ``u_gate_tail``           8      32      3.2%           0.09
-u_link ``u_gate_staged``           8      128     93.7 to 95.2%  -0.01
+u_link ``u_gate_staged``           8      128     93.8 to 95.3%  -0.01
 u_alloc ``u_gate_assign``          1      82      25.2%          0.23
 u_crc_combine ``u_gate_step``      1      121     99.8%          0.00
 u_crc_combine ``u_gate_done``      1      19      25.2%          0.05
-u_apb core side (3 gates)          3      92      0.2 to 0.5%    0.34
+u_apb core side (3 gates)          3      93      0.2 to 0.5%    0.34
 u_apb ``pclk`` side (2 gates)      2      77      0.5 to 0.8%    0.10
 u_apb status counters (3 gates)    3      48      0.3 to 25.2%   0.16
 u_crg ``u_gate_xing_num``          1      7       25.2%          0.02
-Total                              212    6,006   10.7%          19.62
+Total                              204    6,039   8.9%           20.17
 =================================  =====  ======  =============  ==========
 
-In the top 1,946 flops have no gate, among them the crossbar transport (693), the
-read arbiters (240) and the lane FIFOs' pointers (200).
+In the top 2,015 flops have no gate, among them the crossbar transport (693), the
+read arbiters (240), the lane FIFOs' pointers (200) and the writers' ranks (72).
 
 Every bank of at least 4 flops with a load enable gets a gate; the smallest gated
 banks are the 4-flop tail pointers of the lane writers. Three banks load in nearly
