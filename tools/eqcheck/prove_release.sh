@@ -2,7 +2,7 @@
 # -----------------------------------------------------------------------------
 # prove_release.sh : prove a synthesized netlist equal to a release's RTL
 # -----------------------------------------------------------------------------
-# Usage: prove_release.sh LEVEL COMMIT NETLIST WORK_DIR [PATCH], with EQ_CLOCKS,
+# Usage: prove_release.sh LEVEL COMMIT NETLIST WORK_DIR [PATCH...], with EQ_CLOCKS,
 # EQ_RESETS, EQ_LIBS, EQ_BLACKBOXES, EQ_THREADS and EQ_WALL_S set by eqcheck.mk
 
 set -eu
@@ -11,7 +11,7 @@ level=$1
 commit=$2
 netlist=$3
 work=$4
-patch_file=${5:-}
+shift 4
 
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real folder with its inputs one level below
@@ -22,10 +22,10 @@ rm -rf "$work/in"/* "$work/release"/* "$work/report.json" "$work/eqcheck.log"
 
 # The release's sources, as that commit holds them
 git archive "$commit" rtl designs | tar -x -C "$work/release"
-# A late change that the release shipped as a patch of its RTL
-if [ -n "$patch_file" ]; then
+# Late changes to the release's RTL, in order
+for patch_file in "$@"; do
   patch -s -p1 -d "$work/release" < "$root/$patch_file"
-fi
+done
 files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
         "$work/release/designs/$level.json")
 
