@@ -1441,7 +1441,8 @@ hand-off Liberty                            the top's functional views leave out
                                             hold no exception
 release equivalence                         the partition's gated netlist is proved equal
                                             to release 1.0's RTL, and the top's to release
-                                            1.3's RTL with its lane-enable patch, with
+                                            1.3's RTL with its lane-enable patch and the
+                                            read arbitration patch of release 2.2, with
                                             ``scan_en`` held at 0 and a
                                             reset's release taken as settled at the clock
                                             edge, since a gate open in shift or in reset
