@@ -728,16 +728,17 @@ equivalent. The survivors are mutant 29 over all modules and mutants 102 and 110
 in control logic. Mutant 29 is caught by ``make check-store-release`` (section
 7.2), which is not part of the sign-off's bench, so the sign-off still counts it
 as a survivor. Mutants 102 and 110 are proved in section 7.3. The figures of the
-150 MHz sign-off runs are listed below, the partition's from r51 and the top's
-from the front checks with the test-mode test. The 175 MHz front checks of the
-top give the same figures.
+150 MHz sign-off runs of release 2.2 (run r62) are listed below. The release's
+read arbitration and its three new tests leave the draws as they were, and raise
+the top's line coverage from 99.47% and its branch coverage from 98.54%. The
+175 MHz runs give the same figures.
 
 ========  ===================  ===================  ===================  ===================
 Level     Lines                Branches             Mutants over all     Mutants in control
                                                     modules              logic
 ========  ===================  ===================  ===================  ===================
 part      100%                 98.86%               29 of 30             18 of 20
-top       99.47%               98.54%               25 of 30, 2 proved   14 of 20
+top       99.65%               98.83%               25 of 30, 2 proved   14 of 20
                                                     equivalent, 1 set
                                                     aside
 ========  ===================  ===================  ===================  ===================
@@ -757,9 +758,10 @@ busy (``dlp_apb_core``)                         minimum ``presetn`` and the rest
                                                 ``pclk`` side
 default arm of the ``clk_core`` side's state    no unused state code is reachable
 (``dlp_apb_core``)
-``LOST`` increment (``dlp_regs``)               no crossing is lost through the ports
-                                                (section 10)
 ==============================================  ================================================
+
+The ``backlog_bound`` test reaches the ``LOST`` increment of ``dlp_regs`` with a
+lane alone (section 2.4), which no run of release 2.1 reached.
 
 The test-mode test reaches the ``test_mode`` arms of the domain resets in
 ``dlp_crg`` and, with both APB sides on ``clk_core``, an access armed while the
@@ -1377,17 +1379,17 @@ requirement is changed.
 ==========================================  ================================================
 Item                                        Figure
 ==========================================  ================================================
-cells in the top                            32,372 at synthesis, 28,971 without buffers and
-                                            ties, against 20,000 planned, and 52,780 placed
-                                            (run r55)
+cells in the top                            33,634 at synthesis, 30,176 without buffers and
+                                            ties, against 20,000 planned, and 52,864 placed
+                                            (run r62)
 cells in a partition                        10,493 at synthesis, 9,958 without buffers and
                                             ties, against 25,000 planned at the largest
-                                            ``FINDER_SLOTS``, and 15,929 placed (run r55)
-cells in the block                          74,344 at synthesis, 68,803 without buffers and
-                                            ties, and 116,496 placed, against about
-                                            120,000 in the requirements (run r55, the four
+                                            ``FINDER_SLOTS``, and 14,632 placed (run r62)
+cells in the block                          75,606 at synthesis, 70,008 without buffers and
+                                            ties, and 111,392 placed, against about
+                                            120,000 in the requirements (run r62, the four
                                             partitions counted)
-flops in the top                            7,982 against 4,300 planned (run r55), 10
+flops in the top                            8,054 against 4,300 planned (run r62), 10
                                             chains instead of 8 and 22 scan ports instead
                                             of 24
 idle-lane latency of a packet with          29 to 31 cycles against the plan's budget of
@@ -1396,22 +1398,26 @@ clusters                                    21, within the bound of 40 (the benc
 partition configuration answer              waited for without a timeout
 ==========================================  ================================================
 
-The weaknesses of the checks themselves, on the release run r55 and the flat
-timing of run r54 on the same layouts, are listed below.
+The weaknesses of the checks themselves, on the release run r62 and its flat
+timing, are listed below. Figures of earlier runs are named as such.
 
 ==========================================  ================================================
 Weakness                                    Figure and reason
 ==========================================  ================================================
-sign-off's RTL check                        12 of 8,181 compare points of the partition
-                                            (CRC registers) and 2 of 26,884 of the top
-                                            rest on random cycles (run r55). The
-                                            project's equivalence run proves both routed
-                                            netlists in full
+sign-off's RTL check                        the next states of 11 of the partition's
+                                            2,473 registers and 1 of the top's 8,054 rest
+                                            on 64 random runs of 20,000 cycles (run r62).
+                                            The project's equivalence run proves both
+                                            routed netlists in full
 flat timing of the top against sign-off's   the port budgets count from the same reference
                                             register, and the worst path through each
                                             partition input is searched in ``make
-                                            compare-flat``. On r54 the ten worst paths of
-                                            each class, mode and corner agree with r51's
+                                            compare-flat``, which was not run on the
+                                            layouts of release 2.2. On r62 the flat check's
+                                            worst setup, +0.165 ns, and hold, +0.011 ns,
+                                            equal sign-off's to 1 ps. On release 2.1's
+                                            layouts (r54) the ten worst paths of each
+                                            class, mode and corner agreed with r51's
                                             sign-off to 0.7 ps, and the partitions' own
                                             paths with the partition alone to 0.1 ps but
                                             for 256 ``clk_fe`` paths of ``u_part3`` at
@@ -1421,12 +1427,13 @@ flat timing of the top against sign-off's   the port budgets count from the same
                                             on setup and hold alike, with +11.9 ns of
                                             setup and +1.2 ns of hold. That difference was
                                             not traced
-clock slew and skew margins                 the worst tree pin is a buffer at 0.204 ns at
+clock slew and skew margins                 the worst tree pin is a buffer at 0.201 ns at
                                             the slow corner, against 0.25 ns, and the
-                                            worst gate pin is at 0.142 ns. The block's
-                                            skew is 0.524 ns against 0.8 ns, and the
-                                            insertion 4.200 ns (``clk_core``) and 4.296 ns
-                                            (``clk_fe``) against 5.1 ns (flat check, r54)
+                                            worst gate pin is at 0.138 ns. The block's
+                                            skew is 0.502 ns against 0.8 ns, and the
+                                            insertion 4.053 ns (``clk_core``) and 4.267 ns
+                                            (``clk_fe``, shift) against 5.1 ns (flat
+                                            check, r62)
 corner parasitics                           OpenRCX extracts with the pattern rules, and
                                             each corner scales the capacitance (1.12 and
                                             0.88) and keeps the resistance, as sign-off
@@ -1449,13 +1456,13 @@ release equivalence                         the partition's gated netlist is pro
                                             passes edges on which the release's registers
                                             held (``make equiv-release``)
 mutants of the top                          25 of 30 caught at both grades, against 26, and
-                                            14 of 20 in control logic (run r55, section
+                                            14 of 20 in control logic (run r62, section
                                             7.1). Of the five survivors over all modules
                                             the sequential check proves 0, 21 and 30 and
-                                            leaves 22 and 27 undecided at 270 s and 288 s
-                                            (run r54), which section 7.3 argues. The item
+                                            leaves 22 and 27 undecided at 271 s and 305 s
+                                            (run r58), which section 7.3 argues. The item
                                             is open in the sign-off's list at both grades
-mutants of the partition                    29 of 30 and 18 of 20 (run r55). Survivor 29 is
+mutants of the partition                    29 of 30 and 18 of 20 (run r62). Survivor 29 is
                                             caught by ``make check-store-release``, and 102
                                             and 110 are proved under the read port's rules
                                             (section 7.3)

@@ -69,6 +69,12 @@ r54    88d9404  part   GDS         +0.369        0         +0.019        0      
 r54    88d9404  top    GDS         +0.131        0         +0.021        0         0    5.88      ``r54_r57_release_2_1``
 r55    88d9404  part   sign-off    +0.369        0         +0.019        0         0    0.814     ``r54_r57_release_2_1``
 r55    88d9404  top    sign-off    +0.131        0         +0.021        0         0    5.88      ``r54_r57_release_2_1``
+r59    29fa7cb  part   timing      +0.279        0         +0.066        0         0    0.814     ``r58_r62_release_2_2``
+r59    29fa7cb  top    timing      +0.166        0         +0.011        0         0    5.88      ``r58_r62_release_2_2``
+r60    34dc1cf  part   sign-off    +0.279        0         +0.066        0         0    0.814     ``r58_r62_release_2_2``
+r60    34dc1cf  top    GDS         +0.166        0         +0.011        0         0    5.88      ``r58_r62_release_2_2``
+r62    89c993d  part   sign-off    +0.279        0         +0.066        0         0    0.814     ``r58_r62_release_2_2``
+r62    89c993d  top    sign-off    +0.166        0         +0.011        0         0    5.88      ``r58_r62_release_2_2``
 =====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ==============================
 
 Runs r02 and r03 ran from the work tree between two commits (``tree``); their
@@ -138,3 +144,13 @@ of the record. Run r55 is ``make signoff`` from a clean clone of 88d9404, with t
 record and release runs. Runs r56 and r57 are whole CI runs from clean clones of
 the same commit; they rebuilt the layouts as well and have no rows of their own.
 
+Runs r58 to r62 are those of release 2.2. Run r58 is the RTL work in the project's
+folder: the bench, the ring slot runs and the sequential mutant check on the mended
+RTL, with no layout. Run r59 built both levels from a clean clone of commit 29fa7cb
+and ran the sign-off command's slack and electrical checks. Run r60 is ``make
+signoff`` from a clean clone of commit 34dc1cf, stopped after the top's gate
+simulation failed on the bench's shift test; its top row gives the timing of r59's
+identical layouts. Run r61 rebuilt release 2.1 (commit 88d9404) at four threads,
+byte-equal to r51, for the scan figures before the change, and has no row of its
+own. Run r62 is ``make signoff`` from a clean clone of commit 89c993d, with the
+record and release runs; its layouts are byte-equal to r59's and r60's.

@@ -1,61 +1,73 @@
 name,figure,value
 dlp_part,bench_cycles,8000
-dlp_part,cell_area_um2,293294
+dlp_part,cell_area_um2,280994
 dlp_part,core_area_um2,790353
 dlp_part,die_area_um2,813650
 dlp_part,excepted_endpoints,0
 dlp_part,exceptions,5
-dlp_part,hold_slack_ns,0.018786
+dlp_part,hold_slack_ns,0.065625
 dlp_part,period_ns,6.666
-dlp_part,power_mw,14.803
-dlp_part,setup_slack_ns,0.402623
+dlp_part,power_mw,13.7337
+dlp_part,setup_slack_ns,0.570514
 dlp_part,synth_cells,10493
 dlp_part,timed_endpoints,15206
-dlp_part,wire_length_um,1.20455e+06
+dlp_part,wire_length_um,851345
 dlp_part_175,bench_cycles,8000
-dlp_part_175,cell_area_um2,293294
+dlp_part_175,cell_area_um2,280994
 dlp_part_175,core_area_um2,790353
 dlp_part_175,die_area_um2,813650
 dlp_part_175,excepted_endpoints,0
 dlp_part_175,exceptions,5
-dlp_part_175,hold_slack_ns,0.018786
+dlp_part_175,hold_slack_ns,0.065625
 dlp_part_175,period_ns,5.714
-dlp_part_175,power_mw,17.2708
-dlp_part_175,setup_slack_ns,0.369038
+dlp_part_175,power_mw,16.0232
+dlp_part_175,setup_slack_ns,0.279298
 dlp_part_175,synth_cells,10493
 dlp_part_175,timed_endpoints,15206
-dlp_part_175,wire_length_um,1.20455e+06
+dlp_part_175,wire_length_um,851345
+dlp_top,bench_lone_lane_backlog_peak_words,197
+dlp_top,bench_lone_lane_largest_backlog_read_words,197
+dlp_top,bench_run_dry_rotated_clusters_per_crossing,14
+dlp_top,bench_run_dry_rotated_worst_latency_crossings,7.75
+dlp_top,bench_run_dry_split_clusters_per_crossing,14
+dlp_top,bench_run_dry_split_worst_latency_crossings,7.25
 dlp_top,bench_seven_lane_clusters_per_crossing,12
 dlp_top,bench_seven_lane_worst_latency_crossings,7.25
 dlp_top,bench_sustained_clusters_per_crossing,14
-dlp_top,bench_worst_latency_crossings,7.75
-dlp_top,cell_area_um2,976430
+dlp_top,bench_worst_latency_crossings,7.25
+dlp_top,cell_area_um2,980415
 dlp_top,core_area_um2,5.79792e+06
 dlp_top,die_area_um2,5.87702e+06
 dlp_top,excepted_endpoints,244
 dlp_top,exceptions,13
-dlp_top,hold_slack_ns,0.020819
+dlp_top,hold_slack_ns,0.011031
 dlp_top,max_delays_ns,21
 dlp_top,period_ns,6.666
-dlp_top,power_mw,113.474
-dlp_top,setup_slack_ns,0.773094
-dlp_top,synth_cells,32372
-dlp_top,timed_endpoints,50353
-dlp_top,wire_length_um,4.48817e+06
+dlp_top,power_mw,109.203
+dlp_top,setup_slack_ns,0.736572
+dlp_top,synth_cells,33634
+dlp_top,timed_endpoints,50723
+dlp_top,wire_length_um,4.1323e+06
+dlp_top_175,bench_lone_lane_backlog_peak_words,197
+dlp_top_175,bench_lone_lane_largest_backlog_read_words,195
+dlp_top_175,bench_run_dry_rotated_clusters_per_crossing,14
+dlp_top_175,bench_run_dry_rotated_worst_latency_crossings,7.75
+dlp_top_175,bench_run_dry_split_clusters_per_crossing,14
+dlp_top_175,bench_run_dry_split_worst_latency_crossings,7.25
 dlp_top_175,bench_seven_lane_clusters_per_crossing,12
 dlp_top_175,bench_seven_lane_worst_latency_crossings,7.25
 dlp_top_175,bench_sustained_clusters_per_crossing,14
-dlp_top_175,bench_worst_latency_crossings,7.75
-dlp_top_175,cell_area_um2,976430
+dlp_top_175,bench_worst_latency_crossings,7.25
+dlp_top_175,cell_area_um2,980415
 dlp_top_175,core_area_um2,5.79792e+06
 dlp_top_175,die_area_um2,5.87702e+06
 dlp_top_175,excepted_endpoints,244
 dlp_top_175,exceptions,13
-dlp_top_175,hold_slack_ns,0.020819
+dlp_top_175,hold_slack_ns,0.011031
 dlp_top_175,max_delays_ns,19.5
 dlp_top_175,period_ns,5.714
-dlp_top_175,power_mw,132.09
-dlp_top_175,setup_slack_ns,0.131013
-dlp_top_175,synth_cells,32372
-dlp_top_175,timed_endpoints,50353
-dlp_top_175,wire_length_um,4.48817e+06
+dlp_top_175,power_mw,127.092
+dlp_top_175,setup_slack_ns,0.165572
+dlp_top_175,synth_cells,33634
+dlp_top_175,timed_endpoints,50723
+dlp_top_175,wire_length_um,4.1323e+06
