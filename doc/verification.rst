@@ -1495,13 +1495,18 @@ random shift at gate level                  ``shift_mode`` shifts random data th
                                             the scan shift run of section 8, and no run
                                             returns a gate-level netlist to the
                                             functional mode after random data
-CI wall time                                1,843 s from a clean clone (run r57), against
-                                            the aim of 30 minutes. The bench cases, 1,693 s
-                                            at 3 threads, are the longest lane
+CI wall time                                1,588 s from a clean clone (run r63), 212 s
+                                            within the aim of 30 minutes. The bench cases,
+                                            1,421 s at 3 threads, are the longest lane
 proof budgets in wall time                  the sequential mutant checks stop a proof at
                                             300 s of wall time, so the machine's load can
                                             leave a proof undecided: survivor 102 of the
                                             partition stopped at 276 s under a load near
                                             25 (run r56), and its check failed there,
-                                            where it passes in 165 s to 195 s otherwise
+                                            where it passes in 165 s to 195 s otherwise.
+                                            CI holds ``check-mutants-seq`` to the result
+                                            that its row quotes, so a load that moves
+                                            one survivor between proved and undecided
+                                            fails CI (22 and 27 stopped at 269 s and
+                                            287 s in run r63)
 ==========================================  ================================================

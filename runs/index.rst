@@ -153,4 +153,6 @@ simulation failed on the bench's shift test; its top row gives the timing of r59
 identical layouts. Run r61 rebuilt release 2.1 (commit 88d9404) at four threads,
 byte-equal to r51, for the scan figures before the change, and has no row of its
 own. Run r62 is ``make signoff`` from a clean clone of commit 89c993d, with the
-record and release runs; its layouts are byte-equal to r59's and r60's.
+record and release runs; its layouts are byte-equal to r59's and r60's. Run r63
+is a whole CI run from a clean clone of commit 4092340; it rebuilt the layouts as
+well and has no row of its own.
