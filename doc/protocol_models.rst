@@ -185,7 +185,7 @@ Words per row                      4          1       1
 Packet words                       66         6       10
 Backlog limit (words)              128        6       10
 Lane FIFO (words)                  256        12      20
-FIFO occupancy bound (words)       193        11      19
+FIFO occupancy bound (words)       205        11      19
 Assignment queue                   not fixed  4       4
 Reads outstanding, staging rows    4, 4       4, 4    4, 4
 Read loop (cycles)                 5          5       5
