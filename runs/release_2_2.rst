@@ -58,8 +58,8 @@ runs' last lines were::
    VIEW CHECK PASS dlp_part
    dlp_part  scan       PASS 3 chains, longest 825
    dlp_top   scan       PASS 22 chains, longest 825
-   dlp_part: eqcheck on build/dlp_part/eco.v exited 0
-   dlp_top: eqcheck on build/dlp_top/eco.v exited 0
+   dlp_part: equivalence of build/dlp_part/eco.v against the RTL exited 0
+   dlp_top: equivalence of build/dlp_top/eco.v against the RTL exited 0
    HANDOFF CHECK PASS and SDC CHECK PASS (both levels), and the hand-off bad cases
    fail as they should
 
