@@ -71,7 +71,7 @@
       "+test=overflow +seed=3",
       "+test=masks +seed=4",
       "+test=truncation+backlog_bound +seed=5+16",
-      "+test=latency +seed=6",
+      "+test=latency+bursts +seed=6+35",
       "+test=skew+run_dry +seed=7+14",
       "+test=resets +seed=8",
       "+test=apb_resets +seed=9",

@@ -1148,6 +1148,37 @@ module dlp_tb;
     dry_note("contention case", first, first + 10, start);
   endtask
 
+  // Crossings N to N+7 after 60 quiet ones, so that every lane is idle, go to
+  // lanes 0 to 7 in order. Partition 3 carries 14 to 16 clusters in each, and
+  // crossing N+7's packet on lane 7 starts on single clusters of partitions 0
+  // and 2 while the started packets of lanes 0 and 3 to 6 contend for
+  // partition 3's read port (Specification, section 4.5)
+  task automatic dry_start_case();
+    int    start;
+    int    first = 60;
+    string lanes = "";
+    int    shape [8][NUM_PARTS] = '{'{2, 1, 11, 15}, '{1, 1, 5, 16}, '{0, 1, 2, 16}, '{1, 1, 8, 16},
+                                    '{0, 2, 2, 14}, '{0, 0, 2, 15}, '{2, 0, 1, 15}, '{1, 0, 1, 14}};
+    core_reset_assert();
+    start = sb.dry_xings.size();
+    sb.plan_idle(first);
+    for (int i = 0; i < 8; i++)
+      sb.plan_counts(shape[i][0], shape[i][1], shape[i][2], shape[i][3]);
+    #(16 * period_ns);
+    core_reset_release();
+    wait_plan();
+    crossings(20);
+    drain();
+    for (int n = first; n <= first + 7; n++) begin
+      lanes = {lanes, $sformatf(" %0d", sb.xings[n].lane)};
+      if (sb.xings[n].lane != n - first)
+        sb.fail($sformatf("run_dry start case: crossing %0d went to lane %0d, expected lane %0d",
+                          n, sb.xings[n].lane, n - first));
+    end
+    sb.note($sformatf("run_dry start case: crossings %0d to %0d went to lanes%s", first, first + 7, lanes));
+    dry_note("start case", first, first + 7, start);
+  endtask
+
   // One stretch of background traffic, with its sustained rate and worst
   // latency taken as in the workload run
   task automatic dry_stretch(string name, int mode, int count, output real sustained, output real worst);
@@ -1170,37 +1201,62 @@ module dlp_tb;
     crossings(10);
   endtask
 
-  // Bursts of 4 to 19 crossings after 6 to 20 quiet ones, in which every
-  // lane goes idle. Four crossings of five put 13 to 16 clusters into the
-  // burst's partition and at most one into each other, the fifth splits 14
-  // at random.
-  task automatic dry_bursts(int rounds);
+  // Bursts of 4 to 19 crossings after 6 to quiet_max quiet ones. Four
+  // crossings of five put 13 to 16 clusters into the burst's partition and
+  // up to others_max into each other, the fifth splits 14 at random. With
+  // others_max 0, each burst draws its own limit of 1 or 2. The clusters of
+  // the bursts and their crossings are returned.
+  task automatic dry_bursts(string name, int rounds, int others_max, int quiet_max,
+                            output int burst_clusters, output int burst_crossings);
     int start = sb.dry_xings.size();
     int first;
     int hot;
     int length;
+    int others;
     int counts [NUM_PARTS];
     sb.bg_mode = BG_ZERO;
     cycles(1);
     #1;
-    first = sb.xings.size();
+    first           = sb.xings.size();
+    burst_clusters  = 0;
+    burst_crossings = 0;
     for (int round = 0; round < rounds; round++) begin
-      sb.plan_idle($urandom_range(20, 6));
+      sb.plan_idle($urandom_range(quiet_max, 6));
       hot    = $urandom_range(NUM_PARTS - 1, 0);
       length = $urandom_range(19, 4);
+      others = (others_max == 0) ? $urandom_range(2, 1) : others_max;
       for (int i = 0; i < length; i++) begin
         if ($urandom_range(4, 0) == 0)
           sb.random_split(14, 16, counts);
         else
           for (int p = 0; p < NUM_PARTS; p++)
-            counts[p] = (p == hot) ? $urandom_range(16, 13) : $urandom_range(1, 0);
+            counts[p] = (p == hot) ? $urandom_range(16, 13) : $urandom_range(others, 0);
+        for (int p = 0; p < NUM_PARTS; p++)
+          burst_clusters += counts[p];
+        burst_crossings++;
         sb.plan(sb.clustered_hits(counts));
       end
       wait_plan();
     end
     crossings(4);
     drain();
-    dry_note("bursts", first, sb.xings.size() - 1, start);
+    dry_note(name, first, sb.xings.size() - 1, start);
+  endtask
+
+  // Random bursts above the sustained rate, with up to one or two clusters
+  // in each partition beside the burst's, after quiet stretches of 6 to 40
+  // crossings
+  localparam int BURST_ROUNDS = 300;
+
+  task automatic test_bursts();
+    int start = sb.dry_xings.size();
+    int clusters;
+    int count;
+    int others_max = 0;
+    void'($value$plusargs("burst_others=%d", others_max));
+    dry_bursts("bursts", BURST_ROUNDS, others_max, 40, clusters, count);
+    $display("FIGURE bursts_clusters_per_crossing %0.3f", real'(clusters) / real'(count));
+    $display("FIGURE bursts_packets_run_dry %0d", sb.dry_xings.size() - start);
   endtask
 
   task automatic test_run_dry();
@@ -1209,7 +1265,11 @@ module dlp_tb;
     real split_sustained;
     real split_worst;
 
+    int  burst_clusters;
+    int  burst_crossings;
+
     dry_contention_case();
+    dry_start_case();
 
     // 12 to 14 clusters in one partition, rotated every 16 crossings
     dry_stretch("rotated", BG_ROTATED, DRY_ROTATED_CROSSINGS, rotated_sustained, rotated_worst);
@@ -1218,7 +1278,7 @@ module dlp_tb;
     sb.bg_total = 14;
     dry_stretch("split", BG_TOTAL, DRY_SPLIT_CROSSINGS, split_sustained, split_worst);
 
-    dry_bursts(DRY_BURST_ROUNDS);
+    dry_bursts("bursts", DRY_BURST_ROUNDS, 1, 20, burst_clusters, burst_crossings);
 
     $display("FIGURE run_dry_rotated_clusters_per_crossing %0.3f", rotated_sustained);
     $display("FIGURE run_dry_rotated_worst_latency_crossings %0.3f", rotated_worst);
@@ -2027,7 +2087,7 @@ module dlp_tb;
     if (!crc_self_test())
       sb.fail("model CRC misses the CRC-16-CCITT check value 0x29B1");
     foreach (tests[i])
-      if (tests[i] == "workload" || tests[i] == "run_dry")
+      if (tests[i] == "workload" || tests[i] == "run_dry" || tests[i] == "bursts")
         watchdog_us = 600.0;
 
     // Power-up. Both resets fall before the clocks start, because a two-state
@@ -2082,6 +2142,7 @@ module dlp_tb;
         "run_dry":       test_run_dry();
         "shift_mode":    test_shift_mode();
         "backlog_bound": test_backlog_bound();
+        "bursts":        test_bursts();
         default:         sb.fail($sformatf("unknown test %s", tests[i]));
       endcase
       if (i == tests.size() - 1)

@@ -53,7 +53,11 @@ module dlp_lane_writer
   localparam int QUEUE_DEPTH = 8;
   localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
   localparam int SLOTS       = 4;
-  localparam int START_WORDS = 10;
+  localparam int START_WORDS = 6;
+
+  // A packet with clusters is published once this many of its cluster words
+  // are in the FIFO, or all of them if it has fewer (rule D7)
+  localparam int START_CLUSTERS = 3;
 
   // ==========================================================================
   // Address reservation
@@ -503,6 +507,45 @@ module dlp_lane_writer
   end
 
   // ==========================================================================
+  // Start of a packet with clusters
+  // ==========================================================================
+
+  // The packet whose body is being written stays held back, its header
+  // included, until START_CLUSTERS of its cluster words or its last one are
+  // written. The lane then starts with at least five words published, ten
+  // lane cycles, while the packet's next rows are granted, and the writer
+  // ranks as urgent only from then on (Rolleston-DLP Specification, 4.3).
+  logic       held;
+  logic [7:0] held_base;
+  logic [1:0] held_words;
+  logic       body_end;
+  logic       held_clk;
+
+  assign body_end = row_end && head_rows == 5'd1;
+
+  dlp_clk_gate u_gate_held (
+    .clk         (clk),
+    .enable      (pop || (stream_go && held) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held       <= 1'b0;
+      held_base  <= '0;
+      held_words <= '0;
+    end else if (pop) begin
+      held       <= START_CLUSTERS > 1 && !body_end;
+      held_base  <= head_base;
+      held_words <= 2'd1;
+    end else begin
+      held       <= !(body_end || held_words == 2'(START_CLUSTERS - 1));
+      held_words <= held_words + 2'd1;
+    end
+  end
+
+  // ==========================================================================
   // FIFO port and published words
   // ==========================================================================
 
@@ -526,15 +569,16 @@ module dlp_lane_writer
   end
 
   // The link side sees the words below the first one not yet written: the
-  // next word of the body being written, the start of the packet at the head
-  // until its first cluster word is in, or with neither, the end of the
+  // next word of the body being written once its packet is no longer held,
+  // the start of the packet being held or of the packet at the head until
+  // its first cluster word is in, or with none of these, the end of the
   // reserved words less those still going in. A packet's header thus appears
-  // together with its first cluster word.
+  // together with its first START_CLUSTERS cluster words.
   logic [7:0] publish_next;
 
   always_comb begin
     if (in_body) begin
-      publish_next = stream_addr;
+      publish_next = held ? held_base : stream_addr;
     end else if (head != tail) begin
       publish_next = head_base;
     end else begin
@@ -576,7 +620,7 @@ module dlp_lane_writer
       pending_count      = pending_count + 3'(pending[part]);
     end
     granted_rows = (slot_alloc - slot_done) - pending_count;
-    urgent       = in_body && ((reading && issue == head) || pending_body != '0);
+    urgent       = in_body && !held && ((reading && issue == head) || pending_body != '0);
     lead         = (publish_pointer - read_pointer) + {3'b000, granted_rows, 2'b00} - 8'(word_index);
   end
 
