@@ -104,8 +104,9 @@ tb-run: tb-build
 	@! grep -v ' BENCH PASS$$' $(TB_BUILD)/runs/summary.txt
 
 # Some tests alone, each with its own seed, for a quick rerun after an RTL
-# change. By default the read arbitration, scan shift and backlog bound tests.
-TB_SELECT     ?= run_dry shift_mode backlog_bound
+# change. By default the read arbitration, scan shift, backlog bound and burst
+# tests.
+TB_SELECT     ?= run_dry shift_mode backlog_bound bursts
 
 .PHONY: tb-select
 
