@@ -1101,6 +1101,13 @@ module dlp_tb;
 
   string dry_first_part = "";
 
+  // Shapes of the bursts for runs of many seeds, chosen by +burst_shape: 0
+  // as described below, 1 with 16 clusters in the burst's partition, 2 with
+  // 13 to 16 in the next partition as well, 3 with 0 to 3 quiet crossings
+  // between bursts
+  int burst_shape = 0;
+  initial void'($value$plusargs("burst_shape=%d", burst_shape));
+
   // Packets that ran dry in crossings first to last, counted from entry
   // start of the scoreboard's list
   task automatic dry_note(string name, int first, int last, int start);
@@ -1221,7 +1228,7 @@ module dlp_tb;
     burst_clusters  = 0;
     burst_crossings = 0;
     for (int round = 0; round < rounds; round++) begin
-      sb.plan_idle($urandom_range(quiet_max, 6));
+      sb.plan_idle(burst_shape == 3 ? $urandom_range(3, 0) : $urandom_range(quiet_max, 6));
       hot    = $urandom_range(NUM_PARTS - 1, 0);
       length = $urandom_range(19, 4);
       others = (others_max == 0) ? $urandom_range(2, 1) : others_max;
@@ -1230,7 +1237,9 @@ module dlp_tb;
           sb.random_split(14, 16, counts);
         else
           for (int p = 0; p < NUM_PARTS; p++)
-            counts[p] = (p == hot) ? $urandom_range(16, 13) : $urandom_range(others, 0);
+            counts[p] = (p == hot || (burst_shape == 2 && p == (hot + 1) % NUM_PARTS))
+                        ? (burst_shape == 1 ? 16 : $urandom_range(16, 13))
+                        : $urandom_range(others, 0);
         for (int p = 0; p < NUM_PARTS; p++)
           burst_clusters += counts[p];
         burst_crossings++;
