@@ -249,13 +249,15 @@ then reports a false order fault.
 
 The rank counts every word written, because the model starts a packet on its
 header. The RTL publishes the header of a packet with clusters only together
-with its first cluster word, and its rank leaves the words held back out, while
-the FIFO level of release 2.1 counted them. Under the header start no word is
+with its first three cluster words, or all of them if it has fewer, and its rank
+leaves the words held back out, while the FIFO level of release 2.1 counted them.
+No run of the model holds a packet back for three cluster words. The variants of
+section 6.2 hold it back for its first cluster word, the RTL's rule before
+release 2.3. Under the header start no word is
 held back, so the model's FIFO level rule differs from the rank only by the
 granted rows and the offset, and the failure of case 7.4 rests on those alone.
-The variants of section 6.2 with the RTL's start rule hold the header back,
-and there the FIFO level counts the held-back words and the rank leaves them
-out, as in the RTL.
+In those variants the FIFO level counts the held-back words and the rank leaves
+them out, as in the RTL.
 
 4 Results
 =========
@@ -321,14 +323,16 @@ D6    The arbiter grants the requesting writer of lowest rank, and the lowest
       lane on a tie. A writer whose lane has started the packet of a read not
       yet granted ranks by its runway, the words published to its link side
       and not yet read plus the words of granted rows not yet written. Any
-      other writer ranks ``START_WORDS`` later, 10 words in the design and 5
+      other writer ranks ``START_WORDS`` later, 6 words in the design and 5
       in the model (section 3.2). The ranks are registered in the writers and
       their order in a register shared by the arbiters, so a grant rests on
       the state two cycles earlier. A rank by FIFO level alone lets a started
       packet run dry (case 7.4).
 D7    The link side starts a packet at the first ``clk_link`` edge at which
       both header words were written in an earlier cycle, and a word written
-      in a cycle can be sent from the next edge.
+      in a cycle can be sent from the next edge. The RTL starts a packet with
+      clusters only once its first three cluster words, or all of them, are
+      written as well (Rolleston-DLP Specification, section 12).
 D8    Step 3 of the allocator truncates on the backlog registered in step 2.
       An addition and a decrement of one backlog in the same cycle both apply.
 D9    A crossing must be released in every partition before its number comes
@@ -416,7 +420,8 @@ Releases in partition order                   any counts   1,822,720   15 s   Un
 The FIFO therefore never holds more than 8 words at this size, and no more
 than two assignments wait for a writer. Three rows of staging make the staging
 limit stop reads in the main run, which four rows never do there. In the runs
-whose link start waits for word 2, as the RTL's does, the rank leaves out the
+whose link start waits for word 2, as the RTL's did before release 2.3, the rank
+leaves out the
 header words of a packet until its first cluster word is written, and the FIFO
 level counts them, as release 2.1 did. The rank passes with that start rule,
 with releases in partition order as well, and the FIFO level rule still fails
@@ -429,7 +434,7 @@ at each offset tried, and the starvation case fails from 6 words up, because
 lane 2, whose packet has not started, then loses partition 1 to the started
 lanes 0 and 1 until its header is written. The offset of 5 words is therefore
 the highest that passes, and with it the starvation case passes with no cycle
-to spare (section 7.3). The model does not tell how near the design's 10 words
+to spare (section 7.3). The model does not tell how near the design's 6 words
 lie to the design's own limit.
 
 7 Counterexamples

@@ -315,9 +315,9 @@ and a decrement in the same cycle both take effect. A full packet of at most 66
 words is only added to a backlog below 128, so it leaves the backlog at 193 words
 or less. Above that only truncated packets of 2 words are added, at most one a
 crossing, while a sending lane takes 2 words a crossing. The backlog therefore
-rises further only while its lane waits for the first cluster word of a packet
-(rule D7 of section 12). That word leaves within the latency bound of section 10.1,
-40 cycles after the packet's capture, and the backlog is one lower two edges later.
+rises further only while its lane waits for a packet to start (rule D7 of section
+12). Word 0 of that packet leaves within the latency bound of section 10.1, 40
+cycles after the packet's capture, and the backlog is one lower two edges later.
 The eight crossings after the packet add their lengths in cycles 13 to 41 of it, at
 the first decrement at the latest. At most two of them are full, the second raising
 127 words to 193, so the other six add 12 words and a backlog never exceeds 205
@@ -437,11 +437,13 @@ the words published to the link side and not yet read, and 4 words for every
 granted row not yet written, less the words of that row already written. Words held
 back under rule D7 (section 12) don't count, because the lane can't send them. A
 writer ranks by its runway alone while its lane has started the packet of a read
-not yet granted, and 10 words later otherwise. A granted row takes about 12 cycles
-to reach the lane, which sends 6 words meanwhile, and the first row of a packet on
-an idle lane has about 9 cycles of the latency bound to spare (section 10.1), so
-the offset serves a started packet whose runway is shorter than about 10 words
-ahead of a packet that has not started. Each writer registers its rank, and the
+not yet granted, and 6 words later otherwise. A packet has started once the link
+side may send it (section 4.5), so a packet held back under D7 has not. A granted
+row takes about 12 cycles to reach the lane, which sends 6 words meanwhile, so the
+offset serves a started packet whose runway is shorter than about 6 words ahead of
+a packet that has not started, and a packet that has not started ahead of a
+started one with a longer runway, which keeps the hold of D7 within the latency
+bound (section 10.1). Each writer registers its rank, and the
 comparison of the eight ranks is a register shared by the four arbiters, so a grant
 rests on the ranks of two cycles before. A release without data from the allocator goes ahead of every read, and
 comes at most once per crossing. Oldest-first arbitration is not used,
@@ -548,16 +550,25 @@ two at the same root.
 
 Link side ``k`` runs on ``clk_link``. It reads a word as soon as the writer has
 published it. The writer publishes a packet with clusters only once its header and
-its first cluster word are in FIFO ``k``, and a two-word packet once both header
-words are in. This start rule is stricter than a start on the header alone. The
+its first three cluster words are in FIFO ``k``, or all of them if it has fewer,
+and a two-word packet once both header words are in. The packet's header is held
+back with its first words, and the words of later packets behind them. The lane
+therefore starts a packet with at least five words published, ten lane cycles,
+while a granted row takes about 12 cycles to reach the lane, so the packet's
+fourth cluster word needs a row granted no later than about when the lane starts.
+A packet started on its first cluster word would need its next row granted before
+the start, which a port loaded by other started packets can refuse. The
 FIFO read data is registered at the first ``clk_link`` edge and again in the lane
 output register, which sends one word per ``clk_link`` cycle next to the lane pins.
 ``lane_valid`` is high for every word of a packet and low while the lane is idle,
 and ``lane_data`` is 0 while ``lane_valid`` is low. Packets may follow each
 other without an idle cycle. Once started, a packet never runs dry. Its writer
-fills the FIFO at twice the lane's rate, and the arbitration of section 4.3 serves
-first the started packet whose lane has the shortest runway. This is measured in
-the testbench and the ring slot runs of section 4.9, not proven.
+fills the FIFO at twice the lane's rate, the hold above gives the lane ten cycles
+of words at the start, and the arbitration of section 4.3 serves first the started
+packet whose lane has the shortest runway. This is measured in the testbench, in
+its random bursts above the sustained rate and in the ring slot runs of section
+4.9, not proven: a port loaded above its rate by started packets can still refuse
+a read longer than a runway lasts, and no bound on that refusal is derived.
 
 The backlog of section 4.1 is one lower from the second ``clk_core`` edge after the
 edge at which a word enters the lane output register, because ``lane_valid`` is
@@ -739,7 +750,7 @@ That read waits for the writer's earlier reads and for the read arbiters. The
 arbiter grants the writer of lowest rank (section 4.3). A refused writer's
 runway falls by one word every two cycles while its lane sends, but a writer whose
 lane has not started the packet of its read and has nothing left to send keeps
-its rank of 10 words, so a writer refused on the first read of a packet can keep
+its rank of 6 words, so a writer refused on the first read of a packet can keep
 its rank. The arbitration alone therefore gives no bound on a refusal below the
 deadline. With the port idle every other cycle, the longest refusal in the
 testbench below exceeded 30,000 cycles.
@@ -769,27 +780,27 @@ Workload             Clusters per crossing
 ``full``             64
 ===================  ==============================================================
 
-The results of run r58 are listed below, in ``clk_core`` cycles. No run flagged a
+The results of run r65 are listed below, in ``clk_core`` cycles. No run flagged a
 crossing lost or incremented ``LOST``.
 
 ===================  ===========  ===============
 Workload             Worst hold   Longest refusal
 ===================  ===========  ===============
-``single``           21           2
-``skew``             30           7
-``split``            30           6
-``mixed``            30           6
-``after_burst``      180          32
+``single``           22           2
+``skew``             30           8
+``split``            29           6
+``mixed``            31           8
+``after_burst``      175          32
 ``port``             63           28
-``overload``         125          33
-``random_overload``  126          26
-``full``             193          35
+``overload``         139          30
+``random_overload``  123          27
+``full``             194          33
 ===================  ===========  ===============
 
-At the sustained rate of 14 clusters per crossing the worst hold is 30 cycles,
-226 cycles inside the deadline, and no crossing is lost. Backlogs held at the
-truncation limit by an earlier burst raise it to 180 cycles, and 64 clusters in
-every crossing to 193 cycles, 63 inside the deadline. These figures are measured,
+At the sustained rate of 14 clusters per crossing the worst hold is 31 cycles,
+225 cycles inside the deadline, and no crossing is lost. Backlogs held at the
+truncation limit by an earlier burst raise it to 175 cycles, and 64 clusters in
+every crossing to 194 cycles, 62 inside the deadline. These figures are measured,
 not proven. The testbench fails a run whose hold reaches 256 cycles, and with an
 arbiter that grants at most every other cycle it loses crossings in the
 ``single`` and ``after_burst`` workloads (Rolleston-DLP Verification Plan,
@@ -1210,8 +1221,8 @@ The latency runs from the ``clk_fe`` edge that captures crossing ``n`` to the
 is 0 when the allocator samples it (section 4.1, step 2). The bound is 10 crossings
 (40 ``clk_core`` cycles, 266.67 ns) for a packet of any length. The as-built steps
 are given below in ``clk_core`` cycles. The header of a packet with clusters waits
-for its first cluster word (section 4.5), so the two kinds of packet take different
-paths.
+for its first three cluster words (section 4.5), so the two kinds of packet take
+different paths.
 
 ==================================================  ==========  ==============
 Step                                                Two words   With clusters
@@ -1223,17 +1234,26 @@ writer registers the allocator's select             1           1
 header words written and published                  2
 queue write and read issue                                      about 3
 read loop, arbiter to staging                                   5
-first cluster word written and published                        about 2
+first three cluster words written, packet                       about 2 to 6
+published
 link side, from the published word to the mid-word  9           9 to 11
 ``lane_clk`` edge
-total, measured in the bench runs                   21          29 to 31
+total, measured in the bench runs                   21          29 to 35
 ==================================================  ==========  ==============
+
+In the twelve bench runs of run r65 at 6.667 ns, 6,085 packets with clusters
+started on an idle lane: 775 at 29 cycles, 5,292 at 31, 2 at 33 and 16 at 35. The
+three cluster words come from one staged row at one word a cycle unless their rows
+are refused at a port, which is what takes a packet to 33 or 35 cycles. Over the
+200 seeds of random bursts of run r65 the worst was 37 cycles.
 
 The link side's share includes up to one ``clk_link`` period of alignment, the FIFO
 read register and the lane output register. The CRC of a packet with clusters
 leaves the combination about cycle 14, before its first cluster word, and is not on
-the path. Both totals stay within the bound, at any count, but the packet with
-clusters exceeds the plan's budget of 21 cycles by 8 to 10.
+the path. Both totals stay within the bound in every run, at any count, but the
+packet with clusters exceeds the plan's budget of 21 cycles by 8 to 14. The bound
+for a packet with clusters is measured, not proven, since a refused read delays
+the start.
 
 At 14 clusters per crossing a packet is 16 words, and eight lanes carry 16 words
 per crossing, so the lanes are fully loaded and every lane sends its packets back
@@ -1247,8 +1267,8 @@ fully loaded at 12 clusters a crossing (section 4.1). The bound of 10 crossings
 applies to seven lanes as well. The top's testbench runs a sustained stretch with
 one lane out of service and prints ``FIGURE seven_lane_clusters_per_crossing`` and
 ``FIGURE seven_lane_worst_latency_crossings``. In the ``latency`` run at seed 6 the
-stretch sustains 12.000 clusters per crossing with a worst latency of 7.25
-crossings (29 cycles). The ``workload`` run stays on eight lanes.
+stretch sustains 12.000 clusters per crossing with a worst latency of 7.75
+crossings (31 cycles). The ``workload`` run stays on eight lanes.
 
 10.2 Macro read path
 --------------------
@@ -1454,11 +1474,12 @@ D4    A read is issued only when a staging slot is free for its row, counting th
 D5    Busy clears at the edge at which the last read's address enters the macro. A
       busy check at the same edge sees the slot busy, and that crossing is lost
 D6    The arbiter compares the writers' ranks of two cycles before: the lane's
-      runway in published and granted words, 10 words more unless the lane has
+      runway in published and granted words, 6 words more unless the lane has
       started the packet of a read not yet granted, with the lowest lane winning
       a tie
 D7    The link side starts a packet with clusters only once its header and first
-      cluster word are in the FIFO, and a two-word packet once its header is in
+      three cluster words, or all of them if it has fewer, are in the FIFO, and a
+      two-word packet once its header is in
 D8    Step 3 of the allocator truncates on the backlog sampled in step 2, in
       release 1.3 on its effective value. An addition and a decrement of one
       backlog in the same cycle both apply
@@ -1492,8 +1513,9 @@ Each one is an open item of Rolleston-DLP Verification Plan, section 10.
 - The top had 9,140 flops at the first synthesis against the estimate of 4,300,
   which took it to 10 chains. A partition's 2,452 flops needed only 3, so the
   block's scan ports are 22 bits instead of 24 (section 11).
-- The idle-lane latency of a packet with clusters is 29 to 31 cycles against the
-  plan's budget of 21. The bound of 40 cycles still holds.
+- The idle-lane latency of a packet with clusters is 29 to 35 cycles in the bench
+  runs, and up to 37 in its random bursts, against the plan's budget of 21. The
+  bound of 40 cycles holds in every run.
 
 The rank stage has no second bank, and the releases without data come from the
 allocator. Both depart from the plan's description without missing a requirement
@@ -1620,7 +1642,7 @@ gated RTL, by a monitor bound into every ``dlp_clk_gate``, and the flops behind
 each gate are counted in the synthesized netlist. A bank with an asynchronous
 reset keeps its gate open during reset, and those cycles count as loads. The
 saving in the tables is the pin-only figure of section 14.2, and the figures are
-those of run r62 at 175 MHz (Rolleston-DLP Clock Gates). The banks of a partition
+those of run r64 at 175 MHz (Rolleston-DLP Clock Gates). The banks of a partition
 are listed below.
 
 ===========================  =====  ======  ==========  ==========
@@ -1654,11 +1676,12 @@ u_writer ``u_gate_request``        32     544     6.5 to 7.6%    1.83
 u_writer ``u_gate_read``           8      224     14.2 to 14.4%  0.71
 u_writer ``u_gate_stream``         8      184     41.2 to 41.4%  0.38
 u_writer ``u_gate_crc``            8      104     6.2%           0.35
+u_writer ``u_gate_held``           8      88      9.1%           0.28
 u_writer ``u_gate_push``           8      80      6.2 to 7.1%    0.26
 u_writer ``u_gate_reserve``        8      64      3.2 to 3.6%    0.21
 u_writer ``u_gate_issue``          8      40      14.7 to 14.9%  0.10
 u_writer ``u_gate_tail``           8      32      3.2%           0.09
-u_link ``u_gate_staged``           8      128     93.8 to 95.3%  -0.01
+u_link ``u_gate_staged``           8      128     93.7 to 95.2%  -0.01
 u_alloc ``u_gate_assign``          1      82      25.2%          0.23
 u_crc_combine ``u_gate_step``      1      121     99.8%          0.00
 u_crc_combine ``u_gate_done``      1      19      25.2%          0.05
@@ -1666,7 +1689,7 @@ u_apb core side (3 gates)          3      93      0.2 to 0.5%    0.34
 u_apb ``pclk`` side (2 gates)      2      77      0.5 to 0.8%    0.10
 u_apb status counters (3 gates)    3      48      0.3 to 25.2%   0.16
 u_crg ``u_gate_xing_num``          1      7       25.2%          0.02
-Total                              204    6,039   8.9%           20.17
+Total                              212    6,127   8.9%           20.45
 =================================  =====  ======  =============  ==========
 
 In the top 2,015 flops have no gate, among them the crossbar transport (693), the

@@ -52,12 +52,15 @@ Run               Covers                                                        
                   and 129 words, ``TRUNCATED`` saturation. Then
                   ``backlog_bound``: the backlog of lane 4 alone under three
                   full packets, with ``BACKLOG[4]`` read throughout
-``latency``       idle-lane latency at 0, 14, 20 and 64 clusters, at most 40        R2
-                  cycles
+``latency``       idle-lane latency at 0, 14, 20 and 64 clusters, at most 40        R2, S1
+                  cycles. Then ``bursts``: 300 random bursts above the sustained
+                  rate after quiet stretches, with ``lane_valid`` held high
+                  inside every packet
 ``skew``          skewed partition splits at full load, the second review's case    R3, S1
                   twice, and one lane given packets of 15 and 16 rows in
                   consecutive crossings while the seven others are loaded. Then
-                  ``run_dry``: eight lane writers on one read port, two
+                  ``run_dry``: eight lane writers on one read port, a packet
+                  started on single clusters beside a loaded port, two
                   sustained stretches and bursts after quiet stretches, with
                   ``lane_valid`` held high inside every packet
 ``resets``        each reset alone in mid-traffic at its minimum length, both       R4
@@ -367,7 +370,8 @@ carries 1, 1, 1 and 5 clusters in partitions 0 to 3 and goes to lane 0, and
 crossings N to N+9 carry 14 clusters each in partition 3, four rows of one read
 port, and go to lanes 1 to 7 and then 0 to 2. On release 2.1 lane 1 sends no word
 at the ``lane_clk`` edge 57 cycles after the capture of N, when 14 of the packet's
-16 words have left, and words 14 and 15 follow two words late. Three parts follow,
+16 words have left, and words 14 and 15 follow two words late. The start case of
+section 2.5 comes next, from ``rst_n`` as well. Three parts follow,
 each from idle lanes: ``rotated``, 2,000 crossings of 14 clusters with 12 to 14 of
 them in one partition, which changes every 16 crossings, ``split``, 2,000 crossings
 of 14 clusters split at random, and ``bursts``, 250 bursts of 4 to 19 crossings
@@ -468,6 +472,88 @@ Figure                                        6.667 ns    5.714 ns
 
 No packet runs dry in any part of ``run_dry``, and every round of
 ``backlog_bound`` gives the same peak and reads as on release 2.1.
+
+2.5 Tests of the Fault of Release 2.2
+-------------------------------------
+
+Release 2.2 started a packet with clusters on its first cluster word, and a
+packet whose next row was refused at a read port loaded by started packets ran
+dry just after its first words. Two tests hold the top to the rule that
+``lane_valid`` never falls inside a packet (Rolleston-DLP Interface, section 4)
+on such input. Both fail on the RTL of release 2.2 and stay in the bench.
+
+- The start case, a part of ``run_dry``. After 60 crossings without hits,
+  crossings N to N+7 carry (2, 1, 11, 15), (1, 1, 5, 16), (0, 1, 2, 16),
+  (1, 1, 8, 16), (0, 2, 2, 14), (0, 0, 2, 15), (2, 0, 1, 15) and (1, 0, 1, 14)
+  clusters in partitions 0 to 3 and go to lanes 0 to 7. The test fails if they go
+  to other lanes.
+- ``bursts``, a test of its own that joins ``latency`` as ``latency+bursts``
+  with seed 35. It sends 300 bursts of 4 to 19 crossings after 6 to 40 quiet
+  ones. Four crossings of five put 13 to 16 clusters into the burst's partition
+  and up to one or two, drawn for each burst, into each other. The fifth splits
+  14 at random. It prints ``FIGURE bursts_clusters_per_crossing`` and
+  ``FIGURE bursts_packets_run_dry``, and the plusarg ``+burst_others=N`` fixes
+  the limit of the other partitions for runs of many seeds.
+
+Their first failures on release 2.2, alike at 6.667 ns and 5.714 ns in Verilator
+(run r65), are listed below.
+
+==================  =================  ===============================================
+Test                Run                First failure on release 2.2
+==================  =================  ===============================================
+start case          ``skew+run_dry``   ``lane 7: lane_valid dropped after word 4 of a
+                                       18-word packet``, crossing N+7
+``bursts``          ``latency+bursts`` ``lane 4: lane_valid dropped after word 4 of a
+                                       17-word packet``, and one more packet ran dry
+==================  =================  ===============================================
+
+The seed of ``bursts`` was chosen among seeds 17 to 46 as one that fails both on
+release 2.2 and on the RTL of release 2.3 with its start hold undone
+(``tests/cases/start_on_first_cluster.patch``), which fails 1 of those 30 seeds
+and release 2.2 fails 6. The RTL of release 2.3 passes all 30. With its start
+hold undone the rank offset of 6 words alone passes the start case, so only
+``bursts`` shows that hold.
+
+On the RTL of release 2.3 every run of the bench passes at both periods (run
+r65). The figures of the tests of sections 2.4 and 2.5 are listed below.
+
+============================================  ==========  ==========
+Figure                                        6.667 ns    5.714 ns
+============================================  ==========  ==========
+``run_dry_rotated_clusters_per_crossing``     14.000      14.000
+``run_dry_rotated_worst_latency_crossings``   8.250       8.250
+``run_dry_split_clusters_per_crossing``       14.000      14.000
+``run_dry_split_worst_latency_crossings``     7.750       7.750
+``bursts_clusters_per_crossing``              16.193      16.193
+``bursts_packets_run_dry``                    0           0
+``lone_lane_backlog_peak_words``              199         199
+``lone_lane_largest_backlog_read_words``      199         198
+============================================  ==========  ==========
+
+Beyond the bench, ``bursts`` ran from further seeds in Verilator at 6.667 ns
+(run r65), each seed 300 bursts, with the results below. The limit is that of
+each partition beside the burst's.
+
+====================================  ======  ==========  =====================
+RTL, limit beside the burst           Seeds   Ran dry     Worst idle-lane
+                                                          latency (cycles)
+====================================  ======  ==========  =====================
+release 2.3, 1 or 2 a burst           200     0           33
+release 2.3, up to 1                  150     0           37
+release 2.3, up to 2                  140     0           33
+release 2.3, up to 3                  150     0           35
+release 2.2, up to 2                  140     11          31
+release 2.3 with the start on the     150     4           31
+first cluster word, up to 1
+====================================  ======  ==========  =====================
+
+Seeds 1000 to 1199 gave the first row, 5000 to 5149 the rows with up to 1,
+1000 to 1139 those with up to 2 and 2000 to 2149 that with up to 3. The hold
+costs idle-lane latency, up to 37 cycles of the bound of 40, and removes every
+run-dry packet that these seeds found. With the offset of 10 words of release
+2.2, a hold of two cluster words ran packets dry in 3 of 140 seeds with up to 2,
+and holds of three and four words ran none dry and reached 39 cycles in 400 seeds (scratch builds of r65 with
+the hold and offset as parameters, not kept).
 
 3 Checks in Every Run
 =====================
@@ -728,17 +814,17 @@ equivalent. The survivors are mutant 29 over all modules and mutants 102 and 110
 in control logic. Mutant 29 is caught by ``make check-store-release`` (section
 7.2), which is not part of the sign-off's bench, so the sign-off still counts it
 as a survivor. Mutants 102 and 110 are proved in section 7.3. The figures of the
-150 MHz sign-off runs of release 2.2 (run r62) are listed below. The release's
-read arbitration and its three new tests leave the draws as they were, and raise
-the top's line coverage from 99.47% and its branch coverage from 98.54%. The
-175 MHz runs give the same figures.
+150 MHz sign-off runs of release 2.3 (run r64) are listed below. The start rule
+of release 2.3 and its tests leave the draws and survivors of release 2.2 as they
+were, and its branch coverage rises from 98.83%. The 175 MHz runs give the same
+figures.
 
 ========  ===================  ===================  ===================  ===================
 Level     Lines                Branches             Mutants over all     Mutants in control
                                                     modules              logic
 ========  ===================  ===================  ===================  ===================
 part      100%                 98.86%               29 of 30             18 of 20
-top       99.65%               98.83%               25 of 30, 2 proved   14 of 20
+top       99.65%               98.85%               25 of 30, 2 proved   14 of 20
                                                     equivalent, 1 set
                                                     aside
 ========  ===================  ===================  ===================  ===================
@@ -1022,6 +1108,14 @@ check-mutants-seq`` in run r58 proved 0 in 47 s (stop 45 s), 21 in 0 s and 30 in
 (stop 285 s, 10 frames). The read arbitration of release 2.2 changes the order in
 which the writers' reads are granted, not a writer's own order of FIFO writes
 and store reads, so the arguments for 22 and 27 above still hold.
+
+The draw on the RTL of release 2.3 (run r64) holds the same survivors with the
+same text. ``make check-mutants-seq`` in run r65 proved 0 in 50 s (stop 49 s), 21
+in 1 s and 30 in 2 s, and left 22 undecided at 271 s (stop 261 s, 47 frames) and
+27 at 309 s (stop 286 s, 10 frames). The start rule of release 2.3 moves only the
+pointer up to which the link side may read, and the rank offset only the order of
+grants, so a writer's own order of FIFO writes and store reads is as before and
+the arguments for 22 and 27 still hold.
 
 The 175 MHz configuration reads the same RTL, and its check's mutated netlist was
 byte-equal to that of the 150 MHz configuration on the RTL of commit 19ce3b7, so
@@ -1314,9 +1408,9 @@ Gap                                         Reason
 ==========================================  ================================================
 ``LOST`` rising, and a lost crossing at     not reached at or above the sustained rate
 the top                                     with every lane in service. The ring slot
-                                            hold is measured, not proven: 30 cycles at
-                                            14 clusters a crossing, 193 at 64, against
-                                            the deadline of 256 (run r58, Rolleston-DLP
+                                            hold is measured, not proven: 31 cycles at
+                                            14 clusters a crossing, 194 at 64, against
+                                            the deadline of 256 (run r65, Rolleston-DLP
                                             Specification, section 4.9). ``make
                                             lost-run`` fails at 256, and ``make
                                             lost-case`` loses crossings with an arbiter
@@ -1360,8 +1454,8 @@ lost crossing                               107 and 110), section 7.3
 A crossing is lost at the top only when a partition's release of the crossing 64
 before it clears the ring slot 256 cycles or more after its claim. The ring slot
 testbench of the top (``make lost-run``) measures that hold under nine workloads,
-20,000 crossings and ten seeds each, and the longest hold was 30 cycles at 14
-clusters a crossing and 193 cycles at 64 (run r58). The read arbiter's rule alone
+20,000 crossings and ten seeds each, and the longest hold was 31 cycles at 14
+clusters a crossing and 194 cycles at 64 (run r65). The read arbiter's rule alone
 does not bound a refusal below the deadline, because a writer refused on the first
 read of a packet on an idle lane keeps its rank, so the figures rest on these runs
 and not on a proof. ``make lost-case`` builds the RTL with an
@@ -1379,34 +1473,35 @@ requirement is changed.
 ==========================================  ================================================
 Item                                        Figure
 ==========================================  ================================================
-cells in the top                            33,634 at synthesis, 30,176 without buffers and
-                                            ties, against 20,000 planned, and 52,864 placed
-                                            (run r62)
+cells in the top                            34,048 at synthesis, 30,629 without buffers and
+                                            ties, against 20,000 planned, and 53,313 placed
+                                            (run r64)
 cells in a partition                        10,493 at synthesis, 9,958 without buffers and
                                             ties, against 25,000 planned at the largest
-                                            ``FINDER_SLOTS``, and 14,632 placed (run r62)
-cells in the block                          75,606 at synthesis, 70,008 without buffers and
-                                            ties, and 111,392 placed, against about
-                                            120,000 in the requirements (run r62, the four
+                                            ``FINDER_SLOTS``, and 14,632 placed (run r64)
+cells in the block                          76,020 at synthesis, 70,461 without buffers and
+                                            ties, and 111,841 placed, against about
+                                            120,000 in the requirements (run r64, the four
                                             partitions counted)
-flops in the top                            8,054 against 4,300 planned (run r62), 10
+flops in the top                            8,142 against 4,300 planned (run r64), 10
                                             chains instead of 8 and 22 scan ports instead
                                             of 24
-idle-lane latency of a packet with          29 to 31 cycles against the plan's budget of
-clusters                                    21, within the bound of 40 (the bench runs of
-                                            section 2.1)
+idle-lane latency of a packet with          29 to 35 cycles in the bench runs and up to 37
+clusters                                    in the burst runs of section 2.5, against the
+                                            plan's budget of 21 and within the bound of 40
+                                            (run r65). The bound is measured, not proven
 partition configuration answer              waited for without a timeout
 ==========================================  ================================================
 
-The weaknesses of the checks themselves, on the release run r62 and its flat
+The weaknesses of the checks themselves, on the release run r64 and its flat
 timing, are listed below. Figures of earlier runs are named as such.
 
 ==========================================  ================================================
 Weakness                                    Figure and reason
 ==========================================  ================================================
 sign-off's RTL check                        the next states of 11 of the partition's
-                                            2,473 registers and 1 of the top's 8,054 rest
-                                            on 64 random runs of 20,000 cycles (run r62).
+                                            2,473 registers and 1 of the top's 8,142 rest
+                                            on 64 random runs of 20,000 cycles (run r64).
                                             The project's equivalence run proves both
                                             routed netlists in full
 flat timing of the top against sign-off's   the port budgets count from the same reference
@@ -1448,21 +1543,22 @@ hand-off Liberty                            the top's functional views leave out
                                             hold no exception
 release equivalence                         the partition's gated netlist is proved equal
                                             to release 1.0's RTL, and the top's to release
-                                            1.3's RTL with its lane-enable patch and the
-                                            read arbitration patch of release 2.2, with
+                                            1.3's RTL with its lane-enable patch, the
+                                            read arbitration patch of release 2.2 and the
+                                            start-rule patch of release 2.3, with
                                             ``scan_en`` held at 0 and a
                                             reset's release taken as settled at the clock
                                             edge, since a gate open in shift or in reset
                                             passes edges on which the release's registers
                                             held (``make equiv-release``)
 mutants of the top                          25 of 30 caught at both grades, against 26, and
-                                            14 of 20 in control logic (run r62, section
+                                            14 of 20 in control logic (run r64, section
                                             7.1). Of the five survivors over all modules
                                             the sequential check proves 0, 21 and 30 and
-                                            leaves 22 and 27 undecided at 271 s and 305 s
-                                            (run r58), which section 7.3 argues. The item
+                                            leaves 22 and 27 undecided at 271 s and 309 s
+                                            (run r65), which section 7.3 argues. The item
                                             is open in the sign-off's list at both grades
-mutants of the partition                    29 of 30 and 18 of 20 (run r62). Survivor 29 is
+mutants of the partition                    29 of 30 and 18 of 20 (run r64). Survivor 29 is
                                             caught by ``make check-store-release``, and 102
                                             and 110 are proved under the read port's rules
                                             (section 7.3)
@@ -1473,18 +1569,29 @@ test mode at the ports                      a core reset synchronizer left in th
                                             wrong version shows the checks of the refusals
                                             during ``rst_n`` and of the fourth edge
                                             failing
-read arbitration's start offset             no bench run, ring slot run or scratch run
-                                            tells the offset of 10 words from 0 to 14.
-                                            Each passes ``run_dry``, ``skew`` and the
-                                            ring slot runs, and an offset that serves
+read arbitration's start offset             with the hold of three cluster words, burst
+                                            runs at offsets of 6, 8, 10 and 14 words ran
+                                            no packet dry in 120 seeds each, and 6 gave
+                                            the lowest idle-lane latency, 33 cycles
+                                            against 39 (scratch builds of r65). No run
+                                            fails at any of them. An offset that serves
                                             every started packet first fails ``skew`` on
                                             the idle-lane latency (``make
                                             ci-tb-cases``). The pipeline model's
                                             starvation case passes with its scaled
                                             offset from 0 to 5 words and fails from 6
-                                            (Rolleston-DLP Protocol Models). That a
-                                            started packet never runs dry is measured,
-                                            not proven
+                                            (Rolleston-DLP Protocol Models)
+start of a packet with clusters             that a started packet never runs dry is
+                                            measured, not proven. A read port loaded
+                                            above its rate by started packets can refuse
+                                            a read for longer than the ten lane cycles
+                                            of words that the hold of three cluster
+                                            words gives at the start, and no bound on
+                                            that refusal is derived. No model run holds
+                                            a packet for three cluster words. The hold
+                                            of three was chosen from burst runs (section
+                                            2.5): two ran packets dry, four cost more
+                                            latency
 sustained parts of ``run_dry``              on release 2.1 the ``rotated`` and ``split``
                                             parts, 2,000 crossings each, ran dry in none
                                             of their runs, so the contention case and
