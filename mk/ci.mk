@@ -27,7 +27,7 @@ CI_LANE_BENCH   := ci-gate-bad ci-listed-bad check-scan-order check-scan-order-b
 
 CI_LANE_LEVELS  := ci-early-dlp_top ci-early-dlp_part equiv equiv-release equiv-release-bad \
                    check-test-mode-reset check-test-mode-reset-bad tb-part-run tb-part-slots \
-                   tb-random-start lost-case lane-choice lane-trace lane-trace-case \
+                   tb-random-start lost-case lost-dry-case lane-choice lane-trace lane-trace-case \
                    check-store-release check-store-release-bad
 
 CI_LANE_LAYOUT  := check-floorplan check-floorplan-bad check-layout check-layout-bad \

@@ -16,7 +16,7 @@ LOST_SOURCES   := $(RTL_FILES) tb/dlp_lost_tb.sv checks/bench/lane_choice_count.
 LOST_FLAGS     := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TB_JOBS) \
                   --top-module dlp_lost_tb -DFUNCTIONAL
 
-.PHONY: lost-run lost-case
+.PHONY: lost-run lost-case lost-dry-case
 
 $(LOST_BUILD)/verilator/Vdlp_lost_tb: $(LOST_SOURCES)
 	@mkdir -p $(@D)
@@ -78,3 +78,9 @@ lost-case:
 	  $(addprefix $(LOST_CASE_DIR)/,$(RTL_FILES)) tb/dlp_lost_tb.sv $(KIT_MODELS) > $(LOST_CASE_DIR)/build.log 2>&1
 	$(call lost_runs,$(LOST_CASE_DIR)/verilator/Vdlp_lost_tb,$(LOST_CASE_DIR)/runs)
 	@! grep -v ' BENCH FAIL [0-9]* errors$$' $(LOST_CASE_DIR)/runs/summary.txt
+
+# A writer that publishes a packet's header before its first cluster word
+# lets packets run dry while no crossing is lost, so the lane monitor alone
+# must fail these runs
+lost-dry-case:
+	$(MAKE) --no-print-directory lost-case LOST_CASE=tests/cases/start_on_header.patch LOST_BUILD=$(LOST_BUILD)/dry

@@ -276,6 +276,49 @@ module dlp_lost_tb;
   end
 
   // ==========================================================================
+  // Packets at the lane pins
+  // ==========================================================================
+
+  // Each lane's packets, sampled on the lane_clk rising edge. A packet has
+  // 2 + count words, or 2 when truncated (Rolleston-DLP Specification,
+  // section 2.3), and lane_valid never falls inside one (Rolleston-DLP
+  // Interface, section 4). A packet that runs dry counts once and takes its
+  // remaining words when lane_valid returns.
+  int lane_packets = 0;
+  int dry_packets  = 0;
+
+  for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane_monitor
+    bit in_packet = 1'b0;
+    bit dry       = 1'b0;
+    int expected  = 0;
+    int received  = 0;
+
+    always @(posedge lane_clk[k]) begin
+      if (rst_n) begin
+        if (!in_packet) begin
+          if (lane_valid[k] === 1'b1) begin
+            in_packet = 1'b1;
+            dry       = 1'b0;
+            expected  = lane_data[16*k+14] ? 2 : 2 + int'(lane_data[16*k +: 7]);
+            received  = 1;
+            lane_packets++;
+          end
+        end else if (lane_valid[k] !== 1'b1) begin
+          if (!dry) begin
+            dry_packets++;
+            $display("lane %0d: lane_valid dropped after word %0d of a %0d-word packet", k, received, expected);
+          end
+          dry = 1'b1;
+        end else begin
+          received++;
+          if (received == expected)
+            in_packet = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -304,7 +347,11 @@ module dlp_lost_tb;
              worst_refusal_rank);
     $display("FIGURE lost_crossings %0d", lost_flags);
     $display("FIGURE lost_increments %0d", lost_increments);
+    $display("FIGURE lane_packets %0d", lane_packets);
+    $display("FIGURE packets_run_dry %0d", dry_packets);
     if (lost_flags != 0 || lost_increments != 0 || worst_hold >= SLOT_PERIOD)
+      errors++;
+    if (dry_packets != 0 || lane_packets == 0)
       errors++;
     if (errors == 0)
       $display("BENCH PASS");
