@@ -761,8 +761,9 @@ truncation, not a loss. Every workload below keeps all eight lanes in service.
 
 The bound is measured on the RTL. The testbench of the top's ring slot hold
 drives whole crossings through all four partitions and records the hold of every
-release and the longest refusal of a live request at every arbiter. Its
-workloads are listed below. Each runs 20,000 crossings with ten seeds.
+release and the longest refusal of a live request at every arbiter. It also fails
+a run in which ``lane_valid`` falls inside a packet. Its workloads are listed
+below. Each runs 20,000 crossings with ten seeds.
 
 ===================  ==============================================================
 Workload             Clusters per crossing
@@ -781,7 +782,7 @@ Workload             Clusters per crossing
 ===================  ==============================================================
 
 The results of run r65 are listed below, in ``clk_core`` cycles. No run flagged a
-crossing lost or incremented ``LOST``.
+crossing lost or incremented ``LOST``, and no packet ran dry.
 
 ===================  ===========  ===============
 Workload             Worst hold   Longest refusal

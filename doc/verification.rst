@@ -1462,7 +1462,14 @@ and not on a proof. ``make lost-case`` builds the RTL with an
 arbiter that grants at most every other cycle, and the ``single`` and
 ``after_burst`` workloads then lose crossings and increment ``LOST``. With the
 design's arbiter and every lane in service the ``LOST`` increment stays
-unreached by every top-level run (section 7.1).
+unreached by every top-level run (section 7.1). The same testbench fails a run in
+which ``lane_valid`` falls inside a packet, and prints the packets that it saw and
+those that ran dry. ``make lost-dry-case`` builds the RTL with a writer that
+publishes a packet's header before its first cluster word, and the ``single`` and
+``after_burst`` workloads then run 8 packets dry each without losing a crossing.
+The ring slot runs of release 2.3 ran no packet dry (run r65); those of release
+2.2 with this monitor, at seeds 1 and 2 of every workload, ran none dry either, so
+these workloads do not show its fault.
 The same runs bind the lane choice counter of section 2.2, with every lane in
 service from reset, and none of their crossings finds a nearly full writer queue.
 
@@ -1507,28 +1514,29 @@ sign-off's RTL check                        the next states of 11 of the partiti
 flat timing of the top against sign-off's   the port budgets count from the same reference
                                             register, and the worst path through each
                                             partition input is searched in ``make
-                                            compare-flat``, which was not run on the
-                                            layouts of release 2.2. On r62 the flat check's
-                                            worst setup, +0.165 ns, and hold, +0.011 ns,
-                                            equal sign-off's to 1 ps. On release 2.1's
-                                            layouts (r54) the ten worst paths of each
-                                            class, mode and corner agreed with r51's
-                                            sign-off to 0.7 ps, and the partitions' own
-                                            paths with the partition alone to 0.1 ps but
-                                            for 256 ``clk_fe`` paths of ``u_part3`` at
-                                            15 ps less. The 1,024 ``hit`` inputs read
+                                            compare-flat``. On the layouts of release
+                                            2.3 (run r64) the flat check's worst setup,
+                                            +0.100 ns, and hold, +0.040 ns, equal
+                                            sign-off's to 1 ps, and the ten worst paths
+                                            of each class, mode and corner agree with
+                                            sign-off to 0.8 ps. On release 2.1's layouts
+                                            (r54) the partitions' own paths agreed with
+                                            the partition alone to 0.1 ps but for 256
+                                            ``clk_fe`` paths of ``u_part3`` at 15 ps
+                                            less, and the 1,024 ``hit`` inputs read
                                             0.073 to 0.087 ns (fast) and 0.165 to 0.199
                                             ns (slow) more slack flat than at sign-off,
                                             on setup and hold alike, with +11.9 ns of
-                                            setup and +1.2 ns of hold. That difference was
-                                            not traced
+                                            setup and +1.2 ns of hold. That difference
+                                            was not traced, and was not compared again
+                                            on the later layouts
 clock slew and skew margins                 the worst tree pin is a buffer at 0.201 ns at
                                             the slow corner, against 0.25 ns, and the
-                                            worst gate pin is at 0.138 ns. The block's
-                                            skew is 0.502 ns against 0.8 ns, and the
-                                            insertion 4.053 ns (``clk_core``) and 4.267 ns
+                                            worst gate pin is at 0.144 ns. The block's
+                                            skew is 0.475 ns against 0.8 ns, and the
+                                            insertion 4.045 ns (``clk_core``) and 4.297 ns
                                             (``clk_fe``, shift) against 5.1 ns (flat
-                                            check, r62)
+                                            check, r64)
 corner parasitics                           OpenRCX extracts with the pattern rules, and
                                             each corner scales the capacitance (1.12 and
                                             0.88) and keeps the resistance, as sign-off
