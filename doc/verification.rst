@@ -1537,6 +1537,15 @@ clock slew and skew margins                 the worst tree pin is a buffer at 0.
                                             insertion 4.045 ns (``clk_core``) and 4.297 ns
                                             (``clk_fe``, shift) against 5.1 ns (flat
                                             check, r64)
+hold cells on the lane outputs              the flow's hold repair puts a delay cell of
+                                            0.63 to 0.68 ns between each lane output
+                                            register and its output buffer, where
+                                            sign-off's hold on the outputs is +4.57 ns.
+                                            The lane outputs keep +0.141 ns of setup at
+                                            the slow corner (+0.377 ns in r62, with a
+                                            smaller delay cell there). Why the flow sees
+                                            a hold need on them was not traced (flat
+                                            check, r64)
 corner parasitics                           OpenRCX extracts with the pattern rules, and
                                             each corner scales the capacitance (1.12 and
                                             0.88) and keeps the resistance, as sign-off

@@ -75,6 +75,8 @@ r60    34dc1cf  part   sign-off    +0.279        0         +0.066        0      
 r60    34dc1cf  top    GDS         +0.166        0         +0.011        0         0    5.88      ``r58_r62_release_2_2``
 r62    89c993d  part   sign-off    +0.279        0         +0.066        0         0    0.814     ``r58_r62_release_2_2``
 r62    89c993d  top    sign-off    +0.166        0         +0.011        0         0    5.88      ``r58_r62_release_2_2``
+r64    9f8a5ac  part   sign-off    +0.279        0         +0.066        0         0    0.814     ``r64_r66_release_2_3``
+r64    9f8a5ac  top    sign-off    +0.101        0         +0.040        0         0    5.88      ``r64_r66_release_2_3``
 =====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ==============================
 
 Runs r02 and r03 ran from the work tree between two commits (``tree``); their
@@ -156,3 +158,11 @@ own. Run r62 is ``make signoff`` from a clean clone of commit 89c993d, with the
 record and release runs; its layouts are byte-equal to r59's and r60's. Run r63
 is a whole CI run from a clean clone of commit 4092340; it rebuilt the layouts as
 well and has no row of its own.
+
+Runs r64 to r66 are those of release 2.3. Run r64 is ``make signoff`` from a clean
+clone of commit 9f8a5ac, with the record runs, and the release runs in the same
+folder on the release commit; its partition layout is byte-equal to r62's. Run
+r65 is the RTL work in the project's folder: the bench at both periods, runs of
+many seeds of the burst test, the ring slot runs and the sequential mutant check,
+with no layout. Run r66 is a whole CI run from a clean clone of the release
+commit; it rebuilt the layouts as well and has no row of its own.
