@@ -442,8 +442,9 @@ side may send it (section 4.5), so a packet held back under D7 has not. A grante
 row takes about 12 cycles to reach the lane, which sends 6 words meanwhile, so the
 offset serves a started packet whose runway is shorter than about 6 words ahead of
 a packet that has not started, and a packet that has not started ahead of a
-started one with a longer runway, which keeps the hold of D7 within the latency
-bound (section 10.1). Each writer registers its rank, and the
+started one whose runway is longer by more than that. The offset of 6 words gave
+the lowest idle-lane latency of the offsets tried in burst runs (Rolleston-DLP
+Verification Plan, section 10, and section 10.1 here). Each writer registers its rank, and the
 comparison of the eight ranks is a register shared by the four arbiters, so a grant
 rests on the ranks of two cycles before. A release without data from the allocator goes ahead of every read, and
 comes at most once per crossing. Oldest-first arbitration is not used,

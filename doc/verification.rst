@@ -84,35 +84,36 @@ The workload run prints ``FIGURE sustained_clusters_per_crossing`` and
 ``FIGURE worst_latency_crossings``. The specification's limits require at least 14
 for the first and at most 10 for the second.
 
-The results of the RTL in Verilator, with the seeds of the bench's make include,
-are listed below. The idle-lane latency is the worst latency of a packet
-on a lane without backlog.
+The results of the RTL of release 2.3 in Verilator at 6.667 ns, with the seeds of
+the bench's make include, are listed below (run r65). The idle-lane latency is the
+worst latency of a packet on a lane without backlog.
 
 =============================  =====  ==========  ===================  ===================  ==========
 Run                            Seed   Crossings   Idle-lane latency    Worst latency        Result
                                                   (cycles)             (cycles)
 =============================  =====  ==========  ===================  ===================  ==========
-``random``                     1      758         29                   61                   pass
-``boundary``                   2      685         29                   29                   pass
-``overflow``                   3      378         29                   129                  pass
-``masks``                      4      2,087       29                   145                  pass
-``truncation+backlog_bound``   5+16                                                          fail
-``latency``                    6      278         21                   29                   pass
-``skew+run_dry``               7+14   11,716      31                   125                  fail
-``resets``                     8      1,799       29                   47                   pass
-``apb_resets``                 9      3,352       29                   31                   pass
-``shift_mode+first_packet``    15+10                                                         fail
-``registers+test_mode_reset``  11+13  4,619       29                   361                  pass
-``workload``                   12     2,133       29                   31                   pass
+``random``                     1      1,299       35                   271                  pass
+``boundary``                   2      685         31                   31                   pass
+``overflow``                   3      378         31                   131                  pass
+``masks``                      4      2,088       31                   147                  pass
+``truncation+backlog_bound``   5+16   3,910       35                   403                  pass
+``latency+bursts``             6+35   11,243      31                   61                   pass
+``skew+run_dry``               7+14   11,816      35                   127                  pass
+``resets``                     8      1,979       31                   297                  pass
+``apb_resets``                 9      3,355       31                   31                   pass
+``shift_mode+first_packet``    15+10  615         31                   47                   pass
+``registers+test_mode_reset``  11+13  4,619       31                   359                  pass
+``workload``                   12     2,133       31                   31                   pass
 =============================  =====  ==========  ===================  ===================  ==========
 
-The ``latency`` run measures 21 cycles for a two-word packet and 29 cycles for
-packets of 14, 20 and 64 clusters. The ``workload`` run sustains 14.000 clusters
-per crossing with a worst latency of 7.75 crossings (31 cycles). The latencies
-above 40 cycles in the other runs are on lanes with a backlog, where the bound does
-not apply. The three runs that fail hold the tests of section 2.4, which fail on
-the RTL of release 2.1, and the RTL's assertions stop two of them before they
-print a summary. The twelve runs take 15.4 s together in ``make tb-run`` at
+The ``latency`` run measures 21 cycles for a two-word packet and 31 cycles for
+packets of 14, 20 and 64 clusters. The ``workload`` run
+sustains 14.000 clusters per crossing with a worst latency of 7.75 crossings (31
+cycles). The latencies above 40 cycles in the other runs are on lanes with a
+backlog, where the bound does not apply. On the RTL of release 2.1, three runs
+fail on the tests of section 2.4, and the RTL's assertions stop two of them before
+they print a summary; on that of release 2.2, two fail on the tests of section
+2.5. On release 2.2 the twelve runs took 15.4 s together in ``make tb-run`` at
 6.667 ns and 17.5 s at 5.714 ns, of which ``skew+run_dry`` takes 5.1 s and 5.9 s,
 and the sign-off's bench check took 25 s with its build. Before these tests were
 added the twelve runs passed in 7.6 s at 6.667 ns and 7.3 s at 5.714 ns, and in
@@ -1619,9 +1620,9 @@ random shift at gate level                  ``shift_mode`` shifts random data th
                                             the scan shift run of section 8, and no run
                                             returns a gate-level netlist to the
                                             functional mode after random data
-CI wall time                                1,588 s from a clean clone (run r63), 212 s
+CI wall time                                1,631 s from a clean clone (run r66), 169 s
                                             within the aim of 30 minutes. The bench cases,
-                                            1,421 s at 3 threads, are the longest lane
+                                            1,500 s at 3 threads, are the longest lane
 proof budgets in wall time                  the sequential mutant checks stop a proof at
                                             300 s of wall time, so the machine's load can
                                             leave a proof undecided: survivor 102 of the
@@ -1631,6 +1632,6 @@ proof budgets in wall time                  the sequential mutant checks stop a 
                                             CI holds ``check-mutants-seq`` to the result
                                             that its row quotes, so a load that moves
                                             one survivor between proved and undecided
-                                            fails CI (22 and 27 stopped at 269 s and
-                                            287 s in run r63)
+                                            fails CI (22 and 27 stopped at 279 s and
+                                            287 s in run r66)
 ==========================================  ================================================

@@ -222,5 +222,8 @@ their mutant row alone, with the same draw and survivors and 30 checks passed:
    SIGNOFF FAIL dlp_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
    SIGNOFF FAIL dlp_top_175 (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
 
-Run r66 is a whole CI run from a clean clone of the commit that brought this
-record; its result is added once it has run.
+Run r66, a whole ``.ci/run`` from a clean clone of commit d5c185a (the release
+with its README and records), passed in 1,631 s: 39 steps passed and
+``check-mutants-seq`` open with its listed result (22 and 27 stopped at 279 s and
+287 s), with the new ``lost-dry-case`` among the passed steps. It rebuilt both
+levels byte-equal to r64. Its steps are listed in ``release_2_3``, section 3.

@@ -107,8 +107,67 @@ backlog at 199 words at the pins, with ``BACKLOG[4]`` read at 199 words at
 3 Continuous integration
 ========================
 
-A whole ``.ci/run`` from a clean clone of the commit that brought this record (run
-r66) runs after it; its result is added here once it has run.
+One whole ``.ci/run`` passed from a clean clone of commit d5c185a (run r66), the
+release with its README and records, with an empty HOME and a clean environment,
+in 1,631 s of wall time, against 1,588 s for release 2.2 and the requirements' aim
+of 30 minutes. It rebuilt both levels byte-equal to r64 (DEF and GDS). Its summary
+was::
+
+   ci: wall time 1631 s
+   ci: 39 passed, 1 open as listed in signoff/pending, 0 failed
+
+``check-mutants-seq`` ended with the result that its row quotes, ``mutants: 3
+proved (0 21 30), 0 differ, 2 undecided (22 27), 0 not run``, with 22 and 27
+stopped at 279 s and 287 s, so it counts as open. The new step ``lost-dry-case``
+passed: the ring slot bench failed both runs of the writer that publishes a
+header before its first cluster word. The steps are listed below by lane, with
+the second of the run at which each started and its wall time
+(``build/ci/steps.txt``).
+
+========  ============================  ========  ========  ========
+Lane      Step                          Verdict   Start s   Wall s
+========  ============================  ========  ========  ========
+FLOW      ci-flow                       PASS      0         501
+RTL       ci-front-dlp_top_175          PASS      0         693
+RTL       check-mutants-seq             OPEN      693       668
+RTL       ci-front-dlp_part_175         PASS      1361      106
+RTL       check-mutants-seq-part        PASS      1467      159
+RTL       check-mutants-seq-bad         PASS      1626      2
+RTL       check-mutants-seq-part-bad    PASS      1628      3
+BENCH     ci-gate-bad                   PASS      0         1
+BENCH     ci-listed-bad                 PASS      1         1
+BENCH     check-scan-order              PASS      2         0
+BENCH     check-scan-order-bad          PASS      2         1
+BENCH     ci-tb-cases                   PASS      3         1500
+LEVELS    ci-early-dlp_top              PASS      501       71
+LEVELS    ci-early-dlp_part             PASS      572       12
+LEVELS    equiv                         PASS      584       18
+LEVELS    equiv-release                 PASS      602       52
+LEVELS    equiv-release-bad             PASS      654       3
+LEVELS    check-test-mode-reset         PASS      657       28
+LEVELS    check-test-mode-reset-bad     PASS      685       29
+LEVELS    tb-part-run                   PASS      714       52
+LEVELS    tb-part-slots                 PASS      766       138
+LEVELS    tb-random-start               PASS      904       177
+LEVELS    lost-case                     PASS      1081      39
+LEVELS    lost-dry-case                 PASS      1120      37
+LEVELS    lane-choice                   PASS      1157      70
+LEVELS    lane-trace                    PASS      1227      23
+LEVELS    lane-trace-case               PASS      1250      25
+LEVELS    check-store-release           PASS      1275      11
+LEVELS    check-store-release-bad       PASS      1286      13
+LAYOUT    check-floorplan               PASS      501       3
+LAYOUT    check-floorplan-bad           PASS      504       7
+LAYOUT    check-layout                  PASS      511       6
+LAYOUT    check-layout-bad              PASS      517       11
+LAYOUT    check-view                    PASS      528       50
+LAYOUT    check-view-bad                PASS      578       2
+LAYOUT    check-scan-sim                PASS      580       6
+LAYOUT    check-scan-sim-bad            PASS      586       24
+LAYOUT    check-xprop                   PASS      610       6
+LAYOUT    check-xprop-bad               PASS      616       11
+LAYOUT    lost-run                      PASS      627       535
+========  ============================  ========  ========  ========
 
 4 Checksums
 ===========
