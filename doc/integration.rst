@@ -147,8 +147,8 @@ pins against its own registers by that much.
    :start-after: .. begin clock_over
    :end-before: .. end clock_over
 
-The figures of this section and of section 2 are those of release 2.0's layouts
-(run r51) at the slow and fast corners. The trees and their insertion delays do not
+The figures of this section and of section 2 are those of release 2.3's layouts
+(run r64) at the slow and fast corners. The trees and their insertion delays do not
 depend on the grade.
 
 5 Resets and APB at the Ports
