@@ -1491,8 +1491,9 @@ D9    A crossing must be released in every partition before its ring slot comes
 
 The model and the RTL differ in two places. The model's main run starts a packet
 on its header alone, while the RTL applies the stricter rule of D7. A variant of
-the pipeline model with the RTL's start rule also passes, with releases in
-partition order as well. The model sends the releases without data from the
+the pipeline model that starts a packet on its first cluster word, the RTL's rule
+before release 2.3, also passes, with releases in partition order as well. No
+model run holds a packet for three cluster words. The model sends the releases without data from the
 writer after its reads, while the RTL sends them from the allocator ahead of all
 reads (D2). No model run covers that placement exactly, and the variant without
 D2 is the nearest one. The models have every lane in service and no queue flag,

@@ -735,8 +735,9 @@ outside CI, and its five checks pass.
 
 The models do not follow the RTL in two places (Rolleston-DLP Specification,
 section 12). The model's main run starts a packet on its header alone, while the
-RTL waits for the first cluster word as well. A variant with the RTL's start rule
-also passes. The model sends the releases without data from the writer after its
+RTL waits for its first three cluster words as well. A variant that waits for the
+first cluster word, the RTL's rule before release 2.3, also passes, and no model
+run has the rule of release 2.3. The model sends the releases without data from the writer after its
 reads, while the RTL sends them from the allocator ahead of all reads, and no model
 run covers that placement exactly.
 
