@@ -499,14 +499,14 @@ on such input. Both fail on the RTL of release 2.2 and stay in the bench.
 Their first failures on release 2.2, alike at 6.667 ns and 5.714 ns in Verilator
 (run r65), are listed below.
 
-==================  =================  ===============================================
-Test                Run                First failure on release 2.2
-==================  =================  ===============================================
-start case          ``skew+run_dry``   ``lane 7: lane_valid dropped after word 4 of a
-                                       18-word packet``, crossing N+7
-``bursts``          ``latency+bursts`` ``lane 4: lane_valid dropped after word 4 of a
-                                       17-word packet``, and one more packet ran dry
-==================  =================  ===============================================
+==================  ===================  ===============================================
+Test                Run                  First failure on release 2.2
+==================  ===================  ===============================================
+start case          ``skew+run_dry``     ``lane 7: lane_valid dropped after word 4 of a
+                                         18-word packet``, crossing N+7
+``bursts``          ``latency+bursts``   ``lane 4: lane_valid dropped after word 4 of a
+                                         17-word packet``, and one more packet ran dry
+==================  ===================  ===============================================
 
 The seed of ``bursts`` was chosen among seeds 17 to 46 as one that fails both on
 release 2.2 and on the RTL of release 2.3 with its start hold undone
