@@ -20,7 +20,7 @@ run from a clean clone of the release commit.
 
 Release 2.2 published a packet with clusters, its header included, once its
 first cluster word was in the FIFO, and ranked a writer 10 words later until its
-lane had started the packet. In the case of the issue (60 quiet crossings, then
+lane had started the packet. In the failing case (60 quiet crossings, then
 crossings N to N+7 of (2, 1, 11, 15), (1, 1, 5, 16), (0, 1, 2, 16), (1, 1, 8, 16),
 (0, 2, 2, 14), (0, 0, 2, 15), (2, 0, 1, 15) and (1, 0, 1, 14) clusters on lanes 0
 to 7), lane 7's 18-word packet had its single clusters of partitions 0 and 2
@@ -65,8 +65,8 @@ Hold (cluster words), offset (words)         Seeds   Ran dry    Worst idle-lane
 
 The offset of 6 words without the hold passed every seed with up to 2, but ran a
 packet dry in 4 of 150 seeds with up to 1, where the mended RTL ran none dry. A
-rank that counts a granted row by its words rather than as 4, which the issue
-names as part of the cause, did not help: without the hold it ran dry in 4 of 40
+rank that counts a granted row by its words rather than as 4, one part of the
+cause, did not help: without the hold it ran dry in 4 of 40
 seeds with up to 3, against 1 of 40 for release 2.2's rank, and it was not kept.
 Holding the held packet's reads as urgent raised the worst latency to 41 cycles
 in one of 150 seeds, and was not kept either.
