@@ -53,11 +53,19 @@ module dlp_lane_writer
   localparam int QUEUE_DEPTH = 8;
   localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
   localparam int SLOTS       = 4;
-  localparam int START_WORDS = 6;
 
   // A packet with clusters is published once this many of its cluster words
-  // are in the FIFO, or all of them if it has fewer (rule D7)
+  // are in the FIFO, or all of them if it has fewer, and once all of its rows
+  // are granted or START_WORDS of its words are written or granted (rule D7).
+  // A writer whose lane has not started the packet of a read ranks
+  // RANK_OFFSET words later, less one for each cycle it waits (rule D6).
   localparam int START_CLUSTERS = 3;
+  localparam int START_WORDS    = 8;
+  localparam int RANK_OFFSET    = 10;
+
+  // A writer that waits loses no more of its offset than this, so that a
+  // started lane whose runway is shorter still goes first
+  localparam int RANK_FLOOR     = 6;
 
   // ==========================================================================
   // Address reservation
@@ -326,10 +334,7 @@ module dlp_lane_writer
     end
   end
 
-  // A request stays until the arbiter's grant comes back. Each keeps the
-  // queue entry it reads for the rank below.
-  logic [NUM_PARTS-1:0][QUEUE_BITS:0] request_entry;
-
+  // A request stays until the arbiter's grant comes back
   for (genvar part = 0; part < NUM_PARTS; part++) begin : g_request
     logic request_issue;
     logic request_clk;
@@ -350,14 +355,12 @@ module dlp_lane_writer
         request_row[part]   <= '0;
         request_last[part]  <= 1'b0;
         request_slot[part]  <= '0;
-        request_entry[part] <= '0;
       end else if (request_issue) begin
         request_valid[part] <= 1'b1;
         request_xing[part]  <= read_xing;
         request_row[part]   <= read_row;
         request_last[part]  <= row_last;
         request_slot[part]  <= slot_alloc[1:0];
-        request_entry[part] <= issue - 1'b1;
       end else begin
         request_valid[part] <= 1'b0;
       end
@@ -436,6 +439,30 @@ module dlp_lane_writer
     end
   end
 
+  // Grant and last-row flags of each slot, for the runway below. A slot is
+  // taken again only after its row is written, long after its grant.
+  logic [SLOTS-1:0] slot_granted;
+  logic [SLOTS-1:0] slot_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_granted <= '0;
+      slot_last    <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (issue_go && slot_alloc[1:0] == 2'(slot)) begin
+          slot_granted[slot] <= 1'b0;
+          slot_last[slot]    <= row_last;
+        end
+        for (int part = 0; part < NUM_PARTS; part++) begin
+          if (grant[part] && request_slot[part] == 2'(slot)) begin
+            slot_granted[slot] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   // ==========================================================================
   // Cluster words
   // ==========================================================================
@@ -507,41 +534,111 @@ module dlp_lane_writer
   end
 
   // ==========================================================================
+  // Words in hand
+  // ==========================================================================
+
+  // Words of the head packet's granted rows not yet written, up to its first
+  // row not granted. The sum takes two register stages, so it describes the
+  // writer two cycles before, and the words written since are taken off
+  // where they are also counted as written.
+  logic [SLOTS-1:0]       slot_ahead;
+  logic [1:0]             hand_first;
+  logic [1:0]             hand_index;
+  logic [4:0]             hand_rows_left;
+  logic [1:0]             hand_writes;
+  logic [SLOTS-1:0]       hand_row;
+  logic [SLOTS-1:0][2:0]  hand_words;
+  logic [4:0]             hand_total_q;
+  logic                   head_granted_q;
+  logic [7:0]             publish_next;
+
+  // Each granted slot's place behind the slot being written
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_ahead     <= '0;
+      hand_first     <= '0;
+      hand_index     <= '0;
+      hand_rows_left <= '0;
+      hand_writes    <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        logic [1:0] place;
+        place            = 2'(slot) - slot_done[1:0];
+        slot_ahead[slot] <= in_body && slot_granted[slot] && 3'(place) < (slot_alloc - slot_done)
+                         && 5'(place) < rows_left;
+      end
+      hand_first     <= slot_done[1:0];
+      hand_index     <= word_index;
+      hand_rows_left <= in_body ? rows_left : 5'd0;
+      hand_writes    <= {hand_writes[0], stream_go};
+    end
+  end
+
+  // A row not yet staged counts four words, or one if it is its partition's
+  // last, whose count is not known until it lands. A slot taken again is not
+  // yet ahead, and a landing row only raises its count, so the words may be
+  // read a cycle after the places.
+  always_comb begin
+    logic chain;
+    chain = 1'b1;
+    for (int index = 0; index < SLOTS; index++) begin
+      logic [1:0] slot;
+      slot              = hand_first + 2'(index);
+      chain             = chain && slot_ahead[slot];
+      hand_row[index]   = chain;
+      hand_words[index] = !chain ? 3'd0 : slot_filled[slot] ? slot_words[slot] : slot_last[slot] ? 3'd1 : 3'd4;
+    end
+    hand_words[0] = hand_words[0] - (hand_row[0] ? 3'(hand_index) : 3'd0);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hand_total_q   <= '0;
+      head_granted_q <= 1'b0;
+    end else begin
+      hand_total_q   <= (5'(hand_words[0]) + 5'(hand_words[1])) + (5'(hand_words[2]) + 5'(hand_words[3]));
+      head_granted_q <= hand_rows_left != 5'd0
+                     && 5'(3'(hand_row[0]) + 3'(hand_row[1]) + 3'(hand_row[2]) + 3'(hand_row[3])) == hand_rows_left;
+    end
+  end
+
+  // ==========================================================================
   // Start of a packet with clusters
   // ==========================================================================
 
   // The packet whose body is being written stays held back, its header
   // included, until START_CLUSTERS of its cluster words or its last one are
-  // written. The lane then starts with at least five words published, ten
-  // lane cycles, while the packet's next rows are granted, and the writer
-  // ranks as urgent only from then on (Rolleston-DLP Specification, 4.3).
+  // written, and all of its rows are granted or START_WORDS of its words are
+  // written or granted (Rolleston-DLP Specification, section 4.5).
   logic       held;
   logic [7:0] held_base;
-  logic [1:0] held_words;
-  logic       body_end;
+  logic [7:0] held_written;
+  logic [7:0] held_hand;
   logic       held_clk;
+  logic       body_end;
 
-  assign body_end = row_end && head_rows == 5'd1;
+  assign body_end     = row_end && head_rows == 5'd1;
+  assign held_written = stream_addr - held_base + 8'(stream_go);
+  assign held_hand    = stream_addr - held_base + 8'(hand_total_q) - 8'(hand_writes[0]) - 8'(hand_writes[1]);
 
   dlp_clk_gate u_gate_held (
     .clk         (clk),
-    .enable      (pop || (stream_go && held) || !rst_n),
+    .enable      (pop || held || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (held_clk)
   );
 
   always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
-      held       <= 1'b0;
-      held_base  <= '0;
-      held_words <= '0;
+      held      <= 1'b0;
+      held_base <= '0;
     end else if (pop) begin
-      held       <= START_CLUSTERS > 1 && !body_end;
-      held_base  <= head_base;
-      held_words <= 2'd1;
+      held      <= !body_end;
+      held_base <= head_base;
     end else begin
-      held       <= !(body_end || held_words == 2'(START_CLUSTERS - 1));
-      held_words <= held_words + 2'd1;
+      held      <= !((stream_go && body_end)
+                  || (held_written >= 8'(2 + START_CLUSTERS)
+                      && (head_granted_q || held_hand >= 8'(START_WORDS))));
     end
   end
 
@@ -574,8 +671,6 @@ module dlp_lane_writer
   // its first cluster word is in, or with none of these, the end of the
   // reserved words less those still going in. A packet's header thus appears
   // together with its first START_CLUSTERS cluster words.
-  logic [7:0] publish_next;
-
   always_comb begin
     if (in_body) begin
       publish_next = held ? held_base : stream_addr;
@@ -599,36 +694,45 @@ module dlp_lane_writer
   // ==========================================================================
 
   // The rank is the lane's runway in words: words published and not yet
-  // read, and words of granted rows not yet written, counted four to a row.
-  // Held back words don't count, because the lane can't send them. A writer
-  // whose lane has started the packet of a read not yet granted is urgent,
-  // since that lane runs dry inside the packet if the read comes late. Any
-  // other writer ranks START_WORDS later, which weighs a started packet's
-  // runway against the latency left to a packet that has not started.
-  logic [NUM_PARTS-1:0] pending;
-  logic [NUM_PARTS-1:0] pending_body;
-  logic [2:0]           pending_count;
-  logic [2:0]           granted_rows;
-  logic                 urgent;
-  logic [7:0]           lead;
+  // read, and, once the head packet has started, its words in hand. Held
+  // words don't count, because the lane can't send them. A writer whose lane
+  // has started a packet with a row not yet granted is urgent, since that
+  // lane runs dry inside the packet if the row comes late. Any other writer
+  // ranks later by an offset, which weighs a started packet's runway against
+  // the latency left to a packet that has not started.
+  logic       started;
+  logic       urgent;
+  logic [8:0] runway;
+  logic [4:0] waited;
+  logic [3:0] offset;
 
   always_comb begin
-    pending_count = '0;
-    for (int part = 0; part < NUM_PARTS; part++) begin
-      pending[part]      = request_valid[part] && !grant[part];
-      pending_body[part] = pending[part] && request_entry[part] == head - 1'b1;
-      pending_count      = pending_count + 3'(pending[part]);
+    started = in_body && !held;
+    urgent  = started && !head_granted_q;
+    runway  = {1'b0, publish_pointer - read_pointer}
+            + ((started && hand_total_q != 5'd0) ? 9'(hand_total_q) - 9'(hand_writes[1]) : 9'd0);
+    offset  = (waited >= 5'(RANK_OFFSET - RANK_FLOOR)) ? 4'(RANK_FLOOR) : 4'(RANK_OFFSET - int'(waited));
+  end
+
+  // Cycles that the writer has waited with a read outstanding and no packet
+  // started. Its offset falls by a word each of them down to RANK_FLOOR, so
+  // that a packet that has not started gains on the started ones ahead of it
+  // as its latency runs on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waited <= '0;
+    end else if (started || slot_alloc == slot_done) begin
+      waited <= '0;
+    end else if (waited != 5'h1F) begin
+      waited <= waited + 5'd1;
     end
-    granted_rows = (slot_alloc - slot_done) - pending_count;
-    urgent       = in_body && !held && ((reading && issue == head) || pending_body != '0);
-    lead         = (publish_pointer - read_pointer) + {3'b000, granted_rows, 2'b00} - 8'(word_index);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rank <= '0;
     end else begin
-      rank <= {1'b0, lead} + (urgent ? 9'd0 : 9'(START_WORDS));
+      rank <= runway + (urgent ? 9'd0 : 9'(offset));
     end
   end
 
