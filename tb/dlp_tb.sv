@@ -1104,7 +1104,8 @@ module dlp_tb;
   // Shapes of the bursts for runs of many seeds, chosen by +burst_shape: 0
   // as described below, 1 with 16 clusters in the burst's partition, 2 with
   // 13 to 16 in the next partition as well, 3 with 0 to 3 quiet crossings
-  // between bursts
+  // between bursts, 4 with small crossings in two crossings of five. Only
+  // shape 0 adds the bursts with small crossings of the bursts test.
   int burst_shape = 0;
   initial void'($value$plusargs("burst_shape=%d", burst_shape));
 
@@ -1186,6 +1187,37 @@ module dlp_tb;
     dry_note("start case", first, first + 7, start);
   endtask
 
+  // Crossings N to N+8 after quiet ones. Partition 3 carries 13 clusters in
+  // N to N+6, and crossing N+7 has one cluster in every partition, so its
+  // packet's fourth cluster word needs a row of partition 3's loaded port.
+  // The lanes are noted but not judged, because another lane choice may
+  // still load the port. Several quiet counts are run, since the case rests
+  // on the arbitration's timing.
+  localparam int DRY_SPREAD_QUIET [4] = '{56, 60, 64, 71};
+
+  task automatic dry_spread_case(int quiet);
+    int    start;
+    string lanes = "";
+    int    shape [9][NUM_PARTS] = '{'{0, 5, 1, 13}, '{5, 1, 1, 13}, '{1, 1, 1, 13}, '{0, 1, 1, 13},
+                                    '{0, 0, 0, 13}, '{0, 0, 0, 13}, '{0, 0, 0, 13}, '{1, 1, 1, 1},
+                                    '{1, 0, 1, 5}};
+    core_reset_assert();
+    start = sb.dry_xings.size();
+    sb.plan_idle(quiet);
+    for (int i = 0; i < 9; i++)
+      sb.plan_counts(shape[i][0], shape[i][1], shape[i][2], shape[i][3]);
+    #(16 * period_ns);
+    core_reset_release();
+    wait_plan();
+    crossings(20);
+    drain();
+    for (int n = quiet; n <= quiet + 8; n++)
+      lanes = {lanes, $sformatf(" %0d", sb.xings[n].lane)};
+    sb.note($sformatf("run_dry spread case after %0d quiet crossings: crossings %0d to %0d went to lanes%s",
+                      quiet, quiet, quiet + 8, lanes));
+    dry_note($sformatf("spread case after %0d quiet crossings", quiet), quiet, quiet + 8, start);
+  endtask
+
   // One stretch of background traffic, with its sustained rate and worst
   // latency taken as in the workload run
   task automatic dry_stretch(string name, int mode, int count, output real sustained, output real worst);
@@ -1208,18 +1240,21 @@ module dlp_tb;
     crossings(10);
   endtask
 
-  // Bursts of 4 to 19 crossings after 6 to quiet_max quiet ones. Four
-  // crossings of five put 13 to 16 clusters into the burst's partition and
-  // up to others_max into each other, the fifth splits 14 at random. With
-  // others_max 0, each burst draws its own limit of 1 or 2. The clusters of
-  // the bursts and their crossings are returned.
-  task automatic dry_bursts(string name, int rounds, int others_max, int quiet_max,
+  // Bursts of 4 to 19 crossings after 6 to quiet_max quiet ones. One
+  // crossing of five splits 14 at random, small_share of five are small
+  // crossings with 1 to 3 clusters in every partition, and the rest put 13
+  // to 16 clusters into the burst's partition and up to others_max into
+  // each other. With others_max 0, each burst draws its own limit of 1 or
+  // 2. The clusters of the bursts and their crossings are returned.
+  task automatic dry_bursts(string name, int rounds, int others_max, int quiet_max, int small_share,
                             output int burst_clusters, output int burst_crossings);
     int start = sb.dry_xings.size();
     int first;
     int hot;
     int length;
     int others;
+    int kind;
+    int small_crossings = 0;
     int counts [NUM_PARTS];
     sb.bg_mode = BG_ZERO;
     cycles(1);
@@ -1233,13 +1268,19 @@ module dlp_tb;
       length = $urandom_range(19, 4);
       others = (others_max == 0) ? $urandom_range(2, 1) : others_max;
       for (int i = 0; i < length; i++) begin
-        if ($urandom_range(4, 0) == 0)
+        kind = $urandom_range(4, 0);
+        if (kind == 0) begin
           sb.random_split(14, 16, counts);
-        else
+        end else if (kind <= small_share) begin
+          for (int p = 0; p < NUM_PARTS; p++)
+            counts[p] = $urandom_range(3, 1);
+          small_crossings++;
+        end else begin
           for (int p = 0; p < NUM_PARTS; p++)
             counts[p] = (p == hot || (burst_shape == 2 && p == (hot + 1) % NUM_PARTS))
                         ? (burst_shape == 1 ? 16 : $urandom_range(16, 13))
                         : $urandom_range(others, 0);
+        end
         for (int p = 0; p < NUM_PARTS; p++)
           burst_clusters += counts[p];
         burst_crossings++;
@@ -1249,21 +1290,34 @@ module dlp_tb;
     end
     crossings(4);
     drain();
+    if (small_share > 0)
+      sb.note($sformatf("run_dry %s: %0d small crossings among %0d in bursts",
+                        name, small_crossings, burst_crossings));
     dry_note(name, first, sb.xings.size() - 1, start);
   endtask
 
   // Random bursts above the sustained rate, with up to one or two clusters
   // in each partition beside the burst's, after quiet stretches of 6 to 40
-  // crossings
-  localparam int BURST_ROUNDS = 300;
+  // crossings. The default shape then runs further bursts with one small
+  // crossing in five. They come second, so that the first bursts keep their
+  // draws.
+  localparam int BURST_ROUNDS       = 300;
+  localparam int BURST_SMALL_ROUNDS = 200;
 
   task automatic test_bursts();
     int start = sb.dry_xings.size();
     int clusters;
     int count;
+    int small_clusters;
+    int small_count;
     int others_max = 0;
     void'($value$plusargs("burst_others=%d", others_max));
-    dry_bursts("bursts", BURST_ROUNDS, others_max, 40, clusters, count);
+    dry_bursts("bursts", BURST_ROUNDS, others_max, 40, burst_shape == 4 ? 2 : 0, clusters, count);
+    if (burst_shape == 0) begin
+      dry_bursts("bursts with small crossings", BURST_SMALL_ROUNDS, others_max, 40, 1, small_clusters, small_count);
+      clusters += small_clusters;
+      count    += small_count;
+    end
     $display("FIGURE bursts_clusters_per_crossing %0.3f", real'(clusters) / real'(count));
     $display("FIGURE bursts_packets_run_dry %0d", sb.dry_xings.size() - start);
   endtask
@@ -1287,7 +1341,11 @@ module dlp_tb;
     sb.bg_total = 14;
     dry_stretch("split", BG_TOTAL, DRY_SPLIT_CROSSINGS, split_sustained, split_worst);
 
-    dry_bursts("bursts", DRY_BURST_ROUNDS, 1, 20, burst_clusters, burst_crossings);
+    dry_bursts("bursts", DRY_BURST_ROUNDS, 1, 20, 0, burst_clusters, burst_crossings);
+
+    // Last, so that the parts above keep their draws
+    foreach (DRY_SPREAD_QUIET[i])
+      dry_spread_case(DRY_SPREAD_QUIET[i]);
 
     $display("FIGURE run_dry_rotated_clusters_per_crossing %0.3f", rotated_sustained);
     $display("FIGURE run_dry_rotated_worst_latency_crossings %0.3f", rotated_worst);
