@@ -225,7 +225,7 @@ ci-tb-cases:
 	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_rank_started \
 	  TB_CASE=tests/cases/rank_started_first.patch TB_CASE_TESTS=skew
 	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_start_first_cluster \
-	  TB_CASE=tests/cases/start_on_first_cluster.patch TB_CASE_TESTS=bursts
+	  TB_CASE=tests/cases/start_on_first_cluster.patch TB_CASE_TESTS=bursts TB_SEED_bursts=1055
 	@if $(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_noop \
 	     TB_CASE=tests/cases/noop.patch TB_CASE_TESTS=latency > $(CI_DIR)/tb_noop.log 2>&1; then \
 	  echo "the case runner passed a harmless patch"; exit 1; \
