@@ -31,14 +31,15 @@ R2    Word 1 was computed from the cluster words    serious   Each partition com
       as they were written, so the header left                while it writes. The top combines them with   14, 20 and 64 clusters
       21 + n cycles after capture, 41 cycles at               word 0 during the allocator sequence and the
       20 clusters against the bound of 40.                    header is written first. As built the header
-                                                              waits for the first three cluster words, and
-                                                              the latency is 21 to 35 cycles at any length
-                                                              in the bench runs, 37 at most in its bursts.
+                                                              waits for the first three cluster words and
+                                                              for its rows or 8 words in hand, and the
+                                                              latency is 21 to 39 cycles at any length in
+                                                              the bench runs and its bursts.
 R3    Splits such as (0,1,1,12) give rows of one    serious   Four reads outstanding and 16 words of        bench runs ``skew`` and
       word. With two reads outstanding and a                  staging. The link side starts a packet only   ``workload``, ``lane_valid``
       5-cycle read loop the writer stalled three              behind its written header and first three     assertion, pipeline model
       cycles, which the fully loaded lanes never              cluster words, or all of them if it has
-      won back.                                               fewer.
+      won back.                                               fewer, and its rows or 8 words in hand.
 R4    ``presetn`` 8 ns after a write request        serious   The ``clk_core`` side copies the request on   bench runs ``resets`` and
       cleared it, yet the ``clk_core`` side still             its rise and acts only on the copy, and       ``apb_resets``, each reset at
       wrote zero to address 0. A write pending at             after its reset only on a new rise.           its minimum length in every
@@ -68,13 +69,16 @@ R9    Four scan chains in the top were too few.     minor     The chain count fo
       registers alone fill 3,336 of 4,000                     chains and each partition 3.                  through every chain
       positions, before about 1,000 more.
 S1    All lanes idle. Crossings 0 to 6 have         serious   The arbiter grants the writer of lowest       bench run ``skew`` with the
-      16 - 2i clusters in each of partitions 0                rank, its lane's runway in published and      ``lane_valid`` check, the
-      and 1 and 16 in partition 3, crossing 7 has             granted words, and ranks a writer 6 words     ``run_dry`` start case and
-      16 in partition 3 alone, and they go to                 later unless its lane has started the         the ``bursts`` test, pipeline
-      lanes 0 to 7. Oldest-first arbitration                  packet of the read. A packet with clusters    model case
-      serves partition 3 to the older writers                 starts only once its first three cluster
-      first, and lane 7 underruns after its                   words, or all of them, are in the FIFO. The
-      header.                                                 lowest lane index wins a tie.
+      16 - 2i clusters in each of partitions 0                rank, its lane's runway in published words    ``lane_valid`` check, the
+      and 1 and 16 in partition 3, crossing 7 has             and its started packet's words in hand, and   ``run_dry`` start and spread
+      16 in partition 3 alone, and they go to                 ranks a writer 10 words later, less one a     cases and the ``bursts``
+      lanes 0 to 7. Oldest-first arbitration                  cycle waited down to 6, unless its lane has   test, pipeline model case
+      serves partition 3 to the older writers                 started a packet with a row not granted. A
+      first, and lane 7 underruns after its                   packet with clusters starts only once its
+      header.                                                 first three cluster words, or all of them,
+                                                              are in the FIFO and its rows are granted or
+                                                              8 of its words are in hand. The lowest lane
+                                                              index wins a tie.
 E1    With lane 0 alone in service and a 6-word     serious   Each writer flags a queue with 7 or more      the top bench's one-lane cases
       packet every crossing, the writer's FIFO                entries in use, and the allocator passes      at 3 to 12 clusters a crossing
       port takes four words a crossing, so its                over a flagged lane as it does one out of     and its re-enable after a
@@ -114,12 +118,13 @@ one only in a corner case or a variant.
 Three changes were made while the RTL was written and have not been through a
 review of their own. The releases without data come from the allocator ahead of
 every read instead of from the lane writer. A packet with clusters starts on its
-lane only once its first three cluster words, or all of them, are in the FIFO. The
-rank stage has no second bank, because the selection copy holds a crossing while
-the masking register takes the next. Each is covered by the bench runs of
-Rolleston-DLP Verification Plan, section 2. A variant of the pipeline model covers
-a start on the first cluster word, the rule before release 2.3, and no model run
-has the start on three cluster words.
+lane only once its first three cluster words, or all of them, are in the FIFO and
+its rows are granted or 8 of its words are in hand. The rank stage has no second
+bank, because the selection copy holds a crossing while the masking register
+takes the next. Each is covered by the bench runs of Rolleston-DLP Verification
+Plan, section 2. A variant of the pipeline model covers a start on the first
+cluster word, the rule before release 2.3, and no model run has the start on
+three cluster words or on words in hand.
 
 2 Review of the 175 MHz Grade
 =============================

@@ -321,13 +321,15 @@ new owner's write and the previous owner's     cannot happen, because busy clear
 last read on the same row                      the edge at which that read's address enters the
                                                macro
 several lane writers request one partition     the writer of lowest rank wins, which is its lane's
-in one cycle                                   runway in words, 6 words more unless its lane has
-                                               started the packet of the read (Rolleston-DLP
+in one cycle                                   runway in words, 10 words more, less one a cycle
+                                               waited down to 6, unless its lane has started a
+                                               packet with a row not granted (Rolleston-DLP
                                                Specification, section 4.3). A packet with
                                                clusters starts once its header and first three
                                                cluster words, or all of them, are in the lane's
-                                               FIFO (section 4.5). The lowest lane index wins a
-                                               tie
+                                               FIFO and its rows are granted or 8 of its words
+                                               are in hand (section 4.5). The lowest lane index
+                                               wins a tie
 several lanes share the least backlog          the lowest lane index is chosen. In release 1.3
                                                the lanes compare by their effective values
                                                (Rolleston-DLP Specification, section 4.1)

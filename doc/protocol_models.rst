@@ -190,14 +190,15 @@ Assignment queue                   not fixed  4       4
 Reads outstanding, staging rows    4, 4       4, 4    4, 4
 Read loop (cycles)                 5          5       5
 Crossing period (cycles)           4          4       4
-Runway per granted row (words)     4          1       1
-Rank offset, not started (words)   10         5       5
+Runway per granted row (words)     1 to 4     1       1
+Rank offset, not started (words)   10 to 6    5       5
 =================================  =========  ======  ===============
 
 The rank offset follows from the same balance as in the design, where a
 granted row takes about 12 cycles (6 lane words) to reach the lane and the
 first row of an idle lane has about 9 cycles of its latency bound to spare,
-10.5 words in all, taken as 10. In the model a row granted in cycle g is
+10.5 words in all, taken as 10, the design's offset before it falls with
+waiting. In the model a row granted in cycle g is
 written in cycle g + 5 and leaves at the next ``clk_link`` edge, 6 or 7 cycles
 after the grant, which is 3 lane words. The model starts a packet on its
 header, so the first row of a packet that has not started is limited by word 2
@@ -249,9 +250,12 @@ then reports a false order fault.
 
 The rank counts every word written, because the model starts a packet on its
 header. The RTL publishes the header of a packet with clusters only together
-with its first three cluster words, or all of them if it has fewer, and its rank
-leaves the words held back out, while the FIFO level of release 2.1 counted them.
-No run of the model holds a packet back for three cluster words. The variants of
+with its first three cluster words, or all of them if it has fewer, and only once
+its rows are granted or 8 of its words are in hand. Its rank leaves the words
+held back out, while the FIFO level of release 2.1 counted them, and counts a
+granted row at its own words and only up to the started packet's first row not
+granted. No run of the model holds a packet back for three cluster words or for
+words in hand. The variants of
 section 6.2 hold it back for its first cluster word, the RTL's rule before
 release 2.3. Under the header start no word is
 held back, so the model's FIFO level rule differs from the rank only by the

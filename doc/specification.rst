@@ -315,9 +315,10 @@ and a decrement in the same cycle both take effect. A full packet of at most 66
 words is only added to a backlog below 128, so it leaves the backlog at 193 words
 or less. Above that only truncated packets of 2 words are added, at most one a
 crossing, while a sending lane takes 2 words a crossing. The backlog therefore
-rises further only while its lane waits for a packet to start (rule D7 of section
-12). Word 0 of that packet leaves within the latency bound of section 10.1, 40
-cycles after the packet's capture, and the backlog is one lower two edges later.
+rises further only while its lane waits for a packet to start, for its first
+cluster words and for its rows or words in hand (rule D7 of section 12). Word 0 of
+that packet leaves within the latency bound of section 10.1, 40 cycles after the
+packet's capture, and the backlog is one lower two edges later.
 The eight crossings after the packet add their lengths in cycles 13 to 41 of it, at
 the first decrement at the latest. At most two of them are full, the second raising
 127 words to 193, so the other six add 12 words and a backlog never exceeds 205
@@ -433,23 +434,32 @@ the body.
 Each partition has one read arbiter, since its port takes one request per cycle.
 Among the writers that request it, the arbiter grants the one of lowest rank, and
 the lowest lane index wins a tie. A writer's rank is its lane's runway in words:
-the words published to the link side and not yet read, and 4 words for every
-granted row not yet written, less the words of that row already written. Words held
-back under rule D7 (section 12) don't count, because the lane can't send them. A
-writer ranks by its runway alone while its lane has started the packet of a read
-not yet granted, and 6 words later otherwise. A packet has started once the link
-side may send it (section 4.5), so a packet held back under D7 has not. A granted
-row takes about 12 cycles to reach the lane, which sends 6 words meanwhile, so the
-offset serves a started packet whose runway is shorter than about 6 words ahead of
-a packet that has not started, and a packet that has not started ahead of a
-started one whose runway is longer by more than that. The offset of 6 words gave
-the lowest idle-lane latency of the offsets tried in burst runs (Rolleston-DLP
-Verification Plan, section 10, and section 10.1 here). Each writer registers its rank, and the
+the words published to the link side and not yet read and, once the packet being
+written has started (section 4.5), that packet's words in hand. The words in hand
+are the words of its granted rows not yet written, up to its first row not
+granted. A row counts its own words once it is staged, and before that 4 words,
+or 1 if it is the last row of its partition, since the writer learns a row's count
+only when the row lands. Rows of later packets don't count, because the lane sends
+them only after the row that the started packet waits for, and words held back
+under rule D7 (section 12) don't count, because the lane can't send them. The
+words in hand pass two register stages, so the rank describes the writer two
+cycles before, less the words written since, and it only ever undercounts.
+
+A writer ranks by its runway alone while its lane has started a packet that has a
+row not yet granted. Any other writer ranks later by an offset of 10 words, less
+one for each cycle that it has waited with a read outstanding and no packet
+started, down to 6 words. A granted row takes about 14 cycles to reach the lane,
+which sends 7 words meanwhile, so a started packet whose runway is shorter than
+6 words always goes ahead of a packet that has not started, and a packet that
+has not started gains on the started ones ahead of it as its latency runs on. The
+offset, its fall and its floor were chosen in burst runs as the ones that kept
+both the idle-lane latency bound and every started packet running (Rolleston-DLP
+Verification Plan, section 2.6). Each writer registers its rank, and the
 comparison of the eight ranks is a register shared by the four arbiters, so a grant
-rests on the ranks of two cycles before. A release without data from the allocator goes ahead of every read, and
-comes at most once per crossing. Oldest-first arbitration is not used,
-because it can starve a young packet whose clusters all lie in one partition
-(Rolleston-DLP Design Review, S1).
+rests on the ranks of two cycles before. A release without data from the allocator
+goes ahead of every read, and comes at most once per crossing. Oldest-first
+arbitration is not used, because it can starve a young packet whose clusters all
+lie in one partition (Rolleston-DLP Design Review, S1).
 
 In release 1.3 each writer also reports a nearly full queue to the allocator. The
 flag ``queue_near_full`` is a register on ``clk_core`` without a clock gate, reset
@@ -550,26 +560,44 @@ two at the same root.
 -------------
 
 Link side ``k`` runs on ``clk_link``. It reads a word as soon as the writer has
-published it. The writer publishes a packet with clusters only once its header and
-its first three cluster words are in FIFO ``k``, or all of them if it has fewer,
-and a two-word packet once both header words are in. The packet's header is held
-back with its first words, and the words of later packets behind them. The lane
-therefore starts a packet with at least five words published, ten lane cycles,
-while a granted row takes about 12 cycles to reach the lane, so the packet's
-fourth cluster word needs a row granted no later than about when the lane starts.
-A packet started on its first cluster word would need its next row granted before
-the start, which a port loaded by other started packets can refuse. The
-FIFO read data is registered at the first ``clk_link`` edge and again in the lane
-output register, which sends one word per ``clk_link`` cycle next to the lane pins.
-``lane_valid`` is high for every word of a packet and low while the lane is idle,
-and ``lane_data`` is 0 while ``lane_valid`` is low. Packets may follow each
-other without an idle cycle. Once started, a packet never runs dry. Its writer
-fills the FIFO at twice the lane's rate, the hold above gives the lane ten cycles
-of words at the start, and the arbitration of section 4.3 serves first the started
-packet whose lane has the shortest runway. This is measured in the testbench, in
-its random bursts above the sustained rate and in the ring slot runs of section
-4.9, not proven: a port loaded above its rate by started packets can still refuse
-a read longer than a runway lasts, and no bound on that refusal is derived.
+published it. The writer publishes a two-word packet once both header words are in
+FIFO ``k``. It publishes a packet with clusters, header included, once its first
+three cluster words are in the FIFO, or all of them if it has fewer, and once all
+of its rows are granted or 8 of its words are in hand, counting the header, the
+CRC, the cluster words written and the words of its granted rows as in section
+4.3. The words of later packets wait behind it. The FIFO read data is registered
+at the first ``clk_link`` edge and again in the lane output register, which sends
+one word per ``clk_link`` cycle next to the lane pins. ``lane_valid`` is high for
+every word of a packet and low while the lane is idle, and ``lane_data`` is 0 while
+``lane_valid`` is low. Packets may follow each other without an idle cycle.
+
+Once started, a packet must never run dry. What the rules above give is the
+following.
+
+- A packet whose rows are all granted when it starts never runs dry. It starts
+  with at least five words in the FIFO, five lane cycles, and its last row lands
+  in staging at most six ``clk_core`` cycles after the start. The writer then
+  writes a word in every ``clk_core`` cycle that a new assignment's words or a CRC
+  don't take. Those take at most two words for each packet assigned to the lane,
+  and at most one packet is assigned a crossing, so over any number ``c`` of
+  crossings the body gets at least ``2c - 1`` of the ``4c`` cycles, against the
+  ``2c`` words that the lane sends.
+- A packet with a row not granted at its start has at least 8 words written or
+  granted, 16 ``clk_core`` cycles of lane time, where a row granted at the start
+  reaches the lane after about 14. Its writer ranks by its runway alone (section
+  4.3). A writer whose packet has not started ranks at least 6 words above its own
+  runway, so once the started packet's runway is 6 words or less, its read is
+  refused only by a release, at most one a crossing, and by writers whose started
+  packets had a shorter runway two cycles before.
+- No bound is derived on how long reads of other started packets can refuse a
+  started packet's read at one port, so for this case the rule is measured, not
+  proven. The testbench checks it in every run, in its random bursts above the
+  sustained rate with small crossings among the loaded ones, in the case of
+  Rolleston-DLP Verification Plan, section 2.6, and in the ring slot runs of
+  section 4.9. A bound that holds for every input would need the started packets
+  served in turn at each port, with releases behind them, and about 24 words in
+  hand at the start (section 13), which the idle-lane latency bound of section
+  10.1 and the top's area do not allow.
 
 The backlog of section 4.1 is one lower from the second ``clk_core`` edge after the
 edge at which a word enters the lane output register, because ``lane_valid`` is
@@ -750,9 +778,9 @@ ahead of every read, so only a writer's last read of a partition can come late.
 That read waits for the writer's earlier reads and for the read arbiters. The
 arbiter grants the writer of lowest rank (section 4.3). A refused writer's
 runway falls by one word every two cycles while its lane sends, but a writer whose
-lane has not started the packet of its read and has nothing left to send keeps
-its rank of 6 words, so a writer refused on the first read of a packet can keep
-its rank. The arbitration alone therefore gives no bound on a refusal below the
+lane has not started the packet of its read and has nothing left to send ranks
+at its offset, which falls to 6 words and stays there, so a writer refused on the
+first read of a packet can keep its rank. The arbitration alone therefore gives no bound on a refusal below the
 deadline. With the port idle every other cycle, the longest refusal in the
 testbench below exceeded 30,000 cycles.
 
@@ -1223,8 +1251,8 @@ The latency runs from the ``clk_fe`` edge that captures crossing ``n`` to the
 is 0 when the allocator samples it (section 4.1, step 2). The bound is 10 crossings
 (40 ``clk_core`` cycles, 266.67 ns) for a packet of any length. The as-built steps
 are given below in ``clk_core`` cycles. The header of a packet with clusters waits
-for its first three cluster words (section 4.5), so the two kinds of packet take
-different paths.
+for its first three cluster words and for its rows or 8 words in hand (section
+4.5), so the two kinds of packet take different paths.
 
 ==================================================  ==========  ==============
 Step                                                Two words   With clusters
@@ -1236,24 +1264,32 @@ writer registers the allocator's select             1           1
 header words written and published                  2
 queue write and read issue                                      about 3
 read loop, arbiter to staging                                   5
-first three cluster words written, packet                       about 2 to 6
-published
+first three cluster words written, rows granted                 about 2 to 10
+or 8 words in hand, packet published
 link side, from the published word to the mid-word  9           9 to 11
 ``lane_clk`` edge
-total, measured in the bench runs                   21          29 to 35
+total, measured in the bench runs                   21          29 to 39
 ==================================================  ==========  ==============
 
-In the twelve bench runs of run r65 at 6.667 ns, 6,085 packets with clusters
-started on an idle lane: 775 at 29 cycles, 5,292 at 31, 2 at 33 and 16 at 35. The
-three cluster words come from one staged row at one word a cycle unless their rows
-are refused at a port, which is what takes a packet to 33 or 35 cycles. Over the
-200 seeds of random bursts of run r65 the worst was 37 cycles.
+In the twelve bench runs of run r67 at 6.667 ns, 7,261 packets with clusters
+started on an idle lane: 723 at 29 cycles, 3,886 at 31, 2,398 at 33, 229 at 35,
+19 at 37 and 6 at 39. The three cluster words come from one staged row at one
+word a cycle unless their rows are refused at a port. A packet whose rows are not
+all granted by then also waits for its second row, since one row gives at most 6
+words in hand, and a refused row or a second row takes a packet to 33 cycles or
+more.
+Over 750 seeds of random bursts in run r67 the worst was 41 cycles, above the
+bound, in one seed at both periods (Rolleston-DLP Verification Plan, section
+2.6). The testbench's link side also reads a packet that starts at a shared
+``clk_core`` and ``clk_link`` edge one link cycle early, because in simulation the
+divided clock rises after the ``clk_core`` registers have taken their new values,
+so the measured latencies are up to 2 cycles shorter than the layout's.
 
 The link side's share includes up to one ``clk_link`` period of alignment, the FIFO
 read register and the lane output register. The CRC of a packet with clusters
 leaves the combination about cycle 14, before its first cluster word, and is not on
 the path. Both totals stay within the bound in every run, at any count, but the
-packet with clusters exceeds the plan's budget of 21 cycles by 8 to 14. The bound
+packet with clusters exceeds the plan's budget of 21 cycles by 8 to 18. The bound
 for a packet with clusters is measured, not proven, since a refused read delays
 the start.
 
@@ -1261,16 +1297,16 @@ At 14 clusters per crossing a packet is 16 words, and eight lanes carry 16 words
 per crossing, so the lanes are fully loaded and every lane sends its packets back
 to back. A lane cycle lost to a late header is never won back, which is why the
 sustained run measures the latency at full load. The ``workload`` run at seed 12
-sustains 14.000 clusters per crossing with a worst latency of 7.75 crossings
-(31 cycles).
+sustains 14.000 clusters per crossing with a worst latency of 8.25 crossings
+(33 cycles).
 
 With one lane out of service the seven others carry 14 words a crossing and are
 fully loaded at 12 clusters a crossing (section 4.1). The bound of 10 crossings
 applies to seven lanes as well. The top's testbench runs a sustained stretch with
 one lane out of service and prints ``FIGURE seven_lane_clusters_per_crossing`` and
 ``FIGURE seven_lane_worst_latency_crossings``. In the ``latency`` run at seed 6 the
-stretch sustains 12.000 clusters per crossing with a worst latency of 7.75
-crossings (31 cycles). The ``workload`` run stays on eight lanes.
+stretch sustains 12.000 clusters per crossing with a worst latency of 8.25
+crossings (33 cycles). The ``workload`` run stays on eight lanes.
 
 10.2 Macro read path
 --------------------
@@ -1476,12 +1512,14 @@ D4    A read is issued only when a staging slot is free for its row, counting th
 D5    Busy clears at the edge at which the last read's address enters the macro. A
       busy check at the same edge sees the slot busy, and that crossing is lost
 D6    The arbiter compares the writers' ranks of two cycles before: the lane's
-      runway in published and granted words, 6 words more unless the lane has
-      started the packet of a read not yet granted, with the lowest lane winning
+      runway in published words and the started packet's words in hand, 10 words
+      more, less one for each cycle waited down to 6, unless the lane has
+      started a packet with a row not yet granted, with the lowest lane winning
       a tie
 D7    The link side starts a packet with clusters only once its header and first
-      three cluster words, or all of them if it has fewer, are in the FIFO, and a
-      two-word packet once its header is in
+      three cluster words, or all of them if it has fewer, are in the FIFO and
+      all of its rows are granted or 8 of its words are in hand, and a two-word
+      packet once its header is in
 D8    Step 3 of the allocator truncates on the backlog sampled in step 2, in
       release 1.3 on its effective value. An addition and a decrement of one
       backlog in the same cycle both apply
@@ -1489,11 +1527,14 @@ D9    A crossing must be released in every partition before its ring slot comes
       round again, 64 crossings later, or the later crossing is lost
 ====  ==============================================================================
 
-The model and the RTL differ in two places. The model's main run starts a packet
-on its header alone, while the RTL applies the stricter rule of D7. A variant of
-the pipeline model that starts a packet on its first cluster word, the RTL's rule
-before release 2.3, also passes, with releases in partition order as well. No
-model run holds a packet for three cluster words. The model sends the releases without data from the
+The model and the RTL differ in three places. The model's main run starts a
+packet on its header alone, while the RTL applies the stricter rule of D7. A
+variant of the pipeline model that starts a packet on its first cluster word, the
+RTL's rule before release 2.3, also passes, with releases in partition order as
+well. No model run holds a packet for three cluster words or for words in hand.
+The model's rows are one word, so its rank counts every outstanding row at its
+size, including rows not yet granted and rows of later packets, and its offset of
+5 words does not fall with waiting. The model sends the releases without data from the
 writer after its reads, while the RTL sends them from the allocator ahead of all
 reads (D2). No model run covers that placement exactly, and the variant without
 D2 is the nearest one. The models have every lane in service and no queue flag,
@@ -1516,9 +1557,18 @@ Each one is an open item of Rolleston-DLP Verification Plan, section 10.
 - The top had 9,140 flops at the first synthesis against the estimate of 4,300,
   which took it to 10 chains. A partition's 2,452 flops needed only 3, so the
   block's scan ports are 22 bits instead of 24 (section 11).
-- The idle-lane latency of a packet with clusters is 29 to 35 cycles in the bench
-  runs, and up to 37 in its random bursts, against the plan's budget of 21. The
-  bound of 40 cycles holds in every run.
+- The idle-lane latency of a packet with clusters is 29 to 39 cycles in the bench
+  runs, against the plan's budget of 21, and up to 41 in 2 of 750 further runs of
+  random bursts, above the bound of 40. The bench's figures are also up to 2
+  cycles shorter than the layout's (section 10.1).
+- That a started packet never runs dry is proven for a packet whose rows are all
+  granted at its start, and measured otherwise (section 4.5). A rule with a
+  bound for every input was tried in run r67: started packets whose runway is
+  short served in turn at each port, ahead of the releases. A worst-case search
+  of one lane under that service still ran a packet dry unless it started with
+  24 words in hand, and in the bench that service with 16 words already raised
+  the idle-lane latency to 45 to 55 cycles and the top's synthesized cell area by
+  8%, so it was not built.
 
 The rank stage has no second bank, and the releases without data come from the
 allocator. Both depart from the plan's description without missing a requirement

@@ -556,6 +556,82 @@ run-dry packet that these seeds found. With the offset of 10 words of release
 and holds of three and four words ran none dry and reached 39 cycles in 400 seeds (scratch builds of r65 with
 the hold and offset as parameters, not kept).
 
+2.6 Tests of the Fault of Release 2.3
+-------------------------------------
+
+Release 2.3 started a packet with clusters once three of its cluster words were
+written, whatever its next rows, and ranked every granted row as 4 words,
+including rows of the lane's later packets. Three one-cluster rows from idle
+ports started a 6-word packet whose next row waited at a loaded port, and it ran
+dry. Two additions hold the top to ``lane_valid`` never falling inside a packet
+on such input, and both stay in the bench.
+
+- The spread case, the last part of ``run_dry``. After 56, 60, 64 and 71
+  crossings without hits, each from ``rst_n``, crossings N to N+8 carry
+  (0, 5, 1, 13), (5, 1, 1, 13), (1, 1, 1, 13), (0, 1, 1, 13), (0, 0, 0, 13),
+  (0, 0, 0, 13), (0, 0, 0, 13), (1, 1, 1, 1) and (1, 0, 1, 5) clusters in
+  partitions 0 to 3. The lanes are noted, not judged, since another rank can
+  choose otherwise and still load the port.
+- ``bursts`` runs 200 more bursts after its 300, in which one crossing of five
+  is small, with 1 to 3 clusters in every partition. ``+burst_shape=4`` makes two
+  crossings in five small in all 300 bursts, for runs of many seeds.
+
+On the RTL of release 2.3 the spread case fails at every quiet count and at both
+periods with ``lane 7: lane_valid dropped after word 5 of a 6-word packet``, the
+packet of crossing N+7 (run r67). The default ``latency+bursts`` run passes there.
+``bursts`` alone ran a packet dry in 1 of 100 seeds (1081, ``lane 7:
+lane_valid dropped after word 7 of a 16-word packet``, after a small crossing on
+the same lane), and ``+burst_shape=4`` in none of 200.
+
+The mended RTL starts a packet once its three cluster words are written and its
+rows are granted or 8 of its words are in hand, and ranks by the true runway
+(Rolleston-DLP Specification, sections 4.3 and 4.5). Every run of the bench
+passes on it at both periods (run r67), with the figures below.
+
+============================================  ==========  ==========
+Figure                                        6.667 ns    5.714 ns
+============================================  ==========  ==========
+``run_dry_rotated_clusters_per_crossing``     14.000      14.000
+``run_dry_rotated_worst_latency_crossings``   8.750       8.750
+``run_dry_split_clusters_per_crossing``       14.000      14.000
+``run_dry_split_worst_latency_crossings``     8.250       8.250
+``bursts_clusters_per_crossing``              15.503      15.503
+``bursts_packets_run_dry``                    0           0
+``lone_lane_backlog_peak_words``              199         199
+``lone_lane_largest_backlog_read_words``      199         199
+============================================  ==========  ==========
+
+Beyond the bench, ``bursts`` ran from further seeds in Verilator (run r67), each
+seed 500 bursts with the default shape or 300 with the others.
+
+==================================================  ======  =======  =========  =============
+Shape, period                                       Seeds   Ran dry  Above 40   Worst idle
+                                                                                latency
+                                                                                (cycles)
+==================================================  ======  =======  =========  =============
+default (one crossing in five small), 6.667 ns      200     0        1          41
+default, 5.714 ns                                   200     0        1          41
+``+burst_shape=4`` (two in five small), 6.667 ns    100     0        0          39
+``+burst_shape=4``, 5.714 ns                        100     0        0          39
+``+burst_shape=1`` (burst partition at 16)          50      0        0          39
+``+burst_shape=2`` (two partitions at 13 to 16)     50      0        0          37
+``+burst_shape=3`` (0 to 3 quiet crossings)         50      0        0          37
+==================================================  ======  =======  =========  =============
+
+Seeds 1000 to 1199 gave the default rows and 1000 to 1099 or 1049 the others. The
+runs above 40 are seed 1104 at both periods, 41 cycles on an idle lane, which the
+default bench run (seed 35) does not reach. These are listed misses of the
+latency bound in Rolleston-DLP Specification, section 10.1.
+
+The start threshold, the offset, its fall and its floor were chosen in scratch
+builds of run r67 from these runs and the bench. A start threshold of 10 words
+or more broke the idle-lane bound in the spread case. A fixed offset of 4 words
+ran a packet dry there, and an offset that falls to 0 ran one dry in 2 of 60
+seeds of ``bursts``. An offset of 12 words or more broke the bound in 4 to 12 of
+120 such seeds. No set passed every run by more than one or two cycles of
+latency, so the chosen one sits between the two limits rather than clear of
+both.
+
 3 Checks in Every Run
 =====================
 
@@ -733,11 +809,13 @@ that no lane underruns. The second review's case and R3's splits are cases of th
 pipeline model. Every counterexample becomes a bench case. ``make model`` runs both
 outside CI, and its five checks pass.
 
-The models do not follow the RTL in two places (Rolleston-DLP Specification,
+The models do not follow the RTL in three places (Rolleston-DLP Specification,
 section 12). The model's main run starts a packet on its header alone, while the
-RTL waits for its first three cluster words as well. A variant that waits for the
-first cluster word, the RTL's rule before release 2.3, also passes, and no model
-run has the rule of release 2.3. The model sends the releases without data from the writer after its
+RTL waits for its first three cluster words and for its rows or words in hand as
+well. A variant that waits for the first cluster word, the RTL's rule before
+release 2.3, also passes, and no model run has the rules of releases 2.3 and 2.4.
+The model's rank counts rows at their one word, later packets' rows included,
+with a fixed offset. The model sends the releases without data from the writer after its
 reads, while the RTL sends them from the allocator ahead of all reads, and no model
 run covers that placement exactly.
 
@@ -1563,8 +1641,9 @@ hand-off Liberty                            the top's functional views leave out
 release equivalence                         the partition's gated netlist is proved equal
                                             to release 1.0's RTL, and the top's to release
                                             1.3's RTL with its lane-enable patch, the
-                                            read arbitration patch of release 2.2 and the
-                                            start-rule patch of release 2.3, with
+                                            read arbitration patch of release 2.2, the
+                                            start-rule patch of release 2.3 and the
+                                            start and rank patch of release 2.4, with
                                             ``scan_en`` held at 0 and a
                                             reset's release taken as settled at the clock
                                             edge, since a gate open in shift or in reset
@@ -1588,29 +1667,47 @@ test mode at the ports                      a core reset synchronizer left in th
                                             wrong version shows the checks of the refusals
                                             during ``rst_n`` and of the fourth edge
                                             failing
-read arbitration's start offset             with the hold of three cluster words, burst
-                                            runs at offsets of 6, 8, 10 and 14 words ran
-                                            no packet dry in 120 seeds each, and 6 gave
-                                            the lowest idle-lane latency, 33 cycles
-                                            against 39 (scratch builds of r65). No run
-                                            fails at any of them. An offset that serves
-                                            every started packet first fails ``skew`` on
-                                            the idle-lane latency (``make
+read arbitration's offset                   the offset of 10 words, its fall of one word
+                                            a cycle waited and its floor of 6 were
+                                            chosen in burst runs (section 2.6) as the
+                                            set that kept both the idle-lane bound and
+                                            every started packet running, and both by
+                                            little: ``bursts`` reached 41 cycles at seed
+                                            1104 (run r67), and neighbouring sets ran a
+                                            packet dry or broke the bound. An offset that
+                                            serves every started packet first fails
+                                            ``skew`` on the idle-lane latency (``make
                                             ci-tb-cases``). The pipeline model's
                                             starvation case passes with its scaled
                                             offset from 0 to 5 words and fails from 6
-                                            (Rolleston-DLP Protocol Models)
+                                            (Rolleston-DLP Protocol Models), and no model
+                                            run has the offset that falls with waiting
 start of a packet with clusters             that a started packet never runs dry is
-                                            measured, not proven. A read port loaded
-                                            above its rate by started packets can refuse
-                                            a read for longer than the ten lane cycles
-                                            of words that the hold of three cluster
-                                            words gives at the start, and no bound on
-                                            that refusal is derived. No model run holds
-                                            a packet for three cluster words. The hold
-                                            of three was chosen from burst runs (section
-                                            2.5): two ran packets dry, four cost more
-                                            latency
+                                            proven only for a packet whose rows are all
+                                            granted when it starts (Rolleston-DLP
+                                            Specification, section 4.5). For the others
+                                            it is measured: the start gives 8 words in
+                                            hand, 16 ``clk_core`` cycles, and no bound is
+                                            derived on how long reads of other started
+                                            packets can refuse a read at one port. Under
+                                            a rule that serves such packets in turn
+                                            ahead of releases, ``checks/dry_bound``
+                                            still finds a packet that runs dry unless it
+                                            starts with 24 words in hand, and that rule
+                                            with 16 words raised the idle-lane latency
+                                            to 45 to 55 cycles and the top's area by 8%
+                                            in run r67, so it was not built. No model
+                                            run holds a packet for three cluster words
+                                            or words in hand
+link side's sample of ``publish_pointer``   in simulation the divided ``clk_link``
+in simulation                               rises after the ``clk_core`` registers have
+                                            taken their new values, so at a shared edge
+                                            the link side reads ``publish_pointer`` one
+                                            edge early: 969 of 3,168 idle-lane starts in
+                                            a trace of run r67. The bench's latencies
+                                            and margins against running dry are up to
+                                            2 cycles better than the layout's. Not
+                                            mended
 sustained parts of ``run_dry``              on release 2.1 the ``rotated`` and ``split``
                                             parts, 2,000 crossings each, ran dry in none
                                             of their runs, so the contention case and
