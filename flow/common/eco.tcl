@@ -133,6 +133,75 @@ proc mend_hold {cell rounds} {
   }
 }
 
+# ------------------------------------------------------- Case-held nets --
+# A net held at a constant by case analysis shows the repair no slew, while
+# sign-off times its slew all the same. Where eco_case_ports names such ports
+# and their values in each mode, the slew is read with those ports free, and a
+# net over eco_case_slew_limit gets a buffer beside its driver that takes all
+# of its loads. Held nets are left as they are.
+proc case_free_violators {case_ports limit} {
+  global timing_modes
+  set pins {}
+  foreach mode $timing_modes {
+    set_mode $mode
+    dict for {port value} [dict get $case_ports $mode] {
+      unset_case_analysis [get_ports $port]
+    }
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    foreach line [split $text \n] {
+      if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> pin max slew]
+          && [string is double -strict $slew] && $slew > $limit} {
+        dict set pins $pin 1
+      }
+    }
+    dict for {port value} [dict get $case_ports $mode] {
+      set_case_analysis $value [get_ports $port]
+    }
+  }
+  set_mode [lindex $timing_modes 0]
+  return [dict keys $pins]
+}
+
+proc buffer_case_nets {case_ports limit cell} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name [case_free_violators $case_ports $limit] {
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  set index 0
+  dict for {name net} $nets {
+    set loads {}
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      } elseif {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] == 0} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set label "case_slew_[incr index]"
+    insert_buffer -load_pins $loads -buffer_cell $cell -buffer_name $label -net_name $label \
+      -location [list [microns $x] [microns $y]]
+  }
+  puts "Case-held nets buffered for slew: $index"
+  return $index
+}
+
 # ------------------------------------------------------------------- Round --
 # The round repairs only what the routed wires show. The SRAMs' extra hold
 # uncertainty of the earlier stages stays off here: at the top it once
@@ -144,6 +213,9 @@ if {$found > 0} {
   set placed [instance_names]
   time_on max
   repair_design -case_ports
+  if {[info exists eco_case_ports]} {
+    buffer_case_nets $eco_case_ports $eco_case_slew_limit $eco_case_buffer
+  }
   repair_timing -setup -setup_margin $eco_setup_margin
   unset_dont_use $hold_delay_cells
   if {!([info exists eco_mend_only] && $eco_mend_only)} {

@@ -113,6 +113,15 @@ set eco_hold_margin      0.02
 # +0.04 ns at sign-off, on paths that repair had lined with small inverters.
 set eco_setup_margin     0.15
 
+# scan_en is held by case analysis in both modes, so repair sees no slew on
+# its nets. The ECO round reads their slew with scan_en free and buffers a
+# net over 2.3 ns, under the 2.507 ns that the clock gates' test enables
+# allow: a repair inverter of release 2.4's first layout (run r68) drove
+# seven of them across two lanes' writers at 2.81 ns.
+set eco_case_ports       {func {scan_en 0} shift {scan_en 1}}
+set eco_case_slew_limit  2.3
+set eco_case_buffer      sg13g2_buf_4
+
 # Delay cell for the hold ends that repair leaves on the routed database
 set hold_mend_cell       sg13g2_dlygate4sd1_1
 set hold_mend_limit      3
