@@ -893,11 +893,14 @@ equivalent and 2 set aside, and 18 of 20 in control logic, with 2 more proved
 equivalent. The survivors are mutant 29 over all modules and mutants 102 and 110
 in control logic. Mutant 29 is caught by ``make check-store-release`` (section
 7.2), which is not part of the sign-off's bench, so the sign-off still counts it
-as a survivor. Mutants 102 and 110 are proved in section 7.3. The figures of the
-150 MHz sign-off runs of release 2.3 (run r64) are listed below. The start rule
-of release 2.3 and its tests leave the draws and survivors of release 2.2 as they
-were, and its branch coverage rises from 98.83%. The 175 MHz runs give the same
-figures.
+as a survivor. Mutants 102 and 110 are proved in section 7.3. The start rule of
+release 2.3 and its tests left the draws and survivors of release 2.2 as they were.
+The lane writer of release 2.4 changes the top's draw: the same five survivors
+over all modules come back under new numbers (31 for request_nodata, 30 before),
+with a sixth, 29, the last-row flag inverted in lane 1's count of words in hand,
+which no test catches yet (section 7.3), so the top catches 24 of 30 (run r69,
+175 MHz). In control logic it catches 14 of 20, as before. The figures of the
+sign-off runs of release 2.4 (run r68) are listed below.
 
 ========  ===================  ===================  ===================  ===================
 Level     Lines                Branches             Mutants over all     Mutants in control
@@ -1196,6 +1199,21 @@ in 1 s and 30 in 2 s, and left 22 undecided at 271 s (stop 261 s, 47 frames) and
 pointer up to which the link side may read, and the rank offset only the order of
 grants, so a writer's own order of FIFO writes and store reads is as before and
 the arguments for 22 and 27 still hold.
+
+The draw on the RTL of release 2.4 (run r69) holds the same five survivors with
+the same text, request_nodata's as mutant 31. The words in hand and the rank of
+release 2.4 again change only when the link side may read and the order of
+grants, so the arguments above still hold, and ``make check-mutants-seq``, whose
+list keeps the earlier numbers, ended as before (run r69). The draw's sixth
+survivor, 29, inverts the last-row flag in lane 1's count of words in hand, so
+that a row not yet staged counts one word when it is full and four when it is its
+partition's last. It changes when a packet may start and how the writer ranks,
+which the ports can show, but no run shows it reliably. With the same change on
+the RTL in Verilator, the spread case of ``run_dry`` fails by one cycle of
+latency on lane 6 (41 cycles) at both periods, while the sign-off's runs on its
+mutated netlist pass, and 48 directed runs of run r67 with a one-cluster row in
+three partitions on lane 1 ran no packet dry and broke no latency bound. It has
+no test yet, and it is not argued to be harmless.
 
 The 175 MHz configuration reads the same RTL, and its check's mutated netlist was
 byte-equal to that of the 150 MHz configuration on the RTL of commit 19ce3b7, so
