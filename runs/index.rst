@@ -77,6 +77,8 @@ r62    89c993d  part   sign-off    +0.279        0         +0.066        0      
 r62    89c993d  top    sign-off    +0.166        0         +0.011        0         0    5.88      ``r58_r62_release_2_2``
 r64    9f8a5ac  part   sign-off    +0.279        0         +0.066        0         0    0.814     ``r64_r66_release_2_3``
 r64    9f8a5ac  top    sign-off    +0.101        0         +0.040        0         0    5.88      ``r64_r66_release_2_3``
+r68    66cea16  part   sign-off    +0.279        0         +0.066        0         0    0.814     ``r67_r69_release_2_4``
+r68    66cea16  top    sign-off    +0.075        0         +0.021        0         0    5.88      ``r67_r69_release_2_4``
 =====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ==============================
 
 Runs r02 and r03 ran from the work tree between two commits (``tree``); their
@@ -166,3 +168,14 @@ r65 is the RTL work in the project's folder: the bench at both periods, runs of
 many seeds of the burst test, the ring slot runs and the sequential mutant check,
 with no layout. Run r66 is a whole CI run from a clean clone of the release
 commit; it rebuilt the layouts as well and has no row of its own.
+
+Runs r67 to r69 are those of release 2.4. Run r67 is the RTL work in the
+project's folder: the bench at both periods, runs of many seeds of the burst
+test, the ring slot runs, the bench cases, scratch builds of the lane writer with
+its thresholds as parameters, the urgent-class variant and the worst-case study
+of ``checks/dry_bound``, with no layout. Run r68 is ``make signoff`` from a clean
+clone of commit e072fab, stopped after its top's electrical check failed and run
+again from commit 66cea16 with the ECO round's ``scan_en`` buffering; the rows
+are the second run's, whose partition layout is byte-equal to r64's. Run r69 is a
+whole CI run from a clean clone of commit 153ee5b; it rebuilt the layouts as well
+and has no row of its own.
