@@ -224,8 +224,8 @@ ci-tb-cases:
 	  TB_CASE=tests/cases/rank_without_granted_rows.patch TB_CASE_TESTS=run_dry
 	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_rank_started \
 	  TB_CASE=tests/cases/rank_started_first.patch TB_CASE_TESTS=skew
-	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_start_first_cluster \
-	  TB_CASE=tests/cases/start_on_first_cluster.patch TB_CASE_TESTS=bursts TB_SEED_bursts=1055
+	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_divider_nonblocking \
+	  TB_CASE=tests/cases/divider_nonblocking.patch TB_CASE_TESTS=random
 	@if $(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_noop \
 	     TB_CASE=tests/cases/noop.patch TB_CASE_TESTS=latency > $(CI_DIR)/tb_noop.log 2>&1; then \
 	  echo "the case runner passed a harmless patch"; exit 1; \

@@ -46,13 +46,22 @@ module dlp_crg
   // take clk_core ahead of its root mux, so that all three trees start one mux
   // delay from the pin. Both bits rise on the same clk_core edge, as the
   // generated clocks in the constraints assume.
+  //
+  // The two flops take blocking assignments, clk_fe_div first since it reads
+  // the old clk_link_div. A divided clock edge then happens in the same
+  // simulation step as the clk_core edge, before any clk_core register takes
+  // its new value, so that every register on clk_fe or clk_link samples a
+  // clk_core register as it was before a shared edge, as it does in the
+  // layout, where the constraints time these paths as synchronous.
+  // Nonblocking assignments would raise the divided clocks one step later,
+  // after the clk_core registers. The synthesized flops are the same.
   always_ff @(posedge clk_core or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      clk_link_div <= 1'b0;
-      clk_fe_div   <= 1'b0;
+      clk_link_div = 1'b0;
+      clk_fe_div   = 1'b0;
     end else begin
-      clk_link_div <= ~clk_link_div;
-      clk_fe_div   <= clk_fe_div ^ ~clk_link_div;
+      clk_fe_div   = clk_fe_div ^ ~clk_link_div;
+      clk_link_div = ~clk_link_div;
     end
   end
 

@@ -61,11 +61,12 @@ module dlp_lane_writer
   // RANK_OFFSET words later, less one for each cycle it waits (rule D6).
   localparam int START_CLUSTERS = 3;
   localparam int START_WORDS    = 8;
-  localparam int RANK_OFFSET    = 10;
+  localparam int RANK_OFFSET    = 12;
 
   // A writer that waits loses no more of its offset than this, so that a
-  // started lane whose runway is shorter still goes first
-  localparam int RANK_FLOOR     = 6;
+  // started lane whose runway is shorter than the 7 words it sends while a
+  // granted row reaches it still goes first
+  localparam int RANK_FLOOR     = 8;
 
   // ==========================================================================
   // Address reservation

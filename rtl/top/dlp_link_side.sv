@@ -32,10 +32,9 @@ module dlp_link_side (
   // ==========================================================================
 
   // publish_pointer comes from clk_core, which shares the root with clk_link,
-  // so it is sampled directly. A word is read as soon as it is published.
-  // These registers take no clock gate. In simulation publish_pointer changes
-  // in the same time step as the clk_link edge that samples it, and a gate
-  // latch there sees another value of the load condition than the registers.
+  // so it is sampled directly, as it was before a shared edge (dlp_crg). A
+  // word is read as soon as it is published. These registers take no clock
+  // gate.
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
       read_enable  <= 1'b0;

@@ -47,19 +47,82 @@ module dlp_read_arbiter
     logic [1:0] row;
   } return_tag_t;
 
+  logic [NUM_LANES-1:0] eligible;
+  logic [NUM_LANES-1:0] winner;
+  logic                 reads_waiting;
+  logic                 release_direct;
+  logic                 release_go;
+  logic [6:0]           release_pick;
+
+  // ==========================================================================
+  // Release queue
+  // ==========================================================================
+
+  // A release from the allocator waits behind reads, oldest first, and goes
+  // ahead of them once it has waited RELEASE_WAIT cycles, so that a read is
+  // refused by a release only after that many cycles of reads. A ring slot
+  // is then held at most RELEASE_WAIT + 1 cycles longer. Releases come at
+  // most once a crossing, so no more than RELEASE_DEPTH of them ever wait.
+  localparam int RELEASE_WAIT  = 8;
+  localparam int RELEASE_DEPTH = 3;
+
+  logic [RELEASE_DEPTH-1:0]      queued;
+  logic [RELEASE_DEPTH-1:0][6:0] queued_xing;
+  logic [RELEASE_DEPTH-1:0][3:0] queued_age;
+
+  always_comb begin
+    reads_waiting  = (request_valid & ~grant) != '0;
+    release_direct = release_valid && !queued[0] && !reads_waiting;
+    release_go     = release_direct || (queued[0] && (!reads_waiting || queued_age[0] >= 4'(RELEASE_WAIT)));
+    release_pick   = queued[0] ? queued_xing[0] : release_xing;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued      <= '0;
+      queued_xing <= '0;
+      queued_age  <= '0;
+    end else begin
+      logic [RELEASE_DEPTH-1:0]      valid_next;
+      logic [RELEASE_DEPTH-1:0][6:0] xing_next;
+      logic [RELEASE_DEPTH-1:0][3:0] age_next;
+      logic                          placed;
+
+      valid_next = queued;
+      xing_next  = queued_xing;
+      for (int entry = 0; entry < RELEASE_DEPTH; entry++)
+        age_next[entry] = queued_age[entry] + 4'(queued[entry]);
+
+      if (release_go && queued[0]) begin
+        valid_next = valid_next >> 1;
+        xing_next  = xing_next >> 7;
+        age_next   = age_next >> 4;
+      end
+
+      placed = 1'b0;
+      for (int entry = 0; entry < RELEASE_DEPTH; entry++) begin
+        if (release_valid && !release_direct && !valid_next[entry] && !placed) begin
+          valid_next[entry] = 1'b1;
+          xing_next[entry]  = release_xing;
+          age_next[entry]   = '0;
+          placed            = 1'b1;
+        end
+      end
+
+      queued      <= valid_next;
+      queued_xing <= xing_next;
+      queued_age  <= age_next;
+    end
+  end
+
   // ==========================================================================
   // Arbitration
   // ==========================================================================
 
   // A writer holds its request until it sees the grant one cycle later, so a
-  // request granted in the last cycle is stale and is masked. A release from
-  // the allocator comes at most once a crossing and always goes first, so it
-  // needs no holding register.
-  logic [NUM_LANES-1:0] eligible;
-  logic [NUM_LANES-1:0] winner;
-
+  // request granted in the last cycle is stale and is masked
   always_comb begin
-    eligible = release_valid ? '0 : request_valid & ~grant;
+    eligible = release_go ? '0 : request_valid & ~grant;
     for (int k = 0; k < NUM_LANES; k++) begin
       winner[k] = eligible[k];
       for (int j = 0; j < NUM_LANES; j++) begin
@@ -77,9 +140,9 @@ module dlp_read_arbiter
   return_tag_t pick_tag;
 
   always_comb begin
-    pick_xing = release_valid ? release_xing : '0;
+    pick_xing = release_go ? release_pick : '0;
     pick_row  = '0;
-    pick_last = release_valid;
+    pick_last = release_go;
     pick_tag  = '0;
     for (int k = 0; k < NUM_LANES; k++) begin
       if (winner[k]) begin
@@ -108,11 +171,11 @@ module dlp_read_arbiter
       rd_nodata <= 1'b0;
     end else begin
       grant     <= winner;
-      rd_valid  <= release_valid | (|winner);
+      rd_valid  <= release_go | (|winner);
       rd_xing   <= pick_xing;
       rd_row    <= pick_row;
       rd_last   <= pick_last;
-      rd_nodata <= release_valid;
+      rd_nodata <= release_go;
     end
   end
 
@@ -152,8 +215,10 @@ module dlp_read_arbiter
                     rx_rvalid, tags[RETURN_STAGES-1].read);
       assert ($onehot0(winner) && (eligible == '0 || winner != '0))
         else $error("dlp_read_arbiter: grants %b for requests %b", winner, eligible);
-      assert (!(release_valid && rd_valid && rd_nodata))
-        else $error("dlp_read_arbiter: releases in consecutive cycles");
+      assert (!release_valid || release_direct || !queued[RELEASE_DEPTH-1] || (release_go && queued[0]))
+        else $error("dlp_read_arbiter: release queue overflow");
+      assert (!queued[0] || queued_age[0] <= 4'(RELEASE_WAIT))
+        else $error("dlp_read_arbiter: release waited %0d cycles", queued_age[0]);
     end
   end
 
