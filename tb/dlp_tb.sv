@@ -85,6 +85,9 @@ module dlp_tb;
     if (sb.finishing)
       return;
     sb.finishing = 1'b1;
+`ifdef DLP_TB_INTERNAL_CHECKS
+    shared_edge_summary();
+`endif
     sb.print_summary(test_name, seed);
     if (sb.errors == 0)
       $display("BENCH PASS");
@@ -198,6 +201,116 @@ module dlp_tb;
     always @(posedge fe_clk[p])
       sb.fe_clk_edge(p, clk_core);
   end
+
+`ifdef DLP_TB_INTERNAL_CHECKS
+
+  // --------------------------------------------------------------------------
+  // Shared edges of clk_core and the divided clocks
+  // --------------------------------------------------------------------------
+
+  // At a clk_core edge that is also a clk_link or clk_fe edge, a register on
+  // the divided clock takes a clk_core register as it was before the edge, as
+  // in the layout, where these paths are timed as synchronous (Rolleston-DLP
+  // Specification, section 4.8). These checks read the root clocks and the
+  // lane pointers inside dut, which the sign-off's bench rules refuse, so only
+  // the builds that define DLP_TB_INTERNAL_CHECKS hold them.
+
+  real                       core_edge_time = -1.0;
+  real                       link_edge_time = -1.0;
+  real                       fe_edge_time   = -1.0;
+  logic                      core_probe     = 1'b0;
+  logic                      core_probe_before;
+  logic                      link_probe;
+  logic                      fe_probe;
+  logic [NUM_LANES-1:0][7:0] publish_before;
+  logic [NUM_LANES-1:0][7:0] read_before;
+  logic [NUM_PARTS-1:0]      link_reset_before;
+  logic                      scan_before;
+  int                        probe_checks   [2];
+  int                        probe_misses   [2];
+  int                        link_checks    [NUM_LANES];
+  int                        link_misses    [NUM_LANES];
+
+  // Snapshot before the edge, taken before any nonblocking update of it
+  always @(posedge dut.clk_core_root) begin
+    core_edge_time    = $realtime;
+    core_probe_before = core_probe;
+    publish_before    = dut.publish_pointer;
+    read_before       = dut.read_pointer;
+    link_reset_before = dut.rst_link_band_n;
+    scan_before       = scan_en;
+    core_probe       <= ~core_probe;
+  end
+
+  always @(posedge dut.clk_link_root) begin
+    link_edge_time = $realtime;
+    link_probe    <= core_probe;
+  end
+
+  always @(posedge dut.clk_fe_root) begin
+    fe_edge_time = $realtime;
+    fe_probe    <= core_probe;
+  end
+
+  function automatic void probe_judge(int which, string clock_name, logic sampled);
+    probe_checks[which]++;
+    if (sampled !== core_probe_before) begin
+      if (probe_misses[which] == 0)
+        sb.fail($sformatf("probe register on %s took %b at a shared clk_core edge, the clk_core probe held %b before it (first of this kind)",
+                          clock_name, sampled, core_probe_before));
+      probe_misses[which]++;
+    end
+  endfunction
+
+  // The link side loads its read from publish_pointer and read_pointer as
+  // they were before the shared edge (Rolleston-DLP Specification, section 4.5)
+  function automatic void link_judge(int lane);
+    logic       enable;
+    logic [7:0] pointer;
+    enable  = publish_before[lane] != read_before[lane];
+    pointer = read_before[lane] + {7'd0, enable};
+    link_checks[lane]++;
+    if (dut.read_enable[lane] !== enable || dut.read_pointer[lane] !== pointer ||
+        (enable && dut.read_addr[lane] !== read_before[lane])) begin
+      if (link_misses[lane] == 0)
+        sb.fail($sformatf("lane %0d link side at a shared clk_core edge: read_enable %b read_pointer %0d read_addr %0d, expected %b and %0d from publish_pointer %0d and read_pointer %0d before the edge (first of this lane)",
+                          lane, dut.read_enable[lane], dut.read_pointer[lane], dut.read_addr[lane], enable,
+                          pointer, publish_before[lane], read_before[lane]));
+      link_misses[lane]++;
+    end
+  endfunction
+
+  // Judged half a clk_core cycle after the edge, once every register of it
+  // has taken its value
+  always @(negedge dut.clk_core_root) begin
+    if (sb.powered_up && !sb.finishing && core_edge_time >= 0.0) begin
+      if (link_edge_time == core_edge_time) begin
+        probe_judge(0, "clk_link", link_probe);
+        for (int k = 0; k < NUM_LANES; k++)
+          if (link_reset_before[k / 2] === 1'b1 && dut.rst_link_band_n[k / 2] === 1'b1 && !scan_before && !scan_en)
+            link_judge(k);
+      end
+      if (fe_edge_time == core_edge_time)
+        probe_judge(1, "clk_fe", fe_probe);
+    end
+    link_edge_time = -1.0;
+    fe_edge_time   = -1.0;
+  end
+
+  function automatic void shared_edge_summary();
+    int checks = 0;
+    int misses = 0;
+    foreach (link_checks[k]) begin
+      checks += link_checks[k];
+      misses += link_misses[k];
+    end
+    sb.note($sformatf("shared edges: clk_link probe %0d judged, %0d differed; clk_fe probe %0d judged, %0d differed; link side loads %0d judged, %0d differed",
+                      probe_checks[0], probe_misses[0], probe_checks[1], probe_misses[1], checks, misses));
+    if (probe_checks[0] == 0 || probe_checks[1] == 0 || checks == 0)
+      sb.fail("shared edges: a check of the clk_core edges shared with clk_link or clk_fe judged nothing");
+  endfunction
+
+`endif
 
   // pready, pslverr and prdata are 0 during presetn, and pready lasts one cycle
   bit          pready_before = 1'b0;
@@ -402,7 +515,7 @@ module dlp_tb;
   endtask
 
   // ==========================================================================
-  // Sequencing helpers
+  // Sequencing tasks
   // ==========================================================================
 
   task automatic cycles(int count);
@@ -448,6 +561,23 @@ module dlp_tb;
     drain();
     sb.check_backlog_reads();
   endtask
+
+  // Start points of the sweeps, in quiet crossings after rst_n
+  localparam int SWEEP_FIRST_QUIET = 56;
+  localparam int SWEEP_LAST_QUIET  = 80;
+
+  // Crossings in partitions 0 to 3, four counts a crossing
+  function automatic void plan_shape(int counts [$]);
+    for (int i = 0; i + NUM_PARTS <= counts.size(); i += NUM_PARTS)
+      sb.plan_counts(counts[i], counts[i + 1], counts[i + 2], counts[i + 3]);
+  endfunction
+
+  function automatic string lanes_of(int first, int last);
+    string lanes = "";
+    for (int n = first; n <= last; n++)
+      lanes = {lanes, $sformatf(" %0d", sb.xings[n].lane)};
+    return lanes;
+  endfunction
 
   // ==========================================================================
   // Tests
@@ -940,8 +1070,9 @@ module dlp_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_latency();
-    int sizes [4] = '{0, 14, 20, 64};
-    int counts [NUM_PARTS];
+    int  sizes [4] = '{0, 14, 20, 64};
+    int  counts [NUM_PARTS];
+    real sweep_worst = -1.0;
     sb.bg_mode = BG_ZERO;
     for (int repeat_index = 0; repeat_index < 3; repeat_index++)
       foreach (sizes[i]) begin
@@ -953,6 +1084,15 @@ module dlp_tb;
     wait_plan();
     crossings(12);
     seven_lanes();
+
+    // Last, so that the parts above keep their draws. In case 1 crossings N
+    // to N+7 take the eight lanes, and N+7's packet of 13 words starts on
+    // lane 7 with no backlog in the allocator's sample.
+    idle_sweep("idle sweep case 1", '{1, 1, 0, 15,  0, 0, 2, 1,  0, 1, 3, 16,  9, 1, 1, 1,  1, 2, 1, 15,
+                                      1, 1, 2, 10,  2, 1, 1, 15,  1, 0, 0, 10,  0, 1, 1, 10}, sweep_worst);
+    idle_sweep("idle sweep case 2", '{0, 0, 1, 0,  1, 0, 2, 2,  0, 1, 5, 16,  9, 1, 2, 4,  1, 2, 1, 15,
+                                      1, 2, 1, 15,  2, 1, 2, 15,  2, 1, 1, 15,  1, 0, 0, 10,  1, 0, 2, 16}, sweep_worst);
+    $display("FIGURE latency_sweep_worst_idle_latency_cycles %0.2f", sweep_worst);
   endtask
 
   // Seven lanes in service at 12 clusters a crossing, which fills them
@@ -985,6 +1125,62 @@ module dlp_tb;
     if (sb.workload_worst_latency > 10.0)
       sb.fail($sformatf("seven lanes: worst latency %0.3f crossings, above 10", sb.workload_worst_latency));
     write_lanes(8'hFF);
+  endtask
+
+  // A burst after quiet crossings from rst_n, then quiet crossings. Every
+  // packet on a lane with no backlog in the allocator's sample is held to
+  // the latency bound by the scoreboard. The burst's worst such latency and
+  // its crossing are returned, or -1.
+  task automatic idle_sweep_case(string name, int quiet, int shape [$], output real worst, output int worst_xing);
+    int    last      = quiet + shape.size() / NUM_PARTS - 1;
+    string latencies = "";
+    real   latency;
+    core_reset_assert();
+    sb.plan_idle(quiet);
+    plan_shape(shape);
+    #(16 * period_ns);
+    core_reset_release();
+    wait_plan();
+    crossings(20);
+    drain();
+    worst      = -1.0;
+    worst_xing = -1;
+    for (int n = quiet; n <= last; n++) begin
+      if (!sb.xings[n].idle_lane) begin
+        latencies = {latencies, " -"};
+        continue;
+      end
+      latency   = (sb.xings[n].word0_time - sb.xings[n].capture_time) / period_ns;
+      latencies = {latencies, $sformatf(" %0.0f", latency)};
+      if (latency > worst) begin
+        worst      = latency;
+        worst_xing = n;
+      end
+    end
+    sb.note($sformatf("latency %s after %0d quiet crossings: crossings %0d to %0d went to lanes%s, idle-lane latencies%s cycles",
+                      name, quiet, quiet, last, lanes_of(quiet, last), latencies));
+  endtask
+
+  // The burst's first crossing swept over 25 consecutive crossings
+  task automatic idle_sweep(string name, int shape [$], inout real worst_all);
+    real   worst;
+    int    worst_xing;
+    real   sweep_worst = -1.0;
+    int    sweep_quiet = 0;
+    string above       = "";
+    for (int quiet = SWEEP_FIRST_QUIET; quiet <= SWEEP_LAST_QUIET; quiet++) begin
+      idle_sweep_case(name, quiet, shape, worst, worst_xing);
+      if (worst > LATENCY_LIMIT_CYCLES)
+        above = {above, $sformatf(" %0d (crossing N+%0d, %0.0f cycles)", quiet, worst_xing - quiet, worst)};
+      if (worst > sweep_worst) begin
+        sweep_worst = worst;
+        sweep_quiet = quiet;
+      end
+    end
+    sb.note($sformatf("latency %s: worst idle-lane latency %0.2f cycles after %0d quiet crossings; above %0d cycles after%s",
+                      name, sweep_worst, sweep_quiet, LATENCY_LIMIT_CYCLES, (above == "") ? " none" : above));
+    if (sweep_worst > worst_all)
+      worst_all = sweep_worst;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1218,6 +1414,46 @@ module dlp_tb;
     dry_note($sformatf("spread case after %0d quiet crossings", quiet), quiet, quiet + 8, start);
   endtask
 
+  // A burst after quiet crossings from rst_n, then quiet crossings. The
+  // packets that ran dry are returned.
+  task automatic dry_sweep_case(string name, int quiet, int shape [$], output int ran_dry);
+    int start;
+    int last = quiet + shape.size() / NUM_PARTS - 1;
+    core_reset_assert();
+    start = sb.dry_xings.size();
+    sb.plan_idle(quiet);
+    plan_shape(shape);
+    #(16 * period_ns);
+    core_reset_release();
+    wait_plan();
+    crossings(20);
+    drain();
+    ran_dry = sb.dry_xings.size() - start;
+    sb.note($sformatf("run_dry %s after %0d quiet crossings: crossings %0d to %0d went to lanes%s",
+                      name, quiet, quiet, last, lanes_of(quiet, last)));
+    dry_note($sformatf("%s after %0d quiet crossings", name, quiet), quiet, last, start);
+  endtask
+
+  // The burst's first crossing swept over 25 consecutive crossings. The
+  // two-word packets of the quiet crossings go round lanes 0 to 4, so the
+  // order in which the burst's first five crossings take those lanes repeats
+  // every five start points.
+  task automatic dry_sweep(string name, int shape [$], inout int ran_dry);
+    int    count;
+    string points = "";
+    for (int quiet = SWEEP_FIRST_QUIET; quiet <= SWEEP_LAST_QUIET; quiet++) begin
+      dry_sweep_case(name, quiet, shape, count);
+      if (count > 0)
+        points = {points, $sformatf(" %0d", quiet)};
+      ran_dry += count;
+    end
+    if (points == "")
+      sb.note($sformatf("run_dry %s: no packet ran dry after %0d to %0d quiet crossings",
+                        name, SWEEP_FIRST_QUIET, SWEEP_LAST_QUIET));
+    else
+      sb.note($sformatf("run_dry %s: packets ran dry after%s quiet crossings", name, points));
+  endtask
+
   // One stretch of background traffic, with its sustained rate and worst
   // latency taken as in the workload run
   task automatic dry_stretch(string name, int mode, int count, output real sustained, output real worst);
@@ -1330,6 +1566,7 @@ module dlp_tb;
 
     int  burst_clusters;
     int  burst_crossings;
+    int  sweep_dry = 0;
 
     dry_contention_case();
     dry_start_case();
@@ -1347,10 +1584,20 @@ module dlp_tb;
     foreach (DRY_SPREAD_QUIET[i])
       dry_spread_case(DRY_SPREAD_QUIET[i]);
 
+    // Crossing N+5 puts 11 clusters into partition 0 and goes to lane 5,
+    // beside packets that load partition 3's read port
+    dry_sweep("sweep case 1", '{1, 0, 0, 15,  1, 0, 2, 4,  1, 1, 0, 15,  0, 1, 3, 16,  1, 0, 1, 1,
+                                11, 1, 1, 4,  1, 2, 1, 15,  1, 1, 3, 10,  2, 1, 1, 15,  2, 0, 0, 13,
+                                1, 0, 2, 16}, sweep_dry);
+    dry_sweep("sweep case 2", '{1, 1, 0, 15,  1, 0, 2, 4,  1, 0, 2, 4,  0, 1, 3, 16,  1, 0, 1, 1,
+                                11, 1, 1, 4,  1, 2, 1, 15,  1, 1, 3, 10,  2, 1, 1, 15,  1, 0, 0, 13,
+                                1, 0, 2, 16}, sweep_dry);
+
     $display("FIGURE run_dry_rotated_clusters_per_crossing %0.3f", rotated_sustained);
     $display("FIGURE run_dry_rotated_worst_latency_crossings %0.3f", rotated_worst);
     $display("FIGURE run_dry_split_clusters_per_crossing %0.3f", split_sustained);
     $display("FIGURE run_dry_split_worst_latency_crossings %0.3f", split_worst);
+    $display("FIGURE run_dry_sweep_packets_run_dry %0d", sweep_dry);
     if (rotated_sustained < 14.0 || split_sustained < 14.0)
       sb.fail($sformatf("run_dry: sustained %0.3f (rotated) and %0.3f (split) clusters per crossing, below 14",
                         rotated_sustained, split_sustained));
@@ -2153,9 +2400,10 @@ module dlp_tb;
                       test_name, seed, period_ns, dlp_pkg::FINDER_SLOTS));
     if (!crc_self_test())
       sb.fail("model CRC misses the CRC-16-CCITT check value 0x29B1");
+    // Each long test adds to the watchdog, since one run may join two
     foreach (tests[i])
-      if (tests[i] == "workload" || tests[i] == "run_dry" || tests[i] == "bursts")
-        watchdog_us = 600.0;
+      if (tests[i] == "workload" || tests[i] == "run_dry" || tests[i] == "bursts" || tests[i] == "latency")
+        watchdog_us += 300.0;
 
     // Power-up. Both resets fall before the clocks start, because a two-state
     // simulator gives no edge to a value that it starts with. Nothing is

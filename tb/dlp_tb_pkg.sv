@@ -151,6 +151,7 @@ package dlp_tb_pkg;
     int              length;
     real             word0_time;
     real             last_time;
+    bit              idle_lane;
   } crossing_t;
 
   typedef struct {
@@ -516,6 +517,7 @@ package dlp_tb_pkg;
       record.length         = 0;
       record.word0_time     = 0.0;
       record.last_time      = 0.0;
+      record.idle_lane      = 1'b0;
       return record;
     endfunction
 
@@ -989,6 +991,7 @@ package dlp_tb_pkg;
 
       // Latency bound on a lane with no backlog
       if (backlog[lane] <= 0) begin
+        xings[n].idle_lane = 1'b1;
         if (latency > worst_idle_latency_cycles)
           worst_idle_latency_cycles = latency;
         if (latency > LATENCY_LIMIT_CYCLES)

@@ -62,8 +62,11 @@ tb_seed   = $(subst $(tb_space),+,$(foreach test,$(subst +, ,$(1)),$(TB_SEED_$(t
 # Finder slot builds run the tests that do not depend on the sustained rate
 TB_SLOT_TESTS := random boundary overflow latency skew
 
+# The bench's checks of the clk_core edges shared with clk_link and clk_fe
+# read signals inside dut, which sign-off's bench rules refuse, so only the
+# builds here define DLP_TB_INTERNAL_CHECKS
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TB_JOBS) \
-                   --top-module dlp_tb -DFUNCTIONAL
+                   --top-module dlp_tb -DFUNCTIONAL -DDLP_TB_INTERNAL_CHECKS
 
 # ============================================================================
 # Verilator build and runs
