@@ -71,8 +71,8 @@ R9    Four scan chains in the top were too few.     minor     The chain count fo
 S1    All lanes idle. Crossings 0 to 6 have         serious   The arbiter grants the writer of lowest       bench run ``skew`` with the
       16 - 2i clusters in each of partitions 0                rank, its lane's runway in published words    ``lane_valid`` check, the
       and 1 and 16 in partition 3, crossing 7 has             and its started packet's words in hand, and   ``run_dry`` start and spread
-      16 in partition 3 alone, and they go to                 ranks a writer 10 words later, less one a     cases and the ``bursts``
-      lanes 0 to 7. Oldest-first arbitration                  cycle waited down to 6, unless its lane has   test, pipeline model case
+      16 in partition 3 alone, and they go to                 ranks a writer 12 words later, less one a     cases and the ``bursts``
+      lanes 0 to 7. Oldest-first arbitration                  cycle waited down to 8, unless its lane has   test, pipeline model case
       serves partition 3 to the older writers                 started a packet with a row not granted. A
       first, and lane 7 underruns after its                   packet with clusters starts only once its
       header.                                                 first three cluster words, or all of them,
@@ -116,8 +116,8 @@ Serious findings break a requirement in ordinary operation. Minor findings break
 one only in a corner case or a variant.
 
 Three changes were made while the RTL was written and have not been through a
-review of their own. The releases without data come from the allocator ahead of
-every read instead of from the lane writer. A packet with clusters starts on its
+review of their own. The releases without data come from the allocator instead
+of from the lane writer, and wait behind reads for up to 8 cycles. A packet with clusters starts on its
 lane only once its first three cluster words, or all of them, are in the FIFO and
 its rows are granted or 8 of its words are in hand. The rank stage has no second
 bank, because the selection copy holds a crossing while the masking register

@@ -321,8 +321,8 @@ new owner's write and the previous owner's     cannot happen, because busy clear
 last read on the same row                      the edge at which that read's address enters the
                                                macro
 several lane writers request one partition     the writer of lowest rank wins, which is its lane's
-in one cycle                                   runway in words, 10 words more, less one a cycle
-                                               waited down to 6, unless its lane has started a
+in one cycle                                   runway in words, 12 words more, less one a cycle
+                                               waited down to 8, unless its lane has started a
                                                packet with a row not granted (Rolleston-DLP
                                                Specification, section 4.3). A packet with
                                                clusters starts once its header and first three

@@ -327,7 +327,7 @@ D6    The arbiter grants the requesting writer of lowest rank, and the lowest
       lane on a tie. A writer whose lane has started the packet of a read not
       yet granted ranks by its runway, the words published to its link side
       and not yet read plus the words of granted rows not yet written. Any
-      other writer ranks ``START_WORDS`` later, 6 words in the design and 5
+      other writer ranks later, by at least 8 words in the design and by 5
       in the model (section 3.2). The ranks are registered in the writers and
       their order in a register shared by the arbiters, so a grant rests on
       the state two cycles earlier. A rank by FIFO level alone lets a started
@@ -438,8 +438,8 @@ at each offset tried, and the starvation case fails from 6 words up, because
 lane 2, whose packet has not started, then loses partition 1 to the started
 lanes 0 and 1 until its header is written. The offset of 5 words is therefore
 the highest that passes, and with it the starvation case passes with no cycle
-to spare (section 7.3). The model does not tell how near the design's 6 words
-lie to the design's own limit.
+to spare (section 7.3). The model does not tell how near the design's floor of
+8 words lies to the design's own limit.
 
 7 Counterexamples
 =================

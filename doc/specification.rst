@@ -304,7 +304,8 @@ the following:
    for that lane's writer. In the same step the allocator issues the releases
    without data, one to every partition with a count of 0 and one to every
    partition of a truncated packet. They go straight to the read arbiters, which
-   serve them ahead of reads.
+   serve them when no read waits, or ahead of the reads once they have waited 8
+   cycles (section 4.3).
 
 The counts reach the allocator through the transport registers in cycle 5, step 2
 runs in cycle 6, and the assignment leaves step 4 in cycle 9.
@@ -446,20 +447,28 @@ words in hand pass two register stages, so the rank describes the writer two
 cycles before, less the words written since, and it only ever undercounts.
 
 A writer ranks by its runway alone while its lane has started a packet that has a
-row not yet granted. Any other writer ranks later by an offset of 10 words, less
+row not yet granted. Any other writer ranks later by an offset of 12 words, less
 one for each cycle that it has waited with a read outstanding and no packet
-started, down to 6 words. A granted row takes about 14 cycles to reach the lane,
-which sends 7 words meanwhile, so a started packet whose runway is shorter than
-6 words always goes ahead of a packet that has not started, and a packet that
-has not started gains on the started ones ahead of it as its latency runs on. The
-offset, its fall and its floor were chosen in burst runs as the ones that kept
-both the idle-lane latency bound and every started packet running (Rolleston-DLP
-Verification Plan, section 2.6). Each writer registers its rank, and the
-comparison of the eight ranks is a register shared by the four arbiters, so a grant
-rests on the ranks of two cycles before. A release without data from the allocator
-goes ahead of every read, and comes at most once per crossing. Oldest-first
-arbitration is not used, because it can starve a young packet whose clusters all
-lie in one partition (Rolleston-DLP Design Review, S1).
+started, down to 8 words. A granted row takes about 14 cycles to reach the lane,
+which sends 7 words meanwhile, so a started packet whose runway is 7 words or
+less, and that needs its row granted at once, always goes ahead of a packet that
+has not started. A packet that has not started gains on the started ones ahead of
+it as its latency runs on. The floor is the least that keeps a started packet in
+need ahead, and the offset and its fall were chosen in burst runs as the ones that
+kept the idle-lane latency bound (Rolleston-DLP Verification Plan, section 2.7).
+Each writer registers its rank, and the comparison of the eight ranks is a
+register shared by the four arbiters, so a grant rests on the ranks of two cycles
+before. Oldest-first arbitration is not used, because it can starve a young packet
+whose clusters all lie in one partition (Rolleston-DLP Design Review, S1).
+
+A release without data from the allocator comes at most once per crossing. The
+arbiter grants it in its cycle of arrival if no read waits, and otherwise queues
+it, in the order of arrival, until a cycle in which no read waits or until it has
+waited 8 cycles in the queue, when it goes ahead of every read. A release is thus
+granted at the latest 9 cycles after it arrives, before the third one after it
+can arrive, so the queue has three entries. A read is refused by a release only
+after 8 cycles of reads, and a ring slot is held at most 9 cycles longer than
+with releases first (section 4.9).
 
 In release 1.3 each writer also reports a nearly full queue to the allocator. The
 flag ``queue_near_full`` is a register on ``clk_core`` without a clock gate, reset
@@ -585,19 +594,30 @@ following.
 - A packet with a row not granted at its start has at least 8 words written or
   granted, 16 ``clk_core`` cycles of lane time, where a row granted at the start
   reaches the lane after about 14. Its writer ranks by its runway alone (section
-  4.3). A writer whose packet has not started ranks at least 6 words above its own
-  runway, so once the started packet's runway is 6 words or less, its read is
-  refused only by a release, at most one a crossing, and by writers whose started
-  packets had a shorter runway two cycles before.
-- No bound is derived on how long reads of other started packets can refuse a
-  started packet's read at one port, so for this case the rule is measured, not
-  proven. The testbench checks it in every run, in its random bursts above the
-  sustained rate with small crossings among the loaded ones, in the case of
+  4.3). A writer whose packet has not started ranks at least 8 words above its own
+  runway, so while the started packet's runway is 7 words or less, no such writer
+  is granted ahead of it. A release goes ahead of its read only after 8 cycles of
+  reads, at most once a crossing. What can still refuse its read is a writer whose
+  started packet had a shorter runway two cycles before, or an equal one on a
+  lower lane.
+- No bound is derived on how often reads of other started packets can refuse a
+  started packet's read at one port. Up to seven writers can hold started packets
+  that need the same port, and each grant raises the winner's runway by at most
+  four words while the waiting lane's runway falls by a word every two cycles, so
+  the rules above give no bound below the runway that the start guarantees. For
+  this case the rule is measured, not proven, and a started packet can run dry on
+  an input that the measurements don't reach. The testbench checks it in every
+  run, in its random bursts above the sustained rate, in the cases of
   Rolleston-DLP Verification Plan, section 2.6, and in the ring slot runs of
-  section 4.9. A bound that holds for every input would need the started packets
-  served in turn at each port, with releases behind them, and about 24 words in
-  hand at the start (section 13), which the idle-lane latency bound of section
-  10.1 and the top's area do not allow.
+  section 4.9. A worst-case search of one lane under service in turn at each port,
+  with releases behind the started packets, still ran a packet dry unless it
+  started with 24 words in hand (section 13), which the idle-lane latency bound of
+  section 10.1 does not allow.
+
+The link side samples ``publish_pointer`` as it was before a shared ``clk_core``
+and ``clk_link`` edge, in the layout and in simulation alike (section 4.7), so a
+packet published in the cycle that ends at a ``clk_link`` rising edge is first
+read at the next one.
 
 The backlog of section 4.1 is one lower from the second ``clk_core`` edge after the
 edge at which a word enters the lane output register, because ``lane_valid`` is
@@ -670,6 +690,15 @@ the release. ``clk_core``, ``clk_fe``, ``clk_link`` and ``pclk`` each leave the 
 through a ``dlp_clk_mux`` (``u_core_mux``, ``u_fe_mux``, ``u_link_mux``,
 ``u_pclk_mux``), which selects ``clk_core`` while ``test_mode`` is 1, so that all
 trees start one mux delay from the pin.
+
+The constraints time every path between ``clk_core`` and the divided clocks as
+synchronous, so in the layout a register on ``clk_fe`` or ``clk_link`` samples a
+``clk_core`` register as it was before a shared edge. The RTL models the divider
+flops with blocking assignments, which change the divided clocks in the same
+simulation step as the ``clk_core`` edge, before any ``clk_core`` register takes
+its new value. A simulation of the RTL thus samples every such path as the layout
+does. Nonblocking assignments there would raise the divided clocks one step
+later, after the ``clk_core`` registers have changed.
 
 The ``clk_core`` domain reset (``rst_core_n``) and the crossing counter are
 released at the first ``clk_fe`` rising edge after the synchronized reset is
@@ -773,15 +802,16 @@ edge at which its release clears it, must stay below 256 cycles. The register
 ``LOST`` counts once for every crossing that any partition flags (Rolleston-DLP
 Interface, section 7.2), so it rises only when a hold reaches 256 cycles.
 
-A release without data leaves the allocator at assignment, in cycle 9, and goes
-ahead of every read, so only a writer's last read of a partition can come late.
-That read waits for the writer's earlier reads and for the read arbiters. The
-arbiter grants the writer of lowest rank (section 4.3). A refused writer's
-runway falls by one word every two cycles while its lane sends, but a writer whose
-lane has not started the packet of its read and has nothing left to send ranks
-at its offset, which falls to 6 words and stays there, so a writer refused on the
-first read of a packet can keep its rank. The arbitration alone therefore gives no bound on a refusal below the
-deadline. With the port idle every other cycle, the longest refusal in the
+A release without data leaves the allocator at assignment, in cycle 9, and is
+granted at the latest in cycle 18 (section 4.3), so it clears its slot long before
+the deadline, and only a writer's last read of a partition can come late. That
+read waits for the writer's earlier reads and for the read arbiters. The arbiter
+grants the writer of lowest rank (section 4.3). A refused writer's runway falls by
+one word every two cycles while its lane sends, but a writer whose lane has not
+started the packet of its read and has nothing left to send ranks at its offset,
+which falls to 8 words and stays there, so a writer refused on the first read of a
+packet can keep its rank. The arbitration alone therefore gives no bound on a
+refusal below the deadline. With the port idle every other cycle, the longest refusal in the
 testbench below exceeded 30,000 cycles.
 
 With every lane in service no crossing may be lost, because the requirements drop
@@ -810,27 +840,28 @@ Workload             Clusters per crossing
 ``full``             64
 ===================  ==============================================================
 
-The results of run r65 are listed below, in ``clk_core`` cycles. No run flagged a
+The results of run r70 are listed below, in ``clk_core`` cycles. No run flagged a
 crossing lost or incremented ``LOST``, and no packet ran dry.
 
 ===================  ===========  ===============
 Workload             Worst hold   Longest refusal
 ===================  ===========  ===============
-``single``           22           2
-``skew``             30           8
-``split``            29           6
-``mixed``            31           8
-``after_burst``      175          32
-``port``             63           28
-``overload``         139          30
-``random_overload``  123          27
-``full``             194          33
+``single``           19           1
+``skew``             27           4
+``split``            31           4
+``mixed``            30           5
+``after_burst``      154          20
+``port``             58           10
+``overload``         140          36
+``random_overload``  123          20
+``full``             160          20
 ===================  ===========  ===============
 
 At the sustained rate of 14 clusters per crossing the worst hold is 31 cycles,
 225 cycles inside the deadline, and no crossing is lost. Backlogs held at the
-truncation limit by an earlier burst raise it to 175 cycles, and 64 clusters in
-every crossing to 194 cycles, 62 inside the deadline. These figures are measured,
+truncation limit by an earlier burst raise it to 154 cycles, and 64 clusters in
+every crossing to 160 cycles, 96 inside the deadline. The release queue of
+section 4.3 adds at most 9 cycles to a release's hold. These figures are measured,
 not proven. The testbench fails a run whose hold reaches 256 cycles, and with an
 arbiter that grants at most every other cycle it loses crossings in the
 ``single`` and ``after_burst`` workloads (Rolleston-DLP Verification Plan,
@@ -1268,30 +1299,30 @@ first three cluster words written, rows granted                 about 2 to 10
 or 8 words in hand, packet published
 link side, from the published word to the mid-word  9           9 to 11
 ``lane_clk`` edge
-total, measured in the bench runs                   21          29 to 39
+total, measured in the bench runs                   21          39 at most
 ==================================================  ==========  ==============
 
-In the twelve bench runs of run r67 at 6.667 ns, 7,261 packets with clusters
-started on an idle lane: 723 at 29 cycles, 3,886 at 31, 2,398 at 33, 229 at 35,
-19 at 37 and 6 at 39. The three cluster words come from one staged row at one
-word a cycle unless their rows are refused at a port. A packet whose rows are not
-all granted by then also waits for its second row, since one row gives at most 6
-words in hand, and a refused row or a second row takes a packet to 33 cycles or
-more.
-Over 750 seeds of random bursts in run r67 the worst was 41 cycles, above the
-bound, in one seed at both periods (Rolleston-DLP Verification Plan, section
-2.6). The testbench's link side also reads a packet that starts at a shared
-``clk_core`` and ``clk_link`` edge one link cycle early, because in simulation the
-divided clock rises after the ``clk_core`` registers have taken their new values,
-so the measured latencies are up to 2 cycles shorter than the layout's.
+In the twelve bench runs of run r70, whose simulation samples every path from
+``clk_core`` to ``clk_link`` as the layout does (section 4.7), the worst
+idle-lane latency of a packet with clusters was 39 cycles at both periods, in
+``latency+bursts`` and ``skew+run_dry``, and 33 to 37 cycles in the other runs.
+The two bursts of the idle-lane sweeps of Rolleston-DLP Verification Plan, section
+2.7, take at most 37 and 39 cycles over their 25 start points. The three
+cluster words come from one staged row at one word a cycle unless their rows are
+refused at a port. A packet whose rows are not all granted by then also waits
+for its second row, since one row gives at most 6 words in hand, and a refused
+row or a second row takes a packet to 33 cycles or more. Over 600 seeds of random
+bursts in run r70 the worst was 39 cycles, so no run exceeded the bound, with one
+link cycle of margin.
 
 The link side's share includes up to one ``clk_link`` period of alignment, the FIFO
 read register and the lane output register. The CRC of a packet with clusters
 leaves the combination about cycle 14, before its first cluster word, and is not on
 the path. Both totals stay within the bound in every run, at any count, but the
 packet with clusters exceeds the plan's budget of 21 cycles by 8 to 18. The bound
-for a packet with clusters is measured, not proven, since a refused read delays
-the start.
+for a packet with clusters is measured, not proven, since a read that a started
+packet's read or a release that has waited 8 cycles refuses delays the start, and
+nothing bounds how often that happens (section 4.5).
 
 At 14 clusters per crossing a packet is 16 words, and eight lanes carry 16 words
 per crossing, so the lanes are fully loaded and every lane sends its packets back
@@ -1503,8 +1534,9 @@ Rule  As built
 ====  ==============================================================================
 D1    A writer takes its assignment when the allocator queues it and issues its
       first read about two cycles later, without waiting for the header
-D2    Releases without data come from the allocator at assignment and go ahead of
-      every read, instead of following the writer's last read
+D2    Releases without data come from the allocator at assignment and wait behind
+      reads for up to 8 cycles, then go ahead of them, instead of following the
+      writer's last read
 D3    A writer issues at most one new request per cycle and holds each request
       until granted. Rows return in the order of the grants, after a fixed delay
 D4    A read is issued only when a staging slot is free for its row, counting the
@@ -1512,8 +1544,8 @@ D4    A read is issued only when a staging slot is free for its row, counting th
 D5    Busy clears at the edge at which the last read's address enters the macro. A
       busy check at the same edge sees the slot busy, and that crossing is lost
 D6    The arbiter compares the writers' ranks of two cycles before: the lane's
-      runway in published words and the started packet's words in hand, 10 words
-      more, less one for each cycle waited down to 6, unless the lane has
+      runway in published words and the started packet's words in hand, 12 words
+      more, less one for each cycle waited down to 8, unless the lane has
       started a packet with a row not yet granted, with the lowest lane winning
       a tie
 D7    The link side starts a packet with clusters only once its header and first
@@ -1535,8 +1567,8 @@ well. No model run holds a packet for three cluster words or for words in hand.
 The model's rows are one word, so its rank counts every outstanding row at its
 size, including rows not yet granted and rows of later packets, and its offset of
 5 words does not fall with waiting. The model sends the releases without data from the
-writer after its reads, while the RTL sends them from the allocator ahead of all
-reads (D2). No model run covers that placement exactly, and the variant without
+writer after its reads, while the RTL sends them from the allocator and queues
+them behind reads for up to 8 cycles (D2). No model run covers that placement exactly, and the variant without
 D2 is the nearest one. The models have every lane in service and no queue flag,
 so the lane choice of release 1.3 and the bound on the writer's queue rest on the
 derivation of section 4.3 and on the testbench.
@@ -1547,7 +1579,7 @@ derivation of section 4.3 and on the testbench.
 The built design departs from the plan and the requirements in the points below.
 Each one is an open item of Rolleston-DLP Verification Plan, section 10.
 
-- The top is about 35,100 cells against the plan's 20,000 (about 41,000 before
+- The top is about 37,200 cells against the plan's 20,000 (about 41,000 before
   the clock gates of release 1.1). The specification's limit counts 40,000 and
   allows 1.5 times that, so the limit holds while the plan is missed.
 - A partition is about 10,400 cells against the plan's 25,000 (11,700 before the
@@ -1557,10 +1589,10 @@ Each one is an open item of Rolleston-DLP Verification Plan, section 10.
 - The top had 9,140 flops at the first synthesis against the estimate of 4,300,
   which took it to 10 chains. A partition's 2,452 flops needed only 3, so the
   block's scan ports are 22 bits instead of 24 (section 11).
-- The idle-lane latency of a packet with clusters is 29 to 39 cycles in the bench
-  runs, against the plan's budget of 21, and up to 41 in 2 of 750 further runs of
-  random bursts, above the bound of 40. The bench's figures are also up to 2
-  cycles shorter than the layout's (section 10.1).
+- The idle-lane latency of a packet with clusters is at most 39 cycles in the
+  bench runs and in 600 further runs of random bursts, against the plan's budget
+  of 21, one ``clk_link`` cycle inside the bound of 40. The bound is measured, not
+  proven (section 10.1).
 - That a started packet never runs dry is proven for a packet whose rows are all
   granted at its start, and measured otherwise (section 4.5). A rule with a
   bound for every input was tried in run r67: started packets whose runway is

@@ -10,8 +10,9 @@ Interface. A SystemVerilog reference model predicts the clusters, packets and
 counters of every crossing. The self-checking testbench is written from the
 documents by an engineer other than the RTL's author. It drives the hits, the APB
 port and the resets at the pins, samples every lane on the rising edge of its
-``lane_clk``, and compares each packet with the model. It reaches nothing inside
-the design. The partition is handed over as a hard macro, so it also has a
+``lane_clk``, and compares each packet with the model. It reaches inside the
+design only for the checks of the clock edges shared by ``clk_core`` and the
+divided clocks, which its own builds add and sign-off's leaves out (section 3). The partition is handed over as a hard macro, so it also has a
 testbench of its own, which drives its ports directly against a model of the
 partition written from the same documents (section 2.3). That testbench serves the
 partition's sign-off.
@@ -623,14 +624,112 @@ runs above 40 are seed 1104 at both periods, 41 cycles on an idle lane, which th
 default bench run (seed 35) does not reach. These are listed misses of the
 latency bound in Rolleston-DLP Specification, section 10.1.
 
-The start threshold, the offset, its fall and its floor were chosen in scratch
-builds of run r67 from these runs and the bench. A start threshold of 10 words
-or more broke the idle-lane bound in the spread case. A fixed offset of 4 words
-ran a packet dry there, and an offset that falls to 0 ran one dry in 2 of 60
-seeds of ``bursts``. An offset of 12 words or more broke the bound in 4 to 12 of
-120 such seeds. No set passed every run by more than one or two cycles of
-latency, so the chosen one sits between the two limits rather than clear of
-both.
+The start threshold of 8 words was chosen in scratch builds of run r67 from these
+runs and the bench. A threshold of 10 words or more broke the idle-lane bound in
+the spread case. The rank offset chosen then was changed in release 2.5 (section
+2.7).
+
+2.7 Tests of the Faults of Release 2.4
+--------------------------------------
+
+Release 2.4 ran a started packet dry on legal bursts, because a started packet's
+read could be refused by writers whose packets had not started, at their floor of
+6 words, while its runway was 7 to 12 words, and by every release. Its start on 8
+words in hand also held a packet on an idle lane past the latency bound. In
+simulation its divider flops took nonblocking assignments, so a divided clock rose
+after the ``clk_core`` registers had taken their new values and the link side read
+``publish_pointer`` one edge earlier than the layout does. Three additions hold the
+top to these rules, and all stay in the bench.
+
+- The sweep cases, the last parts of ``run_dry``. Each case starts from ``rst_n``
+  with 56 to 80 crossings without hits (25 start points) and then sends a burst of
+  eleven crossings. Case 1 carries (1, 0, 0, 15), (1, 0, 2, 4), (1, 1, 0, 15),
+  (0, 1, 3, 16), (1, 0, 1, 1), (11, 1, 1, 4), (1, 2, 1, 15), (1, 1, 3, 10),
+  (2, 1, 1, 15), (2, 0, 0, 13) and (1, 0, 2, 16) clusters in partitions 0 to 3, and
+  case 2 (1, 1, 0, 15), (1, 0, 2, 4), (1, 0, 2, 4), (0, 1, 3, 16), (1, 0, 1, 1),
+  (11, 1, 1, 4), (1, 2, 1, 15), (1, 1, 3, 10), (2, 1, 1, 15), (1, 0, 0, 13) and
+  (1, 0, 2, 16). The two-word packets of the quiet crossings go round lanes 0 to
+  4, so the lanes of the burst's first five crossings repeat every five start
+  points, and crossing N+5, a packet of 19 words, always goes to lane 5. The run
+  prints ``run_dry_sweep_packets_run_dry``.
+- The idle sweep cases, the last parts of ``latency``, over the same 25 start
+  points. Case 1 carries (1, 1, 0, 15), (0, 0, 2, 1), (0, 1, 3, 16), (9, 1, 1, 1),
+  (1, 2, 1, 15), (1, 1, 2, 10), (2, 1, 1, 15), (1, 0, 0, 10) and (0, 1, 1, 10), and
+  its crossing N+7 starts on lane 7 with no backlog. Case 2 carries (0, 0, 1, 0),
+  (1, 0, 2, 2), (0, 1, 5, 16), (9, 1, 2, 4), (1, 2, 1, 15), (1, 2, 1, 15),
+  (2, 1, 2, 15), (2, 1, 1, 15), (1, 0, 0, 10) and (1, 0, 2, 16), and its crossing
+  N+8 starts on idle lane 7. Both are judged by the bound of 40 cycles on an idle
+  lane (section 3), and the run prints ``latency_sweep_worst_idle_latency_cycles``.
+- The shared-edge checks of section 3, in every run of the bench's make include.
+
+On the RTL of release 2.4 every bench run fails at both periods, on the
+shared-edge checks, with ``probe register on clk_link took 1 at a shared clk_core
+edge, the clk_core probe held 0 before it`` and the same on ``clk_fe``; in
+``skew+run_dry`` 1,988 of 278,960 link-side loads differ. The other cases fail
+there as listed below, alike at 6.667 ns and 5.714 ns.
+
+==================  ==================  ===================================================
+Case                Run                 First failure on release 2.4
+==================  ==================  ===================================================
+sweep case 1        ``skew+run_dry``    ``lane 5: lane_valid dropped after word 15 of a
+                                        19-word packet``, after 59, 64, 69, 74 and 79
+                                        quiet crossings
+idle sweep case 1   ``latency+bursts``  ``crossing 63 on idle lane 7: latency 41.00 cycles
+                                        above 40``, 41 cycles at all 25 start points
+idle sweep case 2   ``latency+bursts``  ``crossing 64 on idle lane 7: latency 45.00 cycles
+                                        above 40``, 41 or 45 cycles at all 25 start points
+==================  ==================  ===================================================
+
+Sweep case 2 passes on release 2.4 as simulated then. With the divider mended and
+release 2.4's writer and arbiter, it runs lane 5's packet dry after 58, 63, 68, 73
+and 78 quiet crossings, sweep case 1 passes, and the idle sweeps take 41 and 45
+cycles at every point.
+
+The mended RTL keeps the start rule of release 2.4, raises the rank offset to 12
+words falling to 8, and queues the releases behind reads for up to 8 cycles
+(Rolleston-DLP Specification, sections 4.3 and 4.5). The floor of 8 words is the
+least above the 7 words that a lane sends while a granted row reaches it. With the
+floor alone, in scratch builds of run r70, both sweep cases passed but idle sweep
+case 2 stayed at 41 cycles at every point. Tracing it showed lane 7's first row of
+partition 3 refused for 9 cycles, 2 of them to releases, while four packets on
+idle lanes wanted the same port. Floors of 7 and 9 and offsets from 8 to 14 left
+one idle sweep or a sweep case failing, and a tie broken by the longest wait
+instead of the lowest lane moved case 1 from 39 to 37 cycles but left case 2 at
+41. With the release queue every bench run passes at both periods (run r70), with
+the figures below.
+
+============================================  ==========  ==========
+Figure                                        6.667 ns    5.714 ns
+============================================  ==========  ==========
+``run_dry_sweep_packets_run_dry``             0           0
+``latency_sweep_worst_idle_latency_cycles``   39          39
+``run_dry_rotated_clusters_per_crossing``     14.000      14.000
+``run_dry_rotated_worst_latency_crossings``   8.750       8.750
+``run_dry_split_clusters_per_crossing``       14.000      14.000
+``run_dry_split_worst_latency_crossings``     8.250       8.250
+``bursts_clusters_per_crossing``              15.503      15.503
+``bursts_packets_run_dry``                    0           0
+``seven_lane_clusters_per_crossing``          12.000      12.000
+``sustained_clusters_per_crossing``           14.000      14.000
+``lone_lane_backlog_peak_words``              200         200
+============================================  ==========  ==========
+
+Idle sweep case 1 takes 37 cycles and case 2 39 at the worst of their start
+points. Beyond the bench, ``bursts`` ran from seeds 5000 to 5199 at each period in
+Verilator (run r70), 500 bursts a seed, and from seeds 6000 to 6049 with each of
+``+burst_shape=1`` to ``4`` at 6.667 ns. No packet ran dry in any of them. The
+worst idle-lane latency was 39 cycles, in 84 of the 200 default seeds at each
+period, and 37 in the others, and with the other shapes 39 cycles at most
+(shapes 1 and 2), 37 (shapes 3 and 4). Release 2.4's writer and arbiter with
+the divider mended reached 41 cycles in 2 of 160 default seeds in scratch runs.
+
+A writer that starts a packet on its first cluster word whatever its rows, the
+rule of release 2.2 (``tests/cases/start_on_first_cluster.patch``), fails no run
+on this arbitration: the twelve runs, 200 seeds of ``bursts``, 72 runs of the
+other burst shapes, four directed bursts of packets that start on one cluster
+word beside a loaded port and the ring slot runs all passed in run r70. Its
+started packets rank by their runway of 3 to 5 words and win their next read at
+once. The case is no longer run in CI, and section 10 lists it.
 
 3 Checks in Every Run
 =====================
@@ -671,6 +770,16 @@ Every run applies the following checks, and any failure makes it end with
   which a master that samples late relies on.
 - No output is unknown once reset has acted while ``scan_en`` is low, and a
   watchdog ends a run that hangs.
+- At every ``clk_core`` edge that is also a ``clk_link`` or ``clk_fe`` edge, a probe
+  register on the divided clock takes the value that a probe register on
+  ``clk_core`` held before the edge, and each lane's link side loads
+  ``read_enable``, ``read_pointer`` and ``read_addr`` from ``publish_pointer`` and
+  ``read_pointer`` as they were before the edge (Rolleston-DLP Specification,
+  sections 4.5 and 4.7). The run also fails when these checks judged nothing.
+  They read signals inside the design, which sign-off's bench rules refuse, so
+  only the builds of the bench's make include define ``DLP_TB_INTERNAL_CHECKS``
+  and hold them. Sign-off's gate-level runs update the divider flops with the
+  others and could not pass them either.
 
 4 Resets
 ========
@@ -813,11 +922,12 @@ The models do not follow the RTL in three places (Rolleston-DLP Specification,
 section 12). The model's main run starts a packet on its header alone, while the
 RTL waits for its first three cluster words and for its rows or words in hand as
 well. A variant that waits for the first cluster word, the RTL's rule before
-release 2.3, also passes, and no model run has the rules of releases 2.3 and 2.4.
+release 2.3, also passes, and no model run has the start rules of releases 2.3
+and 2.4, which release 2.5 keeps.
 The model's rank counts rows at their one word, later packets' rows included,
 with a fixed offset. The model sends the releases without data from the writer after its
-reads, while the RTL sends them from the allocator ahead of all reads, and no model
-run covers that placement exactly.
+reads, while the RTL sends them from the allocator and queues them behind reads for
+up to 8 cycles, and no model run covers that placement exactly.
 
 6 FINDER_SLOTS from 1 to 4
 ==========================
@@ -828,8 +938,11 @@ Rolleston-DLP Specification, section 1. ``make tb-slots`` builds the testbench a
 each value and runs ``random``, ``boundary``, ``overflow``, ``latency`` and
 ``skew``, since the model and the testbench take ``MAX_CLUSTERS`` from the package.
 The runs that need 14 clusters per crossing are left out below 4, because a
-partition keeps only 4, 8 or 12 clusters there. The last sweep passed all twenty
-runs, five at each value. Below four slots the ``skew`` run does not check the
+partition keeps only 4, 8 or 12 clusters there. In run r70 eighteen of the twenty
+runs passed. ``latency`` fails at 1 and 2 slots in its seven-lane part, which
+asks for 12 clusters a crossing (11.055 and 11.996 sustained, and 10.25 crossings
+of latency at 1 slot), and fails alike on release 2.4's RTL; it is listed in
+section 10. Below four slots the ``skew`` run does not check the
 lanes of its queued pair (section 7.2), because a partition then keeps too few
 clusters to load seven lanes.
 
@@ -1507,8 +1620,8 @@ Gap                                         Reason
 ``LOST`` rising, and a lost crossing at     not reached at or above the sustained rate
 the top                                     with every lane in service. The ring slot
                                             hold is measured, not proven: 31 cycles at
-                                            14 clusters a crossing, 194 at 64, against
-                                            the deadline of 256 (run r65, Rolleston-DLP
+                                            14 clusters a crossing, 160 at 64, against
+                                            the deadline of 256 (run r70, Rolleston-DLP
                                             Specification, section 4.9). ``make
                                             lost-run`` fails at 256, and ``make
                                             lost-case`` loses crossings with an arbiter
@@ -1553,7 +1666,7 @@ A crossing is lost at the top only when a partition's release of the crossing 64
 before it clears the ring slot 256 cycles or more after its claim. The ring slot
 testbench of the top (``make lost-run``) measures that hold under nine workloads,
 20,000 crossings and ten seeds each, and the longest hold was 31 cycles at 14
-clusters a crossing and 194 cycles at 64 (run r65). The read arbiter's rule alone
+clusters a crossing and 160 cycles at 64 (run r70). The read arbiter's rule alone
 does not bound a refusal below the deadline, because a writer refused on the first
 read of a packet on an idle lane keeps its rank, so the figures rest on these runs
 and not on a proof. ``make lost-case`` builds the RTL with an
@@ -1565,8 +1678,8 @@ which ``lane_valid`` falls inside a packet, and prints the packets that it saw a
 those that ran dry. ``make lost-dry-case`` builds the RTL with a writer that
 publishes a packet's header before its first cluster word, and the ``single`` and
 ``after_burst`` workloads then run 8 packets dry each without losing a crossing.
-The ring slot runs of release 2.3 ran no packet dry (run r65); those of release
-2.2 with this monitor, at seeds 1 and 2 of every workload, ran none dry either, so
+The ring slot runs of releases 2.3 and 2.5 ran no packet dry (runs r65 and r70);
+those of release 2.2 with this monitor, at seeds 1 and 2 of every workload, ran none dry either, so
 these workloads do not show its fault.
 The same runs bind the lane choice counter of section 2.2, with every lane in
 service from reset, and none of their crossings finds a nearly full writer queue.
@@ -1591,10 +1704,11 @@ cells in the block                          76,020 at synthesis, 70,461 without 
 flops in the top                            8,142 against 4,300 planned (run r64), 10
                                             chains instead of 8 and 22 scan ports instead
                                             of 24
-idle-lane latency of a packet with          29 to 35 cycles in the bench runs and up to 37
-clusters                                    in the burst runs of section 2.5, against the
+idle-lane latency of a packet with          at most 39 cycles in the bench runs and in
+clusters                                    the burst runs of section 2.7, against the
                                             plan's budget of 21 and within the bound of 40
-                                            (run r65). The bound is measured, not proven
+                                            by one ``clk_link`` cycle (run r70). The bound
+                                            is measured, not proven
 partition configuration answer              waited for without a timeout
 ==========================================  ================================================
 
@@ -1660,8 +1774,10 @@ release equivalence                         the partition's gated netlist is pro
                                             to release 1.0's RTL, and the top's to release
                                             1.3's RTL with its lane-enable patch, the
                                             read arbitration patch of release 2.2, the
-                                            start-rule patch of release 2.3 and the
-                                            start and rank patch of release 2.4, with
+                                            start-rule patch of release 2.3, the
+                                            start and rank patch of release 2.4 and the
+                                            rank floor and release queue patch of
+                                            release 2.5, with
                                             ``scan_en`` held at 0 and a
                                             reset's release taken as settled at the clock
                                             edge, since a gate open in shift or in reset
@@ -1685,29 +1801,34 @@ test mode at the ports                      a core reset synchronizer left in th
                                             wrong version shows the checks of the refusals
                                             during ``rst_n`` and of the fourth edge
                                             failing
-read arbitration's offset                   the offset of 10 words, its fall of one word
-                                            a cycle waited and its floor of 6 were
-                                            chosen in burst runs (section 2.6) as the
-                                            set that kept both the idle-lane bound and
-                                            every started packet running, and both by
-                                            little: ``bursts`` reached 41 cycles at seed
-                                            1104 (run r67), and neighbouring sets ran a
-                                            packet dry or broke the bound. An offset that
-                                            serves every started packet first fails
-                                            ``skew`` on the idle-lane latency (``make
+read arbitration's offset and release       the floor of 8 words follows from the 7 words
+queue                                       that a lane sends while a granted row reaches
+                                            it. The offset of 12 words, its fall of one
+                                            word a cycle and the release queue's wait of
+                                            8 cycles were chosen in burst runs (section
+                                            2.7), and the idle-lane bound is kept by one
+                                            ``clk_link`` cycle. An offset that serves
+                                            every started packet first fails ``skew`` on
+                                            the idle-lane latency (``make
                                             ci-tb-cases``). The pipeline model's
                                             starvation case passes with its scaled
                                             offset from 0 to 5 words and fails from 6
                                             (Rolleston-DLP Protocol Models), and no model
-                                            run has the offset that falls with waiting
+                                            run has the offset that falls with waiting or
+                                            the release queue
 start of a packet with clusters             that a started packet never runs dry is
                                             proven only for a packet whose rows are all
                                             granted when it starts (Rolleston-DLP
                                             Specification, section 4.5). For the others
                                             it is measured: the start gives 8 words in
-                                            hand, 16 ``clk_core`` cycles, and no bound is
-                                            derived on how long reads of other started
-                                            packets can refuse a read at one port. Under
+                                            hand, 16 ``clk_core`` cycles, no writer whose
+                                            packet has not started is served ahead of a
+                                            started packet with 7 words or less, and a
+                                            release only after 8 cycles of reads, but no
+                                            bound is derived on how often reads of other
+                                            started packets can refuse a read at one
+                                            port. A started packet can therefore run dry
+                                            on an input that no run has reached. Under
                                             a rule that serves such packets in turn
                                             ahead of releases, ``checks/dry_bound``
                                             still finds a packet that runs dry unless it
@@ -1717,15 +1838,25 @@ start of a packet with clusters             that a started packet never runs dry
                                             in run r67, so it was not built. No model
                                             run holds a packet for three cluster words
                                             or words in hand
-link side's sample of ``publish_pointer``   in simulation the divided ``clk_link``
-in simulation                               rises after the ``clk_core`` registers have
-                                            taken their new values, so at a shared edge
-                                            the link side reads ``publish_pointer`` one
-                                            edge early: 969 of 3,168 idle-lane starts in
-                                            a trace of run r67. The bench's latencies
-                                            and margins against running dry are up to
-                                            2 cycles better than the layout's. Not
-                                            mended
+start hold undone                           a writer that starts a packet on its first
+                                            cluster word whatever its rows
+                                            (``tests/cases/start_on_first_cluster
+                                            .patch``) fails no bench run, burst seed or
+                                            ring slot run on the arbitration of release
+                                            2.5 (run r70, section 2.7), so no test shows
+                                            what the start hold of rule D7 guards
+                                            against. The case is kept and is not run in
+                                            CI
+shared-edge checks                          the checks of section 3 that every register
+                                            on a divided clock samples ``clk_core`` as it
+                                            was before a shared edge run in the bench's
+                                            own builds and in CI, not in sign-off's
+                                            bench, whose rules refuse references inside
+                                            the design, nor in ``make sim-bench``
+``FINDER_SLOTS`` of 1 and 2                 ``latency`` fails its seven-lane part at 1 and
+                                            2 slots (``make tb-slots``, run r70), on
+                                            release 2.4's RTL as well, because that part
+                                            asks for 12 clusters a crossing (section 6)
 sustained parts of ``run_dry``              on release 2.1 the ``rotated`` and ``split``
                                             parts, 2,000 crossings each, ran dry in none
                                             of their runs, so the contention case and
