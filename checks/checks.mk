@@ -26,7 +26,7 @@ gds_check = $(KLAYOUT) -zz -rd gds=$3 -rd top=$2 -r checks/topmetal2.py
 define run_check
 	@mkdir -p $(dir $2)
 	@status=0; $1 > $2 2>&1 || status=$$?; \
-	  grep -E '^(PASS|FAIL)  |^      ' $2 || true; \
+	  grep -E '^(PASS|FAIL)  |^      |^[a-z][a-z ]* check: ' $2 || true; \
 	  grep -E 'CHECK (PASS|FAIL)' $2 || { tail -n 5 $2; echo "no verdict, see $2"; status=1; }; \
 	  exit $$status
 endef

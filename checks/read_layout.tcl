@@ -39,18 +39,23 @@ set utilization_tolerance 3.0
 # =============================================================================
 
 set failures 0
+set failed_items {}
 
 proc result {item passed detail} {
-  global failures
+  global failures failed_items
   puts [format "%-5s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
   if {!$passed} {
     incr failures
+    lappend failed_items "$item, $detail"
   }
 }
 
+# A failing check also ends with one result line, which a listed miss in the
+# pending list quotes
 proc verdict {check} {
-  global failures level
+  global failures failed_items level
   if {$failures > 0} {
+    puts "[string tolower $check] check: $level fails [join $failed_items {; }]"
     puts "[string toupper $check] CHECK FAIL $level: $failures failed"
     exit 1
   }

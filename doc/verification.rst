@@ -1353,9 +1353,11 @@ Patch                                   Runs                          Change
                                                                       raises its request
 ``queue_total_bit_every_push.patch``    ``skew``                      bit 3 of queue entry 1 of lane writer 0
                                                                       loaded at every push to that lane
-``release_with_divided_clocks.patch``   ``random``, ``first_packet``  release registers of the clock and reset
+``release_with_divided_clocks.patch``   none since release 2.5        release registers of the clock and reset
                                                                       unit cleared by the synchronizer output,
                                                                       and every domain released at E0
+``divider_nonblocking.patch``           ``random``                    divider flops with nonblocking
+                                                                      assignments
 ``truncate_above_limit.patch``          ``truncation``                packets truncated from a backlog of 129
                                                                       words instead of 128
 ``truncated_increment_wins.patch``      ``registers``                 an increment of ``TRUNCATED`` wins over
@@ -1397,9 +1399,10 @@ that the early release lets through. On release 1.3's RTL random start 6 caught
 it, with 1,009 and 10 failures, the first a lane word outside a packet 25 ns after
 the power-up release. On release 2.0's RTL, with the region copies of the release
 registers, the same fault was caught from random starts 2, 4, 7, 9, 10, 11 and 12
-of the first twelve and missed from 1, 3, 5, 6 and 8, so the case now runs from
-start 2 (``TB_RUN_ARGS="+verilator+rand+reset+2 +verilator+seed+2"``), where
-``random`` fails with 1,008 errors and ``first_packet`` with 26.
+of the first twelve and missed from 1, 3, 5, 6 and 8, so the case ran from start
+2. On release 2.5's RTL it passes from all twelve starts, and it is no longer run
+(section 10). ``divider_nonblocking.patch`` fails ``random`` on the shared-edge
+checks of section 3 with 10 errors (run r70).
 
 The six patches added with the partition testbench were each run once and failed
 as required. ``truncate_above_limit.patch`` failed ``truncation`` with 5 failures,
@@ -1783,13 +1786,23 @@ release equivalence                         the partition's gated netlist is pro
                                             edge, since a gate open in shift or in reset
                                             passes edges on which the release's registers
                                             held (``make equiv-release``)
-mutants of the top                          25 of 30 caught at both grades, against 26, and
-                                            14 of 20 in control logic (run r64, section
-                                            7.1). Of the five survivors over all modules
-                                            the sequential check proves 0, 21 and 30 and
-                                            leaves 22 and 27 undecided at 271 s and 309 s
-                                            (run r65), which section 7.3 argues. The item
-                                            is open in the sign-off's list at both grades
+mutants of the top                          24 of 30 caught at both grades, against 26, and
+                                            14 of 20 in control logic (run r71, the same
+                                            draw over all modules and the same verdicts as
+                                            release 2.4's in run r68). Of the survivors
+                                            over all modules the sequential check proves
+                                            0, 21 and 31 (30 in earlier draws) and leaves
+                                            22 and 27 undecided, which section 7.3
+                                            argues, and 29 has no reliable test. The item
+                                            is open in the sign-off's list at both
+                                            grades. Control survivor 92 is new in release
+                                            2.5: ``release_valid`` of partition 3 held at
+                                            1 in the release queue's direct grant, which
+                                            sends a release of the allocator's last
+                                            crossing in every cycle with no read waiting
+                                            and an empty queue. Whether that can free a
+                                            ring slot early enough to change a packet was
+                                            not analysed, and no test catches it
 mutants of the partition                    29 of 30 and 18 of 20 (run r64). Survivor 29 is
                                             caught by ``make check-store-release``, and 102
                                             and 110 are proved under the read port's rules
@@ -1853,6 +1866,20 @@ shared-edge checks                          the checks of section 3 that every r
                                             own builds and in CI, not in sign-off's
                                             bench, whose rules refuse references inside
                                             the design, nor in ``make sim-bench``
+release registers of the clock and reset     ``release_with_divided_clocks.patch`` clears
+unit                                        the release registers from the synchronizer
+                                            output and releases every domain at E0. It
+                                            failed the random-start runs only while the
+                                            divided clocks rose after the ``clk_core``
+                                            registers in simulation. With the divider of
+                                            release 2.5 the registers on the divided
+                                            clocks see the reset still asserted at E0, as
+                                            the removal check does in the layout, and
+                                            ``random`` and ``first_packet`` pass at 12
+                                            random-start seeds (run r70). No bench test
+                                            now fails the case, and it is not run in CI;
+                                            the release at E0 is left to sign-off's
+                                            recovery and removal timing
 ``FINDER_SLOTS`` of 1 and 2                 ``latency`` fails its seven-lane part at 1 and
                                             2 slots (``make tb-slots``, run r70), on
                                             release 2.4's RTL as well, because that part

@@ -179,9 +179,6 @@ ci-tb-cases:
 	  TB_CASE=tests/cases/prdata_cleared_in_arm.patch TB_CASE_TESTS=registers
 	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_queue_total \
 	  TB_CASE=tests/cases/queue_total_bit_every_push.patch TB_CASE_TESTS=skew
-	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_release \
-	  TB_CASE=tests/cases/release_with_divided_clocks.patch TB_CASE_TESTS="random first_packet" \
-	  TB_RUN_ARGS="+verilator+rand+reset+2 +verilator+seed+2"
 	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_truncate_limit \
 	  TB_CASE=tests/cases/truncate_above_limit.patch TB_CASE_TESTS=truncation
 	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_truncated_write \
