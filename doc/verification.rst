@@ -1894,7 +1894,7 @@ random shift at gate level                  ``shift_mode`` shifts random data th
                                             the scan shift run of section 8, and no run
                                             returns a gate-level netlist to the
                                             functional mode after random data
-CI wall time                                1,631 s from a clean clone (run r66), 169 s
+CI wall time                                1,691 s from a clean clone (run r73), 109 s
                                             within the aim of 30 minutes. The bench cases,
                                             1,500 s at 3 threads, are the longest lane
 proof budgets in wall time                  the sequential mutant checks stop a proof at

@@ -79,6 +79,8 @@ r64    9f8a5ac  part   sign-off    +0.279        0         +0.066        0      
 r64    9f8a5ac  top    sign-off    +0.101        0         +0.040        0         0    5.88      ``r64_r66_release_2_3``
 r68    66cea16  part   sign-off    +0.279        0         +0.066        0         0    0.814     ``r67_r69_release_2_4``
 r68    66cea16  top    sign-off    +0.075        0         +0.021        0         0    5.88      ``r67_r69_release_2_4``
+r71    6d86719  part   sign-off    +0.279        0         +0.066        0         0    0.814     ``r70_r73_release_2_5``
+r71    6d86719  top    sign-off    +0.082        0         +0.025        0         0    5.88      ``r70_r73_release_2_5``
 =====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ==============================
 
 Runs r02 and r03 ran from the work tree between two commits (``tree``); their
@@ -179,3 +181,12 @@ again from commit 66cea16 with the ECO round's ``scan_en`` buffering; the rows
 are the second run's, whose partition layout is byte-equal to r64's. Run r69 is a
 whole CI run from a clean clone of commit 153ee5b; it rebuilt the layouts as well
 and has no row of its own.
+
+Runs r70 to r73 are those of release 2.5. Run r70 is the RTL work in the
+project's folder: the bench at both periods, runs of many seeds of the burst
+test, the ring slot runs, the bench cases, ``make tb-slots`` and scratch builds of
+the writer and arbiter, with no layout. Run r71 is ``make signoff`` from a clean
+clone of commit 6d86719 with ``--record``; its partition layout is byte-equal to
+r64's. Run r72 is the ``--release`` runs in r71's folder on the release commit
+c561746. Run r73 is a whole CI run from a clean clone of the release commit; it
+rebuilt the layouts as well and has no row of its own.
