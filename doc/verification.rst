@@ -658,8 +658,13 @@ top to these rules, and all stay in the bench.
   its crossing N+7 starts on lane 7 with no backlog. Case 2 carries (0, 0, 1, 0),
   (1, 0, 2, 2), (0, 1, 5, 16), (9, 1, 2, 4), (1, 2, 1, 15), (1, 2, 1, 15),
   (2, 1, 2, 15), (2, 1, 1, 15), (1, 0, 0, 10) and (1, 0, 2, 16), and its crossing
-  N+8 starts on idle lane 7. Both are judged by the bound of 40 cycles on an idle
-  lane (section 3), and the run prints ``latency_sweep_worst_idle_latency_cycles``.
+  N+8 starts on idle lane 7. Case 3 carries (5, 0, 0, 4), (0, 0, 0, 14),
+  (0, 0, 0, 10), (9, 1, 1, 13), (1, 1, 0, 13), (1, 0, 1, 13), (1, 1, 1, 9) and
+  (0, 0, 0, 9), and case 4 (10, 1, 1, 16), (9, 0, 1, 14), (1, 2, 1, 14),
+  (2, 0, 1, 16), (0, 1, 1, 14), (0, 1, 1, 15), (0, 0, 1, 15) and (0, 0, 0, 14).
+  In both, crossings N to N+7 take the eight lanes and crossing N+7 starts on
+  idle lane 7. All four are judged by the bound of 40 cycles on an idle lane
+  (section 3), and the run prints ``latency_sweep_worst_idle_latency_cycles``.
 - The shared-edge checks of section 3, in every run of the bench's make include.
 
 On the RTL of release 2.4 every bench run fails at both periods, on the
@@ -722,6 +727,23 @@ worst idle-lane latency was 39 cycles, in 84 of the 200 default seeds at each
 period, and 37 in the others, and with the other shapes 39 cycles at most
 (shapes 1 and 2), 37 (shapes 3 and 4). Release 2.4's writer and arbiter with
 the divider mended reached 41 cycles in 2 of 160 default seeds in scratch runs.
+
+Idle sweep cases 3 and 4 are not in the figures above, and they fail on the RTL
+of release 2.5, alike at 6.667 ns and 5.714 ns. Crossing N+7 takes 41 cycles on
+idle lane 7 in case 3, and 45 cycles in case 4, or 47 after 58, 63, 68, 73 and 78
+quiet crossings. The ``latency`` run at seed 6 and ``latency+bursts`` both end
+with ``BENCH FAIL 50 errors``, one for each start point of the two cases, and
+print ``latency_sweep_worst_idle_latency_cycles`` as 47. The first failures are
+listed below.
+
+==================  ==================  ===================================================
+Case                Run                 First failure on release 2.5
+==================  ==================  ===================================================
+idle sweep case 3   ``latency+bursts``  ``crossing 63 on idle lane 7: latency 41.00 cycles
+                                        above 40``, 41 cycles at all 25 start points
+idle sweep case 4   ``latency+bursts``  ``crossing 63 on idle lane 7: latency 45.00 cycles
+                                        above 40``, 45 or 47 cycles at all 25 start points
+==================  ==================  ===================================================
 
 A writer that starts a packet on its first cluster word whatever its rows, the
 rule of release 2.2 (``tests/cases/start_on_first_cluster.patch``), fails no run

@@ -1085,13 +1085,17 @@ module dlp_tb;
     crossings(12);
     seven_lanes();
 
-    // Last, so that the parts above keep their draws. In case 1 crossings N
-    // to N+7 take the eight lanes, and N+7's packet of 13 words starts on
-    // lane 7 with no backlog in the allocator's sample.
+    // Last, so that the parts above keep their draws. In every case the
+    // burst's first packet on lane 7 (crossing N+7, or N+8 in case 2) starts
+    // with no backlog in the allocator's sample.
     idle_sweep("idle sweep case 1", '{1, 1, 0, 15,  0, 0, 2, 1,  0, 1, 3, 16,  9, 1, 1, 1,  1, 2, 1, 15,
                                       1, 1, 2, 10,  2, 1, 1, 15,  1, 0, 0, 10,  0, 1, 1, 10}, sweep_worst);
     idle_sweep("idle sweep case 2", '{0, 0, 1, 0,  1, 0, 2, 2,  0, 1, 5, 16,  9, 1, 2, 4,  1, 2, 1, 15,
                                       1, 2, 1, 15,  2, 1, 2, 15,  2, 1, 1, 15,  1, 0, 0, 10,  1, 0, 2, 16}, sweep_worst);
+    idle_sweep("idle sweep case 3", '{5, 0, 0, 4,  0, 0, 0, 14,  0, 0, 0, 10,  9, 1, 1, 13,  1, 1, 0, 13,
+                                      1, 0, 1, 13,  1, 1, 1, 9,  0, 0, 0, 9}, sweep_worst);
+    idle_sweep("idle sweep case 4", '{10, 1, 1, 16,  9, 0, 1, 14,  1, 2, 1, 14,  2, 0, 1, 16,  0, 1, 1, 14,
+                                      0, 1, 1, 15,  0, 0, 1, 15,  0, 0, 0, 14}, sweep_worst);
     $display("FIGURE latency_sweep_worst_idle_latency_cycles %0.2f", sweep_worst);
   endtask
 
