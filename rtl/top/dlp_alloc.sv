@@ -27,6 +27,7 @@ module dlp_alloc
   output logic [15:0]                   assign_word0,
   output logic [15:0]                   assign_seed,
   output logic                          assign_short,
+  output logic                          assign_idle,
 
   output logic [NUM_PARTS-1:0]          release_valid,
   output logic [6:0]                    release_xing,
@@ -65,6 +66,7 @@ module dlp_alloc
   logic [NUM_LANES-1:0]      c_select;
   logic [6:0]                c_length;
   logic [15:0]               c_word0;
+  logic                      c_idle;
 
   logic                      assign_valid;
   logic                      assign_lost;
@@ -187,6 +189,7 @@ module dlp_alloc
       c_select <= '0;
       c_length <= '0;
       c_word0  <= '0;
+      c_idle   <= 1'b0;
     end else begin
       c_valid  <= b_valid;
       c_xing   <= b_xing;
@@ -197,6 +200,7 @@ module dlp_alloc
       c_select <= b_valid ? NUM_LANES'(1) << least_lane : '0;
       c_length <= trunc_next ? 7'd2 : b_sum + 7'd2;
       c_word0  <= {1'b1, trunc_next, b_xing, b_sum};
+      c_idle   <= least_value == 8'd0;
     end
   end
 
@@ -270,6 +274,7 @@ module dlp_alloc
       assign_word0  <= '0;
       assign_seed   <= '0;
       assign_short  <= 1'b0;
+      assign_idle   <= 1'b0;
     end else begin
       assign_lane   <= c_lane;
       assign_xing   <= c_xing;
@@ -281,6 +286,7 @@ module dlp_alloc
       assign_word0  <= c_word0;
       assign_seed   <= crc16_word(16'hFFFF, c_word0);
       assign_short  <= c_length == 7'd2;
+      assign_idle   <= c_idle;
     end
   end
 

@@ -19,6 +19,7 @@ module dlp_lane_writer
   input  logic [15:0]                 assign_word0,
   input  logic [15:0]                 assign_seed,
   input  logic                        assign_short,
+  input  logic                        assign_idle,
 
   input  logic                        done_valid,
   input  logic [2:0]                  done_lane,
@@ -30,6 +31,7 @@ module dlp_lane_writer
   output logic [NUM_PARTS-1:0][1:0]   request_row,
   output logic [NUM_PARTS-1:0]        request_last,
   output logic [NUM_PARTS-1:0][1:0]   request_slot,
+  output logic [NUM_PARTS-1:0]        request_idle,
 
   input  logic [NUM_PARTS-1:0]        resp_valid,
   input  logic [NUM_PARTS-1:0][1:0]   resp_slot,
@@ -335,6 +337,38 @@ module dlp_lane_writer
     end
   end
 
+  // ==========================================================================
+  // Reads of a packet on an idle lane
+  // ==========================================================================
+
+  // A packet assigned while its lane had no backlog finds the writer idle and
+  // its queue empty, so it is the next entry loaded. Its reads go ahead of
+  // every other read at their ports until the words they bring, counted as
+  // the start rule counts them, reach START_WORDS (rule D8).
+  logic       idle_next;
+  logic       read_idle;
+  logic [3:0] read_words;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_next  <= 1'b0;
+      read_idle  <= 1'b0;
+      read_words <= '0;
+    end else begin
+      if (push_body && assign_idle) begin
+        idle_next  <= 1'b1;
+      end else if (issue_load) begin
+        idle_next  <= 1'b0;
+      end
+      if (issue_load) begin
+        read_idle  <= idle_next;
+        read_words <= 4'd2;
+      end else if (issue_go && read_words < 4'(START_WORDS)) begin
+        read_words <= read_words + (row_last ? 4'd1 : 4'd4);
+      end
+    end
+  end
+
   // A request stays until the arbiter's grant comes back
   for (genvar part = 0; part < NUM_PARTS; part++) begin : g_request
     logic request_issue;
@@ -356,12 +390,14 @@ module dlp_lane_writer
         request_row[part]   <= '0;
         request_last[part]  <= 1'b0;
         request_slot[part]  <= '0;
+        request_idle[part]  <= 1'b0;
       end else if (request_issue) begin
         request_valid[part] <= 1'b1;
         request_xing[part]  <= read_xing;
         request_row[part]   <= read_row;
         request_last[part]  <= row_last;
         request_slot[part]  <= slot_alloc[1:0];
+        request_idle[part]  <= read_idle && read_words < 4'(START_WORDS);
       end else begin
         request_valid[part] <= 1'b0;
       end

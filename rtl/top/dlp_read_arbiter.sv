@@ -14,6 +14,7 @@ module dlp_read_arbiter
   input  logic [NUM_LANES-1:0][1:0]           request_row,
   input  logic [NUM_LANES-1:0]                request_last,
   input  logic [NUM_LANES-1:0][1:0]           request_slot,
+  input  logic [NUM_LANES-1:0]                request_idle,
   input  logic [NUM_LANES-1:0][NUM_LANES-1:0] ahead,
   output logic [NUM_LANES-1:0]                grant,
 
@@ -47,6 +48,8 @@ module dlp_read_arbiter
     logic [1:0] row;
   } return_tag_t;
 
+  logic [NUM_LANES-1:0] waiting;
+  logic [NUM_LANES-1:0] idle_waiting;
   logic [NUM_LANES-1:0] eligible;
   logic [NUM_LANES-1:0] winner;
   logic                 reads_waiting;
@@ -60,9 +63,11 @@ module dlp_read_arbiter
 
   // A release from the allocator waits behind reads, oldest first, and goes
   // ahead of them once it has waited RELEASE_WAIT cycles, so that a read is
-  // refused by a release only after that many cycles of reads. A ring slot
-  // is then held at most RELEASE_WAIT + 1 cycles longer. Releases come at
-  // most once a crossing, so no more than RELEASE_DEPTH of them ever wait.
+  // refused by a release only after that many cycles of reads. A read of a
+  // packet on an idle lane still goes first, and no two such reads come in
+  // adjacent cycles, so a ring slot is held at most RELEASE_WAIT + 2 cycles
+  // longer. Releases come at most once a crossing, so no more than
+  // RELEASE_DEPTH of them ever wait.
   localparam int RELEASE_WAIT  = 8;
   localparam int RELEASE_DEPTH = 3;
 
@@ -70,10 +75,16 @@ module dlp_read_arbiter
   logic [RELEASE_DEPTH-1:0][6:0] queued_xing;
   logic [RELEASE_DEPTH-1:0][3:0] queued_age;
 
+  // A writer holds its request until it sees the grant one cycle later, so a
+  // request granted in the last cycle is stale and is masked. A read of a
+  // packet on an idle lane goes ahead of queued releases too.
   always_comb begin
-    reads_waiting  = (request_valid & ~grant) != '0;
+    waiting        = request_valid & ~grant;
+    idle_waiting   = waiting & request_idle;
+    reads_waiting  = waiting != '0;
     release_direct = release_valid && !queued[0] && !reads_waiting;
-    release_go     = release_direct || (queued[0] && (!reads_waiting || queued_age[0] >= 4'(RELEASE_WAIT)));
+    release_go     = release_direct
+                  || (queued[0] && (!reads_waiting || (queued_age[0] >= 4'(RELEASE_WAIT) && idle_waiting == '0)));
     release_pick   = queued[0] ? queued_xing[0] : release_xing;
   end
 
@@ -119,10 +130,8 @@ module dlp_read_arbiter
   // Arbitration
   // ==========================================================================
 
-  // A writer holds its request until it sees the grant one cycle later, so a
-  // request granted in the last cycle is stale and is masked
   always_comb begin
-    eligible = release_go ? '0 : request_valid & ~grant;
+    eligible = release_go ? '0 : (idle_waiting != '0) ? idle_waiting : waiting;
     for (int k = 0; k < NUM_LANES; k++) begin
       winner[k] = eligible[k];
       for (int j = 0; j < NUM_LANES; j++) begin
@@ -217,8 +226,10 @@ module dlp_read_arbiter
         else $error("dlp_read_arbiter: grants %b for requests %b", winner, eligible);
       assert (!release_valid || release_direct || !queued[RELEASE_DEPTH-1] || (release_go && queued[0]))
         else $error("dlp_read_arbiter: release queue overflow");
-      assert (!queued[0] || queued_age[0] <= 4'(RELEASE_WAIT))
+      assert (!queued[0] || queued_age[0] <= 4'(RELEASE_WAIT + 1))
         else $error("dlp_read_arbiter: release waited %0d cycles", queued_age[0]);
+      assert ($onehot0(idle_waiting))
+        else $error("dlp_read_arbiter: reads of idle lanes %b wait together", idle_waiting);
     end
   end
 

@@ -115,6 +115,7 @@ module dlp_top
   logic [15:0]                        assign_word0;
   logic [15:0]                        assign_seed;
   logic                               assign_short;
+  logic                               assign_idle;
   logic [NUM_PARTS-1:0]               release_valid;
   logic [6:0]                         release_xing;
   logic                               inc_packets;
@@ -133,6 +134,7 @@ module dlp_top
   logic [NUM_PARTS-1:0][NUM_LANES-1:0][1:0]  request_row;
   logic [NUM_PARTS-1:0][NUM_LANES-1:0]       request_last;
   logic [NUM_PARTS-1:0][NUM_LANES-1:0][1:0]  request_slot;
+  logic [NUM_PARTS-1:0][NUM_LANES-1:0]       request_idle;
   logic [NUM_PARTS-1:0][NUM_LANES-1:0]       grant;
   logic [NUM_PARTS-1:0][NUM_LANES-1:0]       resp_valid;
   logic [NUM_PARTS-1:0][1:0]                 resp_slot;
@@ -447,6 +449,7 @@ module dlp_top
     .assign_word0  (assign_word0),
     .assign_seed   (assign_seed),
     .assign_short  (assign_short),
+    .assign_idle   (assign_idle),
     .release_valid (release_valid),
     .release_xing  (release_xing),
     .inc_packets   (inc_packets),
@@ -496,6 +499,7 @@ module dlp_top
       .request_row    (request_row[part]),
       .request_last   (request_last[part]),
       .request_slot   (request_slot[part]),
+      .request_idle   (request_idle[part]),
       .ahead          (ahead),
       .grant          (grant[part]),
       .release_valid  (release_valid[part]),
@@ -527,6 +531,7 @@ module dlp_top
     logic [NUM_PARTS-1:0][1:0]  lane_request_row;
     logic [NUM_PARTS-1:0]       lane_request_last;
     logic [NUM_PARTS-1:0][1:0]  lane_request_slot;
+    logic [NUM_PARTS-1:0]       lane_request_idle;
     logic [NUM_PARTS-1:0]       lane_resp_valid;
 
     for (genvar part = 0; part < NUM_PARTS; part++) begin : g_cross
@@ -537,6 +542,7 @@ module dlp_top
       assign request_row[part][lane]          = lane_request_row[part];
       assign request_last[part][lane]         = lane_request_last[part];
       assign request_slot[part][lane]         = lane_request_slot[part];
+      assign request_idle[part][lane]         = lane_request_idle[part];
     end
 
     dlp_lane_writer #(
@@ -553,6 +559,7 @@ module dlp_top
       .assign_word0    (assign_word0),
       .assign_seed     (assign_seed),
       .assign_short    (assign_short),
+      .assign_idle     (assign_idle),
       .done_valid      (done_valid),
       .done_lane       (done_lane),
       .done_crc        (done_crc),
@@ -562,6 +569,7 @@ module dlp_top
       .request_row     (lane_request_row),
       .request_last    (lane_request_last),
       .request_slot    (lane_request_slot),
+      .request_idle    (lane_request_idle),
       .resp_valid      (lane_resp_valid),
       .resp_slot       (resp_slot),
       .resp_row        (resp_row),
