@@ -344,7 +344,7 @@ module dlp_lane_writer
   // A packet assigned while its lane had no backlog finds the writer idle and
   // its queue empty, so it is the next entry loaded. Its reads go ahead of
   // every other read at their ports until the words they bring, counted as
-  // the start rule counts them, reach START_WORDS (rule D8).
+  // the start rule counts them, reach START_WORDS (rule D10).
   logic       idle_next;
   logic       read_idle;
   logic [3:0] read_words;

@@ -64,10 +64,10 @@ module dlp_read_arbiter
   // A release from the allocator waits behind reads, oldest first, and goes
   // ahead of them once it has waited RELEASE_WAIT cycles, so that a read is
   // refused by a release only after that many cycles of reads. A read of a
-  // packet on an idle lane still goes first, and no two such reads come in
-  // adjacent cycles, so a ring slot is held at most RELEASE_WAIT + 2 cycles
-  // longer. Releases come at most once a crossing, so no more than
-  // RELEASE_DEPTH of them ever wait.
+  // packet on an idle lane still goes first, and such reads take at most two
+  // cycles in a row at one port, so a ring slot is held at most
+  // RELEASE_WAIT + 3 cycles longer. Releases come at most once a crossing, so
+  // no more than RELEASE_DEPTH of them ever wait.
   localparam int RELEASE_WAIT  = 8;
   localparam int RELEASE_DEPTH = 3;
 
@@ -226,7 +226,7 @@ module dlp_read_arbiter
         else $error("dlp_read_arbiter: grants %b for requests %b", winner, eligible);
       assert (!release_valid || release_direct || !queued[RELEASE_DEPTH-1] || (release_go && queued[0]))
         else $error("dlp_read_arbiter: release queue overflow");
-      assert (!queued[0] || queued_age[0] <= 4'(RELEASE_WAIT + 1))
+      assert (!queued[0] || queued_age[0] <= 4'(RELEASE_WAIT + 2))
         else $error("dlp_read_arbiter: release waited %0d cycles", queued_age[0]);
       assert ($onehot0(idle_waiting))
         else $error("dlp_read_arbiter: reads of idle lanes %b wait together", idle_waiting);
