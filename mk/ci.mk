@@ -217,6 +217,10 @@ ci-tb-cases:
 	  TB_CASE=tests/cases/lanes/lanes_zero_write_accepted.patch TB_CASE_TESTS=registers
 	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_lanes_enable_late \
 	  TB_CASE=tests/cases/lanes/lanes_enable_late.patch TB_CASE_TESTS=random
+	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_idle_unmarked \
+	  TB_CASE=tests/cases/idle_reads_unmarked.patch TB_CASE_TESTS=latency
+	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_idle_all_marked \
+	  TB_CASE=tests/cases/idle_reads_all_marked.patch TB_CASE_TESTS=skew
 	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_rank_granted \
 	  TB_CASE=tests/cases/rank_without_granted_rows.patch TB_CASE_TESTS=run_dry
 	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_rank_started \
