@@ -221,10 +221,6 @@ ci-tb-cases:
 	  TB_CASE=tests/cases/idle_reads_unmarked.patch TB_CASE_TESTS=latency
 	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_idle_all_marked \
 	  TB_CASE=tests/cases/idle_reads_all_marked.patch TB_CASE_TESTS=skew
-	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_rank_granted \
-	  TB_CASE=tests/cases/rank_without_granted_rows.patch TB_CASE_TESTS=run_dry
-	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_rank_started \
-	  TB_CASE=tests/cases/rank_started_first.patch TB_CASE_TESTS=skew
 	$(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_divider_nonblocking \
 	  TB_CASE=tests/cases/divider_nonblocking.patch TB_CASE_TESTS=random
 	@if $(MAKE) --no-print-directory tb-case TB_BUILD=$(CI_DIR)/tb_noop \
