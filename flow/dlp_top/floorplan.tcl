@@ -42,10 +42,12 @@ set fifo_height [microns [$fifo_view getHeight]]
 # The outline is frozen with the RTL. The width follows the partitions and
 # their channels, and the band under them holds the top's cells and FIFOs at
 # 60% utilization, as the specification derives. The derivation is printed
-# for comparison only.
+# for comparison only. The height is the most that the die-area limit allows
+# in whole rows, and the band takes every row below the partitions that the
+# north strip and the margins leave.
 set die_width   4392.00
-set die_height  1338.12
-set band_height 540.54
+set die_height  1341.90
+set band_height 551.88
 
 set scan_growth [expr {[master_area [$db findMaster $scan_flop]] - [master_area [$db findMaster $scan_flop_plain]]}]
 set cell_area 0.0

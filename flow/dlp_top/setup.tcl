@@ -15,11 +15,11 @@ set block_lefs   [list $block_dir/dlp_part.lef]
 # channels hold only port buffers and wires
 set band_utilization 0.60
 
-# The routed band holds 18% more cell area than the synthesized top with its
-# scan flops, measured on the routed top of run r03
-set layout_growth    1.18
+# The routed band holds 25% more cell area than the synthesized top with its
+# scan flops, measured on the routed top of run r74
+set layout_growth    1.25
 set core_margin_x    4.80
-set core_margin_y    7.56
+set core_margin_y    3.78
 set strip_rows       5
 set channel_width    30.00
 set end_gap          15.00
