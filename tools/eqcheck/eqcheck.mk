@@ -43,12 +43,14 @@ equiv-dlp_part equiv-dlp_top: equiv-%:
 # function is release 1.0's. The top's is release 1.3's with its lane-enable
 # change, which release 2.0 folds into the RTL, the read arbitration of
 # release 2.2, the start rule of release 2.3, the start on words in hand and
-# rank of release 2.4 and the rank floor and release queue of release 2.5, so
-# its reference is release 1.3's RTL with the five patches applied in turn.
+# rank of release 2.4, the rank floor and release queue of release 2.5 and the
+# reads of packets on idle lanes of release 2.6, so its reference is release
+# 1.3's RTL with the six patches applied in turn.
 EQ_RELEASE          ?= bfb9294
 EQ_RELEASE_dlp_part ?= $(EQ_RELEASE)
 EQ_RELEASE_dlp_top  ?= 084c235
-EQ_PATCH_dlp_top    ?= eco/lane_enable/rtl.patch checks/equiv/read_arbitration.patch checks/equiv/start_hold.patch checks/equiv/start_in_hand.patch checks/equiv/release_queue.patch
+EQ_PATCH_dlp_top    ?= eco/lane_enable/rtl.patch checks/equiv/read_arbitration.patch checks/equiv/start_hold.patch checks/equiv/start_in_hand.patch checks/equiv/release_queue.patch \
+                       checks/equiv/idle_lane_reads.patch
 
 .PHONY: equiv-release equiv-release-dlp_part equiv-release-dlp_top
 
