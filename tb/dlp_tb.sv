@@ -1188,6 +1188,188 @@ module dlp_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Idle lane with the next crossings on the same lane
+  // --------------------------------------------------------------------------
+
+  // Crossing N goes to idle lane 7 while lanes 0 to 6 hold one packet of 40
+  // to 64 clusters each. Crossings N+1 to N+4 follow as two-word packets or
+  // packets of one to three clusters, and they go to lane 7 while its
+  // backlog is the least, so that their header words and CRCs take the
+  // lane's FIFO port between the writes of N. The quiet crossings after them
+  // add two-word packets to lane 7 as well. Bit j of a pattern is set when
+  // crossing N+1+j carries clusters.
+  localparam int STEAL_QUIET      = 2;
+  localparam int STEAL_LATER      = 4;
+  localparam int STEAL_PATTERNS   = 1 << STEAL_LATER;
+  localparam int STEAL_COUNTS [9] = '{0, 1, 2, 3, 4, 5, 8, 9, 13};
+
+  // Shapes of the bench run besides those in one partition: the first
+  // partition with 1 or 2 clusters, 1-1-1-x, and clusters spread over two
+  // to four partitions
+  localparam int STEAL_MIXED = 41;
+  localparam int STEAL_SHAPES [STEAL_MIXED][NUM_PARTS] = '{
+    '{1, 1, 0, 0}, '{1, 4, 0, 0}, '{1, 13, 0, 0}, '{1, 0, 5, 0}, '{1, 0, 0, 9}, '{1, 3, 3, 3},
+    '{1, 8, 1, 13}, '{2, 1, 0, 0}, '{2, 4, 0, 0}, '{2, 13, 0, 0}, '{2, 0, 5, 0}, '{2, 0, 0, 9},
+    '{2, 3, 3, 3}, '{2, 8, 1, 13}, '{0, 1, 8, 0}, '{0, 2, 0, 13},
+    '{1, 1, 1, 0}, '{1, 1, 1, 1}, '{1, 1, 1, 2}, '{1, 1, 1, 3}, '{1, 1, 1, 4}, '{1, 1, 1, 5},
+    '{1, 1, 1, 8}, '{1, 1, 1, 9}, '{1, 1, 1, 13}, '{0, 1, 1, 1},
+    '{3, 9, 0, 0}, '{13, 0, 4, 0}, '{5, 0, 0, 13}, '{0, 8, 2, 0}, '{0, 4, 0, 9}, '{0, 0, 13, 5},
+    '{2, 5, 8, 0}, '{9, 0, 3, 4}, '{0, 13, 1, 5},
+    '{3, 4, 5, 8}, '{8, 2, 9, 1}, '{9, 3, 1, 5}, '{4, 4, 4, 4}, '{13, 13, 13, 13}, '{5, 9, 13, 2}
+  };
+
+  // Every shape of four counts from STEAL_COUNTS with +steal_all, which
+  // +steal_slice and +steal_slices share among several runs, or else the
+  // bench run's shapes
+  function automatic void steal_shapes(ref int shapes [$]);
+    int slice  = 0;
+    int slices = 1;
+    int index  = 0;
+    if (!$test$plusargs("steal_all")) begin
+      for (int p = 0; p < NUM_PARTS; p++)
+        for (int i = 1; i < $size(STEAL_COUNTS); i++)
+          for (int q = 0; q < NUM_PARTS; q++)
+            shapes.push_back(q == p ? STEAL_COUNTS[i] : 0);
+      foreach (STEAL_SHAPES[i])
+        for (int q = 0; q < NUM_PARTS; q++)
+          shapes.push_back(STEAL_SHAPES[i][q]);
+      return;
+    end
+    void'($value$plusargs("steal_slice=%d", slice));
+    void'($value$plusargs("steal_slices=%d", slices));
+    foreach (STEAL_COUNTS[a])
+      foreach (STEAL_COUNTS[b])
+        foreach (STEAL_COUNTS[c])
+          foreach (STEAL_COUNTS[d]) begin
+            if (index % slices == slice) begin
+              shapes.push_back(STEAL_COUNTS[a]);
+              shapes.push_back(STEAL_COUNTS[b]);
+              shapes.push_back(STEAL_COUNTS[c]);
+              shapes.push_back(STEAL_COUNTS[d]);
+            end
+            index++;
+          end
+  endfunction
+
+  // Each case takes about 40 crossings, so 80 are allowed
+  function automatic real steal_budget_us();
+    int shapes [$];
+    steal_shapes(shapes);
+    return real'(shapes.size() / NUM_PARTS * STEAL_PATTERNS) * 80.0 * 4.0 * period_ns / 1000.0;
+  endfunction
+
+  function automatic string steal_pattern_text(int pattern);
+    string text = "";
+    for (int j = 0; j < STEAL_LATER; j++)
+      text = {text, pattern[j] ? "c" : "2"};
+    return text;
+  endfunction
+
+  function automatic string shape_text(int shape [$]);
+    return $sformatf("(%0d, %0d, %0d, %0d)", shape[0], shape[1], shape[2], shape[3]);
+  endfunction
+
+  // One case from rst_n. N's latency is returned, with bit j of followers
+  // set when crossing N+1+j went to its lane, and whether N started on idle
+  // lane 7.
+  task automatic steal_case(int shape [$], int pattern, output real latency, output logic [3:0] followers,
+                            output bit on_idle);
+    int counts [NUM_PARTS];
+    int n = STEAL_QUIET + NUM_LANES - 1;
+    core_reset_assert();
+    sb.plan_idle(STEAL_QUIET);
+    for (int k = 0; k < NUM_LANES - 1; k++) begin
+      sb.random_split($urandom_range(64, 40), 16, counts);
+      sb.plan(sb.clustered_hits(counts));
+    end
+    plan_shape(shape);
+    for (int j = 0; j < STEAL_LATER; j++) begin
+      if (pattern[j]) begin
+        sb.random_split($urandom_range(3, 1), 16, counts);
+        sb.plan(sb.clustered_hits(counts));
+      end else begin
+        sb.plan('0);
+      end
+    end
+    #(16 * period_ns);
+    core_reset_release();
+    wait_plan();
+    crossings(2);
+    drain();
+
+    latency   = (sb.xings[n].word0_time - sb.xings[n].capture_time) / period_ns;
+    on_idle   = sb.xings[n].idle_lane && sb.xings[n].lane == NUM_LANES - 1;
+    for (int j = 0; j < STEAL_LATER; j++)
+      followers[j] = sb.xings[n + 1 + j].lane == sb.xings[n].lane;
+    if (sb.verbose || !on_idle)
+      sb.note($sformatf("idle_steal shape %s pattern %s: crossings %0d to %0d went to lanes%s, latency %0.0f cycles%s",
+                        shape_text(shape), steal_pattern_text(pattern), STEAL_QUIET, n + STEAL_LATER,
+                        lanes_of(STEAL_QUIET, n + STEAL_LATER), latency, on_idle ? "" : ", not on idle lane 7"));
+  endtask
+
+  // Latencies are counted in whole clk_core cycles, so that the worst case
+  // named is the first to reach it at either period
+  task automatic test_idle_steal();
+    int         shapes [$];
+    int         shape [$];
+    real        latency;
+    int         cycles_taken;
+    logic [3:0] followers;
+    bit         on_idle;
+    int         worst          = -1;
+    string      worst_text     = "none";
+    int         histogram [int];
+    int         cases          = 0;
+    int         idle_cases     = 0;
+    int         three_on_lane  = 0;
+    int         four_on_lane   = 0;
+    string      latencies;
+    string      histogram_text = "";
+    sb.bg_mode = BG_ZERO;
+    steal_shapes(shapes);
+    for (int s = 0; s + NUM_PARTS <= shapes.size(); s += NUM_PARTS) begin
+      shape     = shapes[s:s + NUM_PARTS - 1];
+      latencies = "";
+      for (int pattern = 0; pattern < STEAL_PATTERNS; pattern++) begin
+        steal_case(shape, pattern, latency, followers, on_idle);
+        cases++;
+        if (!on_idle) begin
+          latencies = {latencies, " -"};
+          continue;
+        end
+        cycles_taken = int'(latency);
+        idle_cases++;
+        if (followers[2:0] == 3'b111)
+          three_on_lane++;
+        if (followers == 4'b1111)
+          four_on_lane++;
+        latencies = {latencies, $sformatf(" %0d/%0d", cycles_taken, $countones(followers))};
+        if (histogram.exists(cycles_taken))
+          histogram[cycles_taken]++;
+        else
+          histogram[cycles_taken] = 1;
+        if (cycles_taken > worst) begin
+          worst      = cycles_taken;
+          worst_text = $sformatf("shape %s pattern %s", shape_text(shape), steal_pattern_text(pattern));
+        end
+      end
+      sb.note($sformatf("idle_steal shape %s: latency/crossings N+1 to N+4 on its lane, patterns 2222 to cccc:%s",
+                        shape_text(shape), latencies));
+    end
+
+    foreach (histogram[value])
+      histogram_text = {histogram_text, $sformatf(" %0d:%0d", value, histogram[value])};
+    sb.note($sformatf("idle_steal: %0d cases, %0d on idle lane 7, %0d with N+1 to N+3 on its lane, %0d with N+1 to N+4; latencies (cycles:cases)%s",
+                      cases, idle_cases, three_on_lane, four_on_lane, histogram_text));
+    sb.note($sformatf("idle_steal: worst idle-lane latency %0d cycles, first in %s", worst, worst_text));
+    if (idle_cases < cases)
+      sb.fail($sformatf("idle_steal: %0d of %0d cases did not start crossing N on idle lane 7", cases - idle_cases, cases));
+    if (three_on_lane == 0)
+      sb.fail("idle_steal: no case put crossings N+1 to N+3 on the idle lane");
+    $display("FIGURE idle_steal_worst_idle_latency_cycles %0d", worst);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Skewed partition splits at full load
   // --------------------------------------------------------------------------
 
@@ -2408,6 +2590,9 @@ module dlp_tb;
     foreach (tests[i])
       if (tests[i] == "workload" || tests[i] == "run_dry" || tests[i] == "bursts" || tests[i] == "latency")
         watchdog_us += 300.0;
+    foreach (tests[i])
+      if (tests[i] == "idle_steal")
+        watchdog_us += steal_budget_us();
 
     // Power-up. Both resets fall before the clocks start, because a two-state
     // simulator gives no edge to a value that it starts with. Nothing is
@@ -2462,6 +2647,7 @@ module dlp_tb;
         "shift_mode":    test_shift_mode();
         "backlog_bound": test_backlog_bound();
         "bursts":        test_bursts();
+        "idle_steal":    test_idle_steal();
         default:         sb.fail($sformatf("unknown test %s", tests[i]));
       endcase
       if (i == tests.size() - 1)

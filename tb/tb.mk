@@ -34,7 +34,7 @@ TB_SOURCES    := $(RTL_FILES) $(TB_FILES)
 # test-mode test ends its run and the scan shift test, which powers up in
 # test mode, starts its own. A joined run takes its tests' seeds joined the
 # same way.
-TB_TESTS      := random boundary overflow masks truncation+backlog_bound latency+bursts \
+TB_TESTS      := random boundary overflow+idle_steal masks truncation+backlog_bound latency+bursts \
                  skew+run_dry resets apb_resets shift_mode+first_packet \
                  registers+test_mode_reset workload
 TB_SEED_random            := 1
@@ -54,6 +54,7 @@ TB_SEED_run_dry           := 14
 TB_SEED_shift_mode        := 15
 TB_SEED_backlog_bound     := 16
 TB_SEED_bursts            := 35
+TB_SEED_idle_steal        := 17
 
 tb_empty :=
 tb_space := $(tb_empty) $(tb_empty)
