@@ -32,9 +32,10 @@ R2    Word 1 was computed from the cluster words    serious   Each partition com
       21 + n cycles after capture, 41 cycles at               word 0 during the allocator sequence and the
       20 clusters against the bound of 40.                    header is written first. As built the header
                                                               waits for the first three cluster words and
-                                                              for its rows or 8 words in hand, and the
-                                                              latency is 21 to 39 cycles at any length in
-                                                              the bench runs and its bursts.
+                                                              for its rows or 8 words in hand, its reads
+                                                              go first, and the latency is 21 to 37
+                                                              cycles at any length (specification,
+                                                              section 10.1).
 R3    Splits such as (0,1,1,12) give rows of one    serious   Four reads outstanding and 16 words of        bench runs ``skew`` and
       word. With two reads outstanding and a                  staging. The link side starts a packet only   ``workload``, ``lane_valid``
       5-cycle read loop the writer stalled three              behind its written header and first three     assertion, pipeline model

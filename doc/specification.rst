@@ -299,13 +299,14 @@ the following:
    value is found. The lowest lane index wins a tie.
 3. The packet is truncated when that least effective value is 128 or more, or when
    any partition flagged the crossing as lost. Word 0 and the packet length
-   (``2 + count``, or 2 when truncated) are formed.
+   (``2 + count``, or 2 when truncated) are formed. A least effective value of 0
+   marks the packet as one on an idle lane (section 4.3).
 4. The length is added to the chosen lane's backlog, and the assignment is queued
    for that lane's writer. In the same step the allocator issues the releases
    without data, one to every partition with a count of 0 and one to every
    partition of a truncated packet. They go straight to the read arbiters, which
-   serve them when no read waits, or ahead of the reads once they have waited 8
-   cycles (section 4.3).
+   serve them when no read waits, or ahead of the reads of other than idle lanes
+   once they have waited 8 cycles (section 4.3).
 
 The counts reach the allocator through the transport registers in cycle 5, step 2
 runs in cycle 6, and the assignment leaves step 4 in cycle 9.
@@ -433,8 +434,9 @@ the writer. The FIFO port serves a new assignment's words first, then a CRC, the
 the body.
 
 Each partition has one read arbiter, since its port takes one request per cycle.
-Among the writers that request it, the arbiter grants the one of lowest rank, and
-the lowest lane index wins a tie. A writer's rank is its lane's runway in words:
+A read of a packet on an idle lane goes first. Otherwise, among the writers that
+request the port, the arbiter grants the one of lowest rank, and the lowest lane
+index wins a tie. A writer's rank is its lane's runway in words:
 the words published to the link side and not yet read and, once the packet being
 written has started (section 4.5), that packet's words in hand. The words in hand
 are the words of its granted rows not yet written, up to its first row not
@@ -461,14 +463,37 @@ register shared by the four arbiters, so a grant rests on the ranks of two cycle
 before. Oldest-first arbitration is not used, because it can starve a young packet
 whose clusters all lie in one partition (Rolleston-DLP Design Review, S1).
 
+The allocator marks a packet whose lane has a backlog of 0 in its sample (section
+4.1, step 2), a packet on an idle lane. Its writer marks each of the packet's
+reads that is issued while the header and the rows issued before it come to fewer
+than 8 words, a row counting 4 words, or 1 if it is the last row of its
+partition. These are the reads whose grants the packet's start waits for (section
+4.5). The arbiter grants a marked read ahead of every other read and of queued
+releases. No marked read is ever refused, for the reasons below.
+
+- A lane with no backlog has sent every word of its packets, so its writer is idle
+  and its queue empty. The packet's first read is eligible at the arbiter in cycle
+  14 of its crossing, and each later read one cycle after the one before it, or,
+  at the same port, two cycles after that read's grant.
+- A second row of a partition follows a full row, so it is issued at 6 words or
+  more, and a third at 10 or more. A packet thus has at most two marked reads at
+  one port and at most four in all, and if none is refused the last one is
+  eligible in cycle 17 of its crossing or earlier.
+- A packet on an idle lane comes at most once a crossing, so the marked reads of
+  the next one become eligible from cycle 18 on. By induction over the crossings,
+  no two marked reads ever wait at one port together, and each one is granted in
+  the cycle in which it becomes eligible. Every arbiter asserts the first of these.
+
 A release without data from the allocator comes at most once per crossing. The
 arbiter grants it in its cycle of arrival if no read waits, and otherwise queues
 it, in the order of arrival, until a cycle in which no read waits or until it has
-waited 8 cycles in the queue, when it goes ahead of every read. A release is thus
-granted at the latest 9 cycles after it arrives, before the third one after it
-can arrive, so the queue has three entries. A read is refused by a release only
-after 8 cycles of reads, and a ring slot is held at most 9 cycles longer than
-with releases first (section 4.9).
+waited 8 cycles in the queue, when it goes ahead of every read that is not
+marked. Marked reads take at most two cycles in a row at one port, in cycle 17 of
+one crossing and cycle 18 of the next, and the next one there comes two cycles
+later, so a release is granted at the latest 11 cycles after it arrives, before
+the third one after it can arrive, and the queue has three entries. A read that
+is not marked is refused by a release only after 8 cycles of reads, and a ring
+slot is held at most 11 cycles longer than with releases first (section 4.9).
 
 In release 1.3 each writer also reports a nearly full queue to the allocator. The
 flag ``queue_near_full`` is a register on ``clk_core`` without a clock gate, reset
@@ -596,10 +621,11 @@ following.
   reaches the lane after about 14. Its writer ranks by its runway alone (section
   4.3). A writer whose packet has not started ranks at least 8 words above its own
   runway, so while the started packet's runway is 7 words or less, no such writer
-  is granted ahead of it. A release goes ahead of its read only after 8 cycles of
-  reads, at most once a crossing. What can still refuse its read is a writer whose
-  started packet had a shorter runway two cycles before, or an equal one on a
-  lower lane.
+  is granted ahead of it unless its read is marked as that of a packet on an idle
+  lane. Such a packet comes at most once a crossing and has at most two marked
+  reads at one port, and a release goes ahead of the read only after 8 cycles of
+  reads, at most once a crossing. What can still refuse the read is a writer whose started packet had a
+  shorter runway two cycles before, or an equal one on a lower lane.
 - No bound is derived on how often reads of other started packets can refuse a
   started packet's read at one port. Up to seven writers can hold started packets
   that need the same port, and each grant raises the winner's runway by at most
@@ -803,7 +829,7 @@ edge at which its release clears it, must stay below 256 cycles. The register
 Interface, section 7.2), so it rises only when a hold reaches 256 cycles.
 
 A release without data leaves the allocator at assignment, in cycle 9, and is
-granted at the latest in cycle 18 (section 4.3), so it clears its slot long before
+granted at the latest in cycle 20 (section 4.3), so it clears its slot long before
 the deadline, and only a writer's last read of a partition can come late. That
 read waits for the writer's earlier reads and for the read arbiters. The arbiter
 grants the writer of lowest rank (section 4.3). A refused writer's runway falls by
@@ -840,7 +866,7 @@ Workload             Clusters per crossing
 ``full``             64
 ===================  ==============================================================
 
-The results of run r70 are listed below, in ``clk_core`` cycles. No run flagged a
+The results of run r74 are listed below, in ``clk_core`` cycles. No run flagged a
 crossing lost or incremented ``LOST``, and no packet ran dry.
 
 ===================  ===========  ===============
@@ -850,18 +876,18 @@ Workload             Worst hold   Longest refusal
 ``skew``             27           4
 ``split``            31           4
 ``mixed``            30           5
-``after_burst``      154          20
-``port``             58           10
+``after_burst``      158          20
+``port``             58           11
 ``overload``         140          36
-``random_overload``  123          20
-``full``             160          20
+``random_overload``  119          20
+``full``             162          16
 ===================  ===========  ===============
 
 At the sustained rate of 14 clusters per crossing the worst hold is 31 cycles,
 225 cycles inside the deadline, and no crossing is lost. Backlogs held at the
-truncation limit by an earlier burst raise it to 154 cycles, and 64 clusters in
-every crossing to 160 cycles, 96 inside the deadline. The release queue of
-section 4.3 adds at most 9 cycles to a release's hold. These figures are measured,
+truncation limit by an earlier burst raise it to 158 cycles, and 64 clusters in
+every crossing to 162 cycles, 94 inside the deadline. The release queue of
+section 4.3 adds at most 11 cycles to a release's hold. These figures are measured,
 not proven. The testbench fails a run whose hold reaches 256 cycles, and with an
 arbiter that grants at most every other cycle it loses crossings in the
 ``single`` and ``after_burst`` workloads (Rolleston-DLP Verification Plan,
@@ -1071,21 +1097,28 @@ The built outlines count utilization as the area of standard cells and macros
 over the core, at the top over its band. Each outline was derived from the
 synthesized cells, with every register as its scan flop, times the growth that
 routing was measured to add (clock trees, port, repair and hold cells): 1.20 in
-the partition and 1.18 in the top (run r03). The outlines that result were frozen
-with the RTL and are listed below, with the utilization of run r07 and of the
-release layouts (run r20). The floorplan scripts hold them as numbers, so the
-outline no longer moves with the netlist, and a change that needs a larger one is
-a design change with its own review. The locked limits hold each level's die area
-to at most 820,000 um2 and 5,900,000 um2.
+the partition and 1.18 in the top (run r03), and 1.25 in the top at release 2.6
+(run r74). The outlines that result were frozen
+with the RTL. The floorplan scripts hold them as numbers, so the outline no longer
+moves with the netlist, and a change that needs a larger one is a design change
+with its own review. The locked limits hold each level's die area to at most
+820,000 um2 and 5,900,000 um2. The top's outline was set again at release 2.6,
+when the cells of later releases had taken the band to 63.1% (run r71). Its height
+grew by one row to the most that the limit allows in whole rows, and its core
+margins at the south and north edges shrank from two rows to one, so the band
+gained three rows. A north strip of four rows would leave no row above the
+partitions once the rows are cut around their halo. The outlines are listed
+below with the utilization of their first layouts (runs r07 and r74) and of the
+release layouts (run r75).
 
 ==========  ===================  =============  ===============  ===============
-Level       Die um               Die mm2        Utilization r07  Utilization r20
+Level       Die um               Die mm2        First layout     Release layout
 ==========  ===================  =============  ===============  ===============
-partition   1,065.60 x 763.56    0.814          62.2%            61.6%
-top         4,392.00 x 1,338.12  5.877          60.2% of band    60.4% of band
+partition   1,065.60 x 763.56    0.814          62.2%            59.9%
+top         4,392.00 x 1,341.90  5.894          61.1% of band    61.1% of band
 ==========  ===================  =============  ===============  ===============
 
-The top's band is 540.54 um high and its channels are 29.76 um wide. From release
+The top's band is 551.88 um high and its channels are 29.76 um wide. From release
 1.3 the cell areas and the utilization include the spare cells, and section 15.3
 gives each figure with and without them.
 
@@ -1293,36 +1326,58 @@ transport to the allocator                          1           1
 allocator steps 1 to 4                              4           4
 writer registers the allocator's select             1           1
 header words written and published                  2
-queue write and read issue                                      about 3
-read loop, arbiter to staging                                   5
-first three cluster words written, rows granted                 about 2 to 10
-or 8 words in hand, packet published
+queue write and first read at the arbiter                       4
+read loop, arbiter to the first cluster word                    6
+written
+two more cluster words written, packet published                3 to 7
 link side, from the published word to the mid-word  9           9 to 11
 ``lane_clk`` edge
-total, measured in the bench runs                   21          39 at most
+total                                               21          37 at most
 ==================================================  ==========  ==============
 
-In the twelve bench runs of run r70, whose simulation samples every path from
-``clk_core`` to ``clk_link`` as the layout does (section 4.7), the worst
-idle-lane latency of a packet with clusters was 39 cycles at both periods, in
-``latency+bursts`` and ``skew+run_dry``, and 33 to 37 cycles in the other runs.
-The two bursts of the idle-lane sweeps of Rolleston-DLP Verification Plan, section
-2.7, take at most 37 and 39 cycles over their 25 start points. The three
-cluster words come from one staged row at one word a cycle unless their rows are
-refused at a port. A packet whose rows are not all granted by then also waits
-for its second row, since one row gives at most 6 words in hand, and a refused
-row or a second row takes a packet to 33 cycles or more. Over 600 seeds of random
-bursts in run r70 the worst was 39 cycles, so no run exceeded the bound, with one
-link cycle of margin.
+The path of a packet with clusters is fixed by rule D10, for the reasons below.
+
+- The lane has no backlog, so its writer is idle. The packet's first read is at
+  the arbiter in cycle 14 of its crossing, and its marked reads, those that the
+  start waits for, are never refused (section 4.3). The first row is staged in
+  cycle 20, and the rows that follow it up to the start are granted by cycle 17
+  and staged by cycle 23.
+- The FIFO port writes a cluster word in every cycle from 20 on that a new
+  assignment's words or a CRC do not take. Only packets given to the same lane
+  after this one take it, at most one a crossing. The allocator writes a packet's
+  word 0 in the first of the crossing's four port cycles and a two-word packet's
+  word 1 in the second. The CRC of the packet before, if it has clusters, takes
+  the first of the first three that is free, so the fourth cycle of every crossing
+  (cycles 22, 26 and so on) is always free. A crossing takes three cycles only
+  when it brings a two-word packet after a packet with clusters, and the next one
+  then takes two at most, so from cycle 20 on the other packets take at most two
+  of cycles 20 to 22 and two of cycles 23 to 26. The third cluster word is
+  therefore written by cycle 26, 4 cycles after cycle 22, when it is written with
+  no other packet on the lane.
+- The words in hand of the marked reads are counted two cycles after the first
+  cluster word is written, never after the third, so the start waits for the
+  third cluster word alone. A packet with fewer than three cluster
+  words starts on its last one, earlier.
+- The start publishes the packet in the next cycle. The lane sends nothing else,
+  and the link edges fall in fixed cycles of the crossing, so word 0 is sampled 9
+  to 11 cycles after that.
+
+Without other packets on the lane a packet with clusters thus takes at most 33
+cycles, and with them at most 37, against the bound of 40. What other lanes do
+does not enter the path. The bench's ``idle_steal`` test (Rolleston-DLP
+Verification Plan, section 2.7) gives an idle lane 73 packet shapes, each followed
+on the same lane by the 16 patterns of two-word packets and packets with clusters
+in the next four crossings. It measured 31 to 37 cycles at both periods, 37 in 250
+of the 1,168 cases, the first after a packet with clusters and three two-word
+packets. In the twelve bench runs of run r74 the worst was 37 cycles, in
+``overflow+idle_steal`` and in ``random`` at 6.667 ns, and the four idle-lane
+sweeps and 800 runs of random bursts took at most 35 cycles.
 
 The link side's share includes up to one ``clk_link`` period of alignment, the FIFO
 read register and the lane output register. The CRC of a packet with clusters
 leaves the combination about cycle 14, before its first cluster word, and is not on
-the path. Both totals stay within the bound in every run, at any count, but the
-packet with clusters exceeds the plan's budget of 21 cycles by 8 to 18. The bound
-for a packet with clusters is measured, not proven, since a read that a started
-packet's read or a release that has waited 8 cycles refuses delays the start, and
-nothing bounds how often that happens (section 4.5).
+the path. The packet with clusters exceeds the plan's budget of 21 cycles by 8 to
+16.
 
 At 14 clusters per crossing a packet is 16 words, and eight lanes carry 16 words
 per crossing, so the lanes are fully loaded and every lane sends its packets back
@@ -1527,7 +1582,7 @@ does not drive the gates.
 
 The ring slot protocol and the lane writer pipeline were model-checked before the
 RTL (Rolleston-DLP Protocol Models). The rules below were fixed there as D1 to D9,
-and the RTL follows them in the form given.
+D10 was added with the RTL, and the RTL follows them in the form given.
 
 ====  ==============================================================================
 Rule  As built
@@ -1535,8 +1590,8 @@ Rule  As built
 D1    A writer takes its assignment when the allocator queues it and issues its
       first read about two cycles later, without waiting for the header
 D2    Releases without data come from the allocator at assignment and wait behind
-      reads for up to 8 cycles, then go ahead of them, instead of following the
-      writer's last read
+      reads for up to 8 cycles, then go ahead of them except marked reads (D10),
+      instead of following the writer's last read
 D3    A writer issues at most one new request per cycle and holds each request
       until granted. Rows return in the order of the grants, after a fixed delay
 D4    A read is issued only when a staging slot is free for its row, counting the
@@ -1557,9 +1612,13 @@ D8    Step 3 of the allocator truncates on the backlog sampled in step 2, in
       backlog in the same cycle both apply
 D9    A crossing must be released in every partition before its ring slot comes
       round again, 64 crossings later, or the later crossing is lost
+D10   A packet whose lane has no backlog in step 2 of the allocator has its reads
+      marked until the header and the rows issued come to 8 words, and a marked
+      read goes ahead of every other read and of the releases
 ====  ==============================================================================
 
-The model and the RTL differ in three places. The model's main run starts a
+The model and the RTL differ in four places. No model run has the marked reads
+of D10, which were added at release 2.6 on the argument of section 4.3. The model's main run starts a
 packet on its header alone, while the RTL applies the stricter rule of D7. A
 variant of the pipeline model that starts a packet on its first cluster word, the
 RTL's rule before release 2.3, also passes, with releases in partition order as
@@ -1579,7 +1638,7 @@ derivation of section 4.3 and on the testbench.
 The built design departs from the plan and the requirements in the points below.
 Each one is an open item of Rolleston-DLP Verification Plan, section 10.
 
-- The top is about 37,200 cells against the plan's 20,000 (about 41,000 before
+- The top is about 37,600 cells against the plan's 20,000 (about 41,000 before
   the clock gates of release 1.1). The specification's limit counts 40,000 and
   allows 1.5 times that, so the limit holds while the plan is missed.
 - A partition is about 10,400 cells against the plan's 25,000 (11,700 before the
@@ -1589,10 +1648,9 @@ Each one is an open item of Rolleston-DLP Verification Plan, section 10.
 - The top had 9,140 flops at the first synthesis against the estimate of 4,300,
   which took it to 10 chains. A partition's 2,452 flops needed only 3, so the
   block's scan ports are 22 bits instead of 24 (section 11).
-- The idle-lane latency of a packet with clusters is at most 39 cycles in the
-  bench runs and in 600 further runs of random bursts, against the plan's budget
-  of 21, one ``clk_link`` cycle inside the bound of 40. The bound is measured, not
-  proven (section 10.1).
+- The idle-lane latency of a packet with clusters is at most 37 cycles by the
+  argument of section 10.1, against the plan's budget of 21 and inside the bound
+  of 40.
 - That a started packet never runs dry is proven for a packet whose rows are all
   granted at its start, and measured otherwise (section 4.5). A rule with a
   bound for every input was tried in run r67: started packets whose runway is

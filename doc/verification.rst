@@ -27,9 +27,10 @@ and is otherwise planned. A miss stays listed until it is fixed.
 -------------
 
 The top-level testbench has twelve runs, selected by ``+test=NAME`` with the seed in
-``+seed=N``, which together must take under 40 seconds. Several cases therefore
-share a run. Sign-off allows twelve runs, so a run may also join tests with ``+``,
-each test with its own seed (``+test=registers+test_mode_reset +seed=11+13``).
+``+seed=N``, which together took 61 s at 6.667 ns and 64 s at 5.714 ns in ``make
+tb-run`` on the RTL of commit 0cb6e8a, about half of it in ``idle_steal`` (section
+2.8). Several cases therefore share a run. Sign-off allows twelve runs, so a run
+may also join tests with ``+``, each test with its own seed (``+test=registers+test_mode_reset +seed=11+13``).
 The tests run in that order in one simulation. ``test_mode_reset`` comes last,
 because it leaves the block in test mode, and ``shift_mode`` comes first, because
 it powers the block up in test mode. The runs and what they cover are listed
@@ -42,8 +43,10 @@ Run               Covers                                                        
                   in mid-traffic and dense bursts, every packet against the model
 ``boundary``      clusters at strips 0 and 1023 and across every partition
                   boundary, runs longer than four strips, the neighbour exchange
-``overflow``      crossings with the most starts, the rank limit, ``OVERFLOW[p]``
-                  and its saturation
+``overflow``      crossings with the most starts, the rank limit, ``OVERFLOW[p]``   R2
+                  and its saturation. Then ``idle_steal``: a packet on an idle
+                  lane beside seven loaded lanes, with the next crossings given
+                  to the same lane (section 2.8)
 ``masks``         mask register access, masked strips, mask rewrites in
                   mid-traffic, and 96 mask words each flipped at a random
                   ``pclk`` phase while hits fill its strips
@@ -751,7 +754,137 @@ on this arbitration: the twelve runs, 200 seeds of ``bursts``, 72 runs of the
 other burst shapes, four directed bursts of packets that start on one cluster
 word beside a loaded port and the ring slot runs all passed in run r70. Its
 started packets rank by their runway of 3 to 5 words and win their next read at
-once. The case is no longer run in CI, and section 10 lists it.
+once. From rule D10 the patch fails ``latency+bursts`` on idle sweep case 3
+(41 cycles), only because its ``START_WORDS`` of 0 also ends the marking of a
+packet's reads on an idle lane. With the marking kept at 8 words, a scratch
+build with the start rule of release 2.2 passes ``latency+bursts``,
+``skew+run_dry`` and the ``bursts`` seed that ran dry in run r67. The case is not
+run in CI, and section 10 lists it.
+
+2.8 Tests of the Fault of Release 2.5
+-------------------------------------
+
+Release 2.5 held a packet on an idle lane for its first rows while reads of the
+other lanes waited at the same ports, and idle sweep cases 3 and 4 took 41 and 45
+to 47 cycles (section 2.7). From commit 0cb6e8a the allocator marks a packet whose
+lane has a backlog of 0 in its sample, and the lane writer marks that packet's
+reads while the header and the rows issued so far come to less than 8 words,
+each row counted as 4 words, or 1 if it is the last row of its partition. The
+read arbiters grant a marked read ahead of every other read and of queued
+releases (rule D10, Rolleston-DLP Specification, sections 4.3 and 12).
+The latency of such a packet then depends only on its shape and on the
+words that other packets of the same lane put on the lane's FIFO port, which
+serves a new assignment's words first, then a CRC, then the body.
+
+On the RTL with rule D10 every bench run passes at both periods (run r74). Idle
+sweep cases 1 to 4 take 35, 35, 33 and 33 cycles at the worst of their 25 start
+points, and ``latency_sweep_worst_idle_latency_cycles`` is 35. ``bursts`` ran
+from seeds 5000 to 5199 and from seeds 6000 to 6049 with each of
+``+burst_shape=1`` to ``4``, at both periods, 800 runs of 500 bursts. No packet
+ran dry, and the worst idle-lane latency was 35 cycles in 634 runs and 33 in the
+others.
+
+``idle_steal`` joins ``overflow`` as ``overflow+idle_steal`` with seed 17. Each
+case starts from ``rst_n`` with two crossings without hits. The next seven carry
+40 to 64 clusters each, split at random with at most 16 in a partition, and go to
+lanes 0 to 6. Crossing N then carries the shape under test and starts on lane 7
+with no backlog in the allocator's sample. Crossings N+1 to N+4 each carry no
+cluster, which gives a two-word packet whose words are both written at
+assignment, or 1 to 3 clusters, which give a packet whose word 0 is written at
+assignment and its CRC about six cycles later. They go to lane 7 while its
+backlog is the least, and so do the two-word packets of the quiet crossings after
+them. Every shape runs with all 16 patterns of N+1 to N+4. The bench run takes 73
+shapes, listed below by kind.
+
+======================================  ======  =====================================
+Kind                                    Shapes  Counts in partitions 0 to 3
+======================================  ======  =====================================
+one partition                           32      1, 2, 3, 4, 5, 8, 9 or 13 in any one
+first partition with 1 or 2 clusters    16      (1, 1, 0, 0), (2, 8, 1, 13),
+                                                (0, 2, 0, 13) and 13 more
+1-1-1-x and (0, 1, 1, 1)                10      x from 0, 1, 2, 3, 4, 5, 8, 9 and 13
+two partitions                          6       (3, 9, 0, 0), (0, 0, 13, 5) and 4 more
+three partitions                        3       (2, 5, 8, 0), (9, 0, 3, 4),
+                                                (0, 13, 1, 5)
+four partitions                         6       (3, 4, 5, 8), (13, 13, 13, 13) and
+                                                4 more
+======================================  ======  =====================================
+
+The scoreboard holds crossing N to the bound of 40 cycles on an idle lane, as in
+every run (section 3). The test also fails when crossing N misses idle lane 7 in
+any case, or when no case puts N+1 to N+3 on lane 7. It notes each shape's 16
+latencies with the number of later crossings on lane 7, the distribution, and
+the first case of the worst latency, and prints
+``FIGURE idle_steal_worst_idle_latency_cycles``. With ``+steal_all`` it runs every
+shape of counts 0, 1, 2, 3, 4, 5, 8, 9 and 13, 6,561 shapes, and
+``+steal_slice=K +steal_slices=M`` gives run K the shapes whose index modulo M is
+K.
+
+On the RTL of commit 0cb6e8a the bench run passes at both periods, 27.6 s at
+6.667 ns and 29.1 s at 5.714 ns in ``make tb-run``, and the full set was run
+with seed 3 in three runs of one thread each per period, 862 s to 898 s each.
+In the four-state simulator, as ``make sim-bench`` runs it, ``overflow+idle_steal``
+passes in 37 s at 6.667 ns with a worst of 37 cycles. The results of the bench's
+own build are listed below, alike at both periods, case by case.
+
+========================================  ===============  ===============
+Figure                                    Bench run        Full set
+========================================  ===============  ===============
+cases                                     1,168            104,976
+crossing N on idle lane 7                 1,168            104,976
+N+1 to N+3 also on lane 7                 1,149            97,442
+N+1 to N+4 also on lane 7                 1,135            85,317
+cases at 21 cycles                        0                16
+cases at 31 cycles                        68               88
+cases at 33 cycles                        324              28,684
+cases at 35 cycles                        526              52,575
+cases at 37 cycles                        250              23,613
+``idle_steal_worst_idle_latency_cycles``  37               37
+========================================  ===============  ===============
+
+No case exceeds 37 cycles, which leaves three cycles of the bound. Where N+1 to
+N+4 all went to lane 7 and N carries 3 clusters or more, the latency follows
+from the kinds of N+1 to N+3 alone, whatever the shape and N+4, as listed below.
+N carries 1 or 2 clusters in 31 to 35 cycles, and no cluster in 21.
+
+==========  ==========  ==========  ==================
+N+1         N+2         N+3         Latency (cycles)
+==========  ==========  ==========  ==================
+two words   two words   either      35
+two words   clusters    either      33
+clusters    either      two words   37
+clusters    either      clusters    35
+==========  ==========  ==========  ==================
+
+A trace of shape (3, 0, 0, 0) at 6.667 ns in a scratch build shows the cause,
+in cycles after the capture of N, counted from one cycle later than in
+Rolleston-DLP Specification, section 10.1, where the read is granted in cycle
+14. Word 0 of N is written in cycle 12, its read
+is granted in cycle 15, and its row can be written from cycle 21. The words of
+N+1, N+2, N+3 and N+4 are written from cycles 16, 20, 24 and 28 and their CRCs
+six cycles later. Up to four port cycles between the row and the third cluster
+word therefore go to other packets: the CRC of N+1, the two words of N+3, and
+the second word or the CRC of N+2. The third cluster word is then written in
+cycle 27 instead of 23, and N+4 comes too late to delay it.
+
+With seed 4 the full set at 6.667 ns gave the same latency as with seed 3 in
+every case whose N+1 to N+4 all went to lane 7. Of the cases with fewer of them
+there, 400 differ by 2 cycles, where the loads' lengths changed which of the
+quiet crossings joined lane 7. Its worst is also 37 cycles.
+
+On the RTL of release 2.5 (commit aa30148) with this bench, the bench run also
+passes at both periods with a worst of 37 cycles, and in the full set at
+6.667 ns with seed 3 only 107 of the 104,976 cases differ, each 2 or 4 cycles
+longer than on commit 0cb6e8a, with a worst of 37 cycles as well. With one
+large packet on each loaded lane, the other lanes' reads seldom delay the idle
+lane's packet, so this test does not tell the two releases apart at the bound.
+Idle sweep cases 3 and 4 do (section 2.7).
+
+The run joins ``idle_steal`` in the bench's own make include (``make tb-run``,
+the random starts of CI and ``make sim-bench``). Sign-off's bench configuration
+still names ``overflow`` alone, so sign-off's bench and its mutant runs do not
+run ``idle_steal``, which would add 28 s a run on the RTL and more on each
+netlist.
 
 3 Checks in Every Run
 =====================
@@ -1397,6 +1530,10 @@ Patch                                   Runs                          Change
                                         ``masks``                     every partition, as mutant 19
 ``lost_kept_over_reset.patch``          ``apb_resets``                ``LOST`` keeps its value over a core
                                                                       reset
+``idle_reads_unmarked.patch``           ``latency``                   no read of a packet on an idle lane
+                                                                      marked (rule D10)
+``idle_reads_all_marked.patch``         ``skew``                      every read marked as one of a packet
+                                                                      on an idle lane
 ``mutants/part_reset_bypass_``          ``test_mode_reset``           ``rst_n`` inverted in the partitions'
 ``inverted.patch``                                                    test-mode reset bypass, as mutant 12
 ``test_mode/fe_mux_divided.patch``      ``test_mode_reset``           ``clk_fe`` root mux on the divided clock
@@ -1423,7 +1560,14 @@ the power-up release. On release 2.0's RTL, with the region copies of the releas
 registers, the same fault was caught from random starts 2, 4, 7, 9, 10, 11 and 12
 of the first twelve and missed from 1, 3, 5, 6 and 8, so the case ran from start
 2. On release 2.5's RTL it passes from all twelve starts, and it is no longer run
-(section 10). ``divider_nonblocking.patch`` fails ``random`` on the shared-edge
+(section 10). ``idle_reads_unmarked.patch`` fails ``latency`` with 50 errors, the
+first "crossing 63 on idle lane 7: latency 41.00 cycles above 40", on idle sweep
+cases 3 and 4. ``idle_reads_all_marked.patch`` fails ``skew`` with 120 errors, the
+first "crossing 75 on lane 7 truncated at backlog 13, which only a lost crossing
+allows", since queued releases never pass the reads and crossings are lost. The
+case builds without the RTL's assertions. Built with them, the arbiter's
+assertion that no two marked reads wait at one port fires in ``skew`` at 486 ns.
+``divider_nonblocking.patch`` fails ``random`` on the shared-edge
 checks of section 3 with 10 errors (run r70).
 
 The six patches added with the partition testbench were each run once and failed
@@ -1645,8 +1789,8 @@ Gap                                         Reason
 ``LOST`` rising, and a lost crossing at     not reached at or above the sustained rate
 the top                                     with every lane in service. The ring slot
                                             hold is measured, not proven: 31 cycles at
-                                            14 clusters a crossing, 160 at 64, against
-                                            the deadline of 256 (run r70, Rolleston-DLP
+                                            14 clusters a crossing, 162 at 64, against
+                                            the deadline of 256 (run r74, Rolleston-DLP
                                             Specification, section 4.9). ``make
                                             lost-run`` fails at 256, and ``make
                                             lost-case`` loses crossings with an arbiter
@@ -1691,9 +1835,9 @@ A crossing is lost at the top only when a partition's release of the crossing 64
 before it clears the ring slot 256 cycles or more after its claim. The ring slot
 testbench of the top (``make lost-run``) measures that hold under nine workloads,
 20,000 crossings and ten seeds each, and the longest hold was 31 cycles at 14
-clusters a crossing and 160 cycles at 64 (run r70). The read arbiter's rule alone
-does not bound a refusal below the deadline, because a writer refused on the first
-read of a packet on an idle lane keeps its rank, so the figures rest on these runs
+clusters a crossing and 162 cycles at 64 (run r74). The read arbiter's rule alone
+does not bound a refusal below the deadline, because a writer refused on a read of
+a packet that has not started keeps its rank, so the figures rest on these runs
 and not on a proof. ``make lost-case`` builds the RTL with an
 arbiter that grants at most every other cycle, and the ``single`` and
 ``after_burst`` workloads then lose crossings and increment ``LOST``. With the
@@ -1703,7 +1847,7 @@ which ``lane_valid`` falls inside a packet, and prints the packets that it saw a
 those that ran dry. ``make lost-dry-case`` builds the RTL with a writer that
 publishes a packet's header before its first cluster word, and the ``single`` and
 ``after_burst`` workloads then run 8 packets dry each without losing a crossing.
-The ring slot runs of releases 2.3 and 2.5 ran no packet dry (runs r65 and r70);
+The ring slot runs of releases 2.3, 2.5 and 2.6 ran no packet dry (runs r65, r70 and r74);
 those of release 2.2 with this monitor, at seeds 1 and 2 of every workload, ran none dry either, so
 these workloads do not show its fault.
 The same runs bind the lane choice counter of section 2.2, with every lane in
@@ -1729,11 +1873,11 @@ cells in the block                          76,020 at synthesis, 70,461 without 
 flops in the top                            8,142 against 4,300 planned (run r64), 10
                                             chains instead of 8 and 22 scan ports instead
                                             of 24
-idle-lane latency of a packet with          at most 39 cycles in the bench runs and in
-clusters                                    the burst runs of section 2.7, against the
-                                            plan's budget of 21 and within the bound of 40
-                                            by one ``clk_link`` cycle (run r70). The bound
-                                            is measured, not proven
+idle-lane latency of a packet with          at most 37 cycles by the argument of
+clusters                                    Rolleston-DLP Specification, section 10.1,
+                                            and 37 at most in the bench runs (run r74),
+                                            against the plan's budget of 21 and within
+                                            the bound of 40
 partition configuration answer              waited for without a timeout
 ==========================================  ================================================
 
@@ -1876,12 +2020,24 @@ start of a packet with clusters             that a started packet never runs dry
 start hold undone                           a writer that starts a packet on its first
                                             cluster word whatever its rows
                                             (``tests/cases/start_on_first_cluster
-                                            .patch``) fails no bench run, burst seed or
-                                            ring slot run on the arbitration of release
-                                            2.5 (run r70, section 2.7), so no test shows
-                                            what the start hold of rule D7 guards
+                                            .patch``) fails only through the marking of
+                                            rule D10 that its change also ends, and with
+                                            the marking kept it fails no bench run or
+                                            burst seed tried (section 2.7), so no test
+                                            shows what the start hold of rule D7 guards
                                             against. The case is kept and is not run in
                                             CI
+rank of started packets                     a rank that leaves out a started packet's
+                                            words in hand
+                                            (``tests/cases/rank_without_granted_rows
+                                            .patch``) and an arbitration that serves
+                                            every started packet ahead of one that has
+                                            not started (``rank_started_first.patch``)
+                                            failed the idle-lane latency check until
+                                            rule D10. Every bench run passes on both now
+                                            (run r74), so no test shows a wrong rank
+                                            among started packets. The cases are kept
+                                            and are not run in CI
 shared-edge checks                          the checks of section 3 that every register
                                             on a divided clock samples ``clk_core`` as it
                                             was before a shared edge run in the bench's
