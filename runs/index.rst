@@ -81,6 +81,9 @@ r68    66cea16  part   sign-off    +0.279        0         +0.066        0      
 r68    66cea16  top    sign-off    +0.075        0         +0.021        0         0    5.88      ``r67_r69_release_2_4``
 r71    6d86719  part   sign-off    +0.279        0         +0.066        0         0    0.814     ``r70_r73_release_2_5``
 r71    6d86719  top    sign-off    +0.082        0         +0.025        0         0    5.88      ``r70_r73_release_2_5``
+r74    tree     top    GDS         +0.043 flow   0         +0.023 flow   0         0    5.89      ``r74_r77_release_2_6``
+r75    ec26c86  part   sign-off    +0.279        0         +0.066        0         0    0.814     ``r74_r77_release_2_6``
+r75    ec26c86  top    sign-off    +0.025        0         +0.026        0         0    5.89      ``r74_r77_release_2_6``
 =====  =======  =====  ==========  ============  ========  ============  ========  ===  ========  ==============================
 
 Runs r02 and r03 ran from the work tree between two commits (``tree``); their
@@ -190,3 +193,13 @@ clone of commit 6d86719 with ``--record``; its partition layout is byte-equal to
 r64's. Run r72 is the ``--release`` runs in r71's folder on the release commit
 c561746. Run r73 is a whole CI run from a clean clone of the release commit; it
 rebuilt the layouts as well and has no row of its own.
+
+Runs r74 to r77 are those of release 2.6. Run r74 is the work in the project's
+folder: the bench at both periods, runs of many seeds of the burst test, the ring
+slot runs, the bench cases, the idle-lane steal sweeps and trial layouts of the
+top on the work tree with the outline of commit fb528cd, whose row is that of the
+ECO stage. Run r75 is ``make signoff`` from a clean clone of commit ec26c86 with
+``--record``; its partition layout is byte-equal to r64's. Run r76 is the
+``--release`` runs in r75's folder on the release commit. Run r77 is a whole CI
+run from a clean clone of the release commit; it rebuilt the layouts as well and
+has no row of its own.
