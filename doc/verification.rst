@@ -2072,9 +2072,13 @@ random shift at gate level                  ``shift_mode`` shifts random data th
                                             the scan shift run of section 8, and no run
                                             returns a gate-level netlist to the
                                             functional mode after random data
-CI wall time                                1,691 s from a clean clone (run r73), 109 s
-                                            within the aim of 30 minutes. The bench cases,
-                                            1,500 s at 3 threads, are the longest lane
+CI wall time                                5,755 s from a clean clone (run r77), above
+                                            the aim of 30 minutes, beside four sign-off
+                                            runs on the same machine (1,691 s alone in
+                                            run r73). The bench cases, 5,752 s at 3
+                                            threads there, are the longest lane, and
+                                            ``idle_steal`` adds about 110 s to the
+                                            random starts
 proof budgets in wall time                  the sequential mutant checks stop a proof at
                                             300 s of wall time, so the machine's load can
                                             leave a proof undecided: survivor 102 of the

@@ -166,7 +166,29 @@ The global route had no overflow and the router no violation. The top's worst
 setup path at 175 MHz, +0.025 ns, runs from ``scan_in[21]`` into partition 3's
 scan input, as the flat timing shows too.
 
+Run r76 checked out the release commit 22ff85c in r75's folder, whose
+``runs/signoff.csv`` holds r75's recorded figures, and ran the partition's two
+configurations with ``--release`` at six threads, then the tops', on the same
+layouts:
+
+.. code-block:: text
+
+   SIGNOFF PASS dlp_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dlp_part_175: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL dlp_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+   SIGNOFF FAIL dlp_top_175 (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+The tops fail on their listed mutant row alone; every recorded figure matched.
+
 5 CI
 ====
 
-The release runs of r76 and the CI run r77 are given in ``runs/release_2_6.rst``.
+One whole ``.ci/run`` from a clean clone of the release commit 22ff85c with an
+empty ``HOME`` passed in 5,755 s (run r77): 39 steps passed, ``check-mutants-seq``
+open with its listed result ("mutants: 3 proved (0 21 30), 0 differ, 2
+undecided (22 27), 0 not run"), none failed, and both layouts byte-equal to
+r75's. It ran beside the four release runs of r76 on the same machine, and the
+bench cases, one build and run of the simulator per case at three threads, took
+5,752 s of it (1,500 s in run r73), so the run missed its aim of 30 minutes; the
+next longest steps were sign-off's early run of the top at 175 MHz (1,907 s) and
+the flow (959 s).
